@@ -1,0 +1,325 @@
+// Miss-status entries and request select
+module gse_coalescer
+  import gse_pkg::*;
+#(
+  parameter int ENTRIES = 40
+) (
+  input  logic                               core_clk,
+  input  logic                               core_reset_n,
+
+  // Allocation and join from stage 2
+  input  logic                               alloc,
+  input  logic [31:0]                        alloc_line,
+  input  logic                               alloc_bank,
+  input  logic                               join_valid,
+  input  logic [ENTRIES-1:0]                 join_target,
+  input  logic [SLOT_WIDTH-1:0]              slot,
+  output logic                               spare_valid,
+  output logic [ENTRIES-1:0]                 spare_onehot,
+
+  // Fill and retire
+  input  logic                               fill_done,
+  input  logic [ENTRY_WIDTH-1:0]             fill_entry,
+  input  logic                               retire,
+  input  logic [ENTRY_WIDTH-1:0]             retire_entry,
+  input  logic [8:0]                         retire_index,
+
+  // Failed entry for the ready queue
+  output logic                               fail_valid,
+  output logic [ENTRY_WIDTH-1:0]             fail_entry,
+  input  logic                               fail_taken,
+
+  // Replay settings
+  input  logic [5:0]                         replay_timeout,
+  input  logic [2:0]                         retry_limit,
+
+  // Request to link transmit
+  output logic                               req_valid,
+  output logic [7:0]                         req_entry,
+  output logic [7:0]                         req_gen,
+  output logic [31:0]                        req_line,
+
+  // Entry table
+  output logic [ENTRIES-1:0][31:0]           entry_line,
+  output logic [ENTRIES-1:0]                 entry_bank,
+  output logic [ENTRIES-1:0][7:0]            entry_gen,
+  output logic [ENTRIES-1:0][SLOT_WIDTH-1:0] entry_head,
+  output logic [ENTRIES-1:0][7:0]            entry_count,
+  output logic [ENTRIES-1:0]                 entry_wait,
+  output logic [ENTRIES-1:0]                 entry_pend,
+  output logic [ENTRIES-1:0]                 entry_filled,
+  output logic [ENTRIES-1:0]                 entry_failed,
+
+  output logic [7:0]                         entries_busy,
+  output logic                               ev_request,
+  output logic                               ev_replay
+);
+
+  entry_state_t           state [ENTRIES];
+  logic [2:0]             retries [ENTRIES];
+  logic [5:0]             age [ENTRIES];
+  logic [ENTRIES-1:0]     due;
+  logic [ENTRIES-1:0]     blocked;
+  logic [ENTRIES-1:0]     entry_free;
+  logic [ENTRIES-1:0]     owner;
+
+  // Spare entry
+  logic [ENTRIES-1:0]     spare_candidates;
+  logic [ENTRIES-1:0]     spare_first;
+
+  // Candidate pick
+  logic [ENTRIES-1:0]     eligible;
+  logic [ENTRIES-1:0]     eligible_above;
+  logic [ENTRIES-1:0]     above_last;
+  logic [ENTRIES-1:0]     picked;
+  logic                   candidate_valid;
+  logic [ENTRY_WIDTH-1:0] candidate;
+  logic [ENTRIES-1:0]     candidate_onehot;
+  logic [31:0]            candidate_line;
+  logic [7:0]             candidate_gen;
+  logic [31:0]            picked_line;
+  logic [7:0]             picked_gen;
+
+  // Candidate check
+  entry_state_t           candidate_state;
+  logic                   candidate_due;
+  logic [2:0]             candidate_retries;
+  logic                   candidate_filling;
+  logic                   set_owned;
+  logic                   owner_retiring;
+  logic                   send_first;
+  logic                   send_again;
+  logic                   fail;
+  logic                   block;
+  logic                   send;
+
+  // Replay timer
+  logic [3:0]             prescale;
+  logic                   tick;
+
+  // Decode states
+  for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_decode
+    assign entry_free[entry] = (state[entry] == ENTRY_FREE);
+    assign entry_wait[entry] = (state[entry] == ENTRY_WAIT);
+    assign entry_pend[entry] = (state[entry] == ENTRY_PEND);
+    assign entry_filled[entry] = (state[entry] == ENTRY_FILLED);
+    assign entry_failed[entry] = (state[entry] == ENTRY_FAILED);
+    assign owner[entry] = entry_pend[entry] | entry_filled[entry] | entry_failed[entry];
+  end
+
+  // Prefetch a free entry for the next allocation, kept one-hot
+  assign spare_candidates = entry_free & ~spare_onehot;
+  assign spare_first = ENTRIES'(lowest_one(128'(spare_candidates)));
+
+  always_ff @(posedge core_clk or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      spare_valid <= 1'b0;
+      spare_onehot <= '0;
+    end else if (alloc || !spare_valid) begin
+      spare_valid <= |spare_candidates;
+      spare_onehot <= spare_first;
+    end
+  end
+
+  // Write the line of the spare entry every cycle
+  // The spare is free, so its line is never used until the allocation, and the stage 2
+  // bypass covers the allocation edge. This keeps the late decision off these flops.
+  always_ff @(posedge core_clk) begin
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      if (spare_onehot[entry]) begin
+        entry_line[entry] <= alloc_line;
+        entry_bank[entry] <= alloc_bank;
+      end
+    end
+  end
+
+  // Join a chain or start one
+  always_ff @(posedge core_clk) begin
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      if ((alloc && spare_onehot[entry]) || (join_valid && join_target[entry])) begin
+        entry_head[entry] <= slot;
+      end
+      if (alloc && spare_onehot[entry]) begin
+        entry_count[entry] <= 8'd1;
+      end else if (join_valid && join_target[entry]) begin
+        entry_count[entry] <= entry_count[entry] + 8'd1;
+      end
+    end
+  end
+
+  // Pick a candidate round robin after the registered one, skipping it
+  assign eligible = ((entry_wait & ~blocked) | (entry_pend & due)) & ~candidate_onehot;
+  assign above_last = {ENTRIES{1'b1}} << (candidate + 1'b1);
+  assign eligible_above = eligible & above_last;
+  assign picked = (|eligible_above) ? ENTRIES'(lowest_one(128'(eligible_above))) : ENTRIES'(lowest_one(128'(eligible)));
+
+  always_comb begin
+    picked_line = '0;
+    picked_gen = '0;
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      picked_line = picked_line | (entry_line[entry] & {32{picked[entry]}});
+      picked_gen = picked_gen | (entry_gen[entry] & {8{picked[entry]}});
+    end
+  end
+
+  always_ff @(posedge core_clk or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      candidate_valid <= 1'b0;
+      candidate <= '0;
+      candidate_onehot <= '0;
+    end else begin
+      candidate_valid <= |eligible;
+      candidate_onehot <= picked;
+      if (|eligible) begin
+        candidate <= ENTRY_WIDTH'(encode_one(128'(picked)));
+      end
+    end
+  end
+
+  // Line and generation stay fixed while an entry is waiting or pending
+  always_ff @(posedge core_clk) begin
+    candidate_line <= picked_line;
+    candidate_gen <= picked_gen;
+  end
+
+  // Check the candidate against the current state
+  assign candidate_state = state[candidate];
+  assign candidate_due = due[candidate];
+  assign candidate_retries = retries[candidate];
+  assign candidate_filling = fill_done & (fill_entry == candidate);
+
+  always_comb begin
+    set_owned = 1'b0;
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      set_owned = set_owned | (owner[entry] & ~candidate_onehot[entry] & (entry_line[entry][8:0] == candidate_line[8:0]));
+    end
+  end
+
+  assign owner_retiring = retire & (retire_index == candidate_line[8:0]);
+
+  // A fill of the candidate wins over its replay or failure
+  always_comb begin
+    send_first = 1'b0;
+    send_again = 1'b0;
+    fail = 1'b0;
+    block = 1'b0;
+    if (candidate_valid && !candidate_filling) begin
+      if (candidate_state == ENTRY_WAIT) begin
+        send_first = ~set_owned;
+        block = set_owned & ~owner_retiring;
+      end else if (candidate_state == ENTRY_PEND && candidate_due && replay_timeout != 6'd0) begin
+        send_again = (candidate_retries < retry_limit);
+        fail = (candidate_retries >= retry_limit) & ~fail_valid;
+      end
+    end
+  end
+
+  assign send = send_first | send_again;
+
+  // Register the request word fields
+  always_ff @(posedge core_clk or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      req_valid <= 1'b0;
+      req_entry <= '0;
+      req_gen <= '0;
+      req_line <= '0;
+      ev_request <= 1'b0;
+      ev_replay <= 1'b0;
+    end else begin
+      req_valid <= send;
+      req_entry <= 8'(candidate);
+      req_gen <= candidate_gen;
+      req_line <= candidate_line;
+      ev_request <= send;
+      ev_replay <= send_again;
+    end
+  end
+
+  // Hold a failed entry until the ready queue takes it
+  always_ff @(posedge core_clk or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      fail_valid <= 1'b0;
+      fail_entry <= '0;
+    end else if (fail) begin
+      fail_valid <= 1'b1;
+      fail_entry <= candidate;
+    end else if (fail_taken) begin
+      fail_valid <= 1'b0;
+    end
+  end
+
+  // Tick the replay timer every 16 cycles
+  always_ff @(posedge core_clk or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      prescale <= '0;
+    end else begin
+      prescale <= prescale + 4'd1;
+    end
+  end
+
+  assign tick = (prescale == 4'd15);
+
+  // Update the entry states
+  always_ff @(posedge core_clk or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      for (int entry = 0; entry < ENTRIES; entry++) begin
+        state[entry] <= ENTRY_FREE;
+        entry_gen[entry] <= '0;
+        retries[entry] <= '0;
+        age[entry] <= '0;
+      end
+      due <= '0;
+      blocked <= '0;
+    end else begin
+      for (int entry = 0; entry < ENTRIES; entry++) begin
+        if (alloc && spare_onehot[entry]) begin
+          state[entry] <= ENTRY_WAIT;
+          entry_gen[entry] <= entry_gen[entry] + 8'd1;
+          retries[entry] <= '0;
+          age[entry] <= '0;
+          due[entry] <= 1'b0;
+          blocked[entry] <= 1'b0;
+        end else begin
+          if (fill_done && fill_entry == ENTRY_WIDTH'(entry)) begin
+            state[entry] <= ENTRY_FILLED;
+          end else if (retire && retire_entry == ENTRY_WIDTH'(entry)) begin
+            state[entry] <= ENTRY_FREE;
+          end else if (candidate_onehot[entry] && send_first) begin
+            state[entry] <= ENTRY_PEND;
+          end else if (candidate_onehot[entry] && fail) begin
+            state[entry] <= ENTRY_FAILED;
+          end
+
+          if (candidate_onehot[entry] && send_again) begin
+            retries[entry] <= retries[entry] + 3'd1;
+          end
+
+          // Hold every age at zero while replay is off, so no entry is left due
+          if ((candidate_onehot[entry] && send) || replay_timeout == 6'd0) begin
+            age[entry] <= '0;
+            due[entry] <= 1'b0;
+          end else if (tick && entry_pend[entry] && !due[entry]) begin
+            age[entry] <= (age[entry] == 6'd63) ? age[entry] : age[entry] + 6'd1;
+            due[entry] <= ({1'b0, age[entry]} + 7'd1 >= {1'b0, replay_timeout});
+          end
+
+          if (retire && entry_line[entry][8:0] == retire_index) begin
+            blocked[entry] <= 1'b0;
+          end else if (candidate_onehot[entry] && block) begin
+            blocked[entry] <= 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+  // Count entries in use
+  always_ff @(posedge core_clk or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      entries_busy <= '0;
+    end else begin
+      entries_busy <= entries_busy + 8'(alloc) - 8'(retire);
+    end
+  end
+
+endmodule

@@ -1,0 +1,80 @@
+// Link transmit
+module gse_link_tx (
+  input  logic        core_clk,
+  input  logic        core_reset_n,
+  input  logic        req_valid,
+  input  logic [7:0]  req_entry,
+  input  logic [7:0]  req_gen,
+  input  logic [31:0] req_line,
+  output logic [31:0] tx_data,
+  output logic        tx_fclk
+);
+
+  logic        request_valid;
+  logic [7:0]  request_entry;
+  logic [7:0]  request_gen;
+  logic [31:0] request_line;
+  logic [55:0] word_body;
+  logic [7:0]  word_check;
+  logic [63:0] word;
+  logic [31:0] launch_high_phase;
+  logic [31:0] launch_low_phase;
+
+  // Register the request near the pins
+  always_ff @(posedge core_clk or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      request_valid <= 1'b0;
+      request_entry <= '0;
+      request_gen <= '0;
+      request_line <= '0;
+    end else begin
+      request_valid <= req_valid;
+      request_entry <= req_valid ? req_entry : 8'd0;
+      request_gen <= req_valid ? req_gen : 8'd0;
+      request_line <= req_valid ? req_line : 32'd0;
+    end
+  end
+
+  // Form the word and its check byte
+  assign word_body = {7'd0, request_line, request_gen, request_entry, request_valid};
+  assign word_check = word_body[7:0] ^ word_body[15:8] ^ word_body[23:16] ^ word_body[31:24]
+                    ^ word_body[39:32] ^ word_body[47:40] ^ word_body[55:48];
+
+  always_ff @(posedge core_clk or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      word <= '0;
+    end else begin
+      word <= {word_check, word_body};
+    end
+  end
+
+  // Launch the low half at the falling edge, ahead of the high phase that
+  // shows it, and the high half at the rising edge, ahead of the low phase.
+  // Both registers follow the cleared word within a cycle of reset.
+  always_ff @(negedge core_clk) begin
+    launch_high_phase <= word[31:0];
+  end
+
+  always_ff @(posedge core_clk) begin
+    launch_low_phase <= word[63:32];
+  end
+
+  // Drive the data pins
+  for (genvar pin = 0; pin < 32; pin++) begin : g_data
+    gse_ddr_out u_ddr_out (
+      .clk             (core_clk),
+      .high_phase_data (launch_high_phase[pin]),
+      .low_phase_data  (launch_low_phase[pin]),
+      .pad             (tx_data[pin])
+    );
+  end
+
+  // Forward the clock through an identical cell, so it matches the data pins
+  gse_ddr_out u_ddr_clock (
+    .clk             (core_clk),
+    .high_phase_data (1'b1),
+    .low_phase_data  (1'b0),
+    .pad             (tx_fclk)
+  );
+
+endmodule

@@ -1,0 +1,150 @@
+// Register port
+module gse_regs (
+  input  logic        core_clk,
+  input  logic        core_reset_n,
+  input  logic        reg_req,
+  input  logic        reg_write,
+  input  logic [7:0]  reg_addr,
+  // Only the REPLAY fields of the write data are used
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [31:0] reg_wdata,
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic        reg_ack,
+  output logic [31:0] reg_rdata,
+  input  logic        ev_hit,
+  input  logic        ev_alloc,
+  input  logic        ev_join,
+  input  logic        ev_request,
+  input  logic        ev_replay,
+  input  logic        ev_fill,
+  input  logic [2:0]  ev_drops,
+  input  logic        ev_fail,
+  input  logic        init_busy,
+  input  logic [7:0]  entries_busy,
+  input  logic [7:0]  waiters_free,
+  output logic [5:0]  replay_timeout,
+  output logic [2:0]  retry_limit
+);
+
+  localparam logic [7:0] ADDRESS_ID = 8'h00;
+  localparam logic [7:0] ADDRESS_REPLAY = 8'h04;
+  localparam logic [7:0] ADDRESS_STATUS = 8'h08;
+  localparam logic [7:0] ADDRESS_HITS = 8'h10;
+  localparam logic [7:0] ADDRESS_ALLOCS = 8'h14;
+  localparam logic [7:0] ADDRESS_JOINS = 8'h18;
+  localparam logic [7:0] ADDRESS_REQUESTS = 8'h1C;
+  localparam logic [7:0] ADDRESS_REPLAYS = 8'h20;
+  localparam logic [7:0] ADDRESS_FILLS = 8'h24;
+  localparam logic [7:0] ADDRESS_DROPS = 8'h28;
+  localparam logic [7:0] ADDRESS_FAILS = 8'h2C;
+  localparam logic [31:0] ID_VALUE = 32'h47534501;
+  localparam int COUNTERS = 8;
+
+  logic        take;
+  logic        busy;
+  logic        request_write;
+  logic [7:0]  request_address;
+  logic [5:0]  request_timeout;
+  logic [2:0]  request_retry;
+  logic        write_strobe;
+  logic [31:0] read_value;
+  logic [7:0]  counter_address [COUNTERS];
+  logic [31:0] counter_step [COUNTERS];
+  logic [31:0] counter [COUNTERS];
+
+  // Take a request while no access is in progress
+  assign take = reg_req & ~reg_ack & ~busy;
+
+  always_ff @(posedge core_clk or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      busy <= 1'b0;
+      request_write <= 1'b0;
+      request_address <= '0;
+      request_timeout <= '0;
+      request_retry <= '0;
+    end else begin
+      busy <= take;
+      if (take) begin
+        request_write <= reg_write;
+        request_address <= reg_addr;
+        request_timeout <= reg_wdata[5:0];
+        request_retry <= reg_wdata[10:8];
+      end
+    end
+  end
+
+  assign write_strobe = busy & request_write;
+
+  // Map the counters
+  assign counter_address[0] = ADDRESS_HITS;
+  assign counter_address[1] = ADDRESS_ALLOCS;
+  assign counter_address[2] = ADDRESS_JOINS;
+  assign counter_address[3] = ADDRESS_REQUESTS;
+  assign counter_address[4] = ADDRESS_REPLAYS;
+  assign counter_address[5] = ADDRESS_FILLS;
+  assign counter_address[6] = ADDRESS_DROPS;
+  assign counter_address[7] = ADDRESS_FAILS;
+
+  assign counter_step[0] = {31'd0, ev_hit};
+  assign counter_step[1] = {31'd0, ev_alloc};
+  assign counter_step[2] = {31'd0, ev_join};
+  assign counter_step[3] = {31'd0, ev_request};
+  assign counter_step[4] = {31'd0, ev_replay};
+  assign counter_step[5] = {31'd0, ev_fill};
+  assign counter_step[6] = {29'd0, ev_drops};
+  assign counter_step[7] = {31'd0, ev_fail};
+
+  // Count events. A write clears the counter, and an event in the same cycle
+  // is counted after the clear.
+  for (genvar index = 0; index < COUNTERS; index++) begin : g_counter
+    always_ff @(posedge core_clk or negedge core_reset_n) begin
+      if (!core_reset_n) begin
+        counter[index] <= '0;
+      end else if (write_strobe && request_address == counter_address[index]) begin
+        counter[index] <= counter_step[index];
+      end else begin
+        counter[index] <= counter[index] + counter_step[index];
+      end
+    end
+  end
+
+  // Hold the replay settings
+  always_ff @(posedge core_clk or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      replay_timeout <= 6'h10;
+      retry_limit <= 3'd3;
+    end else if (write_strobe && request_address == ADDRESS_REPLAY) begin
+      replay_timeout <= request_timeout;
+      retry_limit <= request_retry;
+    end
+  end
+
+  // Select the read data
+  always_comb begin
+    read_value = 32'd0;
+    case (request_address)
+      ADDRESS_ID: read_value = ID_VALUE;
+      ADDRESS_REPLAY: read_value = {21'd0, retry_limit, 2'd0, replay_timeout};
+      ADDRESS_STATUS: read_value = {8'd0, waiters_free, entries_busy, 7'd0, init_busy};
+      default: begin
+        for (int index = 0; index < COUNTERS; index++) begin
+          if (request_address == counter_address[index]) begin
+            read_value = counter[index];
+          end
+        end
+      end
+    endcase
+  end
+
+  // Acknowledge one cycle after the request is taken
+  always_ff @(posedge core_clk or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      reg_ack <= 1'b0;
+      reg_rdata <= '0;
+    end else begin
+      reg_ack <= busy;
+      reg_rdata <= (busy & ~request_write) ? read_value : 32'd0;
+    end
+  end
+
+endmodule

@@ -1,0 +1,213 @@
+// Line release and waiter chain walk
+module gse_release
+  import gse_pkg::*;
+#(
+  parameter int ENTRIES = 40
+) (
+  input  logic                                  core_clk,
+  input  logic                                  core_reset_n,
+
+  // Ready queue pushes
+  input  logic                                  fill_done,
+  input  logic [ENTRY_WIDTH-1:0]                fill_entry,
+  input  logic                                  fail_valid,
+  input  logic [ENTRY_WIDTH-1:0]                fail_entry,
+  output logic                                  fail_taken,
+
+  // Entry table
+  input  logic [ENTRIES-1:0][31:0]              entry_line,
+  input  logic [ENTRIES-1:0]                    entry_bank,
+  input  logic [ENTRIES-1:0][SLOT_WIDTH-1:0]    entry_head,
+  input  logic [ENTRIES-1:0][7:0]               entry_count,
+  input  logic [ENTRIES-1:0]                    entry_failed,
+
+  // Line read
+  output logic                                  line_request,
+  output logic                                  line_bank,
+  output logic [7:0]                            line_set,
+  input  logic                                  line_grant,
+  input  logic [511:0]                          data_word0,
+  input  logic [511:0]                          data_word1,
+
+  // Walk conditions
+  input  logic                                  hit_read,
+  input  logic                                  egress_room,
+
+  // Waiter reads and returned slots
+  output logic                                  waiter_read,
+  output logic [SLOT_WIDTH-1:0]                 waiter_address,
+  input  logic [WORD_BITS-1:0]                  waiter_data,
+  output logic                                  slot_give,
+  output logic [SLOT_WIDTH-1:0]                 slot_given,
+
+  // Retire
+  output logic                                  retire,
+  output logic [ENTRY_WIDTH-1:0]                retire_entry,
+  output logic [8:0]                            retire_index,
+
+  // Tuples to egress
+  output logic                                  walker_active,
+  output logic                                  push_valid,
+  output logic [511:0]                          push_line,
+  output logic [ROWTAG_WIDTH-1:0]               push_rowtag,
+  output logic [BATCH_WIDTH-1:0]                push_batch,
+  output logic                                  push_error,
+
+  output logic                                  ev_fail
+);
+
+  // Ready queue
+  logic [ENTRY_WIDTH-1:0] queue [ENTRIES];
+  logic [ENTRY_WIDTH-1:0] queue_write;
+  logic [ENTRY_WIDTH-1:0] queue_read;
+  logic [ENTRY_WIDTH:0]   queue_count;
+  logic                   queue_push;
+  logic [ENTRY_WIDTH-1:0] queue_push_entry;
+  logic                   queue_pop;
+  logic [ENTRY_WIDTH-1:0] queue_head;
+
+  // Next-line stage
+  logic                   next_valid;
+  logic [ENTRY_WIDTH-1:0] next_entry;
+  logic [SLOT_WIDTH-1:0]  next_head;
+  logic [7:0]             next_count;
+  logic [8:0]             next_index;
+  logic                   next_bank;
+  logic                   next_failed;
+  logic                   next_load;
+  logic                   start;
+
+  // Walker
+  logic [7:0]             walk_count;
+  logic                   walk_first;
+  logic [SLOT_WIDTH-1:0]  walk_head;
+  logic [SLOT_WIDTH-1:0]  walk_next;
+  logic                   walk_error;
+  logic                   walk_free_next;
+  logic                   read_error;
+  logic                   line_load;
+  logic                   line_zero;
+  logic                   line_load_bank;
+  logic [511:0]           line_register;
+  logic [SLOT_WIDTH-1:0]  word_next;
+
+  // Push the filled entry first and a failed entry when the fill is idle
+  assign queue_push = fill_done | fail_valid;
+  assign queue_push_entry = fill_done ? fill_entry : fail_entry;
+  assign fail_taken = fail_valid & ~fill_done;
+  assign queue_head = queue[queue_read];
+
+  always_ff @(posedge core_clk) begin
+    if (queue_push) begin
+      queue[queue_write] <= queue_push_entry;
+    end
+  end
+
+  always_ff @(posedge core_clk or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      queue_write <= '0;
+      queue_read <= '0;
+      queue_count <= '0;
+    end else begin
+      if (queue_push) begin
+        queue_write <= (queue_write == ENTRY_WIDTH'(ENTRIES - 1)) ? '0 : queue_write + 1'b1;
+      end
+      if (queue_pop) begin
+        queue_read <= (queue_read == ENTRY_WIDTH'(ENTRIES - 1)) ? '0 : queue_read + 1'b1;
+      end
+      queue_count <= queue_count + (ENTRY_WIDTH + 1)'(queue_push) - (ENTRY_WIDTH + 1)'(queue_pop);
+    end
+  end
+
+  // Start a line when the walker is free next cycle
+  assign walk_free_next = (walk_count == 8'd0) | ((walk_count == 8'd1) & waiter_read);
+  assign line_request = next_valid & ~next_failed & walk_free_next;
+  assign line_bank = next_bank;
+  assign line_set = next_index[8:1];
+  assign start = (line_request & line_grant) | (next_valid & next_failed & walk_free_next);
+
+  // Retire the entry as its line is read
+  assign retire = start;
+  assign retire_entry = next_entry;
+  assign retire_index = next_index;
+
+  // Read the entry fields as the queue is popped
+  assign next_load = ~next_valid | start;
+  assign queue_pop = next_load & (queue_count != '0);
+
+  always_ff @(posedge core_clk or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      next_valid <= 1'b0;
+    end else if (next_load) begin
+      next_valid <= (queue_count != '0);
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (next_load) begin
+      next_entry <= queue_head;
+      next_head <= entry_head[queue_head];
+      next_count <= entry_count[queue_head];
+      next_index <= entry_line[queue_head][8:0];
+      next_bank <= entry_bank[queue_head];
+      next_failed <= entry_failed[queue_head];
+    end
+  end
+
+  // Walk one waiter a cycle, never beside a hit read
+  assign waiter_read = (walk_count != 8'd0) & ~hit_read & egress_room;
+  assign walker_active = (walk_count != 8'd0);
+  assign word_next = waiter_data[WORD_NEXT +: SLOT_WIDTH];
+  assign waiter_address = walk_first ? walk_head : (push_valid ? word_next : walk_next);
+
+  always_ff @(posedge core_clk or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      walk_count <= '0;
+      walk_first <= 1'b0;
+      push_valid <= 1'b0;
+      line_load <= 1'b0;
+      ev_fail <= 1'b0;
+    end else begin
+      if (start) begin
+        walk_count <= next_count;
+      end else begin
+        walk_count <= walk_count - 8'(waiter_read);
+      end
+      walk_first <= start | (walk_first & ~waiter_read);
+      push_valid <= waiter_read;
+      line_load <= start;
+      ev_fail <= start & next_failed;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (start) begin
+      walk_head <= next_head;
+      walk_error <= next_failed;
+      line_zero <= next_failed;
+      line_load_bank <= next_bank;
+    end
+    if (push_valid) begin
+      walk_next <= word_next;
+    end
+    if (waiter_read) begin
+      slot_given <= waiter_address;
+      read_error <= walk_error;
+    end
+  end
+
+  // Load the line register one edge after the read
+  always_ff @(posedge core_clk) begin
+    if (line_load) begin
+      line_register <= line_zero ? '0 : (line_load_bank ? data_word1 : data_word0);
+    end
+  end
+
+  // Form the tuple from the line and the waiter word
+  assign slot_give = push_valid;
+  assign push_line = line_register;
+  assign push_rowtag = waiter_data[WORD_ROWTAG +: ROWTAG_WIDTH];
+  assign push_batch = waiter_data[WORD_BATCH +: BATCH_WIDTH];
+  assign push_error = read_error;
+
+endmodule

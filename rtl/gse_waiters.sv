@@ -1,0 +1,104 @@
+// Waiter chain storage and free list
+module gse_waiters
+  import gse_pkg::*;
+(
+  input  logic                  core_clk,
+  input  logic                  core_reset_n,
+  input  logic                  scan_mode,
+
+  // Prefetched free slot
+  output logic                  spare_valid,
+  output logic [SLOT_WIDTH-1:0] spare_slot,
+
+  // Waiter word written by a join or an allocation
+  input  logic                  take,
+  input  logic [WORD_BITS-1:0]  word,
+
+  // Chain walk
+  input  logic                  read,
+  input  logic [SLOT_WIDTH-1:0] read_address,
+  output logic [WORD_BITS-1:0]  read_data,
+
+  // Slot given back after its tuple is pushed
+  input  logic                  give,
+  input  logic [SLOT_WIDTH-1:0] given_slot,
+
+  output logic [7:0]            free_count
+);
+
+  logic [WAITERS-1:0]    free_slots;
+  logic [WAITERS-1:0]    given_onehot;
+  logic [WAITERS-1:0]    first_free;
+  logic                  spare_load;
+  logic                  write_valid;
+  logic [SLOT_WIDTH-1:0] write_address;
+  logic [WORD_BITS-1:0]  write_word;
+  logic [63:0]           macro_data;
+
+  // Decode the returned slot
+  always_comb begin
+    given_onehot = '0;
+    given_onehot[given_slot] = give;
+  end
+
+  // Find the next free slot from registered state only
+  assign first_free = lowest_one(free_slots);
+  assign spare_load = take | ~spare_valid;
+
+  // Track free slots other than the spare
+  always_ff @(posedge core_clk or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      free_slots <= '1;
+    end else begin
+      free_slots <= (free_slots & ~(first_free & {WAITERS{spare_load}})) | given_onehot;
+    end
+  end
+
+  always_ff @(posedge core_clk or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      free_count <= 8'(WAITERS);
+    end else begin
+      free_count <= free_count + 8'(give) - 8'(take);
+    end
+  end
+
+  // Refill the spare when it is taken or empty
+  always_ff @(posedge core_clk or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      spare_valid <= 1'b0;
+      spare_slot <= '0;
+    end else if (spare_load) begin
+      spare_valid <= |free_slots;
+      spare_slot <= encode_one(first_free);
+    end
+  end
+
+  // Register the waiter write, one edge after the decision
+  always_ff @(posedge core_clk or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      write_valid <= 1'b0;
+    end else begin
+      write_valid <= take;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    write_address <= spare_slot;
+    write_word <= word;
+  end
+
+  gse_rf_waiter u_waiter (
+    .core_clk      (core_clk),
+    .scan_mode     (scan_mode),
+    .write         (write_valid),
+    .write_address (write_address),
+    .write_data    ({{(64 - WORD_BITS){1'b0}}, write_word}),
+    .read          (read),
+    .read_address  (read_address),
+    .read_data     (macro_data)
+  );
+
+  // Use the low bits of the word, the rest are written as zero
+  assign read_data = macro_data[WORD_BITS-1:0];
+
+endmodule
