@@ -1,0 +1,223 @@
+==========================
+Pianola-GSE design review
+==========================
+
+The plan was reviewed against the requirements before design work began, by
+working concrete cases through it and recomputing its budgets. Each finding
+below gives the failing case, its severity, the fix now in the Pianola-GSE
+specification, and the testbench run (``+test=NAME``) or other run that covers
+it. No requirement was eased. The status column is filled in from the run
+records.
+
+First review
+============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 28 18 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - R1
+     - A one-bit generation that toggles per send aliases. With a 128-cycle
+       timer and a 192-cycle answer, the answer to an early send of line A
+       arrives after entry 5 has failed, been released and been allocated to
+       line B, matches the toggled bit, and writes A's data under B's tag and
+       waiters. A core reset also restarts generations while old answers are
+       still on the link.
+     - serious
+     - An 8-bit generation per entry advances at each allocation, and any
+       send of the current allocation may fill it. Frames are dropped during
+       the 256-cycle tag sweep, and the chiplet answers within 240 cycles or
+       not at all.
+     - ``+test=errors``, ``+test=reset_core``, link message model
+       (``make model``)
+     - not yet run
+   * - R2
+     - The tag valid bits sit in macros that no reset clears. The first
+       lookups after reset read unknown tags, so the hit decision and
+       ``tup_tvalid`` go unknown, and after scan shift random tag words give
+       false hits.
+     - serious
+     - After a core reset a sweep writes tag word 0 to all 256 addresses of
+       both tag macros with ``idx_tready`` low. The macro wrappers block chip
+       enable and write enable while ``scan_mode`` is 1.
+     - four-state reset simulation, ``+test=reset_core`` (index in the first
+       cycle ``idx_tready`` is high), netlist bench run from a random start
+       state
+     - not yet run
+   * - R3
+     - A frame signal that is high on every beat of a frame never falls when
+       frames follow without a gap. A lane released from reset in the middle
+       of a frame counts 18 beats from the wrong place, every CRC fails, and
+       at full load the link never idles to realign.
+     - serious
+     - ``rx_frameN`` marks the header beat only, and a lane leaving reset
+       ignores beats until the next header.
+     - ``+test=reset_lane`` (release in each beat of a frame, back-to-back
+       frames)
+     - not yet run
+   * - R4
+     - With the pass-through flops under ``core_rst_n``, a core reset during
+       tile traffic forces ``pt_out`` asynchronously inside the neighbour's
+       560 ps budget and loses the tile's results.
+     - serious
+     - The pass-through flops have no reset and keep their two-cycle latency
+       through every reset.
+     - ``+test=reset_core`` (every word checked two cycles later)
+     - not yet run
+   * - R5
+     - Reset synchronizers on a scan chain drive the clear pins of many
+       registers, so a 0 shifted through them wipes the other chains during
+       shift.
+     - serious
+     - In ``shift`` each synchronizer passes its reset pin through, the shift
+       constraints hold the resets inactive, and the synchronizer flops are
+       left off the chains.
+     - scan shift simulation through every chain on the final netlist
+     - not yet run
+   * - R6
+     - A hit on line Y is decided in the cycle in which the fill of line X,
+       on the same bank and set, writes. The hit reads the set one cycle
+       later and returns X's data under Y's row tag.
+     - serious
+     - A fill writes only when no stage-3 read of its bank is in progress,
+       stage 2 waits in the cycle in which a fill writes its bank, and a
+       waiting lookup takes the fill's tag through the hold register.
+     - ``+test=hazards`` (hit and fill on one set in each relative cycle),
+       pipeline model (``make model``)
+     - not yet run
+   * - R7
+     - Entry E fills in the cycle in which lookup L of the same line compares
+       and sees E pending. L joins one cycle later, after release has taken
+       E's head, so its waiter is never released, its slot leaks, its batch
+       never completes and ingress finally stops.
+     - serious
+     - Stage 2 reads the entry states live, so L finds E FILLED and hits. A
+       waiting lookup keeps its corrected match vector and decides again
+       every cycle, and no join is possible once an entry is FILLED.
+     - ``+test=hazards`` (join in each cycle around a fill, also stalled for
+       a waiter slot), pipeline model
+     - not yet run
+   * - R8
+     - With uniformly random misses about 28 entries own 5.5% of the sets,
+       and a lookup that found its set owned stalled the pipeline for about
+       25 cycles. Misses ran at about 2.14 cycles per line against 1.8.
+     - serious
+     - A miss to an owned set allocates a set-waiting entry, which sends its
+       request when the owner retires, and the lookups behind it go on.
+     - ``+test=workload`` (``miss_cycles_per_line`` on random lines),
+       ``+test=hazards`` (several lines on one set)
+     - not yet run
+   * - R9
+     - Indices with stride 2 put every line in bank 0, whose single-port
+       macros then need two operations per line, so misses run at one line
+       per 2.0 cycles.
+     - serious
+     - The bank is the parity of index bits 8:0, so strides spread over both
+       banks. A stream confined to one bank still runs at one line per 2.0
+       cycles, and the specification states it.
+     - ``+test=workload`` (strided phase)
+     - not yet run
+   * - R10
+     - The entry lifetime inside the block was counted as 18 cycles. Stage by
+       stage it is longer, so 28 entries give at best one line per 1.96
+       cycles.
+     - serious
+     - The lifetime is recounted stage by stage (about 27 cycles inside the
+       block, 29 at full rate, plus the chiplet's 32), and ``ENTRIES`` is 40
+       within a legal range of 36 to 48.
+     - ``+test=workload`` (``miss_cycles_per_line``, chiplet model answering
+       in 32 cycles)
+     - not yet run
+   * - R11
+     - Only four batches could be open. With TLAST on every index, hits ran
+       at four tuples per six cycles and misses at one line per 14 cycles.
+     - serious
+     - Batch numbers run from 0 to 63 (``tup_tuser[21:16]``), which covers
+       the hit latency and the miss lifetime with one index per batch.
+     - ``+test=workload`` (TLAST on every index, hits and misses),
+       ``+test=batches``
+     - not yet run
+   * - R12
+     - The elastic-buffer read capacity was given as 73.6 bits per ns, but two
+       bits of each 46-bit word carry parity results. It is 70.4 against 66
+       written.
+     - minor
+     - Figure corrected, and the 6.7% margin stated as the bound on the
+       frequency offset between a receive clock and ``core_clk``.
+     - ``+test=clock_offset`` (each receive clock 1% fast)
+     - not yet run
+
+Second review
+=============
+
+The revised plan was reviewed again in the same way. Each case is fixed in the
+specification by the rule named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 28 18 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - S1
+     - An entry released with an error was treated as filled. A lookup that
+       matched it was decided as a good hit and returned another line's data
+       from the set.
+     - serious
+     - Fixed by the FAILED state (specification, Coalescer, Entry states). A
+       FAILED entry keeps its set, matches no lookup and accepts no frame, so
+       a lookup of its line allocates a new set-waiting entry.
+     - ``+test=errors`` (lookup of a line while its failed entry is being
+       released), link message model
+     - not yet run
+   * - S2
+     - A stream of hits on the old line of a set could hold off a fill
+       without limit, so the lane's next frames were lost and good reads
+       ended as errors after the retries.
+     - serious
+     - Fixed by the port rules (specification, Coalescer, Line-buffer ports).
+       A waiting fill holds stage-2 lookups of its bank, stage 3 never stalls
+       because egress space is reserved at the decision, and a waiting stage
+       2 takes the fill's new tag by bypass.
+     - ``+test=hazards`` (fill against a stream of hits on the old line),
+       pipeline model
+     - not yet run
+   * - S3
+     - Asynchronous assertion of a lane reset on the core side of the lane
+       corrupted core-side logic that was still running on ``core_clk``.
+     - serious
+     - Fixed by the lane reset rule (specification, Clocks, modes and
+       resets). The core side takes ``rx_rst_nN`` through a 2-stage
+       synchronizer for assertion and release and uses it as a synchronous
+       reset.
+     - ``+test=reset_lane``, clock-domain crossing check of sign-off
+     - not yet run
+   * - S4
+     - A batch number could be taken again while its earlier batch was still
+       open, so the two uses shared one count and TLAST came too early.
+     - serious
+     - Fixed by the ingress rule (specification, Batches). Ingress stops
+       whenever the number the next batch would take is still open.
+     - ``+test=batches`` (number reuse while an earlier batch is open)
+     - not yet run
+   * - S5
+     - Set ownership decided at allocation missed entries whose requests were
+       not sent yet, and a retirement one cycle earlier, so two entries could
+       own one set.
+     - serious
+     - Fixed by the request-select check (specification, Coalescer, Set
+       ownership). Ownership is checked at selection from current state,
+       and a retirement clears the blocked flags of its set.
+     - ``+test=hazards`` (set ownership with unsent requests), pipeline
+       model
+     - not yet run

@@ -1,0 +1,985 @@
+=========================
+Pianola-GSE specification
+=========================
+
+Pianola-GSE is the feature gather engine beside one die-to-die port of the graph
+neural network accelerator. The tensor tile sends it 32-bit line indices with a
+16-bit row tag. The engine looks each 64-byte line up in a 512-line direct-mapped
+line buffer and returns the line with its row tag as a 512-bit tuple. A line that
+is not in the buffer is read from the feature-memory chiplet over the link, and
+misses to one line are coalesced, so a line is read once however many rows wait
+for it. Tuples leave in any order. Hits give one tuple per cycle and misses one
+line per 1.8 cycles, which is the link rate.
+
+The block is one flat level, ``pianola_gse``, in ASAP7 at an 800 MHz core clock,
+with about 50,000 placed cells and 19 macros. The ports, register map and link
+formats are specified in the Pianola-GSE interface document. This document is
+the plan the RTL, the testbench and the layout are built from.
+
+Parameters
+==========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 64
+
+   * - Name
+     - Value
+     - Meaning
+   * - ``ENTRIES``
+     - 40
+     - Miss-status entries, a parameter of the top, legal 36 to 48 (planned
+       until the first synthesis, see `Entry count`_)
+   * - entry number
+     - 6 bits
+     - Carried in 8-bit fields on the link
+   * - ``WAITERS``
+     - 128
+     - Waiter slots, fixed by the 128x64 macro, slot number 7 bits
+   * - ingress FIFO
+     - 16
+     - Indices, in flops
+   * - egress queue
+     - 4
+     - Tuples, the output register and three behind it
+   * - batch numbers
+     - 0 to 63
+     - Carried in ``tup_tuser[21:16]``
+   * - generation
+     - 8 bits
+     - Per entry, advanced at every allocation
+
+Units and data flow
+===================
+
+Each unit is one module in its own file. Wrappers hide every macro, clock mux,
+DDR output cell and synchronizer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 20 62
+
+   * - Unit
+     - Module
+     - Function
+   * - Ingress
+     - ``gse_ingress``
+     - AXI4-Stream slave, 16-entry FIFO, batch numbering
+   * - Lookup
+     - ``gse_lookup``
+     - Stages 1 and 2: tag read, line compare, hit, join, allocate or wait
+   * - Coalescer
+     - ``gse_coalescer``
+     - Entry table, replay timer, request select
+   * - Line buffer
+     - ``gse_linebuf``
+     - Two banks of tag and data macros, port arbitration, tag sweep
+   * - Waiters
+     - ``gse_waiters``
+     - Waiter chains in the 128x64 macro, free slots
+   * - Release
+     - ``gse_release``
+     - Ready queue, line read, chain walk
+   * - Egress
+     - ``gse_egress``
+     - Tuple queue, batch accounting, TLAST, AXI4-Stream master
+   * - Link transmit
+     - ``gse_link_tx``
+     - Request word, DDR output, forwarded ``tx_fclk``
+   * - Receive lane (4)
+     - ``gse_rx_lane``
+     - DDR capture, parity, packing, elastic buffer, unpacking
+   * - Frame unit (4)
+     - ``gse_rx_frame``
+     - Frame assembly, CRC check, hand-off register
+   * - Fill
+     - ``gse_fill``
+     - Lane arbitration, entry and generation check, tag and data write
+   * - Pass-through
+     - ``gse_passthrough``
+     - 512-bit bus, two flop stages on ``core_clk``, no reset
+   * - Registers
+     - ``gse_regs``
+     - Register port, replay control, status, event counters
+
+Data flows from the south edge, where the link pins are, to the north edge,
+where the tile's index and tuple ports are. An index enters ingress, is looked
+up, and leaves either as a hit straight from the data macros or as a waiter that
+release sends out once the line has arrived.
+
+Hit path
+========
+
+Cycle *k* ends at edge E\ *k*. The index handshake is sampled at E0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 76
+
+   * - Cycle
+     - Stage
+     - Work
+   * - 0
+     - ingress
+     - ``idx_tvalid`` and ``idx_tready`` are high, and the index is written
+       into the FIFO at E0.
+   * - 1
+     - stage 1
+     - The FIFO head addresses the tag macro of its bank, which is read at E1.
+       The line is compared with the line of every entry, and the match vector
+       is registered at E1.
+   * - 2
+     - stage 2
+     - The tag word is compared and the lookup is decided. A hit reserves an
+       egress slot at E2.
+   * - 3
+     - stage 3
+     - The four data macros of the bank are read at E3.
+   * - 4
+     - egress
+     - The macro outputs are pushed into the egress queue at E4.
+   * - 5
+     - output
+     - ``tup_tvalid`` is high.
+
+The hit latency without contention is therefore 5 cycles, against the limit of
+7. Two cycles are left for stages that timing closure may add.
+
+Miss path
+=========
+
+A miss allocates an entry in stage 2 and writes its first waiter. The request
+select sends the entry's request, link transmit puts it on the pins, and the
+chiplet answers on any of the four lanes. The lane captures the frame, the frame
+unit checks it, and the fill writes tag and data in one cycle. The entry then
+joins the ready queue, and release reads the line once and walks the entry's
+waiter chain, one tuple a cycle. The stage-by-stage timing is counted in
+`Entry count`_.
+
+Line address
+============
+
+The 32-bit line index *L* is split as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 25 55
+
+   * - Field
+     - Bits
+     - Use
+   * - set
+     - ``L[8:1]``
+     - Address in the tag macro and in the data macros
+   * - bank
+     - ``^L[8:0]``
+     - Parity of the low nine bits, selects bank 0 or 1
+   * - tag
+     - ``L[31:9]``
+     - Stored in the tag word
+
+Because the bank is the parity of ``L[8:0]`` and the set holds ``L[8:1]``, a
+(bank, set) pair stands for exactly one value of ``L[8:0]``, and ``L[0]`` equals
+bank XOR ``^set``. A tag compare on ``L[31:9]`` is therefore a compare of the
+whole index. Strided gathers spread over both banks. With stride 2, for example,
+the bank follows the parity of the set and alternates in most steps. A stride
+of 512 keeps one (bank, set) and serializes on it (see `Set ownership`_).
+
+The tag word at address set of the bank's 256x32 tag macro holds the valid bit
+in bit 23, the tag in bits 22:0, and zero in bits 31:24. Bank *b* has four
+256x128 data macros. Macro *q* (0 to 3) holds line bits ``[128q+127:128q]`` at
+address set.
+
+Coalescer
+=========
+
+Entry states
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 46 20 20
+
+   * - State
+     - Meaning
+     - Owns its set
+     - Matches a lookup
+   * - FREE
+     - Not in use
+     - no
+     - no
+   * - WAIT
+     - Allocated, request not sent yet
+     - no
+     - yes (join)
+   * - PEND
+     - Request sent, fill awaited
+     - yes
+     - yes (join)
+   * - FILLED
+     - Line written, release awaited
+     - yes
+     - yes (hit)
+   * - FAILED
+     - Retries exhausted, release with error awaited
+     - yes
+     - no
+
+An entry holds its state, ``line[31:0]``, ``gen[7:0]``, ``head[6:0]`` (the
+newest waiter slot), ``count[7:0]`` (waiters in its chain), ``retries[2:0]``,
+``age[5:0]``, ``due`` and ``blocked``. A WAIT entry whose (bank, set) is owned
+by another entry is called set-waiting. At most one entry owns a (bank, set),
+and at most one entry in WAIT, PEND or FILLED holds a given line.
+
+Stage-2 decision
+----------------
+
+A lookup of line *a* in bank *b*, set *s* and tag *t* decides on three inputs:
+
+* the tag word, taken from the tag macro output in the first stage-2 cycle and
+  from the stage-2 tag hold register in later cycles,
+* the match vector *m*, the raw compare of *a* with the line field of every
+  entry, registered in stage 1 and corrected by the newest-allocation bypass,
+* the entry states, read live in the cycle of the decision.
+
+The compare in stage 1 sees every entry written before that cycle. The entry
+*n* allocated at the edge that ends stage 1 may have been FREE with another
+line during the compare, so its bit is replaced by a fresh compare::
+
+   m_eff = (m & ~onehot(n)) | (onehot(n) & (line[n] == a))
+
+While stage 2 waits, it keeps ``m_eff`` in its register. This stays exact
+because only stage 2 allocates. An entry that retires while the lookup waits
+becomes FREE, and a FREE bit in ``m_eff`` has no effect.
+
+``tag_hit`` is ``valid && tag == t``. The decision is taken in this order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 16 58
+
+   * - Condition
+     - Outcome
+     - Needs, else the lookup waits
+   * - ``m_eff`` selects an entry in WAIT or PEND
+     - JOIN
+     - a free waiter slot
+   * - else ``m_eff`` selects a FILLED entry, or ``tag_hit``
+     - HIT
+     - a free egress slot and no active chain walk
+   * - else
+     - ALLOC
+     - a free entry and a free waiter slot
+
+In every case stage 2 also waits while a fill or a release line read of bank *b*
+is waiting for the data port, and in the cycle in which a fill writes bank *b*.
+A FAILED entry never matches, so a lookup of its line allocates a new entry,
+which is set-waiting because the FAILED entry still owns the set.
+
+A JOIN writes the waiter word {row tag, batch, next = the entry's head}, sets
+the entry's head to the new slot and increments its count. An ALLOC sets the
+entry to {WAIT, line *a*, gen + 1, head = slot, count = 1, retries = 0, age = 0,
+blocked = 0} and writes the waiter word {row tag, batch, next = 0}. The waiter
+word is written into the macro one edge after the decision. The free entry and
+the free waiter slot are prefetched from registered state, so that no path runs
+from the decision into a priority encoder.
+
+Line-buffer ports
+-----------------
+
+Each bank has one tag port and one data port, both single-port macros.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Port
+     - Users, highest priority first
+   * - tag, bank *b*
+     - reset sweep, fill write, stage-1 read
+   * - data, bank *b*
+     - stage-3 hit read, fill write, release line read
+
+The tag macro reads every cycle at the stage-1 address. Stage 1 advances only if
+its bank's tag port is not taken, and the result is used only if it advanced.
+
+A fill writes the tag word {valid = 1, tag} and all four data macros of its bank
+at one edge, and only when no stage-3 read of that bank is in progress. While a
+fill or a release read waits for the data port, stage 2 does not advance lookups
+of that bank, so stage 3 is free of the bank one cycle later. The fill therefore
+waits at most one cycle for the port. Stage 3 itself never stalls, because a hit
+reserves its egress slot when it is decided.
+
+The stage-2 tag hold register loads the macro output at the end of the first
+stage-2 cycle. While stage 2 waits, a fill of the same bank and set also writes
+its new tag word into the hold register, so the waiting lookup decides on the
+current tag. When both load the register at one edge, the fill's word wins. Together with the live state read, this covers every relative
+timing of a lookup and a fill.
+
+* A lookup of the filled line that waits through the fill finds the entry
+  FILLED and hits.
+* A lookup of another line on the same set decides on the new tag, so it misses
+  and allocates.
+* A hit on the old line that was decided before the fill reads the old data in
+  stage 3, because the fill cannot write while that read is in progress.
+
+Set ownership
+-------------
+
+Ownership is checked when a request is selected, from the current state.
+
+1. Each cycle a round robin picks one candidate among the entries in WAIT with
+   ``blocked`` clear and the entries in PEND with ``due`` set, leaving out the
+   candidate already registered. The candidate is registered.
+2. In the next cycle the candidate is checked.
+
+   * WAIT: if another entry of the same bank and set is in PEND, FILLED or
+     FAILED, ``blocked`` is set, unless an entry of that bank and set retires
+     in the same cycle. Otherwise the request is sent, the state becomes PEND
+     and age is cleared.
+   * PEND with ``due`` set: see `Errors and replay`_.
+   * Anything else, for example an entry filled meanwhile: no action. A fill
+     of the candidate in the check cycle wins over its replay or failure.
+
+3. When an entry of bank *b* and set *s* retires, ``blocked`` is cleared on
+   every entry of (*b*, *s*).
+
+At most one request per cycle goes to link transmit. A set-waiting entry does
+not hold up the lookups behind it, so random misses keep the pipeline moving.
+Lines that share one (bank, set) are fetched one after the other, each after
+the previous owner retires.
+
+Waiter chains
+=============
+
+Waiter chains are last in, first out. A waiter word holds the row tag in bits
+15:0, the batch number in bits 21:16 and the next slot in bits 28:22, and the
+remaining bits are zero. A join is a single macro write, and the walk follows
+the next field from the head for ``count`` words. The next field of the oldest
+waiter is not used. Release order within one line is newest first, but the
+interface makes no promise about it.
+
+The waiter macro is used with one write port and one read port, both on
+``core_clk``. A waiter word is written one edge after its decision, and the
+earliest read of it is two edges later, so a read never meets a write of the
+same word.
+
+Release and egress
+==================
+
+A fill pushes its entry into the ready queue, a FIFO of ``ENTRIES`` entry
+numbers with one push per cycle. A failed entry is pushed in the first cycle in
+which the fill does not push. The release then runs as follows.
+
+1. The next-line stage pops the queue and reads the entry's head, count, bank,
+   set and whether it failed.
+2. The line read is requested on the data port of the bank when the walker will
+   be free in the next cycle, that is, when it is idle or is issuing its last
+   waiter read now. In the cycle the read is granted (at once for a FAILED
+   entry, which needs no read), the walker takes head, count and the error
+   flag, and the entry retires. It becomes FREE at that edge and clears
+   ``blocked`` on its set.
+3. The line register loads the macro outputs at the next edge. For a FAILED
+   entry it loads zero and every tuple carries the error bit.
+4. The walker reads one waiter word per cycle, at the head and then at the next
+   field of the word just read. It reads only if no stage-3 hit read is in
+   progress in that cycle and an egress slot is free, and it reserves that slot.
+   The word returns in the next cycle and the tuple {line register, row tag,
+   batch, error} is pushed at that edge. The slot returns to the free list.
+
+While the walker has waiters left to read, stage-2 hits do not advance. A hit
+and a waiter read never push in the same cycle, so the egress queue takes one
+push per cycle. Consecutive lines are walked without a gap, because the next
+line's read is granted in the cycle of the last waiter read.
+
+The egress queue holds four tuples, and its head is the output register that
+drives ``tup_*``. A counter of used and reserved slots is incremented by a hit
+at its decision and by the walker at each read, and decremented when a tuple
+leaves. With ``tup_tready`` high, a stream of hits holds three slots, so one
+tuple leaves per cycle.
+
+Batches
+=======
+
+Ingress numbers batches 0 to 63. The batch number advances after each index
+with TLAST, modulo 64, and every tuple carries the batch of its index. Egress
+keeps, for each batch number *b*, an 8-bit ``count[b]`` of tuples still to
+leave, ``closed[b]`` and ``open[b]``.
+
+* Accepting an index of batch *b* increments ``count[b]``, sets ``open[b]`` and
+  sets ``closed[b]`` to the index's TLAST.
+* Pushing a tuple of batch *b* sets its TLAST to ``closed[b] && count[b] == 1``
+  from registered state, and decrements ``count[b]``. A tuple with TLAST clears
+  ``open[b]``.
+
+Ingress accepts an index only when it is out of reset and the tag sweep, the
+FIFO has room, and either the current batch has already started or its number
+is not open. The number is refused while open however few batches are open in
+total. Sixty-four numbers cover the hit latency and the miss lifetime even with
+TLAST on every index. In a miss stream with one index per batch, a batch is open
+for about 65 cycles from its index to its tuple and a new number is taken every
+1.8 cycles, so about 36 numbers are in use.
+
+Errors and replay
+=================
+
+Every send of an entry carries its current generation, and the generation
+advances at every allocation. The fill accepts a frame for entry *e* with
+generation *g* only if *e* < ``ENTRIES``, the entry is PEND and its generation is
+*g*, checked in the cycle of the write. Any send of the current allocation can
+fill the entry, and the first answer does. Every other frame is dropped as
+stale. An answer to an earlier allocation of the entry carries an older
+generation and is dropped, and so is a duplicate answer, which finds the entry
+FILLED.
+
+A prescaler ticks every 16 core cycles. At each tick the age of every PEND
+entry that is not yet due advances, stopping at 63, and the entry becomes due
+when its age reaches ``REPLAY.timeout``. Age is cleared at every send. With the
+reset value (16 ticks) an entry becomes due 241 to 256 cycles after its last
+send. When a due entry is checked by the request select and its retries are
+below ``REPLAY.retry_limit``, the same request is sent again and retries
+increments. Otherwise the entry becomes FAILED and enters the ready queue. Its
+waiters then leave with the error bit set and zero data. With the reset value
+(limit 3) an entry whose answers are all lost is sent four times and fails after
+four timeouts, about 1,000 cycles after its first send. A timeout of 0 turns
+replay and failure off, including for entries that are already due, so a lost
+answer is never recovered then.
+
+The frame unit of each lane drops a frame with a parity error on any of its
+beats, a CRC mismatch, or a frame bit in beats 1 to 17. A complete good frame
+waits in the lane's hand-off register until the fill takes it. If the register
+is still full when the next good frame completes, that frame is lost. Dropped,
+stale and lost frames are counted in ``DROPS``. In every case replay recovers
+the line.
+
+The frame unit loads the hand-off register when the frame's last beat is
+assembled, two cycles before the CRC verdict makes it valid, because the next
+frame overwrites the assembly register at once. The next frame of a lane is
+assembled at least 9 ns (7.2 cycles) later, so the fill has 5 to 6 cycles from
+``hof_valid`` to take the register. The fill registers its choice of lane and
+writes one cycle later, one lane per cycle, and each write may wait one cycle
+for the data port. When the frames of all four lanes become valid in the same
+cycle, the last one is taken 4 cycles later if no write waits. This leaves room
+for one or two port waits in such a group. More waits, which need hits on the
+fill banks timed against each write, lose a frame, which is counted and
+replayed.
+
+Link formats and rates
+======================
+
+The request word, the response frame, the CRC and the pin timing are defined in
+the Pianola-GSE interface document, sections Link transmit and Link receive.
+This section derives the rates.
+
+A request is one 64-bit word per core cycle on 32 DDR pins, 51.2 Gbit/s. The
+miss stream needs one request per 1.8 cycles, so the transmit link runs at 56%
+of its rate at full miss throughput and has room for replays.
+
+A response frame is 18 beats of 32 bits (header, 16 data beats, CRC), 72 bytes
+for a 64-byte line. Each lane carries two beats per ``rx_fclk`` period of
+1.0 ns, so one frame takes 9 ns, and four lanes deliver one frame every 2.25 ns.
+At 1.25 ns per core cycle that is
+
+.. math::
+
+   \frac{9\ \text{ns} / 4}{1.25\ \text{ns}} = 1.8\ \text{cycles per line}.
+
+Each beat reaches the elastic buffer as 33 bits (data and frame), so one lane
+writes 66 bits per ns. Two macros that took one beat per write would each be
+written once per ns but could be read at most 0.8 times per ns. The lane
+therefore packs four beats into three 44-bit words and writes them alternately
+into two macros, 0.75 writes per ns each. The read side reads both macros once
+per core cycle, 88 bits of beat data per 1.25 ns:
+
+.. math::
+
+   \frac{2 \times 44\ \text{bits}}{1.25\ \text{ns}} = 70.4\ \text{bits/ns},
+   \qquad \frac{70.4}{66} = 1.067 .
+
+The 6.7% margin is the bound on the frequency offset between a receive clock
+and ``core_clk``. The read side never stalls, and the lane writes every beat,
+idle beats included, so a receive clock more than 6.7% fast relative to
+``core_clk`` overruns the buffer whatever the traffic. Within the bound, the
+buffer holds only the pairs in flight through the pointer synchronizer, about 4
+to 6 of its 32 pairs.
+
+Receive lane
+============
+
+The lane clock is ``rx_fclkN`` in functional mode and ``core_clk`` in shift
+mode, selected by ``gse_clock_mux``. One rising-edge and one falling-edge
+register capture the 34 pins (data, frame and parity). They are clocked on
+their own short tree and placed by the pins. A pair register then takes the two
+beats of each period, rising-edge beat first, and checks odd parity on each.
+
+Beats *b0* to *b3* of each group of four (33 bits each, data in 31:0 and frame
+in 32) are packed into three words, bit 0 on the right::
+
+   w0 = {b1[10:0],  b0[32:0]}     flags [45:44] = {0, perr0}
+   w1 = {b2[21:0],  b1[32:11]}    flags [45:44] = {0, perr1}
+   w2 = {b3[32:0],  b2[32:22]}    flags [45:44] = {perr3, perr2}
+
+The flags carry the parity results of the beats that complete in the word. Word
+*j* is written to macro *j* mod 2 at address (*j*/2) mod 32. The pair pointer
+(6 bits, Gray coded) counts pairs whose two words are written, at the edge that
+writes the odd word, and crosses to ``core_clk`` through a 3-stage synchronizer.
+
+The read side reads both macros at the read pointer whenever the synchronized
+pair pointer differs from it, one pair per cycle, and unpacks up to three beats
+per cycle into registers that feed the frame unit. The frame unit hunts for a
+header (frame bit set, good parity), runs the CRC three beats per cycle, and
+loads the hand-off register.
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 14 32 24
+
+   * - Macro
+     - Count
+     - Size (um)
+     - Use
+     - Clocks
+   * - ``fakeram_256x128``
+     - 8
+     - 16.72 x 84.00
+     - Line data, four per bank, 128 bits of each line
+     - ``core_clk``
+   * - ``fakeram7_256x32``
+     - 2
+     - 8.36 x 42.00
+     - Tags, one per bank
+     - ``core_clk``
+   * - ``fakeregfile_32x46``
+     - 8
+     - 6.08 x 16.80
+     - Elastic buffers, two per lane
+     - write ``rx_fclkN``, read ``core_clk``
+   * - ``fakeregfile_128x64``
+     - 1
+     - 8.36 x 33.60
+     - Waiter chains
+     - write and read ``core_clk``
+
+A data or tag macro reads at an edge with chip enable set, and a write returns
+the old word. The register files write under a bit mask and hold their read
+output when not read, with a clock-to-output of about 218 ps and a setup of
+50 ps. The kit's simulation models of the register files have the wrong ports
+and OR each write into the old word, so the project has its own models. The
+macro Liberty views are typical only, so timing derates them by 10%, and every
+figure that rests on them is an estimate. Every macro wrapper forces chip enable
+and write enable low while ``scan_mode`` is 1.
+
+Clocks, modes and resets
+========================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 14 38
+
+   * - Clock
+     - Source
+     - Period
+     - Sinks
+   * - ``core_clk``
+     - input pin, chip PLL
+     - 1.25 ns
+     - core logic, data, tag and waiter macros, read side of the elastic
+       buffers, DDR output cells
+   * - ``rx_fclk0`` to ``rx_fclk3``
+     - input pins, one per lane
+     - 1.00 ns, data on both edges
+     - capture registers, packing, write side of the lane's elastic buffer
+   * - ``tx_fclk``
+     - generated from ``core_clk`` at its output pin
+     - 1.25 ns
+     - none inside, forwarded with ``tx_data``
+
+The receive clocks are asynchronous to ``core_clk`` and to each other. Only the
+Gray-coded pair pointers and the reset synchronizers cross between them. The
+modes are ``func`` and ``shift``. In ``shift``, ``scan_mode`` is 1, each lane's
+clock mux selects ``core_clk``, ``scan_en`` is 1, and the chains shift at
+100 MHz on ``core_clk``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 40
+
+   * - Reset
+     - Clears
+     - Alone, it does this
+   * - ``core_rst_n``
+     - Every core-domain register except the pass-through, and every lane,
+       both sides
+     - Stops all traffic, discards every index, waiter and tuple in flight,
+       restores registers to their reset values and counters to 0, then runs
+       the 256-cycle tag sweep with ``idx_tready`` low and every frame
+       dropped. The pass-through keeps running.
+   * - ``rx_rst_nN``
+     - Lane *N* alone, both sides of its elastic buffer, its frame unit and
+       hand-off register
+     - Lane *N* ignores its pins. Afterwards its frame unit hunts for a
+       header. A frame in flight or waiting in the hand-off register is lost,
+       uncounted, and recovered by replay. The other lanes and the core go on.
+
+``core_rst_n`` is asserted asynchronously and released through a 2-stage
+synchronizer on ``core_clk``, which gives ``core_reset_n`` to every core unit.
+The lane side of lane *N* is reset asynchronously by ``rx_rst_nN & core_rst_n``
+and released through a 2-stage synchronizer on the lane clock. The core side of
+lane *N* (read side and frame unit) is reset asynchronously by the core reset,
+and synchronously by ``rx_rst_nN`` through a 2-stage synchronizer that
+synchronizes both assertion and release. Two stages against the pointer's three
+ensure that the read side sees a lane reset no later than the pointer change it
+causes. The pointer synchronizer has no reset and is flushed by the minimum
+reset length.
+
+Each reset must be held low for at least 8 ``core_clk`` cycles (10 ns) with every
+clock running. The core side of a lane sees the assertion within 3 edges, and
+the write pointer's reset value crosses the 3-stage pointer synchronizer within
+4 edges, so after 8 cycles both pointers are at 0 before the read side leaves
+reset, with one cycle of margin. In 10 ns each receive clock gives 10 edges,
+more than its 2-stage release needs. ``core_rst_n`` has the same minimum because
+it resets every lane.
+
+After the core reset is released, the sweep writes tag word 0 to addresses 0 to
+255 of both tag macros, one address per cycle. ``STATUS.init_busy`` reads 1 and
+``idx_tready`` stays low. The fill takes every hand-off register during the sweep
+and drops its frame as stale. Generations restart at 0 after a core reset, so an
+answer to a request sent before the reset must not reach the fill after the
+sweep. The chiplet must therefore deliver the last beat of every answer within
+240 core cycles (300 ns) of the last beat of its request, or not at all. The
+shortest reset, its release and the sweep last 8 + 2 + 256 = 266 cycles, and a
+frame reaches the fill at most about 14 cycles after its last beat, so 240 cycles
+leave a margin of about 12 cycles.
+
+In ``shift`` each reset synchronizer passes its reset pin straight through, the
+shift constraints hold every reset pin inactive, and the synchronizer flops are
+left off the chains, so no shifted bit can clear a register. A core reset
+follows every scan test.
+
+Entry count
+===========
+
+Little's law sets the entry count: entries in use equal the miss rate times the
+entry lifetime. An entry is held from its allocation to its retirement, which is
+when its line read is granted. The lifetime below is counted stage by stage from
+the allocation edge for the RTL's pipelines, with a chiplet response time *R*
+measured from the edge that launches the last request beat to the edge of the
+first frame beat at the pins. The plan assumes *R* = 32 core cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 64 12 12
+
+   * - Step
+     - Cycles
+     - Total
+   * - Request select registers the entry as candidate
+     - 1
+     - 1
+   * - Candidate checked, state PEND, request registered
+     - 1
+     - 2
+   * - Link transmit request register
+     - 1
+     - 3
+   * - Request word with check byte
+     - 1
+     - 4
+   * - Launch registers, low half on the pins at the next rising edge
+     - 1
+     - 5
+   * - High half from the falling edge (last request beat)
+     - 0.5
+     - 5.5
+   * - Chiplet response *R*
+     - 32
+     - 37.5
+   * - Frame beats 1 to 17 at 0.5 ns
+     - 6.8
+     - 44.3
+   * - Receive path from the beat-17 edge to a valid hand-off register:
+       capture, pair and word registers, macro write and pair pointer (2.5 to
+       4.5 ns), pointer synchronizer (2 to 3 cycles), read, unpacking, frame
+       assembly and CRC verdict (9.4 to 11.4 cycles measured)
+     - 10.4
+     - 54.7
+   * - Fill chooses the lane
+     - 1
+     - 55.7
+   * - Fill writes, entry FILLED, ready queue push
+     - 1
+     - 56.7
+   * - Next-line register
+     - 1
+     - 57.7
+   * - Line read granted, entry retires
+     - 1
+     - 58.7
+
+The block itself holds an entry for about 27 cycles. At full rate the fill's
+round robin and port wait, the release's port wait and the ready queue add about
+2 more, so the plan takes
+
+.. math::
+
+   L(R) = R + 29 \ \text{cycles},\qquad
+   \text{cycles per line} = \max\left(1.8,\ \frac{R + 29}{\texttt{ENTRIES}}\right).
+
+With *R* = 32 the lifetime is 61 cycles and full link rate needs 61 / 1.8 = 34
+entries. Random misses land on an owned set about 6% of the time, and a
+set-waiting entry lives on average about half an owner's lifetime longer, which
+adds about 2 cycles to the mean lifetime and one entry. ``ENTRIES`` = 40 covers a
+lifetime of 72 cycles, so the link stays the limit up to *R* = 43 cycles. For
+longer response times the entries are the limit. When misses arrive faster than
+the link returns lines, answers queue in the chiplet, so the measured lifetime
+grows until every entry is in use (40 x 1.8 = 72 cycles). The count above is the
+lifetime without that queue.
+
+.. list-table:: Miss throughput with ``ENTRIES`` = 40
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - *R* (cycles)
+     - Lifetime (cycles)
+     - Cycles per line
+     - GB/s of lines
+   * - 32
+     - 61
+     - 1.80 (link)
+     - 28.4
+   * - 64
+     - 93
+     - 2.33
+     - 22.0
+   * - 96
+     - 125
+     - 3.13
+     - 16.4
+   * - 128
+     - 157
+     - 3.93
+     - 13.0
+
+The legal range of 36 to 48 entries comes nearest the planned cell count. 40 is
+the planned value until the first synthesis gives the cost per entry. The
+waiter slots are not a limit. Each slot is held for about one lifetime, so one
+waiter per line needs about 34 slots and a full miss stream with several waiters
+per line stays well under 128.
+
+Bank rates
+==========
+
+With traffic spread over both banks each port stays under one operation per
+cycle. The tag port of a bank sees every lookup of the bank and every fill of
+it, (1 + 0.56) / 2 = 0.78 operations per cycle at full hit and miss rate. The
+data port sees hit reads, fills and one release read per line.
+
+A miss stream confined to one bank needs two operations per line on each of
+that bank's ports: a tag read and a tag write, and a fill write and a release
+read. It therefore runs at one line per 2.0 cycles at best, against 1.8 for a
+stream spread over both banks. A hit stream confined to one bank still runs at
+one tuple per cycle.
+
+Floorplan
+=========
+
+The outline follows from the cell and macro areas at 52% utilization and an
+aspect ratio of 1.4:1, taller than wide, to fit the tile column.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 20 20
+
+   * - Item
+     - Count
+     - Size (um)
+     - Area (um²)
+   * - ``fakeram_256x128``
+     - 8
+     - 16.72 x 84.00
+     - 11,235.8
+   * - ``fakeram7_256x32``
+     - 2
+     - 8.36 x 42.00
+     - 702.2
+   * - ``fakeregfile_32x46``
+     - 8
+     - 6.08 x 16.80
+     - 817.2
+   * - ``fakeregfile_128x64``
+     - 1
+     - 8.36 x 33.60
+     - 280.9
+   * - Macros
+     - 19
+     -
+     - 13,036.1
+   * - Standard cells (planned, about 0.15 um² each)
+     - 50,000
+     -
+     - 7,500
+   * - Total
+     -
+     -
+     - 20,536
+
+The core area is 20,536 / 0.52 = 39,492 um². At 1.4:1 the width is
+sqrt(39,492 / 1.4) = 168.0 um and the height 235.1 um, so the outline is about
+168 um by 235 um. The first synthesis replaces the cell estimate, and the outline
+is recomputed from it before it is frozen.
+
+Data flows from south to north in five bands (heights planned).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 70
+
+   * - Band
+     - y (um)
+     - Contents
+   * - South strip
+     - 0 to 22
+     - Lanes 0 and 1 at the west, the transmit pins and DDR cells in the
+       middle, lanes 2 and 3 at the east (about 37 um per lane and 20 um for
+       transmit). Each lane has its 36 pins, its capture registers within a few
+       microns of them, and its two elastic-buffer macros on either side with
+       their pin edges facing the capture cluster.
+   * - Link band
+     - 22 to 64
+     - Unpacking, frame units, CRC and hand-off registers above each lane, the
+       fill in the middle, the request select and link transmit registers
+       beside the transmit cells.
+   * - Pass-through band
+     - 64 to 80
+     - Stage one by the west edge and stage two by the east edge. The bus runs
+       on M4 and M6 and is crossed by the fill data on M5 and M7.
+   * - Line-buffer row
+     - 80 to 166
+     - The eight data macros in one row, bank 0 in the west half and bank 1 in
+       the east half.
+   * - North band
+     - 166 to 235
+     - Tag macros (bank 0 west, bank 1 east), coalescer, lookup, waiter macro,
+       release and egress, with ingress, registers and the tuple output
+       register by the north pins.
+
+Every macro has its pins on one long edge, on M4. The data macros are paired
+back to back, so that their pin edges face outward and five channels serve the
+eight pin edges. The row is 8 x 16.72 = 133.8 um of macros, which leaves 34.2 um
+for channels, about 8 um for each of the three inner channels, which serve two
+pin edges each, and about 5 um for the two at the edges. The macros block M1 to
+M4 only, so the line data runs north and the fill data south over them on M5
+and M7. The hit path to the north pins does not cross the pass-through bus.
+
+Routing layers are M1 to M7 for signals. The power grid uses the M1 and M2
+rails, with straps on M5, M6 and M7 (planned pitches 2.16, 4.32 and about
+10 um). The M7 straps are the block's supply pins, and the top's M8 straps are
+taken to cross them every 20 um, where the grid is fed in the drop analysis. M8
+and M9 stay free for the top.
+
+Clock trees and scan
+====================
+
+The ``core_clk`` pin sits in the middle of the north edge. Its tree is balanced
+over flops and macros to 80 ps of skew and 350 ps of insertion delay. Each
+``rx_fclkN`` pin sits in its lane's part of the south edge. After the lane's
+clock mux, a short local tree drives the 68 capture registers so that data and
+clock to them match within 50 ps, and the rest of the lane has a tree of 350 ps
+insertion. The capture registers are clocked earlier than the pair register, so
+the paths between them need hold buffering. The 32 data cells and the clock cell
+of link transmit (33 DDR output cells) hang on one leaf buffer of ``core_clk``
+and sit in one row, so each data pin stays within 40 ps of ``tx_fclk``.
+
+Scan uses 16 chains, ``scan_in[15:0]`` to ``scan_out[15:0]``, stitched by
+location after the first placement. At about 13,000 flops (planned) a chain
+holds about 800 flops and loads in about 8 us at 100 MHz. The falling-edge
+flops (the falling-edge capture registers and the transmit launch registers) are
+stitched at the head of their chains, ahead of every rising-edge flop, so each
+flop holds its own bit without a lock-up latch. Synchronizer flops are left off
+the chains. The lane capture registers are on the chains and shift on their
+local trees, which are fed by ``core_clk`` through the clock mux. Until
+stitching, ``scan_out`` is tied low in the RTL.
+
+Timing budgets at the ports
+===========================
+
+All budgets are in ``func`` at the SS corner (0.63 V, 100 C), with setup
+uncertainty 40 ps on ``core_clk``, 30 ps on the receive clocks, and 10 ps hold
+uncertainty. The input and output delays are taken from the clock at the
+block's pin, so the block's own insertion delay counts in its favour on inputs
+and against it on outputs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 20 54
+
+   * - Ports
+     - Outside
+     - Left inside
+   * - ``idx_tvalid``, ``idx_tdata``, ``idx_tlast``, ``tup_tready``,
+       ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``
+     - 500 ps input
+     - 1,250 − 500 − 40 = 710 ps from pin to register, plus the capturing
+       register's clock insertion
+   * - ``idx_tready``, ``tup_*``, ``reg_ack``, ``reg_rdata``
+     - 680 ps output
+     - 1,250 − 680 − 40 = 530 ps from the clock pin to the output pin. With
+       350 ps of insertion, 180 ps remain for clock-to-output and the wire,
+       so these registers sit at their pins.
+   * - ``pt_in``
+     - 560 ps input
+     - 650 ps to stage one, plus its clock insertion
+   * - ``pt_out``
+     - 560 ps output
+     - 650 ps from the clock pin, 300 ps after insertion. Stage one to stage
+       two crosses the block in a full cycle.
+   * - ``rx_dataN``, ``rx_frameN``, ``rx_parityN``
+     - valid 180 ps before to 180 ps after each ``rx_fclkN`` edge
+     - The data-minus-clock delay from the pins to the capture registers must
+       lie in a window of 360 − 30 − 10 = 320 ps less the registers' setup and
+       hold. The spread of that delay across a lane's 34 bits is held to
+       50 ps.
+   * - ``tx_data``
+     - ±40 ps of ``tx_fclk`` on both edges
+     - Matched cells on one leaf and matched output wires
+   * - ``scan_in``, ``scan_out`` (``shift``)
+     - 5.0 ns
+     - Half the 10 ns shift period
+
+The reset pins are asynchronous and are timed only into their synchronizers.
+Inside the block, the loop through line compare, decision and allocation is one
+cycle by design, closed with the limited share of SLVT cells (at most 25%).
+
+Planned figures
+===============
+
+These figures are planned and will be replaced by measured ones.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 25 35
+
+   * - Figure
+     - Planned
+     - Replaced by
+   * - Standard cells
+     - about 50,000, 7,500 um²
+     - the first synthesis
+   * - ``ENTRIES``
+     - 40
+     - the first synthesis (cost per entry)
+   * - Outline
+     - 168 um x 235 um
+     - recomputed from the first synthesis
+   * - Band heights, strap pitches
+     - as above
+     - the floorplan and power-grid scripts
+   * - Scan flops per chain
+     - about 800
+     - stitching
+   * - Miss lifetime
+     - *R* + 29 cycles
+     - the workload run (``miss_cycles_per_line``)
