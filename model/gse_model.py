@@ -1,0 +1,264 @@
+"""Pianola-GSE reference model"""
+
+MASK32 = 0xFFFFFFFF
+CRC_POLY = 0x04C11DB7
+CRC_PRESET = 0xFFFFFFFF
+BEATS_PER_FRAME = 18
+DATA_BEATS = 16
+BATCHES = 64
+ENTRIES = 40
+
+
+# Line address fields
+
+def line_set(line):
+    return (line >> 1) & 0xFF
+
+
+def line_bank(line):
+    return bin(line & 0x1FF).count("1") & 1
+
+
+def line_tag(line):
+    return (line >> 9) & 0x7FFFFF
+
+
+# Line data pattern
+
+def data_word(line, beat):
+    """Word `beat` (0..15) of line `line`, a 32-bit hash of both."""
+    x = (line * 0x9E3779B1 + beat * 0x85EBCA77 + 0x2545F491) & MASK32
+    x ^= x >> 15
+    x = (x * 0x2C1B3C6D) & MASK32
+    x ^= x >> 12
+    x = (x * 0x297A2D39) & MASK32
+    x ^= x >> 15
+    return x
+
+
+def line_data(line):
+    """The 512-bit line as tup_tdata carries it, beat k at bits [32k+31:32k]."""
+    value = 0
+    for k in range(DATA_BEATS):
+        value |= data_word(line, k) << (32 * k)
+    return value
+
+
+# Request word
+
+def request_check(word):
+    check = 0
+    for i in range(7):
+        check ^= (word >> (8 * i)) & 0xFF
+    return check
+
+
+def request_encode(entry, gen, line):
+    word = 1 | (entry & 0xFF) << 1 | (gen & 0xFF) << 9 | (line & MASK32) << 17
+    return word | request_check(word) << 56
+
+
+def request_decode(word):
+    """Return (entry, gen, line) for a valid word, None for idle or a bad word."""
+    if not word & 1:
+        return None
+    if (word >> 49) & 0x7F:
+        return None
+    if (word >> 56) & 0xFF != request_check(word):
+        return None
+    return (word >> 1) & 0xFF, (word >> 9) & 0xFF, (word >> 17) & MASK32
+
+
+def request_halves(word):
+    """The two DDR beats: R[31:0] in the high phase of tx_fclk, then R[63:32]."""
+    return word & MASK32, (word >> 32) & MASK32
+
+
+# Response frame
+
+def crc32_words(words, crc=CRC_PRESET):
+    for word in words:
+        for i in range(31, -1, -1):
+            feedback = ((crc >> 31) ^ (word >> i)) & 1
+            crc = (crc << 1) & MASK32
+            if feedback:
+                crc ^= CRC_POLY
+    return crc
+
+
+def parity_bit(data, frame):
+    """Odd parity: data, frame and parity together hold an odd number of ones."""
+    return (bin(data & MASK32).count("1") + frame + 1) & 1
+
+
+def header_word(entry, gen):
+    return (entry & 0xFF) | (gen & 0xFF) << 8
+
+
+def frame_words(entry, gen, line):
+    words = [header_word(entry, gen)]
+    words += [data_word(line, k) for k in range(DATA_BEATS)]
+    words.append(crc32_words(words))
+    return words
+
+
+def frame_encode(entry, gen, line):
+    """18 beats of (data, frame, parity) for one answer."""
+    beats = []
+    for i, word in enumerate(frame_words(entry, gen, line)):
+        frame = 1 if i == 0 else 0
+        beats.append((word, frame, parity_bit(word, frame)))
+    return beats
+
+
+def idle_beat(data=0):
+    return (data & MASK32, 0, parity_bit(data, 0))
+
+
+def frame_unit(beats):
+    """Frame unit over a beat stream.
+
+    Returns (frames, bad) where frames lists (entry, gen, data) of good frames
+    and bad counts frames dropped for parity, CRC or truncation.
+    """
+    frames = []
+    bad = 0
+    current = None
+    for data, frame, parity in beats:
+        parity_ok = parity_bit(data, frame) == parity
+        if current is None:
+            if frame and parity_ok:
+                current = {"words": [data], "ok": True}
+            continue
+        if frame:
+            # Drop the truncated frame, then start on the new header if it is clean.
+            bad += 1
+            current = {"words": [data], "ok": True} if parity_ok else None
+            continue
+        current["words"].append(data)
+        current["ok"] = current["ok"] and parity_ok
+        if len(current["words"]) == BEATS_PER_FRAME:
+            words = current["words"]
+            if current["ok"] and crc32_words(words[:17]) == words[17]:
+                data_value = 0
+                for k in range(DATA_BEATS):
+                    data_value |= words[1 + k] << (32 * k)
+                frames.append((words[0] & 0xFF, (words[0] >> 8) & 0xFF, data_value))
+            else:
+                bad += 1
+            current = None
+    return frames, bad
+
+
+# Receive lane packing
+
+def beat_value(data, frame):
+    return (data & MASK32) | (frame & 1) << 32
+
+
+def pack_group(beats, perr):
+    """Pack four 33-bit beats into three 46-bit elastic-buffer words."""
+    b0, b1, b2, b3 = beats
+    w0 = b0 | (b1 & 0x7FF) << 33
+    w1 = (b1 >> 11) | (b2 & 0x3FFFFF) << 22
+    w2 = (b2 >> 22) | b3 << 11
+    w0 |= (perr[0] & 1) << 44
+    w1 |= (perr[1] & 1) << 44
+    w2 |= (perr[2] & 1) << 44 | (perr[3] & 1) << 45
+    return [w0, w1, w2]
+
+
+def unpack_group(words):
+    """Inverse of pack_group: four beats and their parity-error flags."""
+    w0, w1, w2 = words
+    low = (1 << 44) - 1
+    bits = (w0 & low) | (w1 & low) << 44 | (w2 & low) << 88
+    beats = [(bits >> (33 * i)) & ((1 << 33) - 1) for i in range(4)]
+    perr = [(w0 >> 44) & 1, (w1 >> 44) & 1, (w2 >> 44) & 1, (w2 >> 45) & 1]
+    return beats, perr
+
+
+# Transactions
+
+def expected_outcome(stream, failing_lines=()):
+    """Expected tuple of every accepted index.
+
+    stream lists (line, rowtag, tlast) in acceptance order. A line in
+    failing_lines is released with the error bit and zero data.
+    Each result holds rowtag, line, data, batch, error and the batch
+    instance (the count of TLAST indices accepted before it).
+    """
+    failing = set(failing_lines)
+    results = []
+    instance = 0
+    for line, rowtag, tlast in stream:
+        error = 1 if line in failing else 0
+        results.append({
+            "rowtag": rowtag,
+            "line": line,
+            "data": 0 if error else line_data(line),
+            "batch": instance % BATCHES,
+            "error": error,
+            "instance": instance,
+        })
+        if tlast:
+            instance += 1
+    return results
+
+
+def tlast_flags(stream, order):
+    """TLAST of each tuple when the tuples leave in `order`.
+
+    order lists positions in stream. TLAST marks the last tuple of a batch
+    instance that a TLAST index closed.
+    """
+    closed = set()
+    instance = 0
+    instances = []
+    for _, _, tlast in stream:
+        instances.append(instance)
+        if tlast:
+            closed.add(instance)
+            instance += 1
+    last_position = {}
+    for position, index in enumerate(order):
+        last_position[instances[index]] = position
+    return [1 if instances[index] in closed and last_position[instances[index]] == position else 0
+            for position, index in enumerate(order)]
+
+
+def check_output(stream, failing_lines, observed):
+    """Compare observed tuples (rowtag, data, batch, error, tlast) with the stream.
+
+    Returns a list of faults, empty when the output is correct.
+    """
+    expected = expected_outcome(stream, failing_lines)
+    by_tag = {}
+    for index, item in enumerate(expected):
+        by_tag[item["rowtag"]] = index
+    faults = []
+    order = []
+    seen = set()
+    for rowtag, data, batch, error, _ in observed:
+        index = by_tag.get(rowtag)
+        if index is None:
+            faults.append(f"tuple for row tag {rowtag:#x} never sent")
+            continue
+        if index in seen:
+            faults.append(f"second tuple for row tag {rowtag:#x}")
+            continue
+        seen.add(index)
+        order.append(index)
+        item = expected[index]
+        if (data, batch, error) != (item["data"], item["batch"], item["error"]):
+            faults.append(f"row tag {rowtag:#x}: wrong data, batch or error")
+    for index in range(len(expected)):
+        if index not in seen:
+            faults.append(f"no tuple for row tag {expected[index]['rowtag']:#x}")
+    if not faults:
+        flags = tlast_flags(stream, order)
+        for position, (rowtag, _, _, _, tlast) in enumerate(observed):
+            if tlast != flags[position]:
+                faults.append(f"row tag {rowtag:#x}: TLAST {tlast}, expected {flags[position]}")
+    return faults
+

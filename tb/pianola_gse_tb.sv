@@ -1,0 +1,1455 @@
+// Pianola-GSE testbench
+
+`timescale 1ns/1ps
+
+module pianola_gse_tb;
+
+  import gse_tb_pkg::*;
+
+  // Clock and resets
+  real period_ns = 1.25;
+  logic core_clk = 1'b0;
+  logic core_rst_n = 1'b0;
+  logic [3:0] rx_rst_n = 4'h0;
+  longint cycle = 0;
+
+  // Ports of the block
+  logic         idx_tvalid;
+  logic         idx_tready;
+  logic         idx_tlast;
+  logic [63:0]  idx_tdata;
+  logic         tup_tvalid;
+  logic         tup_tready;
+  logic         tup_tlast;
+  logic [511:0] tup_tdata;
+  logic [22:0]  tup_tuser;
+  logic         reg_req;
+  logic         reg_write;
+  logic [7:0]   reg_addr;
+  logic [31:0]  reg_wdata;
+  logic         reg_ack;
+  logic [31:0]  reg_rdata;
+  logic         scan_en = 1'b0;
+  logic         scan_mode = 1'b0;
+  logic [15:0]  scan_in = 16'h0000;
+  logic [15:0]  scan_out;
+  logic [511:0] pt_in;
+  logic [511:0] pt_out;
+  logic [3:0]        rx_fclk;
+  logic [3:0][31:0]  rx_data;
+  logic [3:0]        rx_frame;
+  logic [3:0]        rx_parity;
+  logic [31:0]  tx_data;
+  logic         tx_fclk;
+
+  pianola_gse dut (
+    .core_clk   (core_clk),
+    .core_rst_n (core_rst_n),
+    .idx_tvalid (idx_tvalid),
+    .idx_tready (idx_tready),
+    .idx_tlast  (idx_tlast),
+    .idx_tdata  (idx_tdata),
+    .tup_tvalid (tup_tvalid),
+    .tup_tready (tup_tready),
+    .tup_tlast  (tup_tlast),
+    .tup_tdata  (tup_tdata),
+    .tup_tuser  (tup_tuser),
+    .reg_req    (reg_req),
+    .reg_write  (reg_write),
+    .reg_addr   (reg_addr),
+    .reg_wdata  (reg_wdata),
+    .reg_ack    (reg_ack),
+    .reg_rdata  (reg_rdata),
+    .scan_en    (scan_en),
+    .scan_mode  (scan_mode),
+    .scan_in    (scan_in),
+    .scan_out   (scan_out),
+    .pt_in      (pt_in),
+    .pt_out     (pt_out),
+    .rx_data0   (rx_data[0]),
+    .rx_frame0  (rx_frame[0]),
+    .rx_parity0 (rx_parity[0]),
+    .rx_fclk0   (rx_fclk[0]),
+    .rx_rst_n0  (rx_rst_n[0]),
+    .rx_data1   (rx_data[1]),
+    .rx_frame1  (rx_frame[1]),
+    .rx_parity1 (rx_parity[1]),
+    .rx_fclk1   (rx_fclk[1]),
+    .rx_rst_n1  (rx_rst_n[1]),
+    .rx_data2   (rx_data[2]),
+    .rx_frame2  (rx_frame[2]),
+    .rx_parity2 (rx_parity[2]),
+    .rx_fclk2   (rx_fclk[2]),
+    .rx_rst_n2  (rx_rst_n[2]),
+    .rx_data3   (rx_data[3]),
+    .rx_frame3  (rx_frame[3]),
+    .rx_parity3 (rx_parity[3]),
+    .rx_fclk3   (rx_fclk[3]),
+    .rx_rst_n3  (rx_rst_n[3]),
+    .tx_data    (tx_data),
+    .tx_fclk    (tx_fclk)
+  );
+
+  gse_index_driver u_index (
+    .core_clk   (core_clk),
+    .core_rst_n (core_rst_n),
+    .cycle      (cycle),
+    .idx_tvalid (idx_tvalid),
+    .idx_tlast  (idx_tlast),
+    .idx_tdata  (idx_tdata),
+    .idx_tready (idx_tready)
+  );
+
+  gse_tuple_sink u_sink (
+    .core_clk   (core_clk),
+    .core_rst_n (core_rst_n),
+    .cycle      (cycle),
+    .tup_tvalid (tup_tvalid),
+    .tup_tready (tup_tready),
+    .tup_tlast  (tup_tlast),
+    .tup_tdata  (tup_tdata),
+    .tup_tuser  (tup_tuser)
+  );
+
+  gse_reg_driver u_reg (
+    .core_clk   (core_clk),
+    .core_rst_n (core_rst_n),
+    .cycle      (cycle),
+    .reg_req    (reg_req),
+    .reg_write  (reg_write),
+    .reg_addr   (reg_addr),
+    .reg_wdata  (reg_wdata),
+    .reg_ack    (reg_ack),
+    .reg_rdata  (reg_rdata)
+  );
+
+  gse_passthrough_check u_pt (
+    .core_clk (core_clk),
+    .pt_in    (pt_in),
+    .pt_out   (pt_out)
+  );
+
+  gse_chiplet u_chip (
+    .core_rst_n (core_rst_n),
+    .rx_rst_n   (rx_rst_n),
+    .tx_data    (tx_data),
+    .tx_fclk    (tx_fclk),
+    .rx_fclk    (rx_fclk),
+    .rx_data    (rx_data),
+    .rx_frame   (rx_frame),
+    .rx_parity  (rx_parity)
+  );
+
+  // Generate the core clock
+  initial begin
+    real value;
+    if ($value$plusargs("period_ns=%f", value))
+      period_ns = value;
+    forever begin
+      #(period_ns / 2.0);
+      core_clk = ~core_clk;
+    end
+  end
+
+  always @(posedge core_clk)
+    cycle <= cycle + 1;
+
+  // Clear the scoreboard at reset
+  always @(negedge core_rst_n)
+    gse_score_pkg::core_reset();
+
+  // Common steps
+
+  task automatic cycles(int count);
+    repeat (count) @(negedge core_clk);
+  endtask
+
+  function automatic void note(string text);
+    gse_score_pkg::note(text);
+  endfunction
+
+  function automatic void fault(string text);
+    gse_score_pkg::fault(text);
+  endfunction
+
+  bit used_line [logic [31:0]];
+
+  // Pick an unused line
+  function automatic logic [31:0] fresh_line();
+    logic [31:0] line;
+    line = random32();
+    while (used_line.exists(line))
+      line = random32();
+    used_line[line] = 1;
+    return line;
+  endfunction
+
+  // Pick a line at a bank and set
+  function automatic logic [31:0] slot_line(int slot);
+    logic [31:0] line;
+    logic [8:0] low;
+    low = {slot[7:0], 1'b0};
+    if (^low != slot[8])
+      low[0] = 1'b1;
+    line = {23'(random32()), low};
+    while (used_line.exists(line))
+      line = {23'(random32()), low};
+    used_line[line] = 1;
+    return line;
+  endfunction
+
+  // Pick a line of the same set
+  function automatic logic [31:0] set_mate(logic [31:0] line);
+    return slot_line(int'(line_slot(line)));
+  endfunction
+
+  task automatic push(logic [31:0] line, bit tlast = 0);
+    u_index.push(line, tlast);
+  endtask
+
+  task automatic traffic(int gap_percent, int ready_percent);
+    u_index.gap_percent = gap_percent;
+    u_sink.ready_percent = ready_percent;
+  endtask
+
+  // Wait for every tuple
+  task automatic drain(int limit = 20000);
+    int waited;
+    waited = 0;
+    while (!(u_index.idle() && gse_score_pkg::outstanding == 0)) begin
+      cycles(1);
+      waited++;
+      if (waited == limit) begin
+        fault($sformatf("drain: %0d indices still outstanding, %0d not accepted after %0d cycles",
+                        gse_score_pkg::outstanding, u_index.queue.size(), limit));
+        foreach (gse_score_pkg::pending[tag])
+          note($sformatf("  outstanding row tag %04h line %08h accepted in cycle %0d", tag,
+                         gse_score_pkg::pending[tag].line, gse_score_pkg::pending[tag].accept_cycle));
+        finish_run();
+      end
+    end
+  endtask
+
+  // Wait for a quiet link
+  task automatic settle_link();
+    int waited;
+    waited = 0;
+    while (!u_chip.quiet() && waited < 4000) begin
+      cycles(1);
+      waited++;
+    end
+    cycles(40);
+  endtask
+
+  task automatic set_replay(int timeout, int retries);
+    u_reg.write(REG_REPLAY, (32'(retries) << 8) | 32'(timeout));
+  endtask
+
+  // Reset and start up
+
+  longint release_cycle;
+
+  task automatic start_up(real rx_period_ns = 1.0, bit with_register = 0);
+    core_rst_n = 1'b0;
+    rx_rst_n = 4'h0;
+    u_chip.start(rx_period_ns);
+    cycles(12);
+    release_core(4'hF, with_register, fresh_line(), 1);
+    drain();
+  endtask
+
+  // Release the core reset
+  task automatic release_core(logic [3:0] lanes, bit with_register, logic [31:0] first_line, bit jitter = 0);
+    int waited;
+    longint requests_before;
+    int saved_gap;
+    saved_gap = u_index.gap_percent;
+    u_index.gap_percent = 0;
+    u_index.clear();
+    push(first_line);
+    u_index.first_ready_cycle = -1;
+    u_index.watch_ready = 1;
+    if (jitter)
+      #(period_ns * real'(random_below(100)) / 100.0);
+    core_rst_n = 1'b1;
+    rx_rst_n = rx_rst_n | lanes;
+    release_cycle = cycle;
+    requests_before = u_chip.requests;
+
+    // Read registers right after reset
+    if (with_register) begin
+      u_reg.late_allowed = 6;
+      u_reg.expect_read(REG_ID, '1, ID_VALUE);
+      u_reg.late_allowed = 0;
+      u_reg.expect_read(REG_STATUS, 32'h1, 32'h1);
+    end
+
+    waited = 0;
+    while (u_index.first_ready_cycle < 0) begin
+      cycles(1);
+      waited++;
+      if (waited > 600) begin
+        fault("idx_tready never rose after the core reset");
+        finish_run();
+      end
+    end
+    cycles(2);
+    if (u_index.first_ready_cycle - release_cycle < 256)
+      fault($sformatf("idx_tready rose %0d cycles after the core reset, before the tag sweep",
+                      u_index.first_ready_cycle - release_cycle));
+    if (u_index.last_accept_cycle != u_index.first_ready_cycle)
+      fault("index waiting at the reset was not accepted in the first cycle of idx_tready");
+    u_index.watch_ready = 0;
+    u_index.gap_percent = saved_gap;
+
+    // A line resident before the reset must miss after the sweep
+    cycles(12);
+    if (u_chip.requests == requests_before)
+      fault($sformatf("first index after the reset (line %08h) sent no request", first_line));
+  endtask
+
+  // Pulse lane resets
+  task automatic pulse_lanes(logic [3:0] lanes, real length_ns);
+    rx_rst_n = rx_rst_n & ~lanes;
+    #(length_ns);
+    rx_rst_n = rx_rst_n | lanes;
+  endtask
+
+  // Reset the core for 10 ns
+  task automatic core_reset_now(logic [3:0] lanes, bit with_register, logic [31:0] first_line);
+    core_rst_n = 1'b0;
+    rx_rst_n = rx_rst_n & ~lanes;
+    #(10.0);
+    release_core(lanes, with_register, first_line);
+  endtask
+
+  // Counters
+
+  longint base_accepted;
+  longint base_requests;
+  longint base_replays;
+  longint base_allocations;
+  longint base_frames;
+
+  task automatic take_base();
+    base_accepted = gse_score_pkg::accepted;
+    base_requests = u_chip.requests;
+    base_replays = u_chip.replays;
+    base_allocations = u_chip.allocations;
+    base_frames = u_chip.frames_counted;
+  endtask
+
+  task automatic clear_counters();
+    for (int addr = 8'h10; addr <= 8'h2C; addr += 4)
+      u_reg.write(8'(addr), random32());
+    take_base();
+  endtask
+
+  typedef struct {
+    logic [31:0] hits;
+    logic [31:0] allocs;
+    logic [31:0] joins;
+    logic [31:0] requests;
+    logic [31:0] replays;
+    logic [31:0] fills;
+    logic [31:0] drops;
+    logic [31:0] fails;
+  } counters_t;
+
+  task automatic read_counters(output counters_t c);
+    u_reg.read(REG_HITS, c.hits);
+    u_reg.read(REG_ALLOCS, c.allocs);
+    u_reg.read(REG_JOINS, c.joins);
+    u_reg.read(REG_REQUESTS, c.requests);
+    u_reg.read(REG_REPLAYS, c.replays);
+    u_reg.read(REG_FILLS, c.fills);
+    u_reg.read(REG_DROPS, c.drops);
+    u_reg.read(REG_FAILS, c.fails);
+  endtask
+
+  // Check the counters
+  task automatic check_counters(string phase, int fails = -1, bit with_drops = 1);
+    counters_t c;
+    longint accepted;
+    read_counters(c);
+    accepted = gse_score_pkg::accepted - base_accepted;
+    note($sformatf("%s: hits %0d allocs %0d joins %0d requests %0d replays %0d fills %0d drops %0d fails %0d",
+                   phase, c.hits, c.allocs, c.joins, c.requests, c.replays, c.fills, c.drops, c.fails));
+    if (longint'(c.hits) + longint'(c.allocs) + longint'(c.joins) != accepted)
+      fault($sformatf("%s: hits + allocs + joins = %0d, indices accepted %0d", phase,
+                      c.hits + c.allocs + c.joins, accepted));
+    if (longint'(c.requests) != u_chip.requests - base_requests)
+      fault($sformatf("%s: REQUESTS %0d, request words seen %0d", phase, c.requests,
+                      u_chip.requests - base_requests));
+    if (longint'(c.replays) != u_chip.replays - base_replays)
+      fault($sformatf("%s: REPLAYS %0d, repeated request words seen %0d", phase, c.replays,
+                      u_chip.replays - base_replays));
+    if (longint'(c.allocs) != u_chip.allocations - base_allocations)
+      fault($sformatf("%s: ALLOCS %0d, allocations seen on the link %0d", phase, c.allocs,
+                      u_chip.allocations - base_allocations));
+    if (c.fills + c.fails != c.allocs)
+      fault($sformatf("%s: FILLS %0d + FAILS %0d differ from ALLOCS %0d", phase, c.fills, c.fails, c.allocs));
+    if (fails >= 0 && c.fails != 32'(fails))
+      fault($sformatf("%s: FAILS %0d expected %0d", phase, c.fails, fails));
+    if (with_drops && longint'(c.fills) + longint'(c.drops) != u_chip.frames_counted - base_frames)
+      fault($sformatf("%s: FILLS %0d + DROPS %0d differ from %0d frames sent", phase, c.fills, c.drops,
+                      u_chip.frames_counted - base_frames));
+  endtask
+
+  task automatic expect_status_idle();
+    u_reg.expect_read(REG_STATUS, 32'h00FFFF01, 32'h00800000);
+  endtask
+
+  // Final report
+
+  task automatic finish_run();
+    if (gse_score_pkg::outstanding != 0)
+      fault($sformatf("%0d indices never answered", gse_score_pkg::outstanding));
+    note($sformatf("indices %0d, tuples %0d, error tuples %0d, pass-through words %0d, requests %0d, frames %0d",
+                   gse_score_pkg::accepted, gse_score_pkg::delivered, gse_score_pkg::error_tuples,
+                   u_pt.checked, u_chip.requests, u_chip.frames_sent));
+    if (gse_score_pkg::faults == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d faults", gse_score_pkg::faults);
+    $finish;
+  endtask
+
+  // Watchdog
+  int unsigned watchdog_cycles = 5000;
+  longint cycle_limit = 60000;
+  longint progress_cycle = 0;
+  longint seen_delivered = 0;
+  longint seen_accepted = 0;
+
+  always @(negedge core_clk) begin
+    if (gse_score_pkg::delivered != seen_delivered || gse_score_pkg::accepted != seen_accepted
+        || (gse_score_pkg::outstanding == 0 && u_index.idle())) begin
+      seen_delivered = gse_score_pkg::delivered;
+      seen_accepted = gse_score_pkg::accepted;
+      progress_cycle = cycle;
+    end else if (cycle - progress_cycle > watchdog_cycles) begin
+      fault($sformatf("watchdog: no progress for %0d cycles, %0d outstanding, %0d waiting",
+                      watchdog_cycles, gse_score_pkg::outstanding, u_index.queue.size()));
+      finish_run();
+    end
+    if (cycle > cycle_limit) begin
+      fault($sformatf("watchdog: run longer than %0d cycles", cycle_limit));
+      finish_run();
+    end
+  end
+
+  // Check the reference vectors
+
+  logic [63:0] vectors [0:1023];
+
+  task automatic check_vectors();
+    int count;
+    int bad;
+    logic [7:0] entry;
+    logic [7:0] gen;
+    logic [31:0] line;
+    logic [31:0] words [18];
+    logic [137:0] packed_words;
+    bad = 0;
+
+    vectors[0] = '0;
+    $readmemh("tests/cases/pattern.hex", vectors);
+    count = int'(vectors[0]);
+    if (count == 0)
+      fault("no vectors in tests/cases/pattern.hex");
+    for (int r = 0; r < count; r++)
+      for (int k = 0; k < 16; k++)
+        if (data_word(vectors[1 + 17*r][31:0], k) !== vectors[2 + 17*r + k][31:0])
+          bad++;
+
+    vectors[0] = '0;
+    $readmemh("tests/cases/requests.hex", vectors);
+    count = int'(vectors[0]);
+    if (count == 0)
+      fault("no vectors in tests/cases/requests.hex");
+    for (int r = 0; r < count; r++) begin
+      logic [63:0] word;
+      bit valid;
+      word = {vectors[4 + 4*r][31:0], vectors[3 + 4*r][31:0]};
+      valid = request_decode(word, entry, gen, line);
+      if (valid !== vectors[1 + 4*r][16])
+        bad++;
+      else if (valid && ({gen, entry} !== vectors[1 + 4*r][15:0] || line !== vectors[2 + 4*r][31:0]
+                         || request_encode(entry, gen, line) !== word))
+        bad++;
+    end
+
+    vectors[0] = '0;
+    $readmemh("tests/cases/frames.hex", vectors);
+    count = int'(vectors[0]);
+    if (count == 0)
+      fault("no vectors in tests/cases/frames.hex");
+    for (int r = 0; r < count; r++) begin
+      logic [63:0] base;
+      base = 1 + 20*r;
+      frame_words(vectors[base + 1][7:0], vectors[base + 1][15:8], vectors[base][31:0], words);
+      for (int i = 0; i < 18; i++) begin
+        if (words[i] !== vectors[base + 1 + i][31:0])
+          bad++;
+        if (parity_bit(words[i], i == 0) !== vectors[base + 19][i])
+          bad++;
+      end
+    end
+
+    vectors[0] = '0;
+    $readmemh("tests/cases/pack.hex", vectors);
+    count = int'(vectors[0]);
+    if (count == 0)
+      fault("no vectors in tests/cases/pack.hex");
+    for (int r = 0; r < count; r++) begin
+      logic [63:0] base;
+      base = 1 + 7*r;
+      packed_words = pack_group(vectors[base][32:0], vectors[base + 1][32:0], vectors[base + 2][32:0],
+                                vectors[base + 3][32:0], {vectors[base + 3][33], vectors[base + 2][33],
+                                                          vectors[base + 1][33], vectors[base][33]});
+      if (packed_words !== {vectors[base + 6][45:0], vectors[base + 5][45:0], vectors[base + 4][45:0]})
+        bad++;
+    end
+
+    if (bad != 0)
+      fault($sformatf("bench functions disagree with the reference model vectors in %0d places", bad));
+    else
+      note("bench functions agree with the reference model vectors");
+  endtask
+
+  // Tests
+
+  logic [31:0] resident [$];
+
+  // Fill lines of distinct sets
+  task automatic make_resident(int count);
+    int first;
+    first = random_below(512);
+    resident.delete();
+    for (int i = 0; i < count; i++)
+      resident.push_back(slot_line((first + i * 7) % 512));
+    foreach (resident[i])
+      push(resident[i]);
+    drain();
+  endtask
+
+  function automatic logic [31:0] any_resident();
+    return resident[random_below(resident.size())];
+  endfunction
+
+  // Measure steady-state cycles per tuple
+  function automatic real steady_rate(int skip);
+    int last;
+    last = gse_score_pkg::tuple_cycles.size() - 1 - skip;
+    if (last <= skip)
+      return 0.0;
+    return real'(gse_score_pkg::tuple_cycles[last] - gse_score_pkg::tuple_cycles[skip]) / real'(last - skip);
+  endfunction
+
+  task automatic record(bit on);
+    if (on) begin
+      gse_score_pkg::tuple_cycles.delete();
+    end
+    gse_score_pkg::recording = on;
+  endtask
+
+  task automatic test_workload();
+    int latency;
+    int latency_low;
+    real rate;
+    logic [31:0] line;
+    logic [31:0] base_line;
+
+    start_up();
+    settle_link();
+    clear_counters();
+    note("workload: warming 256 lines");
+    traffic(0, 100);
+    make_resident(256);
+
+    // Measure hit latency without contention
+    note("workload: hit latency");
+    latency = 0;
+    latency_low = 1000;
+    for (int i = 0; i < 8; i++) begin
+      cycles(8);
+      u_sink.first_valid_cycle = -1;
+      u_sink.watch_valid = 1;
+      push(resident[i * 13]);
+      drain();
+      u_sink.watch_valid = 0;
+      if (u_sink.first_valid_cycle - u_index.last_accept_cycle > latency)
+        latency = int'(u_sink.first_valid_cycle - u_index.last_accept_cycle);
+      if (u_sink.first_valid_cycle - u_index.last_accept_cycle < latency_low)
+        latency_low = int'(u_sink.first_valid_cycle - u_index.last_accept_cycle);
+    end
+    if (latency != latency_low)
+      note($sformatf("hit latency varied from %0d to %0d cycles", latency_low, latency));
+    $display("FIGURE hit_latency_cycles %0d", latency);
+
+    // Stream hits with tup_tready high
+    note("workload: 3000 hits");
+    record(1);
+    for (int i = 0; i < 3000; i++)
+      push(any_resident());
+    drain();
+    record(0);
+    rate = steady_rate(100);
+    $display("FIGURE hit_cycles_per_tuple %0.3f", rate);
+
+    // Stream misses to distinct random lines
+    note("workload: 1200 random misses");
+    record(1);
+    for (int i = 0; i < 1200; i++)
+      push(fresh_line());
+    drain();
+    record(0);
+    rate = steady_rate(100);
+    $display("FIGURE miss_cycles_per_line %0.3f", rate);
+
+    // Stream misses with stride 2
+    note("workload: 1200 strided misses");
+    base_line = fresh_line() & 32'hFFFF_FC00;
+    record(1);
+    for (int i = 0; i < 1200; i++) begin
+      line = base_line + 32'(2 * i);
+      used_line[line] = 1;
+      push(line);
+    end
+    drain();
+    record(0);
+    $display("FIGURE miss_strided_cycles_per_line %0.3f", steady_rate(100));
+
+    // Close a batch with every index
+    note("workload: TLAST on every index, hits then misses");
+    make_resident(128);
+    record(1);
+    for (int i = 0; i < 1500; i++)
+      push(any_resident(), 1);
+    drain();
+    record(0);
+    $display("FIGURE hit_tlast_cycles_per_tuple %0.3f", steady_rate(100));
+    record(1);
+    for (int i = 0; i < 700; i++)
+      push(fresh_line(), 1);
+    drain();
+    record(0);
+    $display("FIGURE miss_tlast_cycles_per_line %0.3f", steady_rate(100));
+
+    // Mix traffic with gaps
+    note("workload: mixed traffic with gaps and back-pressure");
+    traffic(15, 75);
+    for (int i = 0; i < 1500; i++) begin
+      if (chance(60))
+        push(any_resident(), chance(10));
+      else if (chance(50))
+        push(fresh_line(), chance(10));
+      else
+        push(resident[random_below(8)] ^ 32'h0000_0200, chance(10));
+    end
+    drain();
+    traffic(0, 100);
+    settle_link();
+    check_counters("workload", 0);
+  endtask
+
+  task automatic test_basic();
+    logic [31:0] lines [$];
+    logic [31:0] pool [$];
+    logic [31:0] value;
+    counters_t previous;
+    counters_t latest;
+
+    start_up(1.0, 1);
+    note("basic: registers after reset");
+    u_reg.expect_read(REG_ID, '1, ID_VALUE);
+    u_reg.expect_read(REG_REPLAY, 32'h0000073F, REPLAY_RESET);
+    settle_link();
+    clear_counters();
+    expect_status_idle();
+    check_counters("basic reset", 0);
+
+    // Coalesce three indices a line
+    note("basic: coalescing, 16 lines three times each");
+    traffic(0, 100);
+    for (int i = 0; i < 16; i++)
+      lines.push_back(slot_line(i * 31));
+    foreach (lines[i]) begin
+      push(lines[i]);
+      push(lines[i]);
+      push(lines[i]);
+    end
+    drain();
+    settle_link();
+    read_counters(latest);
+    if (latest.allocs != 16 || latest.joins != 32 || latest.hits != 0 || latest.requests != 16
+        || latest.fills != 16 || latest.replays != 0 || latest.drops != 0 || latest.fails != 0)
+      fault($sformatf("coalescing counters: allocs %0d joins %0d hits %0d requests %0d fills %0d, expected 16 32 0 16 16",
+                      latest.allocs, latest.joins, latest.hits, latest.requests, latest.fills));
+    check_counters("basic coalescing", 0);
+
+    // Hit the same lines
+    note("basic: hits on the same lines");
+    clear_counters();
+    foreach (lines[i])
+      push(lines[i]);
+    drain();
+    read_counters(latest);
+    if (latest.hits != 16 || latest.allocs != 0 || latest.joins != 0)
+      fault($sformatf("hit counters: hits %0d allocs %0d joins %0d, expected 16 0 0",
+                      latest.hits, latest.allocs, latest.joins));
+
+    // Interleave two lines
+    note("basic: interleaved misses");
+    clear_counters();
+    for (int i = 0; i < 8; i++) begin
+      logic [31:0] first;
+      logic [31:0] second;
+      first = fresh_line();
+      second = fresh_line();
+      push(first);
+      push(second);
+      push(first);
+      push(second);
+    end
+    drain();
+    settle_link();
+    read_counters(latest);
+    if (latest.allocs != 16 || latest.joins != 16)
+      fault($sformatf("interleaved counters: allocs %0d joins %0d, expected 16 16", latest.allocs, latest.joins));
+    check_counters("basic interleaved", 0);
+
+    // Read STATUS with answers held
+    note("basic: STATUS with answers held");
+    lines.delete();
+    for (int i = 0; i < 5; i++) begin
+      lines.push_back(fresh_line());
+      u_chip.line_delay_ns[lines[i]] = 120.0;
+      push(lines[i]);
+      push(lines[i]);
+    end
+    cycles(40);
+    u_reg.expect_read(REG_STATUS, 32'h00FFFF01, {8'h00, 8'd118, 8'd5, 8'h00});
+    drain();
+    settle_link();
+    expect_status_idle();
+
+    // Mix traffic with back-pressure
+    note("basic: random traffic, batches, back-pressure");
+    clear_counters();
+    for (int i = 0; i < 32; i++)
+      pool.push_back(slot_line(random_below(512)));
+    for (int i = 0; i < 16; i++)
+      pool.push_back(set_mate(pool[i]));
+    traffic(25, 60);
+    for (int i = 0; i < 500; i++)
+      push(pool[random_below(pool.size())], chance(20));
+    drain();
+    traffic(0, 100);
+    settle_link();
+    check_counters("basic random", 0);
+
+    // Fill the ingress FIFO
+    note("basic: tup_tready low for 200 cycles");
+    u_sink.hold_low = 1;
+    for (int i = 0; i < 80; i++)
+      push(chance(50) ? pool[random_below(pool.size())] : fresh_line(), chance(10));
+    cycles(200);
+    if (idx_tready !== 1'b0)
+      fault("idx_tready still high after 200 cycles without tup_tready");
+    u_sink.hold_low = 0;
+    drain();
+
+    // Registers
+    note("basic: register port");
+    set_replay(5, 2);
+    u_reg.expect_read(REG_REPLAY, 32'h0000073F, 32'h00000205);
+    u_reg.write(REG_REPLAY, 32'hFFFFFFFF);
+    u_reg.expect_read(REG_REPLAY, 32'h0000073F, 32'h0000073F);
+    u_reg.write(REG_REPLAY, REPLAY_RESET);
+    u_reg.expect_read(REG_REPLAY, 32'h0000073F, REPLAY_RESET);
+    u_reg.write(REG_ID, 32'h0);
+    u_reg.expect_read(REG_ID, '1, ID_VALUE);
+    u_reg.write(8'h0C, 32'hFFFFFFFF);
+    u_reg.expect_read(8'h0C, '1, 32'h0);
+    u_reg.write(8'h30, 32'hFFFFFFFF);
+    u_reg.expect_read(8'h30, '1, 32'h0);
+    u_reg.expect_read(8'h80, '1, 32'h0);
+    u_reg.expect_read(8'hFC, '1, 32'h0);
+
+    // Clear one counter alone
+    settle_link();
+    read_counters(previous);
+    u_reg.write(REG_HITS, 32'h1234);
+    read_counters(latest);
+    if (latest.hits != 0 || latest.allocs != previous.allocs || latest.joins != previous.joins
+        || latest.fills != previous.fills || latest.requests != previous.requests)
+      fault("a write to HITS changed another counter or did not clear HITS");
+    if (previous.hits == 0 || previous.allocs == 0 || previous.joins == 0)
+      fault("counters did not count the random traffic");
+    expect_status_idle();
+  endtask
+
+  task automatic test_errors();
+    logic [31:0] pool [$];
+    logic [31:0] line;
+    logic [31:0] keep;
+    logic [31:0] stale_lines [$];
+    counters_t c;
+
+    start_up();
+    set_replay(6, 3);
+    settle_link();
+    clear_counters();
+
+    // Damage answers at random
+    note("errors: random parity, CRC, truncation, drops, duplicates and late answers");
+    u_chip.drop_percent = 4;
+    u_chip.parity_percent = 5;
+    u_chip.crc_percent = 5;
+    u_chip.truncate_percent = 4;
+    u_chip.header_parity_percent = 2;
+    u_chip.duplicate_percent = 6;
+    u_chip.late_percent = 5;
+    u_chip.late_ns = 150.0;
+    u_chip.idle_header_percent = 1;
+    for (int i = 0; i < 160; i++)
+      pool.push_back(fresh_line());
+    traffic(20, 80);
+    for (int i = 0; i < 700; i++)
+      push(i < 160 ? pool[i] : pool[random_below(pool.size())], chance(15));
+    drain();
+    u_chip.drop_percent = 0;
+    u_chip.parity_percent = 0;
+    u_chip.crc_percent = 0;
+    u_chip.truncate_percent = 0;
+    u_chip.header_parity_percent = 0;
+    u_chip.duplicate_percent = 0;
+    u_chip.late_percent = 0;
+    u_chip.idle_header_percent = 0;
+    traffic(0, 100);
+    settle_link();
+    check_counters("errors random");
+    note($sformatf("errors: %0d answers dropped, %0d damaged, %0d error tuples",
+                   u_chip.answers_dropped, u_chip.answers_damaged, gse_score_pkg::error_tuples));
+
+    // Exhaust the retries of one line
+    note("errors: retries exhausted");
+    set_replay(6, 1);
+    clear_counters();
+    line = fresh_line();
+    u_chip.policy[line] = u_chip.POLICY_FAIL_FIRST;
+    for (int i = 0; i < 8; i++)
+      push(line);
+    drain();
+    if (gse_score_pkg::errors_of(line) != 8)
+      fault($sformatf("line %08h gave %0d error tuples, expected 8", line, gse_score_pkg::errors_of(line)));
+    push(line);
+    drain();
+    if (gse_score_pkg::good_of(line) != 1)
+      fault($sformatf("line %08h not fetched again after its failed entry", line));
+    settle_link();
+    read_counters(c);
+    if (c.fails != 1 || c.replays != 1)
+      fault($sformatf("retries exhausted: FAILS %0d REPLAYS %0d, expected 1 1", c.fails, c.replays));
+    check_counters("errors retries", 1);
+
+    // Answer late, past a replay
+    note("errors: answer delayed past a replay");
+    set_replay(6, 3);
+    clear_counters();
+    for (int i = 0; i < 4; i++) begin
+      line = fresh_line();
+      u_chip.policy[line] = u_chip.POLICY_LATE_FIRST_SEND;
+      push(line);
+      push(line);
+      line = fresh_line();
+      u_chip.policy[line] = u_chip.POLICY_DROP_FIRST_SEND;
+      push(line);
+    end
+    drain();
+    settle_link();
+    read_counters(c);
+    if (c.replays != 8 || c.fills != 8 || c.drops != 4)
+      fault($sformatf("late answers: REPLAYS %0d FILLS %0d DROPS %0d, expected 8 8 4", c.replays, c.fills, c.drops));
+    check_counters("errors late", 0);
+
+    // Send a stale answer after entry reuse
+    note("errors: stale answer after an error release and entry reuse");
+    set_replay(6, 1);
+    clear_counters();
+    for (int i = 0; i < 4; i++) begin
+      line = fresh_line();
+      stale_lines.push_back(line);
+      u_chip.policy[line] = u_chip.POLICY_FAIL_FIRST_STALE;
+      push(line);
+      push(line);
+    end
+    drain();
+    for (int i = 0; i < 240; i++)
+      push(fresh_line());
+    drain();
+    settle_link();
+    if (u_chip.stale_injected != 4)
+      fault($sformatf("only %0d of 4 stale answers found their entry reused", u_chip.stale_injected));
+    check_counters("errors stale", 4);
+
+    // Look up a line while it fails
+    note("errors: lookups while a failed entry is released");
+    for (int round = 0; round < 2; round++) begin
+      logic [31:0] mate;
+      logic [15:0] key;
+      int waited;
+      set_replay(6, 1);
+      clear_counters();
+      mate = fresh_line();
+      push(mate);
+      drain();
+      line = set_mate(mate);
+      u_chip.policy[line] = u_chip.POLICY_FAIL_FIRST;
+      for (int i = 0; i < 40; i++)
+        push(line);
+
+      // Stream both lines after the replay
+      waited = 0;
+      while (!(u_chip.line_key.exists(line) && u_chip.sends[u_chip.line_key[line]] >= 2) && waited < 1000) begin
+        cycles(1);
+        waited++;
+      end
+      traffic(0, round == 0 ? 100 : 50);
+      for (int i = 0; i < 220; i++)
+        push(i % 2 ? line : mate);
+      drain();
+      traffic(0, 100);
+      if (gse_score_pkg::errors_of(line) < 40)
+        fault($sformatf("failed line %08h gave only %0d error tuples", line, gse_score_pkg::errors_of(line)));
+      settle_link();
+      check_counters("errors release lookups", 1);
+    end
+    set_replay(16, 3);
+  endtask
+
+  task automatic test_hazards();
+    logic [31:0] status;
+    logic [31:0] old_line;
+    logic [31:0] new_line;
+    logic [31:0] lines [$];
+    counters_t c;
+
+    start_up();
+    settle_link();
+    clear_counters();
+
+    // Hit and fill on one set
+    note("hazards: hit and fill on one set");
+    for (int round = 0; round < 24; round++) begin
+      old_line = fresh_line();
+      push(old_line);
+      drain();
+      new_line = set_mate(old_line);
+      u_chip.extra_ns = real'(round % 8) * period_ns / 3.0;
+      u_index.spacing = 1 + round / 8;
+      push(new_line);
+      for (int i = 0; i < 40; i++)
+        push(old_line);
+      drain();
+    end
+    u_index.spacing = 1;
+    u_chip.extra_ns = 0.0;
+
+    // Joins in each cycle around a fill
+    note("hazards: joins around a fill");
+    for (int round = 0; round < 12; round++) begin
+      new_line = fresh_line();
+      u_chip.extra_ns = real'(round) * period_ns / 4.0;
+      push(new_line);
+      for (int i = 0; i < 60; i++)
+        push(new_line);
+      drain();
+    end
+    u_chip.extra_ns = 0.0;
+    settle_link();
+    check_counters("hazards joins", 0);
+
+    // Stall a join for a waiter slot
+    note("hazards: join stalled for a waiter slot around a fill");
+    set_replay(0, 3);
+    for (int round = 0; round < 6; round++) begin
+      logic [31:0] held [$];
+      held.delete();
+      for (int i = 0; i < 4; i++) begin
+        held.push_back(fresh_line());
+        u_chip.line_delay_ns[held[i]] = 420.0;
+      end
+      new_line = fresh_line();
+      u_chip.line_delay_ns[new_line] = 150.0 + real'(round) * 1.5 * period_ns;
+      push(new_line);
+      for (int i = 0; i < 127; i++)
+        push(held[i % 4]);
+      for (int i = 0; i < 12; i++)
+        push(new_line);
+
+      // Check the slots ran out
+      cycles(134);
+      u_reg.read(REG_STATUS, status);
+      if (status[23:16] != 8'd0)
+        fault($sformatf("waiter slots not exhausted before the fill (%0d free)", status[23:16]));
+      drain();
+    end
+    set_replay(16, 3);
+    settle_link();
+
+    // Several lines on one set
+    note("hazards: several lines on one set");
+    traffic(0, 70);
+    for (int round = 0; round < 6; round++) begin
+      lines.delete();
+      lines.push_back(fresh_line());
+      for (int i = 1; i < 6; i++)
+        lines.push_back(set_mate(lines[0]));
+      for (int i = 0; i < 36; i++)
+        push(lines[random_below(6)], chance(10));
+      drain();
+    end
+    traffic(0, 100);
+    settle_link();
+    check_counters("hazards sets", 0);
+
+    // Fill against a hit stream
+    note("hazards: fill against a stream of hits on the old line");
+    set_replay(8, 1);
+    for (int round = 0; round < 3; round++) begin
+      clear_counters();
+      old_line = fresh_line();
+      push(old_line);
+      drain();
+      new_line = set_mate(old_line);
+      push(new_line);
+      for (int i = 0; i < 500; i++)
+        push(old_line);
+      if (round > 0) begin
+        cycles(20 + 10 * round);
+        u_sink.hold_low = 1;
+        cycles(150 * round);
+        u_sink.hold_low = 0;
+      end
+      drain();
+      if (gse_score_pkg::good_of(new_line) != 1)
+        fault($sformatf("line %08h filled against a hit stream did not return good data", new_line));
+      settle_link();
+      read_counters(c);
+      if (c.replays != 0)
+        fault($sformatf("fill against a hit stream was delayed past the replay timeout (%0d replays)", c.replays));
+      check_counters("hazards hit stream", 0);
+    end
+    set_replay(16, 3);
+
+    // Hold an unsent request behind an owner
+    note("hazards: set ownership with unsent requests and tup_tready low");
+    for (int round = 0; round < 4; round++) begin
+      logic [31:0] owner;
+      logic [31:0] second;
+      logic [31:0] third;
+      owner = fresh_line();
+      second = set_mate(owner);
+      third = set_mate(owner);
+      u_chip.line_delay_ns[owner] = 60.0 + 10.0 * real'(round);
+      for (int i = 0; i < 8; i++)
+        push(owner);
+      push(second);
+      push(second);
+      push(third);
+      push(third);
+      cycles(20);
+      u_sink.hold_low = 1;
+      cycles(200 + 40 * round);
+      u_sink.hold_low = 0;
+      drain();
+    end
+
+    // Miss as the set owner retires
+    note("hazards: miss on a set whose owner retires");
+    for (int round = 0; round < 16; round++) begin
+      logic [31:0] owner;
+      logic [31:0] other;
+      int waited;
+      owner = fresh_line();
+      other = set_mate(owner);
+      push(owner);
+      push(owner);
+      waited = 0;
+      while (!u_chip.line_key.exists(owner) && waited < 200) begin
+        cycles(1);
+        waited++;
+      end
+      waited = 0;
+      while (!u_chip.delivered_at.exists(u_chip.line_key[owner]) && waited < 400) begin
+        cycles(1);
+        waited++;
+      end
+      cycles(round);
+      push(other);
+      push(other);
+      drain(3000);
+    end
+    settle_link();
+    check_counters("hazards ownership", 0);
+  endtask
+
+  task automatic test_batches();
+    logic [31:0] line;
+    logic [15:0] key;
+    int first_instance;
+    real reuse_time;
+    int waited;
+
+    start_up();
+    settle_link();
+    clear_counters();
+    make_resident(96);
+
+    // Close a batch with every index
+    note("batches: TLAST on every index");
+    traffic(20, 60);
+    for (int i = 0; i < 600; i++)
+      push(chance(70) ? any_resident() : fresh_line(), 1);
+    drain();
+
+    // Hold a batch open on a replay
+    note("batches: batch number reuse while an earlier batch is open");
+    set_replay(6, 3);
+    for (int round = 0; round < 3; round++) begin
+      traffic(0, round == 2 ? 70 : 100);
+      line = fresh_line();
+      u_chip.policy[line] = u_chip.POLICY_DROP_FIRST_SEND;
+      first_instance = gse_score_pkg::instance_now;
+      push(line, 1);
+      for (int i = 0; i < 63 + 8; i++)
+        push(any_resident(), 1);
+      waited = 0;
+      while (gse_score_pkg::instance_now <= first_instance + 64 && waited < 2000) begin
+        cycles(1);
+        waited++;
+      end
+      reuse_time = $realtime;
+      key = u_chip.first_allocation[line];
+      if (!u_chip.delivered_at.exists(key) || u_chip.delivered_at[key] > reuse_time)
+        fault($sformatf("batch %0d reused at %0.3f ns while its miss on line %08h waited for its replay",
+                        first_instance % BATCHES, reuse_time, line));
+      drain();
+    end
+    set_replay(16, 3);
+
+    // Run long batches
+    note("batches: long batches");
+    traffic(10, 50);
+    for (int b = 0; b < 24; b++) begin
+      int size;
+      size = 1 + random_below(60);
+      for (int i = 0; i < size; i++)
+        push(chance(50) ? any_resident() : (chance(50) ? fresh_line() : resident[random_below(4)] ^ 32'h400),
+             i == size - 1);
+    end
+    drain();
+
+    // Wrap the batch numbers
+    note("batches: 300 short batches");
+    traffic(0, 90);
+    for (int b = 0; b < 300; b++) begin
+      int size;
+      size = 1 + random_below(3);
+      for (int i = 0; i < size; i++)
+        push(chance(85) ? any_resident() : fresh_line(), i == size - 1);
+    end
+    drain();
+    traffic(0, 100);
+    settle_link();
+    check_counters("batches", 0);
+  endtask
+
+  // Push mixed traffic
+  task automatic random_traffic(int count, int miss_percent);
+    for (int i = 0; i < count; i++)
+      push(chance(miss_percent) || resident.size() == 0 ? fresh_line() : any_resident(), chance(15));
+  endtask
+
+  task automatic wait_lane_beat(int lane, int beat);
+    int polls;
+    polls = 0;
+    while (u_chip.lane_driven[lane] != beat && polls < 100000) begin
+      #0.05;
+      polls++;
+    end
+  endtask
+
+  // Wait until just before an edge
+  task automatic before_core_edge(real early_ns);
+    @(posedge core_clk);
+    #(period_ns - early_ns);
+  endtask
+
+  task automatic test_reset_core();
+    logic [31:0] held [$];
+    logic [31:0] first;
+
+    start_up();
+    settle_link();
+    make_resident(48);
+
+    // Reset from random traffic
+    note("reset_core: minimum-length resets in mid-traffic");
+    for (int round = 0; round < 4; round++) begin
+      traffic(10, 70);
+      random_traffic(200, 40);
+      cycles(60 + random_below(80));
+      #(period_ns * real'(random_below(1000)) / 1000.0);
+      first = any_resident();
+      core_reset_now(round == 3 ? 4'hF : 4'h0, round < 2, first);
+      traffic(0, 100);
+      drain();
+      make_resident(48);
+    end
+
+    // Answer old requests during the sweep
+    note("reset_core: answers in flight across the reset");
+    settle_link();
+    core_rst_n = 1'b0;
+    cycles(8);
+    release_core(4'h0, 0, fresh_line());
+    drain();
+    settle_link();
+    held.delete();
+    for (int i = 0; i < 10; i++) begin
+      held.push_back(fresh_line());
+      u_chip.line_delay_ns[held[i]] = period_ns * real'(16 + 20 * i);
+      push(held[i]);
+    end
+    cycles(24);
+    core_reset_now(4'h0, 0, fresh_line());
+    for (int i = 0; i < 12; i++)
+      push(fresh_line());
+    drain();
+    settle_link();
+
+    // Reset after a scan shift
+    note("reset_core: core reset after a scan shift");
+    settle_link();
+    gse_score_pkg::scan_active = 1;
+    scan_mode = 1'b1;
+    cycles(2);
+    for (int i = 0; i < 300; i++) begin
+      scan_en = (i % 50) != 49;
+      scan_in = 16'(random32());
+      cycles(1);
+    end
+    scan_en = 1'b0;
+    core_rst_n = 1'b0;
+    rx_rst_n = 4'h0;
+    gse_score_pkg::core_reset();
+    cycles(4);
+    scan_mode = 1'b0;
+    gse_score_pkg::scan_active = 0;
+    cycles(8);
+    release_core(4'hF, 1, fresh_line());
+    make_resident(32);
+    random_traffic(200, 50);
+    drain();
+    settle_link();
+
+    // Reset at each beat of a frame
+    note("reset_core: reset at each beat of a frame");
+    make_resident(32);
+    for (int round = 0; round < 18; round++) begin
+      u_chip.filler = 4'b0001 << (round % 4);
+      traffic(10, 80);
+      random_traffic(60, 50);
+      cycles(30);
+      wait_lane_beat(round % 4, round);
+      if (round % 2)
+        before_core_edge(0.020);
+      core_reset_now(round % 3 == 0 ? 4'hF : 4'h0, 0, fresh_line());
+      traffic(0, 100);
+      drain();
+      resident.delete();
+      resident.push_back(fresh_line());
+    end
+    u_chip.filler = 4'h0;
+    settle_link();
+    clear_counters();
+    random_traffic(100, 50);
+    drain();
+    settle_link();
+    check_counters("reset_core after", 0);
+  endtask
+
+  task automatic test_reset_lane();
+    counters_t previous;
+    counters_t latest;
+    logic [31:0] line;
+
+    start_up();
+    set_replay(6, 3);
+    settle_link();
+    make_resident(64);
+
+    // Reset each lane in traffic
+    note("reset_lane: each lane alone in mid-traffic");
+    for (int round = 0; round < 8; round++) begin
+      traffic(5, 80);
+      random_traffic(150, 60);
+      cycles(40 + random_below(60));
+      #(period_ns * real'(random_below(1000)) / 1000.0);
+      pulse_lanes(4'b0001 << (round % 4), 10.0);
+      drain();
+    end
+    traffic(0, 100);
+    settle_link();
+
+    // Release a lane in each beat
+    note("reset_lane: release in each beat of a frame");
+    for (int beat = 0; beat < 18; beat++) begin
+      int lane;
+      lane = beat % 4;
+      u_chip.lane_mask = 4'b0001 << lane;
+      u_chip.filler = 4'b0001 << lane;
+      cycles(20);
+      rx_rst_n[lane] = 1'b0;
+      #(10.0 + real'(random_below(5)) * period_ns);
+      wait_lane_beat(lane, beat);
+      if (beat == 17)
+        #(u_chip.lane_drive_time[lane] + u_chip.rx_period[lane] / 2.0 - 0.010 - $realtime);
+      else
+        #(real'(random_below(500)) / 1000.0);
+      rx_rst_n[lane] = 1'b1;
+      cycles(30);
+      u_reg.read(REG_REPLAYS, previous.replays);
+      for (int i = 0; i < 4; i++)
+        push(fresh_line());
+      drain();
+      u_reg.read(REG_REPLAYS, latest.replays);
+      if (latest.replays != previous.replays)
+        fault($sformatf("lane %0d released at beat %0d: answers after the release needed %0d replays",
+                        lane, beat, latest.replays - previous.replays));
+    end
+    u_chip.filler = 4'h0;
+    u_chip.lane_mask = 4'hF;
+    settle_link();
+
+    // Reset lanes near clock edges
+    note("reset_lane: reset at each beat of a frame and near core_clk edges");
+    traffic(5, 85);
+    for (int round = 0; round < 24; round++) begin
+      int lane;
+      lane = round % 4;
+      u_chip.filler = 4'b0001 << lane;
+      random_traffic(40, 60);
+      cycles(20);
+      wait_lane_beat(lane, (round * 5) % 18);
+      case (round % 4)
+        0: before_core_edge(0.020);
+        1: before_core_edge(-0.020);
+        2: before_core_edge(0.001);
+        default: ;
+      endcase
+      pulse_lanes(4'b0001 << lane, 10.0 + real'(random_below(4)) * 0.3);
+      cycles(10);
+    end
+    drain();
+    u_chip.filler = 4'h0;
+    traffic(0, 100);
+    settle_link();
+
+    // Reset all lanes, then the core
+    note("reset_lane: all lanes, then lanes with the core");
+    random_traffic(150, 60);
+    cycles(50);
+    for (int lane = 0; lane < 4; lane++) begin
+      rx_rst_n[lane] = 1'b0;
+      #(period_ns * 1.7);
+    end
+    #(10.0);
+    rx_rst_n = 4'hF;
+    drain();
+    random_traffic(100, 60);
+    cycles(40);
+    core_reset_now(4'hF, 1, fresh_line());
+    resident.delete();
+    drain();
+    settle_link();
+    clear_counters();
+    random_traffic(120, 70);
+    drain();
+    settle_link();
+    check_counters("reset_lane after", 0);
+  endtask
+
+  task automatic test_clock_offset();
+    counters_t c;
+    start_up(0.990);
+    settle_link();
+    make_resident(64);
+    clear_counters();
+
+    // Stream misses with fast lanes
+    note("clock_offset: misses at full rate with receive clocks at 0.990 ns");
+    record(1);
+    for (int i = 0; i < 1500; i++)
+      push(chance(85) ? fresh_line() : any_resident(), chance(5));
+    drain();
+    record(0);
+    $display("FIGURE miss_fast_rx_cycles_per_line %0.3f", steady_rate(100));
+    settle_link();
+    check_counters("clock_offset", 0);
+    read_counters(c);
+    if (c.replays != 0 || c.drops != 0)
+      fault($sformatf("fast receive clocks: %0d replays and %0d drops on a healthy link", c.replays, c.drops));
+
+    // Send a backlog on four lanes in step
+    note("clock_offset: backlog of 40 answers sent in step on four lanes");
+    for (int round = 0; round < 3; round++) begin
+      clear_counters();
+      u_chip.hold_until = $realtime + 150.0;
+      for (int i = 0; i < 40; i++)
+        push(fresh_line());
+      drain();
+      settle_link();
+      check_counters("clock_offset backlog", 0);
+      read_counters(c);
+      if (c.replays != 0 || c.drops != 0)
+        fault($sformatf("backlog in step on four lanes: %0d answers lost (%0d replays)", c.drops, c.replays));
+    end
+  endtask
+
+  // Run the selected test
+  initial begin
+    string test;
+    int seed;
+    if (!$value$plusargs("test=%s", test))
+      test = "basic";
+    seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    random_seed(seed);
+    #0.001;
+    note($sformatf("test %s, seed %0d, core_clk period %0.3f ns", test, seed, period_ns));
+    check_vectors();
+
+    case (test)
+      "workload": begin
+        cycle_limit = 40000;
+        test_workload();
+      end
+      "basic": test_basic();
+      "errors": test_errors();
+      "hazards": test_hazards();
+      "batches": test_batches();
+      "reset_core": test_reset_core();
+      "reset_lane": test_reset_lane();
+      "clock_offset": test_clock_offset();
+      default: fault($sformatf("unknown test %s", test));
+    endcase
+    drain();
+    finish_run();
+  end
+
+endmodule

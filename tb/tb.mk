@@ -1,0 +1,70 @@
+# Testbench build and runs
+
+TB_BUILD := build/tb
+TB_TOP := pianola_gse_tb
+TB_PERIOD_NS := 1.25
+TB_THREADS := 2
+TB_RUNS := workload basic errors hazards batches reset_core reset_lane clock_offset
+
+TB_FILES := tb/gse_tb_pkg.sv tb/gse_score_pkg.sv tb/gse_index_driver.sv tb/gse_tuple_sink.sv \
+	tb/gse_reg_driver.sv tb/gse_passthrough_check.sv tb/gse_chiplet.sv tb/pianola_gse_tb.sv
+TB_DATA := $(wildcard tests/cases/*.hex)
+TB_RTL := rtl/gse_pkg.sv $(filter-out rtl/gse_pkg.sv,$(sort $(wildcard rtl/*.sv))) $(sort $(wildcard models/*.sv))
+
+# Kit cells that the clock mux and DDR output instantiate
+TB_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_AO_RVT_TT_201020.v \
+	$(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_INVBUF_RVT_TT_201020.v
+
+TB_BINARY := $(TB_BUILD)/verilator/V$(TB_TOP)
+TB_FOURSTATE_LIST := $(TB_BUILD)/fourstate/files.f
+
+.PHONY: bench bench-build bench-fourstate
+
+$(TB_BINARY): $(TB_FILES) $(TB_RTL)
+	@mkdir -p $(TB_BUILD)/verilator
+	@echo "building the bench in $(TB_BUILD)/verilator"
+	@verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+		-j $(TB_THREADS) --top-module $(TB_TOP) -Mdir $(TB_BUILD)/verilator \
+		$(TB_CELLS) $(TB_RTL) $(TB_FILES) > $(TB_BUILD)/verilator/build.log 2>&1 \
+		|| { tail -30 $(TB_BUILD)/verilator/build.log; exit 1; }
+
+bench-build: $(TB_BINARY)
+
+# Run every bench run, print one line per run, fail if any run fails
+bench: $(TB_BINARY)
+	@failed=0; \
+	for run in $(TB_RUNS); do \
+		log=$(TB_BUILD)/$$run.log; \
+		start=$$(date +%s.%N); \
+		$(TB_BINARY) +test=$$run +period_ns=$(TB_PERIOD_NS) > $$log 2>&1; \
+		seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+		last=$$(grep -v '^- ' $$log | tail -1); \
+		if [ "$$last" = "BENCH PASS" ] && ! grep -q -e 'BENCH FAIL' -e '%Error' $$log; then \
+			printf 'PASS  %-13s %5.1f s  %s\n' $$run $$seconds "$$(grep FIGURE $$log | tr '\n' ' ')"; \
+		else \
+			printf 'FAIL  %-13s %5.1f s  see %s\n' $$run $$seconds $$log; \
+			grep -m 5 'BENCH FAIL' $$log | sed 's/^/      /'; \
+			failed=1; \
+		fi; \
+	done; \
+	exit $$failed
+
+# Run the same runs in the four-state simulator
+bench-fourstate: $(TB_FILES) $(TB_RTL)
+	@mkdir -p $(TB_BUILD)/fourstate
+	@printf '%s\n' $(TB_CELLS) $(TB_RTL) $(TB_FILES) > $(TB_FOURSTATE_LIST)
+	@failed=0; \
+	for run in $(TB_RUNS); do \
+		log=$(TB_BUILD)/fourstate/$$run.log; \
+		$(SIM_FOURSTATE) $(TB_FOURSTATE_LIST) --top $(TB_TOP) +test=$$run +period_ns=$(TB_PERIOD_NS) > $$log 2>&1; \
+		status=$$?; \
+		last=$$(grep -v '^- ' $$log | tail -1); \
+		if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then \
+			printf 'PASS  %-13s four-state\n' $$run; \
+		else \
+			printf 'FAIL  %-13s four-state, see %s\n' $$run $$log; \
+			grep -m 5 -e 'BENCH FAIL' -e 'rror' $$log | sed 's/^/      /'; \
+			failed=1; \
+		fi; \
+	done; \
+	exit $$failed

@@ -1,0 +1,227 @@
+"""Reference model tests"""
+
+import os
+import random
+import subprocess
+import sys
+
+import pytest
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+CASES = os.path.join(ROOT, "tests", "cases")
+sys.path.insert(0, os.path.join(ROOT, "model"))
+import gse_model as m  # noqa: E402
+
+
+def read_hex(name):
+    words = []
+    with open(os.path.join(CASES, name)) as source:
+        for text in source:
+            text = text.split("//")[0].strip()
+            if text:
+                words.append(int(text, 16))
+    return words[0], words[1:]
+
+
+def records(name, size):
+    count, words = read_hex(name)
+    assert len(words) == count * size
+    return [words[i * size:(i + 1) * size] for i in range(count)]
+
+
+def crc_bytes(data):
+    """Bytewise CRC-32/MPEG-2, written apart from the model."""
+    crc = 0xFFFFFFFF
+    for byte in data:
+        crc ^= byte << 24
+        for _ in range(8):
+            crc = ((crc << 1) ^ 0x04C11DB7) & 0xFFFFFFFF if crc & 0x80000000 else (crc << 1) & 0xFFFFFFFF
+    return crc
+
+
+# Known answers
+
+def test_crc_catalogue_value():
+    assert crc_bytes(b"123456789") == 0x0376E6E7
+
+
+def test_crc_words_match_bytes():
+    rng = random.Random(1)
+    for _ in range(50):
+        words = [rng.getrandbits(32) for _ in range(17)]
+        data = b"".join(w.to_bytes(4, "big") for w in words)
+        assert m.crc32_words(words) == crc_bytes(data)
+
+
+def test_line_fields():
+    assert (m.line_set(0x1FE), m.line_bank(0x1FE), m.line_tag(0x1FE)) == (0xFF, 0, 0)
+    assert (m.line_set(0x200), m.line_bank(0x200), m.line_tag(0x200)) == (0, 0, 1)
+    assert m.line_bank(0x001) == 1
+    assert m.line_bank(0x003) == 0
+    # every bank and set holds exactly one value of bits 8:0
+    seen = {(m.line_bank(v), m.line_set(v)) for v in range(512)}
+    assert len(seen) == 512
+
+
+def test_request_fields():
+    word = m.request_encode(5, 0xA7, 0xDEADBEEF)
+    assert word & 1
+    assert (word >> 1) & 0xFF == 5
+    assert (word >> 9) & 0xFF == 0xA7
+    assert (word >> 17) & 0xFFFFFFFF == 0xDEADBEEF
+    assert (word >> 49) & 0x7F == 0
+    check = 0
+    for i in range(7):
+        check ^= (word >> (8 * i)) & 0xFF
+    assert word >> 56 == check
+    assert m.request_decode(0) is None
+
+
+def test_frame_parity_and_header():
+    beats = m.frame_encode(3, 9, 0x1234)
+    assert len(beats) == 18
+    assert [f for _, f, _ in beats] == [1] + [0] * 17
+    for data, frame, parity in beats:
+        assert (bin(data).count("1") + frame + parity) % 2 == 1
+    assert beats[0][0] == 0x0903
+
+
+# Vectors in tests/cases
+
+def test_vectors_are_current(tmp_path):
+    subprocess.run([sys.executable, os.path.join(ROOT, "model", "gen_cases.py"), "--out", str(tmp_path)],
+                   check=True, capture_output=True)
+    for name in sorted(os.listdir(tmp_path)):
+        with open(tmp_path / name) as fresh, open(os.path.join(CASES, name)) as kept:
+            assert fresh.read() == kept.read(), name
+
+
+def test_pattern_vectors():
+    for record in records("pattern.hex", 17):
+        line = record[0]
+        assert record[1:] == [m.data_word(line, k) for k in range(16)]
+        assert m.line_data(line) == sum(w << (32 * k) for k, w in enumerate(record[1:]))
+
+
+def test_request_vectors():
+    refused = 0
+    for fields, line, lo, hi in records("requests.hex", 4):
+        word = hi << 32 | lo
+        decoded = m.request_decode(word)
+        if fields >> 16:
+            assert decoded == (fields & 0xFF, (fields >> 8) & 0xFF, line)
+        else:
+            assert decoded is None
+            refused += 1
+    assert refused > 5
+
+
+def test_frame_vectors():
+    for record in records("frames.hex", 20):
+        line, beats, parity = record[0], record[1:19], record[19]
+        entry, gen = beats[0] & 0xFF, (beats[0] >> 8) & 0xFF
+        encoded = m.frame_encode(entry, gen, line)
+        assert beats == [d for d, _, _ in encoded]
+        assert parity == sum(p << i for i, (_, _, p) in enumerate(encoded))
+        frames, bad = m.frame_unit(encoded)
+        assert frames == [(entry, gen, m.line_data(line))] and bad == 0
+
+
+def test_pack_vectors():
+    for record in records("pack.hex", 7):
+        beats = [b & ((1 << 33) - 1) for b in record[:4]]
+        perr = [b >> 33 for b in record[:4]]
+        assert m.pack_group(beats, perr) == record[4:]
+        assert m.unpack_group(record[4:]) == (beats, perr)
+        assert all(w < 1 << 46 for w in record[4:])
+
+
+def read_outcomes():
+    cases = []
+    with open(os.path.join(CASES, "outcome.txt")) as source:
+        for text in source:
+            fields = text.split()
+            if not fields or fields[0].startswith("#"):
+                continue
+            if fields[0] == "case":
+                case = {"stream": [], "fail": [], "tuples": []}
+            elif fields[0] == "index":
+                case["stream"].append((int(fields[1], 16), int(fields[2], 16), int(fields[3])))
+            elif fields[0] == "fail":
+                case["fail"].append(int(fields[1], 16))
+            elif fields[0] == "tuple":
+                case["tuples"].append((int(fields[1], 16), int(fields[2]), int(fields[3]),
+                                       int(fields[4], 16), int(fields[5])))
+            elif fields[0] == "end":
+                cases.append(case)
+    return cases
+
+
+def observed_from(case):
+    lines = {tag: line for line, tag, _ in case["stream"]}
+    observed = []
+    for rowtag, batch, error, _, tlast in case["tuples"]:
+        data = 0 if error else m.line_data(lines[rowtag])
+        observed.append((rowtag, data, batch, error, tlast))
+    return observed
+
+
+def test_outcome_vectors():
+    cases = read_outcomes()
+    assert len(cases) == 6
+    for case in cases:
+        expected = {e["rowtag"]: e for e in m.expected_outcome(case["stream"], case["fail"])}
+        for rowtag, batch, error, word0, _ in case["tuples"]:
+            assert (expected[rowtag]["batch"], expected[rowtag]["error"]) == (batch, error)
+            assert expected[rowtag]["data"] & 0xFFFFFFFF == word0
+        assert m.check_output(case["stream"], case["fail"], observed_from(case)) == []
+
+
+def test_tlast_every_index():
+    stream = [(7, tag, 1) for tag in range(70)]
+    order = list(range(70))
+    assert m.tlast_flags(stream, order) == [1] * 70
+    assert [e["batch"] for e in m.expected_outcome(stream)][62:66] == [62, 63, 0, 1]
+
+
+# Faults that the checks must catch
+
+@pytest.mark.parametrize("fault", ["data", "batch", "error", "tlast", "missing", "extra"])
+def test_check_output_catches(fault):
+    case = read_outcomes()[1]
+    observed = observed_from(case)
+    rowtag, data, batch, error, tlast = observed[0]
+    if fault == "data":
+        observed[0] = (rowtag, data ^ 1, batch, error, tlast)
+    elif fault == "batch":
+        observed[0] = (rowtag, data, (batch + 1) % 64, error, tlast)
+    elif fault == "error":
+        observed[0] = (rowtag, data, batch, error ^ 1, tlast)
+    elif fault == "tlast":
+        observed[0] = (rowtag, data, batch, error, tlast ^ 1)
+    elif fault == "missing":
+        observed.pop(0)
+    else:
+        observed.append((0xFFFF, 0, 0, 0, 0))
+    assert m.check_output(case["stream"], case["fail"], observed)
+
+
+def test_frame_unit_drops_bad_frames():
+    good = m.frame_encode(1, 2, 0x55)
+    parity_fault = list(good)
+    data, frame, parity = parity_fault[5]
+    parity_fault[5] = (data, frame, parity ^ 1)
+    crc_fault = list(good)
+    data, frame, _ = crc_fault[7]
+    crc_fault[7] = (data ^ 4, frame, m.parity_bit(data ^ 4, frame))
+    truncated = good[:9]
+    stream = [m.idle_beat(3)] + parity_fault + crc_fault + truncated + good + [m.idle_beat()]
+    frames, bad = m.frame_unit(stream)
+    assert frames == [(1, 2, m.line_data(0x55))]
+    assert bad == 3
+
+
+def test_request_decode_refuses_flips():
+    word = m.request_encode(11, 200, 0x0BADF00D)
+    for bit in range(1, 64):
+        assert m.request_decode(word ^ (1 << bit)) is None
