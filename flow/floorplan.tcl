@@ -1,0 +1,56 @@
+# Floorplan
+
+source flow/libraries.tcl
+read_verilog $::env(NETLIST)
+link_design $::env(DESIGN)
+
+# Sum cell and macro area
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+
+# Find the row site
+foreach lib [[ord::get_db] getLibs] {
+  set site [$lib findSite $::env(PLACE_SITE)]
+  if {$site ne "NULL"} {
+    break
+  }
+}
+set site_width [expr {double([$site getWidth]) / $dbu}]
+set row_height [expr {double([$site getHeight]) / $dbu}]
+
+# Size the outline
+# The die keeps the aspect ratio exactly, and the core inside the margin holds the utilization.
+set core_area [expr {($cell_area + $macro_area) * 100.0 / $::env(CORE_UTILIZATION)}]
+set aspect $::env(CORE_ASPECT_RATIO)
+set margin $::env(CORE_MARGIN)
+set a $aspect
+set b [expr {-2.0 * $margin * (1.0 + $aspect)}]
+set c [expr {4.0 * $margin * $margin - $core_area}]
+set die_width [expr {(-$b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a)}]
+set core_width [expr {round(($die_width - 2.0 * $margin) / $site_width) * $site_width}]
+set core_height [expr {round(($aspect * $die_width - 2.0 * $margin) / $row_height) * $row_height}]
+set die_width [expr {$core_width + 2.0 * $margin}]
+set die_height [expr {$core_height + 2.0 * $margin}]
+puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, die %.3f x %.3f um, utilization %.1f%%" \
+  $cell_area $macro_area $core_width $core_height $die_width $die_height \
+  [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+
+# Make rows and tracks
+initialize_floorplan -site $::env(PLACE_SITE) \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+
+write_db $::env(FLOW_OUT).odb
+write_def $::env(FLOW_OUT).def

@@ -1,0 +1,139 @@
+# Macro placement
+
+import math
+import os
+
+import odb
+
+from layout import open_layout, save_layout, find_macros
+
+database, block = open_layout()
+dbu = block.getDbUnitsPerMicron()
+core = block.getCoreArea()
+site = list(block.getRows())[0].getSite()
+site_width = site.getWidth()
+row_height = site.getHeight()
+pin_pitch = int(round(float(os.environ["MACRO_PIN_PITCH"]) * dbu))
+
+
+def um(value):
+    return int(round(value * dbu))
+
+
+def floor_site(x):
+    return core.xMin() + math.floor((x - core.xMin()) / site_width) * site_width
+
+
+def ceil_site(x):
+    return core.xMin() + math.ceil((x - core.xMin()) / site_width) * site_width
+
+
+def snap_y(y):
+    # Keep the bottom on a row boundary and the M4 pins on their tracks.
+    row = int(round((y - core.yMin()) / row_height))
+    for offset in range(64):
+        for candidate in (row - offset, row + offset):
+            value = core.yMin() + candidate * row_height
+            if value % pin_pitch == 0 and value >= core.yMin():
+                return value
+    raise SystemExit(f"no row at {y / dbu} um puts macro pins on tracks")
+
+
+def place(inst, x, y, orient, halo):
+    inst.setOrient(orient)
+    inst.setLocation(x, snap_y(y))
+    inst.setPlacementStatus("FIRM")
+    left, bottom, right, top = [um(value) for value in halo]
+    odb.dbBox_create(inst, left, bottom, right, top)
+    box = inst.getBBox()
+    print(f"  {inst.getName():48s} {inst.getMaster().getName():20s} {orient:3s} "
+          f"({box.xMin() / dbu:8.3f} {box.yMin() / dbu:8.3f}) ({box.xMax() / dbu:8.3f} {box.yMax() / dbu:8.3f})")
+    return box
+
+
+data = find_macros(block, "fakeram_256x128")
+tags = find_macros(block, "fakeram7_256x32")
+waiters = find_macros(block, "fakeregfile_128x64")
+buffers = find_macros(block, "fakeregfile_32x46")
+if (len(data), len(tags), len(waiters), len(buffers)) != (8, 2, 1, 8):
+    raise SystemExit(f"expected 8 data, 2 tag, 1 waiter and 8 buffer macros, found "
+                     f"{len(data)}, {len(tags)}, {len(waiters)}, {len(buffers)}")
+
+halo = float(os.environ["MACRO_HALO"])
+channel_halo = float(os.environ["MACRO_CHANNEL_HALO"])
+
+# Place the data row
+# Pairs stand back to back, so the outer channels serve one pin edge and the inner ones two.
+data_width = data[0].getMaster().getWidth()
+free = core.dx() - 8 * data_width
+outer_weight = float(os.environ["OUTER_CHANNEL_WEIGHT"])
+inner = free / (3 + 2 * outer_weight)
+outer = inner * outer_weight
+row_y = core.yMin() + float(os.environ["DATA_ROW_Y"]) * core.dy()
+print("data row, bank 0 west, bank 1 east:")
+junctions = []
+x = core.xMin() + outer
+for pair in range(4):
+    west = place(data[2 * pair], floor_site(x), row_y, "R0", (channel_halo, halo, 0, halo))
+    east = place(data[2 * pair + 1], ceil_site(west.xMax()), row_y, "MY", (0, halo, channel_halo, halo))
+    junctions.append(west.xMax())
+    x = east.xMax() + inner
+row_top = data[0].getBBox().yMax()
+
+# Place tags and waiter in the north band
+# They sit on the backs of the pairs, clear of the channel mouths, with pins toward the centre.
+print("north band:")
+north = [(waiters[0], junctions[0], "MY"), (tags[0], junctions[1], "MY"), (tags[1], junctions[2], "R0")]
+for inst, junction, orient in north:
+    width = inst.getMaster().getWidth()
+    place(inst, floor_site(junction - width / 2), row_top, orient, (halo, 0, halo, halo))
+
+# Place elastic buffers in the south strip
+# Each lane's pair faces its capture cluster, and neighbouring lanes' buffers stand back to back.
+print("south strip:")
+tx_width = um(float(os.environ["TX_SLOT_WIDTH"]))
+lane_width = (core.dx() - tx_width) / 4
+buffer_width = buffers[0].getMaster().getWidth()
+previous = core.xMin()
+for lane in range(4):
+    left = core.xMin() + lane * lane_width + (tx_width if lane >= 2 else 0)
+    right = left + lane_width
+    place(buffers[2 * lane], ceil_site(max(left, previous)), core.yMin(), "MY", (0, 0, channel_halo, halo))
+    second = place(buffers[2 * lane + 1], floor_site(right - buffer_width), core.yMin(), "R0", (channel_halo, 0, 0, halo))
+    previous = second.xMax()
+
+# Cut rows around macros and their halos
+# Segments narrower than a few sites are dropped, since no cell fits between back-to-back macros.
+blocked = []
+for inst in data + tags + waiters + buffers:
+    box = inst.getBBox()
+    halo_box = inst.getHalo()
+    blocked.append((box.xMin() - halo_box.xMin(), box.yMin() - halo_box.yMin(),
+                    box.xMax() + halo_box.xMax(), box.yMax() + halo_box.yMax()))
+min_sites = int(os.environ["ROW_MIN_SITES"])
+cut = 0
+for row in list(block.getRows()):
+    box = row.getBBox()
+    cuts = sorted((x1, x2) for x1, y1, x2, y2 in blocked if y1 < box.yMax() and y2 > box.yMin()
+                  and x1 < box.xMax() and x2 > box.xMin())
+    if not cuts:
+        continue
+    segments = []
+    start = box.xMin()
+    for x1, x2 in cuts:
+        if x1 > start:
+            segments.append((start, x1))
+        start = max(start, x2)
+    if start < box.xMax():
+        segments.append((start, box.xMax()))
+    name, origin, orient = row.getName(), row.getOrigin(), row.getOrient()
+    odb.dbRow_destroy(row)
+    cut += 1
+    for number, (x1, x2) in enumerate(segments):
+        first = ceil_site(x1)
+        sites = (x2 - first) // site_width
+        if sites >= min_sites:
+            odb.dbRow_create(block, f"{name}_{number}", site, first, origin[1], orient, "HORIZONTAL", sites, site_width)
+print(f"cut {cut} rows around macros")
+
+save_layout(database, block)
