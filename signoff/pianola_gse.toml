@@ -1,0 +1,80 @@
+# Pianola-GSE sign-off configuration
+
+include = "signoff/pianola_gse.limits.toml"
+design = "design.json"
+
+# Build products, set on the command line (-D) where a run puts them elsewhere
+[vars]
+synth_netlist = "build/synth/pianola_gse.v"
+layout_def = "build/flow/pianola_gse.def"
+layout_gds = "build/flow/pianola_gse.gds"
+
+[files]
+synth = "$synth_netlist"
+def = "$layout_def"
+gds = "$layout_gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/pianola_gse_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/pianola_gse_shift.sdc"]
+
+# Macros with the project's own simulation models
+[[macro]]
+name = "fakeram_256x128"
+model = ["models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["models/fakeram7_256x32.sv"]
+
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["models/fakeregfile_32x46.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.sv"]
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the chains are stitched after the first placement, and scan_out is tied low in the RTL until then"
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_rx_lane*.write_gray"]
+to = ["u_rx_lane*.u_pair_sync.stage*"]
+stages = 3
+modes = ["func"]
+reason = "Gray-coded pair pointer of each elastic buffer, from the lane clock into core_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rx_rst_n*"]
+to = ["u_rx_lane*.u_rx_reset_sync.stage*"]
+stages = 2
+modes = ["func"]
+reason = "each lane reset pin reaches the core side of its lane through two core_clk stages"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "rx_rst_n*"]
+modes = ["func"]
+reason = "asynchronous reset pins, asserted at once and released through the reset synchronizers of each domain"
+
+# Registers clocked apart from the core_clk tree
+[[timing.offset]]
+name = ["u_rx_lane*.capture_rise", "u_rx_lane*.capture_fall"]
+reason = "receive capture registers on a short local tree from each lane clock mux, matched to their pins"
+
+[[timing.offset]]
+name = ["u_link_tx.launch_high_phase", "u_link_tx.launch_low_phase"]
+reason = "transmit launch registers on the leaf that also clocks the DDR output cells"
