@@ -31,6 +31,8 @@ CORE_MARGIN = 2.16
 # Bottoms of 2.16 um steps keep the macros on the rows and their M4 pins on the tracks.
 MACRO_HALO = 1.08
 MACRO_CHANNEL_HALO = 0.54
+# Back-to-back macros keep the wide-metal spacing of M4 between their obstructions.
+MACRO_PAIR_GAP = 0.072
 MACRO_PIN_PITCH = 0.048
 DATA_ROW_Y = 0.40
 OUTER_CHANNEL_WEIGHT = 0.75
@@ -73,7 +75,7 @@ SCAN_OUT_BUFFER = BUFx2_ASAP7_75t_R
 MIN_ROUTING_LAYER = M2
 MAX_ROUTING_LAYER = M7
 MIN_CLK_ROUTING_LAYER = M4
-PLACE_DENSITY = 0.80
+PLACE_DENSITY = 0.65
 CELL_PAD = 1
 OCV_DERATE = 0.05
 MACRO_LIB_CELLS = fakeram* fakeregfile*
@@ -88,18 +90,96 @@ ASPECT_TOLERANCE = 0.01
 
 export DESIGN NETLIST SDC_FILE SHIFT_SDC_FILE FLOW_THREADS PLATFORM_DIR LEF_FILES LIB_FILES
 export PLACE_SITE CORE_UTILIZATION CORE_ASPECT_RATIO CORE_MARGIN
-export MACRO_HALO MACRO_CHANNEL_HALO MACRO_PIN_PITCH DATA_ROW_Y OUTER_CHANNEL_WEIGHT TX_SLOT_WIDTH ROW_MIN_SITES
+export MACRO_HALO MACRO_CHANNEL_HALO MACRO_PAIR_GAP MACRO_PIN_PITCH DATA_ROW_Y OUTER_CHANNEL_WEIGHT TX_SLOT_WIDTH ROW_MIN_SITES
 export PIN_LENGTH PIN_LAYERS_NORTH PIN_LAYERS_SOUTH PIN_LAYERS_SIDES PT_PIN_SPAN PT_REGION_WIDTH PT_STAGE_ONE PT_STAGE_TWO
 export TAP_CELL TAP_DISTANCE GRID_M5_PITCH GRID_M6_PITCH GRID_M7_PITCH
 export SCAN_CHAINS SCAN_IN SCAN_OUT SCAN_CLOCK SCAN_SKIP SCAN_CAPTURE_PORTS SCAN_MUX SCAN_INVERTER SCAN_OUT_BUFFER
 export MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER PLACE_DENSITY CELL_PAD OCV_DERATE
 export MACRO_LIB_CELLS DONT_USE_CELLS TIE_SEPARATION UTILIZATION_TOLERANCE PLACED_UTILIZATION_MAX ASPECT_TOLERANCE
 
+# Corners
+# Setup and hold are repaired at both corners from the clock tree on. The macros' typical views serve both.
+FAST_LIB_FILES = $(subst _SS_,_FF_,$(LIB_FILES))
+
+export FAST_LIB_FILES
+
+# Clock structure
+CORE_CLOCK = core_clk
+DDR_OUTPUT_CELLS = u_link_tx.*.output_cell
+DDR_INVERTER_NAME = clock_inverter
+DDR_OUTPUT_CELL = AO22x2_ASAP7_75t_R
+DDR_INVERTER = INVx2_ASAP7_75t_R
+DDR_LEAF_BUFFER = BUFx16f_ASAP7_75t_L
+DDR_LEAF_BUFFER_NAME = u_link_tx.ddr_clock_buffer
+LANES = 4
+LANE_MUX = u_clock_mux.mux_cell
+CAPTURE_FLOPS = capture_rise* capture_fall*
+CAPTURE_FLOPS_PER_LANE = 68
+CAPTURE_BUFFER = BUFx16f_ASAP7_75t_L
+LANE_ROOT_BUFFER = BUFx16f_ASAP7_75t_L
+SCAN_ENABLE = scan_en
+SCAN_ENABLE_INVERTER = scan_en_inverter
+SCAN_TREE_LEAF_FANOUT = 32
+SCAN_TREE_BRANCH_FANOUT = 8
+SCAN_TREE_LEAF_BUFFER = BUFx4f_ASAP7_75t_R
+SCAN_TREE_BRANCH_BUFFER = BUFx8_ASAP7_75t_R
+
+export CORE_CLOCK DDR_OUTPUT_CELLS DDR_INVERTER_NAME DDR_OUTPUT_CELL DDR_INVERTER DDR_LEAF_BUFFER DDR_LEAF_BUFFER_NAME
+export LANES LANE_MUX CAPTURE_FLOPS CAPTURE_FLOPS_PER_LANE CAPTURE_BUFFER LANE_ROOT_BUFFER
+export SCAN_ENABLE SCAN_ENABLE_INVERTER SCAN_TREE_LEAF_FANOUT SCAN_TREE_BRANCH_FANOUT SCAN_TREE_LEAF_BUFFER SCAN_TREE_BRANCH_BUFFER
+
+# Clock trees
+# Trunks run on M5 to M7, so the tree is estimated with M5 wire. Leaves span a few rows of registers.
+CLOCK_WIRE_LAYER = M5
+CLOCK_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+CLOCK_ROOT_BUFFER = BUFx24_ASAP7_75t_L
+CLOCK_CLUSTER_SIZE = 24
+CLOCK_CLUSTER_DIAMETER = 20
+CLOCK_MAX_SKEW = 50
+MACRO_CLOCK_PINS = clk rclk wclk
+MACRO_CLOCK_BUFFER = BUFx8_ASAP7_75t_L
+REGISTER_CLOCK_PINS = CLK
+# The lane muxes take core_clk for shift mode from a tree net within this many microns.
+LANE_MUX_REACH = 120
+
+export CLOCK_WIRE_LAYER CLOCK_BUFFERS CLOCK_ROOT_BUFFER CLOCK_CLUSTER_SIZE CLOCK_CLUSTER_DIAMETER CLOCK_MAX_SKEW
+export MACRO_CLOCK_PINS MACRO_CLOCK_BUFFER REGISTER_CLOCK_PINS LANE_MUX_REACH
+
+# Repair behind the trees
+# Hold is repaired with a small margin for the difference between estimated and extracted wires.
+SETUP_MARGIN = 0
+HOLD_MARGIN = 10
+
+export SETUP_MARGIN HOLD_MARGIN
+
+# Global route
+# Signals use M2 to M7 and clocks M4 to M7. The lower layers lose more room to pin access.
+ROUTE_LAYER_ADJUSTMENTS = M2 0.2 M3 0.15 M4 0.05 M5 0 M6 0 M7 0
+
+export ROUTE_LAYER_ADJUSTMENTS
+
+# Detailed route
+# A route that has not converged in this time stops with its violations reported.
+ROUTE_TIME_LIMIT = 4500
+
+export ROUTE_TIME_LIMIT
+
+# Fill and final views
+# Fill takes decaps where they fit and filler cells in the rest, as the kit's own blocks do. Each threshold
+# has its own fill, since a gap takes the implant of the cells beside it.
+FILL_CELLS = $(foreach vt,R L SL,$(foreach cell,DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5,$(cell)_ASAP7_75t_$(vt)))
+FINAL_OUT = $(FLOW_DIR)/$(DESIGN)
+CELL_GDS_FILES = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_ALLOW_EMPTY = fakeram* fakeregfile*
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+export FILL_CELLS FINAL_OUT CELL_GDS_FILES GDS_ALLOW_EMPTY
+
 # Stage settings
 # A stage runs again when one of these or the sum of an input file changes, never for a date alone.
 COMMON_SETTINGS = LEF_FILES LIB_FILES FLOW_THREADS PNR OPENROAD
 1_floorplan_SETTINGS = DESIGN PLACE_SITE CORE_UTILIZATION CORE_ASPECT_RATIO CORE_MARGIN
-2_macros_SETTINGS = MACRO_HALO MACRO_CHANNEL_HALO MACRO_PIN_PITCH DATA_ROW_Y OUTER_CHANNEL_WEIGHT TX_SLOT_WIDTH ROW_MIN_SITES
+2_macros_SETTINGS = MACRO_HALO MACRO_CHANNEL_HALO MACRO_PAIR_GAP MACRO_PIN_PITCH DATA_ROW_Y OUTER_CHANNEL_WEIGHT TX_SLOT_WIDTH ROW_MIN_SITES
 3_pins_SETTINGS = PIN_LENGTH PIN_LAYERS_NORTH PIN_LAYERS_SOUTH PIN_LAYERS_SIDES PT_PIN_SPAN PT_REGION_WIDTH PT_STAGE_ONE PT_STAGE_TWO MACRO_CHANNEL_HALO
 4_taps_SETTINGS = TAP_CELL TAP_DISTANCE
 5_grid_SETTINGS = GRID_M5_PITCH GRID_M6_PITCH GRID_M7_PITCH
@@ -113,6 +193,16 @@ TIMING_SETTINGS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER OCV_
 timing_func_SETTINGS = $(TIMING_SETTINGS)
 timing_shift_SETTINGS = $(TIMING_SETTINGS)
 ci_check_SETTINGS = $(TIMING_SETTINGS)
+12_structure_SETTINGS = CORE_CLOCK DDR_OUTPUT_CELLS DDR_INVERTER_NAME DDR_OUTPUT_CELL DDR_INVERTER \
+  DDR_LEAF_BUFFER DDR_LEAF_BUFFER_NAME LANES LANE_MUX CAPTURE_FLOPS CAPTURE_FLOPS_PER_LANE CAPTURE_BUFFER LANE_ROOT_BUFFER \
+  SCAN_ENABLE SCAN_ENABLE_INVERTER SCAN_TREE_LEAF_FANOUT SCAN_TREE_BRANCH_FANOUT SCAN_TREE_LEAF_BUFFER SCAN_TREE_BRANCH_BUFFER
+13_clock_SETTINGS = $(TIMING_SETTINGS) FAST_LIB_FILES CLOCK_WIRE_LAYER CLOCK_BUFFERS CLOCK_ROOT_BUFFER CLOCK_CLUSTER_SIZE \
+  CLOCK_CLUSTER_DIAMETER CLOCK_MAX_SKEW MACRO_CLOCK_PINS MACRO_CLOCK_BUFFER REGISTER_CLOCK_PINS LANE_MUX_REACH CORE_CLOCK LANES LANE_MUX DDR_LEAF_BUFFER_NAME DDR_OUTPUT_CELLS
+14_repair_SETTINGS = $(TIMING_SETTINGS) FAST_LIB_FILES CLOCK_WIRE_LAYER SETUP_MARGIN HOLD_MARGIN DDR_LEAF_BUFFER_NAME DDR_OUTPUT_CELLS
+15_global_route_SETTINGS = $(TIMING_SETTINGS) FAST_LIB_FILES ROUTE_LAYER_ADJUSTMENTS SETUP_MARGIN HOLD_MARGIN DDR_LEAF_BUFFER_NAME DDR_OUTPUT_CELLS
+16_route_SETTINGS = $(TIMING_SETTINGS) FAST_LIB_FILES ROUTE_TIME_LIMIT DDR_LEAF_BUFFER_NAME DDR_OUTPUT_CELLS
+17_fill_SETTINGS = FAST_LIB_FILES FILL_CELLS FINAL_OUT TAP_CELL
+gds_SETTINGS = CELL_GDS_FILES GDS_ALLOW_EMPTY KLAYOUT_PYTHON
 
 define content_sum
 	@mkdir -p $(@D) $(FLOW_DIR)/logs
@@ -178,6 +268,66 @@ $(FLOW_DIR)/11_detail.sum: $(FLOW_DIR)/10_repair.def flow/detail.tcl flow/suppli
 $(FLOW_DIR)/11_detail.def: $(FLOW_DIR)/11_detail.sum
 	$(call run_stage,11_detail,10_repair,$(PNR_RUN) flow/detail.tcl)
 
+$(FLOW_DIR)/12_structure.sum: $(FLOW_DIR)/11_detail.def flow/clock_structure.py flow/layout.py
+$(FLOW_DIR)/12_structure.def: $(FLOW_DIR)/12_structure.sum
+	$(call run_stage,12_structure,11_detail,$(PYTHON_RUN) flow/clock_structure.py)
+
+$(FLOW_DIR)/13_clock.sum: $(FLOW_DIR)/12_structure.def flow/clock_tree.tcl flow/keep.tcl flow/corners.tcl flow/timing.tcl flow/supplies.tcl \
+  $(CLOCK_TREE_HOOK) $(SDC_FILE)
+$(FLOW_DIR)/13_clock.def: $(FLOW_DIR)/13_clock.sum
+	$(call run_stage,13_clock,12_structure,$(PNR_RUN) flow/clock_tree.tcl)
+
+$(FLOW_DIR)/14_repair.sum: $(FLOW_DIR)/13_clock.def flow/clock_repair.tcl flow/keep.tcl flow/corners.tcl flow/timing.tcl \
+  flow/supplies.tcl $(SDC_FILE)
+$(FLOW_DIR)/14_repair.def: $(FLOW_DIR)/14_repair.sum
+	$(call run_stage,14_repair,13_clock,$(PNR_RUN) flow/clock_repair.tcl)
+
+$(FLOW_DIR)/15_global_route.sum: $(FLOW_DIR)/14_repair.def flow/global_route.tcl flow/keep.tcl flow/corners.tcl flow/timing.tcl \
+  flow/supplies.tcl $(SDC_FILE)
+$(FLOW_DIR)/15_global_route.def: $(FLOW_DIR)/15_global_route.sum
+	$(call run_stage,15_global_route,14_repair,$(PNR_RUN) flow/global_route.tcl)
+
+$(FLOW_DIR)/16_route.sum: $(FLOW_DIR)/15_global_route.def flow/detail_route.tcl flow/keep.tcl flow/corners.tcl flow/timing.tcl \
+  flow/supplies.tcl $(DETAIL_ROUTE_HOOK) $(SDC_FILE)
+$(FLOW_DIR)/16_route.def: $(FLOW_DIR)/16_route.sum
+	$(call run_stage,16_route,15_global_route,$(PNR_RUN) flow/detail_route.tcl)
+
+$(FLOW_DIR)/17_fill.sum: $(FLOW_DIR)/16_route.def flow/fill.tcl flow/corners.tcl flow/supplies.tcl
+$(FLOW_DIR)/17_fill.def: $(FLOW_DIR)/17_fill.sum
+	$(call run_stage,17_fill,16_route,$(PNR_RUN) flow/fill.tcl)
+$(FINAL_OUT).odb $(FINAL_OUT).def $(FINAL_OUT).v: $(FLOW_DIR)/17_fill.def
+	@test -f $@ || { echo "flow: 17_fill wrote no $@"; exit 1; }
+
+# Stream the final layout with the kit's cells
+$(FLOW_DIR)/gds.sum: $(FINAL_OUT).def flow/gds.py
+$(FINAL_OUT).gds: $(FLOW_DIR)/gds.sum
+	$(call run_stage,gds,$(DESIGN),GDS_OUT=$@ $(KLAYOUT_PYTHON) flow/gds.py)
+
+# Stage reports at the slow and fast corners
+REPORT_STAGES = 13_clock 14_repair 15_global_route 16_route 17_fill
+13_clock_PARASITICS = placement
+14_repair_PARASITICS = placement
+15_global_route_PARASITICS = global_routing
+16_route_PARASITICS = extracted
+17_fill_PARASITICS = extracted
+define stage_report
+$(1)_$(2)_SETTINGS = $$(TIMING_SETTINGS) FAST_LIB_FILES CLOCK_WIRE_LAYER LANES MACRO_CLOCK_PINS
+$$(FLOW_DIR)/$(1)_$(2).sum: $$(FLOW_DIR)/$(1).def flow/stage_report.tcl flow/timing.tcl $$(SDC_FILE)
+$$(FLOW_DIR)/$(1)_$(2).rpt: $$(FLOW_DIR)/$(1)_$(2).sum
+	$$(call run_stage,$(1)_$(2),$(1),REPORT_CORNER=$(2) PARASITICS=$$($(1)_PARASITICS) $$(PNR_RUN) flow/stage_report.tcl)
+endef
+$(foreach stage,$(REPORT_STAGES),$(foreach corner,ss ff,$(eval $(call stage_report,$(stage),$(corner)))))
+
+# Shift mode on the final layout
+define shift_report
+17_fill_shift_$(1)_SETTINGS = $$(TIMING_SETTINGS) FAST_LIB_FILES CLOCK_WIRE_LAYER LANES MACRO_CLOCK_PINS
+$$(FLOW_DIR)/17_fill_shift_$(1).sum: $$(FLOW_DIR)/17_fill.def flow/stage_report.tcl flow/timing.tcl $$(SHIFT_SDC_FILE)
+$$(FLOW_DIR)/17_fill_shift_$(1).rpt: $$(FLOW_DIR)/17_fill_shift_$(1).sum
+	$$(call run_stage,17_fill_shift_$(1),17_fill,SDC_FILE=$$(SHIFT_SDC_FILE) REPORT_CORNER=$(1) PARASITICS=extracted $$(PNR_RUN) flow/stage_report.tcl)
+endef
+$(foreach corner,ss ff,$(eval $(call shift_report,$(corner))))
+stage_reports = $(foreach corner,ss ff,$(FLOW_DIR)/$(1)_$(corner).rpt)
+
 # Placed netlist for the equivalence check
 EQUIV_NETLIST = $(FLOW_DIR)/11_detail.v
 $(FLOW_DIR)/11_detail.v: $(FLOW_DIR)/11_detail.def
@@ -226,10 +376,24 @@ picture: $(FLOW_DIR)/11_detail.def
 early: $(FLOW_DIR)/11_detail.def
 	signoff run signoff/$(DESIGN).toml --early $< --out $(FLOW_DIR)/early -j $(FLOW_THREADS)
 
+# Pictures of the global routes' congestion and of the routed layout
+# The congestion map counts the guides' wires in each gcell against an estimate of its tracks.
+$(FLOW_DIR)/congestion.png: $(FLOW_DIR)/15_global_route.def flow/congestion_picture.py
+	python3 flow/congestion_picture.py $(FLOW_DIR)/15_global_route.guide $< $@
+ROUTED_PICTURE = doc/images/routed.png
+$(ROUTED_PICTURE): $(FINAL_OUT).def flow/picture.tcl flow/shrink_picture.py
+	FLOW_IN=$(FINAL_OUT) PICTURE=$(FLOW_DIR)/routed_full.png PICTURE_WIDTH=1400 PICTURE_LAYERS_OFF="V1 V2 V3 V4 V5 V6" \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/picture.tcl > $(FLOW_DIR)/logs/routed_picture.log 2>&1
+	python3 flow/shrink_picture.py $(FLOW_DIR)/routed_full.png $@ 2
+
 floorplan: $(FLOW_DIR)/6_scan.def
 place: $(FLOW_DIR)/11_detail.def $(FLOW_DIR)/timing_func.rpt $(if $(wildcard $(SHIFT_SDC_FILE)),$(FLOW_DIR)/timing_shift.rpt)
 flow-ci: synth $(FLOW_DIR)/ci_check.rpt
+clock: $(FLOW_DIR)/14_repair.def $(call stage_reports,13_clock) $(call stage_reports,14_repair)
+global-route: clock $(FLOW_DIR)/15_global_route.def $(call stage_reports,15_global_route) $(FLOW_DIR)/congestion.png
+route: global-route $(FINAL_OUT).def $(FINAL_OUT).v $(FINAL_OUT).gds $(call stage_reports,16_route) $(call stage_reports,17_fill) \
+  $(FLOW_DIR)/17_fill_shift_ss.rpt $(FLOW_DIR)/17_fill_shift_ff.rpt $(ROUTED_PICTURE)
 
 FORCE:
-.PHONY: floorplan place flow-ci early check-floorplan check-floorplan-bad picture FORCE
+.PHONY: floorplan place flow-ci clock global-route route early check-floorplan check-floorplan-bad picture FORCE
 .DELETE_ON_ERROR:

@@ -39,12 +39,17 @@ def snap_y(y):
     raise SystemExit(f"no row at {y / dbu} um puts macro pins on tracks")
 
 
+# Keep each halo as placed, since the database orders a halo's sides as a rectangle's corners.
+halos = {}
+
+
 def place(inst, x, y, orient, halo):
     inst.setOrient(orient)
     inst.setLocation(x, snap_y(y))
     inst.setPlacementStatus("FIRM")
     left, bottom, right, top = [um(value) for value in halo]
     odb.dbBox_create(inst, left, bottom, right, top)
+    halos[inst.getName()] = (left, bottom, right, top)
     box = inst.getBBox()
     print(f"  {inst.getName():48s} {inst.getMaster().getName():20s} {orient:3s} "
           f"({box.xMin() / dbu:8.3f} {box.yMin() / dbu:8.3f}) ({box.xMax() / dbu:8.3f} {box.yMax() / dbu:8.3f})")
@@ -61,6 +66,7 @@ if (len(data), len(tags), len(waiters), len(buffers)) != (8, 2, 1, 8):
 
 halo = float(os.environ["MACRO_HALO"])
 channel_halo = float(os.environ["MACRO_CHANNEL_HALO"])
+pair_gap = um(float(os.environ["MACRO_PAIR_GAP"]))
 
 # Place the data row
 # Pairs stand back to back, so the outer channels serve one pin edge and the inner ones two.
@@ -75,7 +81,7 @@ junctions = []
 x = core.xMin() + outer
 for pair in range(4):
     west = place(data[2 * pair], floor_site(x), row_y, "R0", (channel_halo, halo, 0, halo))
-    east = place(data[2 * pair + 1], ceil_site(west.xMax()), row_y, "MY", (0, halo, channel_halo, halo))
+    east = place(data[2 * pair + 1], ceil_site(west.xMax() + pair_gap), row_y, "MY", (0, halo, channel_halo, halo))
     junctions.append(west.xMax())
     x = east.xMax() + inner
 row_top = data[0].getBBox().yMax()
@@ -98,18 +104,19 @@ previous = core.xMin()
 for lane in range(4):
     left = core.xMin() + lane * lane_width + (tx_width if lane >= 2 else 0)
     right = left + lane_width
-    place(buffers[2 * lane], ceil_site(max(left, previous)), core.yMin(), "MY", (0, 0, channel_halo, halo))
+    place(buffers[2 * lane], ceil_site(max(left, previous + pair_gap)), core.yMin(), "MY", (0, 0, channel_halo, halo))
     second = place(buffers[2 * lane + 1], floor_site(right - buffer_width), core.yMin(), "R0", (channel_halo, 0, 0, halo))
     previous = second.xMax()
 
 # Cut rows around macros and their halos
-# Segments narrower than a few sites are dropped, since no cell fits between back-to-back macros.
+# Segments narrower than a few sites are dropped, since no cell fits between back-to-back macros. Rows stop
+# at least a channel halo short of every macro edge, so that rails and end caps keep clear of its obstructions.
 blocked = []
+clearance = um(channel_halo)
 for inst in data + tags + waiters + buffers:
     box = inst.getBBox()
-    halo_box = inst.getHalo()
-    blocked.append((box.xMin() - halo_box.xMin(), box.yMin() - halo_box.yMin(),
-                    box.xMax() + halo_box.xMax(), box.yMax() + halo_box.yMax()))
+    left, bottom, right, top = [max(side, clearance) for side in halos[inst.getName()]]
+    blocked.append((box.xMin() - left, box.yMin() - bottom, box.xMax() + right, box.yMax() + top))
 min_sites = int(os.environ["ROW_MIN_SITES"])
 cut = 0
 for row in list(block.getRows()):

@@ -1,0 +1,30 @@
+# Timing repair behind the clock trees
+
+source flow/corners.tcl
+read_db $::env(FLOW_IN).odb
+
+# Read the constraints again with the trees built
+# Port budgets then count from the mean arrival of each clock at its registers.
+set ::clock_tree_built 1
+source flow/timing.tcl
+set_propagated_clock [all_clocks]
+set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
+source flow/keep.tcl
+estimate_parasitics -placement
+
+# Repair slew and load on the moved paths, then setup and hold at both corners
+repair_design
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+report_worst_slack -max
+report_worst_slack -min
+
+# Legalize
+detailed_placement
+optimize_mirroring
+check_placement
+source flow/supplies.tcl
+report_design_area
+
+write_db $::env(FLOW_OUT).odb
+write_def $::env(FLOW_OUT).def

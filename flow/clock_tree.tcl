@@ -1,0 +1,178 @@
+# Clock trees
+
+source flow/corners.tcl
+read_def $::env(FLOW_IN).def
+source flow/timing.tcl
+
+# Estimate clock wires on the layer that carries the trunks
+# The platform's clock wire value is for the lowest layers and overstates the tree's delay.
+set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
+
+# Legalize the DDR row, the lane buffers and the scan enable trees
+detailed_placement
+set block [ord::get_db_block]
+
+# Keep the hand-built parts of the clock network as they are
+source flow/keep.tcl
+
+# Take the macro clock pins off their nets
+# The tree builder would give the macros a tree of their own, clocked well before the registers. Each one gets
+# a buffer beside the nearest leaf of the register tree instead.
+set macro_clock_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getName] in $::env(MACRO_CLOCK_PINS) && [$iterm getNet] ne "NULL"} {
+      lappend macro_clock_pins [list $iterm [[$iterm getNet] getName]]
+      $iterm disconnect
+    }
+  }
+}
+puts "clock tree: [llength $macro_clock_pins] macro clock pins taken off"
+
+# Build the register trees of core_clk and of each lane
+set clock_nets [list $::env(CORE_CLOCK)]
+for {set lane 0} {$lane < $::env(LANES)} {incr lane} {
+  lappend clock_nets u_rx_lane$lane.lane_clock
+}
+set tool_args {}
+if {[info exists ::env(CLOCK_TREE_HOOK)]} {
+  source $::env(CLOCK_TREE_HOOK)
+}
+clock_tree_synthesis -clk_nets $clock_nets \
+  -buf_list $::env(CLOCK_BUFFERS) \
+  -root_buf $::env(CLOCK_ROOT_BUFFER) \
+  -sink_clustering_size $::env(CLOCK_CLUSTER_SIZE) \
+  -sink_clustering_max_diameter $::env(CLOCK_CLUSTER_DIAMETER) \
+  {*}$tool_args
+
+# Find every net of a tree below its root
+proc tree_nets {net} {
+  set nets [list $net]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]
+        && [$inst getName] ne $::env(DDR_LEAF_BUFFER_NAME)} {
+      set nets [concat $nets [tree_nets [[$inst findITerm Y] getNet]]]
+    }
+  }
+  return $nets
+}
+
+# Find the leaf nets of a tree
+# A leaf net is one that reaches a register clock pin. The DDR leaf is its own tree and takes no macro.
+proc leaf_nets {net} {
+  set leaves {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[string match BUF* [[$inst getMaster] getName]] && [$inst getName] ne $::env(DDR_LEAF_BUFFER_NAME)} {
+      set leaves [concat $leaves [leaf_nets [[$inst findITerm Y] getNet]]]
+    } elseif {[[$iterm getMTerm] getName] in $::env(REGISTER_CLOCK_PINS)} {
+      set registers 1
+    }
+  }
+  if {[info exists registers]} {
+    lappend leaves $net
+  }
+  return $leaves
+}
+
+# Give each macro clock pin its own buffer beside the nearest leaf buffer of its tree
+# A macro clock pin loads as much as a dozen registers, so it takes the place of a leaf buffer's whole
+# cluster, driven from the same parent net as that leaf buffer.
+set dbu [$block getDbUnitsPerMicron]
+foreach entry $macro_clock_pins {
+  lassign $entry iterm root
+  lassign [$iterm getAvgXY] found x y
+  set nearest ""
+  foreach leaf [leaf_nets [$block findNet $root]] {
+    foreach driver [$leaf getITerms] {
+      if {[$driver isOutputSignal]} {
+        lassign [[$driver getInst] getLocation] leaf_x leaf_y
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$nearest eq "" || $distance < $nearest_distance} {
+          set nearest [$driver getInst]
+          set nearest_distance $distance
+        }
+      }
+    }
+  }
+  set parent [[$nearest findITerm A] getNet]
+  $iterm connect $parent
+  set macro [[$iterm getInst] getName]
+  set pin [[$iterm getMTerm] getName]
+  # Name the buffer and net without brackets, which the parasitics file would escape.
+  regsub -all {[].[\\]+} ${macro}_$pin _ name
+  insert_buffer -buffer_cell $::env(MACRO_CLOCK_BUFFER) -load_pins [get_pins $macro/$pin] \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name ${name}_buffer -net_name $name
+  puts [format "clock tree: %s/%s beside %s, from %s" $macro $pin [$nearest getName] [$parent getName]]
+}
+
+# Take each lane mux's core_clk input from an early net of the register tree
+# In shift mode a lane runs on core_clk through its mux, so its registers come a mux and a lane tree later
+# than the core registers. Each nearby tree net that arrives early enough is tried on the mux input, and the
+# one whose arrival at the mux comes nearest the core mean less the lane's own delay is kept.
+estimate_parasitics -placement
+set core_pins [all_registers -rise_clock [get_clocks $::env(CORE_CLOCK)] -clock_pins]
+set core_mean 0.0
+foreach pin $core_pins {
+  set core_mean [expr {$core_mean + [get_property $pin arrival_max_rise]}]
+}
+set core_mean [expr {$core_mean / [llength $core_pins]}]
+set tree_outputs {}
+foreach net [tree_nets [$block findNet $::env(CORE_CLOCK)]] {
+  foreach driver [$net getITerms] {
+    if {[$driver isOutputSignal]} {
+      lappend tree_outputs $driver
+    }
+  }
+}
+for {set lane 0} {$lane < $::env(LANES)} {incr lane} {
+  set mux u_rx_lane$lane.$::env(LANE_MUX)
+  set lane_pins [all_registers -rise_clock [get_clocks rx_fclk$lane] -clock_pins]
+  set behind 0.0
+  foreach pin $lane_pins {
+    set behind [expr {$behind + [get_property $pin arrival_max_rise]}]
+  }
+  set behind [expr {$behind / [llength $lane_pins] - [get_property [get_pins $mux/A1] arrival_max_rise]}]
+  set target [expr {$core_mean - $behind}]
+  set input [[$block findInst $mux] findITerm B1]
+  set mux_pin [get_pins $mux/B1]
+  lassign [[$block findInst $mux] getLocation] mux_x mux_y
+  set best [$input getNet]
+  set best_miss [expr {abs([get_property $mux_pin arrival_max_rise] - $target)}]
+  foreach driver $tree_outputs {
+    lassign [[$driver getInst] getLocation] x y
+    set pin [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]
+    if {abs($x - $mux_x) + abs($y - $mux_y) > $::env(LANE_MUX_REACH) * [$block getDbUnitsPerMicron]
+        || [get_property $pin arrival_max_rise] > $target} {
+      continue
+    }
+    $input disconnect
+    $input connect [$driver getNet]
+    estimate_parasitics -placement
+    set miss [expr {abs([get_property $mux_pin arrival_max_rise] - $target)}]
+    if {$miss < $best_miss} {
+      set best [$driver getNet]
+      set best_miss $miss
+    }
+  }
+  $input disconnect
+  $input connect $best
+  puts [format "clock tree: %s/B1 on %s, aimed at %.1f ps, %.1f ps off" $mux [$best getName] $target $best_miss]
+}
+
+# Legalize the tree buffers
+detailed_placement
+check_placement
+source flow/supplies.tcl
+report_design_area
+
+write_db $::env(FLOW_OUT).odb
+write_def $::env(FLOW_OUT).def

@@ -1,0 +1,7 @@
+# Parts of the clock network and pin paths that later steps keep
+
+# Keep the hand-built clock cells, the DDR cells and the wires between the pins and their registers or cells.
+# A repair buffer on a receive data net would move that bit against its lane's clock.
+set_dont_touch [get_cells [concat $::env(DDR_LEAF_BUFFER_NAME) u_rx_lane*.capture_clock_buffer u_rx_lane*.lane_clock_buffer]]
+set_dont_touch [get_cells $::env(DDR_OUTPUT_CELLS)]
+set_dont_touch [get_nets -of_objects [get_ports {rx_data* rx_frame* rx_parity* tx_data* tx_fclk}]]
