@@ -1,0 +1,46 @@
+# Pianola-GSE build
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+TOP := pianola_gse
+CONFIG := signoff/$(TOP).toml
+THREADS ?= 8
+SIGNOFF_CORES ?= 8
+
+include tools/tools.mk
+include flow/synth.mk
+include flow/flow.mk
+include scripts/checks.mk
+include tb/tb.mk
+include murphi/model.mk
+
+.PHONY: help test model-test ci-signoff signoff signoff-run views
+
+help:
+	@echo "make test       checks of every landing: model tests, sign-off of the sources and bench,"
+	@echo "                the flow through placement, equivalence, early sign-off, floorplan check"
+	@echo "make bench      testbench runs on the RTL"
+	@echo "make model      Murphi models of the coalescer (outside CI)"
+	@echo "make synth      synthesis at the slow corner"
+	@echo "make place      layout through detailed placement"
+	@echo "make route      clock trees, routing, fill, final database and GDS"
+	@echo "make signoff    every stage from a clean build to GDS, the sign-off command and the own checks"
+
+# Reference model tests
+model-test:
+	@echo "model-test: reference model against its vectors"
+	python3 -m pytest -q tests
+
+# Sign-off groups that need only the sources
+ci-signoff:
+	signoff run $(CONFIG) --only lock,design,bench,mutants --out build/signoff/ci -j $(SIGNOFF_CORES)
+
+test: model-test ci-signoff flow-ci equiv early check-floorplan check-floorplan-bad
+
+# Whole sign-off on the routed layout, then the project's own checks
+signoff-run:
+	signoff run $(CONFIG) -j $(SIGNOFF_CORES)
+
+signoff: route
+	$(MAKE) signoff-run
+	$(MAKE) own-checks

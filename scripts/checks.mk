@@ -1,0 +1,139 @@
+# Own checks
+
+CHECKS_DIR ?= build/checks
+REPORTS_DIR ?= build/reports
+CHECK_THREADS ?= 3
+KIT_MODELS = $(PLATFORM_DIR)/verilog/stdcell
+MACRO_MODELS = $(sort $(wildcard models/*.sv))
+CHECK_PYTHON = $(OPENROAD) -no_init -python -exit
+
+# Run a check on a bad input and pass only if it fails for the expected reason
+# Arguments: target, command, log, line that the failure prints, what the bad input holds.
+define expect_failure
+	@if $(2) > $(3) 2>&1; then \
+	  cat $(3); echo "$(1): the check passed $(5)"; exit 1; \
+	elif ! grep -q '$(4)' $(3); then \
+	  cat $(3); echo "$(1): the check failed, but not on $(5)"; exit 1; \
+	else grep -E '^(pass|FAIL)' $(3); echo "$(1): the check failed as it must"; fi
+endef
+
+# Layout, netlist and parasitics under check
+# The routed views are used once they exist. Until then the placed stage stands in, and the clock report
+# needs CLOCK_DEF set to a stage with clock trees. The checks build nothing, so run them after the flow.
+FINAL_DEF ?= $(firstword $(wildcard $(FLOW_DIR)/$(DESIGN).def) $(FLOW_DIR)/11_detail.def)
+FINAL_NETLIST ?= $(firstword $(wildcard $(FLOW_DIR)/$(DESIGN).v) $(FLOW_DIR)/11_detail.v)
+SCAN_NETLIST ?= $(FINAL_NETLIST)
+SLVT_INPUT ?= $(FINAL_DEF)
+CLOCK_DEF ?= $(FINAL_DEF)
+CLOCK_SPEF ?= $(wildcard $(FLOW_DIR)/$(DESIGN).spef)
+CLOCK_SDC ?= $(SDC_FILE)
+
+# Targets of the layout
+OUTLINE_RATIO = 1.4
+OUTLINE_TOLERANCE = 0.01
+UTILIZATION_PCT = 52
+UTILIZATION_POINTS = 1
+
+# Scan shift simulation
+SCAN_ENV = SCAN_CHAINS=$(SCAN_CHAINS) KIT_MODELS=$(KIT_MODELS) MACRO_MODELS="$(MACRO_MODELS)" \
+  SCAN_TESTBENCH=scripts/scan_shift_tb.sv SIM_GATES="$(SIM_GATES)"
+
+scan-shift-sim:
+	$(SCAN_ENV) SCAN_NETLIST=$(SCAN_NETLIST) SCAN_WORK=$(CHECKS_DIR)/scan_shift python3 scripts/scan_shift_sim.py
+
+# Show the check failing when one scan flop has its scan enable tied low
+scan-shift-sim-bad:
+	@mkdir -p $(CHECKS_DIR)/scan_shift_bad
+	@sed '0,/\.SE([^)]*)/s//.SE(1'"'"'b0)/' $(SCAN_NETLIST) > $(CHECKS_DIR)/scan_shift_bad/netlist.v
+	$(call expect_failure,scan-shift-sim-bad,$(SCAN_ENV) SCAN_NETLIST=$(CHECKS_DIR)/scan_shift_bad/netlist.v \
+	  SCAN_WORK=$(CHECKS_DIR)/scan_shift_bad python3 scripts/scan_shift_sim.py,$(CHECKS_DIR)/scan_shift_bad/check.log,^FAIL  chain,a flop with scan enable tied low)
+
+# Four-state reset simulation
+RESET_ENV = RESET_TESTBENCH=scripts/fourstate_reset_tb.sv SIM_FOURSTATE="$(SIM_FOURSTATE)" MACRO_MODELS="$(MACRO_MODELS)" \
+  KIT_CELLS="$(KIT_MODELS)/asap7sc7p5t_AO_RVT_TT_201020.v $(KIT_MODELS)/asap7sc7p5t_INVBUF_RVT_TT_201020.v"
+
+fourstate-reset:
+	$(RESET_ENV) RESET_WORK=$(CHECKS_DIR)/fourstate python3 scripts/fourstate_reset.py
+
+# Show the check failing when the register port's busy and acknowledge flops lose their reset
+fourstate-reset-bad:
+	@mkdir -p $(CHECKS_DIR)/fourstate_bad
+	@sed -e 's/reg_ack <= 1'"'"'b0;/reg_ack <= reg_ack;/' -e 's/busy <= 1'"'"'b0;/busy <= busy;/' \
+	  rtl/gse_regs.sv > $(CHECKS_DIR)/fourstate_bad/gse_regs.sv
+	$(call expect_failure,fourstate-reset-bad,$(RESET_ENV) RESET_WORK=$(CHECKS_DIR)/fourstate_bad \
+	  RESET_SWAP=rtl/gse_regs.sv=$(CHECKS_DIR)/fourstate_bad/gse_regs.sv python3 scripts/fourstate_reset.py,$(CHECKS_DIR)/fourstate_bad/check.log,^FAIL  reg_ack,flops without reset)
+
+# SLVT share
+slvt-share:
+	python3 scripts/slvt_share.py $(SLVT_INPUT)
+
+# Show the check failing when every cell is SLVT
+slvt-share-bad:
+	@mkdir -p $(CHECKS_DIR)
+	@sed 's/_ASAP7_75t_[RL] /_ASAP7_75t_SL /' $(SLVT_INPUT) > $(CHECKS_DIR)/slvt_share_bad$(suffix $(SLVT_INPUT))
+	$(call expect_failure,slvt-share-bad,python3 scripts/slvt_share.py $(CHECKS_DIR)/slvt_share_bad$(suffix $(SLVT_INPUT)),$(CHECKS_DIR)/slvt_share_bad.log,^FAIL  slvt share,an all-SLVT layout)
+
+# Outline and utilization
+FLOORPLAN_ENV = OUTLINE_RATIO=$(OUTLINE_RATIO) OUTLINE_TOLERANCE=$(OUTLINE_TOLERANCE) \
+  UTILIZATION_PCT=$(UTILIZATION_PCT) UTILIZATION_POINTS=$(UTILIZATION_POINTS)
+
+floorplan-figures:
+	$(FLOORPLAN_ENV) LAYOUT_DEF=$(FINAL_DEF) $(CHECK_PYTHON) scripts/floorplan_figures.py
+
+# Show the check failing on a square die
+floorplan-figures-bad:
+	@mkdir -p $(CHECKS_DIR)
+	@awk '/^DIEAREA/ && !done {$$8 = $$7; done = 1} {print}' $(FINAL_DEF) > $(CHECKS_DIR)/square_die.def
+	$(call expect_failure,floorplan-figures-bad,$(FLOORPLAN_ENV) LAYOUT_DEF=$(CHECKS_DIR)/square_die.def \
+	  $(CHECK_PYTHON) scripts/floorplan_figures.py,$(CHECKS_DIR)/square_die.log,^FAIL  outline,a square die)
+
+# Clock insertion and skew, receive and transmit skew at both corners
+# Each corner runs in a session of its own with that corner's libraries. The receive and transmit
+# tables of both corners make the two skew reports.
+CLOCK_CORNERS = SS FF
+clock_libraries = $(if $(filter FF,$(1)),$(subst _SS_,_FF_,$(LIB_FILES)),$(LIB_FILES))
+
+define clock_corner
+	@rm -f $(2)/receive_skew.$(1) $(2)/transmit_skew.$(1)
+	@echo "clock report: corner $(1), log $(2)/$(1).log"
+	@CLOCK_DEF=$(4) CLOCK_SDC=$(3) CLOCK_SPEF=$(5) CLOCK_WIRE_LAYER=$(CLOCK_WIRE_LAYER) CLOCK_CORNER=$(1) \
+	  CLOCK_REPORT_DIR=$(2) CLOCK_LIB_FILES="$(call clock_libraries,$(1))" \
+	  timeout 1800 $(OPENROAD) -no_init -threads $(CHECK_THREADS) -exit scripts/clock_report.tcl > $(2)/$(1).log 2>&1; \
+	  echo $$? > $(2)/$(1).status; \
+	  grep -E '^(pass|FAIL|  |clock report|Error)' $(2)/$(1).log || true
+endef
+
+clock-report:
+	@mkdir -p $(CHECKS_DIR)/clock $(REPORTS_DIR)
+	$(call clock_corner,SS,$(CHECKS_DIR)/clock,$(CLOCK_SDC),$(CLOCK_DEF),$(CLOCK_SPEF))
+	$(call clock_corner,FF,$(CHECKS_DIR)/clock,$(CLOCK_SDC),$(CLOCK_DEF),$(CLOCK_SPEF))
+	@cat $(foreach corner,$(CLOCK_CORNERS),$(CHECKS_DIR)/clock/receive_skew.$(corner)) > $(REPORTS_DIR)/receive_skew.rpt
+	@cat $(foreach corner,$(CLOCK_CORNERS),$(CHECKS_DIR)/clock/transmit_skew.$(corner)) > $(REPORTS_DIR)/transmit_skew.rpt
+	@echo "clock report: wrote $(REPORTS_DIR)/receive_skew.rpt and $(REPORTS_DIR)/transmit_skew.rpt"
+	@! grep -qv '^0$$' $(foreach corner,$(CLOCK_CORNERS),$(CHECKS_DIR)/clock/$(corner).status)
+
+# Show the check failing with one receive pin moved to the north edge and one transmit output cell three
+# times slower
+# The moved pin lengthens one data wire of lane 0, and the estimate from placement sees it.
+clock-report-bad:
+	@mkdir -p $(CHECKS_DIR)/clock_bad
+	@awk '/^DIEAREA/ {top = $$8 - 120} /^    - rx_data0\[3\] / {pin = 1} \
+	  pin && /\+ (FIXED|PLACED) \(/ {sub(/[-0-9]+ \) /, top " ) "); pin = 0} {print}' \
+	  $(CLOCK_DEF) > $(CHECKS_DIR)/clock_bad/moved_pin.def
+	@cp $(CLOCK_SDC) $(CHECKS_DIR)/clock_bad/slow_output_cell.sdc
+	@echo 'set_timing_derate -late -cell_delay 3.0 [get_cells {u_link_tx.g_data[5].u_ddr_out.output_cell}]' \
+	  >> $(CHECKS_DIR)/clock_bad/slow_output_cell.sdc
+	$(call clock_corner,SS,$(CHECKS_DIR)/clock_bad,$(CHECKS_DIR)/clock_bad/slow_output_cell.sdc,$(CHECKS_DIR)/clock_bad/moved_pin.def,)
+	@if grep -q '^0$$' $(CHECKS_DIR)/clock_bad/SS.status; then \
+	  echo "clock-report-bad: the check passed a moved pin and a slow output cell"; exit 1; \
+	elif ! grep -q '^FAIL  receive skew lane 0' $(CHECKS_DIR)/clock_bad/SS.log || \
+	  ! grep -q '^FAIL  transmit skew' $(CHECKS_DIR)/clock_bad/SS.log; then \
+	  echo "clock-report-bad: the check failed, but not on both skews"; exit 1; \
+	else echo "clock-report-bad: the check failed as it must"; fi
+
+# All own checks, and each seen failing
+own-checks: scan-shift-sim fourstate-reset slvt-share floorplan-figures clock-report
+own-checks-bad: scan-shift-sim-bad fourstate-reset-bad slvt-share-bad floorplan-figures-bad clock-report-bad
+
+.PHONY: scan-shift-sim scan-shift-sim-bad fourstate-reset fourstate-reset-bad slvt-share slvt-share-bad
+.PHONY: floorplan-figures floorplan-figures-bad clock-report clock-report-bad own-checks own-checks-bad
