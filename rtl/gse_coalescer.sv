@@ -2,7 +2,7 @@
 module gse_coalescer
   import gse_pkg::*;
 #(
-  parameter int ENTRIES = 40
+  parameter int ENTRIES = 44
 ) (
   input  logic                               core_clk,
   input  logic                               core_reset_n,
@@ -11,7 +11,6 @@ module gse_coalescer
   input  logic                               alloc,
   input  logic [31:0]                        alloc_line,
   input  logic                               alloc_bank,
-  input  logic                               join_valid,
   input  logic [ENTRIES-1:0]                 join_target,
   input  logic [SLOT_WIDTH-1:0]              slot,
   output logic                               spare_valid,
@@ -24,7 +23,9 @@ module gse_coalescer
   input  logic [ENTRY_WIDTH-1:0]             retire_entry,
   input  logic [8:0]                         retire_index,
 
-  // Failed entry for the ready queue
+  // Entry failing at this edge, and the failed entry for the ready queue
+  output logic                               failing,
+  output logic [ENTRY_WIDTH-1:0]             failing_entry,
   output logic                               fail_valid,
   output logic [ENTRY_WIDTH-1:0]             fail_entry,
   input  logic                               fail_taken,
@@ -70,15 +71,15 @@ module gse_coalescer
   // Candidate pick
   logic [ENTRIES-1:0]     eligible;
   logic [ENTRIES-1:0]     eligible_above;
-  logic [ENTRIES-1:0]     above_last;
   logic [ENTRIES-1:0]     picked;
   logic                   candidate_valid;
   logic [ENTRY_WIDTH-1:0] candidate;
   logic [ENTRIES-1:0]     candidate_onehot;
+  logic [ENTRIES-1:0]     candidate_above;
+  logic [8:0]             candidate_index;
   logic [31:0]            candidate_line;
   logic [7:0]             candidate_gen;
-  logic [31:0]            picked_line;
-  logic [7:0]             picked_gen;
+  logic [8:0]             picked_index;
 
   // Candidate check
   entry_state_t           candidate_state;
@@ -93,7 +94,9 @@ module gse_coalescer
   logic                   block;
   logic                   send;
 
-  // Replay timer
+  // Replay timer and entry count
+  logic [7:0]             busy_up;
+  logic [7:0]             busy_down;
   logic [3:0]             prescale;
   logic                   tick;
 
@@ -133,32 +136,34 @@ module gse_coalescer
     end
   end
 
-  // Join a chain or start one
+  // Join a chain, or start one in the spare entry every cycle
+  // The spare's chain fields are unused until its allocation, so they are written as
+  // for an allocation whether or not it happens, which keeps the decision off them.
+  // The join target already carries the join decision.
   always_ff @(posedge core_clk) begin
     for (int entry = 0; entry < ENTRIES; entry++) begin
-      if ((alloc && spare_onehot[entry]) || (join_valid && join_target[entry])) begin
+      if (spare_onehot[entry] || join_target[entry]) begin
         entry_head[entry] <= slot;
       end
-      if (alloc && spare_onehot[entry]) begin
+      if (spare_onehot[entry]) begin
         entry_count[entry] <= 8'd1;
-      end else if (join_valid && join_target[entry]) begin
+      end else if (join_target[entry]) begin
         entry_count[entry] <= entry_count[entry] + 8'd1;
       end
     end
   end
 
   // Pick a candidate round robin after the registered one, skipping it
+  // The entries above the candidate are kept as a registered mask, so no decode of the
+  // candidate number lies ahead of the priority encoder.
   assign eligible = ((entry_wait & ~blocked) | (entry_pend & due)) & ~candidate_onehot;
-  assign above_last = {ENTRIES{1'b1}} << (candidate + 1'b1);
-  assign eligible_above = eligible & above_last;
+  assign eligible_above = eligible & candidate_above;
   assign picked = (|eligible_above) ? ENTRIES'(lowest_one(128'(eligible_above))) : ENTRIES'(lowest_one(128'(eligible)));
 
   always_comb begin
-    picked_line = '0;
-    picked_gen = '0;
+    picked_index = '0;
     for (int entry = 0; entry < ENTRIES; entry++) begin
-      picked_line = picked_line | (entry_line[entry] & {32{picked[entry]}});
-      picked_gen = picked_gen | (entry_gen[entry] & {8{picked[entry]}});
+      picked_index = picked_index | (entry_line[entry][8:0] & {9{picked[entry]}});
     end
   end
 
@@ -167,19 +172,30 @@ module gse_coalescer
       candidate_valid <= 1'b0;
       candidate <= '0;
       candidate_onehot <= '0;
+      candidate_above <= {ENTRIES{1'b1}} << 1;
     end else begin
       candidate_valid <= |eligible;
       candidate_onehot <= picked;
       if (|eligible) begin
         candidate <= ENTRY_WIDTH'(encode_one(128'(picked)));
+        candidate_above <= ENTRIES'(above_one(128'(picked)));
       end
     end
   end
 
-  // Line and generation stay fixed while an entry is waiting or pending
+  // Register only the bank and set of the pick, and read line and generation in the check
+  // They stay fixed while an entry is waiting or pending, and the request word registers them.
   always_ff @(posedge core_clk) begin
-    candidate_line <= picked_line;
-    candidate_gen <= picked_gen;
+    candidate_index <= picked_index;
+  end
+
+  always_comb begin
+    candidate_line = '0;
+    candidate_gen = '0;
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      candidate_line = candidate_line | (entry_line[entry] & {32{candidate_onehot[entry]}});
+      candidate_gen = candidate_gen | (entry_gen[entry] & {8{candidate_onehot[entry]}});
+    end
   end
 
   // Check the candidate against the current state
@@ -191,11 +207,11 @@ module gse_coalescer
   always_comb begin
     set_owned = 1'b0;
     for (int entry = 0; entry < ENTRIES; entry++) begin
-      set_owned = set_owned | (owner[entry] & ~candidate_onehot[entry] & (entry_line[entry][8:0] == candidate_line[8:0]));
+      set_owned = set_owned | (owner[entry] & ~candidate_onehot[entry] & (entry_line[entry][8:0] == candidate_index));
     end
   end
 
-  assign owner_retiring = retire & (retire_index == candidate_line[8:0]);
+  assign owner_retiring = retire & (retire_index == candidate_index);
 
   // A fill of the candidate wins over its replay or failure
   always_comb begin
@@ -215,6 +231,8 @@ module gse_coalescer
   end
 
   assign send = send_first | send_again;
+  assign failing = fail;
+  assign failing_entry = candidate;
 
   // Register the request word fields
   always_ff @(posedge core_clk or negedge core_reset_n) begin
@@ -264,7 +282,7 @@ module gse_coalescer
     if (!core_reset_n) begin
       for (int entry = 0; entry < ENTRIES; entry++) begin
         state[entry] <= ENTRY_FREE;
-        entry_gen[entry] <= '0;
+        entry_gen[entry] <= 8'd1;
         retries[entry] <= '0;
         age[entry] <= '0;
       end
@@ -272,18 +290,22 @@ module gse_coalescer
       blocked <= '0;
     end else begin
       for (int entry = 0; entry < ENTRIES; entry++) begin
-        if (alloc && spare_onehot[entry]) begin
-          state[entry] <= ENTRY_WAIT;
-          entry_gen[entry] <= entry_gen[entry] + 8'd1;
+        // Clear the spare's replay fields every cycle, as for an allocation
+        if (spare_onehot[entry]) begin
           retries[entry] <= '0;
           age[entry] <= '0;
           due[entry] <= 1'b0;
           blocked[entry] <= 1'b0;
+          if (alloc) begin
+            state[entry] <= ENTRY_WAIT;
+          end
         end else begin
+          // Advance the generation at the retire, so it is ready for the next allocation
           if (fill_done && fill_entry == ENTRY_WIDTH'(entry)) begin
             state[entry] <= ENTRY_FILLED;
           end else if (retire && retire_entry == ENTRY_WIDTH'(entry)) begin
             state[entry] <= ENTRY_FREE;
+            entry_gen[entry] <= entry_gen[entry] + 8'd1;
           end else if (candidate_onehot[entry] && send_first) begin
             state[entry] <= ENTRY_PEND;
           end else if (candidate_onehot[entry] && fail) begin
@@ -313,12 +335,15 @@ module gse_coalescer
     end
   end
 
-  // Count entries in use
+  // Count entries in use, with both steps formed ahead of the late allocation
+  assign busy_up = entries_busy + 8'd1;
+  assign busy_down = entries_busy - 8'd1;
+
   always_ff @(posedge core_clk or negedge core_reset_n) begin
     if (!core_reset_n) begin
       entries_busy <= '0;
     end else begin
-      entries_busy <= entries_busy + 8'(alloc) - 8'(retire);
+      entries_busy <= (alloc == retire) ? entries_busy : (alloc ? busy_up : busy_down);
     end
   end
 

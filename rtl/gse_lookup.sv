@@ -2,7 +2,7 @@
 module gse_lookup
   import gse_pkg::*;
 #(
-  parameter int ENTRIES = 40
+  parameter int ENTRIES = 44
 ) (
   input  logic                               core_clk,
   input  logic                               core_reset_n,
@@ -38,6 +38,7 @@ module gse_lookup
 
   // Stage 2 holds
   input  logic [1:0]                         bank_busy,
+  input  logic [1:0]                         hit_hold,
   input  logic                               egress_room,
   input  logic                               walker_active,
 
@@ -45,7 +46,6 @@ module gse_lookup
   output logic                               alloc,
   output logic [31:0]                        alloc_line,
   output logic                               alloc_bank,
-  output logic                               join_valid,
   output logic [ENTRIES-1:0]                 join_target,
   output logic                               waiter_take,
   output logic [WORD_BITS-1:0]               waiter_word,
@@ -78,13 +78,16 @@ module gse_lookup
 
   // Newest allocation
   logic [ENTRIES-1:0]       recent_onehot;
-  logic [31:0]              recent_line;
+  logic                     head_same;
 
   // Stage 2 decision
   logic [23:0]              tag_current;
   logic                     tag_hit;
   logic                     recent_same;
   logic [ENTRIES-1:0]       match;
+  logic [ENTRIES-1:0]       join_match;
+  logic                     join_open;
+  logic                     join_valid;
   logic                     join_found;
   logic                     filled_found;
   logic [SLOT_WIDTH-1:0]    join_head;
@@ -107,20 +110,21 @@ module gse_lookup
   assign tag_hit = tag_current[23] & (tag_current[22:0] == decide_line[31:9]);
 
   // Correct the match of the entry allocated at the previous edge
-  assign recent_same = (recent_line == decide_line);
   assign match = (decide_match & ~recent_onehot) | (recent_onehot & {ENTRIES{recent_same}});
 
   // Classify against the live entry states
-  assign join_target = match & (entry_wait | entry_pend);
-  assign join_found = |join_target;
+  assign join_match = match & (entry_wait | entry_pend);
+  assign join_found = |join_match;
   assign filled_found = |(match & entry_filled);
   assign wants_hit = ~join_found & (filled_found | tag_hit);
   assign wants_alloc = ~join_found & ~filled_found & ~tag_hit;
 
   // Decide
   assign held = ~decide_valid | bank_busy[decide_bank];
-  assign join_valid = ~held & join_found & spare_slot_valid;
-  assign hit = ~held & wants_hit & egress_room & ~walker_active;
+  assign join_open = ~held & spare_slot_valid;
+  assign join_valid = join_open & join_found;
+  assign join_target = join_match & {ENTRIES{join_open}};
+  assign hit = ~held & wants_hit & egress_room & ~walker_active & ~hit_hold[decide_bank];
   assign alloc = ~held & wants_alloc & spare_entry_valid & spare_slot_valid;
   assign advance = join_valid | hit | alloc;
 
@@ -128,7 +132,7 @@ module gse_lookup
   always_comb begin
     join_head = '0;
     for (int entry = 0; entry < ENTRIES; entry++) begin
-      join_head = join_head | (entry_head[entry] & {SLOT_WIDTH{join_target[entry]}});
+      join_head = join_head | (entry_head[entry] & {SLOT_WIDTH{join_match[entry]}});
     end
   end
 
@@ -176,8 +180,12 @@ module gse_lookup
     end
   end
 
+  // Compare the allocated line with the next one in the cycle before
+  // A lookup that stays in stage 2 matches its own allocation, so the flag is set then.
+  assign head_same = (head_line == decide_line);
+
   always_ff @(posedge core_clk) begin
-    recent_line <= decide_line;
+    recent_same <= head_advance ? head_same : 1'b1;
   end
 
   // Pass a hit to the data read

@@ -34,6 +34,16 @@ package gse_pkg;
     return vector & ~below;
   endfunction
 
+  // Mark every bit above the set bit of a one-hot vector
+  function automatic logic [127:0] above_one(input logic [127:0] onehot);
+    logic [127:0] above;
+    above = onehot << 1;
+    for (int shift = 1; shift < 128; shift = shift * 2) begin
+      above = above | (above << shift);
+    end
+    return above;
+  endfunction
+
   // Encode a one-hot vector into its bit position
   function automatic logic [6:0] encode_one(input logic [127:0] onehot);
     logic [6:0] position;

@@ -2,7 +2,7 @@
 module gse_release
   import gse_pkg::*;
 #(
-  parameter int ENTRIES = 40
+  parameter int ENTRIES = 44
 ) (
   input  logic                                  core_clk,
   input  logic                                  core_reset_n,
@@ -56,15 +56,21 @@ module gse_release
   output logic                                  ev_fail
 );
 
-  // Ready queue
-  logic [ENTRY_WIDTH-1:0] queue [ENTRIES];
+  // Ready queue: a head register and a store behind it
+  localparam int STORE = ENTRIES - 1;
+
+  logic [ENTRY_WIDTH-1:0] queue [STORE];
   logic [ENTRY_WIDTH-1:0] queue_write;
   logic [ENTRY_WIDTH-1:0] queue_read;
-  logic [ENTRY_WIDTH:0]   queue_count;
+  logic [ENTRY_WIDTH-1:0] queue_count;
   logic                   queue_push;
   logic [ENTRY_WIDTH-1:0] queue_push_entry;
-  logic                   queue_pop;
-  logic [ENTRY_WIDTH-1:0] queue_head;
+  logic                   queue_empty;
+  logic                   store_push;
+  logic                   store_pop;
+  logic                   head_valid;
+  logic [ENTRY_WIDTH-1:0] head_entry;
+  logic                   head_load;
 
   // Next-line stage
   logic                   next_valid;
@@ -95,27 +101,40 @@ module gse_release
   assign queue_push = fill_done | fail_valid;
   assign queue_push_entry = fill_done ? fill_entry : fail_entry;
   assign fail_taken = fail_valid & ~fill_done;
-  assign queue_head = queue[queue_read];
+
+  // Keep the oldest entry number in a register, so the next-line stage reads the entry
+  // table from a flop. A push into an empty queue goes straight to the head.
+  assign queue_empty = (queue_count == '0);
+  assign head_load = ~head_valid | next_load;
+  assign store_pop = head_load & ~queue_empty;
+  assign store_push = queue_push & ~(head_load & queue_empty);
 
   always_ff @(posedge core_clk) begin
-    if (queue_push) begin
+    if (store_push) begin
       queue[queue_write] <= queue_push_entry;
+    end
+    if (head_load) begin
+      head_entry <= queue_empty ? queue_push_entry : queue[queue_read];
     end
   end
 
   always_ff @(posedge core_clk or negedge core_reset_n) begin
     if (!core_reset_n) begin
+      head_valid <= 1'b0;
       queue_write <= '0;
       queue_read <= '0;
       queue_count <= '0;
     end else begin
-      if (queue_push) begin
-        queue_write <= (queue_write == ENTRY_WIDTH'(ENTRIES - 1)) ? '0 : queue_write + 1'b1;
+      if (head_load) begin
+        head_valid <= ~queue_empty | queue_push;
       end
-      if (queue_pop) begin
-        queue_read <= (queue_read == ENTRY_WIDTH'(ENTRIES - 1)) ? '0 : queue_read + 1'b1;
+      if (store_push) begin
+        queue_write <= (queue_write == ENTRY_WIDTH'(STORE - 1)) ? '0 : queue_write + 1'b1;
       end
-      queue_count <= queue_count + (ENTRY_WIDTH + 1)'(queue_push) - (ENTRY_WIDTH + 1)'(queue_pop);
+      if (store_pop) begin
+        queue_read <= (queue_read == ENTRY_WIDTH'(STORE - 1)) ? '0 : queue_read + 1'b1;
+      end
+      queue_count <= queue_count + ENTRY_WIDTH'(store_push) - ENTRY_WIDTH'(store_pop);
     end
   end
 
@@ -131,26 +150,25 @@ module gse_release
   assign retire_entry = next_entry;
   assign retire_index = next_index;
 
-  // Read the entry fields as the queue is popped
+  // Read the entry fields as the head is taken
   assign next_load = ~next_valid | start;
-  assign queue_pop = next_load & (queue_count != '0);
 
   always_ff @(posedge core_clk or negedge core_reset_n) begin
     if (!core_reset_n) begin
       next_valid <= 1'b0;
     end else if (next_load) begin
-      next_valid <= (queue_count != '0);
+      next_valid <= head_valid;
     end
   end
 
   always_ff @(posedge core_clk) begin
     if (next_load) begin
-      next_entry <= queue_head;
-      next_head <= entry_head[queue_head];
-      next_count <= entry_count[queue_head];
-      next_index <= entry_line[queue_head][8:0];
-      next_bank <= entry_bank[queue_head];
-      next_failed <= entry_failed[queue_head];
+      next_entry <= head_entry;
+      next_head <= entry_head[head_entry];
+      next_count <= entry_count[head_entry];
+      next_index <= entry_line[head_entry][8:0];
+      next_bank <= entry_bank[head_entry];
+      next_failed <= entry_failed[head_entry];
     end
   end
 

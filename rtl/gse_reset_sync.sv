@@ -7,6 +7,7 @@ module gse_reset_sync (
 );
 
   logic [1:0] stage;
+  logic       scan_mode_n;
 
   // Assert at once, release after two edges
   always_ff @(posedge clk or negedge reset_in_n) begin
@@ -17,7 +18,20 @@ module gse_reset_sync (
     end
   end
 
-  // Pass the reset pin through while scan shifts, so no shifted bit can clear a register
-  assign reset_out_n = scan_mode ? reset_in_n : stage[1];
+  // Pass the reset pin through while scan shifts, so no shifted bit can clear a register.
+  // The bypass is built from kit cells because a synthesized mux adds a consensus term
+  // that lets the raw pin reach the resets even with scan_mode held low.
+  INVx2_ASAP7_75t_R bypass_inverter (
+    .A (scan_mode),
+    .Y (scan_mode_n)
+  );
+
+  AO22x2_ASAP7_75t_R bypass_cell (
+    .A1 (stage[1]),
+    .A2 (scan_mode_n),
+    .B1 (reset_in_n),
+    .B2 (scan_mode),
+    .Y  (reset_out_n)
+  );
 
 endmodule

@@ -80,6 +80,11 @@ module gse_rx_frame (
   logic [2:0]   third_next;
   logic         frame_bad_next;
   logic         hof_free;
+  logic         deferred;
+  logic         late_load;
+  logic [31:0]  saved_first;
+  logic [7:0]   saved_entry;
+  logic [7:0]   saved_gen;
 
   logic         group_valid;
   logic         group_first;
@@ -291,13 +296,24 @@ module gse_rx_frame (
   end
 
   // Load the hand-off register when the last beat arrives, before the CRC
-  // verdict, because the next frame overwrites the line at once. The register
-  // must be free or taken in that cycle, else a good frame is lost.
+  // verdict, because the next frame overwrites the line at once. If the register
+  // is still full then, the load waits one cycle for the fill to take it.
   assign hof_free = ~hof_valid | hof_take;
+  assign late_load = deferred & hof_free;
+
+  // Keep the first beat and the header fields one cycle longer, since a header in
+  // the last beat's cycle replaces them. The other beats stay in the line register.
+  always_ff @(posedge core_clk) begin
+    saved_first <= line[31:0];
+    saved_entry <= frame_entry;
+    saved_gen <= frame_gen;
+  end
 
   always_ff @(posedge core_clk) begin
     if (complete & hof_free) begin
       hof_data <= {line_next[511:448], line[447:0]};
+    end else if (late_load) begin
+      hof_data <= {line[511:32], saved_first};
     end
   end
 
@@ -308,6 +324,9 @@ module gse_rx_frame (
     end else if (complete & hof_free) begin
       hof_entry <= frame_entry;
       hof_gen <= frame_gen;
+    end else if (late_load) begin
+      hof_entry <= saved_entry;
+      hof_gen <= saved_gen;
     end
   end
 
@@ -315,16 +334,19 @@ module gse_rx_frame (
     if (!core_reset_n) begin
       group_valid <= 1'b0;
       check_loaded <= 1'b0;
+      deferred <= 1'b0;
       check_bad <= 1'b0;
       truncated_seen <= '0;
     end else if (lane_reset) begin
       group_valid <= 1'b0;
       check_loaded <= 1'b0;
+      deferred <= 1'b0;
       check_bad <= 1'b0;
       truncated_seen <= '0;
     end else begin
       group_valid <= group_end;
       check_loaded <= complete & hof_free;
+      deferred <= complete & ~hof_free;
       check_bad <= complete_bad;
       truncated_seen <= {1'b0, truncate[0]} + {1'b0, truncate[1]} + {1'b0, truncate[2]};
     end
@@ -360,7 +382,7 @@ module gse_rx_frame (
       truncated_late <= '0;
     end else begin
       verdict_pending <= group_valid & group_last;
-      verdict_loaded <= check_loaded;
+      verdict_loaded <= check_loaded | late_load;
       verdict_bad <= check_bad;
       truncated_late <= truncated_seen;
     end

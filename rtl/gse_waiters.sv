@@ -34,6 +34,8 @@ module gse_waiters
   logic [SLOT_WIDTH-1:0] write_address;
   logic [WORD_BITS-1:0]  write_word;
   logic [63:0]           macro_data;
+  logic [7:0]            count_up;
+  logic [7:0]            count_down;
 
   // Decode the returned slot
   always_comb begin
@@ -54,11 +56,15 @@ module gse_waiters
     end
   end
 
+  // Count free slots, with both steps formed ahead of the late take
+  assign count_up = free_count + 8'd1;
+  assign count_down = free_count - 8'd1;
+
   always_ff @(posedge core_clk or negedge core_reset_n) begin
     if (!core_reset_n) begin
       free_count <= 8'(WAITERS);
     end else begin
-      free_count <= free_count + 8'(give) - 8'(take);
+      free_count <= (give == take) ? free_count : (give ? count_up : count_down);
     end
   end
 

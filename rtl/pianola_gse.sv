@@ -2,7 +2,7 @@
 module pianola_gse
   import gse_pkg::*;
 #(
-  parameter int ENTRIES = 40
+  parameter int ENTRIES = 44
 ) (
   input  logic         core_clk,
   input  logic         core_rst_n,
@@ -85,6 +85,7 @@ module pianola_gse
   logic [23:0]                        tag_word0;
   logic [23:0]                        tag_word1;
   logic [1:0]                         bank_busy;
+  logic [1:0]                         hit_hold;
   logic [511:0]                       data_word0;
   logic [511:0]                       data_word1;
 
@@ -92,7 +93,6 @@ module pianola_gse
   logic                               alloc;
   logic [31:0]                        alloc_line;
   logic                               alloc_bank;
-  logic                               join_valid;
   logic [ENTRIES-1:0]                 join_target;
   logic                               waiter_take;
   logic [WORD_BITS-1:0]               waiter_word;
@@ -116,6 +116,8 @@ module pianola_gse
   logic [ENTRIES-1:0]                 entry_filled;
   logic [ENTRIES-1:0]                 entry_failed;
   logic [7:0]                         entries_busy;
+  logic                               failing;
+  logic [ENTRY_WIDTH-1:0]             failing_entry;
   logic                               fail_valid;
   logic [ENTRY_WIDTH-1:0]             fail_entry;
   logic                               fail_taken;
@@ -245,12 +247,12 @@ module pianola_gse
     .spare_onehot      (spare_onehot),
     .spare_slot_valid  (spare_slot_valid),
     .bank_busy         (bank_busy),
+    .hit_hold          (hit_hold),
     .egress_room       (egress_room),
     .walker_active     (walker_active),
     .alloc             (alloc),
     .alloc_line        (alloc_line),
     .alloc_bank        (alloc_bank),
-    .join_valid        (join_valid),
     .join_target       (join_target),
     .waiter_take       (waiter_take),
     .waiter_word       (waiter_word),
@@ -273,7 +275,6 @@ module pianola_gse
     .alloc          (alloc),
     .alloc_line     (alloc_line),
     .alloc_bank     (alloc_bank),
-    .join_valid     (join_valid),
     .join_target    (join_target),
     .slot           (spare_slot),
     .spare_valid    (spare_entry_valid),
@@ -283,6 +284,8 @@ module pianola_gse
     .retire         (retire),
     .retire_entry   (retire_entry),
     .retire_index   (retire_index),
+    .failing        (failing),
+    .failing_entry  (failing_entry),
     .fail_valid     (fail_valid),
     .fail_entry     (fail_entry),
     .fail_taken     (fail_taken),
@@ -354,30 +357,34 @@ module pianola_gse
   gse_fill #(
     .ENTRIES (ENTRIES)
   ) u_fill (
-    .core_clk     (core_clk),
-    .core_reset_n (core_reset_n),
-    .init_busy    (init_busy),
-    .hof_valid    (hof_valid),
-    .hof_entry    (hof_entry),
-    .hof_gen      (hof_gen),
-    .hof_data     (hof_data),
-    .hof_take     (hof_take),
-    .lane_bad     (ev_bad),
-    .lane_lost    (ev_lost),
-    .entry_line   (entry_line),
-    .entry_bank   (entry_bank),
-    .entry_gen    (entry_gen),
-    .entry_pend   (entry_pend),
-    .fill_request (fill_request),
-    .fill_bank    (fill_bank),
-    .fill_set     (fill_set),
-    .fill_tag     (fill_tag),
-    .fill_data    (fill_data),
-    .fill_grant   (fill_grant),
-    .fill_done    (fill_done),
-    .fill_entry   (fill_entry),
-    .ev_fill      (ev_fill),
-    .ev_drops     (ev_drops)
+    .core_clk      (core_clk),
+    .core_reset_n  (core_reset_n),
+    .init_busy     (init_busy),
+    .hof_valid     (hof_valid),
+    .hof_entry     (hof_entry),
+    .hof_gen       (hof_gen),
+    .hof_data      (hof_data),
+    .hof_take      (hof_take),
+    .lane_bad      (ev_bad),
+    .lane_lost     (ev_lost),
+    .entry_line    (entry_line),
+    .entry_bank    (entry_bank),
+    .entry_gen     (entry_gen),
+    .entry_wait    (entry_wait),
+    .entry_pend    (entry_pend),
+    .failing       (failing),
+    .failing_entry (failing_entry),
+    .hit_hold      (hit_hold),
+    .fill_request  (fill_request),
+    .fill_bank     (fill_bank),
+    .fill_set      (fill_set),
+    .fill_tag      (fill_tag),
+    .fill_data     (fill_data),
+    .fill_grant    (fill_grant),
+    .fill_done     (fill_done),
+    .fill_entry    (fill_entry),
+    .ev_fill       (ev_fill),
+    .ev_drops      (ev_drops)
   );
 
   gse_release #(
