@@ -484,8 +484,8 @@ Each lane's frame unit applies these rules.
 3. A parity error on any beat of a frame, or a CRC mismatch, drops the frame.
 4. A good frame goes to the lane's hand-off register. If, in the cycle in
    which the new frame's last beat is assembled, the register still holds an
-   earlier frame that the fill does not take in that cycle, the new frame is
-   lost.
+   earlier frame that the fill does not take in that cycle or the next, the new
+   frame is lost.
 5. The fill takes the hand-off registers in round robin. A frame whose entry
    number is not below ``ENTRIES``, whose entry is not PEND, or whose generation
    differs from the entry's is dropped as stale.
@@ -561,7 +561,8 @@ A core reset discards every index, waiter and tuple inside the block, so an
 index accepted before the reset gets no tuple, and batch numbering restarts at
 0. ``rx_rst_nN`` resets lane *N* alone. Its pins are ignored while it is low, a
 frame in flight on it and a frame in its hand-off register are lost without being
-counted, and afterwards the lane hunts for the next header. The other lanes, the
+counted (a frame that the fill chose in the cycle before is still written), and
+afterwards the lane hunts for the next header. The other lanes, the
 index and tuple streams and the registers are not affected, and replay recovers
 the lost line.
 
@@ -613,9 +614,11 @@ port or register, in any relative cycle.
    * - A fill and a due resend of the same entry in one cycle
      - The fill wins, and no resend or failure follows.
    * - Frames completing on several lanes in one cycle
-     - The fill takes them one per cycle in round robin. A lane whose next
-       good frame completes before its hand-off register is taken loses that
-       frame (counted, then replayed).
+     - The fill takes them one per cycle in round robin, each within 4
+       cycles of its CRC check, which is before that lane's next frame
+       completes. No frame is lost.
+   * - A hit and a frame waiting for the fill on one bank
+     - The hit waits until the fill has chosen the frame, at most 4 cycles.
    * - A fill and a release line read on one bank
      - The fill writes first. Both finish within a few cycles.
    * - Hits and released waiters on the tuple port

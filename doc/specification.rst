@@ -27,9 +27,9 @@ Parameters
      - Value
      - Meaning
    * - ``ENTRIES``
-     - 40
-     - Miss-status entries, a parameter of the top, legal 36 to 48 (planned
-       until the first synthesis, see `Entry count`_)
+     - 44
+     - Miss-status entries, a parameter of the top, legal 36 to 48, set by the
+       measured miss rate (see `Entry count`_)
    * - entry number
      - 6 bits
      - Carried in 8-bit fields on the link
@@ -284,6 +284,13 @@ word is written into the macro one edge after the decision. The free entry and
 the free waiter slot are prefetched from registered state, so that no path runs
 from the decision into a priority encoder.
 
+The decision reaches every entry late in the cycle, so only the state of the
+prefetched free entry depends on it. That entry's line, head, count, retries,
+age and blocked fields are written every cycle as for an allocation, because a
+FREE entry does not use them. Its generation is advanced when it retires, and
+reset sets every generation to 1, so the allocation finds gen + 1 in place. A
+join writes only the entries that the join selects.
+
 Line-buffer ports
 -----------------
 
@@ -306,9 +313,11 @@ its bank's tag port is not taken, and the result is used only if it advanced.
 A fill writes the tag word {valid = 1, tag} and all four data macros of its bank
 at one edge, and only when no stage-3 read of that bank is in progress. While a
 fill or a release read waits for the data port, stage 2 does not advance lookups
-of that bank, so stage 3 is free of the bank one cycle later. The fill therefore
-waits at most one cycle for the port. Stage 3 itself never stalls, because a hit
-reserves its egress slot when it is decided.
+of that bank, so stage 3 is free of the bank one cycle later. In addition, stage
+2 decides no hit of a bank while a hand-off register holds a frame for a WAIT
+or PEND entry of that bank. The fill writes in the cycle after it chooses a
+lane, so its write never meets a stage-3 read and does not wait. Stage 3 itself
+never stalls, because a hit reserves its egress slot when it is decided.
 
 The stage-2 tag hold register loads the macro output at the end of the first
 stage-2 cycle. While stage 2 waits, a fill of the same bank and set also writes
@@ -426,8 +435,12 @@ Errors and replay
 Every send of an entry carries its current generation, and the generation
 advances at every allocation. The fill accepts a frame for entry *e* with
 generation *g* only if *e* < ``ENTRIES``, the entry is PEND and its generation is
-*g*, checked in the cycle of the write. Any send of the current allocation can
-fill the entry, and the first answer does. Every other frame is dropped as
+*g*. The check is made in the cycle in which the fill chooses the lane, and the
+write follows in the next cycle. The check treats an entry that the fill writes
+or that fails at the end of that cycle as not PEND, and the request select never
+fails an entry in the cycle of its write, so the entry is still PEND when it is
+written. Any send of the current allocation can fill the entry, and the first
+answer does. Every other frame is dropped as
 stale. An answer to an earlier allocation of the entry carries an older
 generation and is dropped, and so is a duplicate answer, which finds the entry
 FILLED.
@@ -453,16 +466,25 @@ stale and lost frames are counted in ``DROPS``. In every case replay recovers
 the line.
 
 The frame unit loads the hand-off register when the frame's last beat is
-assembled, two cycles before the CRC verdict makes it valid, because the next
-frame overwrites the assembly register at once. The next frame of a lane is
-assembled at least 9 ns (7.2 cycles) later, so the fill has 5 to 6 cycles from
-``hof_valid`` to take the register. The fill registers its choice of lane and
-writes one cycle later, one lane per cycle, and each write may wait one cycle
-for the data port. When the frames of all four lanes become valid in the same
-cycle, the last one is taken 4 cycles later if no write waits. This leaves room
-for one or two port waits in such a group. More waits, which need hits on the
-fill banks timed against each write, lose a frame, which is counted and
-replayed.
+assembled (cycle *c*), because the next frame overwrites the assembly register at
+once, and the CRC verdict makes it valid from cycle *c* + 3. The read side
+unpacks at most 8 beats in 3 cycles, so the lane's next frame completes in cycle
+*c* + 6 at the earliest. If the register is still full then, the frame unit
+keeps the first data beat and the header fields of the new frame for one more
+cycle and loads the register in cycle *c* + 7 if the fill takes it in that
+cycle. Only a register still full in cycle *c* + 7 loses the new frame. At
+1.0 ns per beat pair the spacing is 6 cycles for about one frame in seven.
+
+The fill chooses one valid lane per cycle in round robin, checks the entry in
+the same cycle, and takes the lane at once: ``hof_take`` comes from a register
+and is high in the next cycle, in which the fill writes the line from the
+hand-off register. The frame unit frees the register in that cycle. Each lane
+has at most one frame waiting, so a lane that becomes valid in cycle *c* + 3 is
+chosen by cycle *c* + 6 and taken in cycle *c* + 7, also when all four lanes
+become valid together. A stale frame is dropped at its choice and uses no write
+cycle, and the write never waits for the data port (see `Line-buffer ports`_).
+No frame is therefore lost at any receive clock within the bound derived in
+`Link formats and rates`_.
 
 Link formats and rates
 ======================
@@ -622,7 +644,8 @@ clock mux selects ``core_clk``, ``scan_en`` is 1, and the chains shift at
        hand-off register
      - Lane *N* ignores its pins. Afterwards its frame unit hunts for a
        header. A frame in flight or waiting in the hand-off register is lost,
-       uncounted, and recovered by replay. The other lanes and the core go on.
+       uncounted, and recovered by replay, unless the fill chose it in the
+       cycle before. The other lanes and the core go on.
 
 ``core_rst_n`` is asserted asynchronously and released through a 2-stage
 synchronizer on ``core_clk``, which gives ``core_reset_n`` to every core unit.
@@ -646,9 +669,9 @@ it resets every lane.
 After the core reset is released, the sweep writes tag word 0 to addresses 0 to
 255 of both tag macros, one address per cycle. ``STATUS.init_busy`` reads 1 and
 ``idx_tready`` stays low. The fill takes every hand-off register during the sweep
-and drops its frame as stale. Generations restart at 0 after a core reset, so an
-answer to a request sent before the reset must not reach the fill after the
-sweep. The chiplet must therefore deliver the last beat of every answer within
+and drops its frame as stale. Generations restart after a core reset (the first
+allocation of every entry carries generation 1), so an answer to a request sent
+before the reset must not reach the fill after the sweep. The chiplet must therefore deliver the last beat of every answer within
 240 core cycles (300 ns) of the last beat of its request, or not at all. The
 shortest reset, its release and the sweep last 8 + 2 + 256 = 266 cycles, and a
 frame reaches the fill at most about 14 cycles after its last beat, so 240 cycles
@@ -720,8 +743,8 @@ first frame beat at the pins. The plan assumes *R* = 32 core cycles.
      - 58.7
 
 The block itself holds an entry for about 27 cycles. At full rate the fill's
-round robin and port wait, the release's port wait and the ready queue add about
-2 more, so the plan takes
+round robin, the release's port wait and the ready queue add about 2 more, so
+the plan takes
 
 .. math::
 
@@ -731,14 +754,44 @@ round robin and port wait, the release's port wait and the ready queue add about
 With *R* = 32 the lifetime is 61 cycles and full link rate needs 61 / 1.8 = 34
 entries. Random misses land on an owned set about 6% of the time, and a
 set-waiting entry lives on average about half an owner's lifetime longer, which
-adds about 2 cycles to the mean lifetime and one entry. ``ENTRIES`` = 40 covers a
-lifetime of 72 cycles, so the link stays the limit up to *R* = 43 cycles. For
+adds about 2 cycles to the mean lifetime and one entry. ``ENTRIES`` = 44 covers a
+lifetime of 79 cycles, so the link stays the limit up to *R* = 50 cycles. For
 longer response times the entries are the limit. When misses arrive faster than
 the link returns lines, answers queue in the chiplet, so the measured lifetime
-grows until every entry is in use (40 x 1.8 = 72 cycles). The count above is the
+grows until every entry is in use (44 x 1.8 = 79 cycles). The count above is the
 lifetime without that queue.
 
-.. list-table:: Miss throughput with ``ENTRIES`` = 40
+The count leaves little room at the link rate, so ``ENTRIES`` is set from the
+workload run (random misses, *R* = 32, measured over 1,000 lines in steady
+state). The link alone gives 1.798 cycles per line (strided misses).
+
+.. list-table:: Measured random-miss rate, seeds 1 to 5
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - ``ENTRIES``
+     - Cycles per line
+     - Worst seed against 1.8
+   * - 40
+     - 1.802 to 1.809
+     - over
+   * - 42
+     - 1.798 to 1.801
+     - over on 2 seeds
+   * - 44
+     - 1.796 to 1.799
+     - met on every seed
+   * - 46
+     - 1.798 to 1.800
+     - met
+   * - 48
+     - 1.796 to 1.802
+     - over on 2 seeds
+
+44 is the smallest count that meets the goal on every seed. More entries do not
+lower the rate further, because the link is then the limit.
+
+.. list-table:: Miss throughput with ``ENTRIES`` = 44
    :header-rows: 1
    :widths: 25 25 25 25
 
@@ -752,20 +805,18 @@ lifetime without that queue.
      - 28.4
    * - 64
      - 93
-     - 2.33
-     - 22.0
+     - 2.11
+     - 24.2
    * - 96
      - 125
-     - 3.13
-     - 16.4
+     - 2.84
+     - 18.0
    * - 128
      - 157
-     - 3.93
-     - 13.0
+     - 3.57
+     - 14.3
 
-The legal range of 36 to 48 entries comes nearest the planned cell count. 40 is
-the planned value until the first synthesis gives the cost per entry. The
-waiter slots are not a limit. Each slot is held for about one lifetime, so one
+The waiter slots are not a limit. Each slot is held for about one lifetime, so one
 waiter per line needs about 34 slots and a full miss stream with several waiters
 per line stays well under 128.
 
@@ -970,7 +1021,7 @@ These figures are planned and will be replaced by measured ones.
      - the first synthesis
    * - ``ENTRIES``
      - 40
-     - the first synthesis (cost per entry)
+     - 44, from the workload run (see `Entry count`_)
    * - Outline
      - 168 um x 235 um
      - recomputed from the first synthesis
