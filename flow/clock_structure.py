@@ -2,6 +2,7 @@
 
 import fnmatch
 import os
+import re
 
 import odb
 
@@ -48,6 +49,11 @@ def clock_pin(inst):
 def matching(pattern):
     return sorted((inst for inst in block.getInsts() if fnmatch.fnmatchcase(inst.getName(), pattern)),
                   key=lambda inst: inst.getName())
+
+
+def plain_name(name):
+    # Keep brackets out of new names, since the parasitics file escapes them in a way the timer cannot read.
+    return re.sub(r"[\[\]\\]+", "_", name).strip("_")
 
 
 # Find the lowest row under the middle of a span
@@ -147,21 +153,42 @@ for cell in output_cells:
     inverter = block.findInst(cell.getName().rsplit(".", 1)[0] + "." + os.environ["DDR_INVERTER_NAME"])
     inverter.swapMaster(inverter_master)
     inverters.append(inverter)
-place_in_row([(cell, pin_x[cell.getName()] - cell_master.getWidth() // 2) for cell in output_cells], row)
+
+# Put one port buffer between each output cell and its pin
+# Every transmit pin, tx_fclk too, gets the same buffer, so the pins keep their offsets from tx_fclk.
+port_buffer_master = master(os.environ["DDR_PORT_BUFFER"])
+port_buffers = []
+for cell in output_cells:
+    output = cell.findITerm("Y")
+    pin_net = output.getNet()
+    name = plain_name(cell.getName().rsplit(".", 1)[0]) + "_port"
+    buffer = odb.dbInst_create(block, port_buffer_master, name + "_buffer")
+    net = odb.dbNet_create(block, name)
+    output.disconnect()
+    output.connect(net)
+    buffer.findITerm("A").connect(net)
+    buffer.findITerm("Y").connect(pin_net)
+    port_buffers.append(buffer)
+
+# Stack buffers, output cells and inverters over the pins, one row each
 middle = (min(pin_x.values()) + max(pin_x.values())) // 2
+place_in_row([(buffer, pin_x[cell.getName()] - port_buffer_master.getWidth() // 2)
+              for buffer, cell in zip(port_buffers, output_cells)], row)
+place_in_row([(cell, pin_x[cell.getName()] - cell_master.getWidth() // 2) for cell in output_cells],
+             row_at(row_y + row_height, middle))
 place_in_row([(inverter, cell.getLocation()[0] + (cell_master.getWidth() - inverter_master.getWidth()) // 2)
-              for inverter, cell in zip(inverters, output_cells)], row_at(row_y + row_height, middle))
+              for inverter, cell in zip(inverters, output_cells)], row_at(row_y + 2 * row_height, middle))
 
 # Keep the constant inputs of the forwarded clock cell beside it
 for cell in output_cells:
     for pin in ("A2", "B2"):
         driver = [iterm for iterm in cell.findITerm(pin).getNet().getITerms() if iterm.isOutputSignal()]
         if driver and driver[0].getInst().getMaster().getName().startswith("TIE"):
-            driver[0].getInst().setLocation(cell.getLocation()[0], row_y + 2 * row_height)
+            driver[0].getInst().setLocation(cell.getLocation()[0], row_y + 3 * row_height)
 span_low = min(cell.getLocation()[0] for cell in output_cells)
 span_high = max(cell.getLocation()[0] for cell in output_cells) + cell_master.getWidth()
-print(f"clock structure: {len(output_cells)} DDR output cells in the row at y {row_y / dbu:.3f} um, "
-      f"x {span_low / dbu:.3f} to {span_high / dbu:.3f} um")
+print(f"clock structure: {len(output_cells)} DDR output cells with {port_buffer_master.getName()} port buffers "
+      f"over the pins at y {row_y / dbu:.3f} um, x {span_low / dbu:.3f} to {span_high / dbu:.3f} um")
 
 # Hang the DDR cells on one leaf of core_clk
 # The launch registers stay on the register tree where placement put them. They switch well after the
@@ -171,7 +198,7 @@ ddr_loads = [cell.findITerm("A1") for cell in output_cells] + [inverter.findITer
 if any(iterm.getNet() is None or iterm.getNet().getName() != core_clock.getName() for iterm in ddr_loads):
     raise SystemExit("a DDR cell is not on core_clk")
 add_buffer(os.environ["DDR_LEAF_BUFFER_NAME"], os.environ["DDR_LEAF_BUFFER"], core_clock, ddr_loads,
-           ((span_low + span_high) // 2, row_y + 2 * row_height))
+           ((span_low + span_high) // 2, row_y + 3 * row_height))
 print(f"clock structure: DDR leaf with {len(ddr_loads)} loads")
 
 # Split each lane clock into the capture tree and the lane tree
@@ -191,6 +218,75 @@ for lane in range(int(os.environ["LANES"])):
     mux_x, mux_y = mux.getLocation()
     add_buffer(prefix + "lane_clock_buffer", os.environ["LANE_ROOT_BUFFER"], lane_net, others, (mux_x, mux_y + row_height))
     print(f"clock structure: lane {lane}, {len(capture_pins)} capture registers, {len(others)} other lane clock pins")
+
+
+# Follow a port net through the buffers that port buffering and repair put on it
+def loads_behind_buffers(net, removed):
+    loads = []
+    for iterm in list(net.getITerms()):
+        if not iterm.isInputSignal():
+            continue
+        inst = iterm.getInst()
+        if inst.getMaster().getName().startswith(("BUF", "HB")):
+            removed.append(inst)
+            loads += loads_behind_buffers(inst.findITerm("Y").getNet(), removed)
+        else:
+            loads.append(iterm)
+    return loads
+
+
+# Put the same delay cells between every receive pin and its capture registers
+# In shift mode the pins are timed against core_clk, whose tree reaches the capture registers through the lane
+# mux after the data, so their hold needs delay on the data. The cells are alike on all pins of a lane, so the
+# lane's data keep their spread against its clock, and the first one is the pin's buffer.
+delay_masters = [master(name) for name in os.environ["RX_PIN_DELAY_CELLS"].split()]
+for lane in range(int(os.environ["LANES"])):
+    ports = [term for term in block.getBTerms()
+             if any(fnmatch.fnmatchcase(term.getName(), pattern.format(lane=lane))
+                    for pattern in os.environ["RX_DATA_PORTS"].split())]
+    prefix = f"u_rx_lane{lane}."
+    removed = []
+    for term in ports:
+        net = term.getNet()
+        loads = loads_behind_buffers(net, removed)
+        if not loads or any(not iterm.getInst().getName().startswith(prefix) for iterm in loads):
+            raise SystemExit(f"{term.getName()} does not reach lane {lane} alone")
+        for iterm in loads:
+            iterm.disconnect()
+            iterm.connect(net)
+    for inst in removed:
+        output = inst.findITerm("Y").getNet()
+        odb.dbInst_destroy(inst)
+        if output is not None and not output.getBTerms():
+            odb.dbNet_destroy(output)
+    for term in ports:
+        source = term.getNet()
+        loads = [iterm for iterm in source.getITerms() if iterm.isInputSignal()]
+        pin = term.getBBox()
+        name = prefix + "delay_" + plain_name(term.getName())
+        for number, delay_master in enumerate(delay_masters):
+            _, source = add_buffer(f"{name}_{number}_buffer", delay_master.getName(), source,
+                                   loads if number == len(delay_masters) - 1 else [],
+                                   (pin.xCenter(), row_y + number * row_height))
+        loads_moved = [iterm for iterm in loads if iterm.getNet().getName() == source.getName()]
+        if len(loads_moved) != len(loads):
+            raise SystemExit(f"{term.getName()}: the delay cells do not drive its registers")
+    print(f"clock structure: lane {lane}, {len(ports)} pins behind {' and '.join(m.getName() for m in delay_masters)}, "
+          f"{len(removed)} buffers taken off")
+
+
+# Put a delay cell behind every scan input pin
+# The cell sits beside the chain's first flop and is in no functional path.
+scan_delay = os.environ["SCAN_IN_DELAY_CELL"]
+scan_ports = [term for term in block.getBTerms() if term.getName().startswith(os.environ["SCAN_IN"])]
+for term in scan_ports:
+    source = term.getNet()
+    loads = [iterm for iterm in source.getITerms() if iterm.isInputSignal()]
+    if not loads:
+        raise SystemExit(f"{term.getName()} drives nothing")
+    add_buffer("scan_delay_" + plain_name(term.getName()) + "_buffer", scan_delay, source, loads,
+               loads[0].getInst().getLocation())
+print(f"clock structure: {len(scan_ports)} scan inputs behind {scan_delay}")
 
 
 # Collect the loads of a scan enable net behind the buffers and inverters that repair put on it

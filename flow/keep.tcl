@@ -5,3 +5,7 @@
 set_dont_touch [get_cells [concat $::env(DDR_LEAF_BUFFER_NAME) u_rx_lane*.capture_clock_buffer u_rx_lane*.lane_clock_buffer]]
 set_dont_touch [get_cells $::env(DDR_OUTPUT_CELLS)]
 set_dont_touch [get_nets -of_objects [get_ports {rx_data* rx_frame* rx_parity* tx_data* tx_fclk}]]
+set_dont_touch [get_cells {u_rx_lane*.delay_* u_link_tx.*_port_buffer}]
+set_dont_touch [get_nets -of_objects [get_cells u_rx_lane*.delay_*]]
+set_dont_touch [get_nets u_link_tx.*_port]
+set_dont_touch [get_cells scan_delay_*]

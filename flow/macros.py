@@ -39,20 +39,57 @@ def snap_y(y):
     raise SystemExit(f"no row at {y / dbu} um puts macro pins on tracks")
 
 
+# Find the tracks of the via layer over the pin layer
+# The macros' signal pins lie on M4 at a side edge, and the vertical M5 above it runs across them.
+def via_tracks(master):
+    layers = {box.getTechLayer() for mterm in master.getMTerms() if mterm.getSigType() not in ("POWER", "GROUND")
+              for mpin in mterm.getMPins() for box in mpin.getGeometry()}
+    if len(layers) != 1:
+        raise SystemExit(f"{master.getName()} has signal pins on {len(layers)} layers")
+    above = layers.pop().getUpperLayer().getUpperLayer()
+    if above.getDirection() != "VERTICAL":
+        raise SystemExit(f"{master.getName()}: {above.getName()} does not cross the pins")
+    return sorted(block.findTrackGrid(above).getGridX())
+
+
+def tracks_on_pins(inst, tracks):
+    spans = {(iterm.getBBox().xMin(), iterm.getBBox().xMax()) for iterm in inst.getITerms()
+             if iterm.getSigType() not in ("POWER", "GROUND")}
+    return any(low <= x <= high for low, high in spans for x in tracks)
+
+
+# Keep the via tracks off the pins
+# A via on an M5 track a few nanometres inside a pin's outer end reaches past the pin into the macro, beside
+# the ends of its supply bars, and breaks their end-of-line and corner spacing. With
+# no M5 track over the pins the router leaves every pin on M4. The macro moves by whole sites, in the given
+# direction or either way, to the nearest such place.
+def clear_of_via_tracks(inst, x, direction):
+    tracks = via_tracks(inst.getMaster())
+    steps = [0] + [step for distance in range(1, 33)
+                   for step in ((distance, -distance) if direction == 0 else (direction * distance,))]
+    for step in steps:
+        inst.setLocation(x + step * site_width, inst.getLocation()[1])
+        if not tracks_on_pins(inst, tracks):
+            return step
+    raise SystemExit(f"{inst.getName()}: every place within 32 sites puts an M5 track over its pins")
+
+
 # Keep each halo as placed, since the database orders a halo's sides as a rectangle's corners.
 halos = {}
 
 
-def place(inst, x, y, orient, halo):
+def place(inst, x, y, orient, halo, direction=0):
     inst.setOrient(orient)
     inst.setLocation(x, snap_y(y))
+    step = clear_of_via_tracks(inst, x, direction)
     inst.setPlacementStatus("FIRM")
     left, bottom, right, top = [um(value) for value in halo]
     odb.dbBox_create(inst, left, bottom, right, top)
     halos[inst.getName()] = (left, bottom, right, top)
     box = inst.getBBox()
     print(f"  {inst.getName():48s} {inst.getMaster().getName():20s} {orient:3s} "
-          f"({box.xMin() / dbu:8.3f} {box.yMin() / dbu:8.3f}) ({box.xMax() / dbu:8.3f} {box.yMax() / dbu:8.3f})")
+          f"({box.xMin() / dbu:8.3f} {box.yMin() / dbu:8.3f}) ({box.xMax() / dbu:8.3f} {box.yMax() / dbu:8.3f}), "
+          f"{step:+d} sites off the via tracks")
     return box
 
 
@@ -81,7 +118,7 @@ junctions = []
 x = core.xMin() + outer
 for pair in range(4):
     west = place(data[2 * pair], floor_site(x), row_y, "R0", (channel_halo, halo, 0, halo))
-    east = place(data[2 * pair + 1], ceil_site(west.xMax() + pair_gap), row_y, "MY", (0, halo, channel_halo, halo))
+    east = place(data[2 * pair + 1], ceil_site(west.xMax() + pair_gap), row_y, "MY", (0, halo, channel_halo, halo), 1)
     junctions.append(west.xMax())
     x = east.xMax() + inner
 row_top = data[0].getBBox().yMax()
@@ -104,8 +141,8 @@ previous = core.xMin()
 for lane in range(4):
     left = core.xMin() + lane * lane_width + (tx_width if lane >= 2 else 0)
     right = left + lane_width
-    place(buffers[2 * lane], ceil_site(max(left, previous + pair_gap)), core.yMin(), "MY", (0, 0, channel_halo, halo))
-    second = place(buffers[2 * lane + 1], floor_site(right - buffer_width), core.yMin(), "R0", (channel_halo, 0, 0, halo))
+    place(buffers[2 * lane], ceil_site(max(left, previous + pair_gap)), core.yMin(), "MY", (0, 0, channel_halo, halo), 1)
+    second = place(buffers[2 * lane + 1], floor_site(right - buffer_width), core.yMin(), "R0", (channel_halo, 0, 0, halo), -1)
     previous = second.xMax()
 
 # Cut rows around macros and their halos

@@ -21,6 +21,10 @@ foreach port [lsort -unique $tie_ports] {
   repair_tie_fanout -separation $::env(TIE_SEPARATION) [get_lib_pins */$port]
 }
 
+# Give every port its own buffer
+# The receive and transmit pins get matched cells in place of these in the clock structure stage.
+buffer_ports -inputs -outputs -buffer_cell $::env(PORT_BUFFER)
+
 # Fix slew, capacitance and fanout on placed wires
 estimate_parasitics -placement
 repair_design

@@ -1,5 +1,6 @@
 # Scan chain stitching
 
+import fnmatch
 import os
 
 import odb
@@ -66,13 +67,25 @@ for index in range(chain_count):
     sequence += serpentine(core[index * len(core) // chain_count:(index + 1) * len(core) // chain_count])
 
 # Cut the sequence into chains of equal length
-# Falling-edge flops move to the start of their chain, since shifting clocks every flop from core_clk
-# and a falling-edge flop ahead of a rising one still passes each bit once.
+# A chain starts with a rising-edge flop, and its falling-edge flops follow straight after it. A falling-edge
+# flop at the head would leave scan_in only the half cycle after the input delay. Rising to falling and falling
+# to rising are half-cycle steps, and every bit still passes each flop once.
 chains = []
 for index in range(chain_count):
     chain = sequence[index * len(sequence) // chain_count:(index + 1) * len(sequence) // chain_count]
-    chain.sort(key=lambda element: not element["falling"])
-    chains.append(chain)
+    rising = [element for element in chain if not element["falling"]]
+    falling = [element for element in chain if element["falling"]]
+    if not rising:
+        raise SystemExit(f"chain {index} has no rising-edge flop to start it")
+    chains.append(rising[:1] + falling + rising[1:])
+
+# Check that no synchronizer stage joined a chain
+# A synchronizer's first stage must take only its foreign signal, and its last stage would end a chain there.
+skip_patterns = os.environ["SCAN_SKIP"].split()
+for index, chain in enumerate(chains):
+    for element in chain:
+        if any(fnmatch.fnmatchcase(element["inst"].getName(), pattern) for pattern in skip_patterns):
+            raise SystemExit(f"chain {index} holds the synchronizer stage {element['inst'].getName()}")
 
 
 # Find a port's net or make one
@@ -126,7 +139,9 @@ for index, chain in enumerate(chains):
     falling = sum(element["falling"] for element in chain)
     clocks = len({element["clock"] for element in chain})
     first, last = chain[0]["inst"].getName(), chain[-1]["inst"].getName()
-    print(f"  chain {index:2d}: {len(chain):5d} flops, {falling} falling-edge, {clocks} clock nets, {first} .. {last}")
+    head = "falling" if chain[0]["falling"] else "rising"
+    print(f"  chain {index:2d}: {len(chain):5d} flops, {falling} falling-edge, {clocks} clock nets, "
+          f"{head}-edge head {first} .. {last}")
 
 lengths = [len(chain) for chain in chains]
 print(f"scan stitch: {len(elements)} flops in {chain_count} chains of {min(lengths)} to {max(lengths)}")

@@ -105,10 +105,11 @@ puts $report "\nreceive capture, data minus clock from the pins (ps)"
 for {set lane 0} {$lane < $::env(LANES) && [get_clocks -quiet rx_fclk$lane] ne ""} {incr lane} {
   set period [get_property [get_clocks rx_fclk$lane] period]
   set values {}
-  foreach edge {rise fall} {
-    foreach flop [get_cells u_rx_lane$lane.capture_${edge}*] {
-      set data_pin [get_pins [get_full_name $flop]/D]
-      set port [get_ports -of_objects [get_nets -of_objects $data_pin]]
+  foreach port [get_ports [list rx_data$lane\[*\] rx_frame$lane rx_parity$lane]] {
+    foreach end [find_timing_paths -from $port -path_delay max -group_path_count 16 -endpoint_path_count 1] {
+      set data_pin [get_property $end endpoint]
+      set flop [get_cells -of_objects $data_pin]
+      set edge [expr {[string match *capture_fall* [get_full_name $flop]] ? "fall" : "rise"}]
       set data [expr {max([get_property $data_pin arrival_max_rise] - [get_property $port arrival_max_rise],
                           [get_property $data_pin arrival_max_fall] - [get_property $port arrival_max_fall])}]
       set clock_arrival [get_property [get_pins [get_full_name $flop]/CLK] arrival_max_$edge]
@@ -129,6 +130,12 @@ set worst 0.0
 set worst_pin ""
 foreach port [get_ports tx_data*] {
   set cell [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $port] -filter "direction == output"]]
+
+  # Step back over the port buffer to the output cell
+  while {[string match BUF* [get_property $cell ref_name]]} {
+    set input [get_pins [get_full_name $cell]/A]
+    set cell [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $input] -filter "direction == output"]]
+  }
   foreach clock_edge {rise fall} {
     set reference [get_property $forwarded arrival_max_$clock_edge]
     foreach select {A1 B1} {
