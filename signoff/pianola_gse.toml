@@ -72,9 +72,5 @@ reason = "asynchronous reset pins, asserted at once and released through the res
 
 # Registers clocked apart from the core_clk tree
 [[timing.offset]]
-name = ["u_rx_lane*.capture_rise", "u_rx_lane*.capture_fall"]
+name = ["u_rx_lane*.capture_rise*", "u_rx_lane*.capture_fall*"]
 reason = "receive capture registers on a short local tree from each lane clock mux, matched to their pins"
-
-[[timing.offset]]
-name = ["u_link_tx.launch_high_phase", "u_link_tx.launch_low_phase"]
-reason = "transmit launch registers on the leaf that also clocks the DDR output cells"
