@@ -24,7 +24,8 @@ help:
 	@echo "make synth      synthesis at the slow corner"
 	@echo "make place      layout through detailed placement"
 	@echo "make route      clock trees, routing, fill, final database and GDS"
-	@echo "make signoff    every stage from a clean build to GDS, the sign-off command and the own checks"
+	@echo "make views      hand-off views: LEF, Liberty and SPEF at SS and FF, netlist, DEF, GDS, SDC"
+	@echo "make signoff    every stage from a clean build to GDS, the views, the sign-off command and the own checks"
 
 # Reference model tests
 model-test:
@@ -42,5 +43,6 @@ signoff-run:
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES)
 
 signoff: route
+	$(MAKE) views
 	$(MAKE) signoff-run
 	$(MAKE) own-checks

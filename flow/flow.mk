@@ -7,7 +7,7 @@ SDC_FILE ?= constraints/$(DESIGN)_func.sdc
 SHIFT_SDC_FILE ?= constraints/$(DESIGN)_shift.sdc
 OPENROAD ?= openroad
 PNR ?= $(OPENROAD)
-FLOW_THREADS ?= 6
+FLOW_THREADS ?= 8
 
 # Libraries
 # Every threshold is read, since synthesis chooses the mix. The macros have typical views only.
@@ -56,9 +56,12 @@ TAP_CELL = TAPCELL_ASAP7_75t_R
 TAP_DISTANCE = 25
 
 # Power grid
+# With M6 straps every 10.8 um and M7 every 21.6 um, the static drop reached 7.2% (VDD) and 8.3% (VSS) at the
+# receive elastic-buffer macros, which draw about 5 mW each in the south strip. The drop there is mostly
+# lateral M5 and M6 between the M7 straps and the macros, so both pitches are halved.
 GRID_M5_PITCH = 4.32
-GRID_M6_PITCH = 10.8
-GRID_M7_PITCH = 21.6
+GRID_M6_PITCH = 5.4
+GRID_M7_PITCH = 10.8
 
 # Scan
 SCAN_CHAINS = 16
@@ -320,6 +323,20 @@ $(FLOW_DIR)/gds.sum: $(FINAL_OUT).def flow/gds.py
 $(FINAL_OUT).gds: $(FLOW_DIR)/gds.sum
 	$(call run_stage,gds,$(DESIGN),GDS_OUT=$@ $(KLAYOUT_PYTHON) flow/gds.py)
 
+# Hand-off views, each corner in a session of its own
+# With both corners loaded, the fast model would take the slow corner's clock-to-output.
+VIEW_DIR = build/views
+define view_rule
+$$(VIEW_DIR)/$$(DESIGN)_$(1).lib: $$(FINAL_OUT).odb flow/views.tcl flow/timing.tcl $$(SDC_FILE)
+	@mkdir -p $$(VIEW_DIR) $$(FLOW_DIR)/logs
+	$$(call run_stage,views_$(1),$$(DESIGN),VIEW_CORNER=$(1) VIEW_DIR=$$(VIEW_DIR) $$(PNR_RUN) flow/views.tcl)
+endef
+$(foreach corner,ss ff,$(eval $(call view_rule,$(corner))))
+
+views: $(VIEW_DIR)/$(DESIGN)_ss.lib $(VIEW_DIR)/$(DESIGN)_ff.lib $(FINAL_OUT).gds
+	@cp $(FINAL_OUT).def $(FINAL_OUT).gds $(SDC_FILE) $(SHIFT_SDC_FILE) $(VIEW_DIR)/
+	@ls $(VIEW_DIR)
+
 # Stage reports at the slow and fast corners
 REPORT_STAGES = 13_clock 14_repair 15_global_route 16_route 17_fill
 13_clock_PARASITICS = placement
@@ -412,5 +429,5 @@ route: global-route $(FINAL_OUT).def $(FINAL_OUT).v $(FINAL_OUT).gds $(call stag
   $(FLOW_DIR)/17_fill_shift_ss.rpt $(FLOW_DIR)/17_fill_shift_ff.rpt $(ROUTED_PICTURE)
 
 FORCE:
-.PHONY: floorplan place flow-ci clock global-route route early check-floorplan check-floorplan-bad picture FORCE
+.PHONY: floorplan place flow-ci clock global-route route views early check-floorplan check-floorplan-bad picture FORCE
 .DELETE_ON_ERROR:

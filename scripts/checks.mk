@@ -25,7 +25,8 @@ FINAL_NETLIST ?= $(firstword $(wildcard $(FLOW_DIR)/$(DESIGN).v) $(FLOW_DIR)/11_
 SCAN_NETLIST ?= $(FINAL_NETLIST)
 SLVT_INPUT ?= $(FINAL_DEF)
 CLOCK_DEF ?= $(FINAL_DEF)
-CLOCK_SPEF ?= $(wildcard $(FLOW_DIR)/$(DESIGN).spef)
+# The kit has one set of RC rules, so the slow corner's extraction serves both corners.
+CLOCK_SPEF ?= $(wildcard $(VIEW_DIR)/$(DESIGN)_ss.spef)
 CLOCK_SDC ?= $(SDC_FILE)
 
 # Targets of the layout
