@@ -47,6 +47,27 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the chains are stitched after the first placement, and scan_out is tied low in the RTL until then"
 
+# Inputs that no logic reads
+[[allow]]
+what = "unread_input"
+names = ["idx_tdata[48]", "idx_tdata[49]", "idx_tdata[50]", "idx_tdata[51]", "idx_tdata[52]", "idx_tdata[53]",
+         "idx_tdata[54]", "idx_tdata[55]", "idx_tdata[56]", "idx_tdata[57]", "idx_tdata[58]", "idx_tdata[59]",
+         "idx_tdata[60]", "idx_tdata[61]", "idx_tdata[62]", "idx_tdata[63]"]
+reason = "idx_tdata[63:48] is reserved and ignored (interface specification, Index stream)"
+
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[6]", "reg_wdata[7]", "reg_wdata[11]", "reg_wdata[12]", "reg_wdata[13]", "reg_wdata[14]",
+         "reg_wdata[15]", "reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]",
+         "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]",
+         "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "no register has a writable field in bits [7:6] or [31:11]; REPLAY holds [5:0] and [10:8], and a write to a counter clears it whatever the data (interface specification, Register port)"
+
+# Registers whose names synthesis writes differently
+[[retimed]]
+registers = ["u_coalescer.*", "u_lookup.*", "u_waiters.*", "u_ingress.*", "u_fill.*", "u_egress.*", "u_release.*"]
+reason = "synthesis names each bit of a two-dimensional register array by both indices (age[9][1]), where the RTL reading numbers the bits flat (age[55]), so these modules' registers find no partner; the equivalence check (make equiv) proves the final netlist equal to the RTL"
+
 # Clock-domain crossings
 [[crossing]]
 scheme = "synchroniser"
