@@ -27,7 +27,9 @@ set_case_analysis 0 [get_ports scan_en]
 # still counts core_clk at the lane registers.
 set_disable_timing -from B1 -to Y [get_cells u_rx_lane*.u_clock_mux.mux_cell]
 # Drop the checks at the scan input of every scan flop once the chains exist. The timer checks that pin
-# whatever scan_en holds, and a chain that steps from core_clk to a lane clock is no path here.
+# whatever scan_en holds, and a chain that steps from core_clk to a lane clock is no path here. The
+# equivalence check proves the routed netlist equal to the RTL with scan_en held at 0, so no scan
+# input reaches any register or output in this mode.
 set scan_inputs [get_pins -quiet */SI]
 if {[llength $scan_inputs]} {
   set_false_path -to $scan_inputs
@@ -91,6 +93,7 @@ set_output_delay -clock tx_fclk -clock_fall -min 40 -add_delay [get_ports tx_dat
 # Compare each data pin with the tx_fclk edge that the same core_clk edge makes, because the link is
 # edge-aligned. Only the clock's own path through each output cell moves the pin. The launch registers
 # keep the default checks, which hold each of them to the phase in which its cell does not select it.
+# The testbench's chiplet model asserts in every run that tx_data moves only at tx_fclk edges.
 set select_pins [get_pins {u_link_tx.g_data*.u_ddr_out.output_cell/A1 u_link_tx.g_data*.u_ddr_out.output_cell/B1}]
 set_multicycle_path 0 -setup -rise_from [get_ports core_clk] -through $select_pins -rise_to [get_clocks tx_fclk]
 set_multicycle_path -1 -hold -rise_from [get_ports core_clk] -through $select_pins -rise_to [get_clocks tx_fclk]

@@ -305,6 +305,22 @@ module gse_chiplet (
                DAMAGE_NONE);
   endfunction
 
+  // Check that the data pins move only at tx_fclk edges
+  // The transmit constraints compare each data pin with the tx_fclk edge that the same core_clk edge
+  // makes (a multicycle of 0 for setup and -1 for hold), which holds only if both move together.
+  realtime last_clock_edge;
+
+  always @(posedge tx_fclk or negedge tx_fclk) begin
+    last_clock_edge = $realtime;
+  end
+
+  always @(tx_data) begin
+    #0;
+    if (core_rst_n === 1'b1 && !$isunknown(tx_fclk) && $realtime != last_clock_edge)
+      gse_score_pkg::fault($sformatf("tx_data moved at %0t, away from the tx_fclk edge at %0t",
+                                     $realtime, last_clock_edge));
+  end
+
   // Decode request words
   logic [31:0] low_half;
 
