@@ -33,10 +33,20 @@ foreach inst [[ord::get_db_block] getInsts] {
     lappend macro_masters [[$inst getMaster] getName]
   }
 }
-define_pdn_grid -name macros -macro -cells [lsort -unique $macro_masters] -voltage_domains CORE \
-  -halo {0 0 0 0}
+set dense_masters $::env(GRID_DENSE_MACROS)
+define_pdn_grid -name macros -macro -cells [lsort -unique [lmap name $macro_masters {
+  expr {$name in $dense_masters ? [continue] : $name}
+}]] -voltage_domains CORE -halo {0 0 0 0}
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
+
+# Cross the small, busy macros with their own fine M5 straps
+# Each elastic-buffer macro draws about 5 mW through M4 supply bars 6 um long. With one core M5 strap
+# over it, the drop along the bars to the via column reached 22 mV.
+define_pdn_grid -name dense_macros -macro -cells $dense_masters -voltage_domains CORE -halo {0 0 0 0}
+add_pdn_stripe -grid dense_macros -layer M5 -width 0.12 -spacing 0.072 -pitch $::env(GRID_DENSE_M5_PITCH) -offset 0.3
+add_pdn_connect -grid dense_macros -layers {M4 M5}
+add_pdn_connect -grid dense_macros -layers {M5 M6}
 pdngen
 
 write_db $::env(FLOW_OUT).odb
