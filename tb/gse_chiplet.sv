@@ -21,6 +21,7 @@ module gse_chiplet (
   localparam int POLICY_FAIL_FIRST_STALE = 2;
   localparam int POLICY_DROP_FIRST_SEND = 3;
   localparam int POLICY_LATE_FIRST_SEND = 4;
+  localparam int POLICY_DUPLICATE = 5;
 
   // Frame damage
   localparam int DAMAGE_NONE = 0;
@@ -52,6 +53,7 @@ module gse_chiplet (
   real extra_ns = 0.0;
   logic [3:0] lane_mask = 4'hF;
   logic [3:0] filler = 4'h0;
+  logic [3:0] duplicate_lanes = 4'h0;
   int unsigned drop_percent = 0;
   int unsigned parity_percent = 0;
   int unsigned crc_percent = 0;
@@ -69,6 +71,7 @@ module gse_chiplet (
   longint replays = 0;
   longint allocations = 0;
   int     sends [logic [15:0]];
+  real    send_times [logic [15:0]][$];
   logic [31:0] send_line [logic [15:0]];
   logic [15:0] first_allocation [logic [31:0]];
   logic [15:0] line_key [logic [31:0]];
@@ -128,6 +131,7 @@ module gse_chiplet (
   // Keep answers in flight over a core reset
   always @(negedge core_rst_n) begin
     sends.delete();
+    send_times.delete();
     send_line.delete();
     line_key.delete();
     first_allocation.delete();
@@ -181,6 +185,7 @@ module gse_chiplet (
     int damage;
     key = {entry, gen};
     requests++;
+    send_times[key].push_back(t_last);
     if (entry >= ENTRIES_MAX) begin
       gse_score_pkg::fault($sformatf("request for entry %0d", entry));
       return;
@@ -253,6 +258,10 @@ module gse_chiplet (
             answers_dropped++;
             return;
           end
+        end
+        POLICY_DUPLICATE: begin
+          schedule(entry, gen, line, due + core_period,
+                   (duplicate_lanes != 4'h0) ? duplicate_lanes : other_lane(lane_mask), DAMAGE_NONE);
         end
         POLICY_LATE_FIRST_SEND: begin
           if (sends[key] == 1) begin
@@ -471,6 +480,11 @@ module gse_chiplet (
       end
     end
   end
+
+  // Send a frame that answers no request
+  function automatic void inject(logic [7:0] entry, logic [7:0] gen, logic [31:0] line);
+    schedule(entry, gen, line, $realtime, lane_mask, DAMAGE_NONE);
+  endfunction
 
   // Queries for tests
   function automatic bit quiet();

@@ -203,6 +203,18 @@ module pianola_gse_tb;
     return slot_line(int'(line_slot(line)));
   endfunction
 
+  // Pick a line of the same bank and tag bits on another set
+  function automatic logic [31:0] tag_mate(logic [31:0] line);
+    logic [31:0] mate;
+    do begin
+      mate = {line[31:9], 8'(random32()), 1'b0};
+      if (^mate[8:0] != ^line[8:0])
+        mate[0] = 1'b1;
+    end while (mate[8:1] == line[8:1] || used_line.exists(mate));
+    used_line[mate] = 1;
+    return mate;
+  endfunction
+
   task automatic push(logic [31:0] line, bit tlast = 0);
     u_index.push(line, tlast);
   endtask
@@ -439,6 +451,88 @@ module pianola_gse_tb;
     end
   end
 
+  // Test sections
+  // The project bench reads the name to count the cycle alignments of each section.
+  string section = "";
+
+  // Wait until the chiplet has seen a line's first request
+  longint request_cycle;
+
+  task automatic wait_request(logic [31:0] line);
+    int waited;
+    waited = 0;
+    while (!u_chip.line_key.exists(line) && waited < 400) begin
+      cycles(1);
+      waited++;
+    end
+    if (waited == 400)
+      fault($sformatf("no request for line %08h within 400 cycles", line));
+    request_cycle = cycle;
+  endtask
+
+  // Wait for a given number of sends of one allocation
+  task automatic wait_sends(logic [15:0] key, int count, output longint seen_cycle);
+    int waited;
+    waited = 0;
+    while (!(u_chip.sends.exists(key) && u_chip.sends[key] >= count) && waited < 4000) begin
+      cycles(1);
+      waited++;
+    end
+    if (waited == 4000)
+      fault($sformatf("entry %0d gen %0d not sent %0d times within 4000 cycles", key[15:8], key[7:0], count));
+    seen_cycle = cycle;
+  endtask
+
+  // Wait until the last beat of an answer has left the chiplet
+  task automatic wait_last_beat(logic [15:0] key, string label);
+    int waited;
+    waited = 0;
+    while (!u_chip.delivered_at.exists(key) && waited < 400) begin
+      cycles(1);
+      waited++;
+    end
+    if (waited == 400)
+      fault($sformatf("%s: no answer frame for entry %0d gen %0d within 400 cycles", label, key[15:8], key[7:0]));
+  endtask
+
+  // Link timing seen from the bench
+  // A request checked in cycle c is seen by the bench in cycle c + SEND_SEEN_CYCLES, and a held
+  // answer released in cycle r is chosen by the fill near cycle r + ANSWER_CHOICE_CYCLES, within a
+  // cycle either way with the lane clock phase.
+  localparam int SEND_SEEN_CYCLES = 4;
+  localparam int ANSWER_CHOICE_CYCLES = 19;
+  localparam int ENTRIES = 44;
+
+  // A resend after a timeout is checked two cycles after a prescaler tick, so the cycle it is
+  // seen in gives the tick phase. The prescaler runs from the core reset.
+  int tick_phase = -1;
+
+  task automatic learn_tick_phase(longint resend_cycle);
+    tick_phase = int'(resend_cycle % 16);
+  endtask
+
+  // Predict the cycle of the first timeout check of a request first seen in a given cycle
+  // Age is cleared at the send, so the first tick that counts is at least one cycle after the
+  // check, and the timeout check follows two cycles after the tick at which age reaches it.
+  function automatic longint first_timeout_check(longint seen_cycle, int timeout);
+    longint check_seen;
+    check_seen = seen_cycle + 3 + 16 * (timeout - 1);
+    while (int'(check_seen % 16) != tick_phase)
+      check_seen++;
+    return check_seen - SEND_SEEN_CYCLES;
+  endfunction
+
+  // Hold back the answers until the cycle that lets the fill choose the first near a given cycle
+  task automatic release_answers(longint choice_cycle);
+    longint release_at;
+    release_at = choice_cycle - ANSWER_CHOICE_CYCLES;
+    if (release_at <= cycle)
+      fault($sformatf("answer release for cycle %0d comes too late", choice_cycle));
+    u_chip.hold_until = $realtime + real'(release_at - cycle) * period_ns;
+    while (cycle < release_at)
+      cycles(1);
+  endtask
+
   // Check the reference vectors
 
   logic [63:0] vectors [0:1023];
@@ -654,6 +748,8 @@ module pianola_gse_tb;
     check_counters("workload", 0);
   endtask
 
+  real step_periods [4] = '{0.94, 0.95, 0.97, 1.0};
+
   task automatic test_basic();
     logic [31:0] lines [$];
     logic [31:0] pool [$];
@@ -670,8 +766,73 @@ module pianola_gse_tb;
     expect_status_idle();
     check_counters("basic reset", 0);
 
+    // Answer entries not allocated since the reset, one on each lane
+    note("basic: frames for entries not allocated since the reset, generation 1, one on each lane");
+    section = "basic unsolicited";
+    clear_counters();
+    begin
+      int entry;
+      int sent;
+      entry = ENTRIES - 1;
+      sent = 0;
+      for (int lane = 0; lane < 4; lane++) begin
+        while (entry > 0 && u_chip.gen_known[entry])
+          entry--;
+        u_chip.lane_mask = 4'b0001 << lane;
+        u_chip.inject(8'(entry), 8'd1, fresh_line());
+        settle_link();
+        note($sformatf("basic unsolicited: frame for entry %0d on lane %0d", entry, lane));
+        sent += u_chip.gen_known[entry] ? 0 : 1;
+        entry--;
+      end
+      u_chip.lane_mask = 4'hF;
+      read_counters(latest);
+      note($sformatf("basic unsolicited: %0d frames, fills %0d drops %0d", sent, latest.fills, latest.drops));
+      if (sent != 4 || latest.drops != 4 || latest.fills != 0 || latest.fails != 0)
+        fault($sformatf("basic unsolicited: %0d frames, FILLS %0d DROPS %0d FAILS %0d, expected 4 frames, 0 4 0",
+                        sent, latest.fills, latest.drops, latest.fails));
+      check_counters("basic unsolicited", 0);
+    end
+    section = "";
+
+    // Hold 40 answers, then let all four lanes send them back to back
+    // The receive clocks run up to 6% fast, within the offset bound, so that a lane's next frame
+    // completes 6 cycles after its last one while the fill still serves the other lanes.
+    note("basic: four lanes deliver 40 answers back to back in step, receive clocks 0.94 to 1.00 ns");
+    section = "basic lanes in step";
+    foreach (step_periods[round]) begin
+      logic [31:0] step_lines [$];
+      int first_slot;
+      for (int n = 0; n < 4; n++)
+        u_chip.rx_period[n] = step_periods[round];
+      clear_counters();
+      u_chip.hold_until = 1.0e9;
+      first_slot = random_below(512);
+      for (int i = 0; i < 40; i++) begin
+        step_lines.push_back(slot_line((first_slot + i * 13) % 512));
+        push(step_lines[i]);
+      end
+      foreach (step_lines[i])
+        wait_request(step_lines[i]);
+      cycles(40);
+      u_chip.hold_until = $realtime;
+      drain();
+      settle_link();
+      read_counters(latest);
+      note($sformatf("basic lanes in step: receive clocks at %0.3f ns, fills %0d drops %0d replays %0d",
+                     step_periods[round], latest.fills, latest.drops, latest.replays));
+      if (latest.fills != 40 || latest.drops != 0 || latest.replays != 0)
+        fault($sformatf("lanes in step at %0.3f ns: FILLS %0d DROPS %0d REPLAYS %0d, expected 40 0 0, a frame was lost",
+                        step_periods[round], latest.fills, latest.drops, latest.replays));
+      check_counters("basic lanes in step", 0);
+    end
+    for (int n = 0; n < 4; n++)
+      u_chip.rx_period[n] = 1.0;
+    section = "";
+
     // Coalesce three indices a line
     note("basic: coalescing, 16 lines three times each");
+    clear_counters();
     traffic(0, 100);
     for (int i = 0; i < 16; i++)
       lines.push_back(slot_line(i * 31));
@@ -698,6 +859,32 @@ module pianola_gse_tb;
     read_counters(latest);
     if (latest.hits != 16 || latest.allocs != 0 || latest.joins != 0)
       fault($sformatf("hit counters: hits %0d allocs %0d joins %0d, expected 16 0 0",
+                      latest.hits, latest.allocs, latest.joins));
+
+    // Hit lines whose tags have every bit set or every bit clear, in both banks
+    note("basic: hits on tags of all ones and all zeros in both banks");
+    lines.delete();
+    for (int i = 0; i < 4; i++) begin
+      logic [31:0] extreme;
+      extreme = slot_line(random_below(256) + 256 * (i % 2));
+      extreme[31:9] = (i < 2) ? 23'h7FFFFF : 23'h000000;
+      while (used_line.exists(extreme))
+        extreme[8:1] = extreme[8:1] + 8'd1;
+      used_line[extreme] = 1;
+      lines.push_back(extreme);
+      push(extreme);
+    end
+    drain();
+    settle_link();
+    clear_counters();
+    foreach (lines[i]) begin
+      cycles(4);
+      push(lines[i]);
+    end
+    drain();
+    read_counters(latest);
+    if (latest.hits != 4 || latest.allocs != 0 || latest.joins != 0)
+      fault($sformatf("hits on full and empty tags: hits %0d allocs %0d joins %0d, expected 4 0 0",
                       latest.hits, latest.allocs, latest.joins));
 
     // Interleave two lines
@@ -791,6 +978,49 @@ module pianola_gse_tb;
     expect_status_idle();
   endtask
 
+  // Release the answer to a resend near the cycle its entry's last timeout is checked
+  // The first send is lost and the answer to the resend is held. The resend is checked two
+  // cycles after a tick, so the last check follows exactly 5 ticks later. The release sweeps
+  // 8 cycles around the target, which covers the lane clock phase. A fill and a failure in
+  // neighbouring cycles may end either way, so the waiters must only agree.
+  task automatic answer_near_failure(string label, int distance);
+    logic [31:0] line;
+    set_replay(5, 1);
+    settle_link();
+    clear_counters();
+    for (int round = 0; round < 8; round++) begin
+      logic [15:0] key;
+      longint resend_cycle;
+      longint check_cycle;
+      int offset;
+      offset = distance + round - 4;
+      line = fresh_line();
+      u_chip.policy[line] = u_chip.POLICY_DROP_FIRST_SEND;
+      gse_score_pkg::may_fail[line] = 1;
+      u_chip.hold_until = 1.0e9;
+      push(line);
+      push(line);
+      wait_request(line);
+      key = u_chip.line_key[line];
+      wait_sends(key, 2, resend_cycle);
+      learn_tick_phase(resend_cycle);
+      check_cycle = resend_cycle - SEND_SEEN_CYCLES + 16 * 5;
+      release_answers(check_cycle + offset);
+      drain();
+      if (gse_score_pkg::good_of(line) == 2 && gse_score_pkg::errors_of(line) == 0)
+        note($sformatf("%s: round %0d, answer released for a choice %0d cycles from the failure check (cycle %0d), line filled",
+                       label, round, offset, check_cycle));
+      else if (gse_score_pkg::good_of(line) == 0 && gse_score_pkg::errors_of(line) == 2)
+        note($sformatf("%s: round %0d, answer released for a choice %0d cycles from the failure check (cycle %0d), entry failed",
+                       label, round, offset, check_cycle));
+      else
+        fault($sformatf("%s: line %08h gave %0d good and %0d error tuples, expected 2 of one kind",
+                        label, line, gse_score_pkg::good_of(line), gse_score_pkg::errors_of(line)));
+    end
+    settle_link();
+    check_counters(label);
+  endtask
+
   task automatic test_errors();
     logic [31:0] pool [$];
     logic [31:0] line;
@@ -836,6 +1066,7 @@ module pianola_gse_tb;
 
     // Exhaust the retries of one line
     note("errors: retries exhausted");
+    section = "errors retries";
     set_replay(6, 1);
     clear_counters();
     line = fresh_line();
@@ -854,6 +1085,7 @@ module pianola_gse_tb;
     if (c.fails != 1 || c.replays != 1)
       fault($sformatf("retries exhausted: FAILS %0d REPLAYS %0d, expected 1 1", c.fails, c.replays));
     check_counters("errors retries", 1);
+    section = "";
 
     // Answer late, past a replay
     note("errors: answer delayed past a replay");
@@ -877,6 +1109,7 @@ module pianola_gse_tb;
 
     // Send a stale answer after entry reuse
     note("errors: stale answer after an error release and entry reuse");
+    section = "errors stale";
     set_replay(6, 1);
     clear_counters();
     for (int i = 0; i < 4; i++) begin
@@ -894,9 +1127,11 @@ module pianola_gse_tb;
     if (u_chip.stale_injected != 4)
       fault($sformatf("only %0d of 4 stale answers found their entry reused", u_chip.stale_injected));
     check_counters("errors stale", 4);
+    section = "";
 
     // Look up a line while it fails
     note("errors: lookups while a failed entry is released");
+    section = "errors release lookups";
     for (int round = 0; round < 2; round++) begin
       logic [31:0] mate;
       logic [15:0] key;
@@ -927,6 +1162,193 @@ module pianola_gse_tb;
       settle_link();
       check_counters("errors release lookups", 1);
     end
+    section = "";
+
+    // Answer in the failure cycle, and fill in the failure check
+    note("errors: answer chosen in the cycle the last retry times out");
+    section = "errors last timeout";
+    answer_near_failure(section, 0);
+    note("errors: failure of an entry deferred by its own fill in the check cycle");
+    section = "errors fill in the failure check";
+    answer_near_failure(section, -1);
+    section = "";
+
+    // Fail one entry while two others fill back to back
+    note("errors: failure while two other entries fill back to back");
+    set_replay(8, 0);
+    clear_counters();
+    section = "errors failure beside fills";
+    if (tick_phase < 0)
+      fault("errors failure beside fills: no resend seen yet to give the prescaler phase");
+    for (int round = 0; round < 12; round++) begin
+      logic [31:0] first;
+      logic [31:0] second;
+      longint check_cycle;
+      int offset;
+      offset = round % 6 - 3;
+      line = fresh_line();
+      first = fresh_line();
+      second = fresh_line();
+      u_chip.policy[line] = u_chip.POLICY_FAIL_FIRST;
+      push(line);
+      push(line);
+      wait_request(line);
+      check_cycle = first_timeout_check(request_cycle, 8);
+
+      // Send the other two a tick later, so they are not due with it, and early enough that
+      // their answers wait only for the release
+      cycles(20);
+      u_chip.hold_until = 1.0e9;
+      push(first);
+      push(second);
+      release_answers(check_cycle - 1 + offset);
+      drain();
+      note($sformatf("errors failure beside fills: round %0d, answers released for a first choice %0d cycles from the failure check (cycle %0d, offsets -4 to 1 swept)",
+                     round, offset - 1, check_cycle));
+      if (gse_score_pkg::errors_of(line) != 2 || gse_score_pkg::good_of(first) != 1 || gse_score_pkg::good_of(second) != 1)
+        fault($sformatf("failure beside fills: line %08h %0d error tuples, lines %08h and %08h %0d and %0d good tuples",
+                        line, gse_score_pkg::errors_of(line), first, second,
+                        gse_score_pkg::good_of(first), gse_score_pkg::good_of(second)));
+    end
+    section = "";
+    settle_link();
+    check_counters("errors failure beside fills", 12);
+
+    // Exhaust a limit of three resends
+    note("errors: three resends, then the failure, at a retry limit of 3");
+    set_replay(4, 3);
+    settle_link();
+    clear_counters();
+    section = "errors retry limit";
+    begin
+      logic [15:0] key;
+      longint seen [4];
+      line = fresh_line();
+      u_chip.policy[line] = u_chip.POLICY_FAIL_FIRST;
+      for (int i = 0; i < 5; i++)
+        push(line);
+      wait_request(line);
+      key = u_chip.line_key[line];
+      seen[0] = request_cycle;
+      for (int send = 1; send < 4; send++)
+        wait_sends(key, send + 1, seen[send]);
+      drain();
+      cycles(200);
+      note($sformatf("errors retry limit: sends %0d, resends %0d, %0d and %0d cycles apart",
+                     u_chip.sends[key], seen[1] - seen[0], seen[2] - seen[1], seen[3] - seen[2]));
+      if (u_chip.sends[key] != 4)
+        fault($sformatf("errors retry limit: line %08h sent %0d times, expected 4", line, u_chip.sends[key]));
+      if (gse_score_pkg::errors_of(line) != 5)
+        fault($sformatf("errors retry limit: line %08h gave %0d error tuples, expected 5", line,
+                        gse_score_pkg::errors_of(line)));
+
+      // Check the resend times against the timeout of 4 ticks
+      if (seen[1] - seen[0] < 16 * 3 + 3 || seen[1] - seen[0] > 16 * 4 + 2)
+        fault($sformatf("errors retry limit: first resend %0d cycles after the send, expected 51 to 66",
+                        seen[1] - seen[0]));
+      for (int send = 2; send < 4; send++)
+        if (seen[send] - seen[send - 1] != 64)
+          fault($sformatf("errors retry limit: resend %0d came %0d cycles after the previous, expected 64",
+                          send, seen[send] - seen[send - 1]));
+      settle_link();
+      read_counters(c);
+      if (c.fails != 1 || c.replays != 3)
+        fault($sformatf("errors retry limit: FAILS %0d REPLAYS %0d, expected 1 3", c.fails, c.replays));
+      check_counters("errors retry limit", 1);
+    end
+    section = "";
+
+    // Send a duplicate answer on each lane while the entry walks its waiters
+    note("errors: duplicate answer on each lane while its entry is FILLED");
+    set_replay(16, 3);
+    settle_link();
+    section = "errors duplicate";
+    for (int lane = 0; lane < 4; lane++) begin
+      clear_counters();
+      u_chip.lane_mask = 4'hF & ~(4'b0001 << lane);
+      u_chip.duplicate_lanes = 4'b0001 << lane;
+      line = fresh_line();
+      u_chip.policy[line] = u_chip.POLICY_DUPLICATE;
+      u_sink.hold_low = 1;
+      for (int i = 0; i < 24; i++)
+        push(line);
+      wait_request(line);
+      u_chip.lane_mask = 4'hF;
+      u_chip.duplicate_lanes = 4'h0;
+      cycles(120);
+      u_sink.hold_low = 0;
+      drain();
+      settle_link();
+      read_counters(c);
+      note($sformatf("errors duplicate: duplicate on lane %0d, allocs %0d joins %0d fills %0d drops %0d, %0d good tuples",
+                     lane, c.allocs, c.joins, c.fills, c.drops, gse_score_pkg::good_of(line)));
+      if (c.allocs != 1 || c.joins != 23 || c.fills != 1 || c.drops != 1 || c.replays != 0)
+        fault($sformatf("errors duplicate: ALLOCS %0d JOINS %0d FILLS %0d DROPS %0d REPLAYS %0d, expected 1 23 1 1 0",
+                        c.allocs, c.joins, c.fills, c.drops, c.replays));
+      if (gse_score_pkg::good_of(line) != 24)
+        fault($sformatf("errors duplicate: line %08h gave %0d good tuples, expected 24", line,
+                        gse_score_pkg::good_of(line)));
+      check_counters("errors duplicate", 0);
+    end
+    section = "";
+
+    // Resend and fail every entry, with four waiters on half of them in each pass
+    // The waiter store holds 128 words, so 44 entries with four waiters do not fit at once.
+    note("errors: every entry resent once and failed, four waiters on each in one of two passes");
+    set_replay(12, 1);
+    settle_link();
+    clear_counters();
+    section = "errors every entry";
+    for (int pass = 0; pass < 2; pass++) begin
+      logic [31:0] entry_lines [$];
+      int first_slot;
+      int shortest;
+      int longest;
+      first_slot = random_below(512);
+      shortest = 100000;
+      longest = 0;
+      for (int i = 0; i < ENTRIES; i++) begin
+        entry_lines.push_back(slot_line((first_slot + i * 11) % 512));
+        u_chip.policy[entry_lines[i]] = u_chip.POLICY_FAIL_FIRST;
+        push(entry_lines[i]);
+      end
+      foreach (entry_lines[i])
+        wait_request(entry_lines[i]);
+      foreach (entry_lines[i])
+        if ((u_chip.line_key[entry_lines[i]][15:8] < 8'(ENTRIES / 2)) == (pass == 0))
+          repeat (3)
+            push(entry_lines[i]);
+      drain();
+
+      // Check the tuples and the resend times
+      foreach (entry_lines[i]) begin
+        logic [15:0] key;
+        int waiters;
+        int gap;
+        key = u_chip.line_key[entry_lines[i]];
+        waiters = ((key[15:8] < 8'(ENTRIES / 2)) == (pass == 0)) ? 4 : 1;
+        if (gse_score_pkg::errors_of(entry_lines[i]) != waiters || gse_score_pkg::good_of(entry_lines[i]) != 0)
+          fault($sformatf("errors every entry: entry %0d line %08h gave %0d error and %0d good tuples, expected %0d errors",
+                          key[15:8], entry_lines[i], gse_score_pkg::errors_of(entry_lines[i]),
+                          gse_score_pkg::good_of(entry_lines[i]), waiters));
+        if (u_chip.send_times[key].size() != 2) begin
+          fault($sformatf("errors every entry: entry %0d sent %0d times, expected 2", key[15:8],
+                          u_chip.send_times[key].size()));
+        end else begin
+          gap = int'((u_chip.send_times[key][1] - u_chip.send_times[key][0]) / period_ns);
+          shortest = (gap < shortest) ? gap : shortest;
+          longest = (gap > longest) ? gap : longest;
+          if (gap < 16 * 11 + 3 || gap > 16 * 12 + 2 + ENTRIES)
+            fault($sformatf("errors every entry: entry %0d resent %0d cycles after its send, expected 179 to %0d",
+                            key[15:8], gap, 16 * 12 + 2 + ENTRIES));
+        end
+      end
+      note($sformatf("errors every entry: pass %0d, %0d entries resent %0d to %0d cycles after their sends, then failed",
+                     pass, entry_lines.size(), shortest, longest));
+    end
+    section = "";
+    settle_link();
+    check_counters("errors every entry", 2 * ENTRIES);
     set_replay(16, 3);
   endtask
 
@@ -1002,6 +1424,7 @@ module pianola_gse_tb;
 
     // Several lines on one set
     note("hazards: several lines on one set");
+    section = "hazards sets";
     traffic(0, 70);
     for (int round = 0; round < 6; round++) begin
       lines.delete();
@@ -1015,9 +1438,11 @@ module pianola_gse_tb;
     traffic(0, 100);
     settle_link();
     check_counters("hazards sets", 0);
+    section = "";
 
     // Fill against a hit stream
     note("hazards: fill against a stream of hits on the old line");
+    section = "hazards hit stream";
     set_replay(8, 1);
     for (int round = 0; round < 3; round++) begin
       clear_counters();
@@ -1044,9 +1469,11 @@ module pianola_gse_tb;
       check_counters("hazards hit stream", 0);
     end
     set_replay(16, 3);
+    section = "";
 
     // Hold an unsent request behind an owner
     note("hazards: set ownership with unsent requests and tup_tready low");
+    section = "hazards ownership";
     for (int round = 0; round < 4; round++) begin
       logic [31:0] owner;
       logic [31:0] second;
@@ -1095,6 +1522,64 @@ module pianola_gse_tb;
     end
     settle_link();
     check_counters("hazards ownership", 0);
+    section = "";
+
+    // Fill in the first stage-2 cycle of a lookup
+    note("hazards: fill of the own set and of a same-tag set in a lookup's first stage-2 cycle");
+    clear_counters();
+    section = "hazards first cycle";
+    for (int round = 0; round < 32; round++) begin
+      logic [31:0] filled;
+      logic [31:0] looked;
+      logic [15:0] key;
+      int offset;
+      offset = round % 16;
+      if (round < 16) begin
+        // Look up a resident line while its set mate fills
+        looked = fresh_line();
+        push(looked);
+        drain();
+        filled = set_mate(looked);
+      end else begin
+        // Look up a line whose tag bits the filled line of another set carries
+        filled = fresh_line();
+        looked = tag_mate(filled);
+      end
+      settle_link();
+      push(filled);
+      wait_request(filled);
+      key = u_chip.line_key[filled];
+      u_chip.delivered_at.delete(key);
+      wait_last_beat(key, "hazards first cycle");
+      cycles(offset);
+      push(looked);
+      drain();
+      note($sformatf("hazards first cycle: round %0d, lookup of %08h %0d cycles after the last beat of %08h (offsets 0 to 15 swept)",
+                     round, looked, offset, filled));
+    end
+    section = "";
+    settle_link();
+    check_counters("hazards first cycle", 0);
+
+    // Two misses on one set in consecutive cycles
+    note("hazards: two misses on one set in consecutive cycles");
+    section = "hazards consecutive misses";
+    for (int round = 0; round < 4; round++) begin
+      logic [31:0] owner;
+      logic [31:0] other;
+      owner = fresh_line();
+      other = set_mate(owner);
+      push(owner);
+      push(other);
+      if (round % 2) begin
+        push(owner);
+        push(other);
+      end
+      drain();
+    end
+    section = "";
+    settle_link();
+    check_counters("hazards consecutive misses", 0);
   endtask
 
   task automatic test_batches();
@@ -1213,6 +1698,7 @@ module pianola_gse_tb;
 
     // Answer old requests during the sweep
     note("reset_core: answers in flight across the reset");
+    section = "reset_core in flight";
     settle_link();
     core_rst_n = 1'b0;
     cycles(8);
@@ -1231,6 +1717,7 @@ module pianola_gse_tb;
       push(fresh_line());
     drain();
     settle_link();
+    section = "";
 
     // Reset after a scan shift
     note("reset_core: core reset after a scan shift");
@@ -1292,6 +1779,23 @@ module pianola_gse_tb;
     set_replay(6, 3);
     settle_link();
     make_resident(64);
+
+    // Reset every lane with the link quiet
+    note("reset_lane: DROPS unchanged across a quiet reset of each lane");
+    settle_link();
+    clear_counters();
+    for (int lane = 0; lane < 4; lane++) begin
+      pulse_lanes(4'b0001 << lane, 10.0 + real'(lane) * period_ns);
+      cycles(30);
+    end
+    read_counters(latest);
+    if (latest.drops != 0)
+      fault($sformatf("reset_lane quiet: DROPS %0d after quiet lane resets, expected 0", latest.drops));
+    for (int i = 0; i < 8; i++)
+      push(fresh_line());
+    drain();
+    settle_link();
+    check_counters("reset_lane quiet", 0);
 
     // Reset each lane in traffic
     note("reset_lane: each lane alone in mid-traffic");
