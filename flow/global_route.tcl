@@ -23,6 +23,10 @@ report_worst_slack -min
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+
+# Repair slew once more behind the hold buffers
+# A BUFx2 that hold repair put on a fill data net to both banks' macros left a 380 ps slew at SS.
+repair_design
 detailed_placement
 check_placement
 global_route -verbose

@@ -17,6 +17,7 @@ estimate_parasitics -placement
 # Setup in shift has the 10 ns period to spare.
 report_worst_slack -min
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_design
 report_worst_slack -min
 report_worst_slack -max
 
