@@ -14,7 +14,7 @@ include scripts/checks.mk
 include tb/tb.mk
 include murphi/model.mk
 
-.PHONY: help test model-test ci-signoff signoff signoff-run views
+.PHONY: help test model-test ci-signoff ci-equiv signoff signoff-run
 
 help:
 	@echo "make test       checks of every landing: model tests, sign-off of the sources and bench,"
@@ -36,13 +36,18 @@ model-test:
 ci-signoff:
 	signoff run $(CONFIG) --only lock,design,bench,mutants --out build/signoff/ci -j $(SIGNOFF_CORES)
 
-test: model-test ci-signoff flow-ci equiv early check-floorplan check-floorplan-bad
+# Equivalence of the placed netlist, the last that the CI flow builds
+ci-equiv: flow-ci
+	$(MAKE) equiv EQUIV_NETLIST=$(FLOW_DIR)/11_detail.v
+
+test: model-test ci-signoff flow-ci ci-equiv early check-floorplan check-floorplan-bad
 
 # Whole sign-off on the routed layout, then the project's own checks
 signoff-run:
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES)
 
 signoff: route
+	$(MAKE) equiv
 	$(MAKE) views
 	$(MAKE) signoff-run
 	$(MAKE) own-checks
