@@ -7,6 +7,11 @@ CONFIG := signoff/$(TOP).toml
 THREADS ?= 8
 SIGNOFF_CORES ?= 8
 
+# Flow and kit locations, unless the environment gives them
+FLOW_HOME ?= /opt/orfs/flow
+PDK_ROOT ?= /opt/pdk
+export FLOW_HOME PDK_ROOT
+
 include tools/tools.mk
 include flow/synth.mk
 include flow/flow.mk
@@ -17,7 +22,7 @@ include murphi/model.mk
 .PHONY: help test model-test ci-signoff ci-equiv signoff signoff-run
 
 help:
-	@echo "make test       checks of every landing: model tests, sign-off of the sources and bench,"
+	@echo "make test       checks of every landing: model tests, sign-off of the sources, bench, coverage and mutants,"
 	@echo "                the flow through placement, equivalence, early sign-off, floorplan check"
 	@echo "make bench      testbench runs on the RTL"
 	@echo "make model      Murphi models of the coalescer (outside CI)"
@@ -32,9 +37,9 @@ model-test:
 	@echo "model-test: reference model against its vectors"
 	python3 -m pytest -q tests
 
-# Sign-off groups that need only the sources
+# Sign-off groups that need only the sources (coverage from RTL freeze on)
 ci-signoff:
-	signoff run $(CONFIG) --only lock,design,bench,mutants --out build/signoff/ci -j $(SIGNOFF_CORES)
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci -j $(SIGNOFF_CORES)
 
 # Equivalence of the placed netlist, the last that the CI flow builds
 ci-equiv: flow-ci

@@ -238,7 +238,7 @@ for index in range(chains):
         continue
     net = port_in.getNet()
     length = 0
-    rising_seen = False
+    previous_falling = False
     while True:
         found = next_element(net, port_out)
         if len(found) != 1:
@@ -254,11 +254,13 @@ for index in range(chains):
         length += 1
         if any(fnmatch.fnmatchcase(flop.getName(), pattern) for pattern in skip):
             problems.append(f"synchronizer {flop.getName()} in chain {index}")
-        if flop.getMaster().getName().startswith("SDFL"):
-            if rising_seen:
-                problems.append(f"falling-edge {flop.getName()} after a rising one in chain {index}")
-        else:
-            rising_seen = True
+        # Start each chain on a rising-edge flop, with any falling-edge flops in one run right behind it
+        falling = flop.getMaster().getName().startswith("SDFL")
+        if falling and length == 1:
+            problems.append(f"falling-edge {flop.getName()} at the head of chain {index}")
+        elif falling and length > 2 and not previous_falling:
+            problems.append(f"falling-edge {flop.getName()} after a rising one past the head of chain {index}")
+        previous_falling = falling
         net = flop.findITerm("QN").getNet()
     lengths.append(length)
 if lengths and max(lengths) - min(lengths) > 1:
