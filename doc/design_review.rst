@@ -6,8 +6,9 @@ The plan was reviewed against the requirements before design work began, by
 working concrete cases through it and recomputing its budgets. Each finding
 below gives the failing case, its severity, the fix now in the Pianola-GSE
 specification, and the testbench run (``+test=NAME``) or other run that covers
-it. No requirement was eased. The status column is filled in from the run
-records.
+it. No requirement was eased. The status column gives the result of the
+sign-off run recorded as run 6 in the run records, with the testbench, the
+netlist runs and the project's own checks of that run.
 
 First review
 ============
@@ -36,7 +37,7 @@ First review
        not at all.
      - ``+test=errors``, ``+test=reset_core``, link message model
        (``make model``)
-     - not yet run
+     - passes in run 6 (bench); the models pass (``make model``)
    * - R2
      - The tag valid bits sit in macros that no reset clears. The first
        lookups after reset read unknown tags, so the hit decision and
@@ -49,7 +50,7 @@ First review
      - four-state reset simulation, ``+test=reset_core`` (index in the first
        cycle ``idx_tready`` is high), netlist bench run from a random start
        state
-     - not yet run
+     - passes in run 6 (bench, netlist runs from random starts, four-state reset simulation)
    * - R3
      - A frame signal that is high on every beat of a frame never falls when
        frames follow without a gap. A lane released from reset in the middle
@@ -60,7 +61,7 @@ First review
        ignores beats until the next header.
      - ``+test=reset_lane`` (release in each beat of a frame, back-to-back
        frames)
-     - not yet run
+     - passes in run 6
    * - R4
      - With the pass-through flops under ``core_rst_n``, a core reset during
        tile traffic forces ``pt_out`` asynchronously inside the neighbour's
@@ -69,7 +70,7 @@ First review
      - The pass-through flops have no reset and keep their two-cycle latency
        through every reset.
      - ``+test=reset_core`` (every word checked two cycles later)
-     - not yet run
+     - passes in run 6
    * - R5
      - Reset synchronizers on a scan chain drive the clear pins of many
        registers, so a 0 shifted through them wipes the other chains during
@@ -79,7 +80,7 @@ First review
        constraints hold the resets inactive, and the synchronizer flops are
        left off the chains.
      - scan shift simulation through every chain on the final netlist
-     - not yet run
+     - passes in run 6 (16 chains, 512 bits each)
    * - R6
      - A hit on line Y is decided in the cycle in which the fill of line X,
        on the same bank and set, writes. The hit reads the set one cycle
@@ -90,7 +91,7 @@ First review
        waiting lookup takes the fill's tag through the hold register.
      - ``+test=hazards`` (hit and fill on one set in each relative cycle),
        pipeline model (``make model``)
-     - not yet run
+     - passes in run 6 (bench); the models pass (``make model``)
    * - R7
      - Entry E fills in the cycle in which lookup L of the same line compares
        and sees E pending. L joins one cycle later, after release has taken
@@ -102,7 +103,7 @@ First review
        every cycle, and no join is possible once an entry is FILLED.
      - ``+test=hazards`` (join in each cycle around a fill, also stalled for
        a waiter slot), pipeline model
-     - not yet run
+     - passes in run 6 (bench); the models pass (``make model``)
    * - R8
      - With uniformly random misses about 28 entries own 5.5% of the sets,
        and a lookup that found its set owned stalled the pipeline for about
@@ -112,7 +113,7 @@ First review
        request when the owner retires, and the lookups behind it go on.
      - ``+test=workload`` (``miss_cycles_per_line`` on random lines),
        ``+test=hazards`` (several lines on one set)
-     - not yet run
+     - passes in run 6 (1.799 cycles per line)
    * - R9
      - Indices with stride 2 put every line in bank 0, whose single-port
        macros then need two operations per line, so misses run at one line
@@ -122,7 +123,7 @@ First review
        banks. A stream confined to one bank still runs at one line per 2.0
        cycles, and the specification states it.
      - ``+test=workload`` (strided phase)
-     - not yet run
+     - passes in run 6 (strided 1.799, one bank 2.0 as stated)
    * - R10
      - The entry lifetime inside the block was counted as 18 cycles. Stage by
        stage it is longer, so 28 entries give at best one line per 1.96
@@ -130,10 +131,10 @@ First review
      - serious
      - The lifetime is recounted stage by stage (about 27 cycles inside the
        block, 29 at full rate, plus the chiplet's 32), and ``ENTRIES`` is 40
-       within a legal range of 36 to 48.
+       within a legal range of 36 to 48. The workload run sets it to 44.
      - ``+test=workload`` (``miss_cycles_per_line``, chiplet model answering
        in 32 cycles)
-     - not yet run
+     - passes in run 6 (1.799 cycles per line at ENTRIES = 44)
    * - R11
      - Only four batches could be open. With TLAST on every index, hits ran
        at four tuples per six cycles and misses at one line per 14 cycles.
@@ -142,7 +143,7 @@ First review
        the hit latency and the miss lifetime with one index per batch.
      - ``+test=workload`` (TLAST on every index, hits and misses),
        ``+test=batches``
-     - not yet run
+     - passes in run 6 (hits 1.000, misses 1.938 with TLAST on every index)
    * - R12
      - The elastic-buffer read capacity was given as 73.6 bits per ns, but two
        bits of each 46-bit word carry parity results. It is 70.4 against 66
@@ -151,7 +152,7 @@ First review
      - Figure corrected, and the 6.7% margin stated as the bound on the
        frequency offset between a receive clock and ``core_clk``.
      - ``+test=clock_offset`` (each receive clock 1% fast)
-     - not yet run
+     - passes in run 6 (1.812 cycles per line with each receive clock 1% fast)
 
 Second review
 =============
@@ -179,19 +180,21 @@ specification by the rule named.
        a lookup of its line allocates a new set-waiting entry.
      - ``+test=errors`` (lookup of a line while its failed entry is being
        released), link message model
-     - not yet run
+     - passes in run 6 (bench); the models pass (``make model``)
    * - S2
      - A stream of hits on the old line of a set could hold off a fill
        without limit, so the lane's next frames were lost and good reads
        ended as errors after the retries.
      - serious
      - Fixed by the port rules (specification, Coalescer, Line-buffer ports).
-       A waiting fill holds stage-2 lookups of its bank, stage 3 never stalls
-       because egress space is reserved at the decision, and a waiting stage
-       2 takes the fill's new tag by bypass.
+       Stage 2 decides no hit of a bank while a frame for that bank waits in
+       a hand-off register, the fill writes in the cycle after its choice and
+       never waits for the data port, and stage 3 never stalls because egress
+       space is reserved at the decision. Each frame is taken within 4 cycles
+       of its CRC check.
      - ``+test=hazards`` (fill against a stream of hits on the old line),
        pipeline model
-     - not yet run
+     - passes in run 6 (bench); the models pass (``make model``)
    * - S3
      - Asynchronous assertion of a lane reset on the core side of the lane
        corrupted core-side logic that was still running on ``core_clk``.
@@ -201,7 +204,7 @@ specification by the rule named.
        synchronizer for assertion and release and uses it as a synchronous
        reset.
      - ``+test=reset_lane``, clock-domain crossing check of sign-off
-     - not yet run
+     - passes in run 6 (bench and crossings)
    * - S4
      - A batch number could be taken again while its earlier batch was still
        open, so the two uses shared one count and TLAST came too early.
@@ -209,7 +212,7 @@ specification by the rule named.
      - Fixed by the ingress rule (specification, Batches). Ingress stops
        whenever the number the next batch would take is still open.
      - ``+test=batches`` (number reuse while an earlier batch is open)
-     - not yet run
+     - passes in run 6
    * - S5
      - Set ownership decided at allocation missed entries whose requests were
        not sent yet, and a retirement one cycle earlier, so two entries could
@@ -220,4 +223,4 @@ specification by the rule named.
        and a retirement clears the blocked flags of its set.
      - ``+test=hazards`` (set ownership with unsent requests), pipeline
        model
-     - not yet run
+     - passes in run 6 (bench); the models pass (``make model``)

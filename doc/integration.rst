@@ -30,7 +30,10 @@ release of the block.
      - Abstract with the outline, pins, M7 supply straps and routing
        obstructions on M1 to M7
    * - Liberty
-     - One timing model per corner: SS (0.63 V, 100 C), FF, and TT for power
+     - One timing model per corner, SS and FF, each written in a session
+       with only that corner loaded and from the constraints without port
+       drivers, so that no driving cell is counted into the arcs. A TT model
+       is not built.
    * - Netlist
      - Verilog after routing, with the scan chains stitched
    * - SPEF
@@ -38,8 +41,6 @@ release of the block.
    * - SDC
      - ``constraints/pianola_gse_func.sdc`` and
        ``constraints/pianola_gse_shift.sdc``, the block's constraints by mode
-   * - Timing abstract
-     - Boundary timing model of the block for the top's analysis
    * - Receive skew report
      - Per lane, the spread of data-minus-clock delay from pin to capture
        register across the lane's 34 bits, at SS and FF
@@ -52,9 +53,9 @@ timing figure of the block is an estimate to that extent.
 Outline and pins
 ================
 
-The outline is about 168 um wide and 235 um tall (target, fixed at RTL freeze
-from the first synthesis). The block fits the tile column with its tall side
-north to south.
+The die is 185.76 um wide and 260.01 um tall, and the core inside it 181.44 um
+by 255.69 um. The block fits the tile column with its tall side north to
+south.
 
 .. list-table::
    :header-rows: 1
@@ -88,7 +89,8 @@ Supplies and IR drop
 ====================
 
 The block has one supply, VDD and VSS. Its supply pins are the VDD and VSS
-straps on M7, which run north to south over the whole height. The top's M8
+straps on M7, 0.544 um wide, one pair every 10.8 um, which run north to south
+over the whole height. The top's M8
 straps are taken to cross them every 20 um, and the vias at those crossings are
 where the block is fed. The block uses no metal above M7, so M8 and M9 are free
 for the top's grid and routing.
@@ -96,10 +98,13 @@ for the top's grid and routing.
 The static IR drop limit of the requirements, 2.5% of the supply on each rail, is
 the block's share. It is measured from the M7 pins at the 20 um crossings to the
 cell rails. The drop in the top's grid down to those crossings adds to it, so
-the chip budget must hold that part separately. The macros are taken at 3.5 mW
-for each 256x128, 1.2 mW for each 256x32, 0.8 mW for each 32x46 and 1.5 mW for
-the 128x64, 38.3 mW in all (estimates). The cell power comes from the workload
-run's activity at TT.
+the chip budget must hold that part separately. The sign-off adds 3.5 mW for each 256x128, 1.2 mW for each 256x32, 0.8 mW
+for each 32x46 and 1.5 mW for the 128x64 to what their Liberty gives at the
+workload's activity, and the 32x46 elastic buffers draw about 5 mW each by
+their Liberty alone. The cell power comes from the workload run's activity at
+TT. The total is about 150.6 mW, and the static drop with the straps fed over
+their whole length stays within 2.5% (run 6 of the run records). All macro
+figures are estimates, since the macros have typical views only.
 
 Clocks
 ======
@@ -113,18 +118,22 @@ Clocks
      - Notes
    * - ``core_clk``
      - 1.25 ns
-     - From the chip PLL. Insertion delay 350 ps and skew 80 ps (targets).
+     - From the chip PLL. Insertion delay at most 350 ps and skew at most
+       80 ps at SS. Measured: 290.2 ps and 27.5 ps at SS, 183.7 ps and
+       21.7 ps at FF (run 6).
    * - ``rx_fclk0`` to ``rx_fclk3``
      - 1.00 ns
      - Forwarded by the chiplet, asynchronous to ``core_clk`` and to each
-       other. 350 ps of insertion to the lane logic (target). The capture
-       registers have their own short trees, so that the receive skew stays
-       within 50 ps.
+       other. At most 350 ps of insertion to the lane logic (165.4 ps
+       measured at SS). The capture registers have their own short trees, so
+       that the receive skew stays within 50 ps (at most 37.5 ps at SS and
+       14.1 ps at FF).
    * - ``tx_fclk``
      - 1.25 ns
      - ``core_clk`` through the DDR output cell, generated at the
        ``tx_fclk`` pin. Its delay from ``core_clk`` is that of the tree to
-       the transmit cells plus one cell, taken from the timing abstract.
+       the transmit cells plus one cell and a port buffer, taken from the
+       Liberty model.
 
 A receive clock may be at most 6.7% fast relative to ``core_clk``. Each receive
 clock must keep running while its lane carries frames and during every reset.
@@ -158,7 +167,10 @@ Scan
 ====
 
 The block has 16 scan chains from ``scan_in[15:0]`` to ``scan_out[15:0]``,
-stitched by location, about 800 flops each (target until stitching). Set
+stitched by location, 1,053 or 1,054 flops each. Each chain starts with a
+rising-edge flop, and chains 6 and 7 hold the falling-edge flops of the
+transmitter right after their first flop, so they shift out one cycle
+earlier than their length. Set
 ``scan_mode`` to 1 for the whole test and ``scan_en`` to 1 to shift, at 100 MHz
 on ``core_clk`` with 5 ns of input and output delay on the scan ports. While
 ``scan_mode`` is 1:
@@ -171,7 +183,8 @@ on ``core_clk`` with 5 ns of input and output delay on the scan ports. While
 * ``tx_data`` and ``pt_out`` show chain data while ``scan_en`` is 1.
 
 Synchronizer flops are not on the chains. A core reset must follow every scan
-test before functional use. The chain order is delivered with the netlist.
+test before functional use. The chain order is the scan connection order of
+the routed netlist.
 
 Pass-through bus
 ================

@@ -789,7 +789,10 @@ state). The link alone gives 1.798 cycles per line (strided misses).
      - over on 2 seeds
 
 44 is the smallest count that meets the goal on every seed. More entries do not
-lower the rate further, because the link is then the limit.
+lower the rate further, because the link is then the limit. The row for 44 was
+measured again on the committed RTL (commit 62f4335). The other rows come from
+the same workload run with the default of ``ENTRIES`` changed in a copy of the
+RTL, made while the fill took its final form, and were not repeated.
 
 .. list-table:: Miss throughput with ``ENTRIES`` = 44
    :header-rows: 1
@@ -881,6 +884,17 @@ The core area is 20,536 / 0.52 = 39,492 um². At 1.4:1 the width is
 sqrt(39,492 / 1.4) = 168.0 um and the height 235.1 um, so the outline is about
 168 um by 235 um. The first synthesis replaces the cell estimate, and the outline
 is recomputed from it before it is frozen.
+
+Synthesis at ``ENTRIES`` = 44 gives 72,638 standard cells with 11,087 um² of
+area (17,219 registers, 16,193 inverters, most of them on the QN outputs of the
+kit's flip-flops). Cells and macros then take 24,123 um², so the core is
+24,123 / 0.52 = 46,392 um², 181.4 um wide and 255.7 um tall, and the die with its
+margins is 185.8 um by 260.0 um. Every legal ``ENTRIES`` value gives more than the
+planned 50,000 cells, because the registers alone are a third of that count.
+``ENTRIES`` is therefore set by throughput (see `Entry count`_) and not by the
+cell count. Timing repair, the clock trees, hold buffers and port buffers bring
+the routed block to 93,654 standard cells and 58.4% utilization, against the
+52% at which the floorplan is sized.
 
 Data flows from south to north in five bands (heights planned).
 
@@ -1004,33 +1018,287 @@ The reset pins are asynchronous and are timed only into their synchronizers.
 Inside the block, the loop through line compare, decision and allocation is one
 cycle by design, closed with the limited share of SLVT cells (at most 25%).
 
-Planned figures
-===============
+Model checking of the coalescer
+===============================
 
-These figures are planned and will be replaced by measured ones.
+Two Murphi models check the coalescer's rules on a scaled-down design before
+you run the testbench. ``link_messages`` treats the link as a set of messages
+that can be lost, duplicated, delayed and reordered, and checks generations,
+replay, failure and the core reset. ``lookup_pipeline`` follows the RTL cycle by
+cycle, from stage 1 through the fill, the ready queue, the line read and the
+chain walk, and checks the bypasses, the data-port arbitration and the request
+select. You run both with ``make model``. The runs are outside CI, each is
+limited to 300 s and two threads, and a run that does not finish fails.
+
+Sizes
+-----
+
+The models are small enough to explore every state, and each size is chosen so
+that the hazard it targets can still occur.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 25 35
+   :widths: 26 74
+
+   * - Model
+     - Size
+   * - ``link_messages``
+     - One bank with three lines. Lines 0 and 1 share set 0, line 2 is alone in
+       set 1. Two entries (a scalarset, so symmetric states are merged), three
+       waiter slots, three messages in flight, two generations, a retry limit of
+       1 and one core reset.
+   * - ``lookup_pipeline``
+     - One bank with four lines. Lines 0 and 1 share set 0, lines 2 and 3 are
+       alone in sets 1 and 2 and carry the tag bits of line 0, so a tag word of
+       the wrong set can give a false hit. Two entries, three waiter slots, an
+       egress queue of 4 and a retry limit of 1. Lookups use lines 0 and 1.
+       Each rule fires one clock cycle with its inputs (an index, an answer, a
+       replay that becomes due, an egress drain).
+
+``lookup_pipeline`` runs in three settings that must pass:
+
+* the default above,
+* ``lookup_pipeline_two_sets`` with two waiter slots, lookups of lines 0 to 2,
+  a stalling egress and no replays,
+* ``lookup_pipeline_failure_held``, the failure push that the RTL uses (see
+  below).
+
+What the models check
+---------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Check
+     - Properties
+   * - Ownership
+     - At most one entry in PEND, FILLED or FAILED per set, and at most one
+       entry in WAIT or PEND per line. A blocked entry has an owner. No fill
+       writes a set that another entry owns, or a line that release has not
+       read yet.
+   * - Data
+     - A hit, a fill and every tuple carry the data of their own line. A
+       filled line is in the buffer. A fill takes only the answer of the
+       current allocation, and a frame from before a core reset is never
+       taken.
+   * - Order
+     - One writer of an entry state, one ready-queue push and one egress push
+       per cycle. A waiter word is read only after its write and only inside
+       its chain, the chain length equals the entry's count, and no waiter
+       joins after the next-line stage. A fill waits at most one cycle for the
+       data port, a release read at most one cycle per entry.
+   * - Deadlock
+     - Deadlock detection, and the liveness property that every lookup is
+       decided and every waiter released.
+
+Every passing run also reports its cover properties, for example a fill of
+the set in the first stage-2 cycle, a failure due in the cycle its fill
+writes, and a set-waiting candidate checked in its owner's retire cycle. A
+cover that is never hit shows that the model cannot reach the hazard.
+
+What the models leave out
+-------------------------
+
+The models have one bank, two entries and two generations, where the RTL has
+two banks, 44 entries and 8-bit generations. Lane reception, CRC, the four
+hand-off registers and the fill's lane round robin are reduced to one
+hand-off register in ``lookup_pipeline`` and to lossy messages in
+``link_messages``. The replay prescaler is an input that makes an entry due in
+any cycle. Batches, TLAST, the registers and the pass-through are not modelled.
+``lookup_pipeline`` lets a fill wait one cycle behind a hit read, whereas the
+RTL holds the hits of a bank while one of its hand-off registers waits, so the
+RTL fill never waits. The testbench covers what the models leave out.
+
+Rules the models settled
+------------------------
+
+Each rule is a constant of a model. The passing runs use the values in the
+table, and each broken-rule run flips one of them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Constant
+     - Rule
+   * - ``ANSWER_BOUND``
+     - The chiplet answers long before an entry is allocated again with the
+       same generation. In the RTL this is the 240-cycle answer bound against
+       8-bit generations.
+   * - ``SWEEP_BOUND``
+     - The sweep after a core reset ends only after every answer to a request
+       from before the reset has arrived. In the RTL the 240-cycle answer
+       bound is shorter than the minimum reset and sweep.
+   * - ``FAILED_MATCHES``
+     - A FAILED entry never matches a lookup.
+   * - ``RELEASE_FAILED``
+     - A FAILED entry joins the ready queue and its waiters leave with the
+       error bit.
+   * - ``BYPASS_FIRST_CYCLE``, ``BYPASS_CHECKS_SET``
+     - A fill writes its tag word into the stage-2 hold register also in the
+       lookup's first stage-2 cycle, and only for the lookup's own bank and
+       set.
+   * - ``FILL_STALLS_STAGE2``
+     - Stage 2 holds the lookups of a bank while a fill of that bank waits for
+       the data port.
+   * - ``FAIL_WAITS_FOR_FILL``, ``FILL_WINS_ITS_ENTRY``, ``FAIL_HELD``
+     - A failure never meets a fill in one ready-queue push. The default
+       model fails no entry in a cycle with a fill. The RTL instead lets the
+       fill of the candidate win over its failure, holds a failed entry in a
+       register until a cycle without a fill push, and fails no other entry
+       while one is held. ``lookup_pipeline_failure_held`` checks that choice.
+   * - ``CHECK_AT_PICK``
+     - Ownership is checked in the cycle after the pick, from the current
+       state, not at the pick.
+   * - ``RETIRE_CLEARS_BLOCKED``
+     - The retire of an owner clears ``blocked`` on every entry of its set.
+
+Results
+-------
+
+The figures below are from one run of ``make model`` at the RTL of commit
+6766c99, with two threads for each verifier (all sixteen runs, compilation
+included, took 6 min 38 s). Times are wall-clock seconds as reported by the
+verifier.
+
+.. list-table:: Runs that must pass
+   :header-rows: 1
+   :widths: 40 22 22 16
+
+   * - Run
+     - States
+     - Rules fired
+     - Time (s)
+   * - ``link_messages``
+     - 746,407
+     - 5,563,880
+     - 36
+   * - ``lookup_pipeline``
+     - 310,141
+     - 1,389,327
+     - 30
+   * - ``lookup_pipeline_two_sets``
+     - 1,075,273
+     - 8,974,800
+     - 154
+   * - ``lookup_pipeline_failure_held``
+     - 332,965
+     - 1,444,623
+     - 28
+
+Each broken-rule run must stop on the named check. Its counterexample shows the
+hazard, and a directed testbench test drives the RTL into the same alignment.
+The test is named by its testbench run and the label it prints. The tests
+drive the alignment from the ports alone. ``make bench`` adds a monitor that
+counts each targeted alignment inside the design and fails a run in which one
+was never hit. The sign-off's testbench runs the same stimulus without it.
+
+.. list-table:: Broken-rule runs
+   :header-rows: 1
+   :widths: 20 16 34 30
+
+   * - Run (flipped rule)
+     - Stops on
+     - Hazard in the counterexample
+     - Testbench test
+   * - ``link_answer_bound`` (``ANSWER_BOUND``)
+     - old answer carries the new generation
+     - An entry fails, is freed, and is allocated twice more until its
+       generation wraps. A resend of the first allocation then matches the new
+       one.
+     - ``errors``, "stale answer after an error release and entry reuse"
+   * - ``link_sweep_bound`` (``SWEEP_BOUND``)
+     - old answer carries the new generation
+     - An answer sent before a core reset arrives after the sweep and meets an
+       entry that restarted at generation 1.
+     - ``reset_core``, "answers in flight across the reset"
+   * - ``link_failed_matches`` (``FAILED_MATCHES``)
+     - hit returns another line's data
+     - A lookup of a FAILED entry's line hits and returns the data of the set.
+     - ``errors``, "lookups while a failed entry is released"
+   * - ``link_failed_kept`` (``RELEASE_FAILED``)
+     - deadlock
+     - The waiters of a FAILED entry are never released.
+     - ``errors``, "retries exhausted"
+   * - ``link_failed_kept_liveness`` (``RELEASE_FAILED``)
+     - liveness property
+     - As above, with deadlock detection off.
+     - ``errors``, "retries exhausted"
+   * - ``pipeline_bypass_first_cycle`` (``BYPASS_FIRST_CYCLE``)
+     - hit on a line not in the buffer
+     - A lookup of a resident line reads a tag hit in its first stage-2 cycle
+       while the fill of its set mate writes, and hits on the old line.
+     - ``hazards``, "fill of the own set and of a same-tag set in a lookup's
+       first stage-2 cycle"
+   * - ``pipeline_bypass_any_set`` (``BYPASS_CHECKS_SET``)
+     - hit on a line not in the buffer
+     - A waiting lookup takes the tag word of a fill of another set with the
+       same tag bits and hits.
+     - ``hazards``, "fill of the own set and of a same-tag set in a lookup's
+       first stage-2 cycle"
+   * - ``pipeline_failure_with_fill`` (``FAIL_WAITS_FOR_FILL``)
+     - two writers of one entry state
+     - The answer of an entry is written in the cycle its last timeout is
+       checked, so the fill and the failure both write the entry.
+     - ``errors``, "answer chosen in the cycle the last retry times out" and
+       "failure of an entry deferred by its own fill in the check cycle"
+   * - ``pipeline_failure_deferred`` (``FAIL_WAITS_FOR_FILL`` with
+       ``FILL_WINS_ITS_ENTRY``)
+     - two ready-queue pushes in one cycle
+     - An entry fails beside the fill of a second entry, and its deferred push
+       meets the fill of a third entry in the next cycle.
+     - ``errors``, "failure while two other entries fill back to back"
+   * - ``pipeline_fill_starved`` (``FILL_STALLS_STAGE2``)
+     - fill waits too long for the data port
+     - A stream of hits on the old line keeps the data port, and the fill of
+       its set mate waits.
+     - ``hazards``, "fill against a stream of hits on the old line"
+   * - ``pipeline_check_at_pick`` (``CHECK_AT_PICK``)
+     - one owner per set
+     - Two misses on one set are allocated in consecutive cycles. The second
+       is picked while the first is still WAIT, so both send.
+     - ``hazards``, "two misses on one set in consecutive cycles" and
+       "several lines on one set"
+   * - ``pipeline_blocked_kept`` (``RETIRE_CLEARS_BLOCKED``)
+     - blocked entry has an owner
+     - A set-waiting entry is blocked in the cycle before its owner retires
+       and stays blocked with no owner.
+     - ``hazards``, "set ownership with unsent requests and tup_tready low"
+       and "miss on a set whose owner retires"
+
+The first two rules are bounds on the chiplet and the reset, not on the RTL,
+so their tests check that answers inside the bounds are dropped as stale. A
+generation wrap within the answer bound cannot be driven on the RTL.
+
+Planned and measured figures
+============================
+
+The measured figures come from the routed layout of the last sign-off run
+(run 6 in the run records).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
 
    * - Figure
      - Planned
-     - Replaced by
+     - Measured
    * - Standard cells
      - about 50,000, 7,500 um²
-     - the first synthesis
+     - 72,638 and 11,087 um² after synthesis, 93,654 routed
    * - ``ENTRIES``
      - 40
      - 44, from the workload run (see `Entry count`_)
    * - Outline
      - 168 um x 235 um
-     - recomputed from the first synthesis
-   * - Band heights, strap pitches
-     - as above
-     - the floorplan and power-grid scripts
+     - 185.8 um x 260.0 um die, 181.4 um x 255.7 um core
+   * - Utilization
+     - 52%
+     - 52.0% at the floorplan, 58.4% routed
    * - Scan flops per chain
      - about 800
-     - stitching
+     - 1,053 or 1,054 in each of 16 chains
    * - Miss lifetime
      - *R* + 29 cycles
      - the workload run (``miss_cycles_per_line``)
