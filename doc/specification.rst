@@ -959,14 +959,16 @@ of link transmit (33 DDR output cells) hang on one leaf buffer of ``core_clk``
 and sit in one row, so each data pin stays within 40 ps of ``tx_fclk``.
 
 Scan uses 16 chains, ``scan_in[15:0]`` to ``scan_out[15:0]``, stitched by
-location after the first placement. At about 13,000 flops (planned) a chain
-holds about 800 flops and loads in about 8 us at 100 MHz. The falling-edge
-flops (the falling-edge capture registers and the transmit launch registers) are
-stitched at the head of their chains, ahead of every rising-edge flop, so each
-flop holds its own bit without a lock-up latch. Synchronizer flops are left off
-the chains. The lane capture registers are on the chains and shift on their
-local trees, which are fed by ``core_clk`` through the clock mux. Until
-stitching, ``scan_out`` is tied low in the RTL.
+location after the first placement. The routed block has 16,857 flops on the
+chains, 1,053 or 1,054 in each, which load in about 10.5 us at 100 MHz. Each
+chain starts with a rising-edge flop. The 32 falling-edge transmit launch
+registers follow straight after the first flop of their chains, because a
+falling-edge flop at the head would leave ``scan_in`` only half a cycle after
+its input delay. No lock-up latch is needed, and such a chain shifts out one
+cycle earlier than its length. The synchronizer flops and the lane capture
+registers, which take the receive pins directly, are left off the chains. The
+rest of each lane shifts on its lane tree, fed by ``core_clk`` through the clock
+mux. Until stitching, ``scan_out`` is tied low in the RTL.
 
 Timing budgets at the ports
 ===========================
