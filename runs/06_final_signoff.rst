@@ -78,6 +78,14 @@ enable tied low, flops without reset, an all-SLVT netlist, a square die, a
 receive pin moved away from its lane). ``reports/`` holds the printed report of
 the sign-off run and the two skew reports, which are also hand-off views.
 
+Two checks that changed in this session were also shown failing on a bad
+input, by hand. The floorplan check's chain-head rule failed on a copy of the
+placed DEF in which the head of chain 3 was made a falling-edge flop ("falling-edge
+u_lookup.decide_line[3] at the head of chain 3"). The chiplet model's assertion
+that ``tx_data`` moves only at ``tx_fclk`` edges failed every testbench run on a
+copy of the RTL whose data pins move 10 ps after the clock ("tx_data moved at
+348135, away from the tx_fclk edge at 348125").
+
 RTL freeze
 ==========
 
