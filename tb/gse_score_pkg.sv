@@ -41,6 +41,7 @@ package gse_score_pkg;
   // Tuple times for figures
   bit recording = 0;
   longint tuple_cycles [$];
+  longint tuple_latencies [$];
 
   function automatic void fault(string text);
     faults++;
@@ -114,6 +115,7 @@ package gse_score_pkg;
     last_tuple_cycle = cycle;
     if (recording) begin
       tuple_cycles.push_back(cycle);
+      tuple_latencies.push_back(cycle - item.accept_cycle);
     end
 
     // Check data and error bit

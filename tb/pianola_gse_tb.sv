@@ -644,6 +644,7 @@ module pianola_gse_tb;
   task automatic record(bit on);
     if (on) begin
       gse_score_pkg::tuple_cycles.delete();
+      gse_score_pkg::tuple_latencies.delete();
     end
     gse_score_pkg::recording = on;
   endtask
@@ -1580,6 +1581,66 @@ module pianola_gse_tb;
     section = "";
     settle_link();
     check_counters("hazards consecutive misses", 0);
+
+    // Stale answers for every entry beside a stream of hits
+    // Every entry is FREE here, so no hand-off may hold a hit. The hits stay in one bank for
+    // each half, so a hold of that bank for any cycle shows as a late tuple. Each lane gets its
+    // own answers for every entry, because the hold is worked out per hand-off register.
+    note("hazards: stale answers for every entry on every lane beside hits on one bank");
+    traffic(0, 100);
+    resident.delete();
+    for (int i = 0; i < 32; i++)
+      resident.push_back(slot_line(16 * i + random_below(16)));
+    foreach (resident[i])
+      push(resident[i]);
+    drain();
+    settle_link();
+    clear_counters();
+    for (int bank = 0; bank < 2; bank++) begin
+      int late;
+      int gaps;
+      record(1);
+      for (int i = 0; i < 800; i++)
+        push(resident[16 * bank + i % 16]);
+      cycles(40);
+      for (int round = 0; round < 2; round++)
+        for (int entry = 0; entry < ENTRIES; entry++)
+          for (int lane = 0; lane < 4; lane++)
+            u_chip.schedule(8'(entry), 8'(random32()), fresh_line(), $realtime, 4'b0001 << lane, 0);
+      drain();
+      record(0);
+
+      // Check hit latency and rate
+      late = 0;
+      gaps = 0;
+      foreach (gse_score_pkg::tuple_latencies[i])
+        if (gse_score_pkg::tuple_latencies[i] != 5) begin
+          if (late < 5)
+            fault($sformatf("hazards stale answers: bank %0d hit tuple %0d left %0d cycles after its index, expected 5",
+                            bank, i, gse_score_pkg::tuple_latencies[i]));
+          late++;
+        end
+      for (int i = 1; i < gse_score_pkg::tuple_cycles.size(); i++)
+        if (gse_score_pkg::tuple_cycles[i] != gse_score_pkg::tuple_cycles[i - 1] + 1)
+          gaps++;
+      note($sformatf("hazards stale answers: bank %0d, %0d hit tuples, %0d late, %0d gaps in the stream",
+                     bank, gse_score_pkg::tuple_latencies.size(), late, gaps));
+      if (gse_score_pkg::tuple_latencies.size() != 800)
+        fault($sformatf("hazards stale answers: bank %0d, %0d hit tuples recorded, expected 800",
+                        bank, gse_score_pkg::tuple_latencies.size()));
+      if (gaps != 0)
+        fault($sformatf("hazards stale answers: bank %0d, %0d gaps in a stream of hits with tup_tready high",
+                        bank, gaps));
+      settle_link();
+    end
+    check_counters("hazards stale answers", 0);
+    begin
+      counters_t c;
+      read_counters(c);
+      if (c.hits != 1600 || c.drops != 16 * ENTRIES)
+        fault($sformatf("hazards stale answers: HITS %0d DROPS %0d, expected 1600 and %0d",
+                        c.hits, c.drops, 16 * ENTRIES));
+    end
   endtask
 
   task automatic test_batches();
@@ -1886,6 +1947,115 @@ module pianola_gse_tb;
     drain();
     settle_link();
     check_counters("reset_lane after", 0);
+
+    // Sweep a lane reset cycle by cycle past the hand-off of one frame
+    // Every event sits on a grid of 16 core cycles (20 ns), a whole number of lane clock periods
+    // and of packing groups, so each trial of a lane sees the same frame timing. A frame is kept
+    // when the reset reaches the core side after the fill chose it, so on every lane the kept
+    // tuple leaves a fixed number of cycles after the first reset cycle that keeps the frame.
+    note("reset_lane: reset swept cycle by cycle past a frame's hand-off on each lane");
+    traffic(0, 100);
+    set_replay(6, 3);
+    settle_link();
+    clear_counters();
+    begin
+      localparam int GRID = 16;
+      localparam int FIRST_DELAY = 6;
+      localparam int LAST_DELAY = 28;
+      localparam int RELEASE_DELAY = 40;
+      longint anchor;
+      longint base;
+      longint offset;
+      logic [31:0] replays_before;
+      logic [31:0] replays_after;
+      int lost_total;
+      int span [4];
+      int keep_from [4];
+      int tuple_offset [4];
+
+      anchor = cycle;
+      lost_total = 0;
+      for (int lane = 0; lane < 4; lane++) begin
+        u_chip.lane_mask = 4'b0001 << lane;
+        keep_from[lane] = -1;
+        tuple_offset[lane] = -1;
+
+        // Restart the lane on the grid
+        base = anchor + GRID * ((cycle - anchor) / GRID + 2);
+        while (cycle < base)
+          cycles(1);
+        rx_rst_n[lane] = 1'b0;
+        while (cycle < base + RELEASE_DELAY)
+          cycles(1);
+        rx_rst_n[lane] = 1'b1;
+        cycles(20);
+
+        for (int delay = FIRST_DELAY; delay <= LAST_DELAY; delay++) begin
+          logic [31:0] line;
+          bit kept;
+          line = fresh_line();
+          u_chip.hold_until = 1.0e9;
+          u_reg.read(REG_REPLAYS, replays_before);
+          push(line);
+          wait_request(line);
+
+          // Send the answer from a grid cycle, then reset the lane
+          base = anchor + GRID * ((cycle + 40 - anchor) / GRID + 1);
+          while (cycle < base)
+            cycles(1);
+          u_chip.hold_until = $realtime;
+          while (cycle < base + delay)
+            cycles(1);
+          rx_rst_n[lane] = 1'b0;
+          while (cycle < base + RELEASE_DELAY)
+            cycles(1);
+          rx_rst_n[lane] = 1'b1;
+          drain();
+          offset = gse_score_pkg::last_tuple_cycle - base;
+          u_reg.read(REG_REPLAYS, replays_after);
+          kept = (replays_after == replays_before);
+          if (!kept)
+            lost_total++;
+          if (replays_after - replays_before > 1)
+            fault($sformatf("reset_lane sweep: lane %0d delay %0d needed %0d replays", lane, delay,
+                            replays_after - replays_before));
+
+          // Check that the outcome changes once and the kept tuple keeps its cycle
+          if (kept && keep_from[lane] < 0) begin
+            keep_from[lane] = delay;
+            tuple_offset[lane] = int'(offset);
+          end else if (kept && offset != tuple_offset[lane]) begin
+            fault($sformatf("reset_lane sweep: lane %0d delay %0d tuple %0d cycles after the answer, earlier %0d",
+                            lane, delay, offset, tuple_offset[lane]));
+          end else if (!kept && keep_from[lane] >= 0) begin
+            fault($sformatf("reset_lane sweep: lane %0d frame lost at delay %0d after it was kept from delay %0d",
+                            lane, delay, keep_from[lane]));
+          end
+        end
+
+        span[lane] = tuple_offset[lane] - keep_from[lane];
+        note($sformatf("reset_lane sweep: lane %0d keeps its frame from delay %0d, tuple %0d cycles after the answer",
+                       lane, keep_from[lane], tuple_offset[lane]));
+        if (keep_from[lane] <= FIRST_DELAY)
+          fault($sformatf("reset_lane sweep: lane %0d kept its frame at every delay", lane));
+      end
+
+      for (int lane = 1; lane < 4; lane++)
+        if (span[lane] != span[0])
+          fault($sformatf("reset_lane sweep: lane %0d tuple %0d cycles after the first keeping reset, lane 0 %0d",
+                          lane, span[lane], span[0]));
+      u_chip.lane_mask = 4'hF;
+      u_chip.hold_until = 0.0;
+      settle_link();
+      check_counters("reset_lane sweep", 0, 0);
+      begin
+        counters_t c;
+        read_counters(c);
+        if (c.drops != 0 || c.replays != 32'(lost_total))
+          fault($sformatf("reset_lane sweep: DROPS %0d REPLAYS %0d, expected 0 and %0d", c.drops, c.replays,
+                          lost_total));
+      end
+    end
   endtask
 
   task automatic test_clock_offset();
