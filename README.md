@@ -17,8 +17,9 @@ SIGNOFF OPEN, with the open items listed in `signoff/pending`.
 ## Targets and results
 
 The figures come from the whole sign-off run of commit 7bd720b (run 6 in
-[runs/](runs/index.rst)), from the project's own checks on that layout, and from
-the testbench's workload run. Timing is after extraction, with 5% OCV and the
+[runs/](runs/index.rst)), from the project's own checks on that layout, from
+the testbench's workload run, and, for the mutants, from run 7 (the sign-off's
+source and netlist-simulation groups on the final testbench, commit 738dd4f). Timing is after extraction, with 5% OCV and the
 locked uncertainties. Macro timing and power rest on typical-only macro views,
 so those figures are estimates.
 
@@ -40,7 +41,7 @@ so those figures are estimates.
 | Static IR drop | 2.5% | within the limit | sign-off ir, run 6 |
 | Power (TT, workload) | none | 150.6 mW | sign-off power, run 6 |
 | Coverage (lines and branches) | 90% | passes | sign-off coverage, run 6 |
-| Mutants caught | 85% of 30, 70% of 20 | 27 of 30, 19 of 20 in control logic | sign-off mutants, run 6 |
+| Mutants caught | 85% of 30, 70% of 20 | 29 of 30, 19 of 20 in control logic | sign-off mutants, run 7 |
 | DRC, LVS, antennas, routing | clean | clean (the kit has no antenna rules) | sign-off, run 6 |
 
 ## What is closed and what is open
@@ -74,12 +75,10 @@ test. Coverage joined CI at the freeze.
 
 Known weaknesses, listed rather than hidden:
 
-- Three mutants in the draw over all modules survive: a hit hold on the wrong
-  bank (`rtl/gse_fill.sv`, it only changes hit timing by a few cycles), one
-  stage fewer in lane 0's reset synchronizer (`rtl/gse_sync.sv`, no test
-  resolves the exact cycle at which a lane reset ends), and the waiter macro's
-  write left enabled in scan mode (`rtl/gse_rf_waiter.sv`, which only the
-  scan mode shows). In the control draw, `decide_first` without reset survives.
+- One mutant in the draw over all modules survives: the waiter macro's write
+  left enabled in scan mode (`rtl/gse_rf_waiter.sv`), which shows only while
+  `scan_mode` is 1, where the specification defines no function to test. In the control draw, `decide_first` without reset survives; it
+  reloads at every edge and is 0 throughout any legal reset, so no port shows it.
 - Two of the model counterexamples (a generation wrap within the answer
   bound, and an answer arriving after the tag sweep) cannot be driven on the
   RTL, because the chiplet's 240-cycle answer bound rules them out. Their tests
