@@ -55,4 +55,4 @@ signoff: route
 	$(MAKE) equiv
 	$(MAKE) views
 	$(MAKE) signoff-run
-	$(MAKE) own-checks
+	$(MAKE) -k own-checks
