@@ -11,8 +11,10 @@ tuples leave in any order. It is one flat block, `pianola_gse`, in ASAP7 at an
 
 <img src="doc/images/routed.png" width="280" alt="Routed layout of pianola_gse">
 
-**The block is not signed off.** The last whole sign-off run (run 6) gives
-SIGNOFF OPEN, with the open items listed in `signoff/pending`.
+**The block is not signed off.** The last whole sign-off run (run 8, `make
+signoff` at commit e2089a6 on the layout of run 6) gives SIGNOFF OPEN: 28
+checks pass, and slack stays open on the transmit window, listed with the
+other open items in `signoff/pending`.
 
 ## Targets and results
 
