@@ -26,8 +26,16 @@ modes = ["func"]
 period_ns = 1.0
 uncertainty_ns = [0.010, 0.030]
 
+# forwarded transmit clock: its data is compared on the same core_clk edge, so the core clock's
+# cycle jitter is common to both and only the 10 ps hold margin applies; the +-40 ps window is the limit
 [[timing.clock]]
-name = ["core_clk", "tx_fclk"]
+name = ["tx_fclk"]
+modes = ["func"]
+period_ns = 1.25
+uncertainty_ns = [0.010, 0.0]
+
+[[timing.clock]]
+name = ["core_clk"]
 modes = ["func"]
 period_ns = 1.25
 uncertainty_ns = [0.010, 0.040]
@@ -92,3 +100,14 @@ max = 1.0
 [[goal]]
 figure = "bench_miss_cycles_per_line"
 max = 1.8
+
+# the miss rate holds when every index closes its own batch
+[[goal]]
+figure = "bench_miss_tlast_cycles_per_line"
+max = 1.8
+
+# outline at RTL freeze: 52% utilization of the routed cells and macros (27,074 um2 in the routed
+# layout of run 6), core 192.9 x 270.0 um at 1.4:1, die with its 2.2 um margins 197.2 x 274.3 um
+[[goal]]
+figure = "die_area_um2"
+max = 54100
