@@ -948,15 +948,21 @@ and M9 stay free for the top.
 Clock trees and scan
 ====================
 
-The ``core_clk`` pin sits in the middle of the north edge. Its tree is balanced
-over flops and macros to 80 ps of skew and 350 ps of insertion delay. Each
+The ``core_clk`` pin sits on the south edge beside ``tx_fclk``, in the middle of
+the transmit pins. Its tree is balanced over flops and macros to 80 ps of skew
+and 350 ps of insertion delay. Each
 ``rx_fclkN`` pin sits in its lane's part of the south edge. After the lane's
 clock mux, a short local tree drives the 68 capture registers so that data and
 clock to them match within 50 ps, and the rest of the lane has a tree of 350 ps
 insertion. The capture registers are clocked earlier than the pair register, so
 the paths between them need hold buffering. The 32 data cells and the clock cell
-of link transmit (33 DDR output cells) hang on one leaf buffer of ``core_clk``
-and sit in one row, so each data pin stays within 40 ps of ``tx_fclk``.
+of link transmit (33 DDR output cells) hang on one leaf buffer that the
+``core_clk`` pin drives ahead of the tree, and sit in one row, so each data pin
+stays within 40 ps of ``tx_fclk``. The clock of these cells is also the data of
+their pins, so the timer gives the path no common-path credit and derates all of
+it, both ways. From a pin on the north edge that path took about 350 ps at SS,
+and 10% of two such paths left no room in the 80 ps window. Beside the pin it
+takes about 105 ps.
 
 Scan uses 16 chains, ``scan_in[15:0]`` to ``scan_out[15:0]``, stitched by
 location after the first placement. The routed block has 16,857 flops on the

@@ -12,6 +12,13 @@ set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
 detailed_placement
 set block [ord::get_db_block]
 
+# Take the DDR leaf off core_clk
+# It joins the port net again once the tree is built, so that the DDR cells' clock, which is also the data
+# of their pins, stays a short path beside the core_clk pin and shares none of the tree.
+set ddr_leaf [$block findInst $::env(DDR_LEAF_BUFFER_NAME)]
+set ddr_input [$ddr_leaf findITerm A]
+$ddr_input disconnect
+
 # Keep the hand-built parts of the clock network as they are
 source flow/keep.tcl
 
@@ -32,6 +39,7 @@ foreach inst [$block getInsts] {
 }
 puts "clock tree: [llength $macro_clock_pins] macro clock pins taken off"
 
+
 # Build the register trees of core_clk and of each lane
 set clock_nets [list $::env(CORE_CLOCK)]
 for {set lane 0} {$lane < $::env(LANES)} {incr lane} {
@@ -47,6 +55,13 @@ clock_tree_synthesis -clk_nets $clock_nets \
   -sink_clustering_size $::env(CLOCK_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $::env(CLOCK_CLUSTER_DIAMETER) \
   {*}$tool_args
+
+# Feed the DDR leaf from the core_clk pin
+set port_net [[$block findBTerm $::env(CORE_CLOCK)] getNet]
+$ddr_leaf setDoNotTouch 0
+$ddr_input connect $port_net
+$ddr_leaf setDoNotTouch 1
+puts "clock tree: $::env(DDR_LEAF_BUFFER_NAME) on [$port_net getName], beside the tree's root"
 
 # Find every net of a tree below its root
 proc tree_nets {net} {

@@ -113,11 +113,14 @@ export FAST_LIB_FILES
 CORE_CLOCK = core_clk
 DDR_OUTPUT_CELLS = u_link_tx.*.output_cell
 DDR_INVERTER_NAME = clock_inverter
-DDR_OUTPUT_CELL = AO22x2_ASAP7_75t_R
-DDR_INVERTER = INVx2_ASAP7_75t_R
-DDR_LEAF_BUFFER = BUFx16f_ASAP7_75t_L
+# The DDR cells, their leaf and their port buffers are SLVT. Their clock is also the data of the pins and earns
+# no common-path credit, so each picosecond of the path costs a tenth of one in the window, and the faster cells
+# also switch their rising and falling outputs closer together.
+DDR_OUTPUT_CELL = AO22x2_ASAP7_75t_SL
+DDR_INVERTER = INVx2_ASAP7_75t_SL
+DDR_LEAF_BUFFER = BUFx24_ASAP7_75t_SL
 DDR_LEAF_BUFFER_NAME = u_link_tx.ddr_clock_buffer
-DDR_PORT_BUFFER = BUFx4_ASAP7_75t_R
+DDR_PORT_BUFFER = BUFx4_ASAP7_75t_SL
 LANES = 4
 LANE_MUX = u_clock_mux.mux_cell
 CAPTURE_FLOPS = capture_rise* capture_fall*

@@ -75,12 +75,10 @@ def north(fraction):
 
 
 # Place the north edge
-# The tuple bits sit over the middle half, between the two banks that drive them, and core_clk in the centre.
+# The tuple bits sit over the middle half, between the two banks that drive them.
 print("pins:")
 place_group(select("idx_*") + select("reg_*"), "north", north(0.01), north(0.25), north_layers)
-place_group(select("tup_tdata*", 0, 255), "north", north(0.25), north(0.495), north_layers)
-place_group(select("core_clk"), "north", north(0.495), north(0.505), north_layers[:1])
-place_group(select("tup_tdata*", 256, 511), "north", north(0.505), north(0.75), north_layers)
+place_group(select("tup_tdata*"), "north", north(0.25), north(0.75), north_layers)
 place_group(select("tup_*") + select("core_rst_n") + select("scan_*"), "north", north(0.75), north(0.99), north_layers)
 
 # Place the pass-through bus below the line buffer
@@ -115,7 +113,11 @@ for lane in range(4):
     place_group(names, "south", start, end, south_layers)
 start = buffers[3].getBBox().xMax() + halo
 end = buffers[4].getBBox().xMin() - halo
-place_group(select("tx_data*", 0, 15) + select("tx_fclk") + select("tx_data*", 16, 31), "south", start, end, south_layers)
+# Put core_clk beside tx_fclk, so that the DDR output cells take it through one short buffer. From the
+# north edge its path to the cells was about 350 ps, and 10% of derate on that, with no common-path credit
+# where the clock is the data, left no room in the 40 ps window.
+place_group(select("tx_data*", 0, 15) + select("tx_fclk") + select("core_clk") + select("tx_data*", 16, 31),
+            "south", start, end, south_layers)
 
 left_over = sorted(set(terms) - taken, key=natural_key)
 if left_over:

@@ -90,10 +90,10 @@ report("macro keep-outs", problems, f"{len(macros)} macros")
 
 # Pin sides
 edges = {
-    "north": "idx_* tup_* reg_* core_clk core_rst_n scan_*",
+    "north": "idx_* tup_* reg_* core_rst_n scan_*",
     "west": "pt_in*",
     "east": "pt_out*",
-    "south": "rx_* tx_*",
+    "south": "rx_* tx_* core_clk",
 }
 problems = []
 positions = {}
@@ -114,7 +114,7 @@ for term in block.getBTerms():
     positions[name] = (box.xMin() + box.xMax()) / 2
 centre = (die.xMin() + die.xMax()) / 2
 lanes = {lane: [x for name, x in positions.items() if re.match(rf"rx_\w+?{lane}(\[|$)", name)] for lane in range(4)}
-transmit = [x for name, x in positions.items() if name.startswith("tx_")]
+transmit = [x for name, x in positions.items() if name.startswith("tx_") or name == "core_clk"]
 for lane, xs in lanes.items():
     if xs and (max(xs) > centre if lane < 2 else min(xs) < centre):
         problems.append(f"lane {lane} on the wrong side of the centre")
