@@ -325,19 +325,7 @@ $(FLOW_DIR)/gds.sum: $(FINAL_OUT).def flow/gds.py
 $(FINAL_OUT).gds: $(FLOW_DIR)/gds.sum
 	$(call run_stage,gds,$(DESIGN),GDS_OUT=$@ $(KLAYOUT_PYTHON) flow/gds.py)
 
-# Hand-off views, each corner in a session of its own
-# With both corners loaded, the fast model would take the slow corner's clock-to-output.
-VIEW_DIR = build/views
-define view_rule
-$$(VIEW_DIR)/$$(DESIGN)_$(1).lib: $$(FINAL_OUT).odb flow/views.tcl flow/timing.tcl $$(SDC_FILE)
-	@mkdir -p $$(VIEW_DIR) $$(FLOW_DIR)/logs
-	$$(call run_stage,views_$(1),$$(DESIGN),VIEW_CORNER=$(1) VIEW_DIR=$$(VIEW_DIR) $$(PNR_RUN) flow/views.tcl)
-endef
-$(foreach corner,ss ff,$(eval $(call view_rule,$(corner))))
-
-views: $(VIEW_DIR)/$(DESIGN)_ss.lib $(VIEW_DIR)/$(DESIGN)_ff.lib $(FINAL_OUT).gds
-	@cp $(FINAL_OUT).def $(FINAL_OUT).gds $(SDC_FILE) $(SHIFT_SDC_FILE) $(VIEW_DIR)/
-	@ls $(VIEW_DIR)
+include flow/views.mk
 
 # Stage reports at the slow and fast corners
 REPORT_STAGES = 13_clock 14_repair 15_global_route 16_route 17_fill
@@ -431,5 +419,5 @@ route: global-route $(FINAL_OUT).def $(FINAL_OUT).v $(FINAL_OUT).gds $(call stag
   $(FLOW_DIR)/17_fill_shift_ss.rpt $(FLOW_DIR)/17_fill_shift_ff.rpt $(ROUTED_PICTURE)
 
 FORCE:
-.PHONY: floorplan place flow-ci clock global-route route views early check-floorplan check-floorplan-bad picture FORCE
+.PHONY: floorplan place flow-ci clock global-route route early check-floorplan check-floorplan-bad picture FORCE
 .DELETE_ON_ERROR:
