@@ -47,20 +47,21 @@ $(VIEW_DIR)/receive_skew.rpt $(VIEW_DIR)/transmit_skew.rpt &: $(FINAL_OUT).def $
 	$(MAKE) --no-print-directory clock-report CHECKS_DIR=$(VIEW_WORK) REPORTS_DIR=$(VIEW_WORK) \
 	  CLOCK_DEF=$(FINAL_OUT).def CLOCK_SPEF=$(VIEW_DIR)/$(DESIGN)_ss.spef CLOCK_SDC=$(SDC_FILE)
 	awk '$$NF == "pass" || $$NF == "FAIL" {if ($$5 > widest) widest = $$5; if ($$NF == "FAIL") failed++} {print} \
-	  END {printf "Verdict: %s, widest spread %.1f ps at SS and FF, limit 50 ps\n", failed ? "FAIL" : "pass", widest; \
+	  END {printf "Verdict: %s at SS and FF, widest spread %.1f ps, limit 50 ps\n", failed ? "FAIL" : "pass", widest; \
 	  exit failed ? 1 : 0}' $(VIEW_WORK)/receive_skew.rpt > $(VIEW_DIR)/receive_skew.rpt
 	awk '/^skew from/ {worst = $$7; if ((worst < 0 ? -worst : worst) > largest) largest = (worst < 0 ? -worst : worst); \
 	  if ($$NF != "pass") failed++} {print} \
-	  END {printf "Verdict: %s, largest offset %.1f ps at SS and FF, limit +-40 ps\n", failed ? "FAIL" : "pass", largest; \
+	  END {printf "Verdict: %s at SS and FF, largest offset %.1f ps, limit +-40 ps\n", failed ? "FAIL" : "pass", largest; \
 	  exit failed ? 1 : 0}' $(VIEW_WORK)/transmit_skew.rpt > $(VIEW_DIR)/transmit_skew.rpt
 	@tail -n 1 $(VIEW_DIR)/receive_skew.rpt $(VIEW_DIR)/transmit_skew.rpt
 
 VIEW_FILES = $(addprefix $(VIEW_DIR)/$(DESIGN),.odb .def .gds .lef .v _pg.v \
   $(foreach corner,$(VIEW_CORNERS),_$(corner).lib _$(corner).spef _func_$(corner).sdc _shift_$(corner).sdc)) \
-  $(VIEW_DIR)/receive_skew.rpt $(VIEW_DIR)/transmit_skew.rpt
+  $(VIEW_DIR)/receive_skew.rpt $(VIEW_DIR)/transmit_skew.rpt $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/abstract_check_$(corner).rpt)
 
+# Manifest, written afresh on every call since it names the commit
 views: $(VIEW_FILES)
-	@ls $(VIEW_DIR)
+	$(KLAYOUT_PYTHON) scripts/views_manifest.py $(VIEW_DIR) $(DESIGN) $(VIEW_DIR)/MANIFEST $(VIEW_FILES)
 
 .PHONY: views
 
