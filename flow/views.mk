@@ -7,12 +7,12 @@ view_libraries = $(if $(filter ff,$(1)),$(FAST_LIB_FILES),$(if $(filter tt,$(1))
 view_sdc = $(if $(filter shift,$(1)),$(SHIFT_SDC_FILE),$(SDC_FILE))
 VIEW_SCRIPTS = flow/views.tcl flow/timing.tcl
 
-# Constraints without port drivers for the timing model
+# Drop the port drivers for the timing model
 $(VIEW_WORK)/%_model.sdc: constraints/%.sdc
 	@mkdir -p $(@D)
 	grep -v '^set_driving_cell ' $< > $@
 
-# Timing model, parasitics and constraints for the top, each corner and mode in a session of its own
+# Write the timing model, parasitics and constraints for the top, each corner and mode in a session of its own
 # With several corners loaded, the fast model would take the slow corner's clock-to-output. The shift
 # session reads the functional session's extraction.
 define view_rule
@@ -32,7 +32,7 @@ $$(VIEW_DIR)/$$(DESIGN)_shift_$(1).sdc: $$(FINAL_OUT).odb $$(VIEW_DIR)/$$(DESIGN
 endef
 $(foreach corner,$(VIEW_CORNERS),$(eval $(call view_rule,$(corner))))
 
-# Layout as routed
+# Copy the layout as routed
 $(VIEW_DIR)/$(DESIGN).odb: $(FINAL_OUT).odb
 $(VIEW_DIR)/$(DESIGN).def: $(FINAL_OUT).def
 $(VIEW_DIR)/$(DESIGN).gds: $(FINAL_OUT).gds
@@ -40,7 +40,7 @@ $(VIEW_DIR)/$(DESIGN).odb $(VIEW_DIR)/$(DESIGN).def $(VIEW_DIR)/$(DESIGN).gds:
 	@mkdir -p $(@D)
 	cp $< $@
 
-# Receive and transmit skew at SS and FF from the project's clock report
+# Take receive and transmit skew at SS and FF from the project's clock report
 # Each report ends in one verdict over both corners.
 $(VIEW_DIR)/receive_skew.rpt $(VIEW_DIR)/transmit_skew.rpt &: $(FINAL_OUT).def $(VIEW_DIR)/$(DESIGN)_ss.spef \
   scripts/clock_report.tcl $(SDC_FILE)
@@ -59,13 +59,13 @@ VIEW_FILES = $(addprefix $(VIEW_DIR)/$(DESIGN),.odb .def .gds .lef .v _pg.v \
   $(foreach corner,$(VIEW_CORNERS),_$(corner).lib _$(corner).spef _func_$(corner).sdc _shift_$(corner).sdc)) \
   $(VIEW_DIR)/receive_skew.rpt $(VIEW_DIR)/transmit_skew.rpt $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/abstract_check_$(corner).rpt)
 
-# Manifest, written afresh on every call since it names the commit
+# Write the manifest afresh on every call, since it names the commit
 views: $(VIEW_FILES)
 	$(KLAYOUT_PYTHON) scripts/views_manifest.py $(VIEW_DIR) $(DESIGN) $(VIEW_DIR)/MANIFEST $(VIEW_FILES)
 
 .PHONY: views
 
-# Timing abstract against flat timing of the same layout, each corner and side in a session of its own
+# Compare the timing abstract with flat timing of the same layout, each corner and side in a session of its own
 # Both sides read the top's copy of the constraints.
 ABSTRACT_ENV = ABSTRACT_WORK=$(VIEW_WORK) ABSTRACT_LAYOUT=$(FINAL_OUT).odb ABSTRACT_LEF=$(VIEW_DIR)/$(DESIGN).lef
 abstract_env = $(ABSTRACT_ENV) ABSTRACT_CORNER=$(1) ABSTRACT_LIB_FILES="$(call view_libraries,$(1))" \

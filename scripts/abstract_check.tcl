@@ -23,8 +23,8 @@ set groups {
 }
 
 # Report the reset pins without judging them
-# Their bound ignores clock latency, which a Liberty check arc can't express: the model subtracts the
-# synchronizers' clock latency and reads that much too optimistic. The top checks them on the netlist.
+# Their bound ignores clock latency, which a Liberty check arc cannot express. The model subtracts the
+# synchronizers' clock latency and reads that much too optimistic, so the top checks them on the netlist.
 set unjudged {reset}
 proc sample {patterns} {
   set picked {}
@@ -41,7 +41,7 @@ proc sample {patterns} {
   return [lsort -dictionary -unique $picked]
 }
 
-# Worst setup and hold slack of the paths through a port, in ps
+# Find the worst setup and hold slack of the paths through a port, in ps
 proc port_slack {name} {
   set port [get_ports $name]
   set side [expr {[get_property $port direction] eq "input" ? "-from" : "-to"}]
@@ -135,6 +135,7 @@ foreach {group patterns} $groups {
   set extra 0
   set worst 0.0
   set bad 0
+  set label [expr {$group in $unjudged ? "differs" : "FAIL"}]
   foreach row $rows {
     lassign $row row_group name flat_setup flat_hold
     if {$row_group ne $group} continue
@@ -154,7 +155,7 @@ foreach {group patterns} $groups {
       }
       if {$model eq "none"} {
         incr bad
-        lappend verdicts [format "%s FAIL flat %.1f model none" $check $flat]
+        lappend verdicts [format "%s %s flat %.1f model none" $check $label $flat]
         continue
       }
       incr timed
@@ -164,7 +165,7 @@ foreach {group patterns} $groups {
       }
       if {abs($difference) > $limit} {
         incr bad
-        lappend verdicts [format "%s FAIL flat %.1f model %.1f" $check $flat $model]
+        lappend verdicts [format "%s %s flat %.1f model %.1f" $check $label $flat $model]
       } else {
         lappend verdicts [format "%s flat %.1f model %.1f" $check $flat $model]
       }

@@ -12,7 +12,7 @@ views = sys.argv[4:]
 
 
 def git(*args):
-    return subprocess.run(["git", *args], check=True, capture_output=True, text=True).stdout.strip()
+    return subprocess.run(["git", *args], check=True, capture_output=True, text=True).stdout.rstrip("\n")
 
 
 def sha256(path):
@@ -59,7 +59,7 @@ with open(manifest_path, "w") as manifest:
         manifest.write("Tree: clean\n")
     manifest.write(f"GDS top cell: {top.name}\n")
     manifest.write("Macros left as empty cells in the GDS, for the top to replace with their own layout:\n")
-    manifest.writelines(f"  {name} ({placed[name]} instances)\n" for name in empty)
+    manifest.writelines(f"  {name}, {placed[name]} placed\n" for name in empty)
     manifest.write("\nsha256                                                            bytes  view\n")
     manifest.writelines(f"{digest}  {size:>12}  {name}\n" for digest, size, name in rows)
 print(f"manifest: wrote {manifest_path}")
