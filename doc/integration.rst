@@ -9,10 +9,11 @@ feature-memory chiplet on four DDR lanes with their own clocks, sends requests
 on one DDR lane with a forwarded clock, and carries the tensor tile's result bus
 across from west to east.
 
-The figures in this guide come from the views built by ``make views`` at commit
-1e06504 on the routed layout then in the build, whose clock and skew figures
-equal those of run 6 (commit 7bd720b) in the run records. They will be taken
-again from the views of the release layout.
+The figures in this guide come from the views that ``make views`` built at
+commit 9c13cec from a clean tree, on the routed layout then in the build
+(database sha256 c6109880...0f1ae1). Its clock and skew figures equal those of
+run 6 (commit 7bd720b) in the run records, whose layout it is taken to be. The
+figures will be taken again from the views of the release layout.
 
 Hand-off views
 ==============
