@@ -512,8 +512,8 @@ In the shift mode ``scan_mode`` and ``scan_en`` are 1, ``core_clk`` runs at
 100 MHz, and 16 chains shift from ``scan_in[15:0]`` to ``scan_out[15:0]``. The
 lane clocks follow ``core_clk`` while ``scan_mode`` is 1. The macros are neither
 read nor written while ``scan_mode`` is 1, and every reset pin must stay high
-during shift. ``tx_data`` shows the transmit registers as they shift, so the
-chiplet must ignore the link while ``scan_mode`` is 1. A core reset must follow
+during shift. ``tx_data`` and ``tx_fclk`` are held low while ``scan_mode`` is 1,
+and the chiplet must ignore the link then. A core reset must follow
 every scan test before functional use.
 
 Reset

@@ -2,6 +2,7 @@
 module gse_link_tx (
   input  logic        core_clk,
   input  logic        core_reset_n,
+  input  logic        scan_mode,
   input  logic        req_valid,
   input  logic [7:0]  req_entry,
   input  logic [7:0]  req_gen,
@@ -19,6 +20,9 @@ module gse_link_tx (
   logic [63:0] word;
   logic [31:0] launch_high_phase;
   logic [31:0] launch_low_phase;
+  logic        send_enable;
+  logic [31:0] send_high_phase;
+  logic [31:0] send_low_phase;
 
   // Register the request near the pins
   always_ff @(posedge core_clk or negedge core_reset_n) begin
@@ -59,12 +63,19 @@ module gse_link_tx (
     launch_low_phase <= word[63:32];
   end
 
+  // Hold the pins low in scan mode
+  // The cells select with core_clk itself. With both data inputs held at 0 the pins stay still in shift, so
+  // their path from the core_clk pin, far shorter than the tree, never meets the port budgets of that mode.
+  assign send_enable = ~scan_mode;
+  assign send_high_phase = launch_high_phase & {32{send_enable}};
+  assign send_low_phase = launch_low_phase & {32{send_enable}};
+
   // Drive the data pins
   for (genvar pin = 0; pin < 32; pin++) begin : g_data
     gse_ddr_out u_ddr_out (
       .clk             (core_clk),
-      .high_phase_data (launch_high_phase[pin]),
-      .low_phase_data  (launch_low_phase[pin]),
+      .high_phase_data (send_high_phase[pin]),
+      .low_phase_data  (send_low_phase[pin]),
       .pad             (tx_data[pin])
     );
   end
@@ -72,7 +83,7 @@ module gse_link_tx (
   // Forward the clock through an identical cell, so it matches the data pins
   gse_ddr_out u_ddr_clock (
     .clk             (core_clk),
-    .high_phase_data (1'b1),
+    .high_phase_data (send_enable),
     .low_phase_data  (1'b0),
     .pad             (tx_fclk)
   );

@@ -458,6 +458,7 @@ module pianola_gse
   gse_link_tx u_link_tx (
     .core_clk     (core_clk),
     .core_reset_n (core_reset_n),
+    .scan_mode    (scan_mode),
     .req_valid    (req_valid),
     .req_entry    (req_entry),
     .req_gen      (req_gen),
