@@ -7,11 +7,6 @@ create_clock -name core_clk -period 10000 [get_ports core_clk]
 set_clock_uncertainty -setup 40 [get_clocks core_clk]
 set_clock_uncertainty -hold 10 [get_clocks core_clk]
 
-# Forwarded transmit clock
-create_generated_clock -name tx_fclk -source [get_ports core_clk] -divide_by 1 [get_ports tx_fclk]
-set_clock_uncertainty -setup 40 [get_clocks tx_fclk]
-set_clock_uncertainty -hold 10 [get_clocks tx_fclk]
-
 # Shift mode
 # Switch every lane to core_clk and every chain flop to its scan input.
 set_case_analysis 1 [get_ports scan_mode]
@@ -43,7 +38,8 @@ set_output_delay {*}$core_outside -min 0 [get_ports scan_out*]
 # Functional ports on core_clk
 # The receive clock pins are plain inputs here, since the lane clock muxes select core_clk.
 set other_inputs [delete_from_list [all_inputs] [get_ports {core_clk scan_in*}]]
-set other_outputs [delete_from_list [all_outputs] [get_ports {scan_out* tx_fclk}]]
+# The transmit pins, tx_fclk with them, are held low while scan_mode is 1.
+set other_outputs [delete_from_list [all_outputs] [get_ports scan_out*]]
 set_input_delay {*}$core_outside -max 500 $other_inputs
 set_input_delay {*}$core_outside -min 0 $other_inputs
 set_output_delay {*}$core_outside -max 680 $other_outputs

@@ -123,41 +123,46 @@ for {set lane 0} {$lane < $::env(LANES) && [get_clocks -quiet rx_fclk$lane] ne "
 }
 
 # Compare each transmit pin with tx_fclk at both edges
-# A data pin switches at a clock edge through the cell's clock input (A1) or through its inverter (B1).
-puts $report "\ntransmit pins against tx_fclk (ps)"
-set forwarded [get_ports tx_fclk]
-set worst 0.0
-set worst_pin ""
-foreach port [get_ports tx_data*] {
-  set cell [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $port] -filter "direction == output"]]
+# A data pin switches at a clock edge through the cell's clock input (A1) or through its inverter (B1). The
+# pins are held low in the shift mode, which has no tx_fclk.
+if {[llength [get_clocks -quiet tx_fclk]] == 0} {
+  puts $report "\ntransmit pins: no tx_fclk in this mode"
+} else {
+  puts $report "\ntransmit pins against tx_fclk (ps)"
+  set forwarded [get_ports tx_fclk]
+  set worst 0.0
+  set worst_pin ""
+  foreach port [get_ports tx_data*] {
+    set cell [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $port] -filter "direction == output"]]
 
-  # Step back over the port buffer to the output cell
-  while {[string match BUF* [get_property $cell ref_name]]} {
-    set input [get_pins [get_full_name $cell]/A]
-    set cell [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $input] -filter "direction == output"]]
-  }
-  foreach clock_edge {rise fall} {
-    set reference [get_property $forwarded arrival_max_$clock_edge]
-    foreach select {A1 B1} {
-      foreach pin_edge {rise fall} {
-        set paths [find_timing_paths -${clock_edge}_from [get_clocks core_clk] -through [get_pins [get_full_name $cell]/$select] \
-          -${pin_edge}_to $port -path_delay max]
-        foreach path $paths {
-          set arrival [get_property [lindex [get_property $path points] end] arrival]
-          set offset [expr {$arrival - $reference}]
-          if {abs($offset) > abs($worst)} {
-            set worst $offset
-            set worst_pin "[get_full_name $port] $select $clock_edge"
+    # Step back over the port buffer to the output cell
+    while {[string match BUF* [get_property $cell ref_name]]} {
+      set input [get_pins [get_full_name $cell]/A]
+      set cell [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $input] -filter "direction == output"]]
+    }
+    foreach clock_edge {rise fall} {
+      set reference [get_property $forwarded arrival_max_$clock_edge]
+      foreach select {A1 B1} {
+        foreach pin_edge {rise fall} {
+          set paths [find_timing_paths -${clock_edge}_from [get_clocks core_clk] -through [get_pins [get_full_name $cell]/$select] \
+            -${pin_edge}_to $port -path_delay max]
+          foreach path $paths {
+            set arrival [get_property [lindex [get_property $path points] end] arrival]
+            set offset [expr {$arrival - $reference}]
+            if {abs($offset) > abs($worst)} {
+              set worst $offset
+              set worst_pin "[get_full_name $port] $select $clock_edge"
+            }
           }
         }
       }
     }
   }
+  puts $report [format "tx_fclk at the pin: rise %.1f, fall %.1f after the core_clk edge" \
+    [get_property $forwarded arrival_max_rise] \
+    [expr {[get_property $forwarded arrival_max_fall] - [get_property [get_clocks core_clk] period] / 2.0}]]
+  puts $report [format "largest offset of a data pin %.1f (%s)" $worst $worst_pin]
 }
-puts $report [format "tx_fclk at the pin: rise %.1f, fall %.1f after the core_clk edge" \
-  [get_property $forwarded arrival_max_rise] \
-  [expr {[get_property $forwarded arrival_max_fall] - [get_property [get_clocks core_clk] period] / 2.0}]]
-puts $report [format "largest offset of a data pin %.1f (%s)" $worst $worst_pin]
 
 # Report area and electrical misses
 puts $report ""
