@@ -60,9 +60,9 @@ def main():
     os.makedirs(inputs)
     libs = libraries()
 
-    # Write the reference without the scan outputs
+    # Write the reference without the scan outputs, with array bits named as synthesis names them
     reference = os.path.join(inputs, "reference.v")
-    command = ["gatesyn", "ref", "--top", args.top, "--ignore-assertions",
+    command = ["gatesyn", "ref", "--top", args.top, "--ignore-assertions", "--names", "slang",
                "--remove-port", SCAN_OUTPUTS, "--findings", reference + ".findings", "-o", reference]
     for lib in libs:
         command += ["--lib", lib]

@@ -30,11 +30,32 @@ foreach macro {fakeram_256x128 fakeram7_256x32 fakeregfile_32x46 fakeregfile_128
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DHL* DLL* DFFHQx4* DFFLQx4*}
 
 # Sources
-read_rtl -top $top -ignore_assertions $::env(SYNTH_FILES)
+# Bits of unpacked arrays are named as the slang reader of the RTL names them: a memory by row and bit,
+# any other array by its flat bit (age[55] for age[9][1]), so that the sign-off can pair them.
+read_rtl -top $top -ignore_assertions -arrays bits $::env(SYNTH_FILES)
 
 # Registers as written
 # Keep every register of the text under its name, so that the sign-off register checks can pair them.
-set_register_policy keep
+# The synchronizer stages are listed by row and bit, as the RTL reading has them, because the rows of
+# these constant-index arrays would otherwise be joined into one (stage[0][17:0]). The log then warns
+# that the other registers are not in the list.
+set like_list $out_dir/$top.registers.txt
+set like [open $like_list w]
+foreach lane {0 1 2 3} {
+  foreach {instance rows width} {u_pair_sync 3 6 u_rx_reset_sync 2 1} {
+    for {set row 0} {$row < $rows} {incr row} {
+      if {$width == 1} {
+        puts $like "u_rx_lane$lane.$instance.stage\[$row\]"
+        continue
+      }
+      for {set bit 0} {$bit < $width} {incr bit} {
+        puts $like "u_rx_lane$lane.$instance.stage\[$row\]\[$bit\]"
+      }
+    }
+  }
+}
+close $like
+set_register_policy -like $like_list keep
 set_keep_registers
 set_design_rules -same_polarity
 
