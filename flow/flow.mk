@@ -48,7 +48,8 @@ PIN_LAYERS_SIDES = M4 M6
 PT_PIN_SPAN = 60
 PT_REGION_WIDTH = 8
 PT_STAGE_ONE = u_passthrough.stage_one*
-PT_STAGE_TWO = u_passthrough.stage_two*
+# Synthesis names the second stage after the port that it drives.
+PT_STAGE_TWO = u_passthrough.pt_out*
 
 # Taps
 # The rule is 30 um from a tap along both wells.
