@@ -63,11 +63,6 @@ names = ["reg_wdata[6]", "reg_wdata[7]", "reg_wdata[11]", "reg_wdata[12]", "reg_
          "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
 reason = "no register has a writable field in bits [7:6] or [31:11]; REPLAY holds [5:0] and [10:8], and a write to a counter clears it whatever the data (interface specification, Register port)"
 
-# Registers whose names synthesis writes differently
-[[retimed]]
-registers = ["u_coalescer.*", "u_lookup.*", "u_waiters.*", "u_ingress.*", "u_fill.*", "u_egress.*", "u_release.*"]
-reason = "synthesis names each bit of a two-dimensional register array by both indices (age[9][1]), where the RTL reading numbers the bits flat (age[55]), so these modules' registers find no partner; the equivalence check (make equiv) proves the final netlist equal to the RTL"
-
 # Clock-domain crossings
 [[crossing]]
 scheme = "synchroniser"
