@@ -38,22 +38,23 @@ foreach clock [all_clocks] {
 foreach group [concat $groups {asynchronous}] {
   set line [format "%-12s" $group]
   foreach check {max min} {
-    set worst 0.0
+    set worst ""
     set total 0.0
     set failing 0
     set ends [find_timing_paths -path_group $group -path_delay $check -group_path_count 100000 -endpoint_path_count 1]
     foreach path $ends {
       set slack [get_property $path slack]
-      if {$slack < 1e20} {
-        set worst [expr {min($worst, $slack)}]
+      if {$slack < 1e20 && ($worst eq "" || $slack < $worst)} {
+        set worst $slack
       }
       if {$slack < 0} {
         set total [expr {$total + $slack}]
         incr failing
       }
     }
-    append line [format "  %s WNS %8.1f TNS %10.1f failing %5d of %5d" \
-      [expr {$check eq "max" ? "setup" : "hold"}] $worst $total $failing [llength $ends]]
+    # Give the worst slack itself, met or not, so the margin shows.
+    append line [format "  %s worst %8s TNS %10.1f failing %5d of %5d" \
+      [expr {$check eq "max" ? "setup" : "hold"}] [expr {$worst eq "" ? "-" : [format %.1f $worst]}] $total $failing [llength $ends]]
   }
   puts $report $line
 }
