@@ -38,7 +38,11 @@ module gse_ingress
   logic [3:0]             read_pointer;
   logic [3:0]             stored;
   logic [BATCH_WIDTH-1:0] batch;
-  logic                   batch_started;
+  logic                   batch_numbered;
+  logic [BATCH_WIDTH-1:0] next_batch;
+  logic                   next_found;
+  logic [BATCH_WIDTH-1:0] previous_batch;
+  logic                   previous_fresh;
 
   logic [ITEM_BITS-1:0]   incoming;
   logic [ITEM_BITS-1:0]   outgoing;
@@ -51,7 +55,43 @@ module gse_ingress
   logic                   room_without_pop;
   logic                   batch_ready;
   logic                   ready_next;
-  logic [BATCH_WIDTH-1:0] batch_after;
+  logic                   batch_closing;
+  logic                   take_next;
+  logic [BATCHES-1:0]     free_now;
+  logic [BATCHES-1:0]     free_after;
+  logic [BATCH_WIDTH:0]   search_hold;
+  logic [BATCH_WIDTH:0]   search_take;
+
+  // Find the lowest set bit as a tree of pairs
+  function automatic logic [BATCH_WIDTH-1:0] lowest_index(input logic [BATCHES-1:0] vector);
+    logic [BATCHES-1:0]     found;
+    logic [BATCH_WIDTH-1:0] index [BATCHES];
+    for (int position = 0; position < BATCHES; position++) begin
+      found[position] = vector[position];
+      index[position] = '0;
+    end
+    for (int level = 0; level < BATCH_WIDTH; level++) begin
+      for (int node = 0; node < (BATCHES >> (level + 1)); node++) begin
+        index[node] = found[2 * node] ? index[2 * node] : (index[2 * node + 1] | BATCH_WIDTH'(1 << level));
+        found[node] = found[2 * node] | found[2 * node + 1];
+      end
+    end
+    return index[0];
+  endfunction
+
+  // Find the first free number counting up from the one after last, with a found flag
+  function automatic logic [BATCH_WIDTH:0] first_free(input logic [BATCHES-1:0] free,
+                                                      input logic [BATCH_WIDTH-1:0] last);
+    logic [BATCHES-1:0]   above;
+    logic [BATCH_WIDTH:0] result;
+    above = free & ((~BATCHES'(0) << last) << 1);
+    if (above != '0) begin
+      result = {1'b1, lowest_index(above)};
+    end else begin
+      result = {free != '0, lowest_index(free)};
+    end
+    return result;
+  endfunction
 
   // Accept an index
   assign accept = idx_tvalid & idx_tready;
@@ -109,32 +149,52 @@ module gse_ingress
     end
   end
 
+  // Mark the free numbers
+  // Egress shows a number open two edges after its first index is accepted, so the current
+  // number and the one closed at the edge before are taken out here.
+  assign free_now = ~batch_open & ~(BATCHES'(batch_numbered) << batch) & ~(BATCHES'(previous_fresh) << previous_batch);
+  assign free_after = free_now & ~(BATCHES'(1) << next_batch);
+
+  // Search the next number one cycle ahead
+  assign search_hold = first_free(free_now, batch);
+  assign search_take = first_free(free_after, next_batch);
+
   // Number the batches
-  assign batch_after = batch + BATCH_WIDTH'(1);
+  assign batch_closing = accept & idx_tlast;
+  assign take_next = next_found & (~batch_numbered | batch_closing);
 
   always_ff @(posedge core_clk or negedge core_reset_n) begin
     if (!core_reset_n) begin
       batch <= '0;
-      batch_started <= 1'b0;
-    end else if (accept) begin
-      batch <= idx_tlast ? batch_after : batch;
-      batch_started <= ~idx_tlast;
+      batch_numbered <= 1'b1;
+      next_batch <= '0;
+      next_found <= 1'b0;
+      previous_batch <= '0;
+      previous_fresh <= 1'b0;
+    end else begin
+      if (take_next) begin
+        batch <= next_batch;
+      end
+      batch_numbered <= take_next | (batch_numbered & ~batch_closing);
+      {next_found, next_batch} <= take_next ? search_take : search_hold;
+      previous_batch <= batch;
+      previous_fresh <= batch_closing;
     end
   end
 
   // Decide ready for the next cycle
-  // A batch still open from the previous round blocks its number. Open flags are taken
-  // before this edge, which can only hold ready low one cycle longer than needed.
+  // A new batch waits only while no number is free. Open flags are taken before this
+  // edge and the free number one edge later, so ready can rise two cycles after a number closes.
   assign held = 5'(stored) + 5'(head_valid) + 5'(accept);
   assign room_without_pop = (held <= 5'd15);
 
   always_comb begin
-    if (accept && idx_tlast) begin
-      batch_ready = ~batch_open[batch_after];
+    if (batch_closing) begin
+      batch_ready = next_found;
     end else if (accept) begin
       batch_ready = 1'b1;
     end else begin
-      batch_ready = batch_started | ~batch_open[batch];
+      batch_ready = batch_numbered | next_found;
     end
   end
 
