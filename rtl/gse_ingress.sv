@@ -39,8 +39,9 @@ module gse_ingress
   logic [3:0]             stored;
   logic [BATCH_WIDTH-1:0] batch;
   logic                   batch_numbered;
-  logic [BATCH_WIDTH-1:0] next_batch;
-  logic                   next_found;
+  logic [BATCH_WIDTH:0]   hold_result;
+  logic [BATCH_WIDTH:0]   take_result;
+  logic                   took;
   logic [BATCH_WIDTH-1:0] previous_batch;
   logic                   previous_fresh;
 
@@ -57,6 +58,8 @@ module gse_ingress
   logic                   ready_next;
   logic                   batch_closing;
   logic                   take_next;
+  logic [BATCH_WIDTH-1:0] next_batch;
+  logic                   next_found;
   logic [BATCHES-1:0]     free_now;
   logic [BATCHES-1:0]     free_after;
   logic [BATCH_WIDTH:0]   search_hold;
@@ -159,6 +162,11 @@ module gse_ingress
   assign search_hold = first_free(free_now, batch);
   assign search_take = first_free(free_after, next_batch);
 
+  // Choose the search result after its register
+  // Both results are registered and chosen after the registers. A choice in front of them
+  // lets synthesis share one search with the choice at its inputs, behind idx_tvalid.
+  assign {next_found, next_batch} = took ? take_result : hold_result;
+
   // Number the batches
   assign batch_closing = accept & idx_tlast;
   assign take_next = next_found & (~batch_numbered | batch_closing);
@@ -167,8 +175,9 @@ module gse_ingress
     if (!core_reset_n) begin
       batch <= '0;
       batch_numbered <= 1'b1;
-      next_batch <= '0;
-      next_found <= 1'b0;
+      hold_result <= '0;
+      take_result <= '0;
+      took <= 1'b0;
       previous_batch <= '0;
       previous_fresh <= 1'b0;
     end else begin
@@ -176,7 +185,9 @@ module gse_ingress
         batch <= next_batch;
       end
       batch_numbered <= take_next | (batch_numbered & ~batch_closing);
-      {next_found, next_batch} <= take_next ? search_take : search_hold;
+      hold_result <= search_hold;
+      take_result <= search_take;
+      took <= take_next;
       previous_batch <= batch;
       previous_fresh <= batch_closing;
     end
