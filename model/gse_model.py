@@ -186,7 +186,10 @@ def expected_outcome(stream, failing_lines=()):
     stream lists (line, rowtag, tlast) in acceptance order. A line in
     failing_lines is released with the error bit and zero data.
     Each result holds rowtag, line, data, batch, error and the batch
-    instance (the count of TLAST indices accepted before it).
+    instance (the count of TLAST indices accepted before it). The stream
+    fixes the batch number only for the first 64 batches after a reset,
+    which take 0 to 63 in order. Later numbers depend on which batches are
+    still open, and batch is None for them.
     """
     failing = set(failing_lines)
     results = []
@@ -197,7 +200,7 @@ def expected_outcome(stream, failing_lines=()):
             "rowtag": rowtag,
             "line": line,
             "data": 0 if error else line_data(line),
-            "batch": instance % BATCHES,
+            "batch": instance if instance < BATCHES else None,
             "error": error,
             "instance": instance,
         })
@@ -227,6 +230,30 @@ def tlast_flags(stream, order):
             for position, index in enumerate(order)]
 
 
+def batch_faults(expected, order, numbers):
+    """Faults of the batch numbers of tuples that leave in `order`.
+
+    Every tuple of a batch instance carries one number, and two instances
+    with one number never interleave: the earlier one is complete before
+    the later one starts, so all its tuples leave first.
+    """
+    faults = []
+    carried = {}
+    latest = {}
+    for index, number in zip(order, numbers):
+        item = expected[index]
+        instance = item["instance"]
+        if item["batch"] is not None and number != item["batch"]:
+            faults.append(f"row tag {item['rowtag']:#x}: batch {number}, expected {item['batch']}")
+        if carried.setdefault(instance, number) != number:
+            faults.append(f"row tag {item['rowtag']:#x}: batch {number}, its batch carries {carried[instance]}")
+            continue
+        if latest.setdefault(number, instance) > instance:
+            faults.append(f"row tag {item['rowtag']:#x}: batch {number} reused before instance {instance} ended")
+        latest[number] = max(latest[number], instance)
+    return faults
+
+
 def check_output(stream, failing_lines, observed):
     """Compare observed tuples (rowtag, data, batch, error, tlast) with the stream.
 
@@ -238,6 +265,7 @@ def check_output(stream, failing_lines, observed):
         by_tag[item["rowtag"]] = index
     faults = []
     order = []
+    numbers = []
     seen = set()
     for rowtag, data, batch, error, _ in observed:
         index = by_tag.get(rowtag)
@@ -249,9 +277,11 @@ def check_output(stream, failing_lines, observed):
             continue
         seen.add(index)
         order.append(index)
+        numbers.append(batch)
         item = expected[index]
-        if (data, batch, error) != (item["data"], item["batch"], item["error"]):
-            faults.append(f"row tag {rowtag:#x}: wrong data, batch or error")
+        if (data, error) != (item["data"], item["error"]):
+            faults.append(f"row tag {rowtag:#x}: wrong data or error")
+    faults.extend(batch_faults(expected, order, numbers))
     for index in range(len(expected)):
         if index not in seen:
             faults.append(f"no tuple for row tag {expected[index]['rowtag']:#x}")

@@ -181,7 +181,36 @@ def test_tlast_every_index():
     stream = [(7, tag, 1) for tag in range(70)]
     order = list(range(70))
     assert m.tlast_flags(stream, order) == [1] * 70
-    assert [e["batch"] for e in m.expected_outcome(stream)][62:66] == [62, 63, 0, 1]
+    assert [e["batch"] for e in m.expected_outcome(stream)][62:66] == [62, 63, None, None]
+
+
+def observed_in_order(stream, numbers):
+    return [(tag, m.line_data(line), number, 0, tlast)
+            for (line, tag, tlast), number in zip(stream, numbers)]
+
+
+def test_batch_numbers_after_the_first_64():
+    stream = [(7, tag, 1) for tag in range(66)]
+    numbers = list(range(64)) + [5, 9]
+    assert m.check_output(stream, [], observed_in_order(stream, numbers)) == []
+
+
+def test_batch_number_shared_while_open():
+    stream = [(7, tag, 1) for tag in range(66)]
+    numbers = list(range(64)) + [5, 9]
+    observed = observed_in_order(stream, numbers)
+    observed[5], observed[64] = observed[64], observed[5]
+    faults = m.check_output(stream, [], observed)
+    assert any("reused" in fault for fault in faults)
+
+
+def test_batch_carries_one_number():
+    stream = [(7, tag, 0) for tag in range(70)] + [(7, 70, 1)] + [(8, tag, 1) for tag in range(71, 137)]
+    numbers = [0] * 71 + list(range(1, 64)) + [0, 1, 2]
+    assert m.check_output(stream, [], observed_in_order(stream, numbers)) == []
+    numbers[3] = 1
+    faults = m.check_output(stream, [], observed_in_order(stream, numbers))
+    assert any("its batch carries" in fault for fault in faults)
 
 
 # Faults that the checks must catch
