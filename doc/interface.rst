@@ -216,15 +216,19 @@ without a transfer.
 * while ``core_rst_n`` is low and until the tag sweep after it ends, 258 to 260
   cycles after ``core_rst_n`` rises,
 * when the 16-index FIFO has no room for another index,
-* when the next index would start a new batch whose number is still open.
+* when the next index would start a new batch and all 64 batch numbers are open.
 
-The block numbers batches 0 to 63. The first index after a core reset belongs to
-batch 0, and the number advances by one, modulo 64, after each index with TLAST.
-A batch number is open from the acceptance of its first index until the tuple
-that completes it enters the egress queue. The first index of a batch is refused
-while its number is open, however few batches are open in total. ``idx_tready``
-may stay low for one cycle after the number closes. Indices after the first one
-of a batch are accepted whenever the FIFO has room.
+The block numbers batches 0 to 63, and every index of a batch carries its
+batch's number. A number is open from the acceptance of the first index of its
+batch until the tuple that completes the batch enters the egress queue. The
+first batch after a core reset takes number 0. Each later batch takes the first
+number that is not open, counting up from the one after the previous batch's
+number and wrapping from 63 to 0. The choice is made a cycle ahead, so a number
+that closes at the edge that accepts the previous batch's TLAST index, or at the
+edge before, can be passed over. The first index of a new batch is refused only
+while all 64 numbers are open, and ``idx_tready`` may stay low for two cycles
+after a number closes. Indices after the first one of a batch are accepted
+whenever the FIFO has room.
 
 Tuple stream
 ============
@@ -625,8 +629,8 @@ port or register, in any relative cycle.
      - Order free. Hits wait while a chain is being walked.
    * - Several waiters of one line
      - Order free.
-   * - A batch number that is still open and the start of its next use
-     - Ingress waits until the earlier use is complete.
+   * - A new batch while all 64 batch numbers are open
+     - Ingress waits until a number closes.
    * - A write to REPLAY and the replay logic
      - The new timeout and retry limit apply from the ack cycle on. A pending
        entry whose age has reached a lowered timeout becomes due at the next

@@ -410,10 +410,11 @@ tuple leaves per cycle.
 Batches
 =======
 
-Ingress numbers batches 0 to 63. The batch number advances after each index
-with TLAST, modulo 64, and every tuple carries the batch of its index. Egress
-keeps, for each batch number *b*, an 8-bit ``count[b]`` of tuples still to
-leave, ``closed[b]`` and ``open[b]``.
+Ingress numbers batches 0 to 63. Batch 0 is the first after a core reset, each
+later batch takes the first number that is not open, counting up from the one
+after the previous batch's number, and every tuple carries the batch of its
+index. Egress keeps, for each batch number *b*, an 8-bit ``count[b]`` of tuples
+still to leave, ``closed[b]`` and ``open[b]``.
 
 * Accepting an index of batch *b* increments ``count[b]``, sets ``open[b]`` and
   sets ``closed[b]`` to the index's TLAST.
@@ -421,13 +422,22 @@ leave, ``closed[b]`` and ``open[b]``.
   from registered state, and decrements ``count[b]``. A tuple with TLAST clears
   ``open[b]``.
 
+Ingress keeps the number for the next batch in a register with a found flag.
+Every cycle it searches the registered ``open`` flags for the first free number
+after the current batch's, or after the kept number when an index with TLAST
+hands the kept number to the next batch in that cycle. Egress sets ``open[b]``
+two edges after the acceptance, so the search also treats the current number
+and the number that an index with TLAST closed at the edge before as open.
 Ingress accepts an index only when it is out of reset and the tag sweep, the
-FIFO has room, and either the current batch has already started or its number
-is not open. The number is refused while open however few batches are open in
-total. Sixty-four numbers cover the hit latency and the miss lifetime even with
-TLAST on every index. In a miss stream with one index per batch, a batch is open
-for about 65 cycles from its index to its tuple and a new number is taken every
-1.8 cycles, so about 36 numbers are in use.
+FIFO has room, and the current batch has a number, which it lacks only while all
+64 numbers are open. ``idx_tready`` then rises two cycles after a number closes.
+
+Sixty-four numbers cover the hit latency and the miss lifetime even with TLAST
+on every index. In a miss stream with one index per batch, a batch is open for
+about 65 cycles from its index to its tuple and a new number is taken every 1.8
+cycles, and the indices waiting in the FIFO hold numbers as well. In the
+testbench's workload run, TLAST on every miss keeps 56 to 60 numbers open at
+each acceptance once the stream is steady, so little margin is left.
 
 Errors and replay
 =================
