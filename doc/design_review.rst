@@ -209,8 +209,9 @@ specification by the rule named.
      - A batch number could be taken again while its earlier batch was still
        open, so the two uses shared one count and TLAST came too early.
      - serious
-     - Fixed by the ingress rule (specification, Batches). Ingress stops
-       whenever the number the next batch would take is still open.
+     - Fixed by the ingress rule (specification, Batches). A new batch
+       takes a number that is not open, and ingress stops only while all 64
+       numbers are open.
      - ``+test=batches`` (number reuse while an earlier batch is open)
      - passes in run 6
    * - S5
