@@ -90,6 +90,7 @@
       "tb/gse_reg_driver.sv",
       "tb/gse_passthrough_check.sv",
       "tb/gse_chiplet.sv",
+      "tb/gse_macro_guard.sv",
       "tb/pianola_gse_tb.sv"
     ],
     "inc": [],
@@ -105,7 +106,8 @@
       "+test=batches",
       "+test=reset_core",
       "+test=reset_lane",
-      "+test=clock_offset"
+      "+test=clock_offset",
+      "+test=scan_write"
     ],
     "timescale": "1ns/1ps"
   },

@@ -325,7 +325,8 @@ module gse_chiplet (
 
   always @(tx_data) begin
     #0;
-    if (core_rst_n === 1'b1 && !$isunknown(tx_fclk) && $realtime != last_clock_edge)
+    if (core_rst_n === 1'b1 && !gse_score_pkg::scan_active && !$isunknown(tx_fclk)
+        && $realtime != last_clock_edge)
       gse_score_pkg::fault($sformatf("tx_data moved at %0t, away from the tx_fclk edge at %0t",
                                      $realtime, last_clock_edge));
   end
@@ -347,7 +348,12 @@ module gse_chiplet (
     t_fall = $realtime;
     #(core_period / 4.0);
     word = {tx_data, low_half};
-    if (core_rst_n === 1'b1 && $realtime > core_up_time && !gse_score_pkg::scan_active) begin
+    if (core_rst_n === 1'b1 && $realtime > core_up_time && gse_score_pkg::scan_active) begin
+      // Answer what decodes while scan_mode is 1, unchecked, so that fills reach the macros
+      if (gse_score_pkg::scan_traffic && !$isunknown(word) && word[0] === 1'b1
+          && request_decode(word, entry, gen, line) && entry < ENTRIES_MAX)
+        schedule(entry, gen, line, t_fall + real'(response_cycles) * core_period, lane_mask, DAMAGE_NONE);
+    end else if (core_rst_n === 1'b1 && $realtime > core_up_time) begin
       if ($isunknown(word))
         gse_score_pkg::fault($sformatf("request word unknown: %016h", word));
       else if (word[0] === 1'b0 && word !== 64'h0)

@@ -102,6 +102,13 @@ module gse_index_driver (
       idx_tdata = {random32(), random32()};
     end
 
+    // Drive random indices while scan_mode is 1
+    if (gse_score_pkg::scan_active && gse_score_pkg::scan_traffic) begin
+      idx_tvalid = 1'(random32());
+      idx_tlast = chance(20);
+      idx_tdata = {random32(), 20'h00000, 12'(random32())};
+    end
+
     if (presenting && idx_tready === 1'b1 && core_rst_n === 1'b1) begin
       gse_score_pkg::accept(current_tag, current.line, current.tlast, cycle);
       last_accept_cycle = cycle;

@@ -47,6 +47,22 @@ module gse_reg_driver (
     end
   end
 
+  // Drive random register requests while scan_mode is 1
+  bit scrambled = 0;
+
+  always @(negedge core_clk) begin
+    if (gse_score_pkg::scan_active && gse_score_pkg::scan_traffic) begin
+      reg_req = 1'(random32());
+      reg_write = 1'(random32());
+      reg_addr = {2'b00, 4'(random32()), 2'b00};
+      reg_wdata = random32();
+      scrambled = 1;
+    end else if (scrambled) begin
+      reg_req = 1'b0;
+      scrambled = 0;
+    end
+  end
+
   // Run one register access
   task automatic access(input bit write, input logic [7:0] addr, input logic [31:0] wdata,
                         output logic [31:0] rdata);

@@ -22,8 +22,13 @@ package gse_score_pkg;
   int instance_size [int];
   bit instance_closed [int];
 
-  // Scan shift in progress
+  // Scan mode in progress, with random traffic on the functional inputs
   bit scan_active = 0;
+  bit scan_traffic = 0;
+
+  // Macro accesses checked while scan_mode is 1
+  bit scan_guard = 0;
+  longint guard_edges [string];
 
   // Error policy
   bit errors_allowed = 0;

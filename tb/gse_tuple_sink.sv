@@ -39,7 +39,7 @@ module gse_tuple_sink (
   // Take tuples at the falling edge
   always @(negedge core_clk) begin
     if (gse_score_pkg::scan_active) begin
-      tup_tready = 1'b0;
+      tup_tready = gse_score_pkg::scan_traffic && chance(70);
       stalled = 1'b0;
     end else if (core_rst_n !== 1'b1) begin
       if (tup_tvalid !== 1'b0 && tup_tvalid !== 1'bx && reset_seen)

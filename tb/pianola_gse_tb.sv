@@ -1831,6 +1831,91 @@ module pianola_gse_tb;
     check_counters("reset_core after", 0);
   endtask
 
+  // Scan mode with random inputs
+
+  string guarded [8] = '{"fakeram_256x128 ce_in", "fakeram_256x128 we_in", "fakeram7_256x32 ce_in",
+                         "fakeram7_256x32 we_in", "fakeregfile_32x46 wen_in", "fakeregfile_32x46 ren_in",
+                         "fakeregfile_128x64 wen_in", "fakeregfile_128x64 ren_in"};
+
+  // Toggle scan_en in random runs, shifting random data into every chain
+  task automatic scan_cycles(int count);
+    int run_left;
+    run_left = 0;
+    for (int i = 0; i < count; i++) begin
+      if (run_left == 0) begin
+        scan_en = ~scan_en;
+        run_left = scan_en ? 1 + random_below(60) : 1 + random_below(4);
+      end
+      run_left--;
+      scan_in = 16'(random32());
+      cycles(1);
+    end
+    scan_en = 1'b0;
+  endtask
+
+  task automatic test_scan_write();
+    start_up();
+    settle_link();
+    make_resident(32);
+
+    // Enter scan mode with traffic in flight
+    note("scan_write: scan_mode at 1 over running traffic, scan_en toggling, random inputs");
+    traffic(10, 80);
+    random_traffic(300, 50);
+    cycles(60);
+    u_index.clear();
+    gse_score_pkg::core_reset();
+    gse_score_pkg::scan_active = 1;
+    gse_score_pkg::scan_traffic = 1;
+    scan_mode = 1'b1;
+    cycles(1);
+    gse_score_pkg::scan_guard = 1;
+    scan_cycles(1500);
+
+    // Reset the core between shifts, so the tag sweep runs in scan mode
+    note("scan_write: core and lane reset between shifts, tag sweep in scan mode");
+    core_rst_n = 1'b0;
+    rx_rst_n = 4'h0;
+    cycles(10);
+    core_rst_n = 1'b1;
+    rx_rst_n = 4'hF;
+    scan_cycles(1200);
+
+    // Leave scan mode through a core reset
+    gse_score_pkg::scan_traffic = 0;
+    settle_link();
+    core_rst_n = 1'b0;
+    rx_rst_n = 4'h0;
+    gse_score_pkg::core_reset();
+    cycles(4);
+    gse_score_pkg::scan_guard = 0;
+    scan_mode = 1'b0;
+    gse_score_pkg::scan_active = 0;
+    foreach (guarded[k]) begin
+      if (!gse_score_pkg::guard_edges.exists(guarded[k]))
+        fault($sformatf("scan_write: no clock edge of a %s pin was checked", guarded[k]));
+      else
+        note($sformatf("scan_write: %s low at %0d edges in scan mode", guarded[k],
+                       gse_score_pkg::guard_edges[guarded[k]]));
+    end
+    cycles(8);
+    release_core(4'hF, 1, fresh_line());
+
+    // Run functional traffic after the scan
+    note("scan_write: traffic after the scan");
+    make_resident(32);
+    traffic(10, 80);
+    random_traffic(300, 50);
+    drain();
+    traffic(0, 100);
+    settle_link();
+    clear_counters();
+    random_traffic(200, 50);
+    drain();
+    settle_link();
+    check_counters("scan_write after", 0);
+  endtask
+
   task automatic test_reset_lane();
     counters_t previous;
     counters_t latest;
@@ -2119,6 +2204,7 @@ module pianola_gse_tb;
       "batches": test_batches();
       "reset_core": test_reset_core();
       "reset_lane": test_reset_lane();
+      "scan_write": test_scan_write();
       "clock_offset": test_clock_offset();
       default: fault($sformatf("unknown test %s", test));
     endcase

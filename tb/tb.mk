@@ -4,10 +4,10 @@ TB_BUILD := build/tb
 TB_TOP := gse_bench_top
 TB_PERIOD_NS := 1.25
 TB_THREADS := 2
-TB_RUNS := workload basic errors hazards batches reset_core reset_lane clock_offset
+TB_RUNS := workload basic errors hazards batches reset_core reset_lane clock_offset scan_write
 
 TB_FILES := tb/gse_tb_pkg.sv tb/gse_score_pkg.sv tb/gse_index_driver.sv tb/gse_tuple_sink.sv \
-	tb/gse_reg_driver.sv tb/gse_passthrough_check.sv tb/gse_chiplet.sv tb/pianola_gse_tb.sv
+	tb/gse_reg_driver.sv tb/gse_passthrough_check.sv tb/gse_chiplet.sv tb/gse_macro_guard.sv tb/pianola_gse_tb.sv
 
 # Alignment monitor and its top, for the project's own runs only
 TB_MONITOR := tb/gse_alignment_monitor.sv
