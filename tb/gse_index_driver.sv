@@ -109,6 +109,12 @@ module gse_index_driver (
       idx_tdata = {random32(), 20'h00000, 12'(random32())};
     end
 
+    // Watch batch starts held back
+    if (core_rst_n === 1'b1 && idx_tready === 1'b1 && !gse_score_pkg::scan_active)
+      gse_score_pkg::ready_since_reset = 1;
+    gse_score_pkg::watch_start(presenting && idx_tready === 1'b0 && core_rst_n === 1'b1
+                               && !gse_score_pkg::scan_active, cycle);
+
     if (presenting && idx_tready === 1'b1 && core_rst_n === 1'b1) begin
       gse_score_pkg::accept(current_tag, current.line, current.tlast, cycle);
       last_accept_cycle = cycle;

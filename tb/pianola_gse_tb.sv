@@ -415,8 +415,14 @@ module pianola_gse_tb;
   // Final report
 
   task automatic finish_run();
+    string numbering = "in turn";
     if (gse_score_pkg::outstanding != 0)
       fault($sformatf("%0d indices never answered", gse_score_pkg::outstanding));
+    gse_score_pkg::judge_stalls();
+    if (gse_score_pkg::numbering_free)
+      numbering = "out of turn";
+    note($sformatf("batch numbers taken %s, %0d overlapping pairs compared, %0d held starts explained by numbers in turn",
+                   numbering, gse_score_pkg::overlaps_checked, gse_score_pkg::stalls_excused));
     note($sformatf("indices %0d, tuples %0d, error tuples %0d, pass-through words %0d, requests %0d, frames %0d",
                    gse_score_pkg::accepted, gse_score_pkg::delivered, gse_score_pkg::error_tuples,
                    u_pt.checked, u_chip.requests, u_chip.frames_sent));
@@ -1646,8 +1652,9 @@ module pianola_gse_tb;
   task automatic test_batches();
     logic [31:0] line;
     logic [15:0] key;
-    int first_instance;
-    real reuse_time;
+    int held_instance;
+    int overlapped;
+    longint base;
     int waited;
 
     start_up();
@@ -1663,29 +1670,56 @@ module pianola_gse_tb;
     drain();
 
     // Hold a batch open on a replay
+    // With numbers taken in turn, the start that needs the held number waits for its replay, and
+    // with any free number taken, every later batch starts at once. Either way the later batches
+    // must carry other numbers than the held one while it is open.
     note("batches: batch number reuse while an earlier batch is open");
     set_replay(6, 3);
     for (int round = 0; round < 3; round++) begin
       traffic(0, round == 2 ? 70 : 100);
       line = fresh_line();
       u_chip.policy[line] = u_chip.POLICY_DROP_FIRST_SEND;
-      first_instance = gse_score_pkg::instance_now;
+      held_instance = gse_score_pkg::instance_now;
       push(line, 1);
       for (int i = 0; i < 63 + 8; i++)
         push(any_resident(), 1);
-      waited = 0;
-      while (gse_score_pkg::instance_now <= first_instance + 64 && waited < 2000) begin
-        cycles(1);
-        waited++;
-      end
-      reuse_time = $realtime;
-      key = u_chip.first_allocation[line];
-      if (!u_chip.delivered_at.exists(key) || u_chip.delivered_at[key] > reuse_time)
-        fault($sformatf("batch %0d reused at %0.3f ns while its miss on line %08h waited for its replay",
-                        first_instance % BATCHES, reuse_time, line));
       drain();
+      key = u_chip.first_allocation[line];
+      if (!u_chip.sends.exists(key) || u_chip.sends[key] < 2)
+        fault($sformatf("batch reuse: the held line %08h was not sent again", line));
+      overlapped = gse_score_pkg::overlaps_known(held_instance);
+      note($sformatf("batch reuse: held batch took number %0d, %0d batches overlapped it",
+                     gse_score_pkg::batch_number(held_instance), overlapped));
+      if (overlapped < BATCHES - 1)
+        fault($sformatf("batch reuse: only %0d batches overlapped the held batch, expected at least %0d",
+                        overlapped, BATCHES - 1));
     end
     set_replay(16, 3);
+
+    // Open every batch number on one held line
+    note("batches: a 65th batch waits while 64 are open");
+    settle_link();
+    traffic(0, 100);
+    line = fresh_line();
+    base = gse_score_pkg::accepted;
+    u_chip.hold_until = 1.0e9;
+    for (int i = 0; i < BATCHES + 1; i++)
+      push(i < BATCHES ? line : any_resident(), 1);
+    waited = 0;
+    while (gse_score_pkg::accepted < base + BATCHES && waited < 400) begin
+      cycles(1);
+      waited++;
+    end
+    cycles(80);
+    note($sformatf("batch limit: %0d indices accepted, %0d batches open", gse_score_pkg::accepted - base,
+                   gse_score_pkg::open_batches()));
+    if (gse_score_pkg::accepted - base != BATCHES || gse_score_pkg::open_batches() != BATCHES)
+      fault($sformatf("batch limit: %0d of %0d indices accepted with %0d batches open, expected %0d and %0d",
+                      gse_score_pkg::accepted - base, BATCHES + 1, gse_score_pkg::open_batches(), BATCHES, BATCHES));
+    u_chip.hold_until = $realtime;
+    drain();
+    if (gse_score_pkg::good_of(line) != BATCHES)
+      fault($sformatf("batch limit: %0d tuples of the held line, expected %0d", gse_score_pkg::good_of(line), BATCHES));
 
     // Run long batches
     note("batches: long batches");
