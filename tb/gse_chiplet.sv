@@ -317,26 +317,39 @@ module gse_chiplet (
   // Check that the data pins move only at tx_fclk edges
   // The transmit constraints compare each data pin with the tx_fclk edge that the same core_clk edge
   // makes (a multicycle of 0 for setup and -1 for hold), which holds only if both move together.
-  realtime last_clock_edge;
+  // The check waits for the end of the time step, because in a netlist the clock pin may settle a
+  // few delta cycles after the data pins. A tx_fclk held still, as in a core reset, allows no move.
+  realtime last_clock_edge = -1.0;
 
   always @(posedge tx_fclk or negedge tx_fclk) begin
     last_clock_edge = $realtime;
   end
 
   always @(tx_data) begin
-    #0;
-    if (core_rst_n === 1'b1 && !gse_score_pkg::scan_active && !$isunknown(tx_fclk)
-        && $realtime != last_clock_edge)
+    realtime moved;
+    bit judged;
+    moved = $realtime;
+    judged = core_rst_n === 1'b1 && !gse_score_pkg::scan_active;
+    #0.001;
+    if (judged && core_rst_n === 1'b1 && !gse_score_pkg::scan_active && !$isunknown(tx_fclk)
+        && last_clock_edge != moved)
       gse_score_pkg::fault($sformatf("tx_data moved at %0t, away from the tx_fclk edge at %0t",
-                                     $realtime, last_clock_edge));
+                                     moved, last_clock_edge));
   end
 
   // Decode request words
+  // A word is taken only from a high phase that began after the last reset, because tx_fclk may
+  // stay low through a core reset and start again some cycles after it.
   logic [31:0] low_half;
+  bit high_seen = 0;
+
+  always @(negedge core_rst_n)
+    high_seen = 0;
 
   always @(posedge tx_fclk) begin
     #(core_period / 4.0);
     low_half = tx_data;
+    high_seen = core_rst_n === 1'b1;
   end
 
   always @(negedge tx_fclk) begin
@@ -348,12 +361,12 @@ module gse_chiplet (
     t_fall = $realtime;
     #(core_period / 4.0);
     word = {tx_data, low_half};
-    if (core_rst_n === 1'b1 && $realtime > core_up_time && gse_score_pkg::scan_active) begin
+    if (core_rst_n === 1'b1 && $realtime > core_up_time && high_seen && gse_score_pkg::scan_active) begin
       // Answer what decodes while scan_mode is 1, unchecked, so that fills reach the macros
       if (gse_score_pkg::scan_traffic && !$isunknown(word) && word[0] === 1'b1
           && request_decode(word, entry, gen, line) && entry < ENTRIES_MAX)
         schedule(entry, gen, line, t_fall + real'(response_cycles) * core_period, lane_mask, DAMAGE_NONE);
-    end else if (core_rst_n === 1'b1 && $realtime > core_up_time) begin
+    end else if (core_rst_n === 1'b1 && $realtime > core_up_time && high_seen) begin
       if ($isunknown(word))
         gse_score_pkg::fault($sformatf("request word unknown: %016h", word));
       else if (word[0] === 1'b0 && word !== 64'h0)
@@ -365,6 +378,7 @@ module gse_chiplet (
           request(entry, gen, line, t_fall);
       end
     end
+    high_seen = 0;
   end
 
   // Load the next frame
