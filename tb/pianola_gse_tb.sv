@@ -415,8 +415,14 @@ module pianola_gse_tb;
   // Final report
 
   task automatic finish_run();
+    string numbering = "in turn";
     if (gse_score_pkg::outstanding != 0)
       fault($sformatf("%0d indices never answered", gse_score_pkg::outstanding));
+    gse_score_pkg::judge_stalls();
+    if (gse_score_pkg::numbering_free)
+      numbering = "out of turn";
+    note($sformatf("batch numbers taken %s, %0d overlapping pairs compared, %0d held starts explained by numbers in turn",
+                   numbering, gse_score_pkg::overlaps_checked, gse_score_pkg::stalls_excused));
     note($sformatf("indices %0d, tuples %0d, error tuples %0d, pass-through words %0d, requests %0d, frames %0d",
                    gse_score_pkg::accepted, gse_score_pkg::delivered, gse_score_pkg::error_tuples,
                    u_pt.checked, u_chip.requests, u_chip.frames_sent));
@@ -1646,8 +1652,9 @@ module pianola_gse_tb;
   task automatic test_batches();
     logic [31:0] line;
     logic [15:0] key;
-    int first_instance;
-    real reuse_time;
+    int held_instance;
+    int overlapped;
+    longint base;
     int waited;
 
     start_up();
@@ -1663,29 +1670,56 @@ module pianola_gse_tb;
     drain();
 
     // Hold a batch open on a replay
+    // With numbers taken in turn, the start that needs the held number waits for its replay, and
+    // with any free number taken, every later batch starts at once. Either way the later batches
+    // must carry other numbers than the held one while it is open.
     note("batches: batch number reuse while an earlier batch is open");
     set_replay(6, 3);
     for (int round = 0; round < 3; round++) begin
       traffic(0, round == 2 ? 70 : 100);
       line = fresh_line();
       u_chip.policy[line] = u_chip.POLICY_DROP_FIRST_SEND;
-      first_instance = gse_score_pkg::instance_now;
+      held_instance = gse_score_pkg::instance_now;
       push(line, 1);
       for (int i = 0; i < 63 + 8; i++)
         push(any_resident(), 1);
-      waited = 0;
-      while (gse_score_pkg::instance_now <= first_instance + 64 && waited < 2000) begin
-        cycles(1);
-        waited++;
-      end
-      reuse_time = $realtime;
-      key = u_chip.first_allocation[line];
-      if (!u_chip.delivered_at.exists(key) || u_chip.delivered_at[key] > reuse_time)
-        fault($sformatf("batch %0d reused at %0.3f ns while its miss on line %08h waited for its replay",
-                        first_instance % BATCHES, reuse_time, line));
       drain();
+      key = u_chip.first_allocation[line];
+      if (!u_chip.sends.exists(key) || u_chip.sends[key] < 2)
+        fault($sformatf("batch reuse: the held line %08h was not sent again", line));
+      overlapped = gse_score_pkg::overlaps_known(held_instance);
+      note($sformatf("batch reuse: held batch took number %0d, %0d batches overlapped it",
+                     gse_score_pkg::batch_number(held_instance), overlapped));
+      if (overlapped < BATCHES - 1)
+        fault($sformatf("batch reuse: only %0d batches overlapped the held batch, expected at least %0d",
+                        overlapped, BATCHES - 1));
     end
     set_replay(16, 3);
+
+    // Open every batch number on one held line
+    note("batches: a 65th batch waits while 64 are open");
+    settle_link();
+    traffic(0, 100);
+    line = fresh_line();
+    base = gse_score_pkg::accepted;
+    u_chip.hold_until = 1.0e9;
+    for (int i = 0; i < BATCHES + 1; i++)
+      push(i < BATCHES ? line : any_resident(), 1);
+    waited = 0;
+    while (gse_score_pkg::accepted < base + BATCHES && waited < 400) begin
+      cycles(1);
+      waited++;
+    end
+    cycles(80);
+    note($sformatf("batch limit: %0d indices accepted, %0d batches open", gse_score_pkg::accepted - base,
+                   gse_score_pkg::open_batches()));
+    if (gse_score_pkg::accepted - base != BATCHES || gse_score_pkg::open_batches() != BATCHES)
+      fault($sformatf("batch limit: %0d of %0d indices accepted with %0d batches open, expected %0d and %0d",
+                      gse_score_pkg::accepted - base, BATCHES + 1, gse_score_pkg::open_batches(), BATCHES, BATCHES));
+    u_chip.hold_until = $realtime;
+    drain();
+    if (gse_score_pkg::good_of(line) != BATCHES)
+      fault($sformatf("batch limit: %0d tuples of the held line, expected %0d", gse_score_pkg::good_of(line), BATCHES));
 
     // Run long batches
     note("batches: long batches");
@@ -1829,6 +1863,91 @@ module pianola_gse_tb;
     drain();
     settle_link();
     check_counters("reset_core after", 0);
+  endtask
+
+  // Scan mode with random inputs
+
+  string guarded [8] = '{"fakeram_256x128 ce_in", "fakeram_256x128 we_in", "fakeram7_256x32 ce_in",
+                         "fakeram7_256x32 we_in", "fakeregfile_32x46 wen_in", "fakeregfile_32x46 ren_in",
+                         "fakeregfile_128x64 wen_in", "fakeregfile_128x64 ren_in"};
+
+  // Toggle scan_en in random runs, shifting random data into every chain
+  task automatic scan_cycles(int count);
+    int run_left;
+    run_left = 0;
+    for (int i = 0; i < count; i++) begin
+      if (run_left == 0) begin
+        scan_en = ~scan_en;
+        run_left = scan_en ? 1 + random_below(60) : 1 + random_below(4);
+      end
+      run_left--;
+      scan_in = 16'(random32());
+      cycles(1);
+    end
+    scan_en = 1'b0;
+  endtask
+
+  task automatic test_scan_write();
+    start_up();
+    settle_link();
+    make_resident(32);
+
+    // Enter scan mode with traffic in flight
+    note("scan_write: scan_mode at 1 over running traffic, scan_en toggling, random inputs");
+    traffic(10, 80);
+    random_traffic(300, 50);
+    cycles(60);
+    u_index.clear();
+    gse_score_pkg::core_reset();
+    gse_score_pkg::scan_active = 1;
+    gse_score_pkg::scan_traffic = 1;
+    scan_mode = 1'b1;
+    cycles(1);
+    gse_score_pkg::scan_guard = 1;
+    scan_cycles(1500);
+
+    // Reset the core between shifts, so the tag sweep runs in scan mode
+    note("scan_write: core and lane reset between shifts, tag sweep in scan mode");
+    core_rst_n = 1'b0;
+    rx_rst_n = 4'h0;
+    cycles(10);
+    core_rst_n = 1'b1;
+    rx_rst_n = 4'hF;
+    scan_cycles(1200);
+
+    // Leave scan mode through a core reset
+    gse_score_pkg::scan_traffic = 0;
+    settle_link();
+    core_rst_n = 1'b0;
+    rx_rst_n = 4'h0;
+    gse_score_pkg::core_reset();
+    cycles(4);
+    gse_score_pkg::scan_guard = 0;
+    scan_mode = 1'b0;
+    gse_score_pkg::scan_active = 0;
+    foreach (guarded[k]) begin
+      if (!gse_score_pkg::guard_edges.exists(guarded[k]))
+        fault($sformatf("scan_write: no clock edge of a %s pin was checked", guarded[k]));
+      else
+        note($sformatf("scan_write: %s low at %0d edges in scan mode", guarded[k],
+                       gse_score_pkg::guard_edges[guarded[k]]));
+    end
+    cycles(8);
+    release_core(4'hF, 1, fresh_line());
+
+    // Run functional traffic after the scan
+    note("scan_write: traffic after the scan");
+    make_resident(32);
+    traffic(10, 80);
+    random_traffic(300, 50);
+    drain();
+    traffic(0, 100);
+    settle_link();
+    clear_counters();
+    random_traffic(200, 50);
+    drain();
+    settle_link();
+    check_counters("scan_write after", 0);
   endtask
 
   task automatic test_reset_lane();
@@ -2119,6 +2238,7 @@ module pianola_gse_tb;
       "batches": test_batches();
       "reset_core": test_reset_core();
       "reset_lane": test_reset_lane();
+      "scan_write": test_scan_write();
       "clock_offset": test_clock_offset();
       default: fault($sformatf("unknown test %s", test));
     endcase
