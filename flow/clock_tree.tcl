@@ -63,6 +63,19 @@ $ddr_input connect $port_net
 $ddr_leaf setDoNotTouch 1
 puts "clock tree: $::env(DDR_LEAF_BUFFER_NAME) on [$port_net getName], beside the tree's root"
 
+# Move the tree's root buffer beside the pin
+# The builder put it at the middle of the tree, about 80 um from the pin, and the DDR leaf then took 20 ps of
+# that wire's delay. Every register takes the longer trunk alike.
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+lassign [$ddr_leaf getLocation] leaf_x leaf_y
+foreach iterm [$port_net getITerms] {
+  set root [$iterm getInst]
+  if {$root ne $ddr_leaf && [$iterm isInputSignal]} {
+    $root setLocation $leaf_x [expr {$leaf_y + 2 * $row_height}]
+    puts "clock tree: [$root getName] moved beside the pin"
+  }
+}
+
 # Find every net of a tree below its root
 proc tree_nets {net} {
   set nets [list $net]
