@@ -5,6 +5,7 @@
     "rtl/gse_sync.sv",
     "rtl/gse_reset_sync.sv",
     "rtl/gse_clock_mux.sv",
+    "rtl/gse_clock_gate.sv",
     "rtl/gse_ddr_out.sv",
     "rtl/gse_sram_data.sv",
     "rtl/gse_sram_tag.sv",

@@ -2,6 +2,7 @@
 module gse_rx_frame (
   input  logic         core_clk,
   input  logic         core_reset_n,
+  input  logic         scan_en,
   input  logic         lane_reset,
   input  logic [2:0]   beat_valid,
   input  logic [95:0]  beat_data,
@@ -85,6 +86,7 @@ module gse_rx_frame (
   logic [31:0]  saved_first;
   logic [7:0]   saved_entry;
   logic [7:0]   saved_gen;
+  logic         hof_load;
 
   logic         group_valid;
   logic         group_first;
@@ -109,6 +111,18 @@ module gse_rx_frame (
   logic         frame_good;
   logic         frame_lost;
   logic         frame_dropped;
+
+  logic         line_write;
+  logic         hold_first_load;
+  logic         hold_second_load;
+  logic         header_load;
+  logic         line_clk;
+  logic         hold_first_clk;
+  logic         hold_second_clk;
+  logic         header_clk;
+  logic         group_clk;
+  logic         hof_clk;
+  logic         crc_clk;
 
   // Split the slots. Valid slots are always packed from slot 0.
   for (genvar slot = 0; slot < 3; slot++) begin : g_slot
@@ -234,12 +248,40 @@ module gse_rx_frame (
     end
   end
 
-  always_ff @(posedge core_clk) begin
+  assign line_write = (|continuing) | first_at_one | first_at_two;
+
+  gse_clock_gate u_line_gate (
+    .clk         (core_clk),
+    .enable      (line_write),
+    .test_enable (scan_en),
+    .gated_clk   (line_clk)
+  );
+
+  always_ff @(posedge line_clk) begin
     line <= line_next;
   end
 
   // Keep the first two beats of the open CRC group
-  always_ff @(posedge core_clk) begin
+  assign hold_first_load = (continuing[0] & third[0]) | (continuing[1] & third[2]) | (continuing[2] & third[1])
+                         | (|header);
+  assign hold_second_load = (continuing[0] & third[1]) | (continuing[1] & third[0]) | (continuing[2] & third[2])
+                          | first_at_one | first_at_two;
+
+  gse_clock_gate u_hold_first_gate (
+    .clk         (core_clk),
+    .enable      (hold_first_load),
+    .test_enable (scan_en),
+    .gated_clk   (hold_first_clk)
+  );
+
+  gse_clock_gate u_hold_second_gate (
+    .clk         (core_clk),
+    .enable      (hold_second_load),
+    .test_enable (scan_en),
+    .gated_clk   (hold_second_clk)
+  );
+
+  always_ff @(posedge hold_first_clk) begin
     if (continuing[0] & third[0]) begin
       hold_first <= slot_data[0];
     end
@@ -256,7 +298,7 @@ module gse_rx_frame (
     end
   end
 
-  always_ff @(posedge core_clk) begin
+  always_ff @(posedge hold_second_clk) begin
     if (continuing[0] & third[1]) begin
       hold_second <= slot_data[0];
     end
@@ -275,7 +317,16 @@ module gse_rx_frame (
   end
 
   // Keep the header fields
-  always_ff @(posedge core_clk) begin
+  assign header_load = |header;
+
+  gse_clock_gate u_header_gate (
+    .clk         (core_clk),
+    .enable      (header_load),
+    .test_enable (scan_en),
+    .gated_clk   (header_clk)
+  );
+
+  always_ff @(posedge header_clk) begin
     for (int slot = 0; slot < 3; slot++) begin
       if (header[slot]) begin
         frame_entry <= slot_data[slot][7:0];
@@ -285,14 +336,19 @@ module gse_rx_frame (
   end
 
   // Gather a complete group for the CRC
-  always_ff @(posedge core_clk) begin
-    if (group_end) begin
-      group_first <= second_at_two | (group_end_at[0] & position[2]) | (group_end_at[1] & position[1]);
-      group_last <= complete;
-      group_a <= (group_slot == 2'd2) ? slot_data[0] : hold_first;
-      group_b <= (group_slot == 2'd0) ? hold_second : ((group_slot == 2'd1) ? slot_data[0] : slot_data[1]);
-      group_c <= slot_data[group_slot];
-    end
+  gse_clock_gate u_group_gate (
+    .clk         (core_clk),
+    .enable      (group_end),
+    .test_enable (scan_en),
+    .gated_clk   (group_clk)
+  );
+
+  always_ff @(posedge group_clk) begin
+    group_first <= second_at_two | (group_end_at[0] & position[2]) | (group_end_at[1] & position[1]);
+    group_last <= complete;
+    group_a <= (group_slot == 2'd2) ? slot_data[0] : hold_first;
+    group_b <= (group_slot == 2'd0) ? hold_second : ((group_slot == 2'd1) ? slot_data[0] : slot_data[1]);
+    group_c <= slot_data[group_slot];
   end
 
   // Load the hand-off register when the last beat arrives, before the CRC
@@ -300,6 +356,7 @@ module gse_rx_frame (
   // is still full then, the load waits one cycle for the fill to take it.
   assign hof_free = ~hof_valid | hof_take;
   assign late_load = deferred & hof_free;
+  assign hof_load = (complete & hof_free) | late_load;
 
   // Keep the first beat and the header fields one cycle longer, since a header in
   // the last beat's cycle replaces them. The other beats stay in the line register.
@@ -309,22 +366,29 @@ module gse_rx_frame (
     saved_gen <= frame_gen;
   end
 
-  always_ff @(posedge core_clk) begin
+  gse_clock_gate u_hof_gate (
+    .clk         (core_clk),
+    .enable      (hof_load),
+    .test_enable (scan_en),
+    .gated_clk   (hof_clk)
+  );
+
+  always_ff @(posedge hof_clk) begin
     if (complete & hof_free) begin
       hof_data <= {line_next[511:448], line[447:0]};
-    end else if (late_load) begin
+    end else begin
       hof_data <= {line[511:32], saved_first};
     end
   end
 
-  always_ff @(posedge core_clk or negedge core_reset_n) begin
+  always_ff @(posedge hof_clk or negedge core_reset_n) begin
     if (!core_reset_n) begin
       hof_entry <= '0;
       hof_gen <= '0;
     end else if (complete & hof_free) begin
       hof_entry <= frame_entry;
       hof_gen <= frame_gen;
-    end else if (late_load) begin
+    end else begin
       hof_entry <= saved_entry;
       hof_gen <= saved_gen;
     end
@@ -362,10 +426,15 @@ module gse_rx_frame (
     assign crc_next[bit_index] = ^(crc_input & ROW);
   end
 
-  always_ff @(posedge core_clk) begin
-    if (group_valid) begin
-      crc <= crc_next;
-    end
+  gse_clock_gate u_crc_gate (
+    .clk         (core_clk),
+    .enable      (group_valid),
+    .test_enable (scan_en),
+    .gated_clk   (crc_clk)
+  );
+
+  always_ff @(posedge crc_clk) begin
+    crc <= crc_next;
   end
 
   // Hold the frame's flags while the last group passes the CRC

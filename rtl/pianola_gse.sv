@@ -545,6 +545,7 @@ module pianola_gse
     gse_rx_frame u_rx_frame (
       .core_clk     (core_clk),
       .core_reset_n (core_reset_n),
+      .scan_en      (scan_en),
       .lane_reset   (lane_reset[lane]),
       .beat_valid   (beat_valid[lane]),
       .beat_data    (beat_data[lane]),
