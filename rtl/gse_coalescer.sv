@@ -6,6 +6,7 @@ module gse_coalescer
 ) (
   input  logic                               core_clk,
   input  logic                               core_reset_n,
+  input  logic                               scan_en,
 
   // Allocation and join from stage 2
   input  logic                               alloc,
@@ -124,33 +125,52 @@ module gse_coalescer
     end
   end
 
-  // Write the line of the spare entry every cycle
-  // The spare is free, so its line is never used until the allocation, and the stage 2
-  // bypass covers the allocation edge. This keeps the late decision off these flops.
-  always_ff @(posedge core_clk) begin
-    for (int entry = 0; entry < ENTRIES; entry++) begin
-      if (spare_onehot[entry]) begin
-        entry_line[entry] <= alloc_line;
-        entry_bank[entry] <= alloc_bank;
-      end
-    end
-  end
+  for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_entry
+    logic [31:0]           line;
+    logic                  bank;
+    logic [SLOT_WIDTH-1:0] head;
+    logic [7:0]            count;
+    logic                  chain_load;
+    logic                  line_clk;
+    logic                  chain_clk;
 
-  // Join a chain, or start one in the spare entry every cycle
-  // The spare's chain fields are unused until its allocation, so they are written as
-  // for an allocation whether or not it happens, which keeps the decision off them.
-  // The join target already carries the join decision.
-  always_ff @(posedge core_clk) begin
-    for (int entry = 0; entry < ENTRIES; entry++) begin
-      if (spare_onehot[entry] || join_target[entry]) begin
-        entry_head[entry] <= slot;
-      end
-      if (spare_onehot[entry]) begin
-        entry_count[entry] <= 8'd1;
-      end else if (join_target[entry]) begin
-        entry_count[entry] <= entry_count[entry] + 8'd1;
-      end
+    // Write the line of the spare entry every cycle
+    // The spare is free, so its line is never used until the allocation, and the stage 2
+    // bypass covers the allocation edge. This keeps the late decision off these flops.
+    gse_clock_gate u_line_gate (
+      .clk         (core_clk),
+      .enable      (spare_onehot[entry]),
+      .test_enable (scan_en),
+      .gated_clk   (line_clk)
+    );
+
+    always_ff @(posedge line_clk) begin
+      line <= alloc_line;
+      bank <= alloc_bank;
     end
+
+    // Join a chain, or start one in the spare entry every cycle
+    // The spare's chain fields are unused until its allocation, so they are written as
+    // for an allocation whether or not it happens, which keeps the decision off them.
+    // The join target already carries the join decision.
+    assign chain_load = spare_onehot[entry] | join_target[entry];
+
+    gse_clock_gate u_chain_gate (
+      .clk         (core_clk),
+      .enable      (chain_load),
+      .test_enable (scan_en),
+      .gated_clk   (chain_clk)
+    );
+
+    always_ff @(posedge chain_clk) begin
+      head <= slot;
+      count <= spare_onehot[entry] ? 8'd1 : count + 8'd1;
+    end
+
+    assign entry_line[entry] = line;
+    assign entry_bank[entry] = bank;
+    assign entry_head[entry] = head;
+    assign entry_count[entry] = count;
   end
 
   // Pick a candidate round robin after the registered one, skipping it

@@ -272,6 +272,7 @@ module pianola_gse
   ) u_coalescer (
     .core_clk       (core_clk),
     .core_reset_n   (core_reset_n),
+    .scan_en        (scan_en),
     .alloc          (alloc),
     .alloc_line     (alloc_line),
     .alloc_bank     (alloc_bank),
