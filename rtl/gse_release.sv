@@ -6,6 +6,7 @@ module gse_release
 ) (
   input  logic                                  core_clk,
   input  logic                                  core_reset_n,
+  input  logic                                  scan_en,
 
   // Ready queue pushes
   input  logic                                  fill_done,
@@ -97,6 +98,13 @@ module gse_release
   logic [511:0]           line_register;
   logic [SLOT_WIDTH-1:0]  word_next;
 
+  // Gated clocks
+  logic                   queue_clk;
+  logic                   next_clk;
+  logic                   start_clk;
+  logic                   read_clk;
+  logic                   line_clk;
+
   // Push the filled entry first and a failed entry when the fill is idle
   assign queue_push = fill_done | fail_valid;
   assign queue_push_entry = fill_done ? fill_entry : fail_entry;
@@ -109,10 +117,18 @@ module gse_release
   assign store_pop = head_load & ~queue_empty;
   assign store_push = queue_push & ~(head_load & queue_empty);
 
+  gse_clock_gate u_queue_gate (
+    .clk         (core_clk),
+    .enable      (store_push),
+    .test_enable (scan_en),
+    .gated_clk   (queue_clk)
+  );
+
+  always_ff @(posedge queue_clk) begin
+    queue[queue_write] <= queue_push_entry;
+  end
+
   always_ff @(posedge core_clk) begin
-    if (store_push) begin
-      queue[queue_write] <= queue_push_entry;
-    end
     if (head_load) begin
       head_entry <= queue_empty ? queue_push_entry : queue[queue_read];
     end
@@ -153,23 +169,28 @@ module gse_release
   // Read the entry fields as the head is taken
   assign next_load = ~next_valid | start;
 
-  always_ff @(posedge core_clk or negedge core_reset_n) begin
+  gse_clock_gate u_next_gate (
+    .clk         (core_clk),
+    .enable      (next_load),
+    .test_enable (scan_en),
+    .gated_clk   (next_clk)
+  );
+
+  always_ff @(posedge next_clk or negedge core_reset_n) begin
     if (!core_reset_n) begin
       next_valid <= 1'b0;
-    end else if (next_load) begin
+    end else begin
       next_valid <= head_valid;
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    if (next_load) begin
-      next_entry <= head_entry;
-      next_head <= entry_head[head_entry];
-      next_count <= entry_count[head_entry];
-      next_index <= entry_line[head_entry][8:0];
-      next_bank <= entry_bank[head_entry];
-      next_failed <= entry_failed[head_entry];
-    end
+  always_ff @(posedge next_clk) begin
+    next_entry <= head_entry;
+    next_head <= entry_head[head_entry];
+    next_count <= entry_count[head_entry];
+    next_index <= entry_line[head_entry][8:0];
+    next_bank <= entry_bank[head_entry];
+    next_failed <= entry_failed[head_entry];
   end
 
   // Walk one waiter a cycle, never beside a hit read
@@ -198,27 +219,48 @@ module gse_release
     end
   end
 
+  gse_clock_gate u_start_gate (
+    .clk         (core_clk),
+    .enable      (start),
+    .test_enable (scan_en),
+    .gated_clk   (start_clk)
+  );
+
+  always_ff @(posedge start_clk) begin
+    walk_head <= next_head;
+    walk_error <= next_failed;
+    line_zero <= next_failed;
+    line_load_bank <= next_bank;
+  end
+
   always_ff @(posedge core_clk) begin
-    if (start) begin
-      walk_head <= next_head;
-      walk_error <= next_failed;
-      line_zero <= next_failed;
-      line_load_bank <= next_bank;
-    end
     if (push_valid) begin
       walk_next <= word_next;
     end
-    if (waiter_read) begin
-      slot_given <= waiter_address;
-      read_error <= walk_error;
-    end
+  end
+
+  gse_clock_gate u_read_gate (
+    .clk         (core_clk),
+    .enable      (waiter_read),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    slot_given <= waiter_address;
+    read_error <= walk_error;
   end
 
   // Load the line register one edge after the read
-  always_ff @(posedge core_clk) begin
-    if (line_load) begin
-      line_register <= line_zero ? '0 : (line_load_bank ? data_word1 : data_word0);
-    end
+  gse_clock_gate u_line_gate (
+    .clk         (core_clk),
+    .enable      (line_load),
+    .test_enable (scan_en),
+    .gated_clk   (line_clk)
+  );
+
+  always_ff @(posedge line_clk) begin
+    line_register <= line_zero ? '0 : (line_load_bank ? data_word1 : data_word0);
   end
 
   // Form the tuple from the line and the waiter word

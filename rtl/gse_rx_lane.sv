@@ -9,6 +9,7 @@ module gse_rx_lane (
   input  logic        core_rst_n,
   input  logic        core_reset_n,
   input  logic        scan_mode,
+  input  logic        scan_en,
   output logic [2:0]  beat_valid,
   output logic [95:0] beat_data,
   output logic [2:0]  beat_frame,
@@ -63,6 +64,7 @@ module gse_rx_lane (
   logic [32:0] unpack_beat [3];
   logic [2:0]  unpack_perr;
   logic [2:0]  unpack_valid;
+  logic        unpack_clk;
 
   // Select the lane clock
   gse_clock_mux u_clock_mux (
@@ -276,10 +278,15 @@ module gse_rx_lane (
     endcase
   end
 
-  always_ff @(posedge core_clk) begin
-    if (read_valid) begin
-      residue <= (unpack_phase == 2'd1) ? {11'd0, read_odd[43:33]} : read_odd[43:22];
-    end
+  gse_clock_gate u_unpack_gate (
+    .clk         (core_clk),
+    .enable      (read_valid),
+    .test_enable (scan_en),
+    .gated_clk   (unpack_clk)
+  );
+
+  always_ff @(posedge unpack_clk) begin
+    residue <= (unpack_phase == 2'd1) ? {11'd0, read_odd[43:33]} : read_odd[43:22];
   end
 
   always_ff @(posedge core_clk or negedge core_reset_n) begin
@@ -298,13 +305,11 @@ module gse_rx_lane (
   end
 
   // Hand the beats to the frame unit, oldest in slot 0
-  always_ff @(posedge core_clk) begin
-    if (read_valid) begin
-      for (int slot = 0; slot < 3; slot++) begin
-        beat_data[32*slot +: 32] <= unpack_beat[slot][31:0];
-        beat_frame[slot] <= unpack_beat[slot][32];
-        beat_perr[slot] <= unpack_perr[slot];
-      end
+  always_ff @(posedge unpack_clk) begin
+    for (int slot = 0; slot < 3; slot++) begin
+      beat_data[32*slot +: 32] <= unpack_beat[slot][31:0];
+      beat_frame[slot] <= unpack_beat[slot][32];
+      beat_perr[slot] <= unpack_perr[slot];
     end
   end
 
