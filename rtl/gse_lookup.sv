@@ -6,6 +6,7 @@ module gse_lookup
 ) (
   input  logic                               core_clk,
   input  logic                               core_reset_n,
+  input  logic                               scan_en,
 
   // Stage 1 head from ingress
   input  logic                               head_valid,
@@ -96,6 +97,9 @@ module gse_lookup
   logic                     held;
   logic                     advance;
   logic                     fill_same_set;
+  logic                     tag_load;
+  logic                     head_clk;
+  logic                     tag_clk;
 
   // Compare the head with every entry line
   for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_compare
@@ -154,21 +158,35 @@ module gse_lookup
     end
   end
 
+  gse_clock_gate u_head_gate (
+    .clk         (core_clk),
+    .enable      (head_advance),
+    .test_enable (scan_en),
+    .gated_clk   (head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    decide_line <= head_line;
+    decide_rowtag <= head_rowtag;
+    decide_batch <= head_batch;
+    decide_bank <= head_bank;
+  end
+
   always_ff @(posedge core_clk) begin
-    if (head_advance) begin
-      decide_line <= head_line;
-      decide_rowtag <= head_rowtag;
-      decide_batch <= head_batch;
-      decide_bank <= head_bank;
-      decide_match <= head_match;
-    end else begin
-      decide_match <= match;
-    end
-    if (fill_same_set) begin
-      tag_hold <= {1'b1, fill_tag};
-    end else if (decide_first) begin
-      tag_hold <= tag_current;
-    end
+    decide_match <= head_advance ? head_match : match;
+  end
+
+  assign tag_load = fill_same_set | decide_first;
+
+  gse_clock_gate u_tag_gate (
+    .clk         (core_clk),
+    .enable      (tag_load),
+    .test_enable (scan_en),
+    .gated_clk   (tag_clk)
+  );
+
+  always_ff @(posedge tag_clk) begin
+    tag_hold <= fill_same_set ? {1'b1, fill_tag} : tag_current;
   end
 
   // Remember the allocation for the bypass in the next cycle

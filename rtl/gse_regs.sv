@@ -2,6 +2,7 @@
 module gse_regs (
   input  logic        core_clk,
   input  logic        core_reset_n,
+  input  logic        scan_en,
   input  logic        reg_req,
   input  logic        reg_write,
   input  logic [7:0]  reg_addr,
@@ -51,6 +52,8 @@ module gse_regs (
   logic [7:0]  counter_address [COUNTERS];
   logic [31:0] counter_step [COUNTERS];
   logic [31:0] counter [COUNTERS];
+  logic        replay_write;
+  logic        replay_clk;
 
   // Take a request while no access is in progress
   assign take = reg_req & ~reg_ack & ~busy;
@@ -97,10 +100,24 @@ module gse_regs (
   // Count events. A write clears the counter, and an event in the same cycle
   // is counted after the clear.
   for (genvar index = 0; index < COUNTERS; index++) begin : g_counter
-    always_ff @(posedge core_clk or negedge core_reset_n) begin
+    logic clear;
+    logic load;
+    logic counter_clk;
+
+    assign clear = write_strobe & (request_address == counter_address[index]);
+    assign load = clear | (|counter_step[index]);
+
+    gse_clock_gate u_counter_gate (
+      .clk         (core_clk),
+      .enable      (load),
+      .test_enable (scan_en),
+      .gated_clk   (counter_clk)
+    );
+
+    always_ff @(posedge counter_clk or negedge core_reset_n) begin
       if (!core_reset_n) begin
         counter[index] <= '0;
-      end else if (write_strobe && request_address == counter_address[index]) begin
+      end else if (clear) begin
         counter[index] <= counter_step[index];
       end else begin
         counter[index] <= counter[index] + counter_step[index];
@@ -109,11 +126,20 @@ module gse_regs (
   end
 
   // Hold the replay settings
-  always_ff @(posedge core_clk or negedge core_reset_n) begin
+  assign replay_write = write_strobe & (request_address == ADDRESS_REPLAY);
+
+  gse_clock_gate u_replay_gate (
+    .clk         (core_clk),
+    .enable      (replay_write),
+    .test_enable (scan_en),
+    .gated_clk   (replay_clk)
+  );
+
+  always_ff @(posedge replay_clk or negedge core_reset_n) begin
     if (!core_reset_n) begin
       replay_timeout <= 6'h10;
       retry_limit <= 3'd3;
-    end else if (write_strobe && request_address == ADDRESS_REPLAY) begin
+    end else begin
       replay_timeout <= request_timeout;
       retry_limit <= request_retry;
     end

@@ -5,6 +5,7 @@ module gse_waiters
   input  logic                  core_clk,
   input  logic                  core_reset_n,
   input  logic                  scan_mode,
+  input  logic                  scan_en,
 
   // Prefetched free slot
   output logic                  spare_valid,
@@ -30,6 +31,8 @@ module gse_waiters
   logic [WAITERS-1:0]    given_onehot;
   logic [WAITERS-1:0]    first_free;
   logic                  spare_load;
+  logic                  free_change;
+  logic                  free_clk;
   logic                  write_valid;
   logic [SLOT_WIDTH-1:0] write_address;
   logic [WORD_BITS-1:0]  write_word;
@@ -48,7 +51,16 @@ module gse_waiters
   assign spare_load = take | ~spare_valid;
 
   // Track free slots other than the spare
-  always_ff @(posedge core_clk or negedge core_reset_n) begin
+  assign free_change = spare_load | give;
+
+  gse_clock_gate u_free_gate (
+    .clk         (core_clk),
+    .enable      (free_change),
+    .test_enable (scan_en),
+    .gated_clk   (free_clk)
+  );
+
+  always_ff @(posedge free_clk or negedge core_reset_n) begin
     if (!core_reset_n) begin
       free_slots <= '1;
     end else begin

@@ -225,6 +225,7 @@ module pianola_gse
   ) u_lookup (
     .core_clk          (core_clk),
     .core_reset_n      (core_reset_n),
+    .scan_en           (scan_en),
     .head_valid        (head_valid),
     .head_line         (head_line),
     .head_rowtag       (head_rowtag),
@@ -342,6 +343,7 @@ module pianola_gse
   gse_waiters u_waiters (
     .core_clk     (core_clk),
     .core_reset_n (core_reset_n),
+    .scan_en      (scan_en),
     .scan_mode    (scan_mode),
     .spare_valid  (spare_slot_valid),
     .spare_slot   (spare_slot),
@@ -570,6 +572,7 @@ module pianola_gse
   gse_regs u_regs (
     .core_clk       (core_clk),
     .core_reset_n   (core_reset_n),
+    .scan_en        (scan_en),
     .reg_req        (reg_req),
     .reg_write      (reg_write),
     .reg_addr       (reg_addr),
