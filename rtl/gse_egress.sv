@@ -4,6 +4,7 @@ module gse_egress
 (
   input  logic                    core_clk,
   input  logic                    core_reset_n,
+  input  logic                    scan_en,
 
   // Accepted indices
   input  logic                    accept,
@@ -166,9 +167,21 @@ module gse_egress
   assign skid_pop = output_free & ~skid_empty;
   assign output_load = ~skid_empty | push;
 
-  always_ff @(posedge core_clk) begin
-    if (push) begin
-      skid[skid_write] <= push_tuple;
+  for (genvar entry = 0; entry < SKID; entry++) begin : g_skid
+    logic skid_load;
+    logic skid_clk;
+
+    assign skid_load = push & (skid_write == 2'(entry));
+
+    gse_clock_gate u_skid_gate (
+      .clk         (core_clk),
+      .enable      (skid_load),
+      .test_enable (scan_en),
+      .gated_clk   (skid_clk)
+    );
+
+    always_ff @(posedge skid_clk) begin
+      skid[entry] <= push_tuple;
     end
   end
 

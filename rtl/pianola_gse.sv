@@ -434,6 +434,7 @@ module pianola_gse
   gse_egress u_egress (
     .core_clk     (core_clk),
     .core_reset_n (core_reset_n),
+    .scan_en      (scan_en),
     .accept       (accept),
     .accept_batch (accept_batch),
     .accept_last  (accept_last),
