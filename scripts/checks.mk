@@ -74,6 +74,18 @@ slvt-share-bad:
 	@sed 's/_ASAP7_75t_[RL] /_ASAP7_75t_SL /' $(SLVT_INPUT) > $(CHECKS_DIR)/slvt_share_bad$(suffix $(SLVT_INPUT))
 	$(call expect_failure,slvt-share-bad,python3 scripts/slvt_share.py $(CHECKS_DIR)/slvt_share_bad$(suffix $(SLVT_INPUT)),$(CHECKS_DIR)/slvt_share_bad.log,^FAIL  slvt share,an all-SLVT layout)
 
+# Share of flip-flops behind a clock gate
+GATED_NETLIST ?= $(SYNTH_NETLIST)
+
+gated-share:
+	python3 scripts/gated_share.py $(GATED_NETLIST)
+
+# Show the check failing on a netlist cut off halfway
+gated-share-bad:
+	@mkdir -p $(CHECKS_DIR)
+	@head -c $$(( $$(stat -c %s $(GATED_NETLIST)) / 2 )) $(GATED_NETLIST) > $(CHECKS_DIR)/gated_share_bad.v
+	$(call expect_failure,gated-share-bad,python3 scripts/gated_share.py $(CHECKS_DIR)/gated_share_bad.v,$(CHECKS_DIR)/gated_share_bad.log,^FAIL  gated share,a netlist cut off halfway)
+
 # Outline and utilization
 FLOORPLAN_ENV = OUTLINE_RATIO=$(OUTLINE_RATIO) OUTLINE_TOLERANCE=$(OUTLINE_TOLERANCE) \
   UTILIZATION_PCT=$(UTILIZATION_PCT) UTILIZATION_POINTS=$(UTILIZATION_POINTS)
@@ -133,8 +145,9 @@ clock-report-bad:
 	else echo "clock-report-bad: the check failed as it must"; fi
 
 # All own checks, and each seen failing
-own-checks: scan-shift-sim fourstate-reset slvt-share floorplan-figures clock-report
-own-checks-bad: scan-shift-sim-bad fourstate-reset-bad slvt-share-bad floorplan-figures-bad clock-report-bad
+own-checks: scan-shift-sim fourstate-reset slvt-share gated-share floorplan-figures clock-report
+own-checks-bad: scan-shift-sim-bad fourstate-reset-bad slvt-share-bad gated-share-bad floorplan-figures-bad clock-report-bad
 
 .PHONY: scan-shift-sim scan-shift-sim-bad fourstate-reset fourstate-reset-bad slvt-share slvt-share-bad
+.PHONY: gated-share gated-share-bad
 .PHONY: floorplan-figures floorplan-figures-bad clock-report clock-report-bad own-checks own-checks-bad
