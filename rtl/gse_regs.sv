@@ -53,6 +53,7 @@ module gse_regs (
   logic [31:0] counter_step [COUNTERS];
   logic [31:0] counter [COUNTERS];
   logic        replay_write;
+  logic        replay_load;
   logic        replay_clk;
 
   // Take a request while no access is in progress
@@ -99,13 +100,15 @@ module gse_regs (
 
   // Count events. A write clears the counter, and an event in the same cycle
   // is counted after the clear.
+  // Open the gates during reset too. The reset needs no clock, but a simulation that starts with the
+  // reset already low applies it only at a clock edge.
   for (genvar index = 0; index < COUNTERS; index++) begin : g_counter
     logic clear;
     logic load;
     logic counter_clk;
 
     assign clear = write_strobe & (request_address == counter_address[index]);
-    assign load = clear | (|counter_step[index]);
+    assign load = clear | (|counter_step[index]) | ~core_reset_n;
 
     gse_clock_gate u_counter_gate (
       .clk         (core_clk),
@@ -127,10 +130,11 @@ module gse_regs (
 
   // Hold the replay settings
   assign replay_write = write_strobe & (request_address == ADDRESS_REPLAY);
+  assign replay_load = replay_write | ~core_reset_n;
 
   gse_clock_gate u_replay_gate (
     .clk         (core_clk),
-    .enable      (replay_write),
+    .enable      (replay_load),
     .test_enable (scan_en),
     .gated_clk   (replay_clk)
   );

@@ -176,10 +176,10 @@ module gse_release
     .gated_clk   (next_clk)
   );
 
-  always_ff @(posedge next_clk or negedge core_reset_n) begin
+  always_ff @(posedge core_clk or negedge core_reset_n) begin
     if (!core_reset_n) begin
       next_valid <= 1'b0;
-    end else begin
+    end else if (next_load) begin
       next_valid <= head_valid;
     end
   end

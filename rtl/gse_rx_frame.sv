@@ -87,6 +87,7 @@ module gse_rx_frame (
   logic [7:0]   saved_entry;
   logic [7:0]   saved_gen;
   logic         hof_load;
+  logic         hof_field_load;
 
   logic         group_valid;
   logic         group_first;
@@ -122,6 +123,7 @@ module gse_rx_frame (
   logic         header_clk;
   logic         group_clk;
   logic         hof_clk;
+  logic         hof_field_clk;
   logic         crc_clk;
 
   // Split the slots. Valid slots are always packed from slot 0.
@@ -358,6 +360,10 @@ module gse_rx_frame (
   assign late_load = deferred & hof_free;
   assign hof_load = (complete & hof_free) | late_load;
 
+  // Open the gate of the fields during reset too. The reset needs no clock, but a simulation that
+  // starts with the reset already low applies it only at a clock edge.
+  assign hof_field_load = hof_load | ~core_reset_n;
+
   // Keep the first beat and the header fields one cycle longer, since a header in
   // the last beat's cycle replaces them. The other beats stay in the line register.
   always_ff @(posedge core_clk) begin
@@ -381,7 +387,14 @@ module gse_rx_frame (
     end
   end
 
-  always_ff @(posedge hof_clk or negedge core_reset_n) begin
+  gse_clock_gate u_hof_field_gate (
+    .clk         (core_clk),
+    .enable      (hof_field_load),
+    .test_enable (scan_en),
+    .gated_clk   (hof_field_clk)
+  );
+
+  always_ff @(posedge hof_field_clk or negedge core_reset_n) begin
     if (!core_reset_n) begin
       hof_entry <= '0;
       hof_gen <= '0;

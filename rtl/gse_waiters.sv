@@ -51,7 +51,9 @@ module gse_waiters
   assign spare_load = take | ~spare_valid;
 
   // Track free slots other than the spare
-  assign free_change = spare_load | give;
+  // Open the gate during reset too. The reset needs no clock, but a simulation that starts with the
+  // reset already low applies it only at a clock edge.
+  assign free_change = spare_load | give | ~core_reset_n;
 
   gse_clock_gate u_free_gate (
     .clk         (core_clk),
