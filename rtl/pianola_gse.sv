@@ -225,6 +225,7 @@ module pianola_gse
   ) u_lookup (
     .core_clk          (core_clk),
     .core_reset_n      (core_reset_n),
+    .scan_en           (scan_en),
     .head_valid        (head_valid),
     .head_line         (head_line),
     .head_rowtag       (head_rowtag),
@@ -272,6 +273,7 @@ module pianola_gse
   ) u_coalescer (
     .core_clk       (core_clk),
     .core_reset_n   (core_reset_n),
+    .scan_en        (scan_en),
     .alloc          (alloc),
     .alloc_line     (alloc_line),
     .alloc_bank     (alloc_bank),
@@ -341,6 +343,7 @@ module pianola_gse
   gse_waiters u_waiters (
     .core_clk     (core_clk),
     .core_reset_n (core_reset_n),
+    .scan_en      (scan_en),
     .scan_mode    (scan_mode),
     .spare_valid  (spare_slot_valid),
     .spare_slot   (spare_slot),
@@ -392,6 +395,7 @@ module pianola_gse
   ) u_release (
     .core_clk       (core_clk),
     .core_reset_n   (core_reset_n),
+    .scan_en        (scan_en),
     .fill_done      (fill_done),
     .fill_entry     (fill_entry),
     .fail_valid     (fail_valid),
@@ -430,6 +434,7 @@ module pianola_gse
   gse_egress u_egress (
     .core_clk     (core_clk),
     .core_reset_n (core_reset_n),
+    .scan_en      (scan_en),
     .accept       (accept),
     .accept_batch (accept_batch),
     .accept_last  (accept_last),
@@ -484,6 +489,7 @@ module pianola_gse
     .core_rst_n   (core_rst_n),
     .core_reset_n (core_reset_n),
     .scan_mode    (scan_mode),
+    .scan_en      (scan_en),
     .beat_valid   (beat_valid[0]),
     .beat_data    (beat_data[0]),
     .beat_frame   (beat_frame[0]),
@@ -501,6 +507,7 @@ module pianola_gse
     .core_rst_n   (core_rst_n),
     .core_reset_n (core_reset_n),
     .scan_mode    (scan_mode),
+    .scan_en      (scan_en),
     .beat_valid   (beat_valid[1]),
     .beat_data    (beat_data[1]),
     .beat_frame   (beat_frame[1]),
@@ -518,6 +525,7 @@ module pianola_gse
     .core_rst_n   (core_rst_n),
     .core_reset_n (core_reset_n),
     .scan_mode    (scan_mode),
+    .scan_en      (scan_en),
     .beat_valid   (beat_valid[2]),
     .beat_data    (beat_data[2]),
     .beat_frame   (beat_frame[2]),
@@ -535,6 +543,7 @@ module pianola_gse
     .core_rst_n   (core_rst_n),
     .core_reset_n (core_reset_n),
     .scan_mode    (scan_mode),
+    .scan_en      (scan_en),
     .beat_valid   (beat_valid[3]),
     .beat_data    (beat_data[3]),
     .beat_frame   (beat_frame[3]),
@@ -546,6 +555,7 @@ module pianola_gse
     gse_rx_frame u_rx_frame (
       .core_clk     (core_clk),
       .core_reset_n (core_reset_n),
+      .scan_en      (scan_en),
       .lane_reset   (lane_reset[lane]),
       .beat_valid   (beat_valid[lane]),
       .beat_data    (beat_data[lane]),
@@ -564,6 +574,7 @@ module pianola_gse
   gse_regs u_regs (
     .core_clk       (core_clk),
     .core_reset_n   (core_reset_n),
+    .scan_en        (scan_en),
     .reg_req        (reg_req),
     .reg_write      (reg_write),
     .reg_addr       (reg_addr),
