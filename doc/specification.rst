@@ -974,6 +974,19 @@ it, both ways. From a pin on the north edge that path took about 350 ps at SS,
 and 10% of two such paths left no room in the 80 ps window. Beside the pin it
 takes about 105 ps.
 
+Registers that load under an enable take their clock through an integrated
+clock gate (``gse_clock_gate``, one kit ICG cell each). There are 144 gates on
+``core_clk``, one for each enable, and 10,508 of the 17,219 registers (61%) sit
+behind one: the frame units' line, hand-off, group, hold, header and CRC
+registers, the lanes' unpacked beats, each miss-status entry's line and chain
+fields, the release stages, the egress skid places, the waiter free list, the
+lookup head and tag hold, the event counters and the replay settings. A gate in
+front of registers with a reset is open while ``core_reset_n`` is low. The test
+enable of every gate is ``scan_en``, so all chains shift through open gates.
+Registers on the port paths, the transmit launch registers, the synchronizers
+and the capture registers are never gated. The tree behind each gate is built
+first, so that the register tree balances gated and free registers alike.
+
 Scan uses 16 chains, ``scan_in[15:0]`` to ``scan_out[15:0]``, stitched by
 location after the first placement. The routed block has 16,857 flops on the
 chains, 1,053 or 1,054 in each, which load in about 10.5 us at 100 MHz. Each

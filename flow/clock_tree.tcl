@@ -39,17 +39,15 @@ foreach inst [$block getInsts] {
 }
 puts "clock tree: [llength $macro_clock_pins] macro clock pins taken off"
 
-
-# Build the register trees of core_clk and of each lane
-set clock_nets [list $::env(CORE_CLOCK)]
-for {set lane 0} {$lane < $::env(LANES)} {incr lane} {
-  lappend clock_nets u_rx_lane$lane.lane_clock
-}
+# Build every tree from its clock's source
+# The builder then follows core_clk through the clock gates and balances the gated registers with the free
+# ones. Trees built on the listed nets alone left the gated registers up to 150 ps late. The lane trees
+# grow below the hand-built lane buffers in the same call.
 set tool_args {}
 if {[info exists ::env(CLOCK_TREE_HOOK)]} {
   source $::env(CLOCK_TREE_HOOK)
 }
-clock_tree_synthesis -clk_nets $clock_nets \
+clock_tree_synthesis \
   -buf_list $::env(CLOCK_BUFFERS) \
   -root_buf $::env(CLOCK_ROOT_BUFFER) \
   -sink_clustering_size $::env(CLOCK_CLUSTER_SIZE) \
@@ -63,18 +61,26 @@ $ddr_input connect $port_net
 $ddr_leaf setDoNotTouch 1
 puts "clock tree: $::env(DDR_LEAF_BUFFER_NAME) on [$port_net getName], beside the tree's root"
 
-# Move the tree's root buffer beside the pin
-# The builder put it at the middle of the tree, about 80 um from the pin, and the DDR leaf then took 20 ps of
-# that wire's delay. Every register takes the longer trunk alike.
+# Drive the tree's root from a buffer beside the pin
+# The builder put the root at the middle of the tree, about 80 um from the pin, and the DDR leaf then took
+# 20 ps of that wire's delay. Moving the root itself unbalanced the first level by 40 ps.
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 lassign [$ddr_leaf getLocation] leaf_x leaf_y
 foreach iterm [$port_net getITerms] {
-  set root [$iterm getInst]
-  if {$root ne $ddr_leaf && [$iterm isInputSignal]} {
-    $root setLocation $leaf_x [expr {$leaf_y + 2 * $row_height}]
-    puts "clock tree: [$root getName] moved beside the pin"
+  if {[$iterm getInst] ne $ddr_leaf && [$iterm isInputSignal]} {
+    set root_input $iterm
   }
 }
+set pin_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CLOCK_ROOT_BUFFER)] $::env(CORE_CLOCK)_pin_buffer]
+set trunk [odb::dbNet_create $block $::env(CORE_CLOCK)_trunk]
+$trunk setSigType CLOCK
+$root_input disconnect
+$root_input connect $trunk
+[$pin_buffer findITerm A] connect $port_net
+[$pin_buffer findITerm Y] connect $trunk
+$pin_buffer setLocation $leaf_x [expr {$leaf_y + 2 * $row_height}]
+$pin_buffer setPlacementStatus PLACED
+puts "clock tree: [[$root_input getInst] getName] driven from [$pin_buffer getName] beside the pin"
 
 # Find every net of a tree below its root
 proc tree_nets {net} {
@@ -110,24 +116,33 @@ proc leaf_nets {net} {
   return $leaves
 }
 
-# Give each macro clock pin its own buffer beside the nearest leaf buffer of its tree
+# Give each macro clock pin its own buffer beside a leaf buffer of its tree
 # A macro clock pin loads as much as a dozen registers, so it takes the place of a leaf buffer's whole
-# cluster, driven from the same parent net as that leaf buffer.
+# cluster, driven from the same parent net as that leaf buffer. Leaves sit at different depths of the
+# tree, so of the leaves near the pin the one that reaches its registers nearest the tree's mean is taken.
 set dbu [$block getDbUnitsPerMicron]
+estimate_parasitics -placement
 foreach entry $macro_clock_pins {
   lassign $entry iterm root
   lassign [$iterm getAvgXY] found x y
-  set nearest ""
+  set leaves {}
   foreach leaf [leaf_nets [$block findNet $root]] {
     foreach driver [$leaf getITerms] {
       if {[$driver isOutputSignal]} {
         lassign [[$driver getInst] getLocation] leaf_x leaf_y
-        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-        if {$nearest eq "" || $distance < $nearest_distance} {
-          set nearest [$driver getInst]
-          set nearest_distance $distance
-        }
+        set arrival [get_property [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] arrival_max_rise]
+        lappend leaves [list [$driver getInst] [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}] $arrival]
       }
+    }
+  }
+  set mean [expr {[tcl::mathop::+ {*}[lmap leaf $leaves {lindex $leaf 2}]] / [llength $leaves]}]
+  set reach [expr {[lindex [lsort -real -index 1 $leaves] 0 1] + $::env(MACRO_CLOCK_REACH) * $dbu}]
+  set nearest ""
+  foreach leaf $leaves {
+    lassign $leaf inst distance arrival
+    if {$distance <= $reach && ($nearest eq "" || abs($arrival - $mean) < $nearest_miss)} {
+      set nearest $inst
+      set nearest_miss [expr {abs($arrival - $mean)}]
     }
   }
   set parent [[$nearest findITerm A] getNet]
