@@ -364,6 +364,13 @@ endef
 $(foreach corner,ss ff,$(eval $(call shift_report,$(corner))))
 stage_reports = $(foreach corner,ss ff,$(FLOW_DIR)/$(1)_$(corner).rpt)
 
+# Cell classes by the stage that added them
+CLASS_STAGES = 9_place 10_repair 11_detail 12_structure 13_clock 14_repair 14_shift 15_global_route 16_route 17_fill
+$(FLOW_DIR)/cell_classes.rpt: $(foreach stage,$(CLASS_STAGES),$(FLOW_DIR)/$(stage).def) flow/cell_classes.py $(NETLIST)
+	$(call run_stage,cell_classes,,CLASS_STAGES="$(CLASS_STAGES)" FLOW_DIR=$(FLOW_DIR) $(PYTHON_RUN) flow/cell_classes.py)
+cell-classes: $(FLOW_DIR)/cell_classes.rpt
+	@cat $<
+
 # Routed netlist for the equivalence check
 EQUIV_NETLIST = $(FINAL_OUT).v
 $(FLOW_DIR)/11_detail.v: $(FLOW_DIR)/11_detail.def
@@ -431,5 +438,5 @@ route: global-route $(FINAL_OUT).def $(FINAL_OUT).v $(FINAL_OUT).gds $(call stag
   $(FLOW_DIR)/17_fill_shift_ss.rpt $(FLOW_DIR)/17_fill_shift_ff.rpt $(ROUTED_PICTURE)
 
 FORCE:
-.PHONY: floorplan place flow-ci clock global-route route views early check-floorplan check-floorplan-bad picture FORCE
+.PHONY: floorplan place flow-ci clock global-route route views early cell-classes check-floorplan check-floorplan-bad picture FORCE
 .DELETE_ON_ERROR:
