@@ -20,10 +20,11 @@ SIM_FOURSTATE = $(POPPY) sim --timescale 1ns/1ps --threads 2 --build-threads 2 -
 # Equivalence of a netlist with the RTL: --top, --netlist, --stages, --work, then the sources
 EQUIV = python3 tools/equiv.py
 
-# Options of the router's own for the clock tree and detailed route stages
+# Options of the router's own for the clock tree, hold repair and detailed route stages
 CLOCK_TREE_HOOK = tools/clock_tree_hook.tcl
+HOLD_REPAIR_HOOK = tools/hold_repair_hook.tcl
 DETAIL_ROUTE_HOOK = tools/detail_route_hook.tcl
-export CLOCK_TREE_HOOK DETAIL_ROUTE_HOOK
+export CLOCK_TREE_HOOK HOLD_REPAIR_HOOK DETAIL_ROUTE_HOOK
 
 # Own checks
 # A netlist runs in the simulator from its cells' functions alone, without their timing. The file list
