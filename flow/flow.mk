@@ -161,11 +161,13 @@ export CLOCK_WIRE_LAYER CLOCK_BUFFERS CLOCK_ROOT_BUFFER CLOCK_CLUSTER_SIZE CLOCK
 export MACRO_CLOCK_PINS MACRO_CLOCK_BUFFER REGISTER_CLOCK_PINS LANE_MUX_REACH
 
 # Repair behind the trees
-# Hold is repaired with a small margin for the difference between estimated and extracted wires.
+# Hold is repaired with a small margin for the difference between estimated and extracted wires. The repair on
+# the extracted wires may use the kit's delay cells, which the bar on weak cells keeps from every other step.
 SETUP_MARGIN = 0
 HOLD_MARGIN = 10
+HOLD_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 
-export SETUP_MARGIN HOLD_MARGIN
+export SETUP_MARGIN HOLD_MARGIN HOLD_CELLS
 
 # Global route
 # Signals use M2 to M7 and clocks M4 to M7. The lower layers lose more room to pin access.
@@ -218,6 +220,7 @@ ci_check_SETTINGS = $(TIMING_SETTINGS)
 14_shift_SETTINGS = $(TIMING_SETTINGS) FAST_LIB_FILES CLOCK_WIRE_LAYER HOLD_MARGIN SHIFT_SDC_FILE
 15_global_route_SETTINGS = $(TIMING_SETTINGS) FAST_LIB_FILES ROUTE_LAYER_ADJUSTMENTS SETUP_MARGIN HOLD_MARGIN DDR_LEAF_BUFFER_NAME DDR_OUTPUT_CELLS
 16_route_SETTINGS = $(TIMING_SETTINGS) FAST_LIB_FILES ROUTE_TIME_LIMIT DDR_LEAF_BUFFER_NAME DDR_OUTPUT_CELLS
+16_eco_SETTINGS = $(TIMING_SETTINGS) FAST_LIB_FILES ROUTE_TIME_LIMIT HOLD_MARGIN SHIFT_SDC_FILE DDR_LEAF_BUFFER_NAME DDR_OUTPUT_CELLS HOLD_CELLS
 17_fill_SETTINGS = FAST_LIB_FILES FILL_CELLS FINAL_OUT TAP_CELL
 gds_SETTINGS = CELL_GDS_FILES GDS_ALLOW_EMPTY KLAYOUT_PYTHON
 
@@ -314,9 +317,19 @@ $(FLOW_DIR)/16_route.sum: $(FLOW_DIR)/15_global_route.def flow/detail_route.tcl 
 $(FLOW_DIR)/16_route.def: $(FLOW_DIR)/16_route.sum
 	$(call run_stage,16_route,15_global_route,$(PNR_RUN) flow/detail_route.tcl)
 
-$(FLOW_DIR)/17_fill.sum: $(FLOW_DIR)/16_route.def flow/fill.tcl flow/corners.tcl flow/supplies.tcl
+# Repair what the extracted wires show, in the functional mode and then in shift
+$(FLOW_DIR)/16_eco.sum: $(FLOW_DIR)/16_route.def flow/eco.tcl flow/keep.tcl flow/corners.tcl flow/timing.tcl \
+  flow/supplies.tcl $(DETAIL_ROUTE_HOOK) $(HOLD_REPAIR_HOOK) $(SDC_FILE) $(SHIFT_SDC_FILE)
+$(FLOW_DIR)/16_eco.def: $(FLOW_DIR)/16_eco.sum
+	@rm -f $(FLOW_DIR)/16_eco.rpt
+	$(call run_stage,16_eco_func,16_route,FLOW_REPORT=$(FLOW_DIR)/16_eco.rpt $(PNR_RUN) flow/eco.tcl)
+	$(call run_stage,16_eco,16_eco_func,SDC_FILE=$(SHIFT_SDC_FILE) FLOW_REPORT=$(FLOW_DIR)/16_eco.rpt \
+	  $(PNR_RUN) flow/eco.tcl)
+	@cat $(FLOW_DIR)/16_eco.rpt
+
+$(FLOW_DIR)/17_fill.sum: $(FLOW_DIR)/16_eco.def flow/fill.tcl flow/corners.tcl flow/supplies.tcl
 $(FLOW_DIR)/17_fill.def: $(FLOW_DIR)/17_fill.sum
-	$(call run_stage,17_fill,16_route,$(PNR_RUN) flow/fill.tcl)
+	$(call run_stage,17_fill,16_eco,$(PNR_RUN) flow/fill.tcl)
 $(FINAL_OUT).odb $(FINAL_OUT).def $(FINAL_OUT).v: $(FLOW_DIR)/17_fill.def
 	@test -f $@ || { echo "flow: 17_fill wrote no $@"; exit 1; }
 
@@ -365,7 +378,7 @@ $(foreach corner,ss ff,$(eval $(call shift_report,$(corner))))
 stage_reports = $(foreach corner,ss ff,$(FLOW_DIR)/$(1)_$(corner).rpt)
 
 # Cell classes by the stage that added them
-CLASS_STAGES = 9_place 10_repair 11_detail 12_structure 13_clock 14_repair 14_shift 15_global_route 16_route 17_fill
+CLASS_STAGES = 9_place 10_repair 11_detail 12_structure 13_clock 14_repair 14_shift 15_global_route 16_route 16_eco 17_fill
 $(FLOW_DIR)/cell_classes.rpt: $(foreach stage,$(CLASS_STAGES),$(FLOW_DIR)/$(stage).def) flow/cell_classes.py $(NETLIST)
 	$(call run_stage,cell_classes,,CLASS_STAGES="$(CLASS_STAGES)" FLOW_DIR=$(FLOW_DIR) $(PYTHON_RUN) flow/cell_classes.py)
 cell-classes: $(FLOW_DIR)/cell_classes.rpt
