@@ -15,7 +15,13 @@ estimate_parasitics -placement
 # Repair slew and load on the moved paths, then setup and hold at both corners
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+set tool_args {}
+if {[info exists ::env(HOLD_REPAIR_HOOK)]} {
+  source $::env(HOLD_REPAIR_HOOK)
+}
+unset_dont_use $::env(HOLD_CELLS)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) {*}$tool_args
+set_dont_use $::env(HOLD_CELLS)
 report_worst_slack -max
 report_worst_slack -min
 

@@ -20,13 +20,10 @@ report_worst_slack -max
 report_worst_slack -min
 
 # Repair what the routes cost, then route again from the start
+# Hold is left to the repair on the extracted wires. Here hold repair added 385 to 447 buffers where only the
+# transmit pins failed, and those it cannot mend.
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
-
-# Repair slew once more behind the hold buffers
-# A BUFx2 that hold repair put on a fill data net to both banks' macros left a 380 ps slew at SS.
-repair_design
 detailed_placement
 check_placement
 global_route -verbose

@@ -16,7 +16,13 @@ estimate_parasitics -placement
 # Repair hold only
 # Setup in shift has the 10 ns period to spare.
 report_worst_slack -min
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+set tool_args {}
+if {[info exists ::env(HOLD_REPAIR_HOOK)]} {
+  source $::env(HOLD_REPAIR_HOOK)
+}
+unset_dont_use $::env(HOLD_CELLS)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) {*}$tool_args
+set_dont_use $::env(HOLD_CELLS)
 repair_design
 report_worst_slack -min
 report_worst_slack -max
