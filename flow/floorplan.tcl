@@ -29,9 +29,12 @@ foreach lib [[ord::get_db] getLibs] {
 set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
 
-# Size the outline
-# The die keeps the aspect ratio exactly, and the core inside the margin holds the utilization.
-set core_area [expr {($cell_area + $macro_area) * 100.0 / $::env(CORE_UTILIZATION)}]
+# Size the outline for the routed cells
+# Scan, ties, port buffers, repair, the clock trees and hold buffers grow the synthesized cells by the
+# factor CELL_GROWTH before routing ends, and the utilization is judged on the routed cells. The die keeps
+# the aspect ratio exactly, and the core inside the margin holds the utilization.
+set routed_area [expr {$cell_area * $::env(CELL_GROWTH) + $macro_area}]
+set core_area [expr {$routed_area * 100.0 / $::env(CORE_UTILIZATION)}]
 set aspect $::env(CORE_ASPECT_RATIO)
 set margin $::env(CORE_MARGIN)
 set a $aspect
@@ -42,9 +45,11 @@ set core_width [expr {round(($die_width - 2.0 * $margin) / $site_width) * $site_
 set core_height [expr {round(($aspect * $die_width - 2.0 * $margin) / $row_height) * $row_height}]
 set die_width [expr {$core_width + 2.0 * $margin}]
 set die_height [expr {$core_height + 2.0 * $margin}]
-puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, die %.3f x %.3f um, utilization %.1f%%" \
-  $cell_area $macro_area $core_width $core_height $die_width $die_height \
-  [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+puts [format "floorplan: cells %.1f um2, routed %.1f um2 at a growth of %s, macros %.1f um2" \
+  $cell_area [expr {$cell_area * $::env(CELL_GROWTH)}] $::env(CELL_GROWTH) $macro_area]
+puts [format "floorplan: core %.3f x %.3f um, die %.3f x %.3f um (%.0f um2), routed utilization %.1f%%" \
+  $core_width $core_height $die_width $die_height [expr {$die_width * $die_height}] \
+  [expr {100.0 * $routed_area / ($core_width * $core_height)}]]
 
 # Make rows and tracks
 initialize_floorplan -site $::env(PLACE_SITE) \
