@@ -33,9 +33,10 @@ def area(inst):
     return master.getWidth() * master.getHeight()
 
 
-def utilization(block):
+def utilization(block, growth=1.0):
     core = block.getCoreArea()
-    return 100.0 * sum(area(inst) for inst in block.getInsts()) / (core.dx() * core.dy())
+    cells = sum(area(inst) * (1.0 if inst.getMaster().isBlock() else growth) for inst in block.getInsts())
+    return 100.0 * cells / (core.dx() * core.dy())
 
 
 print("check floorplan:", os.environ["PLACED_DEF"])
@@ -49,11 +50,11 @@ insts = list(block.getInsts())
 macros = [inst for inst in insts if inst.getMaster().isBlock()]
 
 # Utilization of the synthesized netlist and of the placement
-# The target holds the netlist's cells and the macros over the core. Taps, scan and repair add more
-# later, which the placed ceiling bounds.
+# The target holds the netlist's cells, grown by CELL_GROWTH to the routed cells, and the macros over the
+# core. Taps count in the placement, which the placed ceiling bounds.
 target = float(os.environ["CORE_UTILIZATION"])
 tolerance = float(os.environ["UTILIZATION_TOLERANCE"])
-value = utilization(planned)
+value = utilization(planned, float(os.environ["CELL_GROWTH"]))
 report("planned utilization", [] if abs(value - target) <= tolerance else [f"{value:.2f}%"],
        f"{value:.2f}% for {target}% +- {tolerance}")
 value = utilization(block)
