@@ -114,6 +114,9 @@ if {$electrical + $setup + $hold == 0} {
 # repaired last, because a hold buffer on a net to several macros once left a 380 ps slew at SS.
 set routed [cells $block]
 set routed_nets [connections $block]
+foreach {layer share} $::env(ROUTE_LAYER_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layer $share
+}
 global_route -start_incremental
 if {$setup > 0} {
   repair_timing -setup -setup_margin 0 -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal
