@@ -67,7 +67,6 @@ def classify(inst, first_stage):
 # Classify every instance of each stage
 # A repair cell belongs to the stage after the last one that lacked its name, since a later session can
 # reuse a name that an earlier stage removed.
-database_masters = {}
 table = {}
 first_seen = {}
 others = {}
