@@ -1,6 +1,16 @@
 # Timing repair on the routed layout
 
-source flow/corners.tcl
+# Load one corner, as sign-off does
+# With both corners in one session the port budgets at FF came out up to 2 ps kinder than in a session of
+# their own, so each mode and corner is repaired in a session of its own.
+set_thread_count $::env(FLOW_THREADS)
+foreach lef $::env(LEF_FILES) {
+  read_lef $lef
+}
+set corner $::env(ECO_CORNER)
+foreach lib [expr {$corner eq "ff" ? $::env(FAST_LIB_FILES) : $::env(LIB_FILES)}] {
+  read_liberty $lib
+}
 read_db $::env(FLOW_IN).odb
 set ::clock_tree_built 1
 source flow/timing.tcl
@@ -9,35 +19,32 @@ source flow/keep.tcl
 set block [ord::get_db_block]
 set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 
-# Count what fails at both corners
+# Count what fails
 # Ends on ports whose nets are kept (the transmit pins) are counted apart, since no repair here reaches them.
 proc failures {block} {
   set found {}
-  foreach corner {ss ff} {
-    foreach check {max min} {
-      set count 0
-      set kept 0
-      set worst 0.0
-      set total 0.0
-      set end ""
-      foreach path [find_timing_paths -path_delay $check -corner $corner -group_path_count 100000 \
-                      -endpoint_path_count 1 -slack_max 0] {
-        set pin [get_property $path endpoint]
-        set name [get_full_name $pin]
-        if {[get_property $pin is_port] && [[[$block findBTerm $name] getNet] isDoNotTouch]} {
-          incr kept
-          continue
-        }
-        set slack [get_property $path slack]
-        if {$slack < $worst} {
-          set worst $slack
-          set end $name
-        }
-        set total [expr {$total + $slack}]
-        incr count
+  foreach check {max min} {
+    set count 0
+    set kept 0
+    set worst 0.0
+    set total 0.0
+    set end ""
+    foreach path [find_timing_paths -path_delay $check -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
+      set pin [get_property $path endpoint]
+      set name [get_full_name $pin]
+      if {[get_property $pin is_port] && [[[$block findBTerm $name] getNet] isDoNotTouch]} {
+        incr kept
+        continue
       }
-      dict set found $corner $check [list $count $worst $total $end $kept]
+      set slack [get_property $path slack]
+      if {$slack < $worst} {
+        set worst $slack
+        set end $name
+      }
+      set total [expr {$total + $slack}]
+      incr count
     }
+    dict set found $check [list $count $worst $total $end $kept]
   }
   dict set found slew [sta::max_slew_violation_count]
   dict set found capacitance [sta::max_capacitance_violation_count]
@@ -48,12 +55,10 @@ proc failures {block} {
 # Write the counts as report lines
 proc describe {found} {
   set lines {}
-  foreach corner {ss ff} {
-    foreach check {max min} name {setup hold} {
-      lassign [dict get $found $corner $check] count worst total end kept
-      lappend lines [format "  %-2s %-5s %5d ends fail, worst %7.1f ps, total %9.1f ps%s; %d more on kept pins" \
-        $corner $name $count $worst $total [expr {$end eq "" ? "" : ", worst at $end"}] $kept]
-    }
+  foreach check {max min} name {setup hold} {
+    lassign [dict get $found $check] count worst total end kept
+    lappend lines [format "  %-5s %5d ends fail, worst %7.1f ps, total %9.1f ps%s; %d more on kept pins" \
+      $name $count $worst $total [expr {$end eq "" ? "" : ", worst at $end"}] $kept]
   }
   lappend lines [format "  slew %d, capacitance %d, fanout %d over their limits" \
     [dict get $found slew] [dict get $found capacitance] [dict get $found fanout]]
@@ -90,17 +95,13 @@ proc connections {block} {
 extract_parasitics -ext_model_file $rules -for_timing
 set before [failures $block]
 set report [open $::env(FLOW_REPORT) a]
-puts $report "[file tail $::env(FLOW_IN)], [file tail $::env(SDC_FILE)], extracted parasitics\nbefore:\n[describe $before]"
+puts $report "[file tail $::env(FLOW_IN)], corner $corner, [file tail $::env(SDC_FILE)], extracted parasitics\nbefore:\n[describe $before]"
 flush $report
 
 # Pass the layout through when nothing fails that a repair can reach
 set electrical [expr {[dict get $before slew] + [dict get $before capacitance] + [dict get $before fanout]}]
-set setup 0
-set hold 0
-foreach corner {ss ff} {
-  incr setup [lindex [dict get $before $corner max] 0]
-  incr hold [lindex [dict get $before $corner min] 0]
-}
+set setup [lindex [dict get $before max] 0]
+set hold [lindex [dict get $before min] 0]
 if {$electrical + $setup + $hold == 0} {
   puts $report "nothing to repair, the layout is passed through unchanged\n"
   close $report

@@ -320,13 +320,16 @@ $(FLOW_DIR)/16_route.sum: $(FLOW_DIR)/15_global_route.def flow/detail_route.tcl 
 $(FLOW_DIR)/16_route.def: $(FLOW_DIR)/16_route.sum
 	$(call run_stage,16_route,15_global_route,$(PNR_RUN) flow/detail_route.tcl)
 
-# Repair what the extracted wires show, in the functional mode and then in shift
-$(FLOW_DIR)/16_eco.sum: $(FLOW_DIR)/16_route.def flow/eco.tcl flow/keep.tcl flow/corners.tcl flow/timing.tcl \
+# Repair what the extracted wires show, one mode and corner at a time: hold at FF first, then setup and hold at SS
+$(FLOW_DIR)/16_eco.sum: $(FLOW_DIR)/16_route.def flow/eco.tcl flow/keep.tcl flow/timing.tcl \
   flow/supplies.tcl $(DETAIL_ROUTE_HOOK) $(HOLD_REPAIR_HOOK) $(SDC_FILE) $(SHIFT_SDC_FILE)
 $(FLOW_DIR)/16_eco.def: $(FLOW_DIR)/16_eco.sum
 	@rm -f $(FLOW_DIR)/16_eco.rpt
-	$(call run_stage,16_eco_func,16_route,FLOW_REPORT=$(FLOW_DIR)/16_eco.rpt $(PNR_RUN) flow/eco.tcl)
-	$(call run_stage,16_eco,16_eco_func,SDC_FILE=$(SHIFT_SDC_FILE) FLOW_REPORT=$(FLOW_DIR)/16_eco.rpt \
+	$(call run_stage,16_eco_func_ff,16_route,ECO_CORNER=ff FLOW_REPORT=$(FLOW_DIR)/16_eco.rpt $(PNR_RUN) flow/eco.tcl)
+	$(call run_stage,16_eco_shift_ff,16_eco_func_ff,ECO_CORNER=ff SDC_FILE=$(SHIFT_SDC_FILE) FLOW_REPORT=$(FLOW_DIR)/16_eco.rpt \
+	  $(PNR_RUN) flow/eco.tcl)
+	$(call run_stage,16_eco_func_ss,16_eco_shift_ff,ECO_CORNER=ss FLOW_REPORT=$(FLOW_DIR)/16_eco.rpt $(PNR_RUN) flow/eco.tcl)
+	$(call run_stage,16_eco,16_eco_func_ss,ECO_CORNER=ss SDC_FILE=$(SHIFT_SDC_FILE) FLOW_REPORT=$(FLOW_DIR)/16_eco.rpt \
 	  $(PNR_RUN) flow/eco.tcl)
 	@cat $(FLOW_DIR)/16_eco.rpt
 
