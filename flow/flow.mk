@@ -26,6 +26,9 @@ PLACE_SITE = asap7sc7p5t
 CORE_UTILIZATION = 52
 CORE_ASPECT_RATIO = 1.4
 CORE_MARGIN = 2.16
+# The core is sized for the routed cells. Scan, ties, port buffers, repair, the clock trees and hold buffers
+# make the routed standard cells this many times the synthesized ones (make cell-classes).
+CELL_GROWTH = 1.23
 
 # Macros
 # Bottoms of 2.16 um steps keep the macros on the rows and their M4 pins on the tracks.
@@ -96,7 +99,7 @@ PLACED_UTILIZATION_MAX = 62
 ASPECT_TOLERANCE = 0.01
 
 export DESIGN NETLIST SDC_FILE SHIFT_SDC_FILE FLOW_THREADS PLATFORM_DIR LEF_FILES LIB_FILES
-export PLACE_SITE CORE_UTILIZATION CORE_ASPECT_RATIO CORE_MARGIN
+export PLACE_SITE CORE_UTILIZATION CORE_ASPECT_RATIO CORE_MARGIN CELL_GROWTH
 export MACRO_HALO MACRO_CHANNEL_HALO MACRO_PAIR_GAP MACRO_PIN_PITCH DATA_ROW_Y OUTER_CHANNEL_WEIGHT TX_SLOT_WIDTH ROW_MIN_SITES
 export PIN_LENGTH PIN_LAYERS_NORTH PIN_LAYERS_SOUTH PIN_LAYERS_SIDES PT_PIN_SPAN PT_REGION_WIDTH PT_STAGE_ONE PT_STAGE_TWO
 export TAP_CELL TAP_DISTANCE GRID_M5_PITCH GRID_M6_PITCH GRID_M7_PITCH GRID_DENSE_MACROS GRID_DENSE_M5_PITCH
@@ -166,11 +169,13 @@ export CLOCK_WIRE_LAYER CLOCK_BUFFERS CLOCK_ROOT_BUFFER CLOCK_CLUSTER_SIZE CLOCK
 export MACRO_CLOCK_PINS MACRO_CLOCK_BUFFER MACRO_CLOCK_REACH REGISTER_CLOCK_PINS LANE_MUX_REACH
 
 # Repair behind the trees
-# Hold is repaired with a small margin for the difference between estimated and extracted wires.
+# Hold repair may use the kit's delay cells, which the bar on weak cells keeps from every other step, and
+# mends only the ends that miss. What the extracted wires leave is repaired behind the detailed route.
 SETUP_MARGIN = 0
-HOLD_MARGIN = 10
+HOLD_MARGIN = 0
+HOLD_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 
-export SETUP_MARGIN HOLD_MARGIN
+export SETUP_MARGIN HOLD_MARGIN HOLD_CELLS
 
 # Global route
 # Signals use M2 to M7 and clocks M4 to M7. The lower layers lose more room to pin access.
@@ -198,7 +203,7 @@ export FILL_CELLS FINAL_OUT CELL_GDS_FILES GDS_ALLOW_EMPTY
 # Stage settings
 # A stage runs again when one of these or the sum of an input file changes, never for a date alone.
 COMMON_SETTINGS = LEF_FILES LIB_FILES FLOW_THREADS PNR OPENROAD
-1_floorplan_SETTINGS = DESIGN PLACE_SITE CORE_UTILIZATION CORE_ASPECT_RATIO CORE_MARGIN
+1_floorplan_SETTINGS = DESIGN PLACE_SITE CORE_UTILIZATION CORE_ASPECT_RATIO CORE_MARGIN CELL_GROWTH
 2_macros_SETTINGS = MACRO_HALO MACRO_CHANNEL_HALO MACRO_PAIR_GAP MACRO_PIN_PITCH DATA_ROW_Y OUTER_CHANNEL_WEIGHT TX_SLOT_WIDTH ROW_MIN_SITES
 3_pins_SETTINGS = PIN_LENGTH PIN_LAYERS_NORTH PIN_LAYERS_SOUTH PIN_LAYERS_SIDES PT_PIN_SPAN PT_REGION_WIDTH PT_STAGE_ONE PT_STAGE_TWO MACRO_CHANNEL_HALO
 4_taps_SETTINGS = TAP_CELL TAP_DISTANCE
@@ -207,7 +212,7 @@ COMMON_SETTINGS = LEF_FILES LIB_FILES FLOW_THREADS PNR OPENROAD
 7_global_SETTINGS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER PLACE_DENSITY CELL_PAD
 8_stitch_SETTINGS = SCAN_CHAINS SCAN_IN SCAN_OUT SCAN_CLOCK SCAN_OUT_BUFFER SCAN_SKIP
 TIMING_SETTINGS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER OCV_DERATE MACRO_LIB_CELLS DONT_USE_CELLS
-9_place_SETTINGS = $(TIMING_SETTINGS) PLACE_DENSITY CELL_PAD SCAN_ENABLE_INVERTER
+9_place_SETTINGS = $(TIMING_SETTINGS) PLACE_DENSITY CELL_PAD
 10_repair_SETTINGS = $(TIMING_SETTINGS) TIE_SEPARATION PORT_BUFFER
 11_detail_SETTINGS = TAP_CELL
 timing_func_SETTINGS = $(TIMING_SETTINGS)
@@ -219,10 +224,11 @@ ci_check_SETTINGS = $(TIMING_SETTINGS)
   SCAN_ENABLE SCAN_ENABLE_INVERTER SCAN_TREE_LEAF_FANOUT SCAN_TREE_BRANCH_FANOUT SCAN_TREE_LEAF_BUFFER SCAN_TREE_BRANCH_BUFFER
 13_clock_SETTINGS = $(TIMING_SETTINGS) FAST_LIB_FILES CLOCK_WIRE_LAYER CLOCK_BUFFERS CLOCK_ROOT_BUFFER CLOCK_CLUSTER_SIZE \
   CLOCK_CLUSTER_DIAMETER CLOCK_MAX_SKEW MACRO_CLOCK_PINS MACRO_CLOCK_BUFFER MACRO_CLOCK_REACH REGISTER_CLOCK_PINS LANE_MUX_REACH CORE_CLOCK LANES LANE_MUX DDR_LEAF_BUFFER_NAME DDR_OUTPUT_CELLS
-14_repair_SETTINGS = $(TIMING_SETTINGS) FAST_LIB_FILES CLOCK_WIRE_LAYER SETUP_MARGIN HOLD_MARGIN DDR_LEAF_BUFFER_NAME DDR_OUTPUT_CELLS
-14_shift_SETTINGS = $(TIMING_SETTINGS) FAST_LIB_FILES CLOCK_WIRE_LAYER HOLD_MARGIN SHIFT_SDC_FILE
-15_global_route_SETTINGS = $(TIMING_SETTINGS) FAST_LIB_FILES ROUTE_LAYER_ADJUSTMENTS SETUP_MARGIN HOLD_MARGIN DDR_LEAF_BUFFER_NAME DDR_OUTPUT_CELLS
+14_repair_SETTINGS = $(TIMING_SETTINGS) FAST_LIB_FILES CLOCK_WIRE_LAYER SETUP_MARGIN HOLD_MARGIN DDR_LEAF_BUFFER_NAME DDR_OUTPUT_CELLS HOLD_CELLS
+14_shift_SETTINGS = $(TIMING_SETTINGS) FAST_LIB_FILES CLOCK_WIRE_LAYER HOLD_MARGIN SHIFT_SDC_FILE HOLD_CELLS
+15_global_route_SETTINGS = $(TIMING_SETTINGS) FAST_LIB_FILES ROUTE_LAYER_ADJUSTMENTS SETUP_MARGIN DDR_LEAF_BUFFER_NAME DDR_OUTPUT_CELLS
 16_route_SETTINGS = $(TIMING_SETTINGS) FAST_LIB_FILES ROUTE_TIME_LIMIT DDR_LEAF_BUFFER_NAME DDR_OUTPUT_CELLS
+16_eco_SETTINGS = $(TIMING_SETTINGS) FAST_LIB_FILES ROUTE_LAYER_ADJUSTMENTS ROUTE_TIME_LIMIT HOLD_MARGIN SHIFT_SDC_FILE DDR_LEAF_BUFFER_NAME DDR_OUTPUT_CELLS HOLD_CELLS
 17_fill_SETTINGS = FAST_LIB_FILES FILL_CELLS FINAL_OUT TAP_CELL
 gds_SETTINGS = CELL_GDS_FILES GDS_ALLOW_EMPTY KLAYOUT_PYTHON
 
@@ -300,12 +306,12 @@ $(FLOW_DIR)/13_clock.def: $(FLOW_DIR)/13_clock.sum
 	$(call run_stage,13_clock,12_structure,$(PNR_RUN) flow/clock_tree.tcl)
 
 $(FLOW_DIR)/14_repair.sum: $(FLOW_DIR)/13_clock.def flow/clock_repair.tcl flow/keep.tcl flow/corners.tcl flow/timing.tcl \
-  flow/supplies.tcl $(SDC_FILE)
+  flow/supplies.tcl $(HOLD_REPAIR_HOOK) $(SDC_FILE)
 $(FLOW_DIR)/14_repair.def: $(FLOW_DIR)/14_repair.sum
 	$(call run_stage,14_repair,13_clock,$(PNR_RUN) flow/clock_repair.tcl)
 
 $(FLOW_DIR)/14_shift.sum: $(FLOW_DIR)/14_repair.def flow/shift_repair.tcl flow/keep.tcl flow/corners.tcl flow/timing.tcl \
-  flow/supplies.tcl $(SHIFT_SDC_FILE)
+  flow/supplies.tcl $(HOLD_REPAIR_HOOK) $(SHIFT_SDC_FILE)
 $(FLOW_DIR)/14_shift.def: $(FLOW_DIR)/14_shift.sum
 	$(call run_stage,14_shift,14_repair,SDC_FILE=$(SHIFT_SDC_FILE) $(PNR_RUN) flow/shift_repair.tcl)
 
@@ -319,9 +325,22 @@ $(FLOW_DIR)/16_route.sum: $(FLOW_DIR)/15_global_route.def flow/detail_route.tcl 
 $(FLOW_DIR)/16_route.def: $(FLOW_DIR)/16_route.sum
 	$(call run_stage,16_route,15_global_route,$(PNR_RUN) flow/detail_route.tcl)
 
-$(FLOW_DIR)/17_fill.sum: $(FLOW_DIR)/16_route.def flow/fill.tcl flow/corners.tcl flow/supplies.tcl
+# Repair what the extracted wires show, one mode and corner at a time: hold at FF first, then setup and hold at SS
+$(FLOW_DIR)/16_eco.sum: $(FLOW_DIR)/16_route.def flow/eco.tcl flow/keep.tcl flow/timing.tcl \
+  flow/supplies.tcl $(DETAIL_ROUTE_HOOK) $(HOLD_REPAIR_HOOK) $(SDC_FILE) $(SHIFT_SDC_FILE)
+$(FLOW_DIR)/16_eco.def: $(FLOW_DIR)/16_eco.sum
+	@rm -f $(FLOW_DIR)/16_eco.rpt
+	$(call run_stage,16_eco_func_ff,16_route,ECO_CORNER=ff FLOW_REPORT=$(FLOW_DIR)/16_eco.rpt $(PNR_RUN) flow/eco.tcl)
+	$(call run_stage,16_eco_shift_ff,16_eco_func_ff,ECO_CORNER=ff SDC_FILE=$(SHIFT_SDC_FILE) FLOW_REPORT=$(FLOW_DIR)/16_eco.rpt \
+	  $(PNR_RUN) flow/eco.tcl)
+	$(call run_stage,16_eco_func_ss,16_eco_shift_ff,ECO_CORNER=ss FLOW_REPORT=$(FLOW_DIR)/16_eco.rpt $(PNR_RUN) flow/eco.tcl)
+	$(call run_stage,16_eco,16_eco_func_ss,ECO_CORNER=ss SDC_FILE=$(SHIFT_SDC_FILE) FLOW_REPORT=$(FLOW_DIR)/16_eco.rpt \
+	  $(PNR_RUN) flow/eco.tcl)
+	@cat $(FLOW_DIR)/16_eco.rpt
+
+$(FLOW_DIR)/17_fill.sum: $(FLOW_DIR)/16_eco.def flow/fill.tcl flow/corners.tcl flow/supplies.tcl
 $(FLOW_DIR)/17_fill.def: $(FLOW_DIR)/17_fill.sum
-	$(call run_stage,17_fill,16_route,$(PNR_RUN) flow/fill.tcl)
+	$(call run_stage,17_fill,16_eco,$(PNR_RUN) flow/fill.tcl)
 $(FINAL_OUT).odb $(FINAL_OUT).def $(FINAL_OUT).v: $(FLOW_DIR)/17_fill.def
 	@test -f $@ || { echo "flow: 17_fill wrote no $@"; exit 1; }
 
@@ -356,6 +375,13 @@ $$(FLOW_DIR)/17_fill_shift_$(1).rpt: $$(FLOW_DIR)/17_fill_shift_$(1).sum
 endef
 $(foreach corner,ss ff,$(eval $(call shift_report,$(corner))))
 stage_reports = $(foreach corner,ss ff,$(FLOW_DIR)/$(1)_$(corner).rpt)
+
+# Cell classes by the stage that added them
+CLASS_STAGES = 9_place 10_repair 11_detail 12_structure 13_clock 14_repair 14_shift 15_global_route 16_route 16_eco 17_fill
+$(FLOW_DIR)/cell_classes.rpt: $(foreach stage,$(CLASS_STAGES),$(FLOW_DIR)/$(stage).def) flow/cell_classes.py $(NETLIST)
+	$(call run_stage,cell_classes,,CLASS_STAGES="$(CLASS_STAGES)" FLOW_DIR=$(FLOW_DIR) $(PYTHON_RUN) flow/cell_classes.py)
+cell-classes: $(FLOW_DIR)/cell_classes.rpt
+	@cat $<
 
 # Routed netlist for the equivalence check
 EQUIV_NETLIST = $(FINAL_OUT).v
@@ -424,5 +450,5 @@ route: global-route $(FINAL_OUT).def $(FINAL_OUT).v $(FINAL_OUT).gds $(call stag
   $(FLOW_DIR)/17_fill_shift_ss.rpt $(FLOW_DIR)/17_fill_shift_ff.rpt $(ROUTED_PICTURE)
 
 FORCE:
-.PHONY: floorplan place flow-ci clock global-route route early check-floorplan check-floorplan-bad picture FORCE
+.PHONY: floorplan place flow-ci clock global-route route early cell-classes check-floorplan check-floorplan-bad picture FORCE
 .DELETE_ON_ERROR:
