@@ -147,12 +147,16 @@ def place_in_row(targets, row):
         inst.setPlacementStatus("FIRM")
 
 
+# The forwarded clock's cell has no inverter, since synthesis drops the one that nothing reads.
 inverters = []
 for cell in output_cells:
     cell.swapMaster(cell_master)
     inverter = block.findInst(cell.getName().rsplit(".", 1)[0] + "." + os.environ["DDR_INVERTER_NAME"])
-    inverter.swapMaster(inverter_master)
+    if inverter is not None:
+        inverter.swapMaster(inverter_master)
     inverters.append(inverter)
+if sum(inverter is None for inverter in inverters) != 1:
+    raise SystemExit("every DDR data cell needs its inverter, and the clock cell none")
 
 # Put one port buffer between each output cell and its pin
 # Every transmit pin, tx_fclk too, gets the same buffer, so the pins keep their offsets from tx_fclk.
@@ -177,11 +181,12 @@ place_in_row([(buffer, pin_x[cell.getName()] - port_buffer_master.getWidth() // 
 place_in_row([(cell, pin_x[cell.getName()] - cell_master.getWidth() // 2) for cell in output_cells],
              row_at(row_y + row_height, middle))
 place_in_row([(inverter, cell.getLocation()[0] + (cell_master.getWidth() - inverter_master.getWidth()) // 2)
-              for inverter, cell in zip(inverters, output_cells)], row_at(row_y + 2 * row_height, middle))
+              for inverter, cell in zip(inverters, output_cells) if inverter is not None],
+             row_at(row_y + 2 * row_height, middle))
 
 # Keep the constant inputs of the forwarded clock cell beside it
 for cell in output_cells:
-    for pin in ("A2", "B2"):
+    for pin in ("A2", "B1", "B2"):
         driver = [iterm for iterm in cell.findITerm(pin).getNet().getITerms() if iterm.isOutputSignal()]
         if driver and driver[0].getInst().getMaster().getName().startswith("TIE"):
             driver[0].getInst().setLocation(cell.getLocation()[0], row_y + 3 * row_height)
@@ -194,7 +199,8 @@ print(f"clock structure: {len(output_cells)} DDR output cells with {port_buffer_
 # The launch registers stay on the register tree where placement put them. They switch well after the
 # cells' clock inputs, and their scan inputs stay near the scan pins.
 core_clock = block.findNet(os.environ["CORE_CLOCK"])
-ddr_loads = [cell.findITerm("A1") for cell in output_cells] + [inverter.findITerm("A") for inverter in inverters]
+ddr_loads = ([cell.findITerm("A1") for cell in output_cells]
+             + [inverter.findITerm("A") for inverter in inverters if inverter is not None])
 if any(iterm.getNet() is None or iterm.getNet().getName() != core_clock.getName() for iterm in ddr_loads):
     raise SystemExit("a DDR cell is not on core_clk")
 add_buffer(os.environ["DDR_LEAF_BUFFER_NAME"], os.environ["DDR_LEAF_BUFFER"], core_clock, ddr_loads,

@@ -80,8 +80,10 @@ module gse_link_tx (
     );
   end
 
-  // Forward the clock through an identical cell, so it matches the data pins
-  gse_ddr_out u_ddr_clock (
+  // Forward the clock through the same output cell, so it matches the data pins
+  gse_ddr_out #(
+    .FORWARD_CLOCK (1'b1)
+  ) u_ddr_clock (
     .clk             (core_clk),
     .high_phase_data (send_enable),
     .low_phase_data  (1'b0),
