@@ -22,6 +22,16 @@ def driver(net):
     return drivers[0] if len(drivers) == 1 else None
 
 
+def clock_root(net):
+    # Follow a gated clock back through its clock gates, so that gated flops join their clock's run.
+    while net is not None:
+        source = driver(net)
+        if source is None or source.getMTerm().getName() != "GCLK":
+            return net
+        net = net_of(source.getInst().findITerm("CLK"))
+    return net
+
+
 # Collect scan elements
 # A scan flop takes SI itself, and a reset flop takes it on B1 of the AO22 in front of D.
 elements = []
@@ -38,7 +48,7 @@ for inst in block.getInsts():
         continue
     x, y = inst.getLocation()
     falling = master.startswith("SDFL")
-    clock = net_of(inst.findITerm("CLK"))
+    clock = clock_root(net_of(inst.findITerm("CLK")))
     elements.append({"inst": inst, "in": scan_input, "x": x, "y": y, "falling": falling,
                      "clock": clock.getName() if clock else ""})
 if len(elements) < chain_count:
