@@ -539,6 +539,16 @@ module pianola_gse_tb;
       cycles(1);
   endtask
 
+  // Find the next start of a receive period after a given time
+  // Sixteen core cycles are 20 periods of a 1.0 ns receive clock, 40 beats and 15 elastic-buffer
+  // pairs, so every frame released at such a start crosses to core_clk in the same number of
+  // cycles. The half picosecond keeps the release clear of every lane edge.
+  function automatic real receive_period_start(real after);
+    real span;
+    span = 16.0 * period_ns;
+    return span * $ceil(after / span) + 0.0005;
+  endfunction
+
   // Check the reference vectors
 
   logic [63:0] vectors [0:1023];
@@ -1557,12 +1567,15 @@ module pianola_gse_tb;
       wait_request(filled);
       key = u_chip.line_key[filled];
       u_chip.delivered_at.delete(key);
+
+      // Release the answer at the start of a receive period
+      u_chip.hold_until = receive_period_start($realtime + 60.0);
       wait_last_beat(key, "hazards first cycle");
       cycles(offset);
       push(looked);
       drain();
-      note($sformatf("hazards first cycle: round %0d, lookup of %08h %0d cycles after the last beat of %08h (offsets 0 to 15 swept)",
-                     round, looked, offset, filled));
+      note($sformatf("hazards first cycle: round %0d, lookup of %08h %0d cycles after the last beat of %08h (offsets 0 to 15 swept, answer released at %0.4f ns)",
+                     round, looked, offset, filled, u_chip.hold_until));
     end
     section = "";
     settle_link();

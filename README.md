@@ -85,9 +85,11 @@ Known weaknesses, listed rather than hidden:
   bound, and an answer arriving after the tag sweep) cannot be driven on the
   RTL, because the chiplet's 240-cycle answer bound rules them out. Their tests
   only show that answers inside the bound are dropped.
-- The first-cycle bypass alignments are hit once each per `hazards` run, so
-  their margin is thin. `make bench` fails if a latency change moves them out
-  of the swept window.
+- The first-cycle bypass alignments are hit once each per `hazards` run. The
+  answers of that section are released at one phase of the receive clocks, so
+  every round sees the same receive latency and the hit falls at offset 9 or
+  10 of the swept 0 to 15 (seeds 1 to 8). `make bench` fails if a latency
+  change of more than 5 cycles moves it out of the window.
 - Macro timing and power come from typical-only views (estimates).
 
 ## Using the repository
