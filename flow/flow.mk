@@ -28,7 +28,7 @@ CORE_ASPECT_RATIO = 1.4
 CORE_MARGIN = 2.16
 # The core is sized for the routed cells. Scan, ties, port buffers, repair, the clock trees and hold buffers
 # make the routed standard cells this many times the synthesized ones (make cell-classes).
-CELL_GROWTH = 1.23
+CELL_GROWTH = 1.24
 
 # Macros
 # Bottoms of 2.16 um steps keep the macros on the rows and their M4 pins on the tracks.
@@ -320,17 +320,18 @@ $(FLOW_DIR)/16_route.sum: $(FLOW_DIR)/15_global_route.def flow/detail_route.tcl 
 $(FLOW_DIR)/16_route.def: $(FLOW_DIR)/16_route.sum
 	$(call run_stage,16_route,15_global_route,$(PNR_RUN) flow/detail_route.tcl)
 
-# Repair what the extracted wires show, one mode and corner at a time: hold at FF first, then setup and hold at SS
+# Repair what the extracted wires show, one mode and corner at a time
+# Hold at FF comes last, since sizing for slew at SS once broke a hold end at FF that was already mended.
+ECO_RUN = FLOW_REPORT=$(FLOW_DIR)/16_eco.rpt $(PNR_RUN) flow/eco.tcl
+ECO_SHIFT = SDC_FILE=$(SHIFT_SDC_FILE)
 $(FLOW_DIR)/16_eco.sum: $(FLOW_DIR)/16_route.def flow/eco.tcl flow/keep.tcl flow/timing.tcl \
   flow/supplies.tcl $(DETAIL_ROUTE_HOOK) $(HOLD_REPAIR_HOOK) $(SDC_FILE) $(SHIFT_SDC_FILE)
 $(FLOW_DIR)/16_eco.def: $(FLOW_DIR)/16_eco.sum
 	@rm -f $(FLOW_DIR)/16_eco.rpt
-	$(call run_stage,16_eco_func_ff,16_route,ECO_CORNER=ff FLOW_REPORT=$(FLOW_DIR)/16_eco.rpt $(PNR_RUN) flow/eco.tcl)
-	$(call run_stage,16_eco_shift_ff,16_eco_func_ff,ECO_CORNER=ff SDC_FILE=$(SHIFT_SDC_FILE) FLOW_REPORT=$(FLOW_DIR)/16_eco.rpt \
-	  $(PNR_RUN) flow/eco.tcl)
-	$(call run_stage,16_eco_func_ss,16_eco_shift_ff,ECO_CORNER=ss FLOW_REPORT=$(FLOW_DIR)/16_eco.rpt $(PNR_RUN) flow/eco.tcl)
-	$(call run_stage,16_eco,16_eco_func_ss,ECO_CORNER=ss SDC_FILE=$(SHIFT_SDC_FILE) FLOW_REPORT=$(FLOW_DIR)/16_eco.rpt \
-	  $(PNR_RUN) flow/eco.tcl)
+	$(call run_stage,16_eco_func_ss,16_route,ECO_CORNER=ss $(ECO_RUN))
+	$(call run_stage,16_eco_shift_ss,16_eco_func_ss,ECO_CORNER=ss $(ECO_SHIFT) $(ECO_RUN))
+	$(call run_stage,16_eco_func_ff,16_eco_shift_ss,ECO_CORNER=ff $(ECO_RUN))
+	$(call run_stage,16_eco,16_eco_func_ff,ECO_CORNER=ff $(ECO_SHIFT) $(ECO_RUN))
 	@cat $(FLOW_DIR)/16_eco.rpt
 
 $(FLOW_DIR)/17_fill.sum: $(FLOW_DIR)/16_eco.def flow/fill.tcl flow/corners.tcl flow/supplies.tcl
