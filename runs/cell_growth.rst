@@ -9,7 +9,8 @@ names and cells that the stages give it, and compares the synthesis cells
 with their synthesized cells. Taps, fill and decaps are counted apart. The
 run-6 flow was first rebuilt at four threads as the reference, which gave
 93,609 routed cells and 13,981 um². This run rebuilt the block from the same
-netlist with the changes below, through ``16_eco`` and fill.
+netlist with the changes below, through ``16_eco`` and fill (``build/flow``,
+four threads).
 
 .. list-table:: Routed cells by class, before (run-6 flow at 16_route) and after (16_eco)
    :header-rows: 1
@@ -25,50 +26,50 @@ netlist with the changes below, through ``16_eco`` and fill.
      - synthesis; scan swap and sizing change their cells
      - 71,741
      - 12,076.5
-     - 71,717
-     - 12,079.4
+     - 72,508
+     - 12,159.3
    * - Scan muxes and scan enable trees
      - scan swap, stitching, clock structure
      - 3,891
      - 491.3
      - 3,916
-     - 489.3
+     - 496.2
    * - Port buffers
      - design repair, clock structure
      - 1,717
      - 129.5
-     - 1,709
-     - 126.0
+     - 1,735
+     - 128.6
    * - Tie cells
      - design repair
      - 1,020
      - 44.6
-     - 1,034
-     - 45.2
+     - 1,051
+     - 46.0
    * - Placement repair
      - timing-driven placement
      - 6,276
      - 420.4
-     - 6,101
-     - 405.4
+     - 0
+     - 0
    * - Slew and capacitance repair
      - design repair at each stage
      - 459
      - 44.3
-     - 249
-     - 24.1
+     - 3,401
+     - 353.9
    * - Timing repair
      - setup repair behind the tree and at global route
      - 1,162
      - 101.4
-     - 1,230
-     - 113.8
+     - 3,837
+     - 284.5
    * - Clock tree
      - clock structure, tree builder
      - 1,199
      - 145.1
-     - 1,104
-     - 138.6
+     - 1,094
+     - 134.9
    * - Delay cells
      - clock structure
      - 288
@@ -79,37 +80,26 @@ netlist with the changes below, through ``16_eco`` and fill.
      - hold repair in each mode, repair on the routed layout
      - 5,856
      - 504.9
-     - 1,667
-     - 139.3
+     - 1,434
+     - 122.1
    * - Routed cells
      -
      - 93,609
      - 13,980.9
-     - 89,015
-     - 13,584.1
+     - 89,264
+     - 13,748.5
 
-The synthesis cells carry 1,013 um² of the growth, because the scan swap
+The synthesis cells carry 1,014 um² of the growth, because the scan swap
 replaces 13,887 plain flops by the larger scan flops. Repair sizes the other
-synthesis cells up by 70 um², and placement and setup repair remove 921 of
-them (91 um²), 550 inverters and 173 buffers among them. The scan class holds
-the 2,970 AO22 muxes in front of the flops with asynchronous reset, which
-have no scan twin in the kit, and the scan enable trees of the structure
-stage. Setup repair behind the tree removed 357 of those tree buffers in the
-reference run and 44 in this one. Every switching port needs its own buffer
-for sign-off, and the structure stage replaces those of the receive and
-transmit pins by its own cells.
-
-Placement keeps the buffers of its own timing repair (8,487 cells, 586 um²
-at ``9_place``). The structure stage takes 884 of them off, 850 of them on
-the scan enable nets that it rebuilds, and setup repair behind the tree
-removes 1,327 more. A run that kept none of them
-(``-keep_resize_below_overflow 0``) met timing as well, but design repair
-then added 3,537 buffers and setup repair 4,187 cells, and it ended 108 um²
-larger (14,089 um²). The placement's buffers therefore stay. Design repair
-gives each of the 3,483 constant loads its own tie cell, and the next design
-repair puts 2,441 of them back together. This repair undoes itself, but
-costs nothing at the end. No slew repair lay on a clock net, since no stage
-took one off.
+synthesis cells up by 69 um² and removes 130 of them. The scan class holds the
+2,970 AO22 muxes in front of the flops with asynchronous reset, which have no
+scan twin in the kit, and the scan enable trees of the structure stage, of
+which setup repair behind the tree removes about 330 buffers again. Every
+switching port needs its own buffer for sign-off, and the structure stage
+replaces those of the receive and transmit pins by its own cells. Design
+repair gives each of the 3,483 constant loads its own tie cell, and the next
+design repair puts about 2,400 of them back together. This repair undoes
+itself, but costs nothing at the end.
 
 Hold repair was the one large class that settings rather than the design
 explain. In the reference run the repair behind the tree found 1,301 ends
@@ -134,11 +124,12 @@ found 1,316 and inserted 1,335. Three settings multiplied these counts:
 
 Hold repair now takes the delay cells (``HOLD_CELLS``) at a margin of 0,
 and the router's hook keeps it to the ends that fail. Global route repairs
-no hold. The new stage ``16_eco`` repairs what the extracted wires leave.
-In this run it mended 16 ends in the functional mode (worst -5.6 ps at FF,
-on macro write data) and 31 in shift (worst -16.1 ps at FF) with 47 cells,
-and the router found no violation afterwards. The hold class fell from 5,856
-cells (505 um²) to 1,667 (139 um²), of which 1,650 are delay cells.
+no hold of its own. The new stage ``16_eco`` repairs what the extracted
+wires leave, one mode and corner in each session, SS first. In this run it
+mended 23 functional ends (worst -12.0 ps at FF, on macro write data) and 30
+shift ends (worst -5.5 ps at FF) with 59 cells, and the router found no
+violation afterwards. The hold class fell from 5,856 cells (505 um²) to
+1,434 (122 um²), of which 1,310 are delay cells.
 
 .. list-table:: Hold cells by stage
    :header-rows: 1
@@ -148,28 +139,53 @@ cells (505 um²) to 1,667 (139 um²), of which 1,650 are delay cells.
      - After
    * - Repair behind the tree (func)
      - 3,599
-     - 1,557
+     - 1,275
    * - Shift repair
      - 1,335
-     - 63
-   * - Global route
+     - 69
+   * - Global route (setup repair's own)
      - 922
-     - none
+     - 38
    * - Repair on the routed layout
      - (no stage)
-     - 47
+     - 52
 
-The floorplan now sizes the core for the routed cells, at 1.23 times the
-synthesized cell area plus the macros (``CELL_GROWTH``, from this run's
-1.225). The die is 195.10 x 273.24 um (53,309 um²) and the routed
-utilization 51.89%, against 58.4% in run 6 (``make floorplan-figures`` and
-``make check-floorplan`` pass). Functional timing after fill fails only at
-the 32 transmit pins, as before (setup -50.8 ps, hold -44.2 ps at SS), and
-shift timing, slew, load and fanout are clean. The larger core lengthens the
-core clock tree: insertion rose from 272.8 to 292.7 ps and skew from 25.7 to
-41.3 ps at SS. The receive spread (24.5 ps at most) and the transmit offset
-(23.7 ps) hardly moved.
+With the larger core of the new outline, the placer's own repair cells, which
+placement keeps, broke the scan enable trees. Placement had put an inverter
+pair on scan_en, with the scan enable inverter behind one of its inverters.
+The structure stage sorts the enable loads by the inverters in front of them,
+so it counted that inverter among the inverted loads and drove it from its
+own output tree. The equivalence check rejected the routed netlist:
 
-Sign-off, the equivalence check of the routed netlist, the own clock report
-and the views were not run on this layout. The receive and core clock skews
-above come from the flow's stage reports only.
+::
+
+    Verdict: REJECTED (exit 3): combinational-loop the candidate alone has a
+    loop of gates, through scan_en_n_tree_2_1
+
+Placement now keeps none of its repair cells. Design repair behind it buffers
+what they served, and both enable trees get exactly their 16,857 and 2,970
+loads. On the outline of a growth of 1.23 that cost 220 um² (13,804
+against 13,584 um² with the placer's cells), and a first try on the old
+outline had cost 108 um². Keeping placement repair off the enable nets alone
+(``set_dont_touch``) stretched the placed wire by a fifth and failed global
+route with overflow.
+
+The floorplan now sizes the core for the routed cells, at 1.24 times the
+synthesized cell area plus the macros (``CELL_GROWTH``, measured 1.240 in
+this run). The die is 195.53 x 273.78 um (53,532 um²) and the routed
+utilization 51.98%, against 58.4% in run 6. ``make floorplan-figures``,
+``make check-floorplan`` and ``make equiv`` pass on this layout. Functional
+timing after fill fails only at the 32 transmit pins, as before (setup
+-47.2 ps, hold -42.0 ps at SS), and shift timing is clean. Core clock
+insertion at SS is 269.2 ps (272.8 before) and its skew 36.4 ps (25.7
+before). The receive spread is 30.3 ps at most and the transmit offset
+23.5 ps.
+
+One slew miss is left: rebuffer1475/Y drives a macro write-data pin with
+423 ps against the 320 ps limit in the fill stage's reports at both
+corners. It appeared when the repair at FF put a hold buffer on that net, and
+the repair sessions did not count it as a miss afterwards, which is not yet
+understood. A second round of repair at SS and FF sized the driver up and
+down again without settling. Sign-off, the own clock report and the
+views were not run on this layout, and the clock and receive figures above
+come from the flow's stage reports only.
