@@ -183,9 +183,11 @@ before). The receive spread is 30.3 ps at most and the transmit offset
 
 One slew miss is left: rebuffer1475/Y drives a macro write-data pin with
 423 ps against the 320 ps limit in the fill stage's reports at both
-corners. It appeared when the repair at FF put a hold buffer on that net, and
-the repair sessions did not count it as a miss afterwards, which is not yet
-understood. A second round of repair at SS and FF sized the driver up and
-down again without settling. Sign-off, the own clock report and the
+corners. A fresh report after the functional repair at FF shows no miss, so
+it comes from the shift repair at FF, which puts a hold cell on the same net
+(its hold is also checked in shift, at macro write data) and does not count
+the miss in that mode. Other orders of the sessions, and a second round, only
+traded it against a hold miss of -12.5 ps at FF on the same pin, because hold
+repair sizes the driver down where slew repair sizes it up. Sign-off, the own clock report and the
 views were not run on this layout, and the clock and receive figures above
 come from the flow's stage reports only.
