@@ -223,9 +223,11 @@ batch's number. A number is open from the acceptance of the first index of its
 batch until the tuple that completes the batch enters the egress queue. The
 first batch after a core reset takes number 0. Each later batch takes the first
 number that is not open, counting up from the one after the previous batch's
-number and wrapping from 63 to 0. The choice is made a cycle ahead, so a number
-that closes at the edge that accepts the previous batch's TLAST index, or at the
-edge before, can be passed over. The first index of a new batch is refused only
+number and wrapping from 63 to 0. The number is fixed at the edge that accepts
+the previous batch's TLAST index, from the open numbers of the cycle before, so
+a number that closes at that edge or the edge before is passed over, and one
+that closes later does not change the choice. While all 64 numbers are open,
+the number is fixed as soon as one closes. The first index of a new batch is refused only
 while all 64 numbers are open, and ``idx_tready`` may stay low for two cycles
 after a number closes. Indices after the first one of a batch are accepted
 whenever the FIFO has room.
@@ -401,8 +403,8 @@ A request word *R* is 64 bits.
      - XOR of the bytes R[7:0], R[15:8], ..., R[55:48]
 
 The idle word is all zero, check byte included. One word is sent per
-``core_clk`` cycle. ``tx_fclk`` is ``core_clk`` passed through a DDR output cell
-like those of the data pins. R[31:0] is on ``tx_data`` during the high phase of
+``core_clk`` cycle. ``tx_fclk`` is ``core_clk`` passed through the same DDR
+output cell as the data pins, with its low-phase select held at 0. R[31:0] is on ``tx_data`` during the high phase of
 ``tx_fclk``, launched at its rising edge, and R[63:32] during the low phase,
 launched at its falling edge. Data and clock change together (edge aligned),
 and each data pin is within ±40 ps of ``tx_fclk`` at both corners. A request
@@ -517,8 +519,9 @@ In the shift mode ``scan_mode`` and ``scan_en`` are 1, ``core_clk`` runs at
 lane clocks follow ``core_clk`` while ``scan_mode`` is 1. The macros are neither
 read nor written while ``scan_mode`` is 1, and every reset pin must stay high
 during shift. ``tx_data`` and ``tx_fclk`` are held low while ``scan_mode`` is 1,
-and the chiplet must ignore the link then. A core reset must follow
-every scan test before functional use.
+and the chiplet must ignore the link then. ``scan_mode`` must change only while
+``core_clk`` is low or stopped, so that ``tx_fclk`` never gives a short pulse. A
+core reset must follow every scan test before functional use.
 
 Reset
 =====
