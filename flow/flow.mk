@@ -153,13 +153,15 @@ export SCAN_ENABLE SCAN_ENABLE_INVERTER SCAN_TREE_LEAF_FANOUT SCAN_TREE_BRANCH_F
 # Clock trees
 # Trunks run on M5 to M7, so the tree is estimated with M5 wire. Leaves span a few rows of registers.
 CLOCK_WIRE_LAYER = M5
-CLOCK_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
-CLOCK_ROOT_BUFFER = BUFx24_ASAP7_75t_L
+# The tree is SLVT. With the core_clk pin on the south edge, a buffer beside it and the gates' own trees, the LVT
+# tree reached 362 ps at SS against the 350 ps limit. About 1,100 SLVT buffers are a 1.3% share of the cells.
+CLOCK_BUFFERS = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
+CLOCK_ROOT_BUFFER = BUFx24_ASAP7_75t_SL
 CLOCK_CLUSTER_SIZE = 24
 CLOCK_CLUSTER_DIAMETER = 20
 CLOCK_MAX_SKEW = 50
 MACRO_CLOCK_PINS = clk rclk wclk
-MACRO_CLOCK_BUFFER = BUFx8_ASAP7_75t_L
+MACRO_CLOCK_BUFFER = BUFx8_ASAP7_75t_SL
 MACRO_CLOCK_REACH = 40
 REGISTER_CLOCK_PINS = CLK
 # The lane muxes take core_clk for shift mode from a tree net within this many microns.
