@@ -172,9 +172,11 @@ export MACRO_CLOCK_PINS MACRO_CLOCK_BUFFER MACRO_CLOCK_REACH REGISTER_CLOCK_PINS
 
 # Repair behind the trees
 # Hold repair may use the kit's delay cells, which the bar on weak cells keeps from every other step, and
-# mends only the ends that miss. What the extracted wires leave is repaired behind the detailed route.
+# mends only the ends that miss. What the extracted wires leave is repaired behind the detailed route. A
+# margin of 5 ps covers the sign-off's reading of the macro input pins, which came out 2.8 ps worse at FF than
+# the flow's with no margin.
 SETUP_MARGIN = 0
-HOLD_MARGIN = 0
+HOLD_MARGIN = 5
 HOLD_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 
 export SETUP_MARGIN HOLD_MARGIN HOLD_CELLS

@@ -10,8 +10,7 @@ set_dont_touch [get_nets -of_objects [get_cells u_rx_lane*.delay_*]]
 set_dont_touch [get_nets u_link_tx.*_port]
 set_dont_touch [get_cells scan_delay_*]
 
-# Keep the net of every other input pin
+# Keep the nets of the reset pins
 # Repair once took the buffer off rx_rst_n0 and left a synchronizer on the pin itself, which breaks the rule that
-# every switching port has a buffer.
-set clock_ports [get_ports [concat $::env(CORE_CLOCK) rx_fclk*]]
-set_dont_touch [get_nets -of_objects [delete_from_list [all_inputs] $clock_ports]]
+# every switching port has a buffer. Other pins stay free, so that slew repair can buffer long pin nets.
+set_dont_touch [get_nets -of_objects [get_ports {core_rst_n rx_rst_n*}]]
