@@ -6,6 +6,8 @@ TOP := pianola_gse
 CONFIG := signoff/$(TOP).toml
 THREADS ?= 8
 SIGNOFF_CORES ?= 8
+# More options of the sign-off run, such as --record after a change that moves its figures
+SIGNOFF_ARGS ?=
 
 # Flow and kit locations, unless the environment gives them
 FLOW_HOME ?= /opt/orfs/flow
@@ -29,7 +31,7 @@ help:
 	@echo "make synth      synthesis at the slow corner"
 	@echo "make place      layout through detailed placement"
 	@echo "make route      clock trees, routing, fill, final database and GDS"
-	@echo "make views      hand-off views: LEF, Liberty and SPEF at SS and FF, netlist, DEF, GDS, SDC"
+	@echo "make views      hand-off views: LEF, Liberty and SPEF at SS, TT and FF, netlists, DEF, GDS, SDC, skew reports"
 	@echo "make signoff    every stage from a clean build to GDS, the views, the sign-off command and the own checks"
 
 # Reference model tests
@@ -49,7 +51,7 @@ test: model-test ci-signoff flow-ci ci-equiv early check-floorplan check-floorpl
 
 # Whole sign-off on the routed layout, then the project's own checks
 signoff-run:
-	signoff run $(CONFIG) -j $(SIGNOFF_CORES)
+	signoff run $(CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)
 
 signoff: route
 	$(MAKE) equiv
