@@ -1,6 +1,6 @@
-========================================
-Run: cell growth from synthesis to route
-========================================
+===============================================
+Run 10: cell growth from synthesis to route
+===============================================
 
 Synthesis gives 72,638 standard cells and 11,087 um², and run 6 routed
 93,654 cells and 14,038 um², 27% more area. ``make cell-classes`` now sorts
