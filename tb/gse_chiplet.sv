@@ -3,7 +3,9 @@
 `timescale 1ns/1ps
 
 module gse_chiplet (
+  input  logic             core_clk,
   input  logic             core_rst_n,
+  input  logic             scan_mode,
   input  logic [3:0]       rx_rst_n,
   input  logic [31:0]      tx_data,
   input  logic             tx_fclk,
@@ -89,6 +91,7 @@ module gse_chiplet (
   longint answers_dropped = 0;
   longint answers_damaged = 0;
   longint stale_injected = 0;
+  longint scan_frames = 0;
   real    delivered_at [logic [15:0]];
 
   // Lanes
@@ -337,9 +340,31 @@ module gse_chiplet (
                                      moved, last_clock_edge));
   end
 
+  // Check that the transmit pins stay low in scan mode
+  // Both pins are judged at every core_clk edge from one full cycle after scan_mode rises, once the
+  // edge has settled, as in the check above.
+  realtime scan_since = 0.0;
+  longint scan_edges_checked = 0;
+
+  always @(posedge scan_mode)
+    scan_since = $realtime;
+
+  always @(core_clk) begin
+    bit judged;
+    judged = scan_mode === 1'b1 && $realtime - scan_since >= core_period - 0.001;
+    #0.001;
+    if (judged && scan_mode === 1'b1) begin
+      scan_edges_checked++;
+      if (tx_fclk !== 1'b0 || tx_data !== 32'h0)
+        gse_score_pkg::fault($sformatf("tx_fclk %b tx_data %08h at a core_clk edge while scan_mode is 1",
+                                       tx_fclk, tx_data));
+    end
+  end
+
   // Decode request words
   // A word is taken only from a high phase that began after the last reset, because tx_fclk may
-  // stay low through a core reset and start again some cycles after it.
+  // stay low through a core reset and start again some cycles after it. A word that scan_mode
+  // meets is dropped, because the pins fall to 0 when it rises, even in the middle of a word.
   logic [31:0] low_half;
   bit high_seen = 0;
 
@@ -349,7 +374,7 @@ module gse_chiplet (
   always @(posedge tx_fclk) begin
     #(core_period / 4.0);
     low_half = tx_data;
-    high_seen = core_rst_n === 1'b1;
+    high_seen = core_rst_n === 1'b1 && scan_mode === 1'b0;
   end
 
   always @(negedge tx_fclk) begin
@@ -361,12 +386,7 @@ module gse_chiplet (
     t_fall = $realtime;
     #(core_period / 4.0);
     word = {tx_data, low_half};
-    if (core_rst_n === 1'b1 && $realtime > core_up_time && high_seen && gse_score_pkg::scan_active) begin
-      // Answer what decodes while scan_mode is 1, unchecked, so that fills reach the macros
-      if (gse_score_pkg::scan_traffic && !$isunknown(word) && word[0] === 1'b1
-          && request_decode(word, entry, gen, line) && entry < ENTRIES_MAX)
-        schedule(entry, gen, line, t_fall + real'(response_cycles) * core_period, lane_mask, DAMAGE_NONE);
-    end else if (core_rst_n === 1'b1 && $realtime > core_up_time && high_seen) begin
+    if (core_rst_n === 1'b1 && scan_mode === 1'b0 && $realtime > core_up_time && high_seen) begin
       if ($isunknown(word))
         gse_score_pkg::fault($sformatf("request word unknown: %016h", word));
       else if (word[0] === 1'b0 && word !== 64'h0)
@@ -438,6 +458,8 @@ module gse_chiplet (
     if (answer.damage != DAMAGE_HEADER_PARITY)
       frames_counted++;
     frames_sent++;
+    if (scan_mode === 1'b1 && !answer.filler)
+      scan_frames++;
     lane_position[n] = 0;
     lane_busy[n] = 1;
     lane_key[n] = answer.filler ? 16'hFFFF : {answer.entry, answer.gen};

@@ -130,7 +130,9 @@ module pianola_gse_tb;
   );
 
   gse_chiplet u_chip (
+    .core_clk   (core_clk),
     .core_rst_n (core_rst_n),
+    .scan_mode  (scan_mode),
     .rx_rst_n   (rx_rst_n),
     .tx_data    (tx_data),
     .tx_fclk    (tx_fclk),
@@ -1785,6 +1787,7 @@ module pianola_gse_tb;
   task automatic test_reset_core();
     logic [31:0] held [$];
     logic [31:0] first;
+    longint held_before;
 
     start_up();
     settle_link();
@@ -1830,6 +1833,7 @@ module pianola_gse_tb;
     // Reset after a scan shift
     note("reset_core: core reset after a scan shift");
     settle_link();
+    held_before = u_chip.scan_edges_checked;
     gse_score_pkg::scan_active = 1;
     scan_mode = 1'b1;
     cycles(2);
@@ -1845,6 +1849,7 @@ module pianola_gse_tb;
     cycles(4);
     scan_mode = 1'b0;
     gse_score_pkg::scan_active = 0;
+    check_link_held("reset_core", held_before);
     cycles(8);
     release_core(4'hF, 1, fresh_line());
     make_resident(32);
@@ -1884,6 +1889,16 @@ module pianola_gse_tb;
                          "fakeram7_256x32 we_in", "fakeregfile_32x46 wen_in", "fakeregfile_32x46 ren_in",
                          "fakeregfile_128x64 wen_in", "fakeregfile_128x64 ren_in"};
 
+  // Report the core_clk edges at which the chiplet found the transmit pins low in scan mode
+  function automatic void check_link_held(string name, longint edges_before);
+    longint edges;
+    edges = u_chip.scan_edges_checked - edges_before;
+    if (edges == 0)
+      fault($sformatf("%s: the transmit pins were not judged in scan mode", name));
+    else
+      note($sformatf("%s: tx_data and tx_fclk low at %0d core_clk edges in scan mode", name, edges));
+  endfunction
+
   // Toggle scan_en in random runs, shifting random data into every chain
   task automatic scan_cycles(int count);
     int run_left;
@@ -1901,6 +1916,9 @@ module pianola_gse_tb;
   endtask
 
   task automatic test_scan_write();
+    longint held_before;
+    longint frames_before;
+
     start_up();
     settle_link();
     make_resident(32);
@@ -1912,6 +1930,8 @@ module pianola_gse_tb;
     cycles(60);
     u_index.clear();
     gse_score_pkg::core_reset();
+    held_before = u_chip.scan_edges_checked;
+    frames_before = u_chip.scan_frames;
     gse_score_pkg::scan_active = 1;
     gse_score_pkg::scan_traffic = 1;
     scan_mode = 1'b1;
@@ -1945,6 +1965,11 @@ module pianola_gse_tb;
         note($sformatf("scan_write: %s low at %0d edges in scan mode", guarded[k],
                        gse_score_pkg::guard_edges[guarded[k]]));
     end
+    check_link_held("scan_write", held_before);
+    if (u_chip.scan_frames == frames_before)
+      fault("scan_write: no answer frame reached the receive pins in scan mode, so no fill met the write guard");
+    else
+      note($sformatf("scan_write: %0d answer frames sent in scan mode", u_chip.scan_frames - frames_before));
     cycles(8);
     release_core(4'hF, 1, fresh_line());
 
