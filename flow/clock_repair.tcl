@@ -25,6 +25,12 @@ set_dont_use $::env(HOLD_CELLS)
 report_worst_slack -max
 report_worst_slack -min
 
+# Repair slew on the mode nets as well
+# Case analysis holds scan_mode and scan_en, so repair passes over the nets that only they drive, while the
+# sign-off reads those nets' slew: one of 16 loads behind scan_mode's inverter reached 340 ps at SS.
+unset_case_analysis [get_ports {scan_mode scan_en}]
+repair_design
+
 # Legalize
 detailed_placement
 optimize_mirroring
