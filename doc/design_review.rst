@@ -213,7 +213,8 @@ specification by the rule named.
        takes a number that is not open, and ingress stops only while all 64
        numbers are open.
      - ``+test=batches`` (number reuse while an earlier batch is open)
-     - passes in run 6
+     - passes in run 6 under the earlier rule, and on the bench of the
+       closure run under the new one
    * - S5
      - Set ownership decided at allocation missed entries whose requests were
        not sent yet, and a retirement one cycle earlier, so two entries could
@@ -225,3 +226,71 @@ specification by the rule named.
      - ``+test=hazards`` (set ownership with unsent requests), pipeline
        model
      - passes in run 6 (bench); the models pass (``make model``)
+
+Review of the closure changes
+=============================
+
+Three later changes were reviewed in the same way: the ``core_clk`` pin beside
+the transmit pins with the DDR leaf ahead of the tree and the transmit pins
+held low in scan mode, batch numbers taken from the free ones, and 144 clock
+gates on ``core_clk``. No fault was found in the transmit timing at either
+corner, in the batch numbering or in the gate enables, resets and test enable.
+The cases found were in the documents and the testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 28 18 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - C1
+     - The integration notes still put ``core_clk`` on the north edge, with
+       insertion figures of a north pin, so the top would bring its clock
+       260 um to the wrong edge.
+     - moderate
+     - Integration notes rewritten from the views of the closure layout.
+     - ``make views`` and the floorplan check of the pin sides
+     - fixed
+   * - C2
+     - The integration notes said ``tx_data`` shows chain data in shift,
+       but the pins are held low while ``scan_mode`` is 1.
+     - moderate
+     - Integration notes corrected.
+     - document
+     - fixed
+   * - C3
+     - No test checked that the transmit pins stay low in scan mode, so a
+       design that let them move would pass.
+     - moderate
+     - The bench checks ``tx_data`` and ``tx_fclk`` at both edges while
+       ``scan_mode`` is 1.
+     - ``+test=scan_write``
+     - see the closure run
+   * - C4
+     - The interface did not say at which edge a new batch's number is
+       fixed, so a number that closes between the previous TLAST and the
+       next first index was predicted wrongly.
+     - minor
+     - Interface states that the number is fixed when the previous TLAST
+       index is accepted.
+     - document (the bench learns numbers from the tuples)
+     - fixed
+   * - C5
+     - ``scan_mode`` now gates ``tx_fclk``. Changed in a high phase of
+       ``core_clk``, it gives the chiplet a pulse of about 25 ps.
+     - minor
+     - Interface requires ``scan_mode`` to change only while ``core_clk`` is
+       low or stopped.
+     - document
+     - fixed
+   * - C6
+     - Scan and register counts in the documents were those before the
+       batch change (17,219 registers, 16,857 on the chains).
+     - minor
+     - Figures taken again from the closure layout.
+     - scan shift check, ``make gated-share``
+     - fixed

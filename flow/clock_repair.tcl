@@ -27,9 +27,11 @@ report_worst_slack -min
 
 # Repair slew on the mode nets as well
 # Case analysis holds scan_mode and scan_en, so repair passes over the nets that only they drive, while the
-# sign-off reads those nets' slew: one of 16 loads behind scan_mode's inverter reached 340 ps at SS.
+# sign-off reads those nets' slew: one of 16 loads behind scan_mode's inverter reached 340 ps at SS. These
+# nets run across the core, and their extracted slew came out well above the placement estimate, so they are
+# repaired to a quarter under the limit.
 unset_case_analysis [get_ports {scan_mode scan_en}]
-repair_design
+repair_design -slew_margin 25
 
 # Legalize
 detailed_placement

@@ -17,6 +17,14 @@ source flow/timing.tcl
 set_propagated_clock [all_clocks]
 source flow/keep.tcl
 set block [ord::get_db_block]
+
+# Free the mode ports for a session of slew and load repair alone
+# Case analysis holds scan_mode and scan_en, so the timer reads no slew on the nets that only they drive,
+# while the sign-off reads it there: the net behind scan_mode's inverter spans the core and reached 340 ps.
+set mode_nets [expr {[info exists ::env(ECO_MODE_NETS)] && $::env(ECO_MODE_NETS)}]
+if {$mode_nets} {
+  unset_case_analysis [get_ports {scan_mode scan_en}]
+}
 set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 
 # Count what fails
@@ -95,13 +103,13 @@ proc connections {block} {
 extract_parasitics -ext_model_file $rules -for_timing
 set before [failures $block]
 set report [open $::env(FLOW_REPORT) a]
-puts $report "[file tail $::env(FLOW_IN)], corner $corner, [file tail $::env(SDC_FILE)], extracted parasitics\nbefore:\n[describe $before]"
+puts $report "[file tail $::env(FLOW_IN)], corner $corner, [file tail $::env(SDC_FILE)][expr {$mode_nets ? ", mode ports free, slew and load only" : ""}], extracted parasitics\nbefore:\n[describe $before]"
 flush $report
 
 # Pass the layout through when nothing fails that a repair can reach
 set electrical [expr {[dict get $before slew] + [dict get $before capacitance] + [dict get $before fanout]}]
-set setup [lindex [dict get $before max] 0]
-set hold [lindex [dict get $before min] 0]
+set setup [expr {$mode_nets ? 0 : [lindex [dict get $before max] 0]}]
+set hold [expr {$mode_nets ? 0 : [lindex [dict get $before min] 0]}]
 if {$electrical + $setup + $hold == 0} {
   puts $report "nothing to repair, the layout is passed through unchanged\n"
   close $report

@@ -330,7 +330,8 @@ $(FLOW_DIR)/16_route.def: $(FLOW_DIR)/16_route.sum
 	$(call run_stage,16_route,15_global_route,$(PNR_RUN) flow/detail_route.tcl)
 
 # Repair what the extracted wires show, one mode and corner at a time
-# Hold at FF comes last, since sizing for slew at SS once broke a hold end at FF that was already mended.
+# Hold at FF comes last, since sizing for slew at SS once broke a hold end at FF that was already mended. One
+# session at SS repairs slew and load with the mode ports free of their case analysis.
 ECO_RUN = FLOW_REPORT=$(FLOW_DIR)/16_eco.rpt $(PNR_RUN) flow/eco.tcl
 ECO_SHIFT = SDC_FILE=$(SHIFT_SDC_FILE)
 $(FLOW_DIR)/16_eco.sum: $(FLOW_DIR)/16_route.def flow/eco.tcl flow/keep.tcl flow/timing.tcl \
@@ -339,7 +340,8 @@ $(FLOW_DIR)/16_eco.def: $(FLOW_DIR)/16_eco.sum
 	@rm -f $(FLOW_DIR)/16_eco.rpt
 	$(call run_stage,16_eco_func_ss,16_route,ECO_CORNER=ss $(ECO_RUN))
 	$(call run_stage,16_eco_shift_ss,16_eco_func_ss,ECO_CORNER=ss $(ECO_SHIFT) $(ECO_RUN))
-	$(call run_stage,16_eco_func_ff,16_eco_shift_ss,ECO_CORNER=ff $(ECO_RUN))
+	$(call run_stage,16_eco_modes_ss,16_eco_shift_ss,ECO_CORNER=ss ECO_MODE_NETS=1 $(ECO_RUN))
+	$(call run_stage,16_eco_func_ff,16_eco_modes_ss,ECO_CORNER=ff $(ECO_RUN))
 	$(call run_stage,16_eco,16_eco_func_ff,ECO_CORNER=ff $(ECO_SHIFT) $(ECO_RUN))
 	@cat $(FLOW_DIR)/16_eco.rpt
 
