@@ -2,18 +2,20 @@
 Pianola-GSE integration guide
 =============================
 
-``pianola_gse`` is a hard block of one flat level in ASAP7, 185.76 um wide and
-260.01 um tall, with 19 macros inside. You place one beside each die-to-die port
-of the accelerator. It runs on ``core_clk`` at 800 MHz, receives lines from the
-feature-memory chiplet on four DDR lanes with their own clocks, sends requests
-on one DDR lane with a forwarded clock, and carries the tensor tile's result bus
-across from west to east.
+``pianola_gse`` is a hard block of one flat level in ASAP7, 191.592 um wide and
+268.110 um tall, with 19 macros inside. You place one beside each die-to-die
+port of the accelerator. It runs on ``core_clk`` at 800 MHz, receives lines
+from the feature-memory chiplet on four DDR lanes with their own clocks, sends
+requests on one DDR lane with a forwarded clock, and carries the tensor tile's
+result bus across from west to east.
 
-The figures in this guide come from the views that ``make views`` built at
-commit 9c13cec from a clean tree, on the routed layout then in the build
-(database sha256 c6109880...0f1ae1). Its clock and skew figures equal those of
-run 6 (commit 7bd720b) in the run records, whose layout it is taken to be. The
-figures will be taken again from the views of the release layout.
+The figures in this guide come from the views that ``make views`` built from
+the closure layout of commit 826ab48, the layout that run 11 in the run records
+signs off. Their ``MANIFEST`` names that commit. The checkout's only
+uncommitted changes were to the layout picture and the run table, which the
+flow does not read. The clock, skew and slack figures are those of the views'
+own reports. The sign-off verdict and figures of run 11 are in the Pianola-GSE
+1.0 release notes.
 
 Hand-off views
 ==============
@@ -78,10 +80,12 @@ views once you have them.
 Outline and pins
 ================
 
-The core sits 2.16 um inside the die on every side. Every signal pin is
-0.24 um long. The north edge carries the core clock, the streams, the register
-port and scan, the south edge the link, and the pass-through bus enters on the
-west edge and leaves on the east edge.
+The core sits 2.16 um inside the die on every side, 187.272 x 263.790 um. Every
+signal pin is 0.24 um long. The north edge carries the streams, the register
+port, the core reset and scan. The south edge carries the link and
+``core_clk``, which sits between ``tx_fclk`` and ``tx_data[16]``. The
+pass-through bus enters on the west edge and leaves on the east edge. The
+positions below are pin centres from ``pianola_gse.lef``.
 
 .. list-table::
    :header-rows: 1
@@ -93,27 +97,33 @@ west edge and leaves on the east edge.
      - Span (um)
    * - North
      - M5 and M7
-     - ``idx_*``, then ``reg_*``, then ``tup_tdata`` with ``core_clk`` on M5
-       at x = 92.88, then the other tuple ports, ``core_rst_n``, ``scan_in``
-       and ``scan_out``. Neighbouring bits alternate between the two layers.
-     - ``idx_*`` 4.1 to 24.3, ``reg_*`` 27.4 to 47.0, ``tup_tdata`` 47.6 to
-       138.1, ``scan_in`` 158.6 to 169.3, ``scan_out`` 170.7 to 181.4
+     - ``idx_*``, then ``reg_*``, then ``tup_tdata``, then the other tuple
+       ports, ``core_rst_n``, ``scan_en``, ``scan_in``, ``scan_mode`` and
+       ``scan_out``. Neighbouring pins alternate between the two layers.
+     - ``idx_*`` 4.2 to 25.1, ``reg_*`` 25.4 to 48.9, ``tup_tdata`` 49.1 to
+       142.5, other tuple ports 143.0 to 161.4, ``scan_in`` 163.6 to 174.7,
+       ``scan_out`` 176.1 to 187.2
    * - South
      - M5
      - Lane 0, lane 1, transmit, lane 2, lane 3. Each lane's 34 data pins,
-       ``rx_fclkN`` and ``rx_rst_nN`` sit together, and ``tx_fclk`` sits in
-       the middle of ``tx_data``.
-     - Lane 0 9.3 to 35.2 (``rx_fclk0`` at 21.84), lane 1 49.5 to 75.8
-       (62.30), ``tx_data`` 83.6 to 102.1 (``tx_fclk`` at 92.88), lane 2
-       109.9 to 136.2 (122.69), lane 3 150.5 to 176.5 (163.10)
+       ``rx_fclkN`` and ``rx_rst_nN`` sit together. ``tx_fclk`` and
+       ``core_clk`` sit in the middle of ``tx_data``, between bits 15 and 16.
+     - Lane 0 9.3 to 36.9 (``rx_fclk0`` at 22.716), lane 1 51.1 to 78.8
+       (64.572), ``tx_data`` 86.6 to 105.1 (``tx_fclk`` at 95.580,
+       ``core_clk`` at 96.108), lane 2 112.9 to 140.6 (126.348), lane 3
+       154.8 to 182.4 (168.204)
    * - West
      - M4 and M6
      - ``pt_in[511:0]`` in bit order, alternating layers
-     - y = 43.7 to 103.6
+     - y = 48.1 to 107.9
    * - East
      - M4 and M6
      - ``pt_out[511:0]``, bit *i* level with ``pt_in`` bit *i*
-     - y = 43.7 to 103.6
+     - y = 48.1 to 107.9
+
+Route ``core_clk`` to the south edge, beside the link. Its pin feeds two
+SLVT buffers: the root buffer of the register tree and the leaf buffer of the
+transmit lane's 33 DDR output cells. The pin presents 5.1 fF at SS.
 
 The block was timed with every input driven like a ``BUFx4_ASAP7_75t_R`` and
 every output loaded with 5 fF.
@@ -121,27 +131,25 @@ every output loaded with 5 fF.
 Supplies and IR drop
 ====================
 
-The block has one supply, VDD and VSS. Its supply pins are straps on M7,
-0.544 um wide and one VDD and VSS pair every 10.8 um, running north to south
-from y = 2.15 to 257.86 um. Below them the grid has straps on M6 every 5.4 um
-and on M5 every 4.32 um, with M5 straps every 1.08 um over the eight
-elastic-buffer macros. The block uses no metal above M7, so M8 and M9 are
+The block has one supply, VDD and VSS. Its supply pins are 18 VDD and 18 VSS
+straps on M7, 0.544 um wide and one VDD and VSS pair every 10.8 um, running
+north to south from y = 2.151 to 265.959 um. Below them the grid has straps on
+M6 every 5.4 um and on M5 every 4.32 um, with M5 straps every 1.08 um over the
+eight elastic-buffer macros. The block uses no metal above M7, so M8 and M9 are
 yours.
 
 The specification takes your M8 straps to cross the M7 pins every 20 um and to
-feed the block at those crossings. Sign-off was given no feed points, so it fed
-each net over its M7 pins along their whole length. Its result, a static drop
-within the specification's 2.5% of the supply on each rail (run 6), is
+feed the block at those crossings. Sign-off is given no feed points, so it
+feeds each net over its M7 pins along their whole length. Its static drop is
 therefore the block's share only and is optimistic for a grid fed at discrete
 crossings. You must check the drop again with your M8 and M9 grid, your bump
-plan and the memories' real views.
+plan and the memories' real views. The drop and the power of this layout are
+the figures of run 11 in the release notes.
 
 Sign-off adds the specification's estimates of macro power to what the macros'
 Liberty gives at the workload's activity: 3.5 mW for each 256x128 data macro,
 1.2 mW for each 256x32 tag macro, 0.8 mW for each 32x46 elastic buffer and
-1.5 mW for the 128x64 waiter macro. The elastic buffers draw about 5 mW each by
-their Liberty alone. The block draws about 150.6 mW at TT on the workload
-(run 6).
+1.5 mW for the 128x64 waiter macro.
 
 Clocks
 ======
@@ -168,11 +176,18 @@ Clocks
      - ``core_clk`` through the transmit lane's DDR output cell, defined as a
        generated clock on the ``tx_fclk`` pin
 
+The ``core_clk`` tree is built from SLVT buffers. The pin drives a buffer
+beside it, which drives the root of the tree. The DDR output cells of
+``tx_data`` and ``tx_fclk`` do not hang on the tree. They take ``core_clk``
+through one leaf buffer that the pin's net drives directly (see `Transmit
+lane`_).
+
 Balance your ``core_clk`` tree to the block's pin with the insertion delays of
 the timing abstract, which are its clock-tree arcs (``min_clock_tree_path`` and
-``max_clock_tree_path``). The table gives them at a clock slew of 20 ps at the
-pin, before your derates. The early figure is the earliest register of the
-clock, the late figure the latest.
+``max_clock_tree_path``). The table gives them for a rising edge at a clock
+slew of 20 ps at the pin, before your derates. The early figure is the earliest
+register of the clock, the late figure the latest. The falling-edge arcs of
+``core_clk`` are 13 to 16 ps longer at SS.
 
 .. list-table:: Insertion delay behind each clock pin, early to late, ps
    :header-rows: 1
@@ -183,39 +198,83 @@ clock, the late figure the latest.
      - TT
      - FF
    * - ``core_clk``
-     - 233.4 to 270.6
-     - 179.4 to 209.1
-     - 148.0 to 174.0
+     - 244.0 to 295.6
+     - 190.4 to 232.0
+     - 160.7 to 199.9
    * - ``rx_fclk0``
-     - 69.6 to 154.8
-     - 51.3 to 115.8
-     - 40.8 to 93.8
+     - 116.4 to 137.5
+     - 88.9 to 103.9
+     - 73.7 to 85.2
    * - ``rx_fclk1``
-     - 68.8 to 153.3
-     - 50.5 to 114.5
-     - 40.0 to 92.5
+     - 105.8 to 131.0
+     - 80.1 to 98.5
+     - 65.9 to 80.0
    * - ``rx_fclk2``
-     - 70.4 to 154.4
-     - 51.6 to 115.0
-     - 40.9 to 92.7
+     - 101.8 to 127.4
+     - 77.1 to 95.6
+     - 63.4 to 77.9
    * - ``rx_fclk3``
-     - 69.8 to 142.8
-     - 51.5 to 106.3
-     - 41.1 to 85.6
+     - 105.9 to 131.5
+     - 80.0 to 98.6
+     - 65.7 to 80.0
 
-The early figures of the receive clocks are the lanes' capture registers, which
-hang on a short tree of their own next to the pins. With the block's 5% derates
-and its port drivers, the project's clock report reads ``core_clk`` at 262.6 to
-290.2 ps (27.5 ps of skew) at SS and 162.0 to 183.7 ps (21.7 ps) at FF, within
-the specification's 350 ps of insertion and 80 ps of skew. ``tx_fclk`` leaves
-its pin 398.4 ps after a rising and 418.5 ps after a falling edge of
-``core_clk`` at SS, and 237.1 and 249.9 ps at FF.
+With the block's 5% derates and its port drivers, the project's clock report
+(``make clock-report``, run by ``make views``) reads ``core_clk`` at 280.7 to
+323.3 ps (42.6 ps of skew) over 16,100 sinks at SS and 179.0 to 214.9 ps
+(35.9 ps) at FF, within the specification's 350 ps of insertion and 80 ps of
+skew. The receive clocks reach their latest register by 150.5 ps at SS.
 
 The delay arcs of the abstract, its clock-tree arcs included, are the corner's
 delays without derates, and your 5% derates apply to them as to any cell. Its
 setup and hold arcs already hold the block's own derates, so give them no
 derate of your own. Timed that way in a wrapper, the abstract agrees with flat
 timing of the block within 1 ps (see `Constraints at the top`_).
+
+Clock gates
+-----------
+
+Registers that load under an enable take ``core_clk`` through one of 144
+integrated clock gates (kit ICG cells). ``make gated-share`` counts 10,508 of
+the 17,241 registers (60.9%) behind a gate in the synthesized netlist. The
+test enable of every gate is ``scan_en``, so every chain shifts through open
+gates. The transmit launch registers, the synchronizers and the lane capture
+registers are never gated. The gates sit inside the block's tree, so the
+insertion delays above include them, and their clock-gating checks are part of
+the block's own timing.
+
+Transmit lane
+=============
+
+The transmit lane is edge-aligned. Each of the 32 ``tx_data`` pins and
+``tx_fclk`` is driven by a DDR output cell that selects its data with
+``core_clk`` itself, so a pin moves a fixed delay after the ``core_clk`` edge
+at the block's pin, not after the register tree. All 33 cells hang on one
+SLVT leaf buffer that the ``core_clk`` pin's net drives ahead of the tree.
+
+.. list-table:: ``tx_fclk`` delay after the ``core_clk`` edge at the pins, ps
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Corner
+     - Rising edge
+     - Falling edge
+     - Data pin offset from ``tx_fclk``
+   * - SS
+     - 109.0
+     - 114.3
+     - -3.8 to 11.3
+   * - FF
+     - 69.0
+     - 70.5
+     - -4.5 to 4.8
+
+The figures are from ``transmit_skew.rpt``, taken from late arrivals on the
+extracted layout. The offset limit is ±40 ps.
+
+``tx_data`` and ``tx_fclk`` are held low while ``scan_mode`` is 1, and the
+chiplet must ignore the link then. ``scan_mode`` gates ``tx_fclk``, so you must
+change ``scan_mode`` only while ``core_clk`` is low or stopped. Changed in a
+high phase, it gives the chiplet a short pulse on ``tx_fclk``.
 
 Interface timing at the pins
 ============================
@@ -234,34 +293,34 @@ the clocks at the pins.
      - Worst slack at the sampled pins, SS
    * - North inputs
      - 500 ps input delay
-     - setup 105.6 ps, hold 83.0 ps
+     - setup 127.7 ps, hold 57.8 ps (``tup_tready``)
    * - North outputs
      - 680 ps output delay
-     - setup 151.2 ps, hold 83.2 ps
+     - setup 105.0 ps (``idx_tready``), hold 139.9 ps
    * - ``pt_in``, ``pt_out``
      - 560 ps input and 560 ps output delay
-     - setup 393.8 ps, hold 74.0 ps
+     - setup 441.3 ps, hold 57.8 ps
    * - ``rx_data``, ``rx_frame``, ``rx_parity``
      - Valid from 180 ps before to 180 ps after each edge of their
        ``rx_fclkN`` at the pins, both edges
-     - setup 48.7 ps, hold 155.2 ps
+     - setup 62.8 ps, hold 130.8 ps
    * - ``tx_data``
      - Within ±40 ps of the ``tx_fclk`` edge that the same ``core_clk`` edge
-       makes, both edges
-     - setup -47.2 ps, hold -41.8 ps against the window as locked (open)
+       makes, both edges, with 10 ps of hold margin
+     - setup 10.2 ps, hold 3.8 ps
 
 The slacks are flat timing of the routed block under the top's copy of the
-constraints at SS, from the abstract check's sample.
+constraints at SS, from the sample of ``abstract_check_ss.rpt``. The
+transmit figures are thin because the timer derates the whole path from the
+``core_clk`` pin both ways where the clock is the data, and it cannot know
+which input of the output cell switches. The measured offsets in
+`Transmit lane`_ are well inside the window.
 
 The receive lanes are centre-aligned. The project's receive skew report gives
 the spread of data-minus-clock delay from pin to capture register over each
-lane's 34 pins: at most 37.5 ps at SS and 14.1 ps at FF, against a limit of
-50 ps. The transmit lane is edge-aligned. The transmit skew report gives each
-data pin's offset from ``tx_fclk``: at most 23.3 ps at SS and 8.3 ps at FF,
-against a limit of ±40 ps. The negative slack in the table is the open item on
-the transmit window, listed in the release notes. The sign-off constraints
-derate the whole shared clock path by 5% where the clock is the data, which no
-placement meets, while the measured offsets meet the requirement.
+lane's 34 pins: at most 49.8 ps at SS (lane 1, rising capture) and 19.5 ps at
+FF, against a limit of 50 ps. Every lane at SS lies between 44.9 and 49.8 ps,
+so this limit has little room left at the slow corner.
 
 Constraints at the top
 ----------------------
@@ -270,11 +329,28 @@ The block's constraints source a helper of the sign-off command, which sets the
 north and pass-through budgets from the register nearest the mean arrival of
 ``core_clk``. The copies in the views stand alone. Each one gives that
 register's early and late ``core_clk`` arrival at its corner as numbers
-(``core_clk_early`` and ``core_clk_late``, 232.7 and 271.5 ps at SS in
-functional mode), adds them to the input delays and takes them off the output
-delays. The clocks, ``tx_fclk``, the budgets, the case analysis and every
-exception with its comment are kept. The transmit window's multicycle paths
-name no inner pin in the copy, so that they also hold on the abstract.
+(``core_clk_early`` and ``core_clk_late``), adds them to the input delays and
+takes them off the output delays. The clocks, ``tx_fclk``, the budgets, the
+case analysis and every exception with its comment are kept. The transmit
+window's multicycle paths name no inner pin in the copy, so that they also hold
+on the abstract.
+
+.. list-table:: Reference register arrival in the copies, early / late, ps
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Mode
+     - SS
+     - TT
+     - FF
+   * - Functional
+     - 251.7 / 296.2
+     - 197.0 / 228.3
+     - 167.8 / 193.6
+   * - Shift
+     - 251.6 / 295.9
+     - 196.4 / 228.1
+     - 167.1 / 193.2
 
 The copies are written for the block's own ports and instance names. Read them
 in the block's context, or map the port names to your instance's pins. The
@@ -286,7 +362,7 @@ the routed block with its extraction and the abstract in a wrapper, both under
 the copy of that corner, and compares the worst setup and hold slack at 8 to 24
 pins of each port group. It fails on a difference over 3 ps or on a check that
 only flat timing has, and it was seen failing on a model whose ``tup_tdata[0]``
-was 25 ps slower.
+was 25 ps slower. On this layout it passes at every corner.
 
 .. list-table:: Abstract check, largest difference from flat timing, ps
    :header-rows: 1
@@ -297,50 +373,52 @@ was 25 ps slower.
      - TT
      - FF
    * - ``idx_*``
-     - 0.4
-     - 0.3
-     - 0.2
-   * - ``tup_*``
+     - 0.8
      - 0.7
-     - 0.3
-     - 0.4
-   * - ``reg_*``
-     - 0.4
-     - 0.3
-     - 0.2
-   * - ``pt_*``
+     - 0.5
+   * - ``tup_*``
+     - 0.8
      - 0.6
      - 0.5
-     - 0.4
-   * - ``rx_data``, ``rx_frame``, ``rx_parity``
-     - 0.1
-     - 0.1
-     - 0.1
-   * - ``tx_data``
+   * - ``reg_*``
+     - 0.8
      - 0.4
      - 0.5
+   * - ``pt_*``
+     - 0.6
+     - 0.6
+     - 0.4
+   * - ``rx_data``, ``rx_frame``, ``rx_parity``
+     - 0.2
+     - 0.2
+     - 0.2
+   * - ``tx_data``
+     - 0.1
+     - 0.2
      - 0.2
    * - ``scan_*``
      - 0.8
-     - 0.3
-     - 0.3
+     - 0.7
+     - 0.5
 
 Note these limits of the abstract:
 
 * The reset pins (``core_rst_n``, ``rx_rst_nN``) are bound to 1 ns from the
   pin into their synchronizers without clock latency. A Liberty check arc
   cannot say that, so the abstract subtracts the synchronizers' clock latency
-  and reads up to 186 ps too optimistic at SS. Check the reset pins on the
-  netlist, where the block meets the bound with at least 374.2 ps to spare at
-  SS (``core_rst_n``).
+  and reads up to 222.8 ps too optimistic at SS (``rx_rst_n0``). Check the
+  reset pins on the netlist, where the block meets the bound with at least
+  213.7 ps to spare at SS (``core_rst_n``).
 * The abstract has setup and hold arcs on ``scan_in`` in functional mode,
   where the block has none (its exception on the scan inputs ends at inner
   pins, which the model leaves out). They are pessimistic and pass.
 * The block's own constraints give the reference register's common clock path
-  with each launching register as credit, and the copies cannot. In a run of
-  the check at SS with the flat side under the block's own constraints, the
-  copies read 11.8 to 12.2 ps less slack at the north and pass-through outputs
-  and up to 18.4 ps less at ``scan_out``, so they are pessimistic by that much.
+  with each launching register as credit, and the copies cannot, so the copies
+  are pessimistic at the outputs. On the layout of run 6, a run of the check
+  at SS with the flat side under the block's own constraints read 11.8 to
+  12.2 ps less slack in the copies at the north and pass-through outputs and
+  up to 18.4 ps less at ``scan_out``. That comparison was not repeated on this
+  layout.
 
 Pass-through bus
 ================
@@ -350,8 +428,8 @@ leaves at ``pt_out`` on the east edge exactly two ``core_clk`` cycles later.
 The first register stage sits by the west edge and the second by the east
 edge, and the bus runs across on M4 and M6, south of the line-buffer row. The
 registers have no reset, so the bus keeps its latency through every reset of
-the engine. They are on the scan chains and shift chain data while ``scan_en``
-is 1.
+the engine. ``pt_out`` is driven straight from the second stage. Both stages
+are on the scan chains and shift chain data while ``scan_en`` is 1.
 
 Resets
 ======
@@ -371,10 +449,11 @@ reset pin must be held low for at least 8 ``core_clk`` cycles (10 ns) with
 
 After the release the block sweeps the tag macros for 256 cycles and drops
 every frame that reaches the fill in that time. A core reset discards every
-index, waiter and tuple in the block and restarts batch numbering at 0. A core
-reset resets the lanes too. A lane reset alone can be applied at any time with
-the same minimum length and costs only that lane's frames in flight. The
-pass-through bus is not disturbed by either.
+index, waiter and tuple in the block, and the first batch after it takes
+number 0. Later batches take the first free number, as the interface describes
+(section Index stream). A core reset resets the lanes too. A lane reset alone
+can be applied at any time with the same minimum length and costs only that
+lane's frames in flight. The pass-through bus is not disturbed by either.
 
 Chiplet response time
 =====================
@@ -383,9 +462,10 @@ The specification assumes that the chiplet answers a request in *R* = 32 core
 cycles, from the edge that launches the last request beat to the first frame
 beat at the pins. An entry of the 44 miss-status entries then lives about 61
 cycles, and the link stays the limit up to *R* = 50 cycles, at one line every
-1.8 cycles. The workload run measures 1.796 to 1.799 cycles per line on
-random misses at *R* = 32 over seeds 1 to 5. Beyond *R* = 50 the entries are
-the limit, at about (*R* + 29) / 44 cycles per line.
+1.8 cycles. The testbench's workload run measures 1.796 to 1.799 cycles per
+line on random misses at *R* = 32 over seeds 1 to 5 (specification, Entry
+count). Beyond *R* = 50 the entries are the limit, at about (*R* + 29) / 44
+cycles per line.
 
 The chiplet must also deliver the last beat of every answer within 240 core
 cycles (300 ns) of the last beat of its request, or not at all. The tag sweep
@@ -396,15 +476,34 @@ Scan
 ====
 
 The block has 16 scan chains from ``scan_in[15:0]`` to ``scan_out[15:0]``,
-stitched by location, with 16,857 flops in all and 1,053 or 1,054 in each.
-Each chain starts with a rising-edge flop. Chains 6 and 7 hold the 32
-falling-edge transmit launch registers straight after their first flop, so
-they shift out one cycle earlier than their length. Shift at 100 MHz on
-``core_clk`` with ``scan_mode`` and ``scan_en`` at 1. The shift constraints give
-5 ns of input and output delay on the scan ports, and the chains load in about
-10.5 us.
+stitched by location. Of its 17,241 registers, 16,879 are on the chains:
+1,054 in chain 0 and 1,055 in each of the others. The 90 synchronizer flops and
+the 272 lane capture registers are left off. Each chain starts with a
+rising-edge flop. The 32 falling-edge transmit launch registers follow straight
+after the first flop of chains 5 to 10, so those chains shift out one cycle
+earlier than their length. Shift at 100 MHz on ``core_clk`` with ``scan_mode``
+and ``scan_en`` at 1. The shift constraints give 5 ns of input and output delay
+on the scan ports, and the chains load in 1,055 cycles, about 10.6 us.
 
-Keep ``scan_mode`` at 1 for the whole test. While it is 1:
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Chains
+     - Flops each
+     - Falling-edge flops
+   * - 0
+     - 1,054
+     - none
+   * - 1 to 4, 11 to 15
+     - 1,055
+     - none
+   * - 5, 6, 7, 8, 9, 10
+     - 1,055
+     - 5, 2, 1, 4, 14, 6
+
+Keep ``scan_mode`` at 1 for the whole test, and change it only while
+``core_clk`` is low or stopped. While it is 1:
 
 * each lane runs on ``core_clk`` through its clock mux, so the receive clocks
   need not toggle,
@@ -412,18 +511,21 @@ Keep ``scan_mode`` at 1 for the whole test. While it is 1:
   neither read nor written,
 * the reset synchronizers pass their pins straight through, so every reset pin
   must be held high during shift,
-* ``tx_data`` and ``pt_out`` show chain data while ``scan_en`` is 1, and the
-  chiplet must ignore the link.
+* ``tx_data`` and ``tx_fclk`` are held low, and the chiplet must ignore the
+  link.
 
-The synchronizer flops and the lane capture registers are not on the chains. A
-core reset must follow every scan test before functional use.
+The other outputs are not held. ``pt_out``, ``tup_tdata``, ``tup_tuser``,
+``tup_tvalid``, ``tup_tlast``, ``idx_tready``, ``reg_ack`` and ``reg_rdata``
+are driven by chain flops and follow chain data while ``scan_en`` is 1, so
+your top must ignore them during the test. A core reset must follow every scan
+test before functional use.
 
-What sign-off did not judge
-===========================
+What sign-off does not judge
+============================
 
 * The macros' timing and power, which rest on typical-only views with a 10%
   derate.
-* The IR drop with your grid: sign-off fed the M7 pins along their whole
+* The IR drop with your grid: sign-off feeds the M7 pins along their whole
   length.
 * Current density in the grid and the wires.
 * Glitch power, which the power figure does not count.
@@ -433,4 +535,3 @@ What sign-off did not judge
   macros in the crossing check, which the testbench covers instead.
 * The timing abstract against the layout, and the block timed flat inside your
   top. The project's abstract check covers the first at sampled pins.
-* The transmit window as the sign-off constraints state it, which is open.

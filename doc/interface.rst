@@ -519,7 +519,9 @@ In the shift mode ``scan_mode`` and ``scan_en`` are 1, ``core_clk`` runs at
 lane clocks follow ``core_clk`` while ``scan_mode`` is 1. The macros are neither
 read nor written while ``scan_mode`` is 1, and every reset pin must stay high
 during shift. ``tx_data`` and ``tx_fclk`` are held low while ``scan_mode`` is 1,
-and the chiplet must ignore the link then. ``scan_mode`` must change only while
+and the chiplet must ignore the link then. The other outputs driven by chain
+flops (``tup_*``, ``idx_tready``, ``reg_ack``, ``reg_rdata`` and ``pt_out``) show
+chain data during shift. ``scan_mode`` must change only while
 ``core_clk`` is low or stopped, so that ``tx_fclk`` never gives a short pulse. A
 core reset must follow every scan test before functional use.
 

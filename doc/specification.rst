@@ -895,16 +895,17 @@ sqrt(39,492 / 1.4) = 168.0 um and the height 235.1 um, so the outline is about
 168 um by 235 um. The first synthesis replaces the cell estimate, and the outline
 is recomputed from it before it is frozen.
 
-Synthesis at ``ENTRIES`` = 44 gives 72,638 standard cells with 11,087 um² of
-area (17,219 registers, 16,193 inverters, most of them on the QN outputs of the
-kit's flip-flops). Cells and macros then take 24,123 um², so the core is
-24,123 / 0.52 = 46,392 um², 181.4 um wide and 255.7 um tall, and the die with its
-margins is 185.8 um by 260.0 um. Every legal ``ENTRIES`` value gives more than the
-planned 50,000 cells, because the registers alone are a third of that count.
-``ENTRIES`` is therefore set by throughput (see `Entry count`_) and not by the
-cell count. Timing repair, the clock trees, hold buffers and port buffers bring
-the routed block to 93,654 standard cells and 58.4% utilization, against the
-52% at which the floorplan is sized.
+Synthesis at ``ENTRIES`` = 44 gives 65,201 standard cells with 10,212 um² of
+area (17,241 registers, 14,963 inverters, most of them on the QN outputs of the
+kit's flip-flops, and 144 clock gates). Every legal ``ENTRIES`` value gives more
+than the planned 50,000 cells, because the registers alone are a third of that
+count. ``ENTRIES`` is therefore set by throughput (see `Entry count`_) and not
+by the cell count. Scan, timing repair, the clock trees, hold buffers and port
+buffers add about a quarter to the synthesized area, so the floorplan sizes the
+core for the routed cells: 1.24 times the synthesized cell area plus the macros,
+at 52% and 1.4:1. The core is then 187.3 um wide and 263.8 um tall, the die with
+its margins 191.6 um by 268.1 um, and the routed block has 82,912 standard cells
+(13,011 um²) at 52.7% utilization.
 
 Data flows from south to north in five bands (heights planned).
 
@@ -976,7 +977,7 @@ takes about 105 ps.
 
 Registers that load under an enable take their clock through an integrated
 clock gate (``gse_clock_gate``, one kit ICG cell each). There are 144 gates on
-``core_clk``, one for each enable, and 10,508 of the 17,219 registers (61%) sit
+``core_clk``, one for each enable, and 10,508 of the 17,241 registers (61%) sit
 behind one: the frame units' line, hand-off, group, hold, header and CRC
 registers, the lanes' unpacked beats, each miss-status entry's line and chain
 fields, the release stages, the egress skid places, the waiter free list, the
@@ -988,8 +989,8 @@ and the capture registers are never gated. The tree behind each gate is built
 first, so that the register tree balances gated and free registers alike.
 
 Scan uses 16 chains, ``scan_in[15:0]`` to ``scan_out[15:0]``, stitched by
-location after the first placement. The routed block has 16,857 flops on the
-chains, 1,053 or 1,054 in each, which load in about 10.5 us at 100 MHz. Each
+location after the first placement. The routed block has 16,879 flops on the
+chains, 1,054 or 1,055 in each, which load in about 10.6 us at 100 MHz. Each
 chain starts with a rising-edge flop. The 32 falling-edge transmit launch
 registers follow straight after the first flop of their chains, because a
 falling-edge flop at the head would leave ``scan_in`` only half a cycle after
@@ -1317,19 +1318,19 @@ The measured figures come from the routed layout of the last sign-off run
      - Measured
    * - Standard cells
      - about 50,000, 7,500 um²
-     - 72,638 and 11,087 um² after synthesis, 93,654 routed
+     - 65,201 and 10,212 um² after synthesis, 82,912 and 13,011 um² routed
    * - ``ENTRIES``
      - 40
      - 44, from the workload run (see `Entry count`_)
    * - Outline
      - 168 um x 235 um
-     - 185.8 um x 260.0 um die, 181.4 um x 255.7 um core
+     - 191.6 um x 268.1 um die, 187.3 um x 263.8 um core
    * - Utilization
      - 52%
-     - 52.0% at the floorplan, 58.4% routed
+     - 52.7% routed
    * - Scan flops per chain
      - about 800
-     - 1,053 or 1,054 in each of 16 chains
+     - 1,054 or 1,055 in each of 16 chains
    * - Miss lifetime
      - *R* + 29 cycles
      - the workload run (``miss_cycles_per_line``)
