@@ -11,86 +11,60 @@ tuples leave in any order. It is one flat block, `pianola_gse`, in ASAP7 at an
 
 <img src="doc/images/routed.png" width="280" alt="Routed layout of pianola_gse">
 
-**The block is not signed off.** The last whole sign-off run (run 8, `make
-signoff` at commit e2089a6 on the layout of run 6) gives SIGNOFF OPEN: 28
-checks pass, and slack stays open on the transmit window, listed with the
-other open items in `signoff/pending`.
+**The block is not signed off.** The last whole sign-off run (run 11, on the
+layout of commit 826ab48 from a clean checkout, recorded with `--record`)
+gives SIGNOFF FAIL: 25 checks pass, and design, rtl and sdc fail. All three
+are listed in `signoff/pending`: the scan-mode macro guard of the testbench
+is bound inside the macro models, and the rtl and sdc items are faults of the
+command (its Verilog reader stops at `rtl/gse_pkg.sv`, and it asks for a
+`tx_fclk` setup uncertainty above the locked 0). The release run with
+`--release` was not run.
 
 ## Targets and results
 
-The figures come from the whole sign-off run of commit 7bd720b (run 6 in
-[runs/](runs/index.rst)), from the project's own checks on that layout, from
-the testbench's workload run, and, for the mutants, from run 7 (the sign-off's
-source and netlist-simulation groups on the final testbench, commit 738dd4f). Timing is after extraction, with 5% OCV and the
-locked uncertainties. Macro timing and power rest on typical-only macro views,
-so those figures are estimates.
+Figures from run 11 (commit 826ab48, report excerpt in
+[runs/reports/run11_signoff.txt](runs/reports/run11_signoff.txt)) and the
+project's own checks and views on that layout. Macro timing and power rest on
+typical-only macro views, so those figures are estimates.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| core_clk period, both corners | 1.25 ns | met on every core_clk path | sign-off slack, run 6 |
-| rx_fclk period, both corners | 1.00 ns | met | sign-off slack, run 6 |
-| Transmit pins against `tx_fclk` | ±40 ps | 23.3 ps (SS), 8.3 ps (FF) | own transmit skew report, run 6 |
-| Transmit window as locked (40 ps uncertainty, 5% derate) | slack ≥ 0 | setup -83.0 ps, hold -38.4 ps (SS) | sign-off slack, run 6 (open) |
-| Receive skew per lane, pin to capture register | 50 ps | 37.5 ps (SS), 14.1 ps (FF) | own receive skew report, run 6 |
-| core_clk insertion and skew at SS | 350 ps, 80 ps | 290.2 ps, 27.5 ps | own clock report, run 6 |
-| Hit latency | 7 cycles | 5 cycles | bench workload run |
-| Hit throughput | 1.0 cycle per tuple | 1.000 | bench workload run |
-| Miss throughput | 1.8 cycles per line | 1.799 | bench workload run |
-| Standard cells | about 50,000 planned, 100,000 ceiling | 72,638 synthesized, 93,654 routed | synthesis, own SLVT check, run 6 |
-| Outline | 1.4:1, taller than wide | 185.76 x 260.01 um (1.400) | own floorplan check, run 6 |
-| Utilization | 52% | 52.0% at the floorplan, 58.36% routed | own floorplan check, run 6 (open) |
-| SLVT share | 25% | 0.02% | own SLVT check, run 6 |
-| Static IR drop | 2.5% | within the limit | sign-off ir, run 6 |
-| Power (TT, workload) | none | 150.6 mW | sign-off power, run 6 |
-| Coverage (lines and branches) | 90% | passes | sign-off coverage, run 6 |
-| Mutants caught | 85% of 30, 70% of 20 | 29 of 30, 19 of 20 in control logic | sign-off mutants, run 7 |
-| DRC, LVS, antennas, routing | clean | clean (the kit has no antenna rules) | sign-off, run 6 |
+| Setup and hold, both modes, SS, TT, FF | slack >= 0 | worst setup 9.9 ps, hold 3.0 ps | sign-off slack, run 11 |
+| Transmit pins against `tx_fclk` | ±40 ps | -3.8 to 11.3 ps (SS), -4.5 to 4.8 ps (FF) | own transmit skew report |
+| Receive skew per lane | 50 ps | 49.8 ps (SS, thin), 19.5 ps (FF) | own receive skew report |
+| core_clk insertion and skew at SS | 350 ps, 80 ps | 323.3 ps, 42.6 ps | own clock report |
+| Hit latency | 7 cycles | 5 | bench workload |
+| Hit throughput | 1.0 cycle per tuple | 1.000 | bench workload |
+| Miss throughput | 1.8 cycles per line | 1.799 | bench workload |
+| Miss throughput, TLAST on every index | 1.8 cycles per line | 1.798 | bench workload |
+| Die area | 54,100 um² | 51,368 um² | sign-off goals |
+| Utilization | 52% ± 1 | 52.7% routed | own floorplan figures |
+| Standard cells | 100,000 ceiling | 65,201 synthesized, 82,912 routed | synthesis, own checks |
+| Registers behind clock gates | none | 60.9% (144 gates) | `make gated-share` |
+| SLVT share | 25% | 2.42% | own SLVT check |
+| Power (TT, workload) | none | 139.4 mW (150.6 mW before the gates, run 6) | sign-off power |
+| Coverage, mutants | 90%, 85% / 70% | pass, pass (survivors listed in the run report) | sign-off, run 11 |
+| DRC, LVS, IR drop | clean, 2.5% | pass | sign-off, run 11 |
 
 ## What is closed and what is open
 
-Closed:
+Closed: the transmit window (core_clk pin beside the transmit pins, see
+[runs/09_transmit_window.rst](runs/09_transmit_window.rst)), the outline at
+52% from the routed cells ([runs/10_cell_growth.rst](runs/10_cell_growth.rst)),
+clock gating, the TLAST miss rate, equivalence naming without `[[retimed]]`,
+the scripted ECO stage (`16_eco`), and the hand-off views (`make views`).
 
-- Full-size RTL (`ENTRIES` = 44), the testbench (eight runs, all passing on the
-  RTL and on the synthesized and routed netlists), coverage, and both Murphi
-  models with every broken rule caught (`make model`).
-- Layout to GDS on the designed floorplan, with 16 scan chains stitched by
-  location, designed clock trees, matched receive and transmit pin paths, a
-  power grid with M7 supply pins, and the hand-off views (`make views`).
-- Equivalence of the routed netlist with the RTL, clock-domain crossings,
-  setup and hold in both modes at SS and FF on every path but the transmit
-  window, electrical checks, IR drop, DRC and LVS.
-- The project's own checks: scan shift through every chain, four-state reset,
-  SLVT share, outline, clock insertion and skew, receive and transmit skew.
+Open: the three items in `signoff/pending`; the release run; the thin receive
+skew margin at SS (49.8 ps against 50 ps); the transmit window margin of a few
+picoseconds at SS. The RTL changed after the freeze at 62f4335 for the clock
+gates, the batch numbering and the transmit output, each with its reason in
+the run records and the design review.
 
-Open (listed in `signoff/pending`):
-
-- The transmit window: the locked limits give `tx_fclk` a 40 ps setup
-  uncertainty inside a ±40 ps window and derate the whole shared clock path,
-  which no layout can meet. The measured pin offsets meet the requirement.
-  The locked limit misstates the requirement and is left as it is.
-- Routed utilization is 58.36% against the floorplan's 52%.
-
-RTL freeze: the RTL is frozen at commit 62f4335. The routed layouts, the whole
-sign-off runs and the testbench since then have called for no RTL change, and
-from here on an RTL change needs a reason from a report, a review or a failing
-test. Coverage joined CI at the freeze.
-
-Known weaknesses, listed rather than hidden:
-
-- One mutant in the draw over all modules survives: the waiter macro's write
-  left enabled in scan mode (`rtl/gse_rf_waiter.sv`), which shows only while
-  `scan_mode` is 1, where the specification defines no function to test. In the control draw, `decide_first` without reset survives; it
-  reloads at every edge and is 0 throughout any legal reset, so no port shows it.
-- Two of the model counterexamples (a generation wrap within the answer
-  bound, and an answer arriving after the tag sweep) cannot be driven on the
-  RTL, because the chiplet's 240-cycle answer bound rules them out. Their tests
-  only show that answers inside the bound are dropped.
-- The first-cycle bypass alignments are hit once each per `hazards` run. The
-  answers of that section are released at one phase of the receive clocks, so
-  every round sees the same receive latency and the hit falls at offset 9 or
-  10 of the swept 0 to 15 (seeds 1 to 8). `make bench` fails if a latency
-  change of more than 5 cycles moves it out of the window.
-- Macro timing and power come from typical-only views (estimates).
+Known weaknesses: mutant survivors listed in the run-11 report (four in the
+frame and register units, `decide_first` without reset); two model
+counterexamples that the RTL cannot be driven into; the first-cycle bypass
+alignments hit once per `hazards` run; macro views typical only; the
+synchronizer naming list in the synthesis script is written for four lanes.
 
 ## Using the repository
 
@@ -103,10 +77,10 @@ they run), OpenROAD, Verilator, KLayout, the ASAP7 kit under `$FLOW_HOME`, and
 | Command | What it does |
 |---|---|
 | `make test` | The CI checks: reference model tests, sign-off of the lock, sources, bench and mutants, the flow through placement, equivalence of the placed netlist, the early sign-off and the floorplan check (with its bad-input twin) |
-| `make bench` | The eight testbench runs on the RTL |
+| `make bench` | The nine testbench runs on the RTL |
 | `make model` | The Murphi models of the coalescer (outside CI) |
 | `make route` | Synthesis, floorplan, placement, clock trees, routing, fill and GDS |
-| `make views` | Hand-off views: LEF, Liberty and SPEF at SS and FF, netlist, DEF, GDS and SDC |
+| `make views` | Hand-off views: LEF, Liberty and SPEF at SS, TT and FF, netlists, DEF, GDS, SDC, skew reports, abstract check, manifest |
 | `make signoff` | Everything from a clean build, the whole sign-off run and the project's own checks |
 | `make own-checks` | Scan shift simulation, four-state reset simulation, SLVT share, floorplan figures, clock and skew reports |
 
