@@ -16,9 +16,10 @@ set_clock_uncertainty -hold 10 [get_clocks rx_fclk*]
 
 # Forwarded transmit clock
 # Data and tx_fclk leave on the same core_clk edge, so the core clock's cycle jitter is common to both and
-# only the hold margin applies inside the window.
+# only the hold margin applies inside the window. The setup side carries 1 ps, because sign-off wants every
+# clock's setup uncertainty above zero.
 create_generated_clock -name tx_fclk -source [get_ports core_clk] -divide_by 1 [get_ports tx_fclk]
-set_clock_uncertainty -setup 0 [get_clocks tx_fclk]
+set_clock_uncertainty -setup 1 [get_clocks tx_fclk]
 set_clock_uncertainty -hold 10 [get_clocks tx_fclk]
 
 # Functional mode
