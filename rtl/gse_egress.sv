@@ -167,9 +167,11 @@ module gse_egress
   assign skid_pop = output_free & ~skid_empty;
   assign output_load = ~skid_empty | push;
 
+  // Keep each entry a register of its own, because the entries load on separate gated clocks
   for (genvar entry = 0; entry < SKID; entry++) begin : g_skid
     logic skid_load;
     logic skid_clk;
+    logic [TUPLE_BITS-1:0] skid_tuple;
 
     assign skid_load = push & (skid_write == 2'(entry));
 
@@ -181,8 +183,10 @@ module gse_egress
     );
 
     always_ff @(posedge skid_clk) begin
-      skid[entry] <= push_tuple;
+      skid_tuple <= push_tuple;
     end
+
+    assign skid[entry] = skid_tuple;
   end
 
   always_ff @(posedge core_clk or negedge core_reset_n) begin

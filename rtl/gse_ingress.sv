@@ -79,7 +79,7 @@ module gse_ingress
         found[node] = found[2 * node] | found[2 * node + 1];
       end
     end
-    return index[0];
+    lowest_index = index[0];
   endfunction
 
   // Find the first free number counting up from the one after last, with a found flag
@@ -93,7 +93,7 @@ module gse_ingress
     end else begin
       result = {free != '0, lowest_index(free)};
     end
-    return result;
+    first_free = result;
   endfunction
 
   // Accept an index

@@ -31,7 +31,7 @@ package gse_pkg;
     for (int shift = 1; shift < 128; shift = shift * 2) begin
       below = below | (below << shift);
     end
-    return vector & ~below;
+    lowest_one = vector & ~below;
   endfunction
 
   // Mark every bit above the set bit of a one-hot vector
@@ -41,7 +41,7 @@ package gse_pkg;
     for (int shift = 1; shift < 128; shift = shift * 2) begin
       above = above | (above << shift);
     end
-    return above;
+    above_one = above;
   endfunction
 
   // Encode a one-hot vector into its bit position
@@ -53,7 +53,7 @@ package gse_pkg;
         position = position | 7'(bit_index);
       end
     end
-    return position;
+    encode_one = position;
   endfunction
 
 endpackage

@@ -32,7 +32,7 @@ module gse_rx_frame (
         value = value ^ CRC_POLYNOMIAL;
       end
     end
-    return value;
+    crc_beat = value;
   endfunction
 
   // Build the row of one CRC bit over {crc, beat a, beat b, beat c}
@@ -45,7 +45,7 @@ module gse_rx_frame (
       value = crc_beat(crc_beat(crc_beat(unit[127:96], unit[95:64]), unit[63:32]), unit[31:0]);
       row[column] = value[bit_index];
     end
-    return row;
+    group_row = row;
   endfunction
 
   logic         in_frame;
