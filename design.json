@@ -91,7 +91,6 @@
       "tb/gse_reg_driver.sv",
       "tb/gse_passthrough_check.sv",
       "tb/gse_chiplet.sv",
-      "tb/gse_macro_guard.sv",
       "tb/pianola_gse_tb.sv"
     ],
     "inc": [],

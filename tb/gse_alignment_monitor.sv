@@ -2,8 +2,10 @@
 
 `timescale 1ns/1ps
 
-// Project bench top with the alignment monitor
+// Project bench top with the alignment monitor and the macro guards
 module gse_bench_top;
+
+  initial gse_score_pkg::guards_required = 1;
 
   pianola_gse_tb tb ();
 

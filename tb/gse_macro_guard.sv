@@ -9,6 +9,11 @@ module gse_macro_guard #(
   input  logic enable
 );
 
+  // Register with the scoreboard
+  initial
+    gse_score_pkg::guards_bound[KIND] = gse_score_pkg::guards_bound.exists(KIND)
+                                        ? gse_score_pkg::guards_bound[KIND] + 1 : 1;
+
   // Check every edge while the bench holds scan_mode at 1
   always @(posedge clock) begin
     if (gse_score_pkg::scan_guard) begin

@@ -47,8 +47,12 @@ package gse_score_pkg;
   bit scan_traffic = 0;
 
   // Macro accesses checked while scan_mode is 1
+  // Each bound guard counts itself under its pin at time 0. A top that compiles the guards sets
+  // guards_required, so a build that lost them fails instead of skipping the check.
   bit scan_guard = 0;
   longint guard_edges [string];
+  int guards_bound [string];
+  bit guards_required = 0;
 
   // Error policy
   bit errors_allowed = 0;

@@ -7,10 +7,13 @@ TB_THREADS := 2
 TB_RUNS := workload basic errors hazards batches reset_core reset_lane clock_offset scan_write
 
 TB_FILES := tb/gse_tb_pkg.sv tb/gse_score_pkg.sv tb/gse_index_driver.sv tb/gse_tuple_sink.sv \
-	tb/gse_reg_driver.sv tb/gse_passthrough_check.sv tb/gse_chiplet.sv tb/gse_macro_guard.sv tb/pianola_gse_tb.sv
+	tb/gse_reg_driver.sv tb/gse_passthrough_check.sv tb/gse_chiplet.sv tb/pianola_gse_tb.sv
 
 # Alignment monitor and its top, for the project's own runs only
 TB_MONITOR := tb/gse_alignment_monitor.sv
+
+# Macro enable guard, for the project's own runs only because its binds reach inside the macros
+TB_GUARD := tb/gse_macro_guard.sv
 
 TB_DATA := $(wildcard tests/cases/*.hex)
 TB_RTL := rtl/gse_pkg.sv $(filter-out rtl/gse_pkg.sv,$(sort $(wildcard rtl/*.sv))) $(sort $(wildcard models/*.sv))
@@ -24,12 +27,12 @@ TB_FOURSTATE_LIST := $(TB_BUILD)/fourstate/files.f
 
 .PHONY: bench bench-build bench-fourstate
 
-$(TB_BINARY): $(TB_FILES) $(TB_MONITOR) $(TB_RTL)
+$(TB_BINARY): $(TB_FILES) $(TB_MONITOR) $(TB_GUARD) $(TB_RTL)
 	@mkdir -p $(TB_BUILD)/verilator
 	@echo "building the bench in $(TB_BUILD)/verilator"
 	@verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
 		-j $(TB_THREADS) --top-module $(TB_TOP) -Mdir $(TB_BUILD)/verilator \
-		$(TB_CELLS) $(TB_RTL) $(TB_FILES) $(TB_MONITOR) > $(TB_BUILD)/verilator/build.log 2>&1 \
+		$(TB_CELLS) $(TB_RTL) $(TB_FILES) $(TB_MONITOR) $(TB_GUARD) > $(TB_BUILD)/verilator/build.log 2>&1 \
 		|| { tail -30 $(TB_BUILD)/verilator/build.log; exit 1; }
 
 bench-build: $(TB_BINARY)
@@ -54,9 +57,9 @@ bench: $(TB_BINARY)
 	exit $$failed
 
 # Run the same runs in the four-state simulator
-bench-fourstate: $(TB_FILES) $(TB_MONITOR) $(TB_RTL)
+bench-fourstate: $(TB_FILES) $(TB_MONITOR) $(TB_GUARD) $(TB_RTL)
 	@mkdir -p $(TB_BUILD)/fourstate
-	@printf '%s\n' $(TB_CELLS) $(TB_RTL) $(TB_FILES) $(TB_MONITOR) > $(TB_FOURSTATE_LIST)
+	@printf '%s\n' $(TB_CELLS) $(TB_RTL) $(TB_FILES) $(TB_MONITOR) $(TB_GUARD) > $(TB_FOURSTATE_LIST)
 	@failed=0; \
 	for run in $(TB_RUNS); do \
 		log=$(TB_BUILD)/fourstate/$$run.log; \
