@@ -166,7 +166,11 @@ run is named, and the release run gives them again.
   the specification defines no function to test. In the control draw,
   ``decide_first`` without reset survived, since it reloads at every edge and
   is 0 throughout any legal reset. The RTL has changed since, and the release
-  run draws the mutants again.
+  run draws the mutants again. ``make bench`` now fails the first of these
+  mutants in its ``scan_write`` run, where a guard bound into the macro models
+  checks the macro enables. The sign-off's testbench keeps to the ports and has
+  no guard, so its ``scan_write`` run checks the transmit pins and the traffic
+  after the scan, but not the macro enables.
 * Two model counterexamples (a generation wrap within the answer bound, and
   an answer after the tag sweep) cannot be driven on the RTL, because the
   chiplet's 240-cycle answer bound rules them out. Their tests only show that

@@ -604,6 +604,15 @@ macro Liberty views are typical only, so timing derates them by 10%, and every
 figure that rests on them is an estimate. Every macro wrapper forces chip enable
 and write enable low while ``scan_mode`` is 1.
 
+The testbench's ``scan_write`` run holds ``scan_mode`` at 1 over running
+traffic. In the project's own bench (``make bench``) a guard is bound into the
+four macro models and fails the run on any chip, write or read enable at a
+macro clock edge while ``scan_mode`` is 1. It also fails if one of the eight
+guarded pins has no bound guard or no checked edge. The sign-off's testbench
+drives and observes only the ports, so it has no guard. Its ``scan_write`` run
+checks that ``tx_data`` and ``tx_fclk`` stay low and that traffic after the
+scan is correct, but not the macro enables.
+
 Clocks, modes and resets
 ========================
 
