@@ -277,6 +277,15 @@ for lane in range(int(os.environ["LANES"])):
         loads_moved = [iterm for iterm in loads if iterm.getNet().getName() == source.getName()]
         if len(loads_moved) != len(loads):
             raise SystemExit(f"{term.getName()}: the delay cells do not drive its registers")
+
+        # Stack the capture registers over their pin's delay cells
+        # The last delay cell is weak, so a capture register left where placement put it, up to 25 um from the
+        # pin, moved its bit by up to 45 ps against the lane and broke the 50 ps receive skew.
+        for number, iterm in enumerate(loads):
+            iterm.getInst().setLocation(pin.xCenter(), row_y + (len(delay_masters) + number) * row_height)
+    capture_buffer = block.findInst(prefix + "capture_clock_buffer")
+    capture_buffer.setLocation(*centre([iterm for iterm in capture_buffer.findITerm("Y").getNet().getITerms()
+                                        if iterm.isInputSignal()]))
     print(f"clock structure: lane {lane}, {len(ports)} pins behind {' and '.join(m.getName() for m in delay_masters)}, "
           f"{len(removed)} buffers taken off")
 
