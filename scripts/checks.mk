@@ -86,6 +86,26 @@ gated-share-bad:
 	@head -c $$(( $$(stat -c %s $(GATED_NETLIST)) / 2 )) $(GATED_NETLIST) > $(CHECKS_DIR)/gated_share_bad.v
 	$(call expect_failure,gated-share-bad,python3 scripts/gated_share.py $(CHECKS_DIR)/gated_share_bad.v,$(CHECKS_DIR)/gated_share_bad.log,^FAIL  gated share,a netlist cut off halfway)
 
+# Macro enables held low in scan mode
+YOSYS ?= yosys
+ENABLES_ENV = YOSYS="$(YOSYS)" TOP=$(TOP) MACRO_MODELS="$(MACRO_MODELS)" \
+  KIT_LIBERTY="$(filter $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_%,$(LIB_FILES))"
+ENABLES_BAD_DIR = $(CHECKS_DIR)/scan_macro_enables_bad
+
+scan-macro-enables:
+	$(ENABLES_ENV) ENABLES_WORK=$(CHECKS_DIR)/scan_macro_enables ENABLES_RTL="$(SYNTH_FILES)" \
+	  ENABLES_NETLISTS="synthesized=$(SYNTH_NETLIST) routed=$(FINAL_NETLIST)" python3 scripts/scan_macro_enables.py
+
+# Show the check failing when the waiter register file's write enable loses its scan_mode term
+scan-macro-enables-bad:
+	@rm -rf $(ENABLES_BAD_DIR) && mkdir -p $(ENABLES_BAD_DIR)/rtl
+	@cp $(SYNTH_FILES) $(ENABLES_BAD_DIR)/rtl/
+	@sed -i 's/macro_write = write & ~scan_mode;/macro_write = write;/' $(ENABLES_BAD_DIR)/rtl/gse_rf_waiter.sv
+	@grep -q 'macro_write = write;' $(ENABLES_BAD_DIR)/rtl/gse_rf_waiter.sv || \
+	  { echo "scan-macro-enables-bad: the waiter wrapper no longer matches the mutation"; exit 1; }
+	$(call expect_failure,scan-macro-enables-bad,$(ENABLES_ENV) ENABLES_WORK=$(ENABLES_BAD_DIR) \
+	  ENABLES_RTL="$(addprefix $(ENABLES_BAD_DIR)/rtl/,$(notdir $(SYNTH_FILES)))" python3 scripts/scan_macro_enables.py,$(ENABLES_BAD_DIR)/check.log,^FAIL  scan macro enables  rtl: fakeregfile_128x64 wen_in,a register file written in scan mode)
+
 # Outline and utilization
 FLOORPLAN_ENV = OUTLINE_RATIO=$(OUTLINE_RATIO) OUTLINE_TOLERANCE=$(OUTLINE_TOLERANCE) \
   UTILIZATION_PCT=$(UTILIZATION_PCT) UTILIZATION_POINTS=$(UTILIZATION_POINTS)
@@ -145,9 +165,10 @@ clock-report-bad:
 	else echo "clock-report-bad: the check failed as it must"; fi
 
 # All own checks, and each seen failing
-own-checks: scan-shift-sim fourstate-reset slvt-share gated-share floorplan-figures clock-report
-own-checks-bad: scan-shift-sim-bad fourstate-reset-bad slvt-share-bad gated-share-bad floorplan-figures-bad clock-report-bad
+own-checks: scan-shift-sim fourstate-reset scan-macro-enables slvt-share gated-share floorplan-figures clock-report
+own-checks-bad: scan-shift-sim-bad fourstate-reset-bad scan-macro-enables-bad slvt-share-bad gated-share-bad \
+  floorplan-figures-bad clock-report-bad
 
 .PHONY: scan-shift-sim scan-shift-sim-bad fourstate-reset fourstate-reset-bad slvt-share slvt-share-bad
-.PHONY: gated-share gated-share-bad
+.PHONY: gated-share gated-share-bad scan-macro-enables scan-macro-enables-bad
 .PHONY: floorplan-figures floorplan-figures-bad clock-report clock-report-bad own-checks own-checks-bad
