@@ -514,6 +514,16 @@ Keep ``scan_mode`` at 1 for the whole test, and change it only while
 * ``tx_data`` and ``tx_fclk`` are held low, and the chiplet must ignore the
   link.
 
+The macro item is proven formally by ``make scan-macro-enables`` on the RTL,
+the synthesized netlist and the routed netlist. With ``scan_mode`` at 1 and
+every register, latch, macro output and other input taken as free, each of the
+38 enable pins must be 0: chip enable and write enable of the 10 data and tag
+macros, write enable and read enable of the 9 register files. The register
+files have no chip enable, so their read enable stands in for it. The check
+fails if it finds fewer than 19 macros or cannot decide a pin. Its twin
+(``make scan-macro-enables-bad``) drops the ``scan_mode`` term from the waiter
+register file's write enable in a copy of the RTL and must see that pin fail.
+
 The other outputs are not held. ``pt_out``, ``tup_tdata``, ``tup_tuser``,
 ``tup_tvalid``, ``tup_tlast``, ``idx_tready``, ``reg_ack`` and ``reg_rdata``
 are driven by chain flops and follow chain data while ``scan_en`` is 1, so

@@ -75,11 +75,11 @@ It runs every stage of the flow from synthesis to GDS, proves the routed
 netlist equal to the RTL and builds the views. It then runs the whole sign-off
 once on the routed layout with the release bars, under which nothing may stay
 open, and records its figures in ``runs/signoff.csv``. Last come the project's
-own checks: scan shift through every chain, four-state reset, SLVT share,
-clock-gate share, outline and utilization, clock insertion and skew, and
-receive and transmit skew. Each own check has a twin that is seen failing on a
-bad input (``make own-checks-bad``, ``make abstract-check-bad``). This run is
-run 11 in the run records.
+own checks: scan shift through every chain, four-state reset, macro enables
+held low in scan mode, SLVT share, clock-gate share, outline and utilization,
+clock insertion and skew, and receive and transmit skew. Each own check has a
+twin that is seen failing on a bad input (``make own-checks-bad``,
+``make abstract-check-bad``). This run is run 11 in the run records.
 
 .. list-table:: Release run
    :header-rows: 1

@@ -82,7 +82,7 @@ they run), OpenROAD, Verilator, KLayout, the ASAP7 kit under `$FLOW_HOME`, and
 | `make route` | Synthesis, floorplan, placement, clock trees, routing, fill and GDS |
 | `make views` | Hand-off views: LEF, Liberty and SPEF at SS, TT and FF, netlists, DEF, GDS, SDC, skew reports, abstract check, manifest |
 | `make signoff` | Everything from a clean build, the whole sign-off run and the project's own checks |
-| `make own-checks` | Scan shift simulation, four-state reset simulation, SLVT share, floorplan figures, clock and skew reports |
+| `make own-checks` | Scan shift simulation, four-state reset simulation, macro enables in scan mode, SLVT share, floorplan figures, clock and skew reports |
 
 `make test` is the test command that CI runs (`.ci/run`).
 
