@@ -235,7 +235,9 @@ the transmit pins with the DDR leaf ahead of the tree and the transmit pins
 held low in scan mode, batch numbers taken from the free ones, and 144 clock
 gates on ``core_clk``. No fault was found in the transmit timing at either
 corner, in the batch numbering or in the gate enables, resets and test enable.
-The cases found were in the documents and the testbench.
+The cases found were in the documents and the testbench. C7 to C9 were not
+found by review but by the sign-off of run 11 and by the own clock report of
+the build after it.
 
 .. list-table::
    :header-rows: 1
@@ -269,7 +271,7 @@ The cases found were in the documents and the testbench.
      - The bench checks ``tx_data`` and ``tx_fclk`` at both edges while
        ``scan_mode`` is 1.
      - ``+test=scan_write``
-     - see the closure run
+     - fixed (run 12)
    * - C4
      - The interface did not say at which edge a new batch's number is
        fixed, so a number that closes between the previous TLAST and the
@@ -294,3 +296,28 @@ The cases found were in the documents and the testbench.
      - Figures taken again from the closure layout.
      - scan shift check, ``make gated-share``
      - fixed
+   * - C7
+     - The testbench watched the macro enables in scan mode through a guard
+       bound into the macro models, which the sign-off counts as a bench
+       that reaches inside the design.
+     - moderate
+     - The guard runs in ``make bench`` only, and a formal own check proves
+       every macro enable 0 while ``scan_mode`` is 1.
+     - ``make bench`` (``scan_write``), ``make scan-macro-enables``
+     - fixed (run 12)
+   * - C8
+     - The four egress queue entries load on separate gated clocks, so a
+       reader that keeps arrays as memories found one with four write
+       clocks and no mapping, and the sign-off's rtl check stopped.
+     - minor
+     - Each entry is a register of its own. No behaviour changed.
+     - sign-off rtl check, ``make equiv``
+     - fixed (run 12)
+   * - C9
+     - The receive skew at SS depended on where placement left the capture
+       registers. Run 11 met the 50 ps limit with 0.2 ps to spare, and the
+       next build missed it by 12 ps.
+     - moderate
+     - The flow stacks each pin's capture registers over its delay cells.
+     - own clock report, receive skew
+     - fixed (run 12, 28.2 ps)
