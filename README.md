@@ -11,62 +11,71 @@ tuples leave in any order. It is one flat block, `pianola_gse`, in ASAP7 at an
 
 <img src="doc/images/routed.png" width="280" alt="Routed layout of pianola_gse">
 
-**The block is not signed off.** The last whole sign-off run (run 11, on the
-layout of commit 826ab48 from a clean checkout, recorded with `--record`)
-gives SIGNOFF FAIL: 25 checks pass, and design, rtl and sdc fail. The design
-item was the scan-mode macro guard of the testbench, which is bound inside the
-macro models. The guard now runs in the project's own bench (`make bench`)
-only, and a later sign-off run of the design and bench groups alone passes
-both. The rtl and sdc items are faults of the command (its Verilog reader
-stops at `rtl/gse_pkg.sv`, and it asks for a `tx_fclk` setup uncertainty above
-the locked 0) and stay in `signoff/pending`. The whole sign-off and the
-release run with `--release` were not run again.
+**The block is signed off.** Run 12, `make signoff FLOW_THREADS=8
+SIGNOFF_ARGS=--record` in a clean checkout of commit 37959e7, gives SIGNOFF
+PASS with 28 checks passed, and every own check passes. `signoff/pending` is
+empty. The report excerpt is
+[runs/reports/run12_signoff.txt](runs/reports/run12_signoff.txt) and the
+record [runs/12_signoff_pass.rst](runs/12_signoff_pass.rst). The layout picture
+above is that layout. Later commits change only documents, run records and
+the release run, not the layout.
 
 ## Targets and results
 
-Figures from run 11 (commit 826ab48, report excerpt in
-[runs/reports/run11_signoff.txt](runs/reports/run11_signoff.txt)) and the
-project's own checks and views on that layout. Macro timing and power rest on
-typical-only macro views, so those figures are estimates.
+Figures from run 12 (commit 37959e7) and the project's own checks and views
+on that layout. Macro timing and power rest on typical-only macro views, so
+those figures are estimates.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup and hold, both modes, SS, TT, FF | slack >= 0 | worst setup 9.9 ps, hold 3.0 ps | sign-off slack, run 11 |
-| Transmit pins against `tx_fclk` | ±40 ps | -3.8 to 11.3 ps (SS), -4.5 to 4.8 ps (FF) | own transmit skew report |
-| Receive skew per lane | 50 ps | 49.8 ps (SS, thin), 19.5 ps (FF) | own receive skew report |
-| core_clk insertion and skew at SS | 350 ps, 80 ps | 323.3 ps, 42.6 ps | own clock report |
+| Setup and hold, both modes, SS, TT, FF | slack >= 0 | worst setup 9.1 ps (transmit window, SS), hold 2.9 ps (FF) | sign-off slack |
+| core_clk setup at SS | slack >= 0 | 96.3 ps | sign-off timing report |
+| Transmit pins against `tx_fclk` | ±40 ps | -4.4 to 11.0 ps (SS), -4.5 to 4.8 ps (FF) | own transmit skew report |
+| Receive skew per lane | 50 ps | 28.2 ps (SS), 8.7 ps (FF) | own receive skew report |
+| core_clk insertion and skew, SS | 350 ps, 80 ps | 334.1 ps, 68.8 ps | own clock report |
+| core_clk insertion and skew, FF | 350 ps, 80 ps | 217.8 ps, 46.3 ps | own clock report |
 | Hit latency | 7 cycles | 5 | bench workload |
 | Hit throughput | 1.0 cycle per tuple | 1.000 | bench workload |
 | Miss throughput | 1.8 cycles per line | 1.799 | bench workload |
 | Miss throughput, TLAST on every index | 1.8 cycles per line | 1.798 | bench workload |
 | Die area | 54,100 um² | 51,368 um² | sign-off goals |
-| Utilization | 52% ± 1 | 52.7% routed | own floorplan figures |
-| Standard cells | 100,000 ceiling | 65,201 synthesized, 82,912 routed | synthesis, own checks |
+| Utilization | 52% ± 1 | 52.65% routed | own floorplan figures |
+| Standard cells | 100,000 ceiling | 65,138 synthesized, 82,968 routed | synthesis, own SLVT check |
 | Registers behind clock gates | none | 60.9% (144 gates) | `make gated-share` |
-| SLVT share | 25% | 2.42% | own SLVT check |
+| SLVT share | 25% | 2.41% | own SLVT check |
 | Power (TT, workload) | none | 139.4 mW (150.6 mW before the gates, run 6) | sign-off power |
-| Coverage, mutants | 90%, 85% / 70% | pass, pass (survivors listed in the run report) | sign-off, run 11 |
-| DRC, LVS, IR drop | clean, 2.5% | pass | sign-off, run 11 |
+| Static IR drop | 2.5% | 1.58% VDD, 1.66% VSS | sign-off ir |
+| Coverage | 90% | 100% lines, 99.2% branches | sign-off coverage |
+| Mutants caught | 85% / 70% | 90% (27 of 30), 95% (19 of 20) | sign-off mutants |
+| Macro enables in scan mode | 0 | 38 of 38 pins proved 0 (RTL, both netlists) | `make scan-macro-enables` |
+| DRC, LVS | clean | pass | sign-off |
 
 ## What is closed and what is open
 
 Closed: the transmit window (core_clk pin beside the transmit pins, see
 [runs/09_transmit_window.rst](runs/09_transmit_window.rst)), the outline at
 52% from the routed cells ([runs/10_cell_growth.rst](runs/10_cell_growth.rst)),
-clock gating, the TLAST miss rate, equivalence naming without `[[retimed]]`,
-the scripted ECO stage (`16_eco`), and the hand-off views (`make views`).
+clock gating, the TLAST miss rate, equivalence naming without `[[retimed]]`
+(the sign-off's rtl check now reads the sources and passes), the scan-mode
+macro write (`make bench` and `make scan-macro-enables`), the scripted ECO
+stage (`16_eco`), the receive skew margin (capture registers over their pins,
+run 12), and SIGNOFF PASS from a clean checkout.
 
-Open: the two items in `signoff/pending`; the release run; the thin receive
-skew margin at SS (49.8 ps against 50 ps); the transmit window margin of a few
-picoseconds at SS. The RTL changed after the freeze at 62f4335 for the clock
-gates, the batch numbering and the transmit output, each with its reason in
-the run records and the design review.
+Open: the release run with `--release` (run 13, see below when it is
+entered). The transmit window keeps 9.1 ps of setup slack at SS, and
+core_clk skew at SS is 68.8 ps of its 80 ps. The RTL changed after the freeze
+at 62f4335 for the clock gates, the batch numbering, the transmit output and
+the egress queue entries, each with its reason in the run records and the
+design review.
 
-Known weaknesses: mutant survivors listed in the run-11 report (four in the
-frame and register units, `decide_first` without reset); two model
-counterexamples that the RTL cannot be driven into; the first-cycle bypass
-alignments hit once per `hazards` run; macro views typical only; the
-synchronizer naming list in the synthesis script is written for four lanes.
+Known weaknesses: mutant survivors 4 and 6 (a frame unit's `complete`, a
+counter bit) and 108 (`decide_first` without reset), and survivor 22 (the
+waiter's write enable without `scan_mode`), which the sign-off bench cannot
+see from the ports but `make bench` and `make scan-macro-enables` catch; two
+model counterexamples that the RTL cannot be driven into; the first-cycle
+bypass alignments hit once per `hazards` run; macro views typical only; the
+synchronizer naming list in the synthesis script is written for four lanes;
+`make bench-fourstate` was not run on commit 37959e7.
 
 ## Using the repository
 
