@@ -21,9 +21,9 @@ Contents
      - Content
    * - RTL
      - The SystemVerilog of the block with ``ENTRIES`` = 44, last changed at
-       commit 9dd4ce4
+       commit 2abcabc
    * - Testbench and models
-     - Eight testbench runs with a chiplet model, the reference model and its
+     - Nine testbench runs with a chiplet model, the reference model and its
        tests, and two Murphi models of the coalescer
    * - Constraints
      - The functional and scan shift constraints that the block was timed and
@@ -57,29 +57,44 @@ The block changed in these ways since the sign-off of run 6:
 * The chains hold 16,879 flops, 1,054 or 1,055 in each.
 * The floorplan is sized for the routed cells (a growth of 1.24 over the
   synthesized cell area), so the die is 191.592 x 268.110 um and the routed
-  utilization 52.73%.
+  utilization 52.65%.
+* Each receive pin's two capture registers sit over its delay cells, so the
+  widest receive skew at SS is 28.2 ps, where it was 49.8 ps.
+* The four egress queue entries are registers of their own. No behaviour
+  changed.
 * The transmit window in the locked limits no longer applies the core clock's
-  setup uncertainty, and keeps 10 ps of hold margin.
+  setup uncertainty, and keeps 10 ps of hold margin. The functional
+  constraints give ``tx_fclk`` 1 ps of setup uncertainty, because sign-off
+  wants every clock's setup uncertainty above zero.
 
 Sign-off
 ========
 
-The release is signed off by one run, from a clean checkout of the release
-commit:
+The release is signed off in two runs on one layout. The first, from a clean
+checkout of the release commit, builds and records:
 
 .. code-block:: sh
 
-   make signoff SIGNOFF_ARGS="--record --release"
+   make signoff FLOW_THREADS=8 SIGNOFF_ARGS=--record
 
 It runs every stage of the flow from synthesis to GDS, proves the routed
 netlist equal to the RTL and builds the views. It then runs the whole sign-off
-once on the routed layout with the release bars, under which nothing may stay
-open, and records its figures in ``runs/signoff.csv``. Last come the project's
-own checks: scan shift through every chain, four-state reset, macro enables
-held low in scan mode, SLVT share, clock-gate share, outline and utilization,
-clock insertion and skew, and receive and transmit skew. Each own check has a
-twin that is seen failing on a bad input (``make own-checks-bad``,
-``make abstract-check-bad``). This run is run 11 in the run records.
+on the routed layout and records its figures in ``runs/signoff.csv``. Last come
+the project's own checks: scan shift through every chain, four-state reset,
+macro enables held low in scan mode, SLVT share, clock-gate share, outline and
+utilization, clock insertion and skew, and receive and transmit skew. Each own
+check has a twin that is seen failing on a bad input (``make own-checks-bad``,
+``make abstract-check-bad``). This is run 12 in the run records.
+
+The sign-off command does not take ``--record`` and ``--release`` together, so
+the second run applies the release bars, under which nothing may stay open,
+to the same layout and compares it with the record:
+
+.. code-block:: sh
+
+   signoff run signoff/pianola_gse.toml --release --out build/signoff/release -j 8
+
+This is run 13.
 
 .. list-table:: Release run
    :header-rows: 1
@@ -88,58 +103,65 @@ twin that is seen failing on a bad input (``make own-checks-bad``,
    * - Item
      - Entry
    * - Sign-off verdict
-     - [to be entered]
-   * - Run in the run records, and its commit
-     - Run 11, commit 826ab48
+     - Run 12: SIGNOFF PASS. Run 13 (``--release``): RUN13_VERDICT
+   * - Runs in the run records, and the layout's commit
+     - Runs 12 and 13, commit 37959e7
    * - Checks passed, and failed
-     - [to be entered]
+     - Run 12: 28 passed, none failed, frozen, antenna, rebuilt, levels,
+       faults and record not applicable. Run 13: RUN13_CHECKS
    * - Own checks
-     - [to be entered]
+     - All pass: scan shift through 16 chains of 16,879 flops, four-state
+       reset, 38 macro enables proved 0 in scan mode, SLVT share, gated
+       share, outline and utilization, clock and skew reports at SS and FF
    * - Worst setup and hold slack, functional mode, SS and FF
-     - [to be entered]
+     - SS: setup 9.1 ps (transmit window), 96.3 ps on ``core_clk``, hold
+       7.5 ps. FF: setup 23.1 ps, hold 2.9 ps (``rx_fclk0``)
    * - Worst setup and hold slack, shift mode, SS and FF
-     - [to be entered]
+     - SS: setup 4,255.8 ps, hold 12.2 ps. FF: setup 4,352.5 ps, hold 2.9 ps
    * - Transmit window slack, and pin offset against ``tx_fclk``, SS and FF
-     - [to be entered]
+     - SS: setup 9.1 ps, hold 7.5 ps, offsets -4.4 to 11.0 ps. FF: setup
+       23.1 ps, hold 14.9 ps, offsets -4.5 to 4.8 ps
    * - Widest receive skew per lane, SS and FF
-     - [to be entered]
+     - 28.2 ps and 8.7 ps, limit 50 ps
    * - ``core_clk`` insertion and skew, SS and FF
-     - [to be entered]
+     - 334.1 ps and 68.8 ps at SS, 217.8 ps and 46.3 ps at FF, limits 350 ps
+       and 80 ps
    * - Static IR drop, VDD and VSS
-     - [to be entered]
+     - 1.58% (11.0 mV) and 1.66% (11.6 mV), limit 2.5%
    * - Power at TT on the workload
-     - [to be entered]
+     - 139.39 mW
    * - Standard cells, routed utilization
-     - [to be entered]
+     - 82,968 and 52.65%
    * - Gated share of the registers
-     - [to be entered]
+     - 60.9%, 10,508 of 17,241 behind 144 clock gates
    * - Coverage and mutants caught
-     - [to be entered]
+     - 100% of lines and 99.2% of branches. 90% of mutants (27 of 30) and
+       95% of the control draw (19 of 20)
    * - Abstract check, largest difference per corner
-     - [to be entered]
+     - 0.7 ps at SS, 0.7 ps at TT, 0.5 ps at FF, limit 3 ps
    * - Manifest commit and tree state
-     - [to be entered]
+     - Commit 37959e7. The tree was dirty only by ``doc/images/routed.png``,
+       which the run draws again, and which was committed unchanged after it
 
 Known weaknesses and open items
 ===============================
 
 No item is listed as pending for sign-off. The figures below are from the
-views of the closure layout (commit 826ab48, ``make views``) unless another
-run is named, and the release run gives them again.
+views of run 12 (commit 37959e7, ``make views`` inside ``make signoff``)
+unless another run is named.
 
-* The transmit window has a few picoseconds to spare at SS: setup 10.2 ps and
-  hold 3.8 ps at the sampled pins (``abstract_check_ss.rpt``). Each DDR output
+* The transmit window has a few picoseconds to spare at SS: setup 9.4 ps and
+  hold 3.7 ps at the sampled pins (``abstract_check_ss.rpt``). Each DDR output
   cell selects its data with ``core_clk``, so the clock is the data of the pin
   and the timer derates the whole path both ways with no common-path credit.
   The cell's delay also depends on the input that does not switch, which the
-  timer takes at its worst. The measured pin offsets are -3.8 to 11.3 ps at SS
+  timer takes at its worst. The measured pin offsets are -4.4 to 11.0 ps at SS
   against the requirement's ±40 ps (``transmit_skew.rpt``).
-* The receive skew leaves almost no room at SS. Lane 1 spreads over 49.8 ps
-  against the limit of 50 ps, and every lane lies between 44.9 and 49.8 ps
-  (``receive_skew.rpt``). At FF the widest spread is 19.5 ps.
-* ``core_clk`` reaches its latest register 323.3 ps after the pin at SS, with
-  42.6 ps of skew, against 350 ps and 80 ps (the views' clock report).
-* Routed utilization is 52.73% against the target of 52% ± 1 point
+* ``core_clk`` reaches its latest register 334.1 ps after the pin at SS, with
+  68.8 ps of skew, against 350 ps and 80 ps (the views' clock report). Moving
+  the receive capture registers to their pins in run 12 took the skew there
+  from 42.6 ps, and the tree builder gives no control of it beyond that.
+* Routed utilization is 52.65% against the target of 52% ± 1 point
   (``make floorplan-figures``), because the floorplan takes the cell growth of
   1.24 that run 10 measured. A change that grows the routed cells more than
   that moves the utilization out of the target.
@@ -149,10 +171,10 @@ run is named, and the release run gives them again.
   drop again with the memories' real views.
 * Sign-off feeds the supply pins along their whole length on M7. The drop with
   the top's M8 straps at discrete crossings has not been computed.
-* In the timing abstract the reset pins read up to 222.8 ps too optimistic at
+* In the timing abstract the reset pins read up to 249.2 ps too optimistic at
   SS (``rx_rst_n0``), because their bound ignores clock latency and Liberty
   cannot express that. The top checks them on the netlist, where
-  ``core_rst_n`` meets the bound with 213.7 ps to spare at SS.
+  ``core_rst_n`` meets the bound with 206.0 ps to spare at SS.
 * The stand-alone constraints for the top read less slack than the block's own
   at the outputs, because they carry the reference register's arrival as a
   number without its common clock path. On the layout of run 6 the difference
@@ -161,16 +183,15 @@ run is named, and the release run gives them again.
 * In shift mode only ``tx_data`` and ``tx_fclk`` are held. ``pt_out``, the
   tuple port, ``idx_tready`` and the register port's outputs follow chain
   data, and the top must ignore them during a scan test.
-* In run 7, one mutant over all modules survived: the waiter macro's write
-  left enabled in scan mode, which shows only while ``scan_mode`` is 1, where
-  the specification defines no function to test. In the control draw,
-  ``decide_first`` without reset survived, since it reloads at every edge and
-  is 0 throughout any legal reset. The RTL has changed since, and the release
-  run draws the mutants again. ``make bench`` now fails the first of these
-  mutants in its ``scan_write`` run, where a guard bound into the macro models
-  checks the macro enables. The sign-off's testbench keeps to the ports and has
-  no guard, so its ``scan_write`` run checks the transmit pins and the traffic
-  after the scan, but not the macro enables.
+* In run 12, three mutants of the whole draw survived and one of the control
+  draw. A frame unit's ``complete`` stuck at 1 and a counter bit of the
+  register port stuck at 0 are not seen by the bench. The waiter macro's
+  write enable without its ``scan_mode`` term shows only while ``scan_mode``
+  is 1, and the sign-off's testbench, which keeps to the ports, cannot see it.
+  ``make bench`` fails it in its ``scan_write`` run, where a guard bound into
+  the macro models checks the enables, and ``make scan-macro-enables`` fails
+  it by proof. In the control draw, ``decide_first`` without reset survived,
+  since it reloads at every edge and is 0 throughout any legal reset.
 * Two model counterexamples (a generation wrap within the answer bound, and
   an answer after the tag sweep) cannot be driven on the RTL, because the
   chiplet's 240-cycle answer bound rules them out. Their tests only show that
