@@ -10,12 +10,11 @@ requests on one DDR lane with a forwarded clock, and carries the tensor tile's
 result bus across from west to east.
 
 The figures in this guide come from the views that ``make views`` built from
-the closure layout of commit 826ab48, the layout that run 11 in the run records
-signs off. Their ``MANIFEST`` names that commit. The checkout's only
-uncommitted changes were to the layout picture and the run table, which the
-flow does not read. The clock, skew and slack figures are those of the views'
-own reports. The sign-off verdict and figures of run 11 are in the Pianola-GSE
-1.0 release notes.
+the layout of commit 37959e7, the layout that run 12 in the run records signs
+off. Their ``MANIFEST`` names that commit. The checkout's only uncommitted
+change was to the layout picture, which the flow does not read. The clock, skew
+and slack figures are those of the views' own reports. The sign-off verdict and
+figures of run 12 are in the Pianola-GSE 1.0 release notes.
 
 Hand-off views
 ==============
@@ -144,7 +143,7 @@ feeds each net over its M7 pins along their whole length. Its static drop is
 therefore the block's share only and is optimistic for a grid fed at discrete
 crossings. You must check the drop again with your M8 and M9 grid, your bump
 plan and the memories' real views. The drop and the power of this layout are
-the figures of run 11 in the release notes.
+the figures of run 12 in the release notes.
 
 Sign-off adds the specification's estimates of macro power to what the macros'
 Liberty gives at the workload's activity: 3.5 mW for each 256x128 data macro,
@@ -187,7 +186,7 @@ the timing abstract, which are its clock-tree arcs (``min_clock_tree_path`` and
 ``max_clock_tree_path``). The table gives them for a rising edge at a clock
 slew of 20 ps at the pin, before your derates. The early figure is the earliest
 register of the clock, the late figure the latest. The falling-edge arcs of
-``core_clk`` are 13 to 16 ps longer at SS.
+``core_clk`` are 13 to 18 ps longer at SS.
 
 .. list-table:: Insertion delay behind each clock pin, early to late, ps
    :header-rows: 1
@@ -198,31 +197,31 @@ register of the clock, the late figure the latest. The falling-edge arcs of
      - TT
      - FF
    * - ``core_clk``
-     - 244.0 to 295.6
-     - 190.4 to 232.0
-     - 160.7 to 199.9
+     - 230.9 to 306.1
+     - 182.0 to 239.2
+     - 153.3 to 203.2
    * - ``rx_fclk0``
-     - 116.4 to 137.5
-     - 88.9 to 103.9
-     - 73.7 to 85.2
+     - 134.1 to 163.3
+     - 101.7 to 124.2
+     - 83.3 to 101.9
    * - ``rx_fclk1``
-     - 105.8 to 131.0
-     - 80.1 to 98.5
-     - 65.9 to 80.0
+     - 118.1 to 138.7
+     - 88.5 to 103.6
+     - 71.9 to 83.2
    * - ``rx_fclk2``
-     - 101.8 to 127.4
-     - 77.1 to 95.6
-     - 63.4 to 77.9
+     - 112.8 to 133.6
+     - 84.6 to 100.2
+     - 69.0 to 81.1
    * - ``rx_fclk3``
-     - 105.9 to 131.5
-     - 80.0 to 98.6
-     - 65.7 to 80.0
+     - 118.3 to 135.5
+     - 88.6 to 101.2
+     - 71.9 to 81.4
 
 With the block's 5% derates and its port drivers, the project's clock report
-(``make clock-report``, run by ``make views``) reads ``core_clk`` at 280.7 to
-323.3 ps (42.6 ps of skew) over 16,100 sinks at SS and 179.0 to 214.9 ps
-(35.9 ps) at FF, within the specification's 350 ps of insertion and 80 ps of
-skew. The receive clocks reach their latest register by 150.5 ps at SS.
+(``make clock-report``, run by ``make views``) reads ``core_clk`` at 265.3 to
+334.1 ps (68.8 ps of skew) over 16,100 sinks at SS and 171.5 to 217.8 ps
+(46.3 ps) at FF, within the specification's 350 ps of insertion and 80 ps of
+skew. The receive clocks reach their latest register by 177.9 ps at SS.
 
 The delay arcs of the abstract, its clock-tree arcs included, are the corner's
 delays without derates, and your 5% derates apply to them as to any cell. Its
@@ -260,12 +259,12 @@ SLVT leaf buffer that the ``core_clk`` pin's net drives ahead of the tree.
      - Falling edge
      - Data pin offset from ``tx_fclk``
    * - SS
-     - 109.0
-     - 114.3
-     - -3.8 to 11.3
+     - 108.9
+     - 114.1
+     - -4.4 to 11.0
    * - FF
-     - 69.0
-     - 70.5
+     - 68.7
+     - 70.2
      - -4.5 to 4.8
 
 The figures are from ``transmit_skew.rpt``, taken from late arrivals on the
@@ -293,21 +292,21 @@ the clocks at the pins.
      - Worst slack at the sampled pins, SS
    * - North inputs
      - 500 ps input delay
-     - setup 127.7 ps, hold 57.8 ps (``tup_tready``)
+     - setup 87.5 ps (``tup_tready``), hold 52.6 ps (``reg_addr``)
    * - North outputs
      - 680 ps output delay
-     - setup 105.0 ps (``idx_tready``), hold 139.9 ps
+     - setup 180.2 ps (``idx_tready``), hold 133.4 ps
    * - ``pt_in``, ``pt_out``
      - 560 ps input and 560 ps output delay
-     - setup 441.3 ps, hold 57.8 ps
+     - setup 448.2 ps, hold 50.1 ps
    * - ``rx_data``, ``rx_frame``, ``rx_parity``
      - Valid from 180 ps before to 180 ps after each edge of their
        ``rx_fclkN`` at the pins, both edges
-     - setup 62.8 ps, hold 130.8 ps
+     - setup 109.4 ps, hold 85.1 ps
    * - ``tx_data``
      - Within ±40 ps of the ``tx_fclk`` edge that the same ``core_clk`` edge
        makes, both edges, with 10 ps of hold margin
-     - setup 10.2 ps, hold 3.8 ps
+     - setup 9.4 ps, hold 3.7 ps
 
 The slacks are flat timing of the routed block under the top's copy of the
 constraints at SS, from the sample of ``abstract_check_ss.rpt``. The
@@ -316,11 +315,20 @@ transmit figures are thin because the timer derates the whole path from the
 which input of the output cell switches. The measured offsets in
 `Transmit lane`_ are well inside the window.
 
-The receive lanes are centre-aligned. The project's receive skew report gives
-the spread of data-minus-clock delay from pin to capture register over each
-lane's 34 pins: at most 49.8 ps at SS (lane 1, rising capture) and 19.5 ps at
-FF, against a limit of 50 ps. Every lane at SS lies between 44.9 and 49.8 ps,
-so this limit has little room left at the slow corner.
+The receive lanes are centre-aligned. Every receive pin drives the same chain
+of delay cells, which gives its capture registers hold margin in shift mode.
+The pin's two capture registers (rising and falling edge) are stacked directly
+over those cells, and the lane's capture clock buffer sits at the centre of
+its registers, so every bit has the same short data wire. The project's
+receive skew report gives the spread of data-minus-clock delay from pin to
+capture register over each lane's 34 pins. Every lane spreads 26.7 to 28.2 ps
+at SS (widest on lane 2, falling capture) and 8.0 to 8.7 ps at FF, against a
+limit of 50 ps.
+
+The last delay cell of each pin is weak, so the spread follows the wire from
+that cell to the registers. Before the registers were stacked, placement left
+them up to 25 um from their pins, which added up to 45 ps of spread, and the
+lanes of run 11 spread 44.9 to 49.8 ps at SS.
 
 Constraints at the top
 ----------------------
@@ -344,13 +352,13 @@ on the abstract.
      - TT
      - FF
    * - Functional
-     - 251.7 / 296.2
-     - 197.0 / 228.3
-     - 167.8 / 193.6
+     - 247.7 / 290.0
+     - 193.8 / 224.1
+     - 165.4 / 190.6
    * - Shift
-     - 251.6 / 295.9
-     - 196.4 / 228.1
-     - 167.1 / 193.2
+     - 248.5 / 289.0
+     - 194.1 / 223.1
+     - 164.4 / 190.5
 
 The copies are written for the block's own ports and instance names. Read them
 in the block's context, or map the port names to your instance's pins. The
@@ -373,16 +381,16 @@ was 25 ps slower. On this layout it passes at every corner.
      - TT
      - FF
    * - ``idx_*``
-     - 0.8
-     - 0.7
-     - 0.5
+     - 0.4
+     - 0.4
+     - 0.3
    * - ``tup_*``
-     - 0.8
+     - 0.7
      - 0.6
      - 0.5
    * - ``reg_*``
-     - 0.8
-     - 0.4
+     - 0.7
+     - 0.6
      - 0.5
    * - ``pt_*``
      - 0.6
@@ -397,7 +405,7 @@ was 25 ps slower. On this layout it passes at every corner.
      - 0.2
      - 0.2
    * - ``scan_*``
-     - 0.8
+     - 0.4
      - 0.7
      - 0.5
 
@@ -406,9 +414,9 @@ Note these limits of the abstract:
 * The reset pins (``core_rst_n``, ``rx_rst_nN``) are bound to 1 ns from the
   pin into their synchronizers without clock latency. A Liberty check arc
   cannot say that, so the abstract subtracts the synchronizers' clock latency
-  and reads up to 222.8 ps too optimistic at SS (``rx_rst_n0``). Check the
+  and reads up to 249.2 ps too optimistic at SS (``rx_rst_n0``). Check the
   reset pins on the netlist, where the block meets the bound with at least
-  213.7 ps to spare at SS (``core_rst_n``).
+  206.0 ps to spare at SS (``core_rst_n``).
 * The abstract has setup and hold arcs on ``scan_in`` in functional mode,
   where the block has none (its exception on the scan inputs ends at inner
   pins, which the model leaves out). They are pessimistic and pass.
@@ -476,11 +484,11 @@ Scan
 ====
 
 The block has 16 scan chains from ``scan_in[15:0]`` to ``scan_out[15:0]``,
-stitched by location. Of its 17,241 registers, 16,879 are on the chains:
-1,054 in chain 0 and 1,055 in each of the others. The 90 synchronizer flops and
-the 272 lane capture registers are left off. Each chain starts with a
-rising-edge flop. The 32 falling-edge transmit launch registers follow straight
-after the first flop of chains 5 to 10, so those chains shift out one cycle
+stitched by location. Of its 17,241 registers, 16,879 are on the chains: 1,054
+in chain 0 and 1,055 in each of the others. The 90 synchronizer flops and the
+272 lane capture registers are left off. Each chain starts with a rising-edge
+flop. The 32 falling-edge transmit launch registers follow straight after the
+first flop of chains 4, 5, 8, 9 and 10, so those chains shift out one cycle
 earlier than their length. Shift at 100 MHz on ``core_clk`` with ``scan_mode``
 and ``scan_en`` at 1. The shift constraints give 5 ns of input and output delay
 on the scan ports, and the chains load in 1,055 cycles, about 10.6 us.
@@ -495,12 +503,12 @@ on the scan ports, and the chains load in 1,055 cycles, about 10.6 us.
    * - 0
      - 1,054
      - none
-   * - 1 to 4, 11 to 15
+   * - 1 to 3, 6, 7, 11 to 15
      - 1,055
      - none
-   * - 5, 6, 7, 8, 9, 10
+   * - 4, 5, 8, 9, 10
      - 1,055
-     - 5, 2, 1, 4, 14, 6
+     - 3, 1, 7, 19, 2
 
 Keep ``scan_mode`` at 1 for the whole test, and change it only while
 ``core_clk`` is low or stopped. While it is 1:

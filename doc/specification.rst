@@ -540,9 +540,15 @@ Receive lane
 
 The lane clock is ``rx_fclkN`` in functional mode and ``core_clk`` in shift
 mode, selected by ``gse_clock_mux``. One rising-edge and one falling-edge
-register capture the 34 pins (data, frame and parity). They are clocked on
-their own short tree and placed by the pins. A pair register then takes the two
-beats of each period, rising-edge beat first, and checks odd parity on each.
+register capture the 34 pins (data, frame and parity). Each pin reaches its two
+registers through the same chain of delay cells, which gives them hold margin
+in shift mode, and the layout stacks the two registers directly over those
+cells. The lane's 68 capture registers take their clock from one buffer at
+their centre. Every bit then has the same short data wire, which matters
+because the last delay cell is weak. Left to placement, a register could sit up
+to 25 um from its pin and move its bit by up to 45 ps against the lane. A pair
+register then takes the two beats of each period, rising-edge beat first, and
+checks odd parity on each.
 
 Beats *b0* to *b3* of each group of four (33 bits each, data in 31:0 and frame
 in 32) are packed into three words, bit 0 on the right::
@@ -904,17 +910,18 @@ sqrt(39,492 / 1.4) = 168.0 um and the height 235.1 um, so the outline is about
 168 um by 235 um. The first synthesis replaces the cell estimate, and the outline
 is recomputed from it before it is frozen.
 
-Synthesis at ``ENTRIES`` = 44 gives 65,201 standard cells with 10,212 um² of
-area (17,241 registers, 14,963 inverters, most of them on the QN outputs of the
-kit's flip-flops, and 144 clock gates). Every legal ``ENTRIES`` value gives more
-than the planned 50,000 cells, because the registers alone are a third of that
-count. ``ENTRIES`` is therefore set by throughput (see `Entry count`_) and not
-by the cell count. Scan, timing repair, the clock trees, hold buffers and port
-buffers add about a quarter to the synthesized area, so the floorplan sizes the
-core for the routed cells: 1.24 times the synthesized cell area plus the macros,
-at 52% and 1.4:1. The core is then 187.3 um wide and 263.8 um tall, the die with
-its margins 191.6 um by 268.1 um, and the routed block has 82,912 standard cells
-(13,011 um²) at 52.7% utilization.
+Synthesis at ``ENTRIES`` = 44 (run 12) gives 65,138 standard cells with
+10,207 um² of area (17,241 registers, 14,922 inverters, most of them on the QN
+outputs of the kit's flip-flops, and 144 clock gates). Every legal ``ENTRIES``
+value gives more than the planned 50,000 cells, because the registers alone are
+a third of that count. ``ENTRIES`` is therefore set by throughput (see
+`Entry count`_) and not by the cell count. Scan, timing repair, the clock
+trees, hold buffers and port buffers add about a quarter to the synthesized
+area, so the floorplan sizes the core for the routed cells: 1.24 times the
+synthesized cell area plus the macros, at 52% and 1.4:1. The core is then
+187.3 um wide and 263.8 um tall, the die with its margins 191.6 um by
+268.1 um, and the routed block of run 12 has 82,968 standard cells
+(12,975 um²) at 52.7% utilization.
 
 Data flows from south to north in five bands (heights planned).
 
@@ -929,9 +936,9 @@ Data flows from south to north in five bands (heights planned).
      - 0 to 22
      - Lanes 0 and 1 at the west, the transmit pins and DDR cells in the
        middle, lanes 2 and 3 at the east (about 37 um per lane and 20 um for
-       transmit). Each lane has its 36 pins, its capture registers within a few
-       microns of them, and its two elastic-buffer macros on either side with
-       their pin edges facing the capture cluster.
+       transmit). Each lane has its 36 pins, its capture registers stacked
+       over the pins' delay cells, and its two elastic-buffer macros on either
+       side with their pin edges facing the capture cluster.
    * - Link band
      - 22 to 64
      - Unpacking, frame units, CRC and hand-off registers above each lane, the
@@ -972,17 +979,17 @@ The ``core_clk`` pin sits on the south edge beside ``tx_fclk``, in the middle of
 the transmit pins. Its tree is balanced over flops and macros to 80 ps of skew
 and 350 ps of insertion delay. Each
 ``rx_fclkN`` pin sits in its lane's part of the south edge. After the lane's
-clock mux, a short local tree drives the 68 capture registers so that data and
-clock to them match within 50 ps, and the rest of the lane has a tree of 350 ps
-insertion. The capture registers are clocked earlier than the pair register, so
-the paths between them need hold buffering. The 32 data cells and the clock cell
-of link transmit (33 DDR output cells) hang on one leaf buffer that the
-``core_clk`` pin drives ahead of the tree, and sit in one row, so each data pin
-stays within 40 ps of ``tx_fclk``. The clock of these cells is also the data of
-their pins, so the timer gives the path no common-path credit and derates all of
-it, both ways. From a pin on the north edge that path took about 350 ps at SS,
-and 10% of two such paths left no room in the 80 ps window. Beside the pin it
-takes about 105 ps.
+clock mux, one buffer at the centre of the 68 capture registers drives them, so
+that data and clock to them match within 50 ps, and the rest of the lane has a
+tree of 350 ps insertion. The capture registers are clocked earlier than the
+pair register, so the paths between them need hold buffering. The 32 data cells
+and the clock cell of link transmit (33 DDR output cells) hang on one leaf
+buffer that the ``core_clk`` pin drives ahead of the tree, and sit in one row,
+so each data pin stays within 40 ps of ``tx_fclk``. The clock of these cells is
+also the data of their pins, so the timer gives the path no common-path credit
+and derates all of it, both ways. From a pin on the north edge that path took
+about 350 ps at SS, and 10% of two such paths left no room in the 80 ps window.
+Beside the pin it takes about 105 ps.
 
 Registers that load under an enable take their clock through an integrated
 clock gate (``gse_clock_gate``, one kit ICG cell each). There are 144 gates on
@@ -1013,10 +1020,13 @@ Timing budgets at the ports
 ===========================
 
 All budgets are in ``func`` at the SS corner (0.63 V, 100 C), with setup
-uncertainty 40 ps on ``core_clk``, 30 ps on the receive clocks, and 10 ps hold
-uncertainty. The input and output delays are taken from the clock at the
-block's pin, so the block's own insertion delay counts in its favour on inputs
-and against it on outputs.
+uncertainty 40 ps on ``core_clk``, 30 ps on the receive clocks and 1 ps on
+``tx_fclk``, and 10 ps hold uncertainty on every clock. Data and ``tx_fclk``
+leave on the same ``core_clk`` edge, so the clock's jitter is common to both.
+``tx_fclk`` carries 1 ps only because sign-off wants every clock's setup
+uncertainty above zero. The input and output delays are taken from the clock at
+the block's pin, so the block's own insertion delay counts in its favour on
+inputs and against it on outputs.
 
 .. list-table::
    :header-rows: 1
@@ -1316,7 +1326,7 @@ Planned and measured figures
 ============================
 
 The measured figures come from the routed layout of the last sign-off run
-(run 6 in the run records).
+(run 12 in the run records, commit 37959e7).
 
 .. list-table::
    :header-rows: 1
@@ -1327,7 +1337,7 @@ The measured figures come from the routed layout of the last sign-off run
      - Measured
    * - Standard cells
      - about 50,000, 7,500 um²
-     - 65,201 and 10,212 um² after synthesis, 82,912 and 13,011 um² routed
+     - 65,138 and 10,207 um² after synthesis, 82,968 and 12,975 um² routed
    * - ``ENTRIES``
      - 40
      - 44, from the workload run (see `Entry count`_)
