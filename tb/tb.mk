@@ -65,7 +65,7 @@ bench-fourstate: $(TB_FILES) $(TB_MONITOR) $(TB_GUARD) $(TB_RTL)
 		log=$(TB_BUILD)/fourstate/$$run.log; \
 		$(SIM_FOURSTATE) $(TB_FOURSTATE_LIST) --top $(TB_TOP) +test=$$run +period_ns=$(TB_PERIOD_NS) > $$log 2>&1; \
 		status=$$?; \
-		last=$$(grep -v '^- ' $$log | tail -1); \
+		last=$$(grep -v -e '^- ' -e ': warning: ' $$log | tail -1); \
 		if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then \
 			printf 'PASS  %-13s four-state\n' $$run; \
 		else \
