@@ -150,4 +150,6 @@ What was not run
 ================
 
 The release run with ``--release`` is run 13. The four-state simulator runs
-of the bench (``make bench-fourstate``) were not run on this commit.
+of the bench (``make bench-fourstate``) were run afterwards on the same RTL
+and pass all nine, once the harness skips the simulator's warning summary
+that now follows the closing BENCH PASS.

@@ -74,8 +74,9 @@ waiter's write enable without `scan_mode`), which the sign-off bench cannot
 see from the ports but `make bench` and `make scan-macro-enables` catch; two
 model counterexamples that the RTL cannot be driven into; the first-cycle
 bypass alignments hit once per `hazards` run; macro views typical only; the
-synchronizer naming list in the synthesis script is written for four lanes;
-`make bench-fourstate` was not run on commit 37959e7.
+synchronizer naming list in the synthesis script is written for four lanes.
+`make bench-fourstate` passes its nine runs on the RTL of commit 37959e7,
+after its harness learned to skip the simulator's closing warning summary.
 
 ## Using the repository
 
