@@ -103,12 +103,12 @@ This is run 13.
    * - Item
      - Entry
    * - Sign-off verdict
-     - Run 12: SIGNOFF PASS. Run 13 (``--release``): RUN13_VERDICT
+     - Run 12: SIGNOFF PASS. Run 13 (``--release``): SIGNOFF PASS
    * - Runs in the run records, and the layout's commit
      - Runs 12 and 13, commit 37959e7
    * - Checks passed, and failed
      - Run 12: 28 passed, none failed, frozen, antenna, rebuilt, levels,
-       faults and record not applicable. Run 13: RUN13_CHECKS
+       faults and record not applicable. Run 13: 29 passed, the record check with all 23 figures equal to run 12's, none failed
    * - Own checks
      - All pass: scan shift through 16 chains of 16,879 flops, four-state
        reset, 38 macro enables proved 0 in scan mode, SLVT share, gated

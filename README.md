@@ -13,12 +13,16 @@ tuples leave in any order. It is one flat block, `pianola_gse`, in ASAP7 at an
 
 **The block is signed off.** Run 12, `make signoff FLOW_THREADS=8
 SIGNOFF_ARGS=--record` in a clean checkout of commit 37959e7, gives SIGNOFF
-PASS with 28 checks passed, and every own check passes. `signoff/pending` is
-empty. The report excerpt is
-[runs/reports/run12_signoff.txt](runs/reports/run12_signoff.txt) and the
-record [runs/12_signoff_pass.rst](runs/12_signoff_pass.rst). The layout picture
-above is that layout. Later commits change only documents, run records and
-the release run, not the layout.
+PASS with 28 checks passed, and every own check passes. Run 13 applies the
+release bars (`--release`) to the same layout and gives SIGNOFF PASS with 29
+checks passed, the record check included. `signoff/pending` is empty. The
+report excerpts are
+[runs/reports/run12_signoff.txt](runs/reports/run12_signoff.txt) and
+[runs/reports/run13_release.txt](runs/reports/run13_release.txt), and the
+records [runs/12_signoff_pass.rst](runs/12_signoff_pass.rst) and
+[runs/13_release.rst](runs/13_release.rst). The layout picture above is that
+layout. Later commits change only documents, run records and the bench
+harness, not the design, constraints or flow.
 
 ## Targets and results
 
@@ -61,12 +65,11 @@ macro write (`make bench` and `make scan-macro-enables`), the scripted ECO
 stage (`16_eco`), the receive skew margin (capture registers over their pins,
 run 12), and SIGNOFF PASS from a clean checkout.
 
-Open: the release run with `--release` (run 13, see below when it is
-entered). The transmit window keeps 9.1 ps of setup slack at SS, and
-core_clk skew at SS is 68.8 ps of its 80 ps. The RTL changed after the freeze
-at 62f4335 for the clock gates, the batch numbering, the transmit output and
-the egress queue entries, each with its reason in the run records and the
-design review.
+Open: no sign-off item. The margins that stay thin are the transmit window
+(9.1 ps of setup slack at SS) and core_clk skew at SS (68.8 ps of its 80 ps).
+The RTL changed after the freeze at 62f4335 for the clock gates, the batch
+numbering, the transmit output and the egress queue entries, each with its
+reason in the run records and the design review.
 
 Known weaknesses: mutant survivors 4 and 6 (a frame unit's `complete`, a
 counter bit) and 108 (`decide_first` without reset), and survivor 22 (the
