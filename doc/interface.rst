@@ -360,6 +360,12 @@ answers during the tag sweep.
      - read, write clears
      - 0
      - Entries released with the error bit, counted when the release starts
+   * - 0x30
+     - LANE_ERRORS
+     - read, write clears
+     - 0
+     - Bad frames of each receive lane, lane N in [8N+7:8N]. Release 1.1
+       only; release 1.0 reads 0 here.
 
 The counters are 32 bits wide and wrap. A write to a counter clears it whatever
 the data. DROPS can advance by up to 5 in one cycle (one frame per lane and one
@@ -370,6 +376,17 @@ written since reset, these relations hold:
 * HITS + JOINS + ALLOCS equals the number of indices accepted,
 * REQUESTS − REPLAYS equals ALLOCS,
 * ALLOCS equals FILLS + FAILS.
+
+LANE_ERRORS holds four 8-bit counts, one per receive lane. A lane's count
+advances by 1 for each frame that the lane drops as bad (parity, CRC or
+truncated), in the same cycle in which DROPS counts that frame. Stale frames
+and frames lost for a full hand-off register are counted in DROPS only, and
+frames that a reset cuts off are counted in neither. A lane reset leaves the
+counts as they are. Each
+count stops at 255 and holds there until it is cleared. A write to LANE_ERRORS
+clears all four counts whatever the data. While no count has reached 255, the
+sum of the four counts equals the number of bad frames counted in DROPS since
+both registers were last cleared.
 
 Link transmit
 =============
@@ -644,6 +661,12 @@ port or register, in any relative cycle.
    * - A write to a counter and its event in the cycle before the ack cycle
      - The write clears the counter and the event is counted after the clear,
        so the counter reads 1 (or the number of drops in that cycle).
+   * - A write to LANE_ERRORS and a bad frame that DROPS counts in the cycle
+       before the ack cycle
+     - The write clears all four counts and the frame is counted after the
+       clear, so that lane reads 1 and the others read 0.
+   * - A bad frame on a lane whose count is 255
+     - The count stays at 255. DROPS counts the frame.
    * - A read of a counter and its event in the cycle before the ack cycle
      - The event is counted but appears only in a later read.
    * - A reset and a transfer on any port
