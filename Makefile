@@ -20,6 +20,7 @@ include flow/flow.mk
 include scripts/checks.mk
 include tb/tb.mk
 include murphi/model.mk
+include eco/eco.mk
 
 .PHONY: help test model-test ci-signoff ci-equiv signoff signoff-run
 
