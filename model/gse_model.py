@@ -115,16 +115,15 @@ def idle_beat(data=0):
     return (data & MASK32, 0, parity_bit(data, 0))
 
 
-def frame_unit(beats):
-    """Frame unit over a beat stream.
+def frame_outcomes(beats):
+    """Frame unit over a beat stream, one (position, frame) for each frame it ends.
 
-    Returns (frames, bad) where frames lists (entry, gen, data) of good frames
-    and bad counts frames dropped for parity, CRC or truncation.
+    position is the beat that ends the frame. frame is (entry, gen, data) for
+    a good frame and None for a frame dropped for parity, CRC or truncation.
     """
-    frames = []
-    bad = 0
+    outcomes = []
     current = None
-    for data, frame, parity in beats:
+    for position, (data, frame, parity) in enumerate(beats):
         parity_ok = parity_bit(data, frame) == parity
         if current is None:
             if frame and parity_ok:
@@ -132,22 +131,36 @@ def frame_unit(beats):
             continue
         if frame:
             # Drop the truncated frame, then start on the new header if it is clean.
-            bad += 1
+            outcomes.append((position, None))
             current = {"words": [data], "ok": True} if parity_ok else None
             continue
         current["words"].append(data)
         current["ok"] = current["ok"] and parity_ok
         if len(current["words"]) == BEATS_PER_FRAME:
-            words = current["words"]
-            if current["ok"] and crc32_words(words[:17]) == words[17]:
-                data_value = 0
-                for k in range(DATA_BEATS):
-                    data_value |= words[1 + k] << (32 * k)
-                frames.append((words[0] & 0xFF, (words[0] >> 8) & 0xFF, data_value))
-            else:
-                bad += 1
+            outcomes.append((position, frame_verdict(current)))
             current = None
-    return frames, bad
+    return outcomes
+
+
+def frame_verdict(current):
+    words = current["words"]
+    if not current["ok"] or crc32_words(words[:17]) != words[17]:
+        return None
+    data_value = 0
+    for k in range(DATA_BEATS):
+        data_value |= words[1 + k] << (32 * k)
+    return words[0] & 0xFF, (words[0] >> 8) & 0xFF, data_value
+
+
+def frame_unit(beats):
+    """Frame unit over a beat stream.
+
+    Returns (frames, bad) where frames lists (entry, gen, data) of good frames
+    and bad counts frames dropped for parity, CRC or truncation.
+    """
+    outcomes = frame_outcomes(beats)
+    frames = [frame for _, frame in outcomes if frame is not None]
+    return frames, len(outcomes) - len(frames)
 
 
 # Receive lane packing

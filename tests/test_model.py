@@ -249,6 +249,10 @@ def test_frame_unit_drops_bad_frames():
     assert frames == [(1, 2, m.line_data(0x55))]
     assert bad == 3
 
+    # find the beat that ends each frame
+    ends = [position for position, _ in m.frame_outcomes(stream)]
+    assert ends == [18, 36, 46, 63]
+
 
 def test_request_decode_refuses_flips():
     word = m.request_encode(11, 200, 0x0BADF00D)
