@@ -7,6 +7,10 @@ BEATS_PER_FRAME = 18
 DATA_BEATS = 16
 BATCHES = 64
 ENTRIES = 40
+LANES = 4
+DROPS = 0x28
+LANE_ERRORS = 0x30
+COUNT_LIMIT = 255
 
 
 # Line address fields
@@ -189,6 +193,56 @@ def unpack_group(words):
     beats = [(bits >> (33 * i)) & ((1 << 33) - 1) for i in range(4)]
     perr = [(w0 >> 44) & 1, (w1 >> 44) & 1, (w2 >> 44) & 1, (w2 >> 45) & 1]
     return beats, perr
+
+
+# Drop counters of the register port
+
+def quiet_cycle():
+    """One core cycle for the counters: each lane's drop, a stale frame, a write."""
+    return {"lanes": [None] * LANES, "stale": 0, "write": None}
+
+
+def lane_errors_word(counts):
+    word = 0
+    for lane, count in enumerate(counts):
+        word |= count << (8 * lane)
+    return word
+
+
+def lane_counts(word):
+    return [(word >> (8 * lane)) & 0xFF for lane in range(LANES)]
+
+
+def count_cycle(drops, counts, cycle):
+    """DROPS and the lane counts after the edge that ends `cycle`.
+
+    Each lane drops at most one frame a cycle, "bad" or "lost". A write in
+    the cycle before its ack cycle clears first, and the cycle's drops are
+    counted after the clear.
+    """
+    if cycle["write"] == DROPS:
+        drops = 0
+    if cycle["write"] == LANE_ERRORS:
+        counts = [0] * LANES
+    lanes = cycle["lanes"]
+    drops = (drops + cycle["stale"] + sum(drop is not None for drop in lanes)) & MASK32
+    counts = [min(count + (drop == "bad"), COUNT_LIMIT) for count, drop in zip(counts, lanes)]
+    return drops, counts
+
+
+def register_reads(cycles):
+    """(DROPS, LANE_ERRORS) held in each cycle from reset, one more than cycles.
+
+    Entry c is what a read returns when cycle c is the cycle before its ack
+    cycle, so a drop in that cycle shows only in a later read.
+    """
+    drops = 0
+    counts = [0] * LANES
+    reads = [(drops, lane_errors_word(counts))]
+    for cycle in cycles:
+        drops, counts = count_cycle(drops, counts, cycle)
+        reads.append((drops, lane_errors_word(counts)))
+    return reads
 
 
 # Transactions

@@ -258,3 +258,121 @@ def test_request_decode_refuses_flips():
     word = m.request_encode(11, 200, 0x0BADF00D)
     for bit in range(1, 64):
         assert m.request_decode(word ^ (1 << bit)) is None
+
+
+# Drop counters
+
+def quiet(count):
+    return [m.quiet_cycle() for _ in range(count)]
+
+
+def test_bad_frame_counts_on_its_lane():
+    for lane in range(m.LANES):
+        cycles = quiet(4)
+        cycles[1]["lanes"][lane] = "bad"
+        reads = m.register_reads(cycles)
+        assert [drops for drops, _ in reads] == [0, 0, 1, 1, 1]
+        assert [word for _, word in reads] == [0, 0] + [1 << (8 * lane)] * 3
+
+
+def test_stale_and_lost_count_in_drops_only():
+    cycles = quiet(3)
+    cycles[0]["lanes"] = ["lost"] * m.LANES
+    cycles[0]["stale"] = 1
+    cycles[1]["lanes"] = ["bad", "lost", None, "lost"]
+    cycles[1]["stale"] = 1
+    reads = m.register_reads(cycles)
+    assert reads[1] == (5, 0)
+    assert reads[2] == (9, 1)
+    assert m.lane_counts(reads[3][1]) == [1, 0, 0, 0]
+
+
+def test_lane_count_saturates_at_255():
+    cycles = quiet(300)
+    for index, cycle in enumerate(cycles):
+        cycle["lanes"][1] = "bad"
+        if index < 254:
+            cycle["lanes"][2] = "bad"
+    reads = m.register_reads(cycles)
+    assert m.lane_counts(reads[254][1]) == [0, 254, 254, 0]
+    assert m.lane_counts(reads[255][1]) == [0, 255, 254, 0]
+    assert reads[300] == (554, 255 << 8 | 254 << 16)
+
+
+def test_write_clears_counters():
+    cycles = quiet(8)
+    cycles[0]["lanes"] = ["bad", "bad", "lost", "bad"]
+    cycles[1]["stale"] = 1
+    cycles[3]["write"] = m.LANE_ERRORS
+    cycles[4]["lanes"][2] = "bad"
+    cycles[6]["write"] = m.DROPS
+    reads = m.register_reads(cycles)
+    assert reads[3] == (5, 0x01000101)
+    assert reads[4] == (5, 0)
+    assert reads[5] == (6, 0x00010000)
+    assert reads[7] == (0, 0x00010000)
+
+
+def test_write_meets_bad_frame():
+    cycles = quiet(6)
+    cycles[0]["lanes"] = ["bad", "bad", None, "bad"]
+    cycles[2]["write"] = m.LANE_ERRORS
+    cycles[2]["lanes"] = ["lost", None, "bad", None]
+    cycles[2]["stale"] = 1
+    cycles[4]["write"] = m.DROPS
+    cycles[4]["lanes"] = ["bad", "lost", "bad", "lost"]
+    cycles[4]["stale"] = 1
+    reads = m.register_reads(cycles)
+    assert reads[2] == (3, 0x01000101)
+    assert reads[3] == (6, 0x00010000)
+    assert reads[5] == (5, 0x00020001)
+
+
+def test_drops_wrap():
+    cycle = m.quiet_cycle()
+    cycle["lanes"] = ["bad", None, "lost", None]
+    cycle["stale"] = 1
+    assert m.count_cycle(m.MASK32 - 1, [7, 0, 0, 0], cycle) == (1, [8, 0, 0, 0])
+
+
+def random_cycles(rng, count):
+    drops = [None] * 12 + ["bad", "lost"]
+    writes = [m.DROPS, m.LANE_ERRORS, 0x10]
+    cycles = []
+    last_write = -3
+    for index in range(count):
+        cycle = m.quiet_cycle()
+        cycle["lanes"] = [rng.choice(drops) for _ in range(m.LANES)]
+        cycle["stale"] = int(rng.random() < 0.1)
+        # keep accesses three cycles apart, as the port allows
+        if index - last_write >= 3 and rng.random() < 0.01:
+            cycle["write"] = rng.choice(writes)
+            last_write = index
+        cycles.append(cycle)
+    return cycles
+
+
+def test_lane_sum_matches_bad_drops():
+    cycles = random_cycles(random.Random(1130), 20000)
+    reads = m.register_reads(cycles)
+
+    # count bad frames in DROPS from the later of the two clears on
+    lane_cleared_last = True
+    base = 0
+    other = 0
+    checked = 0
+    for index, (drops, word) in enumerate(reads):
+        counts = m.lane_counts(word)
+        if lane_cleared_last and max(counts) < m.COUNT_LIMIT:
+            assert sum(counts) == (drops - base - other) & m.MASK32, f"cycle {index}"
+            checked += 1
+        if index == len(cycles):
+            break
+        cycle = cycles[index]
+        if cycle["write"] == m.LANE_ERRORS:
+            lane_cleared_last, base, other = True, drops, 0
+        elif cycle["write"] == m.DROPS:
+            lane_cleared_last, base, other = False, 0, 0
+        other += cycle["stale"] + cycle["lanes"].count("lost")
+    print(f"relation checked in {checked} of {len(reads)} cycles")
+    assert checked > len(reads) // 4
