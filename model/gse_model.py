@@ -11,6 +11,8 @@ LANES = 4
 DROPS = 0x28
 LANE_ERRORS = 0x30
 COUNT_LIMIT = 255
+CORE_PS = 1250
+BEAT_PS = 500
 
 
 # Line address fields
@@ -243,6 +245,53 @@ def register_reads(cycles):
         drops, counts = count_cycle(drops, counts, cycle)
         reads.append((drops, lane_errors_word(counts)))
     return reads
+
+
+def beat_cycle(position):
+    """Core cycle in which beat `position` of a lane arrives, 2.5 beats a cycle."""
+    return position * BEAT_PS // CORE_PS
+
+
+def lane_drops(bad_cycles, lost_cycles):
+    """Map of cycle to "bad" or "lost" for one lane, at most one drop a cycle.
+
+    A lost frame keeps its cycle and a bad frame takes the next free one, so
+    a run of headers that truncate each other is counted over several cycles.
+    """
+    drops = {cycle: "lost" for cycle in lost_cycles}
+    cycle = 0
+    for wanted in sorted(bad_cycles):
+        cycle = max(cycle, wanted)
+        while cycle in drops:
+            cycle += 1
+        drops[cycle] = "bad"
+    return drops
+
+
+def drop_cycles(lane_beats, stale=(), lost=(), writes=None):
+    """Counter cycles from the beat stream of each lane.
+
+    Every frame that frame_outcomes drops is bad on its lane in the cycle of
+    the beat that ends it. stale lists cycles with a stale frame at the fill,
+    lost lists (cycle, lane) pairs and writes maps a cycle to the address
+    written with its ack in the next cycle.
+    """
+    writes = writes or {}
+    lanes = []
+    for lane, beats in enumerate(lane_beats):
+        bad = [beat_cycle(position) for position, frame in frame_outcomes(beats) if frame is None]
+        lanes.append(lane_drops(bad, [cycle for cycle, which in lost if which == lane]))
+
+    # run on until the last drop or write
+    last = max([0, *stale, *writes] + [max(drops, default=0) for drops in lanes])
+    cycles = []
+    for index in range(last + 1):
+        cycle = quiet_cycle()
+        cycle["lanes"] = [drops.get(index) for drops in lanes] + [None] * (LANES - len(lanes))
+        cycle["stale"] = int(index in stale)
+        cycle["write"] = writes.get(index)
+        cycles.append(cycle)
+    return cycles
 
 
 # Transactions

@@ -235,7 +235,7 @@ def test_check_output_catches(fault):
     assert m.check_output(case["stream"], case["fail"], observed)
 
 
-def test_frame_unit_drops_bad_frames():
+def faulty_frames():
     good = m.frame_encode(1, 2, 0x55)
     parity_fault = list(good)
     data, frame, parity = parity_fault[5]
@@ -244,6 +244,11 @@ def test_frame_unit_drops_bad_frames():
     data, frame, _ = crc_fault[7]
     crc_fault[7] = (data ^ 4, frame, m.parity_bit(data ^ 4, frame))
     truncated = good[:9]
+    return good, parity_fault, crc_fault, truncated
+
+
+def test_frame_unit_drops_bad_frames():
+    good, parity_fault, crc_fault, truncated = faulty_frames()
     stream = [m.idle_beat(3)] + parity_fault + crc_fault + truncated + good + [m.idle_beat()]
     frames, bad = m.frame_unit(stream)
     assert frames == [(1, 2, m.line_data(0x55))]
@@ -376,3 +381,28 @@ def test_lane_sum_matches_bad_drops():
         other += cycle["stale"] + cycle["lanes"].count("lost")
     print(f"relation checked in {checked} of {len(reads)} cycles")
     assert checked > len(reads) // 4
+
+
+def test_frame_unit_feeds_lane_counts():
+    good, parity_fault, crc_fault, truncated = faulty_frames()
+    lane_beats = [parity_fault + good, good, crc_fault + truncated + good, [m.idle_beat()] * 40]
+    cycles = m.drop_cycles(lane_beats, stale=[3], lost=[(10, 1)])
+    reads = m.register_reads(cycles)
+    assert reads[-1] == (5, 0x00020001)
+    assert [m.frame_unit(beats)[1] for beats in lane_beats] == m.lane_counts(reads[-1][1])
+
+    # count the parity fault in the cycle of its last beat
+    assert m.beat_cycle(17) == 6
+    assert m.lane_counts(reads[6][1])[0] == 0
+    assert m.lane_counts(reads[7][1])[0] == 1
+
+
+def test_header_run_counts_one_a_cycle():
+    header = m.frame_encode(4, 5, 0x77)[0]
+    lane_beats = [[header] * 10, [header] * 10]
+    assert m.frame_unit(lane_beats[0]) == ([], 9)
+    cycles = m.drop_cycles(lane_beats, lost=[(1, 1)])
+    reads = m.register_reads(cycles)
+    assert reads[-1] == (19, 9 << 8 | 9)
+    assert [cycle["lanes"][0] for cycle in cycles] == ["bad"] * 9 + [None]
+    assert [cycle["lanes"][1] for cycle in cycles] == ["bad", "lost"] + ["bad"] * 8
