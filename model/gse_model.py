@@ -7,6 +7,12 @@ BEATS_PER_FRAME = 18
 DATA_BEATS = 16
 BATCHES = 64
 ENTRIES = 40
+LANES = 4
+DROPS = 0x28
+LANE_ERRORS = 0x30
+COUNT_LIMIT = 255
+CORE_PS = 1250
+BEAT_PS = 500
 
 
 # Line address fields
@@ -115,16 +121,15 @@ def idle_beat(data=0):
     return (data & MASK32, 0, parity_bit(data, 0))
 
 
-def frame_unit(beats):
-    """Frame unit over a beat stream.
+def frame_outcomes(beats):
+    """Frame unit over a beat stream, one (position, frame) for each frame it ends.
 
-    Returns (frames, bad) where frames lists (entry, gen, data) of good frames
-    and bad counts frames dropped for parity, CRC or truncation.
+    position is the beat that ends the frame. frame is (entry, gen, data) for
+    a good frame and None for a frame dropped for parity, CRC or truncation.
     """
-    frames = []
-    bad = 0
+    outcomes = []
     current = None
-    for data, frame, parity in beats:
+    for position, (data, frame, parity) in enumerate(beats):
         parity_ok = parity_bit(data, frame) == parity
         if current is None:
             if frame and parity_ok:
@@ -132,22 +137,36 @@ def frame_unit(beats):
             continue
         if frame:
             # Drop the truncated frame, then start on the new header if it is clean.
-            bad += 1
+            outcomes.append((position, None))
             current = {"words": [data], "ok": True} if parity_ok else None
             continue
         current["words"].append(data)
         current["ok"] = current["ok"] and parity_ok
         if len(current["words"]) == BEATS_PER_FRAME:
-            words = current["words"]
-            if current["ok"] and crc32_words(words[:17]) == words[17]:
-                data_value = 0
-                for k in range(DATA_BEATS):
-                    data_value |= words[1 + k] << (32 * k)
-                frames.append((words[0] & 0xFF, (words[0] >> 8) & 0xFF, data_value))
-            else:
-                bad += 1
+            outcomes.append((position, frame_verdict(current)))
             current = None
-    return frames, bad
+    return outcomes
+
+
+def frame_verdict(current):
+    words = current["words"]
+    if not current["ok"] or crc32_words(words[:17]) != words[17]:
+        return None
+    data_value = 0
+    for k in range(DATA_BEATS):
+        data_value |= words[1 + k] << (32 * k)
+    return words[0] & 0xFF, (words[0] >> 8) & 0xFF, data_value
+
+
+def frame_unit(beats):
+    """Frame unit over a beat stream.
+
+    Returns (frames, bad) where frames lists (entry, gen, data) of good frames
+    and bad counts frames dropped for parity, CRC or truncation.
+    """
+    outcomes = frame_outcomes(beats)
+    frames = [frame for _, frame in outcomes if frame is not None]
+    return frames, len(outcomes) - len(frames)
 
 
 # Receive lane packing
@@ -176,6 +195,103 @@ def unpack_group(words):
     beats = [(bits >> (33 * i)) & ((1 << 33) - 1) for i in range(4)]
     perr = [(w0 >> 44) & 1, (w1 >> 44) & 1, (w2 >> 44) & 1, (w2 >> 45) & 1]
     return beats, perr
+
+
+# Drop counters of the register port
+
+def quiet_cycle():
+    """One core cycle for the counters: each lane's drop, a stale frame, a write."""
+    return {"lanes": [None] * LANES, "stale": 0, "write": None}
+
+
+def lane_errors_word(counts):
+    word = 0
+    for lane, count in enumerate(counts):
+        word |= count << (8 * lane)
+    return word
+
+
+def lane_counts(word):
+    return [(word >> (8 * lane)) & 0xFF for lane in range(LANES)]
+
+
+def count_cycle(drops, counts, cycle):
+    """DROPS and the lane counts after the edge that ends `cycle`.
+
+    Each lane drops at most one frame a cycle, "bad" or "lost". A write in
+    the cycle before its ack cycle clears first, and the cycle's drops are
+    counted after the clear.
+    """
+    if cycle["write"] == DROPS:
+        drops = 0
+    if cycle["write"] == LANE_ERRORS:
+        counts = [0] * LANES
+    lanes = cycle["lanes"]
+    drops = (drops + cycle["stale"] + sum(drop is not None for drop in lanes)) & MASK32
+    counts = [min(count + (drop == "bad"), COUNT_LIMIT) for count, drop in zip(counts, lanes)]
+    return drops, counts
+
+
+def register_reads(cycles):
+    """(DROPS, LANE_ERRORS) held in each cycle from reset, one more than cycles.
+
+    Entry c is what a read returns when cycle c is the cycle before its ack
+    cycle, so a drop in that cycle shows only in a later read.
+    """
+    drops = 0
+    counts = [0] * LANES
+    reads = [(drops, lane_errors_word(counts))]
+    for cycle in cycles:
+        drops, counts = count_cycle(drops, counts, cycle)
+        reads.append((drops, lane_errors_word(counts)))
+    return reads
+
+
+def beat_cycle(position):
+    """Core cycle in which beat `position` of a lane arrives, 2.5 beats a cycle."""
+    return position * BEAT_PS // CORE_PS
+
+
+def lane_drops(bad_cycles, lost_cycles):
+    """Map of cycle to "bad" or "lost" for one lane, at most one drop a cycle.
+
+    A lost frame keeps its cycle and a bad frame takes the next free one, so
+    a run of headers that truncate each other is counted over several cycles.
+    """
+    drops = {cycle: "lost" for cycle in lost_cycles}
+    cycle = 0
+    for wanted in sorted(bad_cycles):
+        cycle = max(cycle, wanted)
+        while cycle in drops:
+            cycle += 1
+        drops[cycle] = "bad"
+    return drops
+
+
+def drop_cycles(lane_beats, stale=(), lost=(), writes=None):
+    """Counter cycles from the beat stream of each lane.
+
+    Every frame that frame_outcomes drops is bad on its lane in the cycle of
+    the beat that ends it. stale lists cycles with a stale frame at the fill,
+    lost lists (cycle, lane) pairs and writes maps a cycle to the address
+    written with its ack in the next cycle.
+    """
+    writes = writes or {}
+    lanes = []
+    for lane, beats in enumerate(lane_beats):
+        bad = [beat_cycle(position) for position, frame in frame_outcomes(beats) if frame is None]
+        lanes.append(lane_drops(bad, [cycle for cycle, which in lost if which == lane]))
+
+    # run on until the last drop or write
+    last = max([0, *stale, *writes] + [max(drops, default=0) for drops in lanes])
+    cycles = []
+    for index in range(last + 1):
+        cycle = quiet_cycle()
+        cycle["lanes"] = [drops.get(index) for drops in lanes] + [None] * (LANES - len(lanes))
+        cycle["stale"] = int(index in stale)
+        cycle["write"] = writes.get(index)
+        cycles.append(cycle)
+    return cycles
 
 
 # Transactions
