@@ -106,3 +106,56 @@ $(ECO_OUT).gds: $(ECO_FLOW)/gds.sum
 eco-route: $(ECO_OUT).def $(ECO_OUT).v $(ECO_OUT).gds
 
 .PHONY: eco-src eco-route
+
+# Hand-off views of the ECO layout
+# The flow's view rules run with the ECO layout in place of the 1.0 one. The -o options keep make from
+# rebuilding the layout files through the 1.0 flow's rules, so the views are removed first whenever the
+# layout changes.
+ECO_LAYOUT = $(ECO_OUT).odb $(ECO_OUT).def $(ECO_OUT).v $(ECO_OUT).gds
+ECO_VIEW_ARGS = FINAL_OUT=$(ECO_OUT) VIEW_DIR=$(ECO_VIEWS) $(addprefix -o ,$(ECO_LAYOUT))
+$(ECO_VIEWS)/MANIFEST: $(ECO_LAYOUT) flow/views.mk flow/views.tcl scripts/views_manifest.py scripts/abstract_check.tcl
+	rm -rf $(ECO_VIEWS)
+	$(MAKE) --no-print-directory views $(ECO_VIEW_ARGS) VIEW_RELEASE=$(RELEASE)
+
+eco-views: $(ECO_VIEWS)/MANIFEST
+
+# Equivalence of the ECO netlist with the patched RTL
+eco-equiv: $(ECO_OUT).v $(ECO_SYNTH)
+	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(ECO_OUT).v SYNTH_DIR=$(ECO_SYNTH_DIR) SYNTH_FILES="$(ECO_FILES)" \
+	  EQUIV_DIR=$(ECO_DIR)/equiv -o $(ECO_OUT).v
+
+# The project's own checks on the ECO layout, its netlists and views
+ECO_CHECK_ARGS = FINAL_DEF=$(ECO_OUT).def FINAL_NETLIST=$(ECO_OUT).v SYNTH_NETLIST=$(ECO_SYNTH) GATED_NETLIST=$(ECO_SYNTH) \
+  SYNTH_FILES="$(ECO_FILES)" RESET_DESIGN=$(ECO_SRC)/design.json VIEW_DIR=$(ECO_VIEWS) \
+  CHECKS_DIR=$(ECO_DIR)/checks REPORTS_DIR=$(ECO_DIR)/reports
+eco-own-checks: $(ECO_VIEWS)/MANIFEST
+	$(MAKE) --no-print-directory -k own-checks $(ECO_CHECK_ARGS)
+
+# Sign-off of release 1.1
+eco-signoff-run: eco-src
+	signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)
+
+.PHONY: eco-views eco-equiv eco-own-checks eco-signoff-run
+
+# Picture of the added cells on the layout, beside a view of their area
+ECO_PICTURE = doc/images/eco_cells.png
+$(ECO_PICTURE): $(FINAL_OUT).def $(ECO_OUT).def eco/picture.py flow/layout.py
+	$(PYTHON_RUN) eco/picture.py $(FINAL_OUT).def $(ECO_OUT).def $@
+
+eco-picture: $(ECO_PICTURE)
+
+.PHONY: eco-picture
+
+# Testbench runs and four-state runs on the patched sources
+ECO_BENCH = $(shell test -f $(ECO_SRC)/design.json && python3 -c 'import json; print(" ".join(json.load(open("$(ECO_SRC)/design.json"))["bench"]["files"]))')
+ECO_RUNS = $(shell test -f $(ECO_SRC)/design.json && python3 -c 'import json; print(" ".join(arg.split("=", 1)[1] for arg in json.load(open("$(ECO_SRC)/design.json"))["bench"]["plusargs"]))')
+ECO_TB_ARGS = TB_BUILD=$(ECO_DIR)/tb TB_RTL="$(ECO_FILES) $(sort $(wildcard models/*.sv))" TB_FILES="$(ECO_BENCH)" \
+  TB_MONITOR=$(ECO_SRC)/tb/gse_alignment_monitor.sv TB_GUARD=$(ECO_SRC)/tb/gse_macro_guard.sv TB_RUNS="$(ECO_RUNS)"
+
+eco-bench: eco-src
+	@$(MAKE) --no-print-directory bench $(ECO_TB_ARGS)
+
+eco-bench-fourstate: eco-src
+	@$(MAKE) --no-print-directory bench-fourstate $(ECO_TB_ARGS)
+
+.PHONY: eco-bench eco-bench-fourstate

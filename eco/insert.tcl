@@ -294,13 +294,20 @@ foreach flop $ordered {
 [$cut_mux findITerm B1] connect $chain_net
 puts $report "scan: $number registers joined the chain at [$cut_mux getName]/B1"
 
-# Reset each register from the reset net of the nearest register port flop
+# Reset each register from the reset net of the nearest register port flop that resets to 0
+# A flop that resets to 1 takes the reset on SETN and has a tie cell on RESETN.
+set reset_flops {}
+dict for {name inst} $registers {
+  if {[string match u_regs.* $name] && [string match DFFASRHQN* [[$inst getMaster] getName]]
+      && ![string match TIE* [[[[driver [pin_net $inst RESETN]] getInst] getMaster] getName]]} {
+    lappend reset_flops $inst
+  }
+}
 foreach flop $new_flops {
-  set near [nearest [dict values [dict filter $registers script {name inst} {
-    expr {[string match u_regs.* $name] && [string match DFFASRHQN* [[$inst getMaster] getName]]}
-  }]] [dict get $guess [$flop getName]]]
+  set near [nearest $reset_flops [dict get $guess [$flop getName]]]
   [$flop findITerm RESETN] connect [pin_net $near RESETN]
 }
+puts $report "reset: from the reset nets of [llength $reset_flops] register port flops that reset to 0"
 
 # Clock the registers from new leaf buffers on the branch of the register port's own leaf
 # The leaf that clocks the read data registers is not gated, and its siblings carry about 14 registers.

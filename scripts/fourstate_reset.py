@@ -20,7 +20,7 @@ os.makedirs(work, exist_ok=True)
 
 # Collect the sources
 # The RTL comes from the design description. A file may be swapped for another copy (NAME=COPY).
-with open("design.json") as description:
+with open(os.environ.get("RESET_DESIGN", "design.json")) as description:
     rtl = json.load(description)["files"]
 for swap in os.environ.get("RESET_SWAP", "").split():
     original, copy = swap.split("=")

@@ -51,6 +51,7 @@ if not empty:
 # Write the manifest
 with open(manifest_path, "w") as manifest:
     manifest.write(f"Hand-off views of {design}, written by scripts/views_manifest.py\n")
+    manifest.write(f"Release: {os.environ.get('VIEW_RELEASE', 'unnamed')}\n")
     manifest.write(f"Commit: {commit}\n")
     if changes:
         manifest.write("Tree: dirty, the views may hold these uncommitted changes:\n")
