@@ -15,6 +15,8 @@ ECO_CONFIG = signoff/$(TOP)_eco.toml
 ECO_PREFIX = eco_lane_errors
 # The sibling leaves of the register port carry about 14 registers each.
 ECO_LEAF_SIZE = 12
+ECO_PICTURE = doc/images/eco_cells.png
+ECO_ROUTED_PICTURE = doc/images/routed_1.1.png
 
 # Patched copy of the sources
 # design.json in the copy names the patched files, so that the sign-off reads them from the project's root.
@@ -103,7 +105,7 @@ $(ECO_FLOW)/gds.sum: $(ECO_OUT).def flow/gds.py
 $(ECO_OUT).gds: $(ECO_FLOW)/gds.sum
 	$(call eco_stage,gds,$(ECO_OUT),GDS_OUT=$@ $(KLAYOUT_PYTHON) flow/gds.py)
 
-eco-route: $(ECO_OUT).def $(ECO_OUT).v $(ECO_OUT).gds
+eco-route: $(ECO_OUT).def $(ECO_OUT).v $(ECO_OUT).gds $(ECO_PICTURE) $(ECO_ROUTED_PICTURE)
 
 .PHONY: eco-src eco-route
 
@@ -138,7 +140,6 @@ eco-signoff-run: eco-src
 .PHONY: eco-views eco-equiv eco-own-checks eco-signoff-run
 
 # Picture of the added cells on the layout, beside a view of their area
-ECO_PICTURE = doc/images/eco_cells.png
 $(ECO_PICTURE): $(FINAL_OUT).def $(ECO_OUT).def eco/picture.py flow/layout.py
 	$(PYTHON_RUN) eco/picture.py $(FINAL_OUT).def $(ECO_OUT).def $@
 
@@ -159,3 +160,13 @@ eco-bench-fourstate: eco-src
 	@$(MAKE) --no-print-directory bench-fourstate $(ECO_TB_ARGS)
 
 .PHONY: eco-bench eco-bench-fourstate
+
+# Routed picture of release 1.1, drawn as the 1.0 one is
+$(ECO_ROUTED_PICTURE): $(ECO_OUT).def flow/picture.tcl flow/shrink_picture.py
+	FLOW_IN=$(ECO_OUT) PICTURE=$(ECO_FLOW)/routed_full.png PICTURE_WIDTH=1400 PICTURE_LAYERS_OFF="V1 V2 V3 V4 V5 V6" \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/picture.tcl > $(ECO_FLOW)/logs/routed_picture.log 2>&1
+	python3 flow/shrink_picture.py $(ECO_FLOW)/routed_full.png $@ 2
+
+eco-pictures: $(ECO_PICTURE) $(ECO_ROUTED_PICTURE)
+
+.PHONY: eco-pictures
