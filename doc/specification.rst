@@ -475,6 +475,15 @@ is still full when the next good frame completes, that frame is lost. Dropped,
 stale and lost frames are counted in ``DROPS``. In every case replay recovers
 the line.
 
+Release 1.1 counts the bad frames of each lane apart in ``LANE_ERRORS``. The
+frame unit already reports each bad frame on a one-cycle event (``ev_bad``),
+once per frame and at most one a cycle, and the fill adds the lanes' bad and
+lost events and its own stale drops into the step of ``DROPS`` one cycle
+later. The register port registers the four bad events once, so that a lane's
+count and ``DROPS`` move in the same cycle for the same frame, and counts each
+lane in 8 bits that stop at 255. Stale and lost frames never reach the lane
+counts, because only ``ev_bad`` feeds them.
+
 The frame unit loads the hand-off register when the frame's last beat is
 assembled (cycle *c*), because the next frame overwrites the assembly register at
 once, and the CRC verdict makes it valid from cycle *c* + 3. The read side
@@ -867,6 +876,14 @@ Floorplan
 
 The outline follows from the cell and macro areas at 52% utilization and an
 aspect ratio of 1.4:1, taller than wide, to fit the tile column.
+
+.. figure:: images/placed.png
+   :width: 350
+
+   Detailed placement of the 1.0 flow (stage ``11_detail`` of run 12, commit
+   37959e7), with the M7 straps. The eight data macros stand in one row, the
+   tag and waiter macros north of it, the elastic buffers along the south
+   edge, and the two pass-through stages by the west and east edges.
 
 .. list-table::
    :header-rows: 1
@@ -1321,6 +1338,54 @@ was never hit. The sign-off's testbench runs the same stimulus without it.
 The first two rules are bounds on the chiplet and the reset, not on the RTL,
 so their tests check that answers inside the bounds are dropped as stale. A
 generation wrap within the answer bound cannot be driven on the RTL.
+
+Release 1.1 as an ECO
+=====================
+
+Release 1.1 adds ``LANE_ERRORS`` to the routed 1.0 layout instead of building
+a new one, so that the pins, the outline, the clock insertion figures and the
+timing that the top has closed against stay as delivered. The 1.0 sources and
+flow stay as they are, and ``make route`` rebuilds the 1.0 layout from them.
+The change to the RTL and the testbench is the patch
+``eco/lane_errors.patch``, which make applies to a copy in ``build/eco/src``.
+The layout change is a script on the 1.0 database (``make eco-route``).
+
+The added logic is written once more as a small module,
+``eco/gse_lane_errors_delta.sv``, in terms of what the 1.0 layout already
+has: the inverted outputs (QN) of ``u_regs.busy``, ``u_regs.request_write``,
+``u_regs.request_address`` and the four frame units' ``ev_bad`` registers, and
+the functional input of each ``u_regs.reg_rdata`` register. It holds the four
+step registers, the 32 count registers, the decode of address 0x30 and an OR
+into the read data. The OR is exact because the 1.0 read multiplexer gives 0
+at 0x30. Synthesis of this module alone gives 203 cells, of them 36 registers.
+
+The insertion script, ``eco/insert.tcl``, works in these steps.
+
+1. Take out the fill. The fill stage puts it back at the end.
+2. Create the cells. Registers take the names that synthesis of the patched
+   RTL gives them (``u_regs.lane_errors[N]`` and ``u_regs.lane_error_step[N]``),
+   so that the equivalence checks pair them, and each takes a tie cell of its
+   own for its set pin, as the 1.0 registers do.
+3. Put a scan mux in front of each new register, with the scan enable nets of
+   the nearest existing mux, and cut the 36 registers into the chain at the
+   existing scan input nearest to them (chain 1 grows from 1,055 to 1,091
+   flops).
+4. Take each register's reset from the nearest register-port flop that resets
+   to 0.
+5. Clock the registers from three new leaf buffers, 12 registers each, of the
+   same cell as the register port's own leaf (``BUFx4_ASAP7_75t_SL``) and on
+   the same branch net, so that their insertion delay matches their
+   neighbours'.
+6. Place each new cell at the mean of the other pins on its nets, and legalize
+   the new cells with every start cell locked. No start cell moves.
+7. Route only the nets whose pins changed, incrementally, on the global routes
+   of those nets.
+
+The timing and slew repair of the 1.0 flow follows (``flow/eco.tcl``, one mode
+and corner a session), then the fill and the GDS. The sign-off's ``[frozen]``
+check compares the result with the 1.0 routed layout, and its ``equiv`` and
+``rtl`` checks prove the netlist equal to the resynthesized and to the patched
+RTL.
 
 Planned and measured figures
 ============================
