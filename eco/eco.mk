@@ -105,7 +105,7 @@ $(ECO_FLOW)/gds.sum: $(ECO_OUT).def flow/gds.py
 $(ECO_OUT).gds: $(ECO_FLOW)/gds.sum
 	$(call eco_stage,gds,$(ECO_OUT),GDS_OUT=$@ $(KLAYOUT_PYTHON) flow/gds.py)
 
-eco-route: $(ECO_OUT).def $(ECO_OUT).v $(ECO_OUT).gds $(ECO_PICTURE) $(ECO_ROUTED_PICTURE)
+eco-route: $(ECO_OUT).def $(ECO_OUT).v $(ECO_OUT).gds $(ECO_PICTURE) $(ECO_ROUTED_PICTURE) eco-reports
 
 .PHONY: eco-src eco-route
 
@@ -170,3 +170,19 @@ $(ECO_ROUTED_PICTURE): $(ECO_OUT).def flow/picture.tcl flow/shrink_picture.py
 eco-pictures: $(ECO_PICTURE) $(ECO_ROUTED_PICTURE)
 
 .PHONY: eco-pictures
+
+# Timing by clock group, clock latency, receive capture and transmit pins of the final layout, as the 1.0 flow
+# reports its stages
+define eco_report
+eco_3_fill_$(1)_SETTINGS = $$(17_fill_$(2)_SETTINGS)
+$$(ECO_FLOW)/3_fill_$(1).sum: $$(ECO_FLOW)/3_fill.def flow/stage_report.tcl flow/timing.tcl $(3)
+$$(ECO_FLOW)/3_fill_$(1).rpt: $$(ECO_FLOW)/3_fill_$(1).sum
+	$$(call eco_stage,3_fill_$(1),$$(ECO_FLOW)/3_fill,SDC_FILE=$(3) REPORT_CORNER=$(2) PARASITICS=extracted $$(PNR_RUN) flow/stage_report.tcl)
+endef
+$(foreach corner,ss ff,$(eval $(call eco_report,$(corner),$(corner),$(SDC_FILE))))
+$(foreach corner,ss ff,$(eval $(call eco_report,shift_$(corner),$(corner),$(SHIFT_SDC_FILE))))
+ECO_REPORTS = $(foreach name,ss ff shift_ss shift_ff,$(ECO_FLOW)/3_fill_$(name).rpt)
+
+eco-reports: $(ECO_REPORTS)
+
+.PHONY: eco-reports
