@@ -381,12 +381,20 @@ LANE_ERRORS holds four 8-bit counts, one per receive lane. A lane's count
 advances by 1 for each frame that the lane drops as bad (parity, CRC or
 truncated), in the same cycle in which DROPS counts that frame. Stale frames
 and frames lost for a full hand-off register are counted in DROPS only, and
-frames that a reset cuts off are counted in neither. A lane reset leaves the
-counts as they are. Each
-count stops at 255 and holds there until it is cleared. A write to LANE_ERRORS
-clears all four counts whatever the data. While no count has reached 255, the
-sum of the four counts equals the number of bad frames counted in DROPS since
-both registers were last cleared.
+frames that a reset cuts off are counted in neither. Each count stops at 255
+and holds there until it is cleared. A write to LANE_ERRORS clears all four
+counts whatever the data, and a write to DROPS leaves them as they are. A lane
+reset leaves the counts as they are, and a core reset clears them.
+
+While no count has reached 255, the sum of the four counts equals the number
+of bad frames that DROPS has counted since LANE_ERRORS was last cleared or the
+core was reset. Because the two registers are read in different accesses,
+check this relation while the link is quiet.
+
+A lane's frame unit reports at most one dropped frame a cycle. A run of frames
+shorter than three beats (a header on every beat, say) can drop frames faster,
+and up to 7 of them wait to be reported. Drops beyond those 7, and drops still
+waiting when the lane is reset, are counted in neither DROPS nor LANE_ERRORS.
 
 Link transmit
 =============
@@ -661,10 +669,12 @@ port or register, in any relative cycle.
    * - A write to a counter and its event in the cycle before the ack cycle
      - The write clears the counter and the event is counted after the clear,
        so the counter reads 1 (or the number of drops in that cycle).
-   * - A write to LANE_ERRORS and a bad frame that DROPS counts in the cycle
+   * - A write to LANE_ERRORS and bad frames that DROPS counts in the cycle
        before the ack cycle
-     - The write clears all four counts and the frame is counted after the
-       clear, so that lane reads 1 and the others read 0.
+     - The write clears all four counts and the frames are counted after the
+       clear, so each lane with such a frame reads 1 and the others read 0.
+   * - A read of LANE_ERRORS and a bad frame in the cycle before the ack cycle
+     - The frame is counted but appears only in a later read.
    * - A bad frame on a lane whose count is 255
      - The count stays at 255. DROPS counts the frame.
    * - A read of a counter and its event in the cycle before the ack cycle
