@@ -321,3 +321,72 @@ the build after it.
      - The flow stacks each pin's capture registers over its delay cells.
      - own clock report, receive skew
      - fixed (run 12, 28.2 ps)
+
+Release 1.1 review
+==================
+
+Release 1.1 adds ``LANE_ERRORS`` at 0x30, because bring-up of the link needs
+to see which receive lane drops frames, and ``DROPS`` lumps the four lanes and
+every cause together. The change goes in as an ECO on the routed 1.0 layout.
+The RTL change and the logic added to the layout were reviewed in the same way
+as the plan, against the request, the interface specification and the 1.0
+RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 28 18 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - E1
+     - The first patch changed only the RTL. The testbench read 0x30 once,
+       after a write and with no bad frame between, so swapped lanes, a count
+       that wraps at 255 or a broken clear would all pass.
+     - serious
+     - The patch carries testbench cases for every rule of the register,
+       each with its expected value.
+     - ``+test=errors`` and the runs listed in run 14
+     - fixed (run 14)
+   * - E2
+     - A lane whose frame bit is stuck high drops a frame on every beat, 2.5
+       a cycle. The frame unit reports one a cycle and holds at most 7
+       waiting, so 249 truncated frames in 100 cycles read 107 in both
+       ``DROPS`` and the lane's count.
+     - moderate
+     - The 1.0 frame unit is frozen. The interface states the limit, which
+       both counters share, so their relation still holds.
+     - interface specification, Register port
+     - listed
+   * - E3
+     - A lane reset discards the drops that wait to be reported. Five
+       truncated frames in two cycles, then a lane reset three cycles later,
+       count 1 instead of 5.
+     - moderate
+     - As for E2, the interface states it.
+     - interface specification, Register port
+     - listed
+   * - E4
+     - The relation "the counts add up to the bad frames in ``DROPS`` since
+       both were last cleared" fails when ``DROPS`` is cleared after
+       ``LANE_ERRORS``: three bad frames, a write to ``DROPS``, two more, and
+       the counts sum to 5 against 2.
+     - moderate
+     - The interface counts the relation from the last clear of
+       ``LANE_ERRORS`` or the core reset.
+     - testbench end-of-run check
+     - fixed (run 14)
+   * - E5
+     - Chain 1 carries the 36 new registers and is 1,091 flops long. A
+       tester built from the 1.0 figures shifts 36 cycles too few on it, and
+       the 1.0 rule that chains differ by at most one flop no longer holds.
+     - minor
+     - The integration guide and the specification give the 1.1 chain
+       lengths. Spreading the new registers over the chains would take long
+       scan wires through the placed layout.
+     - own scan shift simulation
+     - fixed (run 14)
+

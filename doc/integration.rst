@@ -484,14 +484,16 @@ Scan
 ====
 
 The block has 16 scan chains from ``scan_in[15:0]`` to ``scan_out[15:0]``,
-stitched by location. Of its 17,241 registers, 16,879 are on the chains: 1,054
-in chain 0 and 1,055 in each of the others. The 90 synchronizer flops and the
+stitched by location. Of its 17,277 registers in release 1.1, 16,915 are on the
+chains: 1,054 in chain 0, 1,091 in chain 1, which carries the 36 registers of
+the 1.1 ECO, and 1,055 in each of the others. The 90 synchronizer flops and the
 272 lane capture registers are left off. Each chain starts with a rising-edge
 flop. The 32 falling-edge transmit launch registers follow straight after the
 first flop of chains 4, 5, 8, 9 and 10, so those chains shift out one cycle
 earlier than their length. Shift at 100 MHz on ``core_clk`` with ``scan_mode``
 and ``scan_en`` at 1. The shift constraints give 5 ns of input and output delay
-on the scan ports, and the chains load in 1,055 cycles, about 10.6 us.
+on the scan ports, and the chains load in 1,091 cycles, about 10.9 us (1,055
+cycles, about 10.6 us, in release 1.0).
 
 .. list-table::
    :header-rows: 1
@@ -503,7 +505,10 @@ on the scan ports, and the chains load in 1,055 cycles, about 10.6 us.
    * - 0
      - 1,054
      - none
-   * - 1 to 3, 6, 7, 11 to 15
+   * - 1
+     - 1,091 (1,055 in release 1.0)
+     - none
+   * - 2, 3, 6, 7, 11 to 15
      - 1,055
      - none
    * - 4, 5, 8, 9, 10

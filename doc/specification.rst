@@ -1023,7 +1023,9 @@ first, so that the register tree balances gated and free registers alike.
 
 Scan uses 16 chains, ``scan_in[15:0]`` to ``scan_out[15:0]``, stitched by
 location after the first placement. The routed block has 16,879 flops on the
-chains, 1,054 or 1,055 in each, which load in about 10.6 us at 100 MHz. Each
+chains, 1,054 or 1,055 in each, which load in about 10.6 us at 100 MHz.
+Release 1.1 adds its 36 registers to chain 1, which then holds 1,091 flops and
+loads in about 10.9 us. Each
 chain starts with a rising-edge flop. The 32 falling-edge transmit launch
 registers follow straight after the first flop of their chains, because a
 falling-edge flop at the head would leave ``scan_in`` only half a cycle after
