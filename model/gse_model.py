@@ -252,15 +252,22 @@ def beat_cycle(position):
     return position * BEAT_PS // CORE_PS
 
 
+WAITING_DROPS = 7
+
+
 def lane_drops(bad_cycles, lost_cycles):
     """Map of cycle to "bad" or "lost" for one lane, at most one drop a cycle.
 
     A lost frame keeps its cycle and a bad frame takes the next free one, so
     a run of headers that truncate each other is counted over several cycles.
+    Bad frames beyond WAITING_DROPS waiting are not counted at all.
     """
     drops = {cycle: "lost" for cycle in lost_cycles}
     cycle = 0
     for wanted in sorted(bad_cycles):
+        # Up to WAITING_DROPS wait behind the one reported in this cycle, and a further one is lost.
+        if sum(1 for at, kind in drops.items() if kind == "bad" and at >= wanted) > WAITING_DROPS:
+            continue
         cycle = max(cycle, wanted)
         while cycle in drops:
             cycle += 1

@@ -406,3 +406,10 @@ def test_header_run_counts_one_a_cycle():
     assert reads[-1] == (19, 9 << 8 | 9)
     assert [cycle["lanes"][0] for cycle in cycles] == ["bad"] * 9 + [None]
     assert [cycle["lanes"][1] for cycle in cycles] == ["bad", "lost"] + ["bad"] * 8
+
+
+def test_waiting_drops_are_capped():
+    # Ten bad frames in one cycle: one is reported and seven wait, the last two are lost.
+    drops = m.lane_drops([5] * 10, [])
+    assert sorted(drops) == list(range(5, 13))
+    assert set(drops.values()) == {"bad"}
