@@ -25,6 +25,7 @@ include scripts/checks.mk
 include tb/tb.mk
 include murphi/model.mk
 include eco/eco.mk
+include scripts/output_diff.mk
 
 .PHONY: help test model-test ci-signoff ci-equiv signoff signoff-run signoff-1.0
 
@@ -77,3 +78,4 @@ signoff: route
 	$(MAKE) eco-views
 	$(MAKE) eco-signoff-run
 	$(MAKE) -k eco-own-checks
+	$(MAKE) output-constraints-diff

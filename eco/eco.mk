@@ -110,11 +110,11 @@ eco-route: $(ECO_OUT).def $(ECO_OUT).v $(ECO_OUT).gds $(ECO_PICTURE) $(ECO_ROUTE
 .PHONY: eco-src eco-route
 
 # Hand-off views of the ECO layout
-# The flow's view rules run with the ECO layout in place of the 1.0 one. The -o options keep make from
-# rebuilding the layout files through the 1.0 flow's rules, so the views are removed first whenever the
-# layout changes.
+# The flow's view rules run in the ECO's folder, whose final layout they read. The -o options keep make
+# from rebuilding the layout files through the 1.0 flow's rules, so the views are removed first whenever
+# the layout changes.
 ECO_LAYOUT = $(ECO_OUT).odb $(ECO_OUT).def $(ECO_OUT).v $(ECO_OUT).gds
-ECO_VIEW_ARGS = FINAL_OUT=$(ECO_OUT) VIEW_DIR=$(ECO_VIEWS) $(addprefix -o ,$(ECO_LAYOUT))
+ECO_VIEW_ARGS = FLOW_DIR=$(ECO_FLOW) FINAL_OUT=$(ECO_OUT) VIEW_DIR=$(ECO_VIEWS) $(addprefix -o ,$(ECO_LAYOUT))
 $(ECO_VIEWS)/MANIFEST: $(ECO_LAYOUT) flow/views.mk flow/views.tcl scripts/views_manifest.py scripts/abstract_check.tcl
 	rm -rf $(ECO_VIEWS)
 	$(MAKE) --no-print-directory views $(ECO_VIEW_ARGS) VIEW_RELEASE=$(RELEASE)
