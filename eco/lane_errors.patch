@@ -230,7 +230,7 @@ index c994466..20e92d1 100644
    // Random numbers for every simulator
    longint unsigned random_state = 64'h9E3779B97F4A7C15;
 diff --git a/tb/pianola_gse_tb.sv b/tb/pianola_gse_tb.sv
-index 4d35f14..ff72cd6 100644
+index 4d35f14..6be22dc 100644
 --- a/tb/pianola_gse_tb.sv
 +++ b/tb/pianola_gse_tb.sv
 @@ -337,6 +337,23 @@ module pianola_gse_tb;
@@ -388,23 +388,15 @@ index 4d35f14..ff72cd6 100644
    endtask
  
    // Check the counters
-@@ -408,6 +521,15 @@ module pianola_gse_tb;
+@@ -408,6 +521,7 @@ module pianola_gse_tb;
      if (with_drops && longint'(c.fills) + longint'(c.drops) != u_chip.frames_counted - base_frames)
        fault($sformatf("%s: FILLS %0d + DROPS %0d differ from %0d frames sent", phase, c.fills, c.drops,
                        u_chip.frames_counted - base_frames));
 +    check_lane_errors(phase, c);
-+  endtask
-+
-+  // Check LANE_ERRORS against DROPS at the end of a run
-+  task automatic end_of_run();
-+    counters_t c;
-+    settle_link();
-+    read_counters(c);
-+    check_lane_errors("end of run", c, 1);
    endtask
  
    task automatic expect_status_idle();
-@@ -979,8 +1101,8 @@ module pianola_gse_tb;
+@@ -979,8 +1093,8 @@ module pianola_gse_tb;
      u_reg.expect_read(REG_ID, '1, ID_VALUE);
      u_reg.write(8'h0C, 32'hFFFFFFFF);
      u_reg.expect_read(8'h0C, '1, 32'h0);
@@ -415,7 +407,7 @@ index 4d35f14..ff72cd6 100644
      u_reg.expect_read(8'h80, '1, 32'h0);
      u_reg.expect_read(8'hFC, '1, 32'h0);
  
-@@ -1040,6 +1162,215 @@ module pianola_gse_tb;
+@@ -1040,6 +1154,231 @@ module pianola_gse_tb;
      check_counters(label);
    endtask
  
@@ -439,6 +431,21 @@ index 4d35f14..ff72cd6 100644
 +    u_reg.read(REG_DROPS, value);
 +    if (value != earlier + 32'(added))
 +      fault($sformatf("%s: DROPS %0d expected %0d", phase, value, earlier + 32'(added)));
++  endtask
++
++  // Check LANE_ERRORS against DROPS at the end of a run
++  // A stale frame and two bad frames on each lane first give the sum something to count.
++  task automatic end_of_run();
++    counters_t c;
++    settle_link();
++    for (int lane = 0; lane < 4; lane++) begin
++      u_chip.lane_mask = 4'b0001 << lane;
++      u_chip.inject(8'(ENTRIES + random_below(256 - ENTRIES)), 8'(random32()), random32());
++    end
++    u_chip.lane_mask = 4'hF;
++    send_bad(4'hF, 2);
++    read_counters(c);
++    check_lane_errors("end of run", c, 1);
 +  endtask
 +
 +  // Count parity, CRC and truncated frames on each lane alone, beside stale frames
@@ -607,31 +614,32 @@ index 4d35f14..ff72cd6 100644
 +    clear_counters();
 +  endtask
 +
-+  // Send more than 16384 request words, every answer lost, at the shortest timeout
++  // Send more than 16384 request words and resends, every answer lost, at the shortest timeout
++  // Bit 14 of both REQUESTS and REPLAYS must then be set at the read.
 +  task automatic requests_past_bit14();
 +    counters_t c;
-+    note("errors: 2200 lines whose answers are all lost, timeout 1 tick, 7 resends");
++    note("errors: 2400 lines whose answers are all lost, timeout 1 tick, 7 resends");
 +    set_replay(1, 7);
 +    settle_link();
 +    clear_counters();
 +    u_chip.drop_percent = 100;
-+    for (int i = 0; i < 2200; i++)
++    for (int i = 0; i < 2400; i++)
 +      push(fresh_line());
-+    drain(40000);
++    drain(44000);
 +    u_chip.drop_percent = 0;
 +    settle_link();
 +    read_counters(c);
 +    note($sformatf("errors many requests: requests %0d replays %0d fails %0d", c.requests, c.replays, c.fails));
-+    if (c.requests < 32'd16384)
-+      fault($sformatf("errors many requests: REQUESTS %0d, expected past 16384", c.requests));
-+    check_counters("errors many requests", 2200);
++    if (c.requests != 32'd19200 || c.replays != 32'd16800)
++      fault($sformatf("errors many requests: REQUESTS %0d and REPLAYS %0d, expected 19200 and 16800", c.requests, c.replays));
++    check_counters("errors many requests", 2400);
 +    set_replay(16, 3);
 +  endtask
 +
    task automatic test_errors();
      logic [31:0] pool [$];
      logic [31:0] line;
-@@ -1083,6 +1414,17 @@ module pianola_gse_tb;
+@@ -1083,6 +1422,17 @@ module pianola_gse_tb;
      note($sformatf("errors: %0d answers dropped, %0d damaged, %0d error tuples",
                     u_chip.answers_dropped, u_chip.answers_damaged, gse_score_pkg::error_tuples));
  
@@ -649,7 +657,7 @@ index 4d35f14..ff72cd6 100644
      // Exhaust the retries of one line
      note("errors: retries exhausted");
      section = "errors retries";
-@@ -2016,16 +2358,20 @@ module pianola_gse_tb;
+@@ -2016,16 +2366,20 @@ module pianola_gse_tb;
      make_resident(64);
  
      // Reset every lane with the link quiet
@@ -673,7 +681,7 @@ index 4d35f14..ff72cd6 100644
      for (int i = 0; i < 8; i++)
        push(fresh_line());
      drain();
-@@ -2230,6 +2576,21 @@ module pianola_gse_tb;
+@@ -2230,6 +2584,21 @@ module pianola_gse_tb;
                            lost_total));
        end
      end
@@ -695,7 +703,7 @@ index 4d35f14..ff72cd6 100644
    endtask
  
    task automatic test_clock_offset();
-@@ -2267,6 +2628,58 @@ module pianola_gse_tb;
+@@ -2267,6 +2636,58 @@ module pianola_gse_tb;
        if (c.replays != 0 || c.drops != 0)
          fault($sformatf("backlog in step on four lanes: %0d answers lost (%0d replays)", c.drops, c.replays));
      end
@@ -754,7 +762,7 @@ index 4d35f14..ff72cd6 100644
    endtask
  
    // Run the selected test
-@@ -2298,6 +2711,7 @@ module pianola_gse_tb;
+@@ -2298,6 +2719,7 @@ module pianola_gse_tb;
        default: fault($sformatf("unknown test %s", test));
      endcase
      drain();
