@@ -9,22 +9,37 @@ from the feature-memory chiplet on four DDR lanes with their own clocks, sends
 requests on one DDR lane with a forwarded clock, and carries the tensor tile's
 result bus across from west to east.
 
-The figures in this guide come from the views that ``make views`` built from
-the layout of commit 37959e7, the layout that run 12 in the run records signs
-off. Their ``MANIFEST`` names that commit. The checkout's only uncommitted
-change was to the layout picture, which the flow does not read. The clock, skew
-and slack figures are those of the views' own reports. The sign-off verdict and
-figures of run 12 are in the Pianola-GSE 1.0 release notes.
+This guide describes release 1.1. It adds the register ``LANE_ERRORS``
+(0x30), which counts the bad frames of each receive lane, to the routed layout
+of release 1.0 as a functional ECO. The register is specified in the
+Pianola-GSE interface document (section Register port) and the ECO in the
+Pianola-GSE specification (section Release 1.1 as an ECO). The ECO adds 278
+cells and removes, resizes or moves none, and 393 nets are routed again. Of the
+added cells, 238 are the new logic (36 registers with their tie cells and
+gates), 36 are scan muxes, 3 are clock leaf buffers and 1 is a repair buffer.
+The pins, their order, the outline and the placement of every 1.0 cell are
+unchanged, and the sign-off's frozen check confirms it.
+
+The figures in this guide come from run 14 in the run records, the sign-off of
+release 1.1, which ran ``make signoff FLOW_THREADS=8 SIGNOFF_ARGS=--record`` in
+a clean checkout of commit 671f2a9. The clock, skew and slack figures are those
+of the 1.1 views' own reports, and their ``MANIFEST`` names release 1.1, that
+commit and a clean tree. Where a figure of release 1.0 differs, it is given
+beside the 1.1 figure or the difference is stated. Those are the figures of run
+12 in the run records, the sign-off of the 1.0 layout at commit 37959e7, whose
+verdict and figures are in the Pianola-GSE 1.0 release notes.
 
 Hand-off views
 ==============
 
-``make views`` builds every view from the final layout of a clean checkout into
-``build/views`` and ends with ``MANIFEST``, which gives the sha256 of each file,
-the commit it was built at and whether the tree held uncommitted changes. It
-also names the macros that the GDS leaves empty. Each timing view is written in
-a session of its own with one corner loaded, because with several corners
-loaded the fast model takes the slow clock-to-output.
+``make eco-views``, which ``make signoff`` runs, builds every view of release
+1.1 from the final layout of the ECO into ``build/eco/views`` and ends with
+``MANIFEST``, which gives the sha256 of each file, the release, the commit it
+was built at and whether the tree held uncommitted changes. It also names the
+macros that the GDS leaves empty. ``make views`` still builds the views of
+release 1.0 from the 1.0 layout into ``build/views``. Each timing view is
+written in a session of its own with one corner loaded, because with several
+corners loaded the fast model takes the slow clock-to-output.
 
 .. list-table::
    :header-rows: 1
@@ -142,8 +157,9 @@ feed the block at those crossings. Sign-off is given no feed points, so it
 feeds each net over its M7 pins along their whole length. Its static drop is
 therefore the block's share only and is optimistic for a grid fed at discrete
 crossings. You must check the drop again with your M8 and M9 grid, your bump
-plan and the memories' real views. The drop and the power of this layout are
-the figures of run 12 in the release notes.
+plan and the memories' real views. In run 14 the static drop is 1.58% on VDD
+and 1.66% on VSS, as in 1.0, and the power at TT on the workload is 139.31 mW
+(139.39 mW in 1.0).
 
 Sign-off adds the specification's estimates of macro power to what the macros'
 Liberty gives at the workload's activity: 3.5 mW for each 256x128 data macro,
@@ -179,14 +195,17 @@ The ``core_clk`` tree is built from SLVT buffers. The pin drives a buffer
 beside it, which drives the root of the tree. The DDR output cells of
 ``tx_data`` and ``tx_fclk`` do not hang on the tree. They take ``core_clk``
 through one leaf buffer that the pin's net drives directly (see `Transmit
-lane`_).
+lane`_). The ECO of 1.1 adds three leaf buffers (``BUFx4_ASAP7_75t_SL``) on the
+branch net of the register port's own leaf, and they clock the 36 registers of
+``LANE_ERRORS``.
 
 Balance your ``core_clk`` tree to the block's pin with the insertion delays of
 the timing abstract, which are its clock-tree arcs (``min_clock_tree_path`` and
 ``max_clock_tree_path``). The table gives them for a rising edge at a clock
 slew of 20 ps at the pin, before your derates. The early figure is the earliest
 register of the clock, the late figure the latest. The falling-edge arcs of
-``core_clk`` are 13 to 18 ps longer at SS.
+``core_clk`` are 13 to 18 ps longer at SS. The arcs are the same in 1.0 and
+1.1.
 
 .. list-table:: Insertion delay behind each clock pin, early to late, ps
    :header-rows: 1
@@ -218,10 +237,11 @@ register of the clock, the late figure the latest. The falling-edge arcs of
      - 71.9 to 81.4
 
 With the block's 5% derates and its port drivers, the project's clock report
-(``make clock-report``, run by ``make views``) reads ``core_clk`` at 265.3 to
-334.1 ps (68.8 ps of skew) over 16,100 sinks at SS and 171.5 to 217.8 ps
-(46.3 ps) at FF, within the specification's 350 ps of insertion and 80 ps of
-skew. The receive clocks reach their latest register by 177.9 ps at SS.
+(``make clock-report``, run by ``make eco-views``) reads ``core_clk`` at 265.3
+to 334.1 ps (68.8 ps of skew) over 16,136 sinks (16,100 in 1.0) at SS and 171.5
+to 217.8 ps (46.3 ps) at FF, as in 1.0, within the specification's 350 ps of
+insertion and 80 ps of skew. The receive clocks reach their latest register by
+177.9 ps at SS.
 
 The delay arcs of the abstract, its clock-tree arcs included, are the corner's
 delays without derates, and your 5% derates apply to them as to any cell. Its
@@ -234,12 +254,13 @@ Clock gates
 
 Registers that load under an enable take ``core_clk`` through one of 144
 integrated clock gates (kit ICG cells). ``make gated-share`` counts 10,508 of
-the 17,241 registers (60.9%) behind a gate in the synthesized netlist. The
-test enable of every gate is ``scan_en``, so every chain shifts through open
-gates. The transmit launch registers, the synchronizers and the lane capture
-registers are never gated. The gates sit inside the block's tree, so the
-insertion delays above include them, and their clock-gating checks are part of
-the block's own timing.
+the 17,277 registers (60.8%) behind a gate in the synthesized netlist of the
+1.1 RTL, where 1.0 has 10,508 of 17,241 (60.9%). The 36 registers of
+``LANE_ERRORS`` are not gated. The test enable of every gate is ``scan_en``, so
+every chain shifts through open gates. The transmit launch registers, the
+synchronizers and the lane capture registers are never gated. The gates sit
+inside the block's tree, so the insertion delays above include them, and their
+clock-gating checks are part of the block's own timing.
 
 Transmit lane
 =============
@@ -292,13 +313,14 @@ the clocks at the pins.
      - Worst slack at the sampled pins, SS
    * - North inputs
      - 500 ps input delay
-     - setup 87.5 ps (``tup_tready``), hold 52.6 ps (``reg_addr``)
+     - setup 87.7 ps (``tup_tready``), hold 49.4 ps (``reg_addr``, 52.6 ps
+       in 1.0)
    * - North outputs
      - 680 ps output delay
-     - setup 180.2 ps (``idx_tready``), hold 133.4 ps
+     - setup 180.4 ps (``idx_tready``), hold 133.5 ps
    * - ``pt_in``, ``pt_out``
      - 560 ps input and 560 ps output delay
-     - setup 448.2 ps, hold 50.1 ps
+     - setup 448.3 ps, hold 50.3 ps
    * - ``rx_data``, ``rx_frame``, ``rx_parity``
      - Valid from 180 ps before to 180 ps after each edge of their
        ``rx_fclkN`` at the pins, both edges
@@ -313,7 +335,33 @@ constraints at SS, from the sample of ``abstract_check_ss.rpt``. The
 transmit figures are thin because the timer derates the whole path from the
 ``core_clk`` pin both ways where the clock is the data, and it cannot know
 which input of the output cell switches. The measured offsets in
-`Transmit lane`_ are well inside the window.
+`Transmit lane`_ are well inside the window. Apart from the hold slack of
+``reg_addr``, these slacks are within 0.2 ps of those of 1.0.
+
+Sign-off times the block flat under its own constraints. In run 14 its worst
+setup slack is 9.1 ps (transmit window, SS) and 96.3 ps on ``core_clk`` at SS,
+and its worst hold slack is 0.3 ps on ``core_clk`` at FF, from ``reg_wdata[5]``
+to ``u_regs.request_timeout[5]``. The three leaf buffers of the ECO load the
+branch net and clock that register a little later, so the register port's
+inputs have almost no hold margin at FF beyond the budget. The worst slack of
+every other clock group is as in 1.0.
+
+.. list-table:: Sign-off slack that changed in 1.1, ps
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Check
+     - Run 14 (1.1)
+     - Run 12 (1.0)
+   * - ``core_clk`` hold, FF
+     - 0.3
+     - 5.0
+   * - Shift setup, SS
+     - 4,256.1
+     - 4,255.8
+   * - Shift setup, FF
+     - 4,351.7
+     - 4,352.5
 
 The receive lanes are centre-aligned. Every receive pin drives the same chain
 of delay cells, which gives its capture registers hold margin in shift mode.
@@ -352,13 +400,16 @@ on the abstract.
      - TT
      - FF
    * - Functional
-     - 247.7 / 290.0
-     - 193.8 / 224.1
-     - 165.4 / 190.6
+     - 247.9 / 289.9
+     - 193.1 / 225.0
+     - 164.8 / 191.3
    * - Shift
-     - 248.5 / 289.0
-     - 194.1 / 223.1
+     - 248.0 / 289.7
+     - 193.1 / 224.4
      - 164.4 / 190.5
+
+These arrivals differ from those in the copies of 1.0 by up to 1.3 ps, so take
+the copies from the same views as the netlist or abstract that you time.
 
 The copies are written for the block's own ports and instance names. Read them
 in the block's context, or map the port names to your instance's pins. The
@@ -370,7 +421,7 @@ the routed block with its extraction and the abstract in a wrapper, both under
 the copy of that corner, and compares the worst setup and hold slack at 8 to 24
 pins of each port group. It fails on a difference over 3 ps or on a check that
 only flat timing has, and it was seen failing on a model whose ``tup_tdata[0]``
-was 25 ps slower. On this layout it passes at every corner.
+was 25 ps slower. On the 1.1 layout it passes at every corner.
 
 .. list-table:: Abstract check, largest difference from flat timing, ps
    :header-rows: 1
@@ -387,7 +438,7 @@ was 25 ps slower. On this layout it passes at every corner.
    * - ``tup_*``
      - 0.7
      - 0.6
-     - 0.5
+     - 0.6 (0.5 in 1.0)
    * - ``reg_*``
      - 0.7
      - 0.6
@@ -422,11 +473,37 @@ Note these limits of the abstract:
   pins, which the model leaves out). They are pessimistic and pass.
 * The block's own constraints give the reference register's common clock path
   with each launching register as credit, and the copies cannot, so the copies
-  are pessimistic at the outputs. On the layout of run 6, a run of the check
-  at SS with the flat side under the block's own constraints read 11.8 to
-  12.2 ps less slack in the copies at the north and pass-through outputs and
-  up to 18.4 ps less at ``scan_out``. That comparison was not repeated on this
-  layout.
+  are pessimistic at the outputs. ``make output-constraints-diff`` times every
+  output of the 1.1 layout under both and reports the copy's slack less the
+  block's own in ``build/eco/output_diff/output_diff.rpt``. The table gives
+  the range of that difference over setup and hold. At SS in functional mode
+  the reference register is ``u_passthrough.pt_out[64]``, so the copies lose
+  the most at the ``pt_out`` registers that share most of its clock path.
+  ``tx_data`` reads the same slack under both, because its budget counts from
+  ``tx_fclk``.
+
+  .. list-table:: Output slack of the copies less the block's own, ps
+     :header-rows: 1
+     :widths: 40 30 30
+
+     * - Outputs
+       - SS
+       - FF
+     * - ``reg_*``, ``idx_tready``
+       - -13.6 to -13.7
+       - -8.0 to -8.1
+     * - ``tup_*``
+       - -13.6 to -13.7
+       - -8.0 to -10.0
+     * - ``pt_out``
+       - -13.6 to -42.0
+       - -8.0 to -10.0
+     * - ``scan_out`` (shift mode)
+       - -13.6 to -23.9
+       - -8.0 to -13.2
+     * - ``tx_data``
+       - 0
+       - 0
 
 Pass-through bus
 ================

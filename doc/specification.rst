@@ -1392,8 +1392,9 @@ RTL.
 Planned and measured figures
 ============================
 
-The measured figures come from the routed layout of the last sign-off run
-(run 12 in the run records, commit 37959e7).
+The measured figures are those of release 1.1, from the sign-off of its ECO
+layout (run 14 in the run records, commit 671f2a9). Where release 1.0 differs,
+its figure from run 12 (commit 37959e7) is given in parentheses.
 
 .. list-table::
    :header-rows: 1
@@ -1404,7 +1405,9 @@ The measured figures come from the routed layout of the last sign-off run
      - Measured
    * - Standard cells
      - about 50,000, 7,500 um²
-     - 65,138 and 10,207 um² after synthesis, 82,968 and 12,975 um² routed
+     - 65,266 and 10,240 um² after synthesis (65,138 and 10,207 um²),
+       83,246 and 13,009 um² routed, the 1.0 layout with the ECO's 278 cells
+       (82,968 and 12,975 um²)
    * - ``ENTRIES``
      - 40
      - 44, from the workload run (see `Entry count`_)
@@ -1413,10 +1416,11 @@ The measured figures come from the routed layout of the last sign-off run
      - 191.6 um x 268.1 um die, 187.3 um x 263.8 um core
    * - Utilization
      - 52%
-     - 52.7% routed
+     - 52.72% routed (52.65%)
    * - Scan flops per chain
      - about 800
-     - 1,054 or 1,055 in each of 16 chains
+     - 1,091 in chain 1, 1,054 or 1,055 in each of the other 15 (1,054 or
+       1,055 in each of 16)
    * - Miss lifetime
      - *R* + 29 cycles
      - the workload run (``miss_cycles_per_line``)
