@@ -1,7 +1,136 @@
-===============================
-Pianola-GSE 1.0 release notes
-===============================
+===========================
+Pianola-GSE release notes
+===========================
 
+Release 1.1
+===========
+
+Release 1.1 adds ``LANE_ERRORS`` at 0x30, one 8-bit count per receive lane of
+the frames that the lane drops as bad (parity, CRC or truncated). The counts
+stop at 255 and a write clears all four. The interface specification (Register
+port) gives the rules, the relation with ``DROPS`` and the conflicts. Bring-up
+of the link needs it to tell a weak lane from a noisy chiplet, since ``DROPS``
+lumps the lanes and causes together. Every other register and port is as in
+1.0.
+
+How it went in
+--------------
+
+The change is a functional ECO on the routed 1.0 layout, so that the pins,
+the outline, the clock insertion figures and the timing that your top has
+closed against stay as delivered. The 1.0 sources and flow are unchanged and
+rebuild the 1.0 layout. The RTL and testbench change is the patch
+``eco/lane_errors.patch``. The added logic (36 registers and their decode,
+written against the 1.0 layout's register outputs) is synthesized alone and
+put into the 1.0 database by ``eco/insert.tcl``: each new cell is placed in
+free sites beside its logic with every start cell locked, each register gets
+a scan mux on chain 1 and a reset from its neighbours, three clock leaf
+buffers hang on the branch of the register port's own leaf, and only the
+changed nets are routed. The 1.0 flow's repair, fill and GDS stages follow. The
+specification (Release 1.1 as an ECO) gives the steps.
+
+.. list-table:: ``[frozen]`` against the 1.0 routed layout (run 14)
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Result
+   * - Kept
+     - pins, pin order, outline and placement: 0 changes each
+   * - Cells added, moved, resized, removed
+     - 278, 0, 0, 0
+   * - Nets routed again
+     - 393
+
+Sign-off
+--------
+
+Run 14 is ``make signoff FLOW_THREADS=8 SIGNOFF_ARGS=--record`` in a clean
+checkout of commit 671f2a9. It builds the 1.0 layout, the ECO and the 1.1
+views (``build/eco/views``, whose manifest names release 1.1 and the commit),
+runs the whole sign-off of ``signoff/pianola_gse_eco.toml`` and the own checks
+on the 1.1 layout, and gives SIGNOFF PASS with 28 checks passed. Run 15 applies
+the release bars to the same layout:
+
+.. code-block:: sh
+
+   signoff run signoff/pianola_gse_eco.toml --release --out build/signoff/release -j 8
+
+This is run 15. It gives SIGNOFF PASS with 30 checks passed, the lock check
+and the record check (23 of 23 figures within their bounds of run 14's)
+among them, and antenna, rebuilt, levels and faults not applicable.
+
+Sign-off judged both modes at SS, TT and FF: setup, hold, slew, load, port
+budgets, the ``[frozen]`` comparison, equivalence of the ECO netlist with the
+resynthesized patched RTL (``equiv``) and with the patched RTL (``rtl``), DRC,
+LVS, power, IR drop, the bench on RTL and netlists, coverage and mutants.
+
+.. list-table:: 1.0 (run 12) against 1.1 (run 14)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - 1.0
+     - 1.1
+   * - Worst setup, functional, SS / FF (ps)
+     - 9.1 / 23.1 (transmit window)
+     - 9.1 / 23.1
+   * - ``core_clk`` setup SS / FF, hold SS / FF (ps)
+     - 96.3 / 319.0, 24.3 / 5.0
+     - 96.3 / 319.0, 24.3 / 0.3
+   * - Receive clocks setup SS / FF, hold SS / FF (ps)
+     - 108.4 / 143.8, 49.2 / 2.9
+     - unchanged
+   * - Transmit window setup SS / FF, hold SS / FF (ps)
+     - 9.1 / 23.1, 7.5 / 14.9
+     - unchanged
+   * - Shift setup SS / FF, hold SS / FF (ps)
+     - 4255.8 / 4352.5, 12.2 / 2.9
+     - 4256.1 / 4351.7, 12.2 / 2.9
+   * - Widest receive skew, SS / FF (ps)
+     - 28.2 / 8.7
+     - 28.2 / 8.7
+   * - Transmit pin offsets, SS / FF (ps)
+     - -4.4 to 11.0 / -4.5 to 4.8
+     - unchanged
+   * - ``core_clk`` insertion and skew, SS / FF (ps)
+     - 334.1, 68.8 / 217.8, 46.3
+     - unchanged
+   * - Power at TT on the workload (mW)
+     - 139.39
+     - 139.31
+   * - Standard cells, area, routed utilization
+     - 82,968, 12,975 um², 52.65%
+     - 83,246, 13,009 um², 52.72%
+   * - Coverage, mutants
+     - 100% / 99.2%, 27 of 30 and 19 of 20
+     - 100% / 99.2%, 27 of 30 and 19 of 20
+
+The ``core_clk`` hold at FF fell to 0.3 ps on ``reg_wdata[5]`` into
+``u_regs.request_timeout[5]``, because the new leaf buffers load the branch
+that clocks that register. The stand-alone constraints for the top read less
+slack than the block's own at the outputs. On the 1.1 layout
+(``make output-constraints-diff``) the copies read 13.6 to 13.7 ps less at SS
+and 8.0 to 10.0 ps less at FF at the north outputs, up to 42.0 ps less at
+``pt_out`` and 23.9 ps at ``scan_out`` at SS, and the same at ``tx_data``.
+
+What stays open
+---------------
+
+* Mutant 4 of the draw (lane 3's ``complete`` stuck at 1 in the hand-off load)
+  survives. The analysis in run 14's record finds no port traffic that shows
+  it, and that analysis was not proved.
+* Mutant 6 (bit 14 of ``REPLAYS``) survived run 14. The testbench of commit
+  7017654 catches it, as run 16 shows on the sources alone. No whole sign-off
+  has run on that testbench.
+* Chain 1 holds 1,091 flops, 36 more than the others, so a scan load takes
+  1,091 cycles.
+* The frame unit counts at most 7 waiting drops, and a lane reset discards
+  waiting drops, in ``DROPS`` and ``LANE_ERRORS`` alike.
+* The thin margins of 1.0 remain, and the ``core_clk`` hold at FF is 0.3 ps.
+
+Release 1.0
+===========
 Release 1.0 delivers ``pianola_gse``, the out-of-order feature gather engine,
 as a routed ASAP7 block with the views that you need to place it in the
 accelerator. It takes 32-bit line indices with a row tag, returns each 64-byte
@@ -11,7 +140,7 @@ runs at 800 MHz and has 19 macros, 144 clock gates and 16 scan chains. How to
 place and time it is in the Pianola-GSE integration guide.
 
 Contents
-========
+--------
 
 .. list-table::
    :header-rows: 1
@@ -68,7 +197,7 @@ The block changed in these ways since the sign-off of run 6:
   wants every clock's setup uncertainty above zero.
 
 Sign-off
-========
+--------
 
 The release is signed off in two runs on one layout. The first, from a clean
 checkout of the release commit, builds and records:
@@ -144,7 +273,7 @@ This is run 13.
        which the run draws again, and which was committed unchanged after it
 
 Known weaknesses and open items
-===============================
+-------------------------------
 
 No item is listed as pending for sign-off. The figures below are from the
 views of run 12 (commit 37959e7, ``make views`` inside ``make signoff``)
@@ -179,7 +308,7 @@ unless another run is named.
   at the outputs, because they carry the reference register's arrival as a
   number without its common clock path. On the layout of run 6 the difference
   was about 12 ps at the north and pass-through outputs and up to 18 ps at
-  ``scan_out``. It has not been measured on the closure layout.
+  ``scan_out``. Release 1.1 gives the figures on its layout.
 * In shift mode only ``tx_data`` and ``tx_fclk`` are held. ``pt_out``, the
   tuple port, ``idx_tready`` and the register port's outputs follow chain
   data, and the top must ignore them during a scan test.
@@ -201,7 +330,7 @@ unless another run is named.
   fails if a latency change moves them out of the swept window.
 
 Rebuilding the views
-====================
+--------------------
 
 You need the sign-off command, the synthesis, layout, simulation and
 equivalence tools named in the tools README, OpenROAD, Verilator, KLayout and
@@ -247,4 +376,8 @@ rebuilt, name its final files with ``-o``:
    F=build/flow/pianola_gse
    make views FLOW_THREADS=8 -o $F.odb -o $F.def -o $F.v -o $F.gds
 
-``make signoff`` does all of this and the sign-off run in one call.
+In this repository ``make signoff-1.0`` does all of this and the 1.0
+sign-off run in one call, and ``make signoff`` goes on to release 1.1. To
+rebuild release 1.0 exactly as it was signed off, check out commit 37959e7
+and run ``make signoff FLOW_THREADS=8``. The 1.1 views are made the same way
+by ``make eco-route`` and ``make eco-views`` into ``build/eco/views``.

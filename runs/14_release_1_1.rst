@@ -176,13 +176,58 @@ lane's beats arrive 2, 3 and 3 a cycle, so the next frame's first data beat
 can never be in the assembly register by then. It stays listed as a survivor
 that no port traffic exposes, an analysis that was not proved.
 
+Run 15
+======
+
+Run 15 is ``signoff run signoff/pianola_gse_eco.toml --release`` on the
+layout of run 14, in a checkout of the same commit with the locked limits
+beside it and run 14's recorded figures. It gives SIGNOFF PASS with 30 checks
+passed: the lock check passes there, and the record check finds all 23 figures
+within their bounds. Its mutant draw and survivors are those of run 14. The
+excerpt is ``reports/run15_release.txt``.
+
+.. code-block:: text
+
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF PASS pianola_gse-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Run 16
+======
+
+Run 16 judges the sources of commit 7017654 alone (``signoff run
+signoff/pianola_gse_eco.toml --only lock,design,bench,coverage,mutants``).
+Mutant 6 is now caught by the ``errors`` run, and the whole draw reaches 28 of
+30 (93.3%), the control draw 19 of 20. Coverage stays at 100% of lines and
+99.2% of branches, and the nine runs take 18.8 s. Survivors 4, 22 and 109
+remain. The excerpt is ``reports/run16_sources.txt``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 14 (671f2a9)
+     - Run 16 (7017654)
+   * - Mutants caught, whole draw
+     - 27 of 30 (90%)
+     - 28 of 30 (93.3%)
+   * - Mutants caught, control draw
+     - 19 of 20 (95%)
+     - 19 of 20 (95%)
+   * - Survivors
+     - 4, 6, 22, 109
+     - 4, 22, 109
+
 What was not checked
 ====================
 
 * The lock check had no locked copy to compare with in the checkout of run
-  14 (N/A). Run 15 compares it.
+  14 (N/A). Run 15 compared it and passed.
 * The ``reg_wdata[5]`` hold end at FF keeps 0.3 ps. The flow's repair mends
   only failing ends, and no margin was added for it.
+* No whole sign-off ran on the testbench of commit 7017654. Its change is to
+  the testbench alone, which the layout does not depend on, but the power
+  figure takes its activity from the workload run, and gatesim and the goals
+  read the bench too.
 * ``make bench`` was not part of this run. It builds for about 30 minutes
   since the testbench grew, against about a minute in the sign-off's build.
 * Release 1.0 was not signed off again. Its layout was rebuilt by the same

@@ -167,7 +167,7 @@ area without macros (13,036 um² of macros).
      - 13,009
    * - 15
      - 671f2a9
-     - release sign-off (``--release``) on the layout of run 14
+     - release sign-off (``--release``) on the layout of run 14, SIGNOFF PASS
      - as run 14
      - as run 14
      - as run 14
