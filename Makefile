@@ -9,8 +9,8 @@ SIGNOFF_CORES ?= 8
 # More options of the sign-off run, such as --record after a change that moves its figures
 SIGNOFF_ARGS ?=
 
-# Release that the views name; the ECO's views name their own
-VIEW_RELEASE ?= 1.0
+# Release that the views name
+VIEW_RELEASE ?= 1.2
 export VIEW_RELEASE
 
 # Flow and kit locations, unless the environment gives them
@@ -24,10 +24,9 @@ include flow/flow.mk
 include scripts/checks.mk
 include tb/tb.mk
 include murphi/model.mk
-include eco/eco.mk
 include scripts/output_diff.mk
 
-.PHONY: help test model-test ci-signoff ci-equiv signoff signoff-run signoff-1.0
+.PHONY: help test model-test ci-signoff ci-equiv signoff signoff-run
 
 help:
 	@echo "make test       checks of every landing: model tests, sign-off of the sources, bench, coverage and mutants,"
@@ -38,20 +37,17 @@ help:
 	@echo "make place      layout through detailed placement"
 	@echo "make route      clock trees, routing, fill, final database and GDS"
 	@echo "make views      hand-off views: LEF, Liberty and SPEF at SS, TT and FF, netlists, DEF, GDS, SDC, skew reports"
-	@echo "make signoff    release 1.1: the 1.0 layout from a clean build, the ECO on it, its views, the sign-off"
-	@echo "                command and the own checks"
-	@echo "make eco-route  the ECO stages on the routed 1.0 layout"
-	@echo "make signoff-1.0  the same for the 1.0 layout alone"
+	@echo "make signoff    the layout from a clean build, equivalence, views, the sign-off command, the own checks"
+	@echo "                and the output constraint comparison"
 
 # Reference model tests
 model-test:
 	@echo "model-test: reference model against its vectors"
 	python3 -m pytest -q tests
 
-# Sign-off groups that need only the sources (coverage from RTL freeze on), on the release 1.1 sources
-# The 1.0 sources are frozen and signed off, and the flow checks below still build from them.
-ci-signoff: eco-src
-	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci -j $(SIGNOFF_CORES)
+# Sign-off groups that need only the sources (coverage from RTL freeze on)
+ci-signoff:
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci -j $(SIGNOFF_CORES)
 
 # Equivalence of the placed netlist, the last that the CI flow builds
 ci-equiv: flow-ci
@@ -59,23 +55,13 @@ ci-equiv: flow-ci
 
 test: model-test ci-signoff flow-ci ci-equiv early check-floorplan check-floorplan-bad
 
-# Whole sign-off of the 1.0 layout, then the project's own checks
+# Whole sign-off of the layout, then the project's own checks
 signoff-run:
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)
 
-signoff-1.0: route
+signoff: route
 	$(MAKE) equiv
 	$(MAKE) views
 	$(MAKE) signoff-run
 	$(MAKE) -k own-checks
-
-# Release 1.1: the 1.0 layout, the ECO on it, its views, its sign-off and the own checks on it
-signoff: route
-	$(MAKE) equiv
-	$(MAKE) views
-	$(MAKE) eco-route
-	$(MAKE) eco-equiv
-	$(MAKE) eco-views
-	$(MAKE) eco-signoff-run
-	$(MAKE) -k eco-own-checks
 	$(MAKE) output-constraints-diff

@@ -589,6 +589,7 @@ module pianola_gse
     .ev_fill        (ev_fill),
     .ev_drops       (ev_drops),
     .ev_fail        (ev_fail),
+    .ev_lane_bad    (ev_bad),
     .init_busy      (init_busy),
     .entries_busy   (entries_busy),
     .waiters_free   (waiters_free),

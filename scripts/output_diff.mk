@@ -1,10 +1,10 @@
 # Output slack under the block's constraints and the top's copy
 
-OUTPUT_DIFF_LAYOUT ?= build/eco/flow/$(DESIGN).odb
-OUTPUT_DIFF_VIEWS ?= build/eco/views
+OUTPUT_DIFF_LAYOUT ?= $(FINAL_OUT).odb
+OUTPUT_DIFF_VIEWS ?= $(VIEW_DIR)
 OUTPUT_DIFF_SPEF_ss ?= $(OUTPUT_DIFF_VIEWS)/$(DESIGN)_ss.spef
 OUTPUT_DIFF_SPEF_ff ?= $(OUTPUT_DIFF_VIEWS)/$(DESIGN)_ff.spef
-OUTPUT_DIFF_DIR ?= build/eco/output_diff
+OUTPUT_DIFF_DIR ?= build/output_diff
 OUTPUT_DIFF_CORNERS = ss ff
 output_diff_sdc = $(if $(filter own,$(3)),$(if $(filter shift,$(1)),$(SHIFT_SDC_FILE),$(SDC_FILE)),$(OUTPUT_DIFF_VIEWS)/$(DESIGN)_$(1)_$(2).sdc)
 

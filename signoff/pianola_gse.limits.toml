@@ -12,8 +12,9 @@ ir_drop_pct = 2.5
 [routing]
 top_layer = "M7"
 
-# macro power for static IR, estimates from the specification
+# macro power for static IR, estimates from the specification; power is judged on the workload run
 [power]
+workload = "test=workload"
 macro_mw.fakeram_256x128 = 3.5
 macro_mw.fakeram7_256x32 = 1.2
 macro_mw.fakeregfile_32x46 = 0.8

@@ -30,6 +30,7 @@ module gse_alignment_monitor;
   localparam string ALIGN_FAIL_WRITE = "fill written in the failure check of its own entry";
   localparam string ALIGN_FAIL_TWO_FILLS = "failure beside a fill, held over the next fill";
   localparam string ALIGN_LATE_LOAD = "frame loaded into a full hand-off register one cycle late";
+  localparam string ALIGN_LATE_LOAD_THREE = "frame loaded into the full hand-off register of lane 3 one cycle late";
 
   // Alignments each test section aims at
   string targets [string][$];
@@ -48,6 +49,7 @@ module gse_alignment_monitor;
     targets["hazards consecutive misses"] = '{ALIGN_PICK};
     targets["reset_core in flight"] = '{ALIGN_SWEEP};
     targets["basic lanes in step"] = '{ALIGN_LATE_LOAD};
+    targets["clock_offset lane 3 behind the fill"] = '{ALIGN_LATE_LOAD_THREE};
   end
 
   int run_count [string];
@@ -162,6 +164,8 @@ module gse_alignment_monitor;
       if (gse_bench_top.tb.dut.g_frame[0].u_rx_frame.late_load | gse_bench_top.tb.dut.g_frame[1].u_rx_frame.late_load
           | gse_bench_top.tb.dut.g_frame[2].u_rx_frame.late_load | gse_bench_top.tb.dut.g_frame[3].u_rx_frame.late_load)
         count(ALIGN_LATE_LOAD);
+      if (gse_bench_top.tb.dut.g_frame[3].u_rx_frame.late_load)
+        count(ALIGN_LATE_LOAD_THREE);
     end else begin
       failing_beside_fill = 0;
       blocked_before = 0;

@@ -86,6 +86,8 @@ module gse_chiplet (
   answer_t stale_store [$];
   answer_t late_store [logic [15:0]];
   longint frames_counted = 0;
+  longint frames_bad = 0;
+  longint lane_bad [4] = '{0, 0, 0, 0};
   longint frames_sent = 0;
   longint filler_frames = 0;
   longint answers_dropped = 0;
@@ -93,6 +95,7 @@ module gse_chiplet (
   longint stale_injected = 0;
   longint scan_frames = 0;
   real    delivered_at [logic [15:0]];
+  real    last_beat_time = 0.0;
 
   // Lanes
   logic [31:0] lane_words [4][18];
@@ -150,7 +153,7 @@ module gse_chiplet (
 
   // Schedule one answer frame
   function automatic void schedule(logic [7:0] entry, logic [7:0] gen, logic [31:0] line, real due,
-                                   logic [3:0] lanes, int damage);
+                                   logic [3:0] lanes, int damage, int beat = -1);
     answer_t answer;
     answer.due = due;
     answer.lanes = lanes;
@@ -166,6 +169,8 @@ module gse_chiplet (
       answer.beat = 1 + random_below(17);
     else if (damage == DAMAGE_TRUNCATE)
       answer.beat = 2 + random_below(15);
+    if (beat >= 0)
+      answer.beat = beat;
     pending.push_back(answer);
   endfunction
 
@@ -457,6 +462,10 @@ module gse_chiplet (
     endcase
     if (answer.damage != DAMAGE_HEADER_PARITY)
       frames_counted++;
+    if (answer.damage inside {DAMAGE_PARITY, DAMAGE_CRC, DAMAGE_TRUNCATE}) begin
+      frames_bad++;
+      lane_bad[n]++;
+    end
     frames_sent++;
     if (scan_mode === 1'b1 && !answer.filler)
       scan_frames++;
@@ -484,6 +493,7 @@ module gse_chiplet (
       lane_position[n]++;
       if (lane_position[n] == lane_length[n]) begin
         lane_busy[n] = 0;
+        last_beat_time = $realtime;
         if (lane_key[n] != 16'hFFFF)
           delivered_at[lane_key[n]] = $realtime;
       end
@@ -505,6 +515,9 @@ module gse_chiplet (
   endfunction
 
   // Run the lane clocks and beats
+  real next_rise [4];
+  real rise_delay [4] = '{0.0, 0.0, 0.0, 0.0};
+
   for (genvar n = 0; n < 4; n++) begin : g_lane
     always @(posedge rx_rst_n[n] or posedge core_rst_n)
       lane_up_time[n] = $realtime + 30.0;
@@ -519,13 +532,37 @@ module gse_chiplet (
         #(rx_period[n] / 4.0);
         drive_beat(n);
         next_edge += rx_period[n] / 2.0;
+        if (rx_fclk[n] == 1'b1) begin
+          next_edge += rise_delay[n];
+          rise_delay[n] = 0.0;
+        end
+        next_rise[n] = rx_fclk[n] ? next_edge + rx_period[n] / 2.0 : next_edge;
       end
     end
   end
 
+  // Bring the rising edges of all lanes together
+  // Each lane but the latest holds its clock high once for up to a period, which only slows it.
+  // The lanes must run at one period.
+  function automatic void align_lanes();
+    real latest;
+    latest = next_rise[0];
+    for (int n = 1; n < 4; n++)
+      if (next_rise[n] > latest)
+        latest = next_rise[n];
+    for (int n = 0; n < 4; n++)
+      rise_delay[n] = latest - next_rise[n];
+  endfunction
+
   // Send a frame that answers no request
   function automatic void inject(logic [7:0] entry, logic [7:0] gen, logic [31:0] line);
     schedule(entry, gen, line, $realtime, lane_mask, DAMAGE_NONE);
+  endfunction
+
+  // Send a damaged frame for an entry that is never allocated, at a random beat unless one is given
+  // The frame after a truncated one carries the same entry, so it is dropped as stale.
+  function automatic void inject_bad(int lane, int damage, int beat = -1);
+    schedule(8'hFF, 8'(random32()), random32(), $realtime, 4'b0001 << lane, damage, beat);
   endfunction
 
   // Queries for tests

@@ -21,6 +21,7 @@ package gse_tb_pkg;
   localparam logic [7:0] REG_FILLS = 8'h24;
   localparam logic [7:0] REG_DROPS = 8'h28;
   localparam logic [7:0] REG_FAILS = 8'h2C;
+  localparam logic [7:0] REG_LANE_ERRORS = 8'h30;
 
   // Random numbers for every simulator
   longint unsigned random_state = 64'h9E3779B97F4A7C15;
