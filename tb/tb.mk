@@ -4,6 +4,8 @@ TB_BUILD := build/tb
 TB_TOP := gse_bench_top
 TB_PERIOD_NS := 1.25
 TB_THREADS := 2
+TB_BUILD_JOBS ?= 4
+TB_OPT ?= -O0
 TB_RUNS := workload basic errors hazards batches reset_core reset_lane clock_offset scan_write
 
 TB_FILES := tb/gse_tb_pkg.sv tb/gse_score_pkg.sv tb/gse_index_driver.sv tb/gse_tuple_sink.sv \
@@ -27,11 +29,14 @@ TB_FOURSTATE_LIST := $(TB_BUILD)/fourstate/files.f
 
 .PHONY: bench bench-build bench-fourstate
 
+# Split the generated functions and compile them at -O1, since the bench's large initial block took about
+# half an hour to compile in one piece at the default level.
 $(TB_BINARY): $(TB_FILES) $(TB_MONITOR) $(TB_GUARD) $(TB_RTL)
 	@mkdir -p $(TB_BUILD)/verilator
 	@echo "building the bench in $(TB_BUILD)/verilator"
 	@verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-		-j $(TB_THREADS) --top-module $(TB_TOP) -Mdir $(TB_BUILD)/verilator \
+		--output-groups $(TB_BUILD_JOBS) --output-split-cfuncs 1000 -MAKEFLAGS "OPT_FAST=$(TB_OPT) OPT_GLOBAL=-O1" \
+		-j $(TB_BUILD_JOBS) --top-module $(TB_TOP) -Mdir $(TB_BUILD)/verilator \
 		$(TB_CELLS) $(TB_RTL) $(TB_FILES) $(TB_MONITOR) $(TB_GUARD) > $(TB_BUILD)/verilator/build.log 2>&1 \
 		|| { tail -30 $(TB_BUILD)/verilator/build.log; exit 1; }
 
