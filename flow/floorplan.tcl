@@ -51,10 +51,41 @@ puts [format "floorplan: core %.3f x %.3f um, die %.3f x %.3f um (%.0f um2), rou
   $core_width $core_height $die_width $die_height [expr {$die_width * $die_height}] \
   [expr {100.0 * $routed_area / ($core_width * $core_height)}]]
 
+set die_box [list 0 0 $die_width $die_height]
+set core_box [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+
+# Keep the die and core of the layout that the top has closed against
+# Its DEF gives the die and the rows, whose extent is the core. The utilization then follows the cells.
+if {$::env(FLOORPLAN_START) ne ""} {
+  set stream [open $::env(FLOORPLAN_START)]
+  set text [read $stream]
+  close $stream
+  set units [lindex [regexp -inline {UNITS DISTANCE MICRONS (\d+)} $text] 1]
+  regexp {DIEAREA \( (\S+) (\S+) \) \( (\S+) (\S+) \)} $text -> x0 y0 x1 y1
+  set die_box [lmap value [list $x0 $y0 $x1 $y1] {expr {double($value) / $units}}]
+  set rows [regexp -all -inline -line {^ROW \S+ \S+ (\S+) (\S+) \S+ DO (\S+) BY 1 STEP (\S+) 0} $text]
+  if {$rows eq ""} {
+    error "floorplan: no rows in $::env(FLOORPLAN_START)"
+  }
+  set core_box {}
+  foreach {line x y count step} $rows {
+    set box [list $x $y [expr {$x + $count * $step}] [expr {$y + round($row_height * $units)}]]
+    if {$core_box eq ""} {
+      set core_box $box
+    } else {
+      set core_box [list [expr {min([lindex $core_box 0], [lindex $box 0])}] [expr {min([lindex $core_box 1], [lindex $box 1])}] \
+        [expr {max([lindex $core_box 2], [lindex $box 2])}] [expr {max([lindex $core_box 3], [lindex $box 3])}]]
+    }
+  }
+  set core_box [lmap value $core_box {expr {double($value) / $units}}]
+  set core_width [expr {[lindex $core_box 2] - [lindex $core_box 0]}]
+  set core_height [expr {[lindex $core_box 3] - [lindex $core_box 1]}]
+  puts [format "floorplan: die %s and core %s um from %s, routed utilization %.1f%%" $die_box $core_box \
+    $::env(FLOORPLAN_START) [expr {100.0 * $routed_area / ($core_width * $core_height)}]]
+}
+
 # Make rows and tracks
-initialize_floorplan -site $::env(PLACE_SITE) \
-  -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+initialize_floorplan -site $::env(PLACE_SITE) -die_area $die_box -core_area $core_box
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 
 write_db $::env(FLOW_OUT).odb

@@ -29,6 +29,8 @@ CORE_MARGIN = 2.16
 # The core is sized for the routed cells. Scan, ties, port buffers, repair, the clock trees and hold buffers
 # make the routed standard cells this many times the synthesized ones (make cell-classes).
 CELL_GROWTH = 1.24
+# Die, core and pins of release 1.1, which the top has closed against (scripts/die_pins_def.py wrote it)
+FLOORPLAN_START = layout/pianola_gse_1.1_die_pins.def
 
 # Macros
 # Bottoms of 2.16 um steps keep the macros on the rows and their M4 pins on the tracks.
@@ -99,7 +101,7 @@ PLACED_UTILIZATION_MAX = 62
 ASPECT_TOLERANCE = 0.01
 
 export DESIGN NETLIST SDC_FILE SHIFT_SDC_FILE FLOW_THREADS PLATFORM_DIR LEF_FILES LIB_FILES
-export PLACE_SITE CORE_UTILIZATION CORE_ASPECT_RATIO CORE_MARGIN CELL_GROWTH
+export PLACE_SITE CORE_UTILIZATION CORE_ASPECT_RATIO CORE_MARGIN CELL_GROWTH FLOORPLAN_START
 export MACRO_HALO MACRO_CHANNEL_HALO MACRO_PAIR_GAP MACRO_PIN_PITCH DATA_ROW_Y OUTER_CHANNEL_WEIGHT TX_SLOT_WIDTH ROW_MIN_SITES
 export PIN_LENGTH PIN_LAYERS_NORTH PIN_LAYERS_SOUTH PIN_LAYERS_SIDES PT_PIN_SPAN PT_REGION_WIDTH PT_STAGE_ONE PT_STAGE_TWO
 export TAP_CELL TAP_DISTANCE GRID_M5_PITCH GRID_M6_PITCH GRID_M7_PITCH GRID_DENSE_MACROS GRID_DENSE_M5_PITCH
@@ -256,7 +258,7 @@ PYTHON_RUN = $(OPENROAD) -no_init -python -exit
 $(FLOW_DIR)/%.sum: FORCE
 	$(call content_sum,$*)
 
-$(FLOW_DIR)/1_floorplan.sum: $(NETLIST) flow/floorplan.tcl flow/libraries.tcl
+$(FLOW_DIR)/1_floorplan.sum: $(NETLIST) flow/floorplan.tcl flow/libraries.tcl $(FLOORPLAN_START)
 $(FLOW_DIR)/1_floorplan.def: $(FLOW_DIR)/1_floorplan.sum
 	$(call run_stage,1_floorplan,,$(PNR_RUN) flow/floorplan.tcl)
 
@@ -264,7 +266,7 @@ $(FLOW_DIR)/2_macros.sum: $(FLOW_DIR)/1_floorplan.def flow/macros.py flow/layout
 $(FLOW_DIR)/2_macros.def: $(FLOW_DIR)/2_macros.sum
 	$(call run_stage,2_macros,1_floorplan,$(PYTHON_RUN) flow/macros.py)
 
-$(FLOW_DIR)/3_pins.sum: $(FLOW_DIR)/2_macros.def flow/pins.py flow/layout.py
+$(FLOW_DIR)/3_pins.sum: $(FLOW_DIR)/2_macros.def flow/pins.py flow/layout.py $(FLOORPLAN_START)
 $(FLOW_DIR)/3_pins.def: $(FLOW_DIR)/3_pins.sum
 	$(call run_stage,3_pins,2_macros,$(PYTHON_RUN) flow/pins.py)
 
@@ -448,6 +450,14 @@ $(ROUTED_PICTURE): $(FINAL_OUT).def flow/picture.tcl flow/shrink_picture.py
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/picture.tcl > $(FLOW_DIR)/logs/routed_picture.log 2>&1
 	python3 flow/shrink_picture.py $(FLOW_DIR)/routed_full.png $@ 2
 
+# Write the die, core and pins of a routed layout as the start of the floorplan
+# FLOORPLAN_START came so from the routed layout of release 1.1 (build/eco/flow/pianola_gse.def of commit 671f2a9).
+START_LAYOUT ?=
+START_RELEASE ?= 1.1
+die-pins-def:
+	@test -f "$(START_LAYOUT)" || { echo "die-pins-def: give START_LAYOUT, the routed DEF of release $(START_RELEASE)"; exit 1; }
+	python3 scripts/die_pins_def.py $(START_LAYOUT) $(FLOORPLAN_START) $(START_RELEASE)
+
 floorplan: $(FLOW_DIR)/6_scan.def
 place: $(FLOW_DIR)/11_detail.def $(FLOW_DIR)/timing_func.rpt $(if $(wildcard $(SHIFT_SDC_FILE)),$(FLOW_DIR)/timing_shift.rpt)
 flow-ci: synth $(FLOW_DIR)/ci_check.rpt
@@ -457,5 +467,5 @@ route: global-route $(FINAL_OUT).def $(FINAL_OUT).v $(FINAL_OUT).gds $(call stag
   $(FLOW_DIR)/17_fill_shift_ss.rpt $(FLOW_DIR)/17_fill_shift_ff.rpt $(ROUTED_PICTURE)
 
 FORCE:
-.PHONY: floorplan place flow-ci clock global-route route early cell-classes check-floorplan check-floorplan-bad picture FORCE
+.PHONY: die-pins-def floorplan place flow-ci clock global-route route early cell-classes check-floorplan check-floorplan-bad picture FORCE
 .DELETE_ON_ERROR:

@@ -123,4 +123,42 @@ left_over = sorted(set(terms) - taken, key=natural_key)
 if left_over:
     raise SystemExit(f"{len(left_over)} ports have no edge: {' '.join(left_over[:10])}")
 
+# Put every pin where the start layout has it
+# The top has closed against those pins. The placement above gives the same shapes from the same die and
+# macros, and the count of pins that it moves shows whether it still does.
+start_def = os.environ.get("FLOORPLAN_START", "")
+if start_def:
+    with open(start_def) as stream:
+        text = stream.read()
+    section = text[text.index("\nPINS "):text.index("\nEND PINS")]
+    start_pins = {}
+    for entry in section.split(";")[1:]:
+        name = re.search(r"- (\S+) \+ NET", entry)
+        if name is None or "+ SPECIAL" in entry:
+            continue
+        shape = re.search(r"\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\s+\+ \w+ \( (-?\d+) (-?\d+) \) N\b", entry)
+        if shape is None:
+            raise SystemExit(f"pins: no shape with orientation N for {name.group(1)} in {start_def}")
+        start_pins[name.group(1)] = shape.groups()
+    missing = sorted(set(terms) - set(start_pins), key=natural_key)
+    extra = sorted(set(start_pins) - set(terms), key=natural_key)
+    if missing or extra:
+        raise SystemExit(f"pins: {len(missing)} ports without a start pin ({' '.join(missing[:5])}), "
+                         f"{len(extra)} start pins without a port ({' '.join(extra[:5])})")
+    moved = 0
+    for name, (layer_name, x0, y0, x1, y1, x, y) in start_pins.items():
+        layer = tech.findLayer(layer_name)
+        box = (int(x) + int(x0), int(y) + int(y0), int(x) + int(x1), int(y) + int(y1))
+        term = terms[name]
+        old = [(pin.getBoxes()[0].getTechLayer().getName(), pin.getBoxes()[0].xMin(), pin.getBoxes()[0].yMin(),
+                pin.getBoxes()[0].xMax(), pin.getBoxes()[0].yMax()) for pin in term.getBPins()]
+        if old != [(layer_name,) + box]:
+            moved += 1
+        for pin in list(term.getBPins()):
+            odb.dbBPin_destroy(pin)
+        pin = odb.dbBPin_create(term)
+        odb.dbBox_create(pin, layer, *box)
+        pin.setPlacementStatus("FIRM")
+    print(f"pins: {len(start_pins)} pins from {start_def}, {moved} of them moved from the placement above")
+
 save_layout(database, block)

@@ -14,6 +14,19 @@ synth = "$synth_netlist"
 def = "$layout_def"
 gds = "$layout_gds"
 
+# Die, core and pins of release 1.1, written from its routed layout by scripts/die_pins_def.py
+[frozen]
+start = "layout/pianola_gse_1.1_die_pins.def"
+keep = ["pins", "pin_order", "outline"]
+reason = "release 1.2 lays out the 1.1 design afresh within the pins, pin order and outline that the top has closed against"
+
+# Standard-cell power on the workload, at least 10% below release 1.1's 32.79 mW (139.28 mW less 106.49 mW of
+# macros, sign-off power of the 1.1 layout with this bench)
+[[goal]]
+figure = "standard_cell_power_mw"
+value = "power_mw - macro_power_mw"
+max = 29.50
+
 # Modes
 [[mode]]
 name = "func"
