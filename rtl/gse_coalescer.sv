@@ -298,61 +298,94 @@ module gse_coalescer
   assign tick = (prescale == 4'd15);
 
   // Update the entry states
-  always_ff @(posedge core_clk or negedge core_reset_n) begin
-    if (!core_reset_n) begin
-      for (int entry = 0; entry < ENTRIES; entry++) begin
-        state[entry] <= ENTRY_FREE;
-        entry_gen[entry] <= 8'd1;
-        retries[entry] <= '0;
-        age[entry] <= '0;
-      end
-      due <= '0;
-      blocked <= '0;
-    end else begin
-      for (int entry = 0; entry < ENTRIES; entry++) begin
+  // Each entry has its own clock gate, open in the cycles in which one of its fields can change: as the
+  // spare, as the candidate, at its fill or retire, at a retire of its set while it is blocked, at a timer
+  // tick while it is pending, and while replay is off and its age or due flag is still set.
+  for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_state
+    logic         update;
+    logic         state_clk;
+    logic         filling;
+    logic         retiring;
+    logic         unblocking;
+    entry_state_t entry_state;
+    logic [7:0]   generation;
+    logic [2:0]   entry_retries;
+    logic [5:0]   entry_age;
+    logic         entry_due;
+    logic         entry_blocked;
+
+    assign filling = fill_done & (fill_entry == ENTRY_WIDTH'(entry));
+    assign retiring = retire & (retire_entry == ENTRY_WIDTH'(entry));
+    assign unblocking = retire & (entry_line[entry][8:0] == retire_index);
+
+    assign update = spare_onehot[entry] | candidate_onehot[entry] | filling | retiring
+                  | (unblocking & entry_blocked) | (tick & entry_pend[entry] & ~entry_due)
+                  | ((replay_timeout == 6'd0) & ((entry_age != 6'd0) | entry_due));
+
+    gse_clock_gate u_state_gate (
+      .clk         (core_clk),
+      .enable      (update),
+      .test_enable (scan_en),
+      .gated_clk   (state_clk)
+    );
+
+    always_ff @(posedge state_clk or negedge core_reset_n) begin
+      if (!core_reset_n) begin
+        entry_state <= ENTRY_FREE;
+        generation <= 8'd1;
+        entry_retries <= '0;
+        entry_age <= '0;
+        entry_due <= 1'b0;
+        entry_blocked <= 1'b0;
+      end else if (spare_onehot[entry]) begin
         // Clear the spare's replay fields every cycle, as for an allocation
-        if (spare_onehot[entry]) begin
-          retries[entry] <= '0;
-          age[entry] <= '0;
-          due[entry] <= 1'b0;
-          blocked[entry] <= 1'b0;
-          if (alloc) begin
-            state[entry] <= ENTRY_WAIT;
-          end
-        end else begin
-          // Advance the generation at the retire, so it is ready for the next allocation
-          if (fill_done && fill_entry == ENTRY_WIDTH'(entry)) begin
-            state[entry] <= ENTRY_FILLED;
-          end else if (retire && retire_entry == ENTRY_WIDTH'(entry)) begin
-            state[entry] <= ENTRY_FREE;
-            entry_gen[entry] <= entry_gen[entry] + 8'd1;
-          end else if (candidate_onehot[entry] && send_first) begin
-            state[entry] <= ENTRY_PEND;
-          end else if (candidate_onehot[entry] && fail) begin
-            state[entry] <= ENTRY_FAILED;
-          end
+        entry_retries <= '0;
+        entry_age <= '0;
+        entry_due <= 1'b0;
+        entry_blocked <= 1'b0;
+        if (alloc) begin
+          entry_state <= ENTRY_WAIT;
+        end
+      end else begin
+        // Advance the generation at the retire, so it is ready for the next allocation
+        if (filling) begin
+          entry_state <= ENTRY_FILLED;
+        end else if (retiring) begin
+          entry_state <= ENTRY_FREE;
+          generation <= generation + 8'd1;
+        end else if (candidate_onehot[entry] && send_first) begin
+          entry_state <= ENTRY_PEND;
+        end else if (candidate_onehot[entry] && fail) begin
+          entry_state <= ENTRY_FAILED;
+        end
 
-          if (candidate_onehot[entry] && send_again) begin
-            retries[entry] <= retries[entry] + 3'd1;
-          end
+        if (candidate_onehot[entry] && send_again) begin
+          entry_retries <= entry_retries + 3'd1;
+        end
 
-          // Hold every age at zero while replay is off, so no entry is left due
-          if ((candidate_onehot[entry] && send) || replay_timeout == 6'd0) begin
-            age[entry] <= '0;
-            due[entry] <= 1'b0;
-          end else if (tick && entry_pend[entry] && !due[entry]) begin
-            age[entry] <= (age[entry] == 6'd63) ? age[entry] : age[entry] + 6'd1;
-            due[entry] <= ({1'b0, age[entry]} + 7'd1 >= {1'b0, replay_timeout});
-          end
+        // Hold every age at zero while replay is off, so no entry is left due
+        if ((candidate_onehot[entry] && send) || replay_timeout == 6'd0) begin
+          entry_age <= '0;
+          entry_due <= 1'b0;
+        end else if (tick && entry_pend[entry] && !entry_due) begin
+          entry_age <= (entry_age == 6'd63) ? entry_age : entry_age + 6'd1;
+          entry_due <= ({1'b0, entry_age} + 7'd1 >= {1'b0, replay_timeout});
+        end
 
-          if (retire && entry_line[entry][8:0] == retire_index) begin
-            blocked[entry] <= 1'b0;
-          end else if (candidate_onehot[entry] && block) begin
-            blocked[entry] <= 1'b1;
-          end
+        if (unblocking) begin
+          entry_blocked <= 1'b0;
+        end else if (candidate_onehot[entry] && block) begin
+          entry_blocked <= 1'b1;
         end
       end
     end
+
+    assign state[entry] = entry_state;
+    assign entry_gen[entry] = generation;
+    assign retries[entry] = entry_retries;
+    assign age[entry] = entry_age;
+    assign due[entry] = entry_due;
+    assign blocked[entry] = entry_blocked;
   end
 
   // Count entries in use, with both steps formed ahead of the late allocation

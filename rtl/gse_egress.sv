@@ -70,6 +70,7 @@ module gse_egress
   logic [511:0]            next_data;
   logic                    pop;
   logic [2:0]              used;
+  logic                    data_clk;
 
   // Batch accounting
   logic                    counted;
@@ -124,28 +125,43 @@ module gse_egress
     assign batch_down[batch] = push & (push_batch == BATCH_WIDTH'(batch));
   end
 
-  always_ff @(posedge core_clk or negedge core_reset_n) begin
-    if (!core_reset_n) begin
-      for (int batch = 0; batch < BATCHES; batch++) begin
-        batch_count[batch] <= '0;
-      end
-      batch_closed <= '0;
-      batch_open <= '0;
-    end else begin
-      for (int batch = 0; batch < BATCHES; batch++) begin
+  // Keep each batch's count and flags behind a clock gate of its own, open while the batch counts up or down
+  for (genvar batch = 0; batch < BATCHES; batch++) begin : g_count
+    logic       count_clk;
+    logic [7:0] count;
+    logic       open;
+    logic       closed;
+
+    gse_clock_gate u_count_gate (
+      .clk         (core_clk),
+      .enable      (batch_up[batch] | batch_down[batch]),
+      .test_enable (scan_en),
+      .gated_clk   (count_clk)
+    );
+
+    always_ff @(posedge count_clk or negedge core_reset_n) begin
+      if (!core_reset_n) begin
+        count <= '0;
+        closed <= 1'b0;
+        open <= 1'b0;
+      end else begin
         if (batch_up[batch] && !batch_down[batch]) begin
-          batch_count[batch] <= batch_count[batch] + 8'd1;
+          count <= count + 8'd1;
         end else if (batch_down[batch] && !batch_up[batch]) begin
-          batch_count[batch] <= batch_count[batch] - 8'd1;
+          count <= count - 8'd1;
         end
         if (batch_up[batch]) begin
-          batch_open[batch] <= 1'b1;
-          batch_closed[batch] <= counted_last;
+          open <= 1'b1;
+          closed <= counted_last;
         end else if (batch_down[batch] && push_last) begin
-          batch_open[batch] <= 1'b0;
+          open <= 1'b0;
         end
       end
     end
+
+    assign batch_count[batch] = count;
+    assign batch_open[batch] = open;
+    assign batch_closed[batch] = closed;
   end
 
   // Count used and reserved places, at most four
@@ -219,13 +235,19 @@ module gse_egress
     end
   end
 
-  // The line data has no reset and loads whenever the register is free, qualified by tup_tvalid
+  // The line data has no reset and loads only with a tuple, behind a clock gate
+  // Between tuples it holds the last one, which tup_tvalid low marks as unused.
   assign next_data = skid_empty ? push_data : skid[skid_read][511:0];
 
-  always_ff @(posedge core_clk) begin
-    if (output_free) begin
-      tup_tdata <= next_data;
-    end
+  gse_clock_gate u_data_gate (
+    .clk         (core_clk),
+    .enable      (output_free & output_load),
+    .test_enable (scan_en),
+    .gated_clk   (data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
+    tup_tdata <= next_data;
   end
 
 endmodule

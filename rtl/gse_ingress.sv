@@ -4,6 +4,7 @@ module gse_ingress
 (
   input  logic                   core_clk,
   input  logic                   core_reset_n,
+  input  logic                   scan_en,
 
   // Index stream
   input  logic                   idx_tvalid,
@@ -113,11 +114,24 @@ module gse_ingress
   assign store_pop = head_free & ~store_empty;
 
   // Write the pins into the place at the write pointer every cycle, unless the store is full.
-  // The place is kept only when the pointer moves, so the wide enable needs no handshake.
-  always_ff @(posedge core_clk) begin
-    if (stored != 4'(DEPTH)) begin
-      store[write_pointer] <= incoming;
+  // The place is kept only when the pointer moves, so the wide enable needs no handshake. Each place has
+  // its own clock gate, so only the place at the write pointer takes the clock.
+  for (genvar place = 0; place < DEPTH; place++) begin : g_store
+    logic                 place_clk;
+    logic [ITEM_BITS-1:0] item;
+
+    gse_clock_gate u_place_gate (
+      .clk         (core_clk),
+      .enable      ((write_pointer == 4'(place)) & (stored != 4'(DEPTH))),
+      .test_enable (scan_en),
+      .gated_clk   (place_clk)
+    );
+
+    always_ff @(posedge place_clk) begin
+      item <= incoming;
     end
+
+    assign store[place] = item;
   end
 
   // Move the store pointers

@@ -113,11 +113,12 @@ module gse_rx_frame (
   logic         frame_lost;
   logic         frame_dropped;
 
-  logic         line_write;
+  logic [15:0]  line_write;
+  logic         saved_clk;
+  logic [31:0]  line_words [16];
   logic         hold_first_load;
   logic         hold_second_load;
   logic         header_load;
-  logic         line_clk;
   logic         hold_first_clk;
   logic         hold_second_clk;
   logic         header_clk;
@@ -250,17 +251,47 @@ module gse_rx_frame (
     end
   end
 
-  assign line_write = (|continuing) | first_at_one | first_at_two;
+  // Mark the words that a beat writes
+  always_comb begin
+    line_write = '0;
+    for (int beat = 0; beat < 16; beat++) begin
+      for (int slot = 0; slot < 3; slot++) begin
+        if (beat + 1 - slot >= 1 && continuing[slot] && position[beat+1-slot]) begin
+          line_write[beat] = 1'b1;
+        end
+      end
+    end
+    if (first_at_one || first_at_two) begin
+      line_write[0] = 1'b1;
+    end
+    if (second_at_two) begin
+      line_write[1] = 1'b1;
+    end
+  end
 
-  gse_clock_gate u_line_gate (
-    .clk         (core_clk),
-    .enable      (line_write),
-    .test_enable (scan_en),
-    .gated_clk   (line_clk)
-  );
+  // Give each word of the line its own clock gate, so that only the words written take the clock
+  for (genvar word = 0; word < 16; word++) begin : g_line
+    logic        word_clk;
+    logic [31:0] word_value;
 
-  always_ff @(posedge line_clk) begin
-    line <= line_next;
+    gse_clock_gate u_word_gate (
+      .clk         (core_clk),
+      .enable      (line_write[word]),
+      .test_enable (scan_en),
+      .gated_clk   (word_clk)
+    );
+
+    always_ff @(posedge word_clk) begin
+      word_value <= line_next[32*word +: 32];
+    end
+
+    assign line_words[word] = word_value;
+  end
+
+  always_comb begin
+    for (int word = 0; word < 16; word++) begin
+      line[32*word +: 32] = line_words[word];
+    end
   end
 
   // Keep the first two beats of the open CRC group
@@ -366,7 +397,15 @@ module gse_rx_frame (
 
   // Keep the first beat and the header fields one cycle longer, since a header in
   // the last beat's cycle replaces them. The other beats stay in the line register.
-  always_ff @(posedge core_clk) begin
+  // Only a load that waits reads them, so they load only when the load has to wait.
+  gse_clock_gate u_saved_gate (
+    .clk         (core_clk),
+    .enable      (complete & ~hof_free),
+    .test_enable (scan_en),
+    .gated_clk   (saved_clk)
+  );
+
+  always_ff @(posedge saved_clk) begin
     saved_first <= line[31:0];
     saved_entry <= frame_entry;
     saved_gen <= frame_gen;

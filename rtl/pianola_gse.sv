@@ -203,6 +203,7 @@ module pianola_gse
   gse_ingress u_ingress (
     .core_clk     (core_clk),
     .core_reset_n (core_reset_n),
+    .scan_en      (scan_en),
     .idx_tvalid   (idx_tvalid),
     .idx_tready   (idx_tready),
     .idx_tdata    (idx_tdata),
