@@ -25,6 +25,7 @@ include scripts/checks.mk
 include tb/tb.mk
 include murphi/model.mk
 include scripts/output_diff.mk
+include scripts/power.mk
 
 .PHONY: help test model-test ci-signoff ci-equiv signoff signoff-run
 
@@ -63,5 +64,6 @@ signoff: route
 	$(MAKE) equiv
 	$(MAKE) views
 	$(MAKE) signoff-run
+	$(MAKE) power-breakdown
 	$(MAKE) -k own-checks
 	$(MAKE) output-constraints-diff
