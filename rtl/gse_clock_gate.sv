@@ -7,7 +7,7 @@ module gse_clock_gate (
 );
 
   // Keep the instance name, which layout finds the gates by
-  ICGx2_ASAP7_75t_L gate_cell (
+  ICGx4_ASAP7_75t_L gate_cell (
     .CLK  (clk),
     .ENA  (enable),
     .SE   (test_enable),

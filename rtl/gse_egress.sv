@@ -184,12 +184,14 @@ module gse_egress
   assign output_load = ~skid_empty | push;
 
   // Keep each entry a register of its own, because the entries load on separate gated clocks
+  // An entry loads only with a tuple that waits behind the output register. Only such a tuple is read out
+  // of it, so a push that passes straight into the output register leaves the entries as they are.
   for (genvar entry = 0; entry < SKID; entry++) begin : g_skid
     logic skid_load;
     logic skid_clk;
     logic [TUPLE_BITS-1:0] skid_tuple;
 
-    assign skid_load = push & (skid_write == 2'(entry));
+    assign skid_load = skid_push & (skid_write == 2'(entry));
 
     gse_clock_gate u_skid_gate (
       .clk         (core_clk),

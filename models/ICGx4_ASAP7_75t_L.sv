@@ -1,5 +1,5 @@
 // Clock gate cell
-module ICGx2_ASAP7_75t_L (
+module ICGx4_ASAP7_75t_L (
   input  logic CLK,
   input  logic ENA,
   input  logic SE,
