@@ -25,7 +25,8 @@ NAMED = [
 ]
 ADDED_BY_REPAIR = r"^(rebuffer|remap|split|clone|gain|buffer|sizeup)\d+$"
 CLASSES = ["synthesis cells", "taps", "tie cells", "port buffers", "scan", "placement repair",
-           "slew and capacitance repair", "timing repair", "clock tree", "delay cells", "hold repair", "other"]
+           "slew and capacitance repair", "timing repair", "clock tree", "delay cells", "hold repair", "spare cells",
+           "other"]
 
 # Read the synthesized netlist's instance names and cells
 # A cell line reads "CELL NAME (", with escaped names ending in a space.
@@ -52,6 +53,8 @@ def classify(inst, first_stage):
         return "fill"
     if master.getName() == tap_cell:
         return "taps"
+    if name.startswith("spare_"):
+        return "spare cells"
     if master.getName().startswith(("TIEHI", "TIELO")):
         return "tie cells"
     for label, pattern in NAMED:

@@ -214,6 +214,64 @@ for {set lane 0} {$lane < $::env(LANES)} {incr lane} {
   puts [format "clock tree: %s/B1 on %s, aimed at %.1f ps, %.1f ps off" $mux [$best getName] $target $best_miss]
 }
 
+# Clock the spare flops from the nearest leaf of the free-running register tree
+# Their clock pins wait on the tie net until here, since the tree builder stops at a kept register. A net
+# that also feeds buffers or clock gates sits higher in the tree and clocked spare flops up to 100 ps early,
+# so only nets that feed registers alone are taken. Each flop joins the one with the nearest pin.
+set leaf_pins {}
+foreach leaf [leaf_nets [$block findNet $::env(CORE_CLOCK)]] {
+  set pins {}
+  foreach iterm [$leaf getITerms] {
+    set load [[[$iterm getInst] getMaster] getName]
+    if {[$iterm isInputSignal] && ([string match BUF* $load] || [string match ICG* $load])} {
+      set pins {}
+      break
+    }
+    lassign [$iterm getAvgXY] found x y
+    lappend pins [list $leaf $x $y]
+  }
+  set leaf_pins [concat $leaf_pins $pins]
+}
+set spare_flops 0
+set worst_distance 0
+set worst_flop none
+set worst_leaf none
+foreach inst [$block getInsts] {
+  if {![string match spare_* [$inst getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getName] ni $::env(REGISTER_CLOCK_PINS)} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    set nearest ""
+    foreach entry $leaf_pins {
+      lassign $entry leaf leaf_x leaf_y
+      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+      if {$nearest eq "" || $distance < $nearest_distance} {
+        set nearest $leaf
+        set nearest_distance $distance
+      }
+    }
+    set tie [$iterm getNet]
+    $inst setDoNotTouch 0
+    $tie setDoNotTouch 0
+    $iterm disconnect
+    $iterm connect $nearest
+    $tie setDoNotTouch 1
+    $inst setDoNotTouch 1
+    incr spare_flops
+    if {$nearest_distance > $worst_distance} {
+      set worst_distance $nearest_distance
+      set worst_flop [$inst getName]
+      set worst_leaf [$nearest getName]
+    }
+  }
+}
+puts [format "clock tree: %d spare flops on leaves of %s, farthest %.1f um from a leaf pin (%s on %s)" \
+  $spare_flops $::env(CORE_CLOCK) [expr {double($worst_distance) / $dbu}] $worst_flop $worst_leaf]
+
 # Legalize the tree buffers
 detailed_placement
 check_placement

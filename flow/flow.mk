@@ -94,6 +94,18 @@ DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DHL* DLL* DFFHQx4* DFFLQx4* 
 TIE_SEPARATION = 0.5
 PORT_BUFFER = BUFx2_ASAP7_75t_R
 
+# Spare cells
+# A cluster holds the gates for a fix in metal alone and one tie cell for all their inputs, 1.7 um2 in all.
+# A 6 x 8 grid leaves no row site farther than about 25 um from a cluster. Points on a macro move to the
+# nearest free rows and three of them are dropped in the middle channel, so 45 clusters take about 0.6% of
+# the standard-cell area.
+SPARE_CELLS = NAND2x1_ASAP7_75t_R:3 NOR2x1_ASAP7_75t_R:3 INVx2_ASAP7_75t_R:2 BUFx2_ASAP7_75t_R:2 \
+  AOI22x1_ASAP7_75t_R:1 OAI22x1_ASAP7_75t_R:1 DFFHQNx1_ASAP7_75t_R:2
+SPARE_TIE_CELL = TIELOx1_ASAP7_75t_R
+SPARE_COLUMNS = 6
+SPARE_ROWS = 8
+SPARE_CLUSTER_ROWS = 3
+
 # Checks
 # The placed ceiling leaves about ten points for the clock tree and hold buffers before routing gets hard.
 UTILIZATION_TOLERANCE = 1.0
@@ -108,6 +120,7 @@ export TAP_CELL TAP_DISTANCE GRID_M5_PITCH GRID_M6_PITCH GRID_M7_PITCH GRID_DENS
 export SCAN_CHAINS SCAN_IN SCAN_OUT SCAN_CLOCK SCAN_SKIP SCAN_CAPTURE_PORTS SCAN_MUX SCAN_INVERTER SCAN_OUT_BUFFER
 export MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER PLACE_DENSITY CELL_PAD OCV_DERATE
 export MACRO_LIB_CELLS DONT_USE_CELLS TIE_SEPARATION PORT_BUFFER UTILIZATION_TOLERANCE PLACED_UTILIZATION_MAX ASPECT_TOLERANCE
+export SPARE_CELLS SPARE_TIE_CELL SPARE_COLUMNS SPARE_ROWS SPARE_CLUSTER_ROWS
 
 # Corners
 # Setup and hold are repaired at both corners from the clock tree on. The macros' typical views serve both.
@@ -220,6 +233,7 @@ COMMON_SETTINGS = LEF_FILES LIB_FILES FLOW_THREADS PNR OPENROAD
 TIMING_SETTINGS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER OCV_DERATE MACRO_LIB_CELLS DONT_USE_CELLS
 9_place_SETTINGS = $(TIMING_SETTINGS) PLACE_DENSITY CELL_PAD
 10_repair_SETTINGS = $(TIMING_SETTINGS) TIE_SEPARATION PORT_BUFFER
+10_spares_SETTINGS = SPARE_CELLS SPARE_TIE_CELL SPARE_COLUMNS SPARE_ROWS SPARE_CLUSTER_ROWS
 11_detail_SETTINGS = TAP_CELL
 timing_func_SETTINGS = $(TIMING_SETTINGS)
 timing_shift_SETTINGS = $(TIMING_SETTINGS)
@@ -298,9 +312,13 @@ $(FLOW_DIR)/10_repair.sum: $(FLOW_DIR)/9_place.def flow/repair.tcl flow/timing.t
 $(FLOW_DIR)/10_repair.def: $(FLOW_DIR)/10_repair.sum
 	$(call run_stage,10_repair,9_place,$(PNR_RUN) flow/repair.tcl)
 
-$(FLOW_DIR)/11_detail.sum: $(FLOW_DIR)/10_repair.def flow/detail.tcl flow/supplies.tcl flow/libraries.tcl
+$(FLOW_DIR)/10_spares.sum: $(FLOW_DIR)/10_repair.def flow/spares.py flow/layout.py
+$(FLOW_DIR)/10_spares.def: $(FLOW_DIR)/10_spares.sum
+	$(call run_stage,10_spares,10_repair,$(PYTHON_RUN) flow/spares.py)
+
+$(FLOW_DIR)/11_detail.sum: $(FLOW_DIR)/10_spares.def flow/detail.tcl flow/supplies.tcl flow/libraries.tcl
 $(FLOW_DIR)/11_detail.def: $(FLOW_DIR)/11_detail.sum
-	$(call run_stage,11_detail,10_repair,$(PNR_RUN) flow/detail.tcl)
+	$(call run_stage,11_detail,10_spares,$(PNR_RUN) flow/detail.tcl)
 
 $(FLOW_DIR)/12_structure.sum: $(FLOW_DIR)/11_detail.def flow/clock_structure.py flow/layout.py
 $(FLOW_DIR)/12_structure.def: $(FLOW_DIR)/12_structure.sum
@@ -386,7 +404,7 @@ $(foreach corner,ss ff,$(eval $(call shift_report,$(corner))))
 stage_reports = $(foreach corner,ss ff,$(FLOW_DIR)/$(1)_$(corner).rpt)
 
 # Cell classes by the stage that added them
-CLASS_STAGES = 9_place 10_repair 11_detail 12_structure 13_clock 14_repair 14_shift 15_global_route 16_route 16_eco 17_fill
+CLASS_STAGES = 9_place 10_repair 10_spares 11_detail 12_structure 13_clock 14_repair 14_shift 15_global_route 16_route 16_eco 17_fill
 $(FLOW_DIR)/cell_classes.rpt: $(foreach stage,$(CLASS_STAGES),$(FLOW_DIR)/$(stage).def) flow/cell_classes.py $(NETLIST)
 	$(call run_stage,cell_classes,,CLASS_STAGES="$(CLASS_STAGES)" FLOW_DIR=$(FLOW_DIR) $(PYTHON_RUN) flow/cell_classes.py)
 cell-classes: $(FLOW_DIR)/cell_classes.rpt

@@ -14,3 +14,8 @@ set_dont_touch [get_cells scan_delay_*]
 # Repair once took the buffer off rx_rst_n0 and left a synchronizer on the pin itself, which breaks the rule that
 # every switching port has a buffer. Other pins stay free, so that slew repair can buffer long pin nets.
 set_dont_touch [get_nets -of_objects [get_ports {core_rst_n rx_rst_n*}]]
+
+# Keep the spare cells and their tie nets
+# Repair would otherwise size or remove the unloaded gates and buffer the tie nets.
+set_dont_touch [get_cells spare_*]
+set_dont_touch [get_nets spare_*]
