@@ -164,11 +164,40 @@ clock-report-bad:
 	  echo "clock-report-bad: the check failed, but not on both skews"; exit 1; \
 	else echo "clock-report-bad: the check failed as it must"; fi
 
+# Spare cells
+# The report reads the routed layout once it exists. Before the clock tree (SPARE_CLOCKS=tie) the flops'
+# clock pins must be on the tie net instead.
+SPARE_DEF ?= $(FINAL_DEF)
+SPARE_CLOCKS ?= tree
+SPARE_REACH = 25
+SPARE_SHARE_MIN = 0.5
+SPARE_SHARE_MAX = 1.0
+SPARE_BAD_CLUSTER = spare_c2_r3
+SPARE_ENV = SPARE_CLOCKS=$(SPARE_CLOCKS) SPARE_REACH=$(SPARE_REACH) SPARE_SHARE_MIN=$(SPARE_SHARE_MIN) \
+  SPARE_SHARE_MAX=$(SPARE_SHARE_MAX)
+
+spare-report:
+	@mkdir -p $(REPORTS_DIR)
+	$(SPARE_ENV) SPARE_DEF=$(SPARE_DEF) SPARE_REPORT=$(REPORTS_DIR)/spare_cells.rpt $(CHECK_PYTHON) scripts/spare_report.py
+
+# Show the check failing on a layout whose one cluster lost its NOR gates
+spare-report-bad:
+	@mkdir -p $(CHECKS_DIR)
+	@grep -q ' $(SPARE_BAD_CLUSTER)_nor2_0 ' $(SPARE_DEF) || { echo "spare-report-bad: $(SPARE_DEF) has no $(SPARE_BAD_CLUSTER)"; exit 1; }
+	@awk '/^COMPONENTS / {section = 1} /^END COMPONENTS/ {section = 0} \
+	  section && $$1 == "-" && $$2 ~ /^$(SPARE_BAD_CLUSTER)_nor2_/ {skip = 1} \
+	  !skip {print} skip && /;[[:space:]]*$$/ {skip = 0}' $(SPARE_DEF) | \
+	  sed 's/ ( $(SPARE_BAD_CLUSTER)_nor2_[0-9]* [A-Z0-9]* )//g' > $(CHECKS_DIR)/spare_no_nor.def
+	$(call expect_failure,spare-report-bad,$(SPARE_ENV) SPARE_DEF=$(CHECKS_DIR)/spare_no_nor.def \
+	  SPARE_REPORT=$(CHECKS_DIR)/spare_no_nor.rpt $(CHECK_PYTHON) scripts/spare_report.py,$(CHECKS_DIR)/spare_no_nor.log,^FAIL  cells,a cluster without NOR gates)
+
 # All own checks, and each seen failing
-own-checks: scan-shift-sim fourstate-reset scan-macro-enables slvt-share gated-share floorplan-figures clock-report
+own-checks: scan-shift-sim fourstate-reset scan-macro-enables slvt-share gated-share floorplan-figures clock-report \
+  spare-report
 own-checks-bad: scan-shift-sim-bad fourstate-reset-bad scan-macro-enables-bad slvt-share-bad gated-share-bad \
-  floorplan-figures-bad clock-report-bad
+  floorplan-figures-bad clock-report-bad spare-report-bad
 
 .PHONY: scan-shift-sim scan-shift-sim-bad fourstate-reset fourstate-reset-bad slvt-share slvt-share-bad
 .PHONY: gated-share gated-share-bad scan-macro-enables scan-macro-enables-bad
-.PHONY: floorplan-figures floorplan-figures-bad clock-report clock-report-bad own-checks own-checks-bad
+.PHONY: floorplan-figures floorplan-figures-bad clock-report clock-report-bad spare-report spare-report-bad
+.PHONY: own-checks own-checks-bad
