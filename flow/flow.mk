@@ -454,6 +454,11 @@ picture: $(FLOW_DIR)/11_detail.def
 	  $(OPENROAD) -no_init -exit flow/picture.tcl > $(FLOW_DIR)/logs/picture.log 2>&1
 	python3 flow/shrink_picture.py $(FLOW_DIR)/placed_full.png $(PICTURE) 2
 
+# Picture of the spare clusters on the placed layout
+SPARES_PICTURE = doc/images/spares.png
+spares-picture: $(FLOW_DIR)/11_detail.def flow/spares_picture.py flow/layout.py
+	$(PYTHON_RUN) flow/spares_picture.py $< $(SPARES_PICTURE)
+
 # Early sign-off on the placed DEF
 early: $(FLOW_DIR)/11_detail.def
 	signoff run signoff/$(DESIGN).toml --early $< --out $(FLOW_DIR)/early -j $(FLOW_THREADS)
@@ -485,5 +490,6 @@ route: global-route $(FINAL_OUT).def $(FINAL_OUT).v $(FINAL_OUT).gds $(call stag
   $(FLOW_DIR)/17_fill_shift_ss.rpt $(FLOW_DIR)/17_fill_shift_ff.rpt $(ROUTED_PICTURE)
 
 FORCE:
-.PHONY: die-pins-def floorplan place flow-ci clock global-route route early cell-classes check-floorplan check-floorplan-bad picture FORCE
+.PHONY: die-pins-def floorplan place flow-ci clock global-route route early cell-classes check-floorplan check-floorplan-bad picture
+.PHONY: spares-picture FORCE
 .DELETE_ON_ERROR:
