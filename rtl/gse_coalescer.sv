@@ -300,7 +300,7 @@ module gse_coalescer
   // Update the entry states
   // Each entry has its own clock gate, open in the cycles in which one of its fields can change: as the
   // spare, as the candidate, at its fill or retire, at a retire of its set while it is blocked, at a timer
-  // tick while it is pending, and while replay is off and its age or due flag is still set.
+  // tick while it is pending, while replay is off and its age or due flag is still set, and during reset.
   for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_state
     logic         update;
     logic         state_clk;
@@ -320,7 +320,7 @@ module gse_coalescer
 
     assign update = spare_onehot[entry] | candidate_onehot[entry] | filling | retiring
                   | (unblocking & entry_blocked) | (tick & entry_pend[entry] & ~entry_due)
-                  | ((replay_timeout == 6'd0) & ((entry_age != 6'd0) | entry_due));
+                  | ((replay_timeout == 6'd0) & ((entry_age != 6'd0) | entry_due)) | ~core_reset_n;
 
     gse_clock_gate u_state_gate (
       .clk         (core_clk),

@@ -126,6 +126,7 @@ module gse_egress
   end
 
   // Keep each batch's count and flags behind a clock gate of its own, open while the batch counts up or down
+  // and during reset
   for (genvar batch = 0; batch < BATCHES; batch++) begin : g_count
     logic       count_clk;
     logic [7:0] count;
@@ -134,7 +135,7 @@ module gse_egress
 
     gse_clock_gate u_count_gate (
       .clk         (core_clk),
-      .enable      (batch_up[batch] | batch_down[batch]),
+      .enable      (batch_up[batch] | batch_down[batch] | ~core_reset_n),
       .test_enable (scan_en),
       .gated_clk   (count_clk)
     );

@@ -6,6 +6,7 @@ TB_PERIOD_NS := 1.25
 TB_THREADS := 2
 TB_BUILD_JOBS ?= 4
 TB_OPT ?= -O0
+TB_X_FLAGS ?=
 TB_RUNS := workload basic errors hazards batches reset_core reset_lane clock_offset scan_write
 
 TB_FILES := tb/gse_tb_pkg.sv tb/gse_score_pkg.sv tb/gse_index_driver.sv tb/gse_tuple_sink.sv \
@@ -36,7 +37,7 @@ $(TB_BINARY): $(TB_FILES) $(TB_MONITOR) $(TB_GUARD) $(TB_RTL)
 	@echo "building the bench in $(TB_BUILD)/verilator"
 	@verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
 		--output-groups $(TB_BUILD_JOBS) --output-split-cfuncs 1000 -MAKEFLAGS "OPT_FAST=$(TB_OPT) OPT_GLOBAL=-O1" \
-		-j $(TB_BUILD_JOBS) --top-module $(TB_TOP) -Mdir $(TB_BUILD)/verilator \
+		-j $(TB_BUILD_JOBS) $(TB_X_FLAGS) --top-module $(TB_TOP) -Mdir $(TB_BUILD)/verilator \
 		$(TB_CELLS) $(TB_RTL) $(TB_FILES) $(TB_MONITOR) $(TB_GUARD) > $(TB_BUILD)/verilator/build.log 2>&1 \
 		|| { tail -30 $(TB_BUILD)/verilator/build.log; exit 1; }
 
@@ -80,3 +81,46 @@ bench-fourstate: $(TB_FILES) $(TB_MONITOR) $(TB_GUARD) $(TB_RTL)
 		fi; \
 	done; \
 	exit $$failed
+
+# Run the bench from random register values, with the reset alone to set them
+# A register whose reset waits for a clock edge, such as one behind a closed clock gate, keeps its random value.
+TB_RANDOM_BUILD ?= build/tb_random
+TB_RANDOM_SEEDS ?= 1 2 3 4
+TB_RANDOM_RUNS ?= $(TB_RUNS)
+TB_RANDOM_X = --x-initial unique --x-assign unique
+
+bench-random:
+	@$(MAKE) --no-print-directory bench-build TB_BUILD=$(TB_RANDOM_BUILD) TB_X_FLAGS="$(TB_RANDOM_X)" TB_RTL="$(TB_RTL)"
+	@failed=0; \
+	for run in $(TB_RANDOM_RUNS); do \
+		for seed in $(TB_RANDOM_SEEDS); do \
+			log=$(TB_RANDOM_BUILD)/$$run.$$seed.log; \
+			$(TB_RANDOM_BUILD)/verilator/V$(TB_TOP) +test=$$run +period_ns=$(TB_PERIOD_NS) \
+				+verilator+rand+reset+2 +verilator+seed+$$seed > $$log 2>&1; \
+			last=$$(grep -v '^- ' $$log | tail -1); \
+			if [ "$$last" = "BENCH PASS" ] && ! grep -q -e 'BENCH FAIL' -e '%Error' $$log; then \
+				printf 'PASS  %-13s seed %s, random start\n' $$run $$seed; \
+			else \
+				printf 'FAIL  %-13s seed %s, random start, see %s\n' $$run $$seed $$log; \
+				failed=1; \
+			fi; \
+		done; \
+	done; \
+	exit $$failed
+
+# Show the random start failing when the batch counts' gate stays shut in reset
+TB_RANDOM_BAD = build/tb_random_bad
+bench-random-bad:
+	@mkdir -p $(TB_RANDOM_BAD)/rtl
+	@sed 's/ | ~core_reset_n),/),/' rtl/gse_egress.sv > $(TB_RANDOM_BAD)/rtl/gse_egress.sv
+	@! cmp -s rtl/gse_egress.sv $(TB_RANDOM_BAD)/rtl/gse_egress.sv || \
+	  { echo "bench-random-bad: the batch count gate no longer matches the mutation"; exit 1; }
+	@if $(MAKE) --no-print-directory bench-random TB_RANDOM_BUILD=$(TB_RANDOM_BAD) TB_RANDOM_RUNS=batches \
+	  TB_RANDOM_SEEDS="1 2 3 4 5 6 7 8" TB_RTL="$(subst rtl/gse_egress.sv,$(TB_RANDOM_BAD)/rtl/gse_egress.sv,$(TB_RTL))" \
+	  > $(TB_RANDOM_BAD)/check.log 2>&1; then \
+	  cat $(TB_RANDOM_BAD)/check.log; echo "bench-random-bad: the runs passed a batch count gate shut in reset"; exit 1; \
+	elif ! grep -q '^FAIL  batches' $(TB_RANDOM_BAD)/check.log; then \
+	  cat $(TB_RANDOM_BAD)/check.log; echo "bench-random-bad: the runs failed, but not in batches"; exit 1; \
+	else grep -E '^(PASS|FAIL)' $(TB_RANDOM_BAD)/check.log; echo "bench-random-bad: the runs failed as they must"; fi
+
+.PHONY: bench-random bench-random-bad
