@@ -217,7 +217,9 @@ for {set lane 0} {$lane < $::env(LANES)} {incr lane} {
 # Clock the spare flops from the nearest leaf of the free-running register tree
 # Their clock pins wait on the tie net until here, since the tree builder stops at a kept register. A net
 # that also feeds buffers or clock gates sits higher in the tree and clocked spare flops up to 100 ps early,
-# so only nets that feed registers alone are taken. Each flop joins the one with the nearest pin.
+# so only nets that feed registers alone are taken. Each flop joins the one with the nearest pin. A flop
+# farther than SPARE_CLOCK_REACH from every such pin stays on its tie net: stubs up to 57 um raised the worst
+# clock pin slew at SS from 37 to 54 ps. A fix that needs such a flop clocks it in metal then.
 set leaf_pins {}
 foreach leaf [leaf_nets [$block findNet $::env(CORE_CLOCK)]] {
   set pins {}
@@ -233,6 +235,8 @@ foreach leaf [leaf_nets [$block findNet $::env(CORE_CLOCK)]] {
   set leaf_pins [concat $leaf_pins $pins]
 }
 set spare_flops 0
+set far_flops 0
+set reach [expr {$::env(SPARE_CLOCK_REACH) * $dbu}]
 set worst_distance 0
 set worst_flop none
 set worst_leaf none
@@ -254,6 +258,10 @@ foreach inst [$block getInsts] {
         set nearest_distance $distance
       }
     }
+    if {$nearest_distance > $reach} {
+      incr far_flops
+      continue
+    }
     set tie [$iterm getNet]
     $inst setDoNotTouch 0
     $tie setDoNotTouch 0
@@ -269,8 +277,8 @@ foreach inst [$block getInsts] {
     }
   }
 }
-puts [format "clock tree: %d spare flops on leaves of %s, farthest %.1f um from a leaf pin (%s on %s)" \
-  $spare_flops $::env(CORE_CLOCK) [expr {double($worst_distance) / $dbu}] $worst_flop $worst_leaf]
+puts [format "clock tree: %d spare flops on leaves of %s, farthest %.1f um from a leaf pin (%s on %s), %d beyond %s um left tied" \
+  $spare_flops $::env(CORE_CLOCK) [expr {double($worst_distance) / $dbu}] $worst_flop $worst_leaf $far_flops $::env(SPARE_CLOCK_REACH)]
 
 # Legalize the tree buffers
 detailed_placement

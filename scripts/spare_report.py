@@ -150,9 +150,34 @@ def tree_source(net):
     return False
 
 
+# Find the pins of the register leaves, which feed registers and no buffer or clock gate
+# A flop left on its tie net must lie farther than the clock reach from all of them.
+clock_reach = float(os.environ["SPARE_CLOCK_REACH"]) * microns
+leaf_points = []
+if not tied_clocks:
+    for net in block.getNets():
+        iterms = list(net.getITerms())
+        loads = [iterm for iterm in iterms if iterm.isInputSignal()]
+        if not loads or not all(iterm.getMTerm().getName() in clock_pins for iterm in loads):
+            continue
+        if any(iterm.getInst().getMaster().getName().startswith(("BUF", "ICG")) for iterm in loads):
+            continue
+        if any(iterm.getInst().getName().startswith("spare_") for iterm in loads) and len(loads) == 1:
+            continue
+        if not tree_source(net):
+            continue
+        for iterm in iterms:
+            if not iterm.getInst().getName().startswith("spare_"):
+                found, x, y = iterm.getAvgXY()
+                leaf_points.append((x, y))
+
 flops = 0
+clocked = 0
+far = []
 unclocked = []
 for members in clusters.values():
+    tie_nets = [iterm.getNet().getName() for label, inst in members if label == kind(tie_cell)
+                for iterm in inst.getITerms() if iterm.getIoType() == "OUTPUT" and iterm.getNet() is not None]
     for label, inst in members:
         pins = [iterm for iterm in inst.getITerms() if iterm.getMTerm().getName() in clock_pins]
         if not pins:
@@ -161,13 +186,23 @@ for members in clusters.values():
         net = pins[0].getNet()
         if tied_clocks:
             continue
-        if net is None or not tree_source(net):
-            unclocked.append(f"{inst.getName()} on {net.getName() if net else 'no net'}")
+        if net is not None and tree_source(net):
+            clocked += 1
+            continue
+        found, x, y = pins[0].getAvgXY()
+        nearest = min((abs(x - px) + abs(y - py) for px, py in leaf_points), default=0)
+        if net is not None and net.getName() in tie_nets and nearest > clock_reach:
+            far.append(inst.getName())
+        else:
+            unclocked.append(f"{inst.getName()} on {net.getName() if net else 'no net'}, {nearest / microns:.1f} um from a leaf")
 if tied_clocks:
     judge("clocks", True, f"{flops} flops, clock pins on the tie net before the clock tree")
 else:
-    judge("clocks", flops > 0 and not unclocked, f"{flops} flops on buffered nets of {core_clock}" if not unclocked
-          else f"{len(unclocked)} of {flops} flops not on {core_clock}'s register tree: {'; '.join(unclocked[:4])}")
+    judge("clocks", flops > 0 and clocked > 0 and not unclocked,
+          f"{clocked} of {flops} flops on buffered nets of {core_clock}, {len(far)} tied beyond "
+          f"{clock_reach / microns:.0f} um of every register leaf" if not unclocked
+          else f"{len(unclocked)} of {flops} flops neither on {core_clock}'s register tree nor tied out of reach: "
+          f"{'; '.join(unclocked[:4])}")
 
 # Check that the cells are fixed
 loose_places = [inst.getName() for members in clusters.values() for _, inst in members
