@@ -29,7 +29,7 @@ CORE_MARGIN = 2.16
 # The core is sized for the routed cells. Scan, ties, port buffers, repair, the clock trees and hold buffers
 # make the routed standard cells this many times the synthesized ones (make cell-classes).
 CELL_GROWTH = 1.24
-# Die, core and pins of release 1.1, which the top has closed against (scripts/die_pins_def.py wrote it)
+# Die, core, pins and macros of release 1.1, which the top has closed against (scripts/die_pins_def.py wrote it)
 FLOORPLAN_START = layout/pianola_gse_1.1_die_pins.def
 
 # Macros
@@ -475,13 +475,13 @@ $(ROUTED_PICTURE): $(FINAL_OUT).def flow/picture.tcl flow/shrink_picture.py
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/picture.tcl > $(FLOW_DIR)/logs/routed_picture.log 2>&1
 	python3 flow/shrink_picture.py $(FLOW_DIR)/routed_full.png $@ 2
 
-# Write the die, core and pins of a routed layout as the start of the floorplan
+# Write the die, core, pins and macros of a routed layout as the start of the floorplan
 # FLOORPLAN_START came so from the routed layout of release 1.1 (build/eco/flow/pianola_gse.def of commit 671f2a9).
 START_LAYOUT ?=
 START_RELEASE ?= 1.1
 die-pins-def:
 	@test -f "$(START_LAYOUT)" || { echo "die-pins-def: give START_LAYOUT, the routed DEF of release $(START_RELEASE)"; exit 1; }
-	python3 scripts/die_pins_def.py $(START_LAYOUT) $(FLOORPLAN_START) $(START_RELEASE)
+	python3 scripts/die_pins_def.py $(START_LAYOUT) $(FLOORPLAN_START) $(START_RELEASE) fakeram fakeregfile
 
 floorplan: $(FLOW_DIR)/6_scan.def
 place: $(FLOW_DIR)/11_detail.def $(FLOW_DIR)/timing_func.rpt $(if $(wildcard $(SHIFT_SDC_FILE)),$(FLOW_DIR)/timing_shift.rpt)

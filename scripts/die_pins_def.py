@@ -1,9 +1,10 @@
-# Die, core and pins of a layout as a DEF
+# Die, core, pins and macros of a layout as a DEF
 
 import re
 import sys
 
 source, target, release = sys.argv[1], sys.argv[2], sys.argv[3]
+macro_prefixes = tuple(sys.argv[4:])
 with open(source) as stream:
     lines = stream.read().splitlines()
 
@@ -46,9 +47,23 @@ supplies = [(match.group(2), re.search(r"USE (\S+)", pins[index]).group(1))
 if len(nets) + len(supplies) != int(pins[0].split()[1]):
     raise SystemExit(f"die pins def: {len(nets) + len(supplies)} pins read of {pins[0].split()[1]}")
 
+# Copy the macros, so that the DEF holds the placed blocks of the layout as well
+start = lines.index(next(line for line in lines if line.startswith("COMPONENTS ")))
+end = lines.index("END COMPONENTS", start)
+macros = []
+for line in lines[start + 1:end]:
+    fields = line.split()
+    if len(fields) > 2 and fields[0] == "-" and fields[2].startswith(macro_prefixes):
+        if not line.rstrip().endswith(";"):
+            raise SystemExit(f"die pins def: the macro line '{line.strip()}' spans lines")
+        macros.append(line)
+if not macro_prefixes or not macros:
+    raise SystemExit(f"die pins def: no macro of {' '.join(macro_prefixes) or 'no given master'} in {source}")
+
 with open(target, "w") as stream:
-    stream.write(f"# Die, core and pins of release {release}, written by scripts/die_pins_def.py from its routed layout\n")
+    stream.write(f"# Die, core, pins and macros of release {release}, written by scripts/die_pins_def.py from its routed layout\n")
     stream.write("\n".join(header + [die] + core_rows + tracks) + "\n")
+    stream.write(f"COMPONENTS {len(macros)} ;\n" + "\n".join(macros) + "\nEND COMPONENTS\n")
     stream.write("\n".join(pins) + "\n")
     stream.write(f"SPECIALNETS {len(supplies)} ;\n")
     for net, use in supplies:
@@ -59,4 +74,4 @@ with open(target, "w") as stream:
         stream.write(f"    - {net} ( PIN {net} ) + USE {use} ;\n")
     stream.write("END NETS\nEND DESIGN\n")
 print(f"die pins def: die {die.split(' ', 1)[1]}, core {x_low} {heights[0]} {x_high} {heights[-1] + row_height}, "
-      f"{len(core_rows)} rows, {len(nets)} signal and {len(supplies)} supply pins into {target}")
+      f"{len(core_rows)} rows, {len(macros)} macros, {len(nets)} signal and {len(supplies)} supply pins into {target}")
