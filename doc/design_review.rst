@@ -390,3 +390,82 @@ RTL.
      - own scan shift simulation
      - fixed (run 14)
 
+
+Release 1.2 review
+==================
+
+Release 1.2 lays out the 1.1 design afresh for lower power, within the pins,
+pin order and outline of 1.1, and with spare cells in the base. Its RTL
+changes add clock gates and make two wide registers load only with valid
+data, to cut standard-cell power by at least 10% on the workload (see the
+specification, Power). The RTL change was checked register by register
+against the 1.1 RTL, with every assignment of a gated register held against
+its gate's enable, and the layout changes against the 1.1 figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 28 18 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - P1
+     - The new gates of the miss-status entries and the batch counts were shut
+       during reset. A reset that is low from time zero applies only at a
+       clock edge in simulation, so these registers kept random start
+       values: the ``batches`` run from random register values fails on seeds
+       1, 7 and 8 with tuples for row tags that are not outstanding, and every
+       entry's first request carries generation 0 instead of 1. Silicon, whose
+       reset needs no clock, is not affected.
+     - moderate
+     - Both gates are open while ``core_reset_n`` is low, as the frame unit's
+       field gate already was.
+     - ``make bench-random`` (36 runs from random values), and
+       ``make bench-random-bad``, which shows the failure
+     - fixed (run 19)
+   * - P2
+     - ``tup_tdata`` now loads only with a tuple and keeps the last one while
+       ``tup_tvalid`` is low, where 1.1 loaded the multiplexer's output in
+       every free cycle. A reader that samples the data without the valid
+       sees other values than in 1.1.
+     - minor
+     - None needed. The interface specification leaves the data undefined
+       while ``tup_tvalid`` is low, and nothing inside the block reads it.
+     - interface specification, Tuple stream
+     - by design
+   * - P3
+     - With one level of clock gating more on 3,400 registers, the tree
+       builder deepened the whole ``core_clk`` tree by one level. With the
+       2x gate the routed block read 349.3 ps of insertion at SS in the own
+       clock report, 0.7 ps under the 350 ps limit, and the transmit window
+       follows the tree's mean.
+     - serious
+     - The gate cell is ``ICGx4_ASAP7_75t_L``, which drives a cluster with
+       fewer buffers below it, and spare flip-flops beyond 20 um of a leaf
+       stay tied (P4).
+     - own clock report
+     - fixed (run 19)
+   * - P4
+     - Spare flip-flops clocked from the nearest register leaf whatever the
+       distance took stubs of up to 57 um, which raised the worst
+       ``core_clk`` pin slew at SS from 37 to 54 ps.
+     - moderate
+     - A spare flip-flop farther than 20 um from every register leaf pin
+       stays on its tie net, and the spare report checks that each tied one
+       is out of that reach.
+     - ``make spare-report``
+     - fixed (run 19)
+   * - P5
+     - The entry gates make each entry's fill and retire decode a term of its
+       own, so a mutant that breaks one entry's decode (``fill_entry ==
+       ENTRY_WIDTH'(entry)`` of entry 40 stuck at 0) changes only that entry,
+       which the bench fills too seldom to see. Two such mutants survived the
+       sign-off draw.
+     - minor
+     - None in the design. The locked bench cannot be changed in this
+       release, and the mutant bars still pass.
+     - sign-off mutants
+     - listed

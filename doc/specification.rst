@@ -940,6 +940,106 @@ synthesized cell area plus the macros, at 52% and 1.4:1. The core is then
 268.1 um, and the routed block of run 12 has 82,968 standard cells
 (12,975 um²) at 52.7% utilization.
 
+From release 1.2 on, the die, the core and the pins are those of release
+1.1, which the top has closed against. ``layout/pianola_gse_1.1_die_pins.def``
+holds them, written from the routed 1.1 layout by
+``scripts/die_pins_def.py`` (``make die-pins-def``). The floorplan takes the
+die and the core from it, and the pin stage computes the pin places as before
+and then puts every pin exactly where that DEF has it. The computed places
+and those of 1.1 agree (no pin moves). The utilization then follows the
+cells, and the clock gates of release 1.2 took away the enable multiplexers
+of about 3,000 registers, which left room for the spare cells below.
+
+Spare cells
+-----------
+
+The base layout carries clusters of spare cells, so that a late logic fix
+can be made in metal and vias alone. The spare stage (``10_spares``) lays a
+grid of 6 columns by 8 rows over the core, at a pitch of 31.2 um across and
+33.0 um up, and places one cluster at each point, 2.2 um wide over three
+rows. A point that falls on a macro or its halo moves to the nearest rows
+that are free, and vertical moves count double, so the points of the
+line-buffer row go into the channels and edge strips beside the macros. A
+point that then lands within half a pitch of a cluster already placed is
+dropped, which leaves one cluster instead of two at each of the three
+points in the middle channel. The 45 clusters hold 675 cells and 76.8 um²,
+which is 0.59% of the 13,045 um² of routed standard cells, and no row site
+is farther than 24.4 um from the centre of a cluster.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 14 22 24
+
+   * - Cell
+     - Count
+     - Width (um)
+     - Inputs
+   * - ``NAND2x1_ASAP7_75t_R``
+     - 3
+     - 0.324
+     - tie net
+   * - ``NOR2x1_ASAP7_75t_R``
+     - 3
+     - 0.324
+     - tie net
+   * - ``INVx2_ASAP7_75t_R``
+     - 2
+     - 0.216
+     - tie net
+   * - ``BUFx2_ASAP7_75t_R``
+     - 2
+     - 0.270
+     - tie net
+   * - ``AOI22x1_ASAP7_75t_R``
+     - 1
+     - 0.540
+     - tie net
+   * - ``OAI22x1_ASAP7_75t_R``
+     - 1
+     - 0.540
+     - tie net
+   * - ``DFFHQNx1_ASAP7_75t_R``
+     - 2
+     - 1.080
+     - D on the tie net, CLK on ``core_clk``
+   * - ``TIELOx1_ASAP7_75t_R``
+     - 1
+     - 0.162
+     - drives the tie net
+   * - Cluster
+     - 15
+     - 6.318 (1.71 um²)
+     -
+
+Cells are named after their grid column and row, their kind and a number
+(``spare_c3_r5_nand2_0``), and the cluster's tie-low cell drives the net
+``spare_c3_r5_tie_low``, which holds every gate input and flip-flop data
+input of the cluster. Every output is left open. To use a spare in a fix,
+you take its inputs off the tie net and connect them and its output to the
+nets of the fix, with no change below the metal.
+
+The flip-flops are clocked from ``core_clk``. Until the tree is built their
+clock pins are on the tie net as well, because the tree builder stops at a
+register that is kept. The clock tree stage then connects each spare
+flip-flop to the nearest leaf net of the free-running register tree, that
+is, a net reached from the ``core_clk`` pin through buffers alone that feeds
+registers and nothing else, if a pin of that net lies within 20 um. A
+flip-flop farther away stays on its tie net, because clock stubs of up to
+57 um raised the worst clock pin slew at SS from 37 to 54 ps. In the routed
+layout 59 of the 90 spare flip-flops are clocked and 31 are tied. A fix that
+needs one of the tied ones takes its clock from the nearest leaf in metal.
+The spare flip-flops are on no scan chain.
+
+Detailed placement legalizes the clusters, and the spare cells are fixed
+from then on, so no later legalization moves them. The spare cells and their
+tie nets are set dont_touch in every stage from the clock tree on, so that
+no repair sizes, removes or buffers them. ``make spare-report`` checks the
+routed layout for every kind in every cluster, every input on its own tie
+net, every output open, every flip-flop on the register tree or tied beyond the
+20 um reach, the share of
+0.5% to 1% and the reach of 25 um, and ``make spares-picture`` draws the
+clusters on the placed layout (``images/spares.png``).
+
 Data flows from south to north in five bands (heights planned).
 
 .. list-table::
@@ -1009,17 +1109,24 @@ about 350 ps at SS, and 10% of two such paths left no room in the 80 ps window.
 Beside the pin it takes about 105 ps.
 
 Registers that load under an enable take their clock through an integrated
-clock gate (``gse_clock_gate``, one kit ICG cell each). There are 144 gates on
-``core_clk``, one for each enable, and 10,508 of the 17,241 registers (61%) sit
-behind one: the frame units' line, hand-off, group, hold, header and CRC
-registers, the lanes' unpacked beats, each miss-status entry's line and chain
-fields, the release stages, the egress skid places, the waiter free list, the
-lookup head and tag hold, the event counters and the replay settings. A gate in
-front of registers with a reset is open while ``core_reset_n`` is low. The test
-enable of every gate is ``scan_en``, so all chains shift through open gates.
-Registers on the port paths, the transmit launch registers, the synchronizers
-and the capture registers are never gated. The tree behind each gate is built
-first, so that the register tree balances gated and free registers alike.
+clock gate (``gse_clock_gate``, one kit ICG cell each, ``ICGx4_ASAP7_75t_L``).
+There are 332 gates on ``core_clk``, one for each enable, and 13,645 of the
+17,277 registers (79.0%) sit behind one: the frame units' line words, hand-off,
+group, hold, header, saved and CRC registers, the lanes' unpacked beats, each
+miss-status entry's line, chain and state fields, each place of the index
+FIFO, each batch count, the release stages, the egress skid places and tuple
+data, the waiter free list, the lookup head and tag hold, the event counters
+and the replay settings. The gates that release 1.2 adds, and why each pays,
+are given in `Power`_. A gate in front of registers with a reset is open while
+``core_reset_n`` is low, so that the reset also takes effect at a clock edge
+in simulation. The test enable of every gate is ``scan_en``, so all chains
+shift through open gates. The tuple data is the one output register behind a
+gate. The other port-path registers, the transmit launch registers, the
+synchronizers and the capture registers are never gated. The tree behind each
+gate is built first, so that the register tree balances gated and free
+registers alike. The 4x gate drives a cluster of registers with fewer buffers
+below it than the 2x gate of release 1.1, which took the gated registers'
+insertion delay back to that of 1.1.
 
 Scan uses 16 chains, ``scan_in[15:0]`` to ``scan_out[15:0]``, stitched by
 location after the first placement. The routed block has 16,879 flops on the
@@ -1087,6 +1194,107 @@ inputs and against it on outputs.
 The reset pins are asynchronous and are timed only into their synchronizers.
 Inside the block, the loop through line compare, decision and allocation is one
 cycle by design, closed with the limited share of SLVT cells (at most 25%).
+
+Power
+=====
+
+Power is the sign-off's figure for the routed block on the workload run
+(``+test=workload``), at TT, with the activity of every pin from a
+simulation of the final netlist and extracted wires. Macro power rests on
+estimates: the fakeram Liberty charges a fixed energy at every clock edge,
+and the requirements' figures (3.5, 1.2, 0.8 and 1.5 mW) are added to each
+macro. Release 1.2 lowers the standard-cell power, the total less the
+macros' part, and a saving from gating a macro clock would be the model's
+and is not counted. No macro clock gate was added.
+
+``make power-breakdown`` sums the sign-off's per-instance power by unit and
+by kind. Release 1.1, measured again with the locked testbench (run 17),
+draws 139.28 mW, of which 106.49 mW are macros and 32.79 mW standard cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - Kind (release 1.1)
+     - Cells
+     - mW
+   * - Registers
+     - 17,277
+     - 14.13
+   * - Clock tree buffers
+     - 1,658
+     - 6.34
+   * - Logic
+     - 48,793
+     - 5.87
+   * - Repair buffers
+     - 4,909
+     - 4.87
+   * - Port buffers
+     - 1,696
+     - 0.90
+   * - Hold buffers
+     - 4,811
+     - 0.52
+   * - Clock gates
+     - 144
+     - 0.10
+   * - Scan multiplexers and scan enable tree
+     - 3,958
+     - 0.07
+
+Registers and their tree are 62% of the standard-cell power. A register
+clocked in every cycle draws about 1.0 uW whether it loads or not, and one
+behind a gate 0.15 to 0.5 uW, and 6,769 registers (39%) had no gate. Of
+those, about 3,000 have an enable that is rarely true: the index FIFO writes
+one place a cycle, each miss-status entry changes its state fields a few
+times a miss, a batch count moves only with its own tuples, and a frame unit
+writes two or three of the sixteen words of its line a cycle. The egress skid
+places loaded every pushed tuple, although they are read only when a tuple
+waits behind a full output register. Standard-cell leakage at TT is about
+0.1 mW in all (the 2.55 mW of leakage are nearly all macros), so threshold
+recovery has nothing to gain. The pass-through bus (4.98 mW) and the lanes'
+capture and packing registers move data in every cycle by their function,
+and the lookup's compare logic draws 0.34 mW in all, so neither gating nor
+isolation of them pays.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 34 12 24
+
+   * - Measure
+     - Why
+     - Expected (mW)
+     - Measured (run 18, mW)
+   * - Clock gates on the rarely loading registers: 15 FIFO places, 44
+       entry state groups, 64 batch counts, 16 words a frame unit, the frame
+       units' saved fields and the tuple data
+     - 3,400 registers clocked in every cycle, and the leaf buffers that
+       clock them
+     - 3.0
+     - 3.61 (registers 14.13 to 10.77, tree 6.34 to 5.20, logic and enables
+       up 0.69)
+   * - Skid places load only with a tuple that waits
+     - 1,608 registers loaded with every tuple, 0.79 mW
+     - 0.6
+     - 0.71
+   * - 4x clock gate cell in place of the 2x
+     - insertion delay (see P3 of the design review), not power
+     - 0
+     - 0.04 more
+   * - Tree clusters of 32 registers and 25 um in place of 24 and 20
+     - fewer leaf buffers
+     - 0.3
+     - 0.28 more, so not kept
+
+The gates' enables are exact. Each is true in every cycle in which the old
+code could change one of its registers, or is the old enable itself, so the
+values seen at the ports are those of 1.1, with one exception. ``tup_tdata``
+loads only with a tuple, and between tuples keeps the last one, which
+``tup_tvalid`` low marks as unused. The skid places now load only with a
+waiting tuple, and only a waiting tuple is read out of them. The frame
+units' saved fields load only when a hand-off load has to wait, and only
+that late load reads them.
 
 Model checking of the coalescer
 ===============================
