@@ -2,6 +2,145 @@
 Pianola-GSE release notes
 ===========================
 
+Release 1.2
+===========
+
+Release 1.2 is a new layout of the 1.1 design for lower power. Its function,
+ports and registers are those of 1.1, and the pins, pin order and outline
+that your top has closed against are kept. Standard-cell power on the
+workload falls from 32.79 mW to 27.99 mW (-14.6%), and the block's total from
+139.28 mW to 134.43 mW at TT. The base layout now carries spare cells for
+fixes in metal.
+
+What changed
+------------
+
+* 332 clock gates (144 in 1.1) put 79.0% of the registers behind a gate: each
+  place of the index FIFO, each miss-status entry's state fields, each batch
+  count, each word of a frame unit's line, the frame units' saved fields and
+  the tuple data. The gate cell is ``ICGx4_ASAP7_75t_L``, and every gate's
+  test enable is ``scan_en``.
+* ``tup_tdata`` loads only with a tuple and keeps the last one while
+  ``tup_tvalid`` is low, where 1.1 loaded it in every free cycle. The
+  interface leaves the data undefined while ``tup_tvalid`` is low.
+* The egress skid places load only with a tuple that waits behind the output
+  register.
+* 45 spare clusters (675 cells, 0.59% of the standard-cell area) on a 6 x 8
+  grid, each with 3 NAND2, 3 NOR2, 2 inverters, 2 buffers, an AOI22, an
+  OAI22, 2 flip-flops and a tie-low cell, named ``spare_cC_rR_*``, inputs
+  tied, outputs open, fixed and dont_touch. 59 of the 90 spare flip-flops are
+  clocked from a ``core_clk`` register leaf, and the rest are tied.
+* The scan chains are stitched afresh: 1,057 or 1,058 flops each (1,091 in
+  chain 1 of 1.1).
+
+The specification gives the power breakdown and each measure (Power) and the
+spare plan (Floorplan, Spare cells), and the design review its release 1.2
+table.
+
+.. list-table:: Standard-cell power by kind, TT, workload (mW)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Kind
+     - 1.1 (run 17)
+     - 1.2 (run 19)
+   * - Registers
+     - 14.13
+     - 10.22
+   * - Clock tree buffers
+     - 6.34
+     - 5.07
+   * - Logic
+     - 5.87
+     - 6.04
+   * - Repair buffers
+     - 4.87
+     - 4.94
+   * - Port buffers
+     - 0.90
+     - 0.91
+   * - Hold buffers
+     - 0.52
+     - 0.48
+   * - Clock gates
+     - 0.10
+     - 0.19
+   * - Scan multiplexers and scan enable tree
+     - 0.07
+     - 0.07
+   * - Spare cells
+     - -
+     - 0.06
+   * - Standard cells
+     - 32.79
+     - 27.99
+   * - Macros (estimates)
+     - 106.49
+     - 106.45
+
+Sign-off
+--------
+
+Run 19 is ``make signoff FLOW_THREADS=8 SIGNOFF_ARGS=--record`` in a clean
+checkout of commit aa889ff. It builds the layout, the views (``build/views``,
+whose manifest names release 1.2 and the commit), runs the whole sign-off of
+``signoff/pianola_gse.toml`` and the own checks, and gives SIGNOFF PASS. Run
+20 applies the release bars to the same layout:
+
+.. code-block:: sh
+
+   signoff run signoff/pianola_gse.toml --release --out build/signoff/release -j 8
+
+It gives SIGNOFF PASS, the lock and record checks among the passed ones. The
+``[frozen]`` check compares the layout with the die, core, pins and macros of
+1.1 (``layout/pianola_gse_1.1_die_pins.def``) and keeps pins, pin order and
+outline with no change. A goal bounds standard-cell power at 29.50 mW.
+
+.. list-table:: 1.1 (run 14) against 1.2 (run 19), sign-off timing reports
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - 1.1
+     - 1.2
+   * - ``core_clk`` setup SS / FF, hold SS / FF (ps)
+     - 96.3 / 319.0, 24.3 / 0.3
+     - 95.1 / 332.1, 22.3 / 4.0
+   * - Receive clocks, worst setup SS / FF, hold SS / FF (ps)
+     - 108.4 / 143.8, 49.2 / 2.9
+     - 101.4 / 141.4, 51.8 / 2.6
+   * - Transmit window setup SS / FF, hold SS / FF (ps)
+     - 9.1 / 23.1, 7.5 / 14.9
+     - 8.4 / 22.7, 7.6 / 14.9
+   * - Shift mode setup SS / FF, hold SS / FF (ps)
+     - 4256.1 / 4351.7, 12.2 / 2.9
+     - 4242.8 / 4344.7, 16.6 / 2.6
+   * - ``core_clk`` insertion and skew SS / FF (ps)
+     - 334.1, 68.8 / 217.8, 46.3
+     - 337.4, 53.3 / 231.4, 46.6
+   * - Receive skew SS / FF, transmit pins SS / FF (ps)
+     - 28.2 / 8.7, -4.4 to 11.0 / -4.5 to 4.8
+     - 27.9 / 9.0, -3.9 to 11.8 / -4.4 to 5.2
+   * - Cells, area, utilization
+     - 83,246, 13,009 um², 52.72%
+     - 82,004, 13,017 um², 52.74% (spares included)
+   * - Static IR drop VDD / VSS
+     - 1.58% / 1.66%
+     - 1.58% / 1.66%
+
+The margin of 1.2 went where the deeper clock tree of the gated registers put
+it. The transmit window lost 0.7 ps at SS, because its launch registers sit
+on the ``core_clk`` tree, whose mean insertion moved, while ``tx_fclk`` leaves
+beside the pin. The hold slack at FF of the lanes and of shift mode lost
+0.3 ps. Both stay positive in the sign-off's timing, which reads extracted
+wires at every corner with 5% OCV.
+
+Rebuilding
+----------
+
+Release 1.1 rebuilds from commit 671f2a9 (``make signoff FLOW_THREADS=8``)
+and release 1.0 from commit 37959e7 (the same command).
+
 Release 1.1
 ===========
 

@@ -1129,10 +1129,9 @@ below it than the 2x gate of release 1.1, which took the gated registers'
 insertion delay back to that of 1.1.
 
 Scan uses 16 chains, ``scan_in[15:0]`` to ``scan_out[15:0]``, stitched by
-location after the first placement. The routed block has 16,879 flops on the
-chains, 1,054 or 1,055 in each, which load in about 10.6 us at 100 MHz.
-Release 1.1 adds its 36 registers to chain 1, which then holds 1,091 flops and
-loads in about 10.9 us. Each
+location after the first placement. The routed block of release 1.2 has
+16,915 flops on the chains, 1,057 or 1,058 in each, which load in about
+10.6 us at 100 MHz. The spare flip-flops are on no chain. Each
 chain starts with a rising-edge flop. The 32 falling-edge transmit launch
 registers follow straight after the first flop of their chains, because a
 falling-edge flop at the head would leave ``scan_in`` only half a cycle after
@@ -1549,60 +1548,24 @@ The first two rules are bounds on the chiplet and the reset, not on the RTL,
 so their tests check that answers inside the bounds are dropped as stale. A
 generation wrap within the answer bound cannot be driven on the RTL.
 
-Release 1.1 as an ECO
-=====================
+Releases
+========
 
-Release 1.1 adds ``LANE_ERRORS`` to the routed 1.0 layout instead of building
-a new one, so that the pins, the outline, the clock insertion figures and the
-timing that the top has closed against stay as delivered. The 1.0 sources and
-flow stay as they are, and ``make route`` rebuilds the 1.0 layout from them.
-The change to the RTL and the testbench is the patch
-``eco/lane_errors.patch``, which make applies to a copy in ``build/eco/src``.
-The layout change is a script on the 1.0 database (``make eco-route``).
-
-The added logic is written once more as a small module,
-``eco/gse_lane_errors_delta.sv``, in terms of what the 1.0 layout already
-has: the inverted outputs (QN) of ``u_regs.busy``, ``u_regs.request_write``,
-``u_regs.request_address`` and the four frame units' ``ev_bad`` registers, and
-the functional input of each ``u_regs.reg_rdata`` register. It holds the four
-step registers, the 32 count registers, the decode of address 0x30 and an OR
-into the read data. The OR is exact because the 1.0 read multiplexer gives 0
-at 0x30. Synthesis of this module alone gives 203 cells, of them 36 registers.
-
-The insertion script, ``eco/insert.tcl``, works in these steps.
-
-1. Take out the fill. The fill stage puts it back at the end.
-2. Create the cells. Registers take the names that synthesis of the patched
-   RTL gives them (``u_regs.lane_errors[N]`` and ``u_regs.lane_error_step[N]``),
-   so that the equivalence checks pair them, and each takes a tie cell of its
-   own for its set pin, as the 1.0 registers do.
-3. Put a scan mux in front of each new register, with the scan enable nets of
-   the nearest existing mux, and cut the 36 registers into the chain at the
-   existing scan input nearest to them (chain 1 grows from 1,055 to 1,091
-   flops).
-4. Take each register's reset from the nearest register-port flop that resets
-   to 0.
-5. Clock the registers from three new leaf buffers, 12 registers each, of the
-   same cell as the register port's own leaf (``BUFx4_ASAP7_75t_SL``) and on
-   the same branch net, so that their insertion delay matches their
-   neighbours'.
-6. Place each new cell at the mean of the other pins on its nets, and legalize
-   the new cells with every start cell locked. No start cell moves.
-7. Route only the nets whose pins changed, incrementally, on the global routes
-   of those nets.
-
-The timing and slew repair of the 1.0 flow follows (``flow/eco.tcl``, one mode
-and corner a session), then the fill and the GDS. The sign-off's ``[frozen]``
-check compares the result with the 1.0 routed layout, and its ``equiv`` and
-``rtl`` checks prove the netlist equal to the resynthesized and to the patched
-RTL.
+Release 1.0 (commit 37959e7) is the first layout. Release 1.1 (commit 671f2a9)
+added ``LANE_ERRORS`` as a functional ECO on the routed 1.0 layout, with the
+RTL and testbench change as a patch and the added logic placed into the 1.0
+database by a script, so that the 1.0 pins, placement and timing stayed as
+delivered. Release 1.2 folds that change into the sources and lays the design
+out afresh for power (see `Power`_), within the die, core and pins of 1.1
+(see `Floorplan`_), with spare cells in the base. Each release rebuilds from
+its commit with ``make signoff FLOW_THREADS=8``.
 
 Planned and measured figures
 ============================
 
-The measured figures are those of release 1.1, from the sign-off of its ECO
-layout (run 14 in the run records, commit 671f2a9). Where release 1.0 differs,
-its figure from run 12 (commit 37959e7) is given in parentheses.
+The measured figures are those of release 1.2, from its sign-off (run 19 in
+the run records, commit aa889ff). Where release 1.1 differs, its figure from
+run 14 (commit 671f2a9) is given in parentheses.
 
 .. list-table::
    :header-rows: 1
@@ -1613,9 +1576,9 @@ its figure from run 12 (commit 37959e7) is given in parentheses.
      - Measured
    * - Standard cells
      - about 50,000, 7,500 um²
-     - 65,266 and 10,240 um² after synthesis (65,138 and 10,207 um²),
-       83,246 and 13,009 um² routed, the 1.0 layout with the ECO's 278 cells
-       (82,968 and 12,975 um²)
+     - 63,800 and 10,155 um² after synthesis (65,266 and 10,240 um²),
+       82,004 and 13,017 um² routed, 675 spare cells included (83,246 and
+       13,009 um²)
    * - ``ENTRIES``
      - 40
      - 44, from the workload run (see `Entry count`_)
@@ -1624,11 +1587,11 @@ its figure from run 12 (commit 37959e7) is given in parentheses.
      - 191.6 um x 268.1 um die, 187.3 um x 263.8 um core
    * - Utilization
      - 52%
-     - 52.72% routed (52.65%)
+     - 52.74% routed (52.72%)
    * - Scan flops per chain
      - about 800
-     - 1,091 in chain 1, 1,054 or 1,055 in each of the other 15 (1,054 or
-       1,055 in each of 16)
+     - 1,057 or 1,058 in each of 16 (1,091 in chain 1, 1,054 or 1,055 in
+       each of the other 15)
    * - Miss lifetime
      - *R* + 29 cycles
      - the workload run (``miss_cycles_per_line``)
