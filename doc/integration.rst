@@ -9,37 +9,45 @@ from the feature-memory chiplet on four DDR lanes with their own clocks, sends
 requests on one DDR lane with a forwarded clock, and carries the tensor tile's
 result bus across from west to east.
 
-This guide describes release 1.1. It adds the register ``LANE_ERRORS``
-(0x30), which counts the bad frames of each receive lane, to the routed layout
-of release 1.0 as a functional ECO. The register is specified in the
-Pianola-GSE interface document (section Register port) and the ECO in the
-Pianola-GSE specification (section Release 1.1 as an ECO). The ECO adds 278
-cells and removes, resizes or moves none, and 393 nets are routed again. Of the
-added cells, 238 are the new logic (36 registers with their tie cells and
-gates), 36 are scan muxes, 3 are clock leaf buffers and 1 is a repair buffer.
-The pins, their order, the outline and the placement of every 1.0 cell are
-unchanged, and the sign-off's frozen check confirms it.
+This guide describes release 1.2, a new layout of the 1.1 design with the same
+function, registers and ports, made for lower standard-cell power. Its RTL adds
+clock gates and lets the tuple data register load only with a tuple and the
+egress skid places only with a tuple that waits (Pianola-GSE specification,
+section Power, and Pianola-GSE design review, section Release 1.2 review). The
+pins, their order and the outline are those of release 1.1, and the sign-off's
+frozen check compares them with 1.1 and passes, so your floorplan and pin
+routing for 1.1 still fit. Every cell was placed and routed again, however, so
+you must take every view of 1.2 and time the block again. The base layout also
+carries spare cells for later fixes in metal (see `Spare cells`_).
 
-The figures in this guide come from run 14 in the run records, the sign-off of
-release 1.1, which ran ``make signoff FLOW_THREADS=8 SIGNOFF_ARGS=--record`` in
-a clean checkout of commit 671f2a9. The clock, skew and slack figures are those
-of the 1.1 views' own reports, and their ``MANIFEST`` names release 1.1, that
-commit and a clean tree. Where a figure of release 1.0 differs, it is given
-beside the 1.1 figure or the difference is stated. Those are the figures of run
-12 in the run records, the sign-off of the 1.0 layout at commit 37959e7, whose
-verdict and figures are in the Pianola-GSE 1.0 release notes.
+One port behaves differently from 1.1, within the interface. ``tup_tdata`` now
+holds the last tuple while ``tup_tvalid`` is low, where 1.1 showed other
+values then. The interface leaves the data undefined while ``tup_tvalid`` is
+0 (section Tuple stream), so a top that follows it needs no change.
+
+The routed block holds 82,004 standard cells in 13,016.9 um² (83,246 and
+13,009 um² in 1.1), 675 of them spare cells, and its standard cells and
+macros fill 52.7% of the core, as in 1.1.
+
+The figures in this guide come from run 19 in the run records, the sign-off of
+release 1.2, which ran ``make signoff FLOW_THREADS=8 SIGNOFF_ARGS=--record`` in
+a clean checkout of commit aa889ff. The clock, skew and slack figures are those
+of the 1.2 views' own reports, and their ``MANIFEST`` names release 1.2 and that
+commit. Where a figure of release 1.1 differs, it is given beside the 1.2
+figure or the difference is stated. Those are the figures of run 14, the
+sign-off of the 1.1 layout at commit 671f2a9, except for power, which was
+measured again on 1.1 with the same testbench.
 
 Hand-off views
 ==============
 
-``make eco-views``, which ``make signoff`` runs, builds every view of release
-1.1 from the final layout of the ECO into ``build/eco/views`` and ends with
-``MANIFEST``, which gives the sha256 of each file, the release, the commit it
-was built at and whether the tree held uncommitted changes. It also names the
-macros that the GDS leaves empty. ``make views`` still builds the views of
-release 1.0 from the 1.0 layout into ``build/views``. Each timing view is
-written in a session of its own with one corner loaded, because with several
-corners loaded the fast model takes the slow clock-to-output.
+``make views``, which ``make signoff`` runs, builds every view of release 1.2
+from the final layout into ``build/views`` and ends with ``MANIFEST``, which
+gives the sha256 of each file, the release, the commit it was built at and
+whether the tree held uncommitted changes. It also names the macros that the
+GDS leaves empty. Each timing view is written in a session of its own with one
+corner loaded, because with several corners loaded the fast model takes the
+slow clock-to-output.
 
 .. list-table::
    :header-rows: 1
@@ -157,9 +165,12 @@ feed the block at those crossings. Sign-off is given no feed points, so it
 feeds each net over its M7 pins along their whole length. Its static drop is
 therefore the block's share only and is optimistic for a grid fed at discrete
 crossings. You must check the drop again with your M8 and M9 grid, your bump
-plan and the memories' real views. In run 14 the static drop is 1.58% on VDD
-and 1.66% on VSS, as in 1.0, and the power at TT on the workload is 139.31 mW
-(139.39 mW in 1.0).
+plan and the memories' real views. In run 19 the static drop is 1.58% on VDD
+and 1.66% on VSS, as in 1.1.
+
+The power at TT on the workload is 134.43 mW, of which 27.99 mW are standard
+cells and 106.45 mW macros. Release 1.1, measured again with the same
+testbench, draws 139.28 mW, of which 32.79 mW are standard cells.
 
 Sign-off adds the specification's estimates of macro power to what the macros'
 Liberty gives at the workload's activity: 3.5 mW for each 256x128 data macro,
@@ -195,17 +206,14 @@ The ``core_clk`` tree is built from SLVT buffers. The pin drives a buffer
 beside it, which drives the root of the tree. The DDR output cells of
 ``tx_data`` and ``tx_fclk`` do not hang on the tree. They take ``core_clk``
 through one leaf buffer that the pin's net drives directly (see `Transmit
-lane`_). The ECO of 1.1 adds three leaf buffers (``BUFx4_ASAP7_75t_SL``) on the
-branch net of the register port's own leaf, and they clock the 36 registers of
-``LANE_ERRORS``.
+lane`_).
 
 Balance your ``core_clk`` tree to the block's pin with the insertion delays of
 the timing abstract, which are its clock-tree arcs (``min_clock_tree_path`` and
 ``max_clock_tree_path``). The table gives them for a rising edge at a clock
 slew of 20 ps at the pin, before your derates. The early figure is the earliest
 register of the clock, the late figure the latest. The falling-edge arcs of
-``core_clk`` are 13 to 18 ps longer at SS. The arcs are the same in 1.0 and
-1.1.
+``core_clk`` are 14 to 21 ps longer at SS (13 to 18 ps in 1.1).
 
 .. list-table:: Insertion delay behind each clock pin, early to late, ps
    :header-rows: 1
@@ -216,32 +224,39 @@ register of the clock, the late figure the latest. The falling-edge arcs of
      - TT
      - FF
    * - ``core_clk``
-     - 230.9 to 306.1
-     - 182.0 to 239.2
-     - 153.3 to 203.2
+     - 248.4 to 309.1
+     - 194.7 to 248.3
+     - 166.1 to 216.1
    * - ``rx_fclk0``
-     - 134.1 to 163.3
-     - 101.7 to 124.2
-     - 83.3 to 101.9
+     - 118.2 to 150.7
+     - 91.2 to 114.2
+     - 76.1 to 93.4
    * - ``rx_fclk1``
-     - 118.1 to 138.7
-     - 88.5 to 103.6
-     - 71.9 to 83.2
+     - 112.7 to 137.0
+     - 84.5 to 102.5
+     - 68.9 to 82.9
    * - ``rx_fclk2``
-     - 112.8 to 133.6
-     - 84.6 to 100.2
-     - 69.0 to 81.1
+     - 110.2 to 130.5
+     - 82.9 to 97.6
+     - 67.9 to 78.9
    * - ``rx_fclk3``
-     - 118.3 to 135.5
-     - 88.6 to 101.2
-     - 71.9 to 81.4
+     - 110.6 to 135.2
+     - 82.9 to 101.0
+     - 67.6 to 81.3
+
+Every arc has moved from 1.1, so balance to these figures and not to those of
+1.1. The early ``core_clk`` arcs are 13 to 18 ps longer and the late ones 3 to
+13 ps longer. The receive clocks' arcs are up to 16 ps shorter (``rx_fclk0``
+at SS).
 
 With the block's 5% derates and its port drivers, the project's clock report
-(``make clock-report``, run by ``make eco-views``) reads ``core_clk`` at 265.3
-to 334.1 ps (68.8 ps of skew) over 16,136 sinks (16,100 in 1.0) at SS and 171.5
-to 217.8 ps (46.3 ps) at FF, as in 1.0, within the specification's 350 ps of
-insertion and 80 ps of skew. The receive clocks reach their latest register by
-177.9 ps at SS.
+(``make clock-report``, run by ``make views``) reads ``core_clk`` at 284.1 to
+337.4 ps (53.3 ps of skew) over 16,195 sinks at SS and 184.8 to 231.4 ps
+(46.6 ps) at FF, within the specification's 350 ps of insertion and 80 ps of
+skew. Release 1.1 read 265.3 to 334.1 ps (68.8 ps) over 16,136 sinks at SS and
+171.5 to 217.8 ps (46.3 ps) at FF. The 59 added sinks are spare flip-flops.
+The receive clocks reach their latest register by 164.5 ps at SS (177.9 ps in
+1.1).
 
 The delay arcs of the abstract, its clock-tree arcs included, are the corner's
 delays without derates, and your 5% derates apply to them as to any cell. Its
@@ -252,15 +267,16 @@ timing of the block within 1 ps (see `Constraints at the top`_).
 Clock gates
 -----------
 
-Registers that load under an enable take ``core_clk`` through one of 144
-integrated clock gates (kit ICG cells). ``make gated-share`` counts 10,508 of
-the 17,277 registers (60.8%) behind a gate in the synthesized netlist of the
-1.1 RTL, where 1.0 has 10,508 of 17,241 (60.9%). The 36 registers of
-``LANE_ERRORS`` are not gated. The test enable of every gate is ``scan_en``, so
-every chain shifts through open gates. The transmit launch registers, the
-synchronizers and the lane capture registers are never gated. The gates sit
-inside the block's tree, so the insertion delays above include them, and their
-clock-gating checks are part of the block's own timing.
+Registers that load under an enable take ``core_clk`` through one of 332
+integrated clock gates (``ICGx4_ASAP7_75t_L``), where 1.1 has 144. ``make
+gated-share`` counts 13,645 of the 17,277 registers (79.0%) behind a gate in
+the synthesized netlist, against 10,508 (60.8%) in 1.1. The test enable of
+every gate is ``scan_en``, so every chain shifts through open gates. The tuple
+data register is the one output register behind a gate. The other port
+registers, the transmit launch registers, the synchronizers and the lane
+capture registers are never gated. The gates sit inside the block's tree, so
+the insertion delays above include them, and their clock-gating checks are
+part of the block's own timing.
 
 Transmit lane
 =============
@@ -280,16 +296,17 @@ SLVT leaf buffer that the ``core_clk`` pin's net drives ahead of the tree.
      - Falling edge
      - Data pin offset from ``tx_fclk``
    * - SS
-     - 108.9
-     - 114.1
-     - -4.4 to 11.0
+     - 109.0
+     - 114.2
+     - -3.9 to 11.8
    * - FF
-     - 68.7
-     - 70.2
-     - -4.5 to 4.8
+     - 68.8
+     - 70.3
+     - -4.4 to 5.2
 
 The figures are from ``transmit_skew.rpt``, taken from late arrivals on the
-extracted layout. The offset limit is ±40 ps.
+extracted layout. The offset limit is ±40 ps. In 1.1 the delays were 0.1 ps
+shorter and the offsets -4.4 to 11.0 ps at SS and -4.5 to 4.8 ps at FF.
 
 ``tx_data`` and ``tx_fclk`` are held low while ``scan_mode`` is 1, and the
 chiplet must ignore the link then. ``scan_mode`` gates ``tx_fclk``, so you must
@@ -313,55 +330,73 @@ the clocks at the pins.
      - Worst slack at the sampled pins, SS
    * - North inputs
      - 500 ps input delay
-     - setup 87.7 ps (``tup_tready``), hold 49.4 ps (``reg_addr``, 52.6 ps
-       in 1.0)
+     - setup 134.1 ps (``idx_tdata[0]``, 87.7 ps at ``tup_tready`` in 1.1),
+       hold 66.0 ps (``reg_addr[0]``, 49.4 ps in 1.1)
    * - North outputs
      - 680 ps output delay
-     - setup 180.4 ps (``idx_tready``), hold 133.5 ps
+     - setup 176.0 ps (``idx_tready``, 180.4 ps in 1.1), hold 103.1 ps
+       (``tup_tdata[511]``, 133.5 ps in 1.1)
    * - ``pt_in``, ``pt_out``
      - 560 ps input and 560 ps output delay
-     - setup 448.3 ps, hold 50.3 ps
+     - setup 412.6 ps (448.3 ps in 1.1), hold 57.3 ps (50.3 ps in 1.1)
    * - ``rx_data``, ``rx_frame``, ``rx_parity``
      - Valid from 180 ps before to 180 ps after each edge of their
        ``rx_fclkN`` at the pins, both edges
-     - setup 109.4 ps, hold 85.1 ps
+     - setup 102.2 ps (109.4 ps in 1.1), hold 102.3 ps (85.1 ps in 1.1)
    * - ``tx_data``
      - Within ±40 ps of the ``tx_fclk`` edge that the same ``core_clk`` edge
        makes, both edges, with 10 ps of hold margin
-     - setup 9.4 ps, hold 3.7 ps
+     - setup 8.9 ps (9.4 ps in 1.1), hold 3.8 ps (3.7 ps in 1.1)
 
 The slacks are flat timing of the routed block under the top's copy of the
 constraints at SS, from the sample of ``abstract_check_ss.rpt``. The
 transmit figures are thin because the timer derates the whole path from the
 ``core_clk`` pin both ways where the clock is the data, and it cannot know
 which input of the output cell switches. The measured offsets in
-`Transmit lane`_ are well inside the window. Apart from the hold slack of
-``reg_addr``, these slacks are within 0.2 ps of those of 1.0.
+`Transmit lane`_ are well inside the window.
 
-Sign-off times the block flat under its own constraints. In run 14 its worst
-setup slack is 9.1 ps (transmit window, SS) and 96.3 ps on ``core_clk`` at SS,
-and its worst hold slack is 0.3 ps on ``core_clk`` at FF, from ``reg_wdata[5]``
-to ``u_regs.request_timeout[5]``. The three leaf buffers of the ECO load the
-branch net and clock that register a little later, so the register port's
-inputs have almost no hold margin at FF beyond the budget. The worst slack of
-every other clock group is as in 1.0.
+Sign-off times the block flat under its own constraints. In run 19 its worst
+setup slack is 8.4 ps (transmit window, ``tx_data[3]`` at SS) and its worst
+hold slack 2.6 ps at FF, from ``u_rx_lane2.write_even_data[42]`` into the
+write data of lane 2's elastic buffer macro, a path whose macro end rests on
+the typical-only view. The worst ``core_clk`` hold at FF is 4.0 ps on an inner
+path of a frame unit, where 1.1 had 0.3 ps at the register port's input
+``reg_wdata[5]``.
 
-.. list-table:: Sign-off slack that changed in 1.1, ps
+.. list-table:: Worst sign-off slack per clock group, ps (1.1 in parentheses)
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 28 18 18 18 18
 
-   * - Check
-     - Run 14 (1.1)
-     - Run 12 (1.0)
-   * - ``core_clk`` hold, FF
-     - 0.3
-     - 5.0
-   * - Shift setup, SS
-     - 4,256.1
-     - 4,255.8
-   * - Shift setup, FF
-     - 4,351.7
-     - 4,352.5
+   * - Group
+     - Setup SS
+     - Setup FF
+     - Hold SS
+     - Hold FF
+   * - ``core_clk``
+     - 95.1 (96.3)
+     - 332.1 (319.0)
+     - 22.3 (24.3)
+     - 4.0 (0.3)
+   * - ``rx_fclk0`` to ``rx_fclk3``
+     - 101.4 (108.4)
+     - 141.4 (143.8)
+     - 51.8 (49.2)
+     - 2.6 (2.9)
+   * - Transmit window (``tx_fclk``)
+     - 8.4 (9.1)
+     - 22.7 (23.1)
+     - 7.6 (7.5)
+     - 14.9
+   * - Recovery and removal
+     - 275.3 (250.8)
+     - 740.5 (741.4)
+     - 93.3 (96.9)
+     - 35.3 (39.7)
+   * - Shift
+     - 4,242.8 (4,256.1)
+     - 4,344.7 (4,351.7)
+     - 16.6 (12.2)
+     - 2.6 (2.9)
 
 The receive lanes are centre-aligned. Every receive pin drives the same chain
 of delay cells, which gives its capture registers hold margin in shift mode.
@@ -369,9 +404,9 @@ The pin's two capture registers (rising and falling edge) are stacked directly
 over those cells, and the lane's capture clock buffer sits at the centre of
 its registers, so every bit has the same short data wire. The project's
 receive skew report gives the spread of data-minus-clock delay from pin to
-capture register over each lane's 34 pins. Every lane spreads 26.7 to 28.2 ps
-at SS (widest on lane 2, falling capture) and 8.0 to 8.7 ps at FF, against a
-limit of 50 ps.
+capture register over each lane's 34 pins. Every lane spreads 26.4 to 27.9 ps
+at SS (widest on lane 1, rising capture) and 8.0 to 9.0 ps at FF, against a
+limit of 50 ps. In 1.1 the lanes spread 26.7 to 28.2 ps and 8.0 to 8.7 ps.
 
 The last delay cell of each pin is weak, so the spread follows the wire from
 that cell to the registers. Before the registers were stacked, placement left
@@ -400,16 +435,16 @@ on the abstract.
      - TT
      - FF
    * - Functional
-     - 247.9 / 289.9
-     - 193.1 / 225.0
-     - 164.8 / 191.3
+     - 261.4 / 302.5
+     - 203.6 / 234.5
+     - 172.3 / 200.1
    * - Shift
-     - 248.0 / 289.7
-     - 193.1 / 224.4
-     - 164.4 / 190.5
+     - 261.1 / 302.2
+     - 202.9 / 234.2
+     - 172.6 / 198.5
 
-These arrivals differ from those in the copies of 1.0 by up to 1.3 ps, so take
-the copies from the same views as the netlist or abstract that you time.
+These arrivals are 7.5 to 13.5 ps later than in the copies of 1.1, so you must
+take the copies from the same views as the netlist or abstract that you time.
 
 The copies are written for the block's own ports and instance names. Read them
 in the block's context, or map the port names to your instance's pins. The
@@ -421,7 +456,7 @@ the routed block with its extraction and the abstract in a wrapper, both under
 the copy of that corner, and compares the worst setup and hold slack at 8 to 24
 pins of each port group. It fails on a difference over 3 ps or on a check that
 only flat timing has, and it was seen failing on a model whose ``tup_tdata[0]``
-was 25 ps slower. On the 1.1 layout it passes at every corner.
+was 25 ps slower. On the 1.2 layout it passes at every corner.
 
 .. list-table:: Abstract check, largest difference from flat timing, ps
    :header-rows: 1
@@ -434,11 +469,11 @@ was 25 ps slower. On the 1.1 layout it passes at every corner.
    * - ``idx_*``
      - 0.4
      - 0.4
-     - 0.3
+     - 0.4 (0.3 in 1.1)
    * - ``tup_*``
-     - 0.7
+     - 0.8 (0.7 in 1.1)
+     - 0.7 (0.6 in 1.1)
      - 0.6
-     - 0.6 (0.5 in 1.0)
    * - ``reg_*``
      - 0.7
      - 0.6
@@ -456,33 +491,36 @@ was 25 ps slower. On the 1.1 layout it passes at every corner.
      - 0.2
      - 0.2
    * - ``scan_*``
-     - 0.4
-     - 0.7
-     - 0.5
+     - 0.8 (0.4 in 1.1)
+     - 0.6 (0.7 in 1.1)
+     - 0.6 (0.5 in 1.1)
 
 Note these limits of the abstract:
 
 * The reset pins (``core_rst_n``, ``rx_rst_nN``) are bound to 1 ns from the
   pin into their synchronizers without clock latency. A Liberty check arc
   cannot say that, so the abstract subtracts the synchronizers' clock latency
-  and reads up to 249.2 ps too optimistic at SS (``rx_rst_n0``). Check the
-  reset pins on the netlist, where the block meets the bound with at least
-  206.0 ps to spare at SS (``core_rst_n``).
+  and reads up to 180.3 ps too optimistic at SS (``rx_rst_n1``, 249.2 ps at
+  ``rx_rst_n0`` in 1.1). Check the reset pins on the netlist, where the block
+  meets the bound with at least 406.4 ps to spare at SS (``core_rst_n``,
+  206.0 ps in 1.1).
 * The abstract has setup and hold arcs on ``scan_in`` in functional mode,
   where the block has none (its exception on the scan inputs ends at inner
   pins, which the model leaves out). They are pessimistic and pass.
 * The block's own constraints give the reference register's common clock path
   with each launching register as credit, and the copies cannot, so the copies
   are pessimistic at the outputs. ``make output-constraints-diff`` times every
-  output of the 1.1 layout under both and reports the copy's slack less the
-  block's own in ``build/eco/output_diff/output_diff.rpt``. The table gives
-  the range of that difference over setup and hold. At SS in functional mode
-  the reference register is ``u_passthrough.pt_out[64]``, so the copies lose
-  the most at the ``pt_out`` registers that share most of its clock path.
-  ``tx_data`` reads the same slack under both, because its budget counts from
+  output under both and reports the copy's slack less the block's own in
+  ``build/output_diff/output_diff.rpt``. Its figures for the 1.2 layout are not
+  yet at hand, so the table gives those of the 1.1 layout, as the range of the
+  difference over setup and hold. Because the tree of 1.2 is new, expect other
+  figures for 1.2. On the 1.1 layout the reference register at SS in
+  functional mode was ``u_passthrough.pt_out[64]``, so the copies lost the most
+  at the ``pt_out`` registers that shared most of its clock path. ``tx_data``
+  reads the same slack under both, because its budget counts from
   ``tx_fclk``.
 
-  .. list-table:: Output slack of the copies less the block's own, ps
+  .. list-table:: Output slack, copy less own, on the 1.1 layout, ps
      :header-rows: 1
      :widths: 40 30 30
 
@@ -561,16 +599,15 @@ Scan
 ====
 
 The block has 16 scan chains from ``scan_in[15:0]`` to ``scan_out[15:0]``,
-stitched by location. Of its 17,277 registers in release 1.1, 16,915 are on the
-chains: 1,054 in chain 0, 1,091 in chain 1, which carries the 36 registers of
-the 1.1 ECO, and 1,055 in each of the others. The 90 synchronizer flops and the
-272 lane capture registers are left off. Each chain starts with a rising-edge
+stitched by location. Of its 17,277 registers, 16,915 are on the chains, 1,057
+or 1,058 in each. The 90 synchronizer flops, the 272 lane capture registers and
+the 90 spare flip-flops are left off. Each chain starts with a rising-edge
 flop. The 32 falling-edge transmit launch registers follow straight after the
-first flop of chains 4, 5, 8, 9 and 10, so those chains shift out one cycle
-earlier than their length. Shift at 100 MHz on ``core_clk`` with ``scan_mode``
-and ``scan_en`` at 1. The shift constraints give 5 ns of input and output delay
-on the scan ports, and the chains load in 1,091 cycles, about 10.9 us (1,055
-cycles, about 10.6 us, in release 1.0).
+first flop of chains 7, 8 and 9, so those chains shift out one cycle earlier
+than their length. Shift at 100 MHz on ``core_clk`` with ``scan_mode`` and
+``scan_en`` at 1. The shift constraints give 5 ns of input and output delay on
+the scan ports, and the chains load in 1,058 cycles, about 10.6 us (1,091
+cycles, about 10.9 us, in 1.1).
 
 .. list-table::
    :header-rows: 1
@@ -579,18 +616,19 @@ cycles, about 10.6 us, in release 1.0).
    * - Chains
      - Flops each
      - Falling-edge flops
-   * - 0
-     - 1,054
+   * - 0 to 4, 6, 11 to 14
+     - 1,057
      - none
-   * - 1
-     - 1,091 (1,055 in release 1.0)
+   * - 5, 10, 15
+     - 1,058
      - none
-   * - 2, 3, 6, 7, 11 to 15
-     - 1,055
-     - none
-   * - 4, 5, 8, 9, 10
-     - 1,055
-     - 3, 1, 7, 19, 2
+   * - 7, 8, 9
+     - 1,057
+     - 4, 12, 16
+
+The chains were stitched again, so no pattern of 1.1 applies to 1.2. In 1.1
+chain 1 held 1,091 flops and the others 1,054 or 1,055, and the falling-edge
+flops sat in chains 4, 5, 8, 9 and 10.
 
 Keep ``scan_mode`` at 1 for the whole test, and change it only while
 ``core_clk`` is low or stopped. While it is 1:
@@ -619,6 +657,74 @@ The other outputs are not held. ``pt_out``, ``tup_tdata``, ``tup_tuser``,
 are driven by chain flops and follow chain data while ``scan_en`` is 1, so
 your top must ignore them during the test. A core reset must follow every scan
 test before functional use.
+
+Spare cells
+===========
+
+The base layout holds 45 clusters of spare cells, so that a later logic fix can
+be made in the metal and via layers alone. The clusters stand on a grid of 6
+columns by 8 rows over the core, about 31 um apart across and 33 um up. A point
+that fell on a macro moved into the nearest channel or edge strip, and three
+points of the line-buffer row were left out because they landed within half a
+pitch of clusters already there. No standard cell is farther than 24.1 um from
+a cluster. The positions of the clusters are in
+``build/reports/spare_cells.rpt`` (``make spare-report``).
+
+.. list-table:: One cluster
+   :header-rows: 1
+   :widths: 50 15 35
+
+   * - Cell
+     - Count
+     - Inputs
+   * - ``NAND2x1_ASAP7_75t_R``
+     - 3
+     - tie net
+   * - ``NOR2x1_ASAP7_75t_R``
+     - 3
+     - tie net
+   * - ``INVx2_ASAP7_75t_R``
+     - 2
+     - tie net
+   * - ``BUFx2_ASAP7_75t_R``
+     - 2
+     - tie net
+   * - ``AOI22x1_ASAP7_75t_R``
+     - 1
+     - tie net
+   * - ``OAI22x1_ASAP7_75t_R``
+     - 1
+     - tie net
+   * - ``DFFHQNx1_ASAP7_75t_R``
+     - 2
+     - D on the tie net, CLK on a ``core_clk`` leaf or the tie net
+   * - ``TIELOx1_ASAP7_75t_R``
+     - 1
+     - drives the tie net
+
+The 45 clusters hold 675 cells and 76.8 um², 0.59% of the standard-cell area. A
+cell is named after its cluster's column and row, its kind and a number
+(``spare_c3_r2_nand2_0``), and the cluster's tie-low cell drives the net
+``spare_cC_rR_tie_low`` (``spare_c3_r2_tie_low``), which holds every gate input
+and flip-flop data input of the cluster. Every other output is open. The spare
+cells are fixed in the DEF and dont_touch in the flow, and both netlists
+contain them, so your own netlist checks will find 630 cells with open outputs
+and tied inputs, which you can waive by the prefix ``spare_``.
+
+Of the 90 spare flip-flops, 59 have their clock pin on the nearest leaf net of
+the free-running ``core_clk`` register tree, within 20 um of its pins, and they
+count among the clock sinks of the clock report. The other 31 lie farther from
+every leaf and have their clock pin on the tie net, because longer clock stubs
+raised the worst clock pin slew at SS. The spare flip-flops have no reset and
+are on no scan chain.
+
+A fix takes the cells it needs from the clusters nearest its nets, lifts their
+inputs off the tie net, and connects their inputs and outputs to the nets of
+the fix in metal and vias, with no change below the metal. A fix that needs one
+of the tied flip-flops routes its clock from the nearest leaf in metal. Unused
+cells stay tied. A fix made so keeps the pins, their order and the outline, so
+you take its new views and time the block again, and at chip level only the
+metal and via masks change.
 
 What sign-off does not judge
 ============================
