@@ -963,7 +963,7 @@ line-buffer row go into the channels and edge strips beside the macros. A
 point that then lands within half a pitch of a cluster already placed is
 dropped, which leaves one cluster instead of two at each of the three
 points in the middle channel. The 45 clusters hold 675 cells and 76.8 um²,
-which is 0.59% of the 13,045 um² of routed standard cells, and no row site
+which is 0.59% of the 13,017 um² of routed standard cells, and no row site
 is farther than 24.4 um from the centre of a cluster.
 
 .. list-table::
