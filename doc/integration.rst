@@ -33,7 +33,9 @@ The figures in this guide come from run 19 in the run records, the sign-off of
 release 1.2, which ran ``make signoff FLOW_THREADS=8 SIGNOFF_ARGS=--record`` in
 a clean checkout of commit aa889ff. The clock, skew and slack figures are those
 of the 1.2 views' own reports, and their ``MANIFEST`` names release 1.2 and that
-commit. Where a figure of release 1.1 differs, it is given beside the 1.2
+commit. It also marks the tree as dirty, because the route stage of that
+commit redrew ``doc/images/routed.png`` in the checkout. No source or script
+differed, and later commits draw the picture into the build folder. Where a figure of release 1.1 differs, it is given beside the 1.2
 figure or the difference is stated. Those are the figures of run 14, the
 sign-off of the 1.1 layout at commit 671f2a9, except for power, which was
 measured again on 1.1 with the same testbench.
@@ -511,16 +513,14 @@ Note these limits of the abstract:
   with each launching register as credit, and the copies cannot, so the copies
   are pessimistic at the outputs. ``make output-constraints-diff`` times every
   output under both and reports the copy's slack less the block's own in
-  ``build/output_diff/output_diff.rpt``. Its figures for the 1.2 layout are not
-  yet at hand, so the table gives those of the 1.1 layout, as the range of the
-  difference over setup and hold. Because the tree of 1.2 is new, expect other
-  figures for 1.2. On the 1.1 layout the reference register at SS in
-  functional mode was ``u_passthrough.pt_out[64]``, so the copies lost the most
-  at the ``pt_out`` registers that shared most of its clock path. ``tx_data``
-  reads the same slack under both, because its budget counts from
-  ``tx_fclk``.
+  ``build/output_diff/output_diff.rpt``. The table gives the range of the
+  difference over setup and hold on the 1.2 layout (run 19), with 1.1's in
+  parentheses. At SS in functional mode the reference register of 1.2 is
+  ``g_frame[1].u_rx_frame.hof_data[437]``, and the copies lose the same
+  13.8 ps at every functional output there. ``tx_data`` reads the same slack
+  under both, because its budget counts from ``tx_fclk``.
 
-  .. list-table:: Output slack, copy less own, on the 1.1 layout, ps
+  .. list-table:: Output slack, copy less own, ps (run 19, 1.1 in parentheses)
      :header-rows: 1
      :widths: 40 30 30
 
@@ -528,17 +528,17 @@ Note these limits of the abstract:
        - SS
        - FF
      * - ``reg_*``, ``idx_tready``
-       - -13.6 to -13.7
-       - -8.0 to -8.1
+       - -13.8 (-13.6 to -13.7)
+       - -11.4 to -14.6 (-8.0 to -8.1)
      * - ``tup_*``
-       - -13.6 to -13.7
-       - -8.0 to -10.0
+       - -13.8 (-13.6 to -13.7)
+       - -11.4 to -14.6 (-8.0 to -10.0)
      * - ``pt_out``
-       - -13.6 to -42.0
-       - -8.0 to -10.0
+       - -13.8 (-13.6 to -42.0)
+       - -8.3 to -8.4 (-8.0 to -10.0)
      * - ``scan_out`` (shift mode)
-       - -13.6 to -23.9
-       - -8.0 to -13.2
+       - -13.8 to -33.5 (-13.6 to -23.9)
+       - -8.3 to -17.0 (-8.0 to -13.2)
      * - ``tx_data``
        - 0
        - 0

@@ -469,7 +469,9 @@ early: $(FLOW_DIR)/11_detail.def
 # The congestion map counts the guides' wires in each gcell against an estimate of its tracks.
 $(FLOW_DIR)/congestion.png: $(FLOW_DIR)/15_global_route.def flow/congestion_picture.py
 	python3 flow/congestion_picture.py $(FLOW_DIR)/15_global_route.guide $< $@
-ROUTED_PICTURE = doc/images/routed.png
+# The route stage draws the picture into the build folder, and make routed-picture copies it into the
+# documents, so that a build leaves the checkout clean.
+ROUTED_PICTURE = $(FLOW_DIR)/routed.png
 $(ROUTED_PICTURE): $(FINAL_OUT).def flow/picture.tcl flow/shrink_picture.py
 	FLOW_IN=$(FINAL_OUT) PICTURE=$(FLOW_DIR)/routed_full.png PICTURE_WIDTH=1400 PICTURE_LAYERS_OFF="V1 V2 V3 V4 V5 V6" \
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/picture.tcl > $(FLOW_DIR)/logs/routed_picture.log 2>&1
@@ -483,6 +485,9 @@ die-pins-def:
 	@test -f "$(START_LAYOUT)" || { echo "die-pins-def: give START_LAYOUT, the routed DEF of release $(START_RELEASE)"; exit 1; }
 	python3 scripts/die_pins_def.py $(START_LAYOUT) $(FLOORPLAN_START) $(START_RELEASE) fakeram fakeregfile
 
+routed-picture: $(ROUTED_PICTURE)
+	cp $< doc/images/routed.png
+
 floorplan: $(FLOW_DIR)/6_scan.def
 place: $(FLOW_DIR)/11_detail.def $(FLOW_DIR)/timing_func.rpt $(if $(wildcard $(SHIFT_SDC_FILE)),$(FLOW_DIR)/timing_shift.rpt)
 flow-ci: synth $(FLOW_DIR)/ci_check.rpt
@@ -492,6 +497,6 @@ route: global-route $(FINAL_OUT).def $(FINAL_OUT).v $(FINAL_OUT).gds $(call stag
   $(FLOW_DIR)/17_fill_shift_ss.rpt $(FLOW_DIR)/17_fill_shift_ff.rpt $(ROUTED_PICTURE)
 
 FORCE:
-.PHONY: die-pins-def floorplan place flow-ci clock global-route route early cell-classes check-floorplan check-floorplan-bad picture
+.PHONY: die-pins-def routed-picture floorplan place flow-ci clock global-route route early cell-classes check-floorplan check-floorplan-bad picture
 .PHONY: spares-picture FORCE
 .DELETE_ON_ERROR:
