@@ -110,7 +110,33 @@ checkout of commit aa889ff. It gives the same layout as the candidate, byte for
 byte (the DEF's sha256 is 78c54cfc...), and its sign-off and own checks give
 the figures below. The excerpt is in ``reports/run19_signoff.txt``.
 
-RESULT19
+.. code-block:: text
+
+   PASS  frozen       3 of 3 items passed, 137 s
+   PASS  goals        6 of 6 items passed, 0 s
+   N/A   record       22 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS pianola_gse: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The lock check found the locked copy beside the checkout and passed. The
+``[frozen]`` items ``pins``, ``pin_order`` and ``outline`` show no change
+against the 1.1 start, with every cell but the 19 macros counted as added
+(cells_added 82,004, cells_moved 0). Every own check passes: scan shift
+through all 16 chains (1,057 or 1,058 flops), the four-state reset, macro
+enables in scan mode, SLVT share 2.68%, gated share 79.0%, outline 1.399 and
+utilization 52.74%, the clock and skew reports, the spare report and the 36
+bench runs from random register values. Their summary lines are in
+``reports/run19_own_checks.txt``.
+
+Global route ended with 69 gcell edges over capacity by one or two tracks,
+around x 102 to 111 um and y 66 to 106 um at the mouth of the middle macro
+channel, where 1.1 ended with none. The detailed route cleared them with no
+violation, and the sign-off's routing and DRC checks pass, but the margin
+there is thinner than in 1.1.
+
+The views' manifest names release 1.2 and commit aa889ff, and marks the tree
+dirty because the route stage of that commit redrew ``doc/images/routed.png``
+in the checkout. No source or script differed. The route stage now draws the
+picture into the build folder.
 
 Run 20: release bars
 ====================
