@@ -141,7 +141,17 @@ picture into the build folder.
 Run 20: release bars
 ====================
 
-RESULT20
+Run 20 is ``signoff run signoff/pianola_gse.toml --release --out
+build/signoff/release -j 8`` in the checkout of run 19, after it had taken
+commit aa74cda, which adds run 19's record and documents only. The layout is
+run 19's. The excerpt is in ``reports/run20_release.txt``.
+
+.. code-block:: text
+
+   PASS  frozen       3 of 3 items passed
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  record       24 of 24 items passed, 0 s
+   SIGNOFF PASS pianola_gse: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
 Results
 =======

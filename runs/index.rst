@@ -207,7 +207,7 @@ area without macros (13,036 um² of macros).
      - 13,017
    * - 19
      - aa889ff
-     - release 1.2: new layout from a clean checkout, whole sign-off and own checks, RESULT19ROW
+     - release 1.2: new layout from a clean checkout, whole sign-off and own checks, SIGNOFF PASS, 29 checks (sign-off timing reports)
      - +95.1 (SS) / +4.0 (FF)
      - +101.4 (SS) / +2.6 (FF)
      - +8.4 (SS) / +7.6 (SS)
@@ -216,8 +216,8 @@ area without macros (13,036 um² of macros).
      - 0
      - 13,017
    * - 20
-     - RELEASECOMMIT
-     - release sign-off (``--release``) on the layout of run 19, RESULT20ROW
+     - aa74cda
+     - release sign-off (``--release``) on the layout of run 19, SIGNOFF PASS, 30 checks
      - as run 19
      - as run 19
      - as run 19

@@ -22,8 +22,10 @@ the sign-off's `[frozen]` check compares against
 `layout/pianola_gse_1.1_die_pins.def`, and 45 clusters of spare cells (0.59%
 of the standard-cell area) stand in the base for fixes in metal. Run 19,
 `make signoff FLOW_THREADS=8 SIGNOFF_ARGS=--record` in a clean checkout of
-commit aa889ff, gives SIGNOFF PASS, and every own check passes. Run 20 applies
-the release bars (`--release`) to the same layout and gives SIGNOFF PASS.
+commit aa889ff, gives SIGNOFF PASS with 29 checks passed, and every own check
+passes. Run 20 applies the release bars (`--release`) to the same layout and
+gives SIGNOFF PASS with 30 checks passed, the lock check and the record check
+(24 of 24 figures) among them.
 `signoff/pending` is empty. See
 [runs/17_release_1_2.rst](runs/17_release_1_2.rst), the report excerpts in
 [runs/reports/](runs/reports/) and the release notes in
