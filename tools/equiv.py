@@ -50,9 +50,6 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--stages", required=True, help="stage folder written by synthesis")
     parser.add_argument("--work", required=True)
-    parser.add_argument("--rename", action="append", default=[], metavar="CELL=REGISTER",
-                        help="give a cell of the netlist copy the name of an RTL register, such as a spare flop "
-                             "that an ECO made into one")
     parser.add_argument("sources", nargs="+")
     args = parser.parse_args()
 
@@ -77,14 +74,6 @@ def main():
     with open(args.netlist) as stream:
         netlist = demote_port(stream.read(), SCAN_OUTPUTS)
 
-    # Name the registers that an ECO built from spares as the RTL names them, so the prover pairs them
-    for pair in args.rename:
-        cell, register = pair.split("=", 1)
-        netlist, count = re.subn(r"(\s){}(\s+\()".format(re.escape(cell)), r"\1\\{}$_DFF_P_ \2".format(register),
-                                 netlist, count=1)
-        if count != 1:
-            sys.exit("equiv: the netlist has no cell {}".format(cell))
-        print("equiv: {} is named {} in the copy that is proved".format(cell, register), flush=True)
     with open(os.path.join(inputs, "netlist.v"), "w") as stream:
         stream.write(netlist)
     shutil.copytree(args.stages, os.path.join(inputs, "stages"))

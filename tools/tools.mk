@@ -30,8 +30,3 @@ export CLOCK_TREE_HOOK HOLD_REPAIR_HOOK DETAIL_ROUTE_HOOK
 # A netlist runs in the simulator from its cells' functions alone, without their timing. The file list
 # follows the last option, as for SIM_FOURSTATE.
 SIM_GATES = $(POPPY) sim --timescale 1ns/1ps --threads 2 --build-threads 2 -nospecify -f
-
-# Synthesis of a small delta onto the spare cell kinds alone, reading TOP, SYNTH_DIR, SYNTH_FILES, SYNTH_SDC,
-# SPARE_KINDS and THREADS
-SYNTH_SPARES = tools/synth_spares.tcl
-SYNTH_SPARES_RUN = $(GATESYN) $(SYNTH_SPARES)
