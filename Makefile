@@ -26,9 +26,8 @@ include tb/tb.mk
 include murphi/model.mk
 include scripts/output_diff.mk
 include scripts/power.mk
-include eco/eco.mk
 
-.PHONY: help test model-test ci-signoff ci-eco ci-equiv signoff signoff-1.2 signoff-run
+.PHONY: help test model-test ci-signoff ci-equiv signoff signoff-run
 
 help:
 	@echo "make test       checks of every landing: model tests, sign-off of the sources, bench, coverage and mutants,"
@@ -39,9 +38,8 @@ help:
 	@echo "make place      layout through detailed placement"
 	@echo "make route      clock trees, routing, fill, final database and GDS"
 	@echo "make views      hand-off views: LEF, Liberty and SPEF at SS, TT and FF, netlists, DEF, GDS, SDC, skew reports"
-	@echo "make signoff    release 1.3: the 1.2 layout from a clean build, the ECO on it, equivalence, views, the"
-	@echo "                sign-off command, the own checks and the output constraint comparison"
-	@echo "make signoff-1.2  the same for release 1.2 alone"
+	@echo "make signoff    the layout from a clean build, equivalence, views, the sign-off command, the own checks"
+	@echo "                and the output constraint comparison"
 
 # Reference model tests
 model-test:
@@ -56,35 +54,17 @@ ci-signoff:
 ci-equiv: flow-ci
 	$(MAKE) equiv EQUIV_NETLIST=$(FLOW_DIR)/11_detail.v
 
-# Sources of release 1.3: the patch applies, its model tests pass, and the sign-off's bench runs on it
-ci-eco: eco-src
-	$(MAKE) --no-print-directory eco-model-test
-	signoff run $(ECO_CONFIG) --only design,bench --out build/signoff/ci_eco -j $(SIGNOFF_CORES)
-
-test: model-test ci-signoff ci-eco flow-ci ci-equiv early check-floorplan check-floorplan-bad
+test: model-test ci-signoff flow-ci ci-equiv early check-floorplan check-floorplan-bad
 
 # Whole sign-off of the layout, then the project's own checks
 signoff-run:
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)
 
-# Release 1.2 alone, from the same tree
-signoff-1.2: route
+# Layout, equivalence, views, sign-off and the own checks
+signoff: route
 	$(MAKE) equiv
 	$(MAKE) views
 	$(MAKE) signoff-run
 	$(MAKE) power-breakdown
 	$(MAKE) -k own-checks
 	$(MAKE) output-constraints-diff
-
-# Release 1.3: the 1.2 layout rebuilt and checked against its DEF of record, then the ECO on it
-signoff: route
-	$(MAKE) check-start-layout
-	$(MAKE) equiv
-	$(MAKE) views
-	$(MAKE) eco-route
-	$(MAKE) eco-equiv
-	$(MAKE) eco-views
-	$(MAKE) eco-signoff-run
-	$(MAKE) eco-power-breakdown
-	$(MAKE) -k eco-own-checks
-	$(MAKE) eco-output-constraints-diff

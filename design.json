@@ -108,7 +108,8 @@
       "+test=reset_lane",
       "+test=clock_offset",
       "+test=scan_write",
-      "+test=entries"
+      "+test=entries",
+      "+test=error_bit"
     ],
     "timescale": "1ns/1ps"
   },

@@ -8,6 +8,7 @@ DATA_BEATS = 16
 BATCHES = 64
 ENTRIES = 40
 LANES = 4
+STATUS = 0x08
 DROPS = 0x28
 LANE_ERRORS = 0x30
 COUNT_LIMIT = 255
@@ -200,8 +201,8 @@ def unpack_group(words):
 # Drop counters of the register port
 
 def quiet_cycle():
-    """One core cycle for the counters: each lane's drop, a stale frame, a write."""
-    return {"lanes": [None] * LANES, "stale": 0, "write": None}
+    """One core cycle for the counters: each lane's drop, a stale frame, a failed release, a write, a core reset."""
+    return {"lanes": [None] * LANES, "stale": 0, "fail": 0, "write": None, "reset": 0}
 
 
 def lane_errors_word(counts):
@@ -220,8 +221,11 @@ def count_cycle(drops, counts, cycle):
 
     Each lane drops at most one frame a cycle, "bad" or "lost". A write in
     the cycle before its ack cycle clears first, and the cycle's drops are
-    counted after the clear.
+    counted after the clear. A cycle in core reset clears both and counts
+    nothing.
     """
+    if cycle["reset"]:
+        return 0, [0] * LANES
     if cycle["write"] == DROPS:
         drops = 0
     if cycle["write"] == LANE_ERRORS:
@@ -244,6 +248,33 @@ def register_reads(cycles):
     for cycle in cycles:
         drops, counts = count_cycle(drops, counts, cycle)
         reads.append((drops, lane_errors_word(counts)))
+    return reads
+
+
+def error_cycle(error, cycle):
+    """STATUS.ERROR after the edge that ends `cycle`.
+
+    A bad frame on any lane, also one that a count held at 255 leaves out,
+    and a failed release set it. A STATUS write in the cycle before its ack
+    cycle clears it, but an error at that edge leaves it set. A cycle in core
+    reset clears it.
+    """
+    if cycle["reset"]:
+        return 0
+    event = "bad" in cycle["lanes"] or cycle["fail"] > 0
+    return int(event or (error and cycle["write"] != STATUS))
+
+
+def error_reads(cycles, error=0):
+    """STATUS.ERROR held in each cycle, one more than cycles, as register_reads.
+
+    error is the value before the first cycle, which a cycle in core reset
+    clears.
+    """
+    reads = [error]
+    for cycle in cycles:
+        error = error_cycle(error, cycle)
+        reads.append(error)
     return reads
 
 

@@ -60,6 +60,10 @@ module gse_regs (
   logic [3:0]  lane_error_step;
   logic        lane_errors_clear;
   logic [31:0] lane_errors;
+  logic        status_clear;
+  logic        error_event;
+  logic        error_next;
+  logic        error_seen;
 
   // Take a request while no access is in progress
   assign take = reg_req & ~reg_ack & ~busy;
@@ -158,6 +162,20 @@ module gse_regs (
     end
   end
 
+  // Note an error since STATUS was last written
+  // An error in the cycle of a STATUS write wins over the clear.
+  assign status_clear = write_strobe & (request_address == ADDRESS_STATUS);
+  assign error_event = (|lane_error_step) | ev_fail;
+  assign error_next = error_event | (error_seen & ~status_clear);
+
+  always_ff @(posedge core_clk or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      error_seen <= 1'b0;
+    end else begin
+      error_seen <= error_next;
+    end
+  end
+
   // Hold the replay settings
   assign replay_write = write_strobe & (request_address == ADDRESS_REPLAY);
   assign replay_load = replay_write | ~core_reset_n;
@@ -185,7 +203,7 @@ module gse_regs (
     case (request_address)
       ADDRESS_ID: read_value = ID_VALUE;
       ADDRESS_REPLAY: read_value = {21'd0, retry_limit, 2'd0, replay_timeout};
-      ADDRESS_STATUS: read_value = {8'd0, waiters_free, entries_busy, 7'd0, init_busy};
+      ADDRESS_STATUS: read_value = {7'd0, error_seen, waiters_free, entries_busy, 7'd0, init_busy};
       ADDRESS_LANE_ERRORS: read_value = lane_errors;
       default: begin
         for (int index = 0; index < COUNTERS; index++) begin

@@ -220,14 +220,24 @@ spare-report-used-bad:
 	$(call expect_failure,spare-report-used-bad,$(SPARE_ENV) SPARE_DEF=$(SPARE_USED_BAD_DEF) \
 	  SPARE_REPORT=$(CHECKS_DIR)/spare_used_start.rpt $(CHECK_PYTHON) scripts/spare_report.py,$(CHECKS_DIR)/spare_used_start.log,^FAIL  used,the used spares still tied in the start layout)
 
+# Show the check failing on read data when ERROR loses its reset
+fourstate-read-bad:
+	@mkdir -p $(CHECKS_DIR)/fourstate_read_bad
+	@sed 's/error_seen <= 1'"'"'b0;/error_seen <= error_next;/' rtl/gse_regs.sv > $(CHECKS_DIR)/fourstate_read_bad/gse_regs.sv
+	@! cmp -s rtl/gse_regs.sv $(CHECKS_DIR)/fourstate_read_bad/gse_regs.sv || \
+	  { echo "fourstate-read-bad: the ERROR reset no longer matches the mutation"; exit 1; }
+	$(call expect_failure,fourstate-read-bad,$(RESET_ENV) RESET_WORK=$(CHECKS_DIR)/fourstate_read_bad \
+	  RESET_SWAP=rtl/gse_regs.sv=$(CHECKS_DIR)/fourstate_read_bad/gse_regs.sv python3 scripts/fourstate_reset.py,$(CHECKS_DIR)/fourstate_read_bad/check.log,^FAIL  reg_rdata,ERROR without its reset)
+
 # All own checks, and each seen failing
 own-checks: scan-shift-sim fourstate-reset scan-macro-enables slvt-share gated-share floorplan-figures clock-report \
   spare-report bench-random
 own-checks-bad: scan-shift-sim-bad fourstate-reset-bad scan-macro-enables-bad slvt-share-bad gated-share-bad \
-  floorplan-figures-bad clock-report-bad clock-report-spef-bad spare-report-bad bench-random-bad bench-entries-bad
+  floorplan-figures-bad clock-report-bad clock-report-spef-bad spare-report-bad bench-random-bad bench-entries-bad \
+  bench-error-bad fourstate-read-bad
 
 .PHONY: scan-shift-sim scan-shift-sim-bad fourstate-reset fourstate-reset-bad slvt-share slvt-share-bad
 .PHONY: gated-share gated-share-bad scan-macro-enables scan-macro-enables-bad
 .PHONY: floorplan-figures floorplan-figures-bad clock-report clock-report-bad clock-report-spef-bad
-.PHONY: spare-report spare-report-bad
+.PHONY: spare-report spare-report-bad fourstate-read-bad
 .PHONY: own-checks own-checks-bad

@@ -108,7 +108,7 @@ module fourstate_reset_tb;
   end
 
   // Run register reads and writes by the port's handshake
-  // The first access reads STATUS, whose ERROR bit has no reset pin and must be cleared by the reset alone.
+  // The first access reads STATUS, so that reg_rdata shows ERROR straight after the reset.
   bit first_access = 1'b1;
   always @(posedge core_clk) begin
     #0.2;

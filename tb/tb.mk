@@ -143,3 +143,20 @@ bench-entries-bad:
 	else grep -E '^(PASS|FAIL)|BENCH FAIL' $(TB_ENTRIES_BAD)/check.log; echo "bench-entries-bad: the run failed as it must"; fi
 
 .PHONY: bench-entries-bad
+
+# Show the error_bit run failing when a STATUS write wins over an error at the same edge
+TB_ERROR_BAD = build/tb_error_bad
+TB_ERROR_MUTATION = s/assign error_next = error_event | (error_seen \& ~status_clear);/assign error_next = ~status_clear \& (error_event | error_seen);/
+bench-error-bad:
+	@mkdir -p $(TB_ERROR_BAD)/rtl
+	@sed '$(TB_ERROR_MUTATION)' rtl/gse_regs.sv > $(TB_ERROR_BAD)/rtl/gse_regs.sv
+	@! cmp -s rtl/gse_regs.sv $(TB_ERROR_BAD)/rtl/gse_regs.sv || \
+	  { echo "bench-error-bad: the ERROR update no longer matches the mutation"; exit 1; }
+	@if $(MAKE) --no-print-directory bench TB_BUILD=$(TB_ERROR_BAD) TB_RUNS=error_bit \
+	  TB_RTL="$(subst rtl/gse_regs.sv,$(TB_ERROR_BAD)/rtl/gse_regs.sv,$(TB_RTL))" > $(TB_ERROR_BAD)/check.log 2>&1; then \
+	  cat $(TB_ERROR_BAD)/check.log; echo "bench-error-bad: the run passed with a STATUS write that clears an error at its edge"; exit 1; \
+	elif ! grep -q 'ERROR 0 expected 1' $(TB_ERROR_BAD)/check.log; then \
+	  cat $(TB_ERROR_BAD)/check.log; echo "bench-error-bad: the run failed, but not on ERROR"; exit 1; \
+	else grep -E '^(PASS|FAIL)|BENCH FAIL' $(TB_ERROR_BAD)/check.log | head -5; echo "bench-error-bad: the run failed as it must"; fi
+
+.PHONY: bench-error-bad

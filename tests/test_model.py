@@ -413,3 +413,137 @@ def test_waiting_drops_are_capped():
     drops = m.lane_drops([5] * 10, [])
     assert sorted(drops) == list(range(5, 13))
     assert set(drops.values()) == {"bad"}
+
+
+# STATUS.ERROR
+
+def test_error_set_by_bad_frame_on_each_lane():
+    for lane in range(m.LANES):
+        cycles = quiet(4)
+        cycles[1]["lanes"][lane] = "bad"
+        assert m.error_reads(cycles) == [0, 0, 1, 1, 1]
+        # the same read that first shows the lane count shows the flag
+        assert [word != 0 for _, word in m.register_reads(cycles)] == [False, False, True, True, True]
+
+
+def test_error_set_by_failed_release():
+    cycles = quiet(4)
+    cycles[2]["fail"] = 1
+    assert m.error_reads(cycles) == [0, 0, 0, 1, 1]
+
+
+def test_error_ignores_stale_and_lost_frames():
+    cycles = quiet(4)
+    cycles[0]["stale"] = 1
+    cycles[1]["lanes"] = ["lost"] * m.LANES
+    cycles[2]["write"] = m.LANE_ERRORS
+    assert m.error_reads(cycles) == [0] * 5
+    assert m.register_reads(cycles)[-1] == (5, 0)
+
+
+def test_error_set_at_saturated_count():
+    cycles = quiet(260)
+    for cycle in cycles[:255]:
+        cycle["lanes"][3] = "bad"
+    cycles[256]["write"] = m.STATUS
+    cycles[258]["lanes"][3] = "bad"
+    reads = m.register_reads(cycles)
+    errors = m.error_reads(cycles)
+    assert m.lane_counts(reads[256][1])[3] == 255 and errors[256] == 1
+    assert errors[257] == 0
+    assert m.lane_counts(reads[259][1])[3] == 255 and reads[259][0] == 256
+    assert errors[259] == 1
+
+
+def test_status_write_clears_error():
+    cycles = quiet(6)
+    cycles[0]["lanes"][1] = "bad"
+    cycles[3]["write"] = m.STATUS
+    assert m.error_reads(cycles) == [0, 1, 1, 1, 0, 0, 0]
+    # from either start value
+    assert m.error_reads(cycles[1:], error=1)[3:] == [0, 0, 0]
+
+
+def test_error_at_status_write_edge_wins():
+    for event in ("bad", "fail"):
+        cycles = quiet(5)
+        cycles[0]["lanes"][0] = "bad"
+        cycles[2]["write"] = m.STATUS
+        if event == "bad":
+            cycles[2]["lanes"][2] = "bad"
+        else:
+            cycles[2]["fail"] = 1
+        assert m.error_reads(cycles) == [0, 1, 1, 1, 1, 1]
+
+        # one cycle later the write clears the new error too
+        cycles[2]["write"] = None
+        cycles[3]["write"] = m.STATUS
+        assert m.error_reads(cycles) == [0, 1, 1, 1, 0, 0]
+
+
+def test_other_writes_leave_error():
+    for address in (m.DROPS, m.LANE_ERRORS, 0x00, 0x04, 0x0C, 0x2C):
+        cycles = quiet(3)
+        cycles[0]["fail"] = 1
+        cycles[1]["write"] = address
+        assert m.error_reads(cycles) == [0, 1, 1, 1]
+
+
+def test_core_reset_clears_error_and_counts():
+    cycles = quiet(12)
+    cycles[0]["lanes"] = ["bad", None, "lost", None]
+    for cycle in cycles[2:10]:
+        cycle["reset"] = 1
+    cycles[4]["lanes"][1] = "bad"
+    cycles[5]["fail"] = 1
+    errors = m.error_reads(cycles)
+    reads = m.register_reads(cycles)
+    assert errors[1:3] == [1, 1] and reads[2] == (2, 1)
+    assert errors[3:] == [0] * 10
+    assert reads[3:] == [(0, 0)] * 10
+
+
+def test_error_start_value_cleared_by_reset():
+    # The flag has no reset pin: a start value stays until the first cycle in reset.
+    assert m.error_reads(quiet(3), error=1) == [1, 1, 1, 1]
+    cycles = quiet(12)
+    for cycle in cycles[:8]:
+        cycle["reset"] = 1
+    for start in (0, 1):
+        reads = m.error_reads(cycles, error=start)
+        assert reads[0] == start and reads[1:] == [0] * 12
+
+
+def test_firmware_order_loses_no_error():
+    # Clear ERROR, then read the counters: an error that a later read counts after the clear sets ERROR.
+    rng = random.Random(1301)
+    addresses = [m.STATUS, m.LANE_ERRORS, m.DROPS, 0x2C]
+    cycles = []
+    last_write = -3
+    for index in range(20000):
+        cycle = m.quiet_cycle()
+        cycle["lanes"] = [rng.choice([None] * 40 + ["bad", "lost"]) for _ in range(m.LANES)]
+        cycle["stale"] = int(rng.random() < 0.02)
+        cycle["fail"] = int(rng.random() < 0.01)
+        if index - last_write >= 3 and rng.random() < 0.1:
+            cycle["write"] = rng.choice(addresses)
+            last_write = index
+        cycles.append(cycle)
+    errors = m.error_reads(cycles)
+
+    # count every error seen since reset, saturation aside
+    seen = [0]
+    for cycle in cycles:
+        seen.append(seen[-1] + cycle["lanes"].count("bad") + cycle["fail"])
+
+    clears = [index for index, cycle in enumerate(cycles) if cycle["write"] == m.STATUS]
+    checked = 0
+    for number, clear in enumerate(clears):
+        end = clears[number + 1] if number + 1 < len(clears) else len(cycles)
+        for read in range(clear + 1, end + 1):
+            # count the errors of the clear's own cycle on
+            assert errors[read] == int(seen[read] > seen[clear]), f"clear in cycle {clear}, read {read}"
+            checked += 1
+    edge_errors = sum(1 for clear in clears if seen[clear + 1] > seen[clear])
+    print(f"{len(clears)} clears, {edge_errors} with an error at their edge, {checked} reads checked")
+    assert edge_errors > 10 and checked > 15000
