@@ -40,6 +40,10 @@ module gse_linebuf (
   output logic [511:0] data_word1
 );
 
+  localparam logic [8:0] INIT_LAST = 9'd383;
+
+  logic [8:0]   init_count;
+  logic         sweep_busy;
   logic [7:0]   sweep_address;
   logic [1:0]   hit_read;
   logic [1:0]   fill_write;
@@ -52,16 +56,23 @@ module gse_linebuf (
   logic [7:0]   data_address [2];
   logic [511:0] data_read_data [2];
 
-  // Clear every tag word after reset
+  // Clear every tag word after reset, then wait
+  // Generations restart at a core reset, so an answer to a request sent before it could fill a new entry.
+  // The chiplet answers within 300 ns, so the fill drops frames and ingress refuses indices for 384 cycles
+  // in all, which is 384 ns at a 1.0 ns core clock and leaves room for the frame and the lane crossing.
   always_ff @(posedge core_clk or negedge core_reset_n) begin
     if (!core_reset_n) begin
       init_busy <= 1'b1;
-      sweep_address <= '0;
+      sweep_busy <= 1'b1;
+      init_count <= '0;
     end else if (init_busy) begin
-      sweep_address <= sweep_address + 8'd1;
-      init_busy <= (sweep_address != 8'd255);
+      init_count <= init_count + 9'd1;
+      init_busy <= (init_count != INIT_LAST);
+      sweep_busy <= sweep_busy & (init_count[7:0] != 8'd255);
     end
   end
+
+  assign sweep_address = init_count[7:0];
 
   // Arbitrate the data ports: hit read, then fill, then release
   assign fill_grant = fill_request & ~(read_valid & (read_bank == fill_bank));
@@ -76,9 +87,9 @@ module gse_linebuf (
     assign bank_busy[bank] = (fill_request & (fill_bank == 1'(bank))) | (line_request & (line_bank == 1'(bank)) & ~line_grant);
 
     // Give the tag port to the sweep, then the fill, then stage 1
-    assign tag_port_busy[bank] = init_busy | fill_write[bank];
+    assign tag_port_busy[bank] = sweep_busy | fill_write[bank];
     assign tag_enable[bank] = tag_port_busy[bank] | (head_valid & (head_bank == 1'(bank)));
-    assign tag_address[bank] = init_busy ? sweep_address : (fill_write[bank] ? fill_set : head_set);
+    assign tag_address[bank] = sweep_busy ? sweep_address : (fill_write[bank] ? fill_set : head_set);
 
     gse_sram_tag u_tag (
       .core_clk   (core_clk),
@@ -108,7 +119,7 @@ module gse_linebuf (
   end
 
   // Form the tag word: valid bit above the tag, zero while sweeping
-  assign tag_write_data = init_busy ? 32'd0 : {8'd0, 1'b1, fill_tag};
+  assign tag_write_data = sweep_busy ? 32'd0 : {8'd0, 1'b1, fill_tag};
 
   assign tag_word0 = tag_read_data[0][23:0];
   assign tag_word1 = tag_read_data[1][23:0];
