@@ -3,14 +3,14 @@
 SHELL := /bin/bash
 .DEFAULT_GOAL := help
 TOP := pianola_gse
-CONFIG := signoff/$(TOP).toml
+CONFIG := signoff/$(TOP)_1g.toml
 THREADS ?= 8
 SIGNOFF_CORES ?= 8
 # More options of the sign-off run, such as --record after a change that moves its figures
 SIGNOFF_ARGS ?=
 
 # Release that the views name
-VIEW_RELEASE ?= 1.2
+VIEW_RELEASE ?= 2.0
 export VIEW_RELEASE
 
 # Flow and kit locations, unless the environment gives them

@@ -3,7 +3,7 @@
 source /opt/signoff/sdc.tcl
 
 # Core clock
-create_clock -name core_clk -period 1250 [get_ports core_clk]
+create_clock -name core_clk -period 1000 [get_ports core_clk]
 set_clock_uncertainty -setup 40 [get_clocks core_clk]
 set_clock_uncertainty -hold 10 [get_clocks core_clk]
 

@@ -1,6 +1,6 @@
-# Pianola-GSE sign-off configuration
+# Pianola-GSE 1.0 GHz speed grade sign-off configuration
 
-include = "signoff/pianola_gse.limits.toml"
+include = "signoff/pianola_gse_1g.limits.toml"
 design = "design.json"
 
 # Build products, set on the command line (-D) where a run puts them elsewhere
@@ -14,18 +14,12 @@ synth = "$synth_netlist"
 def = "$layout_def"
 gds = "$layout_gds"
 
-# Die, core and pins of release 1.1, written from its routed layout by scripts/die_pins_def.py
+# Die, core and pins that release 1.2 was built from, written from the routed layout of release 1.1 by
+# scripts/die_pins_def.py
 [frozen]
 start = "layout/pianola_gse_1.1_die_pins.def"
 keep = ["pins", "pin_order", "outline"]
-reason = "release 1.2 lays out the 1.1 design afresh within the pins, pin order and outline that the top has closed against"
-
-# Standard-cell power on the workload, at least 10% below release 1.1's 32.79 mW (139.28 mW less 106.49 mW of
-# macros, sign-off power of the 1.1 layout with this bench)
-[[goal]]
-figure = "standard_cell_power_mw"
-value = "power_mw - macro_power_mw"
-max = 29.50
+reason = "the 1.0 GHz grade takes the slot of release 1.2 in the tile column, so its pins, pin order and outline stay as the top has closed against them"
 
 # Modes
 [[mode]]
