@@ -3,7 +3,8 @@
 SHELL := /bin/bash
 .DEFAULT_GOAL := help
 TOP := pianola_gse
-CONFIG := signoff/$(TOP)_1g.toml
+SIGNOFF_NAME := $(TOP)_1g
+CONFIG := signoff/$(SIGNOFF_NAME).toml
 THREADS ?= 8
 SIGNOFF_CORES ?= 8
 # More options of the sign-off run, such as --record after a change that moves its figures

@@ -463,7 +463,7 @@ spares-picture: $(FLOW_DIR)/11_detail.def flow/spares_picture.py flow/layout.py
 
 # Early sign-off on the placed DEF
 early: $(FLOW_DIR)/11_detail.def
-	signoff run signoff/$(DESIGN).toml --early $< --out $(FLOW_DIR)/early -j $(FLOW_THREADS)
+	signoff run $(CONFIG) --early $< --out $(FLOW_DIR)/early -j $(FLOW_THREADS)
 
 # Pictures of the global routes' congestion and of the routed layout
 # The congestion map counts the guides' wires in each gcell against an estimate of its tracks.
