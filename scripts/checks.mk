@@ -241,3 +241,21 @@ own-checks-bad: scan-shift-sim-bad fourstate-reset-bad scan-macro-enables-bad sl
 .PHONY: floorplan-figures floorplan-figures-bad clock-report clock-report-bad clock-report-spef-bad
 .PHONY: spare-report spare-report-bad fourstate-read-bad
 .PHONY: own-checks own-checks-bad
+
+# Setup path classes of the placed layout
+PATH_CLASSES_DB ?= $(FLOW_DIR)/11_detail.odb
+PATH_CLASSES = $(PNR_RUN) scripts/path_classes.tcl
+
+path-classes:
+	@mkdir -p $(REPORTS_DIR)
+	PATH_CLASSES_DB=$(PATH_CLASSES_DB) PATH_CLASSES_REPORT=$(REPORTS_DIR)/path_classes_func.rpt $(PATH_CLASSES)
+	SDC_FILE=$(SHIFT_SDC_FILE) PATH_CLASSES_DB=$(PATH_CLASSES_DB) PATH_CLASSES_REPORT=$(REPORTS_DIR)/path_classes_shift.rpt \
+	  $(PATH_CLASSES)
+
+# Show the report failing on a database that does not exist
+path-classes-bad:
+	@mkdir -p $(CHECKS_DIR)
+	$(call expect_failure,path-classes-bad,PATH_CLASSES_DB=$(CHECKS_DIR)/missing.odb \
+	  PATH_CLASSES_REPORT=$(CHECKS_DIR)/path_classes_bad.rpt $(PATH_CLASSES),$(CHECKS_DIR)/path_classes_bad.log,^FAIL  inputs,a missing database)
+
+.PHONY: path-classes path-classes-bad
