@@ -44,6 +44,29 @@ figure or the difference is stated. Those are the figures of run 14, the
 sign-off of the 1.1 layout at commit 671f2a9, except for power, which was
 measured again on 1.1 with the same testbench.
 
+The 1.0 GHz speed grade
+=======================
+
+Release 2.0 will be the same function at a 1.0 GHz ``core_clk``, for the
+accelerator's faster bin, in the pins, pin order and outline of release 1.2,
+so it takes the same slot in the tile column. It is not laid out yet, and this
+guide's views and figures are those of release 1.3. What you can plan for now:
+
+* ``core_clk`` and ``tx_fclk`` at 1.0 ns, with the same uncertainties, and the
+  receive lanes unchanged at 1.0 GHz DDR. The transmit lane then runs at
+  2.0 Gbit/s per pin.
+* The same delays outside the block at the north and west-east ports (500 ps
+  in and 680 ps out at the north edge, 560 ps each way on the pass-through
+  bus), so the block keeps 460, 280 and 400 ps of the cycle there.
+* The chiplet's answer bound stays 300 ns, which is now 300 cycles.
+* After a core reset, ``idx_tready`` rises 386 to 388 cycles after
+  ``core_rst_n`` rises, in every release from this one on (the start-up
+  window, see `Resets`_).
+* Firmware writes ``REPLAY`` = 0x00000314 after each core reset at 1.0 GHz, a
+  timeout of 20 ticks of 16 cycles (305 to 320 ns), which keeps the replay
+  timing that the reset value of 16 ticks gives at 800 MHz. At 800 MHz the
+  reset value stays right.
+
 Release 1.3
 ===========
 
@@ -606,11 +629,14 @@ reset pin must be held low for at least 8 ``core_clk`` cycles (10 ns) with
 3. Hold them low for at least 8 ``core_clk`` cycles.
 4. Release ``core_rst_n``. The lane resets may be released with it or later,
    in any order.
-5. Wait for ``idx_tready`` to rise, 258 to 260 cycles after the release, or
-   poll ``STATUS.init_busy`` until it reads 0.
+5. Wait for ``idx_tready`` to rise, or poll ``STATUS.init_busy`` until it
+   reads 0. Releases up to 1.3 take 258 to 260 cycles after the release, and
+   later ones 386 to 388.
 
 After the release the block sweeps the tag macros for 256 cycles and drops
-every frame that reaches the fill in that time. A core reset discards every
+every frame that reaches the fill in that time. From release 2.0 on it waits
+128 cycles more before it takes indices and frames again, so that the window
+covers the chiplet's 300 ns answer bound at 1.0 GHz too. A core reset discards every
 index, waiter and tuple in the block, and the first batch after it takes
 number 0. Later batches take the first free number, as the interface describes
 (section Index stream). A core reset resets the lanes too. A lane reset alone
@@ -629,10 +655,11 @@ line on random misses at *R* = 32 over seeds 1 to 5 (specification, Entry
 count). Beyond *R* = 50 the entries are the limit, at about (*R* + 29) / 44
 cycles per line.
 
-The chiplet must also deliver the last beat of every answer within 240 core
-cycles (300 ns) of the last beat of its request, or not at all. The tag sweep
-after a core reset relies on that bound, so that no answer from before the
-reset reaches the fill after the sweep.
+The chiplet must also deliver the last beat of every answer within 300 ns of
+the last beat of its request, or not at all: 240 cycles at 800 MHz and 300 at
+1.0 GHz. The start-up window after a core reset relies on that bound, so that
+no answer from before the reset reaches the fill after it. Up to release 1.3
+the window covers 250 cycles, which is enough only at 800 MHz.
 
 Scan
 ====

@@ -213,8 +213,8 @@ without a transfer.
 
 ``idx_tready`` is low in each of these cases:
 
-* while ``core_rst_n`` is low and until the tag sweep after it ends, 258 to 260
-  cycles after ``core_rst_n`` rises,
+* while ``core_rst_n`` is low and until the start-up window after it ends, 386
+  to 388 cycles after ``core_rst_n`` rises,
 * when the 16-index FIFO has no room for another index,
 * when the next index would start a new batch and all 64 batch numbers are open.
 
@@ -291,7 +291,7 @@ A write takes effect at the edge at which ``reg_ack`` rises, so the new value is
 in force from the ack cycle on. A read returns the value that the register held
 in the cycle before the ack cycle. Addresses not in the map, and addresses with
 ``reg_addr[1:0]`` not zero, read 0, ignore writes and are acknowledged. The port
-answers during the tag sweep.
+answers during the start-up window.
 
 .. list-table::
    :header-rows: 1
@@ -316,10 +316,10 @@ answers during the tag sweep.
    * - 0x08
      - STATUS
      - read, write clears [24]
-     - 0x00800001 during the sweep
+     - 0x00800001 during the start-up window
      - [0] init_busy, [15:8] entries not FREE, [23:16] free waiter slots,
-       [24] ERROR, other bits 0. ERROR is in release 1.3 only; earlier
-       releases read 0 there and ignore writes.
+       [24] ERROR, other bits 0. Releases before 1.3 read 0 in [24] and
+       ignore writes.
    * - 0x10
      - HITS
      - read, write clears
@@ -457,9 +457,30 @@ Example: entry 5, generation 1 and line 0x00012345 give R = 0xC7000002468A020B,
 so ``tx_data`` carries 0x468A020B in the high phase and 0xC7000002 in the low
 phase.
 
-The chiplet must answer every request within 240 core cycles of the request's
-last beat (its high half), counted to the last beat of the answer, or not at
-all. It may answer a request more than once and on any lane.
+The chiplet must answer every request within 300 ns of the request's last
+beat (its high half), counted to the last beat of the answer, or not at all.
+That is 240 cycles at a 1.25 ns core clock and 300 cycles at 1.0 ns. It may
+answer a request more than once and on any lane.
+
+Generations restart at a core reset, so an answer to a request sent before the
+reset could match an entry allocated after it. The block therefore drops every
+frame that reaches the fill in the start-up window, which lasts 384 cycles
+after the reset synchronizer releases the core (256 cycles of tag sweep and
+128 of wait). With the shortest reset of 8 cycles, the window ends 394 cycles
+after ``core_rst_n`` falls. The last request leaves the pins at most 2 cycles
+after the fall, and a frame reaches the fill at most 14 cycles after its last
+beat, so the window covers an answer at the bound with 78 cycles to spare at
+1.0 ns and 138 at 1.25 ns.
+
+A pending entry is sent again when ``REPLAY.timeout`` ticks of 16 cycles pass
+without an answer, so the timeout must exceed the answer bound for the chiplet
+to answer before the first replay. The reset value of 16 ticks gives 241 to
+256 cycles (301 to 320 ns) at 1.25 ns. At 1.0 ns the same 16 ticks are only
+241 to 256 ns, so every answer later than that is asked for again. Write a
+timeout of 20 ticks (``REPLAY`` = 0x00000314, 305 to 320 ns) after each core
+reset at 1.0 ns to keep the timing of the reset value at 1.25 ns. A replay that
+comes before the answer costs link bandwidth and counts in REPLAYS, and the
+entry still takes the first answer of any send.
 
 Link receive
 ============
@@ -582,7 +603,7 @@ logic behind it is in reset.
      - After ``core_rst_n`` rises
    * - ``idx_tready``
      - 0
-     - 0 until the sweep ends, 258 to 260 cycles later
+     - 0 until the start-up window ends, 386 to 388 cycles later
    * - ``tup_tvalid``, ``tup_tlast``, ``tup_tuser``
      - 0, at once (a tuple on the port is dropped without a handshake)
      - 0 until a tuple is ready
@@ -605,7 +626,7 @@ logic behind it is in reset.
    * - ``rx_*`` of every lane
      - ignored
      - The lane hunts for a header. Frames that reach the fill during the
-       sweep are dropped as stale.
+       start-up window are dropped as stale.
 
 A core reset discards every index, waiter and tuple inside the block, so an
 index accepted before the reset gets no tuple, and batch numbering restarts at
@@ -695,7 +716,7 @@ port or register, in any relative cycle.
      - The count stays at 255. DROPS counts the frame, and ERROR is set.
    * - A write to STATUS and a bad frame or a failed release that is counted
        at the edge at which the write takes effect
-     - ERROR stays set (release 1.3).
+     - ERROR stays set.
    * - A read of STATUS and an error in the cycle before the ack cycle
      - ERROR is set but appears only in a later read, as the count does.
    * - A read of a counter and its event in the cycle before the ack cycle
@@ -705,8 +726,8 @@ port or register, in any relative cycle.
        offered in the first cycle ``idx_tready`` is high after reset is taken
        normally.
    * - A core reset and answers in flight
-     - Lost or dropped. Those that reach the fill during the sweep count in
-       DROPS.
+     - Lost or dropped. Those that reach the fill during the start-up window
+       count in DROPS.
    * - A lane reset and a frame in flight on that lane
      - The frame is lost without being counted, whatever beat the reset is
        asserted or released in. A frame whose header arrives after the lane

@@ -671,8 +671,8 @@ clock mux selects ``core_clk``, ``scan_en`` is 1, and the chains shift at
        both sides
      - Stops all traffic, discards every index, waiter and tuple in flight,
        restores registers to their reset values and counters to 0, then runs
-       the 256-cycle tag sweep with ``idx_tready`` low and every frame
-       dropped. The pass-through keeps running.
+       the 384-cycle start-up window (tag sweep and wait) with
+       ``idx_tready`` low and every frame dropped. The pass-through keeps running.
    * - ``rx_rst_nN``
      - Lane *N* alone, both sides of its elastic buffer, its frame unit and
        hand-off register
@@ -701,40 +701,33 @@ more than its 2-stage release needs. ``core_rst_n`` has the same minimum because
 it resets every lane.
 
 After the core reset is released, the sweep writes tag word 0 to addresses 0 to
-255 of both tag macros, one address per cycle. ``STATUS.init_busy`` reads 1 and
-``idx_tready`` stays low. The fill takes every hand-off register during the sweep
-and drops its frame as stale. Generations restart after a core reset (the first
+255 of both tag macros, one address per cycle, and a wait of 128 cycles
+follows. Over this start-up window of 384 cycles ``STATUS.init_busy`` reads 1,
+``idx_tready`` stays low, and the fill takes every hand-off register and drops
+its frame as stale. Generations restart after a core reset (the first
 allocation of every entry carries generation 1), so an answer to a request sent
-before the reset must not reach the fill after the sweep. The chiplet must therefore deliver the last beat of every answer within
-240 core cycles (300 ns) of the last beat of its request, or not at all. The
-shortest reset, its release and the sweep last 8 + 2 + 256 = 266 cycles, and a
-frame reaches the fill at most about 14 cycles after its last beat, so 240 cycles
-leave a margin of about 12 cycles.
+before the reset must not reach the fill after the window. The chiplet
+delivers the last beat of every answer within 300 ns of the last beat of its
+request, or not at all. The shortest reset, its release and the window last
+8 + 2 + 384 = 394 cycles, the last request leaves the pins at most 2 cycles
+after the reset falls, and a frame reaches the fill at most about 14 cycles
+after its last beat. The window thus covers 378 cycles of answer time, against
+300 at a 1.0 ns core clock and 240 at 1.25 ns. Release 1.3 had no wait and
+covered 250 cycles, which was enough only at 1.25 ns. The wait costs one
+register bit and its compare, and the sweep keeps its address counter.
 
-From release 1.3 the ERROR bit of ``STATUS`` is held in a register with no
-reset pin, because it is built from a spare ``DFFHQNx1``, which has none. Its
-data input is ``core_reset_n`` AND the next value, so the reset clears it at a
-``core_clk`` edge. With ``core_rst_n`` low for the minimum 8 cycles and
-``core_clk`` running, ``core_reset_n`` is low over at least 8 rising edges, and
-over the 2 edges after the pin rises that the synchronizer takes to release it,
-so the register samples 0 at 10 edges or more, where one is enough. Nothing
-sets it during the reset, because the AND holds its data input at 0 whatever
-the error terms are, and those terms (the registered lane error steps and
-``ev_fail``) are themselves held at 0 by the reset. When ``core_rst_n`` falls
-close to an edge, that one edge may sample an unsettled value, and the edges
-that follow clear it. In ``shift`` the synchronizer passes the pin through and
-the register is on no chain, so shifting does not touch it, and the core reset
-that follows every scan test clears it.
-
-Three checks cover this, because the four-state reset check of the RTL did not
-look at ``reg_rdata`` and no check ran the netlist from a reset before. The
-``error_bit`` run reads ``STATUS`` in the first access after a core reset of 8
-cycles and expects ERROR at 0. ``make bench-random`` starts every run from
-random register values, and the sign-off runs the bench on the ECO netlist from
-a random start. The four-state reset check reads ``STATUS`` first after the
-reset and fails when ``reg_rdata`` is unknown or not 0 outside the ack cycle,
-and ``make eco-fourstate-read-bad`` shows it failing when the data input loses
-``core_reset_n``.
+ERROR (``STATUS[24]``) is a register with the core reset, on a scan chain like
+the other registers of the register port. It holds the OR of the registered
+lane error steps and ``ev_fail``, and a write to ``STATUS`` clears it unless
+an error comes at the same edge. Release 1.3 built it from a spare flip-flop
+with no reset pin and cleared it through its data input; the sources now hold
+it as ordinary logic. The ``error_bit`` run reads ``STATUS`` in the first
+access after a core reset of 8 cycles and expects ERROR at 0, and the four-state
+reset check reads ``STATUS`` first after the reset and fails when ``reg_rdata``
+is unknown or not 0 outside the ack cycle. ``make fourstate-read-bad`` shows
+that check failing when ERROR loses its reset, and ``make bench-error-bad``
+shows the ``error_bit`` run failing when a ``STATUS`` write wins over an error
+at the same edge.
 
 In ``shift`` each reset synchronizer passes its reset pin straight through, the
 shift constraints hold every reset pin inactive, and the synchronizer flops are
@@ -1476,12 +1469,13 @@ table, and each broken-rule run flips one of them.
      - Rule
    * - ``ANSWER_BOUND``
      - The chiplet answers long before an entry is allocated again with the
-       same generation. In the RTL this is the 240-cycle answer bound against
+       same generation. In the RTL this is the 300 ns answer bound against
        8-bit generations.
    * - ``SWEEP_BOUND``
-     - The sweep after a core reset ends only after every answer to a request
-       from before the reset has arrived. In the RTL the 240-cycle answer
-       bound is shorter than the minimum reset and sweep.
+     - The start-up window after a core reset ends only after every answer to
+       a request from before the reset has arrived. In the RTL the 300 ns
+       answer bound is shorter than the minimum reset and window at either
+       core clock (see `Clocks, modes and resets`_).
    * - ``FAILED_MATCHES``
      - A FAILED entry never matches a lookup.
    * - ``RELEASE_FAILED``
@@ -1630,15 +1624,17 @@ Release 1.0 (commit 37959e7) is the first layout. Release 1.1 (commit 671f2a9)
 added ``LANE_ERRORS`` as a functional ECO on the routed 1.0 layout, with the
 RTL and testbench change as a patch and the added logic placed into the 1.0
 database by a script, so that the 1.0 pins, placement and timing stayed as
-delivered. Release 1.2 folds that change into the sources and lays the design
-out afresh for power (see `Power`_), within the die, core and pins of 1.1
-(see `Floorplan`_), with spare cells in the base. Release 1.3 (commit
-873816d) adds ERROR to ``STATUS`` as a metal-only ECO on the spares of the
-1.2 layout (see `Spare cells`_), with the RTL, model and testbench change as
-the patch ``eco/error_bit.patch``, while ``rtl/``, ``tb/`` and the flow stay
-those of 1.2. Each release rebuilds from its commit with ``make signoff
-FLOW_THREADS=8``, and 1.2 also from the commit of 1.3 with ``make signoff-1.2
-FLOW_THREADS=8``.
+delivered. Release 1.2 (commit aa889ff) folds that change into the sources and
+lays the design out afresh for power (see `Power`_), within the die, core and
+pins of 1.1 (see `Floorplan`_), with spare cells in the base. Release 1.3
+(commit 873816d) adds ERROR to ``STATUS`` as a metal-only ECO on the spares of
+the 1.2 layout (see `Spare cells`_). Each release rebuilds from its commit with
+``make signoff FLOW_THREADS=8``, and 1.2 also from the commit of 1.3 with
+``make signoff-1.2 FLOW_THREADS=8``.
+
+The sources now hold the 1.3 function with ERROR as an ordinary register, and
+the longer start-up window after a core reset, for release 2.0, the 1.0 GHz
+speed grade (see `The 1.0 GHz speed grade`_). Release 2.0 is not laid out yet.
 
 Planned and measured figures
 ============================

@@ -90,9 +90,10 @@ PLACE_DENSITY = 0.65
 CELL_PAD = 1
 # Density cap over the middle channel's mouth (x0 y0 x1 y1 in um, percent), in the timing-driven placement only
 # Frame units of lanes 0 and 1 placed into the mouth overflowed global routing on M2 and M4 at its M5 strap
-# columns in release 1.2 (run record of release 1.3, the overflow of run 19). A cap of 62% moved the overflow
-# elsewhere and cost setup.
-MOUTH_CAP_REGION = 100 64 113 107
+# columns in release 1.2. At 1.0 ns the global route has no overflow there without the cap, and a 70% cap
+# over 100 64 113 107 cost 84 um2 of cells and 5% of wire in the trial of run 25, so the region is empty
+# (no cap) until a layout overflows there again.
+MOUTH_CAP_REGION =
 MOUTH_CAP_DENSITY = 70
 OCV_DERATE = 0.05
 MACRO_LIB_CELLS = fakeram* fakeregfile*
