@@ -44,7 +44,7 @@ module gse_chiplet (
   } answer_t;
 
   // Clocks
-  real core_period = 1.25;
+  real core_period = 1.0;
   real rx_period [4] = '{1.0, 1.0, 1.0, 1.0};
   real rx_phase [4];
   bit  started = 0;

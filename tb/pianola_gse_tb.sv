@@ -7,7 +7,7 @@ module pianola_gse_tb;
   import gse_tb_pkg::*;
 
   // Clock and resets
-  real period_ns = 1.25;
+  real period_ns = 1.0;
   logic core_clk = 1'b0;
   logic core_rst_n = 1'b0;
   logic [3:0] rx_rst_n = 4'h0;
@@ -258,6 +258,15 @@ module pianola_gse_tb;
   task automatic set_replay(int timeout, int retries);
     u_reg.write(REG_REPLAY, (32'(retries) << 8) | 32'(timeout));
   endtask
+
+  // Give the replay timeout, in ticks, that no answer on a busy link reaches
+  // The four lanes deliver one line every 2.25 ns, so 44 queued answers take 99 ns whatever the core
+  // clock. The timeout is therefore set from 120 ns (6 ticks at 1.25 ns, 8 at 1.00 ns).
+  localparam real ANSWER_WAIT_NS = 120.0;
+
+  function automatic int answer_ticks();
+    return int'($ceil(ANSWER_WAIT_NS / (16.0 * period_ns) - 0.001));
+  endfunction
 
   // Reset and start up
 
@@ -684,11 +693,18 @@ module pianola_gse_tb;
 
   // Link timing seen from the bench
   // A request checked in cycle c is seen by the bench in cycle c + SEND_SEEN_CYCLES, and a held
-  // answer released in cycle r is chosen by the fill near cycle r + ANSWER_CHOICE_CYCLES, within a
-  // cycle either way with the lane clock phase.
+  // answer released in cycle r is chosen by the fill near cycle r + answer_choice_cycles(), within a
+  // cycle either way with the lane clock phase. The choice follows the release by 12 ns of lane time
+  // (the 18 beats and three lane clock periods to the pair pointer) and 9 core cycles of crossing,
+  // frame unit and CRC verdict, so 19 cycles at 1.25 ns and 21 at 1.00 ns.
   localparam int SEND_SEEN_CYCLES = 4;
-  localparam int ANSWER_CHOICE_CYCLES = 19;
+  localparam real ANSWER_LANE_NS = 12.0;
+  localparam int ANSWER_CORE_CYCLES = 9;
   localparam int ENTRIES = 44;
+
+  function automatic int answer_choice_cycles();
+    return ANSWER_CORE_CYCLES + int'($ceil(ANSWER_LANE_NS / period_ns - 0.001));
+  endfunction
 
   // A resend after a timeout is checked two cycles after a prescaler tick, so the cycle it is
   // seen in gives the tick phase. The prescaler runs from the core reset.
@@ -712,7 +728,7 @@ module pianola_gse_tb;
   // Hold back the answers until the cycle that lets the fill choose the first near a given cycle
   task automatic release_answers(longint choice_cycle);
     longint release_at;
-    release_at = choice_cycle - ANSWER_CHOICE_CYCLES;
+    release_at = choice_cycle - answer_choice_cycles();
     if (release_at <= cycle)
       fault($sformatf("answer release for cycle %0d comes too late", choice_cycle));
     u_chip.hold_until = $realtime + real'(release_at - cycle) * period_ns;
@@ -721,9 +737,9 @@ module pianola_gse_tb;
   endtask
 
   // Find the next start of a receive period after a given time
-  // Sixteen core cycles are 20 periods of a 1.0 ns receive clock, 40 beats and 15 elastic-buffer
-  // pairs, so every frame released at such a start crosses to core_clk in the same number of
-  // cycles. The half picosecond keeps the release clear of every lane edge.
+  // Sixteen core cycles are a whole number of 4 ns packing cycles of a 1.0 ns receive clock (five at
+  // 1.25 ns, four at 1.00 ns), so every frame released at such a start crosses to core_clk in the same
+  // number of cycles. The half picosecond keeps the release clear of every lane edge.
   function automatic real receive_period_start(real after);
     real span;
     span = 16.0 * period_ns;
@@ -1340,7 +1356,8 @@ module pianola_gse_tb;
   endtask
 
   // Release one bad frame on a fixed grid, so that it is counted in the same cycle of each trial
-  // Sixteen core cycles hold whole periods of every receive clock at 1.0 ns and whole packing cycles.
+  // Sixteen core cycles hold whole periods of every receive clock at 1.0 ns and whole packing cycles
+  // at both core_clk periods.
   localparam int COUNT_GRID = 16;
   localparam int FIRST_OFFSET = 8;
   localparam int LAST_OFFSET = 64;
@@ -1456,7 +1473,7 @@ module pianola_gse_tb;
     counters_t c;
 
     start_up();
-    set_replay(6, 3);
+    set_replay(answer_ticks(), 3);
     settle_link();
     clear_counters();
 
@@ -1505,7 +1522,7 @@ module pianola_gse_tb;
     // Exhaust the retries of one line
     note("errors: retries exhausted");
     section = "errors retries";
-    set_replay(6, 1);
+    set_replay(answer_ticks(), 1);
     clear_counters();
     line = fresh_line();
     u_chip.policy[line] = u_chip.POLICY_FAIL_FIRST;
@@ -1527,7 +1544,7 @@ module pianola_gse_tb;
 
     // Answer late, past a replay
     note("errors: answer delayed past a replay");
-    set_replay(6, 3);
+    set_replay(answer_ticks(), 3);
     clear_counters();
     for (int i = 0; i < 4; i++) begin
       line = fresh_line();
@@ -1548,7 +1565,7 @@ module pianola_gse_tb;
     // Send a stale answer after entry reuse
     note("errors: stale answer after an error release and entry reuse");
     section = "errors stale";
-    set_replay(6, 1);
+    set_replay(answer_ticks(), 1);
     clear_counters();
     for (int i = 0; i < 4; i++) begin
       line = fresh_line();
@@ -1574,7 +1591,7 @@ module pianola_gse_tb;
       logic [31:0] mate;
       logic [15:0] key;
       int waited;
-      set_replay(6, 1);
+      set_replay(answer_ticks(), 1);
       clear_counters();
       mate = fresh_line();
       push(mate);
@@ -2108,7 +2125,7 @@ module pianola_gse_tb;
     // with any free number taken, every later batch starts at once. Either way the later batches
     // must carry other numbers than the held one while it is open.
     note("batches: batch number reuse while an earlier batch is open");
-    set_replay(6, 3);
+    set_replay(answer_ticks(), 3);
     for (int round = 0; round < 3; round++) begin
       traffic(0, round == 2 ? 70 : 100);
       line = fresh_line();
@@ -2236,9 +2253,11 @@ module pianola_gse_tb;
     drain();
     settle_link();
     held.delete();
+
+    // Spread the answers over the chiplet's bound, 20 ns to 245 ns past its own delay
     for (int i = 0; i < 10; i++) begin
       held.push_back(fresh_line());
-      u_chip.line_delay_ns[held[i]] = period_ns * real'(16 + 20 * i);
+      u_chip.line_delay_ns[held[i]] = 20.0 + 25.0 * real'(i);
       push(held[i]);
     end
     cycles(24);
@@ -2430,7 +2449,7 @@ module pianola_gse_tb;
     logic [31:0] line;
 
     start_up();
-    set_replay(6, 3);
+    set_replay(answer_ticks(), 3);
     settle_link();
     make_resident(64);
 
@@ -2546,13 +2565,13 @@ module pianola_gse_tb;
     check_counters("reset_lane after", 0);
 
     // Sweep a lane reset cycle by cycle past the hand-off of one frame
-    // Every event sits on a grid of 16 core cycles (20 ns), a whole number of lane clock periods
+    // Every event sits on a grid of 16 core cycles (20 ns or 16 ns), a whole number of lane clock periods
     // and of packing groups, so each trial of a lane sees the same frame timing. A frame is kept
     // when the reset reaches the core side after the fill chose it, so on every lane the kept
     // tuple leaves a fixed number of cycles after the first reset cycle that keeps the frame.
     note("reset_lane: reset swept cycle by cycle past a frame's hand-off on each lane");
     traffic(0, 100);
-    set_replay(6, 3);
+    set_replay(answer_ticks(), 3);
     settle_link();
     clear_counters();
     begin
@@ -3173,7 +3192,7 @@ module pianola_gse_tb;
 
     // Run traffic and frames that are no errors
     note("error_bit: no error from hits, misses, stale frames, header parity, a replay or a duplicate");
-    set_replay(6, 3);
+    set_replay(answer_ticks(), 3);
     clear_error(random32());
     make_resident(32);
     traffic(10, 80);
