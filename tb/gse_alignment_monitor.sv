@@ -55,6 +55,37 @@ module gse_alignment_monitor;
     targets["entries second answers"] = '{ALIGN_FILLED_STALE};
   end
 
+  // Late hand-off loads at the run's core_clk period
+  // A frame is loaded late only where its lane completes it at most 6 cycles after the frame before:
+  // hof_valid rises 3 cycles after a completion, and the fill's round robin may serve the three other
+  // lanes first. A beat reaches the core side 3 to 6 beats after its edge, because the lane packs four
+  // beats into three words and sends them in pairs, so the completions of one lane are at least 15
+  // beats of the fastest lane clock apart. Where that span covers more cycles than the reach, the
+  // late-load targets cannot be hit and are noted instead of demanded.
+  localparam int LATE_LOAD_REACH = 6;
+  localparam int SPREAD_BEATS = 15;
+  localparam real FASTEST_LANE_NS = 1.0 / 1.067;
+
+  function automatic bit late_load_target(string name);
+    return name inside {ALIGN_LATE_LOAD, ALIGN_LATE_LOAD_THREE, ALIGN_LATE_LOAD_NEXT};
+  endfunction
+
+  function automatic real completion_spread_ns();
+    return real'(SPREAD_BEATS) * FASTEST_LANE_NS / 2.0;
+  endfunction
+
+  function automatic int completion_spread_cycles();
+    return int'($floor(completion_spread_ns() / gse_bench_top.tb.period_ns));
+  endfunction
+
+  function automatic bit late_load_possible();
+    return completion_spread_cycles() <= LATE_LOAD_REACH;
+  endfunction
+
+  // Shortest spacing of frame completions on one lane
+  longint completed_at [4] = '{-1, -1, -1, -1};
+  longint closest_completions = -1;
+
   int run_count [string];
   int section_count [string];
   bit entered [string];
@@ -167,6 +198,21 @@ module gse_alignment_monitor;
       end
 
       // Hand-off deferral
+      for (int lane = 0; lane < 4; lane++) begin
+        bit complete;
+        case (lane)
+          0: complete = gse_bench_top.tb.dut.g_frame[0].u_rx_frame.complete;
+          1: complete = gse_bench_top.tb.dut.g_frame[1].u_rx_frame.complete;
+          2: complete = gse_bench_top.tb.dut.g_frame[2].u_rx_frame.complete;
+          default: complete = gse_bench_top.tb.dut.g_frame[3].u_rx_frame.complete;
+        endcase
+        if (complete === 1'b1) begin
+          if (completed_at[lane] >= 0
+              && (closest_completions < 0 || gse_bench_top.tb.cycle - completed_at[lane] < closest_completions))
+            closest_completions = gse_bench_top.tb.cycle - completed_at[lane];
+          completed_at[lane] = gse_bench_top.tb.cycle;
+        end
+      end
       if (gse_bench_top.tb.dut.g_frame[0].u_rx_frame.late_load | gse_bench_top.tb.dut.g_frame[1].u_rx_frame.late_load
           | gse_bench_top.tb.dut.g_frame[2].u_rx_frame.late_load | gse_bench_top.tb.dut.g_frame[3].u_rx_frame.late_load)
         count(ALIGN_LATE_LOAD);
@@ -177,6 +223,7 @@ module gse_alignment_monitor;
     end else begin
       failing_beside_fill = 0;
       blocked_before = 0;
+      completed_at = '{-1, -1, -1, -1};
     end
   end
 
@@ -186,6 +233,8 @@ module gse_alignment_monitor;
     missed = 0;
     foreach (run_count[name])
       $display("- alignment hit %0d times in the run: %s", run_count[name], name);
+    if (closest_completions >= 0)
+      $display("- closest frame completions on one lane: %0d cycles apart", closest_completions);
     foreach (targets[section]) begin
       if (entered.exists(section)) begin
         foreach (targets[section][i]) begin
@@ -194,7 +243,18 @@ module gse_alignment_monitor;
           key = {section, " / ", targets[section][i]};
           hits = section_count.exists(key) ? section_count[key] : 0;
           $display("- %s: alignment hit %0d times: %s", section, hits, targets[section][i]);
-          if (hits == 0) begin
+          if (late_load_target(targets[section][i]) && !late_load_possible()) begin
+            $display("- %s: alignment not demanded at a core_clk period of %0.3f ns, because it cannot occur: %s",
+                     section, gse_bench_top.tb.period_ns, targets[section][i]);
+            $display("-   frame completions of one lane are at least %0d beats of the fastest lane clock (%0.3f ns) apart, %0.2f ns or %0d cycles, and a late load needs one within %0d cycles of the frame before",
+                     SPREAD_BEATS, FASTEST_LANE_NS, completion_spread_ns(), completion_spread_cycles(),
+                     LATE_LOAD_REACH);
+            if (hits != 0) begin
+              $display("BENCH FAIL: %s: alignment hit %0d times where it cannot occur: %s", section, hits,
+                       targets[section][i]);
+              missed++;
+            end
+          end else if (hits == 0) begin
             $display("BENCH FAIL: %s: targeted alignment never hit: %s", section, targets[section][i]);
             missed++;
           end
@@ -202,7 +262,7 @@ module gse_alignment_monitor;
       end
     end
     if (missed != 0)
-      $display("BENCH FAIL: %0d targeted alignments never hit", missed);
+      $display("BENCH FAIL: %0d alignment targets not met", missed);
   end
 
 endmodule
