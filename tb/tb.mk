@@ -2,12 +2,16 @@
 
 TB_BUILD := build/tb
 TB_TOP := gse_bench_top
-TB_PERIOD_NS := 1.25
 TB_THREADS := 2
 TB_BUILD_JOBS ?= 4
 TB_OPT ?= -O0
 TB_X_FLAGS ?=
-TB_RUNS := workload basic errors hazards batches reset_core reset_lane clock_offset scan_write entries
+TB_RUNS := workload basic errors hazards batches reset_core reset_lane clock_offset scan_write entries error_bit
+
+# Core clock periods of the runs: the 1.0 GHz grade, and 1.25 ns, where the monitor's late hand-off loads
+# can occur. The random-start and four-state runs take the first.
+TB_PERIODS := 1.00 1.25
+TB_PERIOD_NS := $(firstword $(TB_PERIODS))
 
 TB_FILES := tb/gse_tb_pkg.sv tb/gse_score_pkg.sv tb/gse_index_driver.sv tb/gse_tuple_sink.sv \
 	tb/gse_reg_driver.sv tb/gse_passthrough_check.sv tb/gse_chiplet.sv tb/pianola_gse_tb.sv
@@ -43,22 +47,24 @@ $(TB_BINARY): $(TB_FILES) $(TB_MONITOR) $(TB_GUARD) $(TB_RTL)
 
 bench-build: $(TB_BINARY)
 
-# Run every bench run, print one line per run, fail if any run fails
+# Run every bench run at every period, print one line per run, fail if any run fails
 bench: $(TB_BINARY)
 	@failed=0; \
-	for run in $(TB_RUNS); do \
-		log=$(TB_BUILD)/$$run.log; \
-		start=$$(date +%s.%N); \
-		$(TB_BINARY) +test=$$run +period_ns=$(TB_PERIOD_NS) > $$log 2>&1; \
-		seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
-		last=$$(grep -v '^- ' $$log | tail -1); \
-		if [ "$$last" = "BENCH PASS" ] && ! grep -q -e 'BENCH FAIL' -e '%Error' $$log; then \
-			printf 'PASS  %-13s %5.1f s  %s\n' $$run $$seconds "$$(grep FIGURE $$log | tr '\n' ' ')"; \
-		else \
-			printf 'FAIL  %-13s %5.1f s  see %s\n' $$run $$seconds $$log; \
-			grep -m 5 'BENCH FAIL' $$log | sed 's/^/      /'; \
-			failed=1; \
-		fi; \
+	for period in $(TB_PERIODS); do \
+		for run in $(TB_RUNS); do \
+			log=$(TB_BUILD)/$$run.$$period.log; \
+			start=$$(date +%s.%N); \
+			$(TB_BINARY) +test=$$run +period_ns=$$period > $$log 2>&1; \
+			seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+			last=$$(grep -v '^- ' $$log | tail -1); \
+			if [ "$$last" = "BENCH PASS" ] && ! grep -q -e 'BENCH FAIL' -e '%Error' $$log; then \
+				printf 'PASS  %-13s %s ns %5.1f s  %s\n' $$run $$period $$seconds "$$(grep FIGURE $$log | tr '\n' ' ')"; \
+			else \
+				printf 'FAIL  %-13s %s ns %5.1f s  see %s\n' $$run $$period $$seconds $$log; \
+				grep -m 5 'BENCH FAIL' $$log | sed 's/^/      /'; \
+				failed=1; \
+			fi; \
+		done; \
 	done; \
 	exit $$failed
 
