@@ -50,6 +50,7 @@ module gse_alignment_monitor;
     targets["hazards first cycle"] = '{ALIGN_OWN_SET, ALIGN_OTHER_SET};
     targets["hazards consecutive misses"] = '{ALIGN_PICK};
     targets["reset_core in flight"] = '{ALIGN_SWEEP};
+    targets["reset_core stale answer"] = '{ALIGN_SWEEP};
     targets["basic lanes in step"] = '{ALIGN_LATE_LOAD};
     targets["clock_offset lane 3 behind the fill"] = '{ALIGN_LATE_LOAD_THREE, ALIGN_LATE_LOAD_NEXT};
     targets["entries second answers"] = '{ALIGN_FILLED_STALE};

@@ -67,6 +67,12 @@ package gse_score_pkg;
   int line_good [logic [31:0]];
   int faults = 0;
 
+  // Last tuple of one watched line
+  logic [31:0] watched_line = '0;
+  bit watched_seen = 0;
+  bit watched_error = 0;
+  logic [511:0] watched_data;
+
   // Tuple times for figures
   bit recording = 0;
   longint tuple_cycles [$];
@@ -263,6 +269,12 @@ package gse_score_pkg;
     if (recording) begin
       tuple_cycles.push_back(cycle);
       tuple_latencies.push_back(cycle - item.accept_cycle);
+    end
+
+    if (item.line == watched_line) begin
+      watched_seen = 1;
+      watched_error = error !== 1'b0;
+      watched_data = data;
     end
 
     // Check data and error bit

@@ -2220,6 +2220,87 @@ module pianola_gse_tb;
     #(period_ns - early_ns);
   endtask
 
+  // Answer a request from before a core reset at the chiplet's bound, after the shortest core reset
+  // Generations restart at a core reset and the first miss takes the lowest free entry, so the first
+  // miss after each reset is sent as the same entry and generation. The old answer's last beat is
+  // placed in the last half lane period before 300 ns from the old request's last beat. Whatever
+  // the core_clk period, it must fill nothing, so the new line's tuple must carry its own data.
+  localparam real ANSWER_BOUND_NS = 300.0;
+
+  task automatic stale_answer_at_bound();
+    logic [31:0] old_line;
+    logic [31:0] new_line;
+    logic [15:0] old_key;
+    logic [15:0] new_key;
+    real lane_ns;
+    real request_ns;
+    real answer_ns;
+    real release_ns;
+    int waited;
+
+    // Make the old line the first miss after a reset, its answer due at the bound
+    settle_link();
+    old_line = fresh_line();
+    new_line = fresh_line();
+    lane_ns = u_chip.rx_period[0];
+    u_chip.line_delay_ns[old_line] = ANSWER_BOUND_NS - 9.0 * lane_ns
+                                     - real'(u_chip.response_cycles) * period_ns - u_chip.extra_ns;
+    core_rst_n = 1'b0;
+    cycles(8);
+    core_rst_n = 1'b1;
+    release_cycle = cycle;
+    push(old_line);
+    waited = 0;
+    while (!u_chip.line_key.exists(old_line) && waited < 600) begin
+      cycles(1);
+      waited++;
+    end
+    if (!u_chip.line_key.exists(old_line)) begin
+      fault($sformatf("reset_core stale answer: no request for line %08h within 600 cycles of the reset", old_line));
+      return;
+    end
+    old_key = u_chip.line_key[old_line];
+    request_ns = u_chip.send_times[old_key][0];
+    u_chip.delivered_at.delete(old_key);
+
+    // Reset the core for 8 cycles at once, the new line waiting for idx_tready
+    core_rst_n = 1'b0;
+    cycles(8);
+    release_ns = $realtime;
+    gse_score_pkg::watched_line = new_line;
+    gse_score_pkg::watched_seen = 0;
+    release_core(4'h0, 0, new_line);
+    if (!u_chip.line_key.exists(new_line)) begin
+      fault($sformatf("reset_core stale answer: no request for line %08h after the reset", new_line));
+      return;
+    end
+    new_key = u_chip.line_key[new_line];
+    if (new_key != old_key)
+      fault($sformatf("reset_core stale answer: line %08h sent as entry %0d gen %0d after the reset, the old line as entry %0d gen %0d, so the old answer meets no entry",
+                      new_line, new_key[15:8], new_key[7:0], old_key[15:8], old_key[7:0]));
+
+    // Wait for the old answer's last beat and check that it came at the bound
+    while ($realtime < request_ns + ANSWER_BOUND_NS + 2.0 * lane_ns)
+      cycles(1);
+    answer_ns = u_chip.delivered_at.exists(old_key) ? u_chip.delivered_at[old_key] + lane_ns / 4.0 - request_ns : -1.0;
+    if (answer_ns <= ANSWER_BOUND_NS - lane_ns / 2.0 || answer_ns > ANSWER_BOUND_NS)
+      fault($sformatf("reset_core stale answer: last beat of the old answer %0.3f ns after the request, expected in the half lane period before %0.1f ns",
+                      answer_ns, ANSWER_BOUND_NS));
+    drain();
+    settle_link();
+
+    // Check that the new line took its own answer
+    note($sformatf("reset_core stale answer: entry %0d gen %0d, old answer's last beat %0.3f ns after the request and %0.3f ns after the release, idx_tready %0d cycles after the release",
+                   old_key[15:8], old_key[7:0], answer_ns, request_ns + answer_ns - release_ns,
+                   u_index.first_ready_cycle - release_cycle));
+    if (!gse_score_pkg::watched_seen || gse_score_pkg::watched_error)
+      fault($sformatf("reset_core stale answer: line %08h after the reset gave no good tuple", new_line));
+    else if (gse_score_pkg::watched_data === line_data(old_line))
+      fault($sformatf("reset_core stale answer: line %08h, entry %0d gen %0d after the reset, was filled with the answer to line %08h sent before it",
+                      new_line, new_key[15:8], new_key[7:0], old_line));
+    gse_score_pkg::watched_line = '0;
+  endtask
+
   task automatic test_reset_core();
     logic [31:0] held [$];
     logic [31:0] first;
@@ -2266,6 +2347,11 @@ module pianola_gse_tb;
       push(fresh_line());
     drain();
     settle_link();
+    section = "";
+
+    note("reset_core: answer to a request from before a shortest core reset, sent at the chiplet's bound");
+    section = "reset_core stale answer";
+    stale_answer_at_bound();
     section = "";
 
     // Reset after a scan shift

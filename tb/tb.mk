@@ -166,3 +166,20 @@ bench-error-bad:
 	else grep -E '^(PASS|FAIL)|BENCH FAIL' $(TB_ERROR_BAD)/check.log | head -5; echo "bench-error-bad: the run failed as it must"; fi
 
 .PHONY: bench-error-bad
+
+# Show the reset_core run failing at 1.00 ns when the sweep holds idx_tready and drops answers for
+# only 256 cycles, as release 1.3 did, so that an answer sent at the chiplet's bound fills a new entry
+TB_STALE_BAD = build/tb_stale_bad
+bench-stale-bad:
+	@mkdir -p $(TB_STALE_BAD)/rtl
+	@sed "s/INIT_LAST = 9'd383;/INIT_LAST = 9'd255;/" rtl/gse_linebuf.sv > $(TB_STALE_BAD)/rtl/gse_linebuf.sv
+	@! cmp -s rtl/gse_linebuf.sv $(TB_STALE_BAD)/rtl/gse_linebuf.sv || \
+	  { echo "bench-stale-bad: the sweep length no longer matches the mutation"; exit 1; }
+	@if $(MAKE) --no-print-directory bench TB_BUILD=$(TB_STALE_BAD) TB_RUNS=reset_core TB_PERIODS=1.00 \
+	  TB_RTL="$(subst rtl/gse_linebuf.sv,$(TB_STALE_BAD)/rtl/gse_linebuf.sv,$(TB_RTL))" > $(TB_STALE_BAD)/check.log 2>&1; then \
+	  cat $(TB_STALE_BAD)/check.log; echo "bench-stale-bad: the run passed with a sweep of 256 cycles"; exit 1; \
+	elif ! grep -q 'was filled with the answer to line' $(TB_STALE_BAD)/check.log; then \
+	  cat $(TB_STALE_BAD)/check.log; echo "bench-stale-bad: the run failed, but not on the stale answer"; exit 1; \
+	else grep -E '^(PASS|FAIL)|BENCH FAIL' $(TB_STALE_BAD)/check.log | head -8; echo "bench-stale-bad: the run failed as it must"; fi
+
+.PHONY: bench-stale-bad
