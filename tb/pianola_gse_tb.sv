@@ -2984,6 +2984,7 @@ module pianola_gse_tb;
   // STATUS.ERROR run
 
   localparam int SOURCE_FAIL = 4;
+  localparam int FAIL_FIRST_OFFSET = 0;
   localparam int FAIL_LAST_OFFSET = 120;
   string source_name [5] = '{"lane 0", "lane 1", "lane 2", "lane 3", "failed entry"};
   logic [31:0] status_data [6] = '{32'h00000000, 32'hFFFFFFFF, 32'h01000000, 32'hFEFFFFFF, 32'h5A5AA5A5,
@@ -2993,6 +2994,9 @@ module pianola_gse_tb;
 
   // Cause one error from a grid cycle, so that it is counted in the same cycle of each trial
   // The failed entry is a fresh line whose answers are all lost, so it fails at its first timeout.
+  // That comes with the first prescaler tick after the send, and the tick's place on the grid
+  // follows the cycles since the core reset, so the failure may be counted from offset 8 on and
+  // its reads start at offset 0.
   task automatic error_on_grid(int source, output longint base);
     logic [31:0] line;
     if (source != SOURCE_FAIL) begin
@@ -3024,9 +3028,11 @@ module pianola_gse_tb;
   // STATUS is written before each trial, so that ERROR starts at 0.
   task automatic first_error_offset(int source, logic [7:0] addr, output int first);
     int seen [4];
+    int start;
     int last;
     string label;
     label = $sformatf("error_bit offsets: %s, register %02h", source_name[source], addr);
+    start = (source == SOURCE_FAIL) ? FAIL_FIRST_OFFSET : FIRST_OFFSET;
     last = (source == SOURCE_FAIL) ? FAIL_LAST_OFFSET : LAST_OFFSET;
     first = -1;
     for (int phase = 0; phase < 4; phase++) begin
@@ -3041,16 +3047,16 @@ module pianola_gse_tb;
         fault($sformatf("%s: STATUS %08h after a write to STATUS on a quiet link", label, earlier));
       error_on_grid(source, base);
       seen[phase] = -1;
-      for (int offset = FIRST_OFFSET + phase; offset <= last && seen[phase] < 0; offset += 4) begin
+      for (int offset = start + phase; offset <= last && seen[phase] < 0; offset += 4) begin
         while (cycle < base + offset)
           cycles(1);
         u_reg.read(addr, value);
         if (error_shown(source, addr, earlier, value))
           seen[phase] = offset;
       end
-      if (seen[phase] < 0 || seen[phase] == FIRST_OFFSET + phase)
+      if (seen[phase] < 0 || seen[phase] == start + phase)
         fault($sformatf("%s: changed at offset %0d, outside the reads from %0d to %0d", label, seen[phase],
-                        FIRST_OFFSET + phase, last));
+                        start + phase, last));
       else if (first < 0 || seen[phase] < first)
         first = seen[phase];
     end
