@@ -130,7 +130,7 @@ and `rumur` for the model checks.
 | `make eco-route`, `make eco-views`, `make eco-own-checks` | The ECO stages, reports and pictures; the 1.3 views in `build/eco/views`; the own checks on the ECO layout |
 | `make route` | Synthesis, floorplan, placement, spare cells, clock trees, routing, fill and GDS |
 | `make views` | Hand-off views: LEF, Liberty and SPEF at SS, TT and FF, netlists, DEF, GDS, SDC, skew reports, abstract check, manifest |
-| `make bench`, `make bench-random` | The ten testbench runs on the 1.2 RTL, and the same runs from random register values on four seeds; `make eco-bench` runs the eleven of the patched sources |
+| `make bench`, `make bench-random` | The eleven testbench runs on the RTL at core_clk periods of 1.00 ns and 1.25 ns (`TB_PERIODS`), and the same runs from random register values on four seeds at 1.00 ns |
 | `make own-checks` | Scan shift simulation, four-state reset simulation, macro enables in scan mode, SLVT share, gated share, floorplan figures, clock and skew reports, spare report, bench from random values |
 | `make power-breakdown` | Power by unit and kind from the sign-off's instance file |
 | `make die-pins-def` | Writes the die, core, pins and macros of a routed layout (`START_LAYOUT`) as the floorplan's start |
