@@ -588,3 +588,81 @@ of such a change, and three findings of the 1.2 sign-off were taken up with it.
        argument of run 21, which is not machine-checked.
      - run 21
      - 91 and 110 closed, 4 open
+
+Release 2.0 review
+==================
+
+Release 2.0 is the 1.0 GHz speed grade: the 1.3 function in the pins, pin
+order and outline of 1.2 (specification, The 1.0 GHz speed grade). The plan
+was worked through for faults in ordinary operation, at limits, errors and
+mode changes, and against the budgets and the draft limits, before the work
+began. This step covers the function at 1.0 ns with the testbench; the timing
+closure follows with the testbench as it stands now.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 28 18 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - G1
+     - After a core reset generations restart, and the sweep dropped answers
+       for 8 + 2 + 256 = 266 cycles, which is 332 ns at 1.25 ns but 266 ns at
+       1.0 ns, while the chiplet may answer 300 ns after the request. An old
+       answer for entry 0, generation 1 then fills the new entry 0,
+       generation 1 with the old line.
+     - major
+     - The chiplet's bound is stated as a time (300 ns). After a core reset
+       the block keeps ``idx_tready`` low and drops answers for a start-up
+       window of 384 cycles after the synchronizer releases (specification,
+       Clocks, modes and resets).
+     - ``reset_core``, an answer at the 300 ns bound after the shortest reset,
+       and ``make bench-stale-bad``, which fails at 1.00 ns with the window of
+       1.3
+     - closed (run 26)
+   * - G2
+     - The bench's timeouts, offsets and windows were set at the 1.25 ns
+       ratio, so ``errors``, ``error_bit``, ``reset_lane`` and the alignment
+       monitor's targets fail at 1.00 ns.
+     - major
+     - Each value is derived from the period, or from ns where the link sets
+       it, with no check removed or loosened. The late hand-off load needs a
+       frame to complete 6 cycles after the one before on its lane, which the
+       lanes cannot give at 1.0 ns, so the monitor demands it at 1.25 ns only
+       and says so in its log.
+     - every run at both periods on the RTL (``make bench``), and at 1.00 ns
+       on the synthesized netlist (the sign-off's gatesim); the late-load
+       argument is in the specification, The 1.0 GHz speed grade
+     - closed (run 26)
+   * - G3
+     - Outside delays scaled with the clock (400, 544 and 448 ps) would leave
+       the top's wires, which stay in place, too little time.
+     - major
+     - The outside delays stay as absolute figures (500, 680 and 560 ps), and
+       the block keeps 460, 280 and 400 ps.
+     - the locked limits, the constraints (early sign-off at 1.00 ns passes
+       ``sdc`` and ``constrained``), and the sign-off's slack check
+     - limits and constraints in, slack open
+   * - G4
+     - The outline is fixed and 1.3 stands at 52.74% of a 52% band of one
+       point, so the cells may grow by about 130 um² in all. Registering one
+       bank's read alone would take about 149 um².
+     - major
+     - Utilization stays 52%. Speed comes from threshold swaps and from RTL
+       changes that cost no area, each with an area budget.
+     - own floorplan figures, the locked die area, the planned costs per path
+       group (specification, Timing plan)
+     - open: the trial's repairs reach 53.01% at global route (run 25)
+   * - G5
+     - Hold at FF had 2.6 ps on the receive lanes and in shift, and a
+       threshold swap that speeds a short path fails it, while a swap in a
+       receive capture cluster moves the receive skew.
+     - major
+     - Hold is closed with delay cells sized for it, within the area budget,
+       and the capture clusters and their delay cells take no swap.
+     - sign-off slack at FF, own receive skew report
+     - open for the timing work

@@ -620,7 +620,7 @@ Resets
 ======
 
 Both kinds of reset pin are active low and asserted asynchronously. Every
-reset pin must be held low for at least 8 ``core_clk`` cycles (10 ns) with
+reset pin must be held low for at least 8 ``core_clk`` cycles (10 ns at 800 MHz, 8 ns at 1.0 GHz) with
 ``core_clk`` and every ``rx_fclkN`` running.
 
 1. Start ``core_clk`` and all four ``rx_fclkN``.

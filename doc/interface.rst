@@ -590,7 +590,7 @@ core reset must follow every scan test before functional use.
 Reset
 =====
 
-Every reset pin must be held low for at least 8 ``core_clk`` cycles (10 ns) with
+Every reset pin must be held low for at least 8 ``core_clk`` cycles (10 ns at a 1.25 ns clock, 8 ns at 1.0 ns) with
 ``core_clk`` and every ``rx_fclkN`` running. No port accepts a transfer while the
 logic behind it is in reset.
 

@@ -692,12 +692,12 @@ ensure that the read side sees a lane reset no later than the pointer change it
 causes. The pointer synchronizer has no reset and is flushed by the minimum
 reset length.
 
-Each reset must be held low for at least 8 ``core_clk`` cycles (10 ns) with every
-clock running. The core side of a lane sees the assertion within 3 edges, and
+Each reset must be held low for at least 8 ``core_clk`` cycles (10 ns at 1.25 ns,
+8 ns at 1.0 ns) with every clock running. The core side of a lane sees the assertion within 3 edges, and
 the write pointer's reset value crosses the 3-stage pointer synchronizer within
 4 edges, so after 8 cycles both pointers are at 0 before the read side leaves
-reset, with one cycle of margin. In 10 ns each receive clock gives 10 edges,
-more than its 2-stage release needs. ``core_rst_n`` has the same minimum because
+reset, with one cycle of margin. In 8 ns each receive clock gives at least 7
+rising edges, more than its 2-stage release needs. ``core_rst_n`` has the same minimum because
 it resets every lane.
 
 After the core reset is released, the sweep writes tag word 0 to addresses 0 to
@@ -1616,6 +1616,155 @@ was never hit. The sign-off's testbench runs the same stimulus without it.
 The first two rules are bounds on the chiplet and the reset, not on the RTL,
 so their tests check that answers inside the bounds are dropped as stale. A
 generation wrap within the answer bound cannot be driven on the RTL.
+
+The 1.0 GHz speed grade
+=======================
+
+Release 2.0 runs the same function at a 1.0 ns ``core_clk`` for the
+accelerator's faster bin. It keeps the pins, pin order and outline of release
+1.2 (die 191.6 um x 268.1 um), ``ENTRIES`` = 44, utilization 52% and every
+other target of the block. The receive lanes are unchanged at 1.0 GHz DDR, and
+the transmit lane runs at 2.0 Gbit/s per pin.
+
+The link still delivers one frame a lane every 9 ns, so one line every
+2.25 ns, which is now 2.25 core cycles:
+
+.. math::
+
+   \frac{9\ \text{ns} / 4}{1.0\ \text{ns}} = 2.25\ \text{cycles per line}.
+
+The miss stream then needs one request per 2.25 cycles, 44% of the transmit
+rate. The elastic buffer's read side gains margin, since two 44-bit words a
+core cycle are 88 bits per ns against 66 written. The entry lifetime is
+counted in core cycles and does not change. With the chiplet answering in *R*
+cycles, the 44 entries hold the link rate up to *R* = 44 x 2.25 - 29 = 70
+cycles. The workload run at 1.0 ns measures a hit latency of 5 cycles, one
+tuple per cycle on hits, and 2.249 cycles per line on misses (2.244 with TLAST
+on every index, 2.247 strided), at *R* = 32 cycles.
+
+A frame unit loads its hand-off register late, one cycle after the frame
+completes, only when the frame completes at most 6 cycles after the one before
+on the same lane (see `Errors and replay`_). The lane passes beats to
+``core_clk`` in pairs of packed words, so a beat reaches the core side 3 to 6
+beats after its edge, and the last beats of two frames, at least 18 beats
+apart, reach it at least 15 beats apart. At the fastest lane clock within the
+bound (0.937 ns) that is 7.03 ns, or 7 cycles at 1.0 ns, so the late load does
+not occur at 1.0 ns. At 1.25 ns the 15 beats are 5.6 cycles and it does. The
+argument takes the pointer synchronizer to pass a change at the first edge
+after it, as simulation does. A synchronizer that resolves a cycle late can
+bring two completions within 6 cycles in silicon, so the late-load logic stays
+in the design, and the project's bench checks it in its 1.25 ns runs.
+
+The testbench derives every stimulus time, replay timeout and expected window
+that the link sets in ns from the period. The sign-off runs its eleven runs at
+1.0 ns, and ``make bench`` runs each of them at 1.0 ns and at 1.25 ns, since a
+1.0 GHz part must also work at 800 MHz.
+
+The delays outside the block at the north and west-east ports stay the same in
+ns, because the slot and the top's wires stay. The block keeps the rest of the
+1.0 ns cycle, less 40 ps of uncertainty:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 44
+
+   * - Ports
+     - Outside
+     - Left inside
+   * - index, ``tup_tready`` and register inputs
+     - 500 ps input
+     - 460 ps from pin to register, plus the register's clock insertion
+   * - ``idx_tready``, ``tup_*``, ``reg_ack``, ``reg_rdata``
+     - 680 ps output
+     - 280 ps from the clock pin to the output pin
+   * - ``pt_in``, ``pt_out``
+     - 560 ps input and output
+     - 400 ps each
+
+The chiplet's answer bound is 300 ns, which is 300 cycles at 1.0 ns. The
+start-up window after a core reset therefore lasts 384 cycles (see `Clocks,
+modes and resets`_), and firmware sets ``REPLAY.timeout`` to 20 ticks at
+1.0 ns (interface specification, Link transmit). The macro power for the
+static drop analysis scales with the clock: 4.375, 1.5, 1.0 and 1.875 mW for
+the 256x128, 256x32, 32x46 and 128x64 macros.
+
+Timing plan
+-----------
+
+The first synthesis and placement of these sources at 1.0 ns (run 25 in the
+run records) miss setup on ``core_clk`` by up to 377 ps at placement, at SS
+with scan flops, clock gates, OCV and uncertainty in, on 1,488 endpoints. The
+misses fall into the groups below. The fixes cost area only where stated,
+because the outline and the 52% utilization stay, and release 1.3 stood at
+52.74% of a band that ends at 53%. That leaves about 130 um² of standard-cell
+growth for every repair and hold buffer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 10 38 20
+
+   * - Group
+     - Worst (ps)
+     - Ends
+     - Fix in the next step
+     - Area
+   * - Match and allocate loop (stage 2 of lookup into ingress, waiters and
+       coalescer)
+     - -377
+     - 492
+     - RTL: take the bypass of the newest entry to the last gate of the join
+       term, one-hot decisions from registered state, one driver each for the
+       advance and allocate controls
+     - about +1 um²
+   * - Fill hand-off (frame unit entry into the fill's check, chosen line into
+       the stage-2 tag bypass)
+     - -265
+     - 31
+     - SLVT on the four check cones; register the chosen line instead of its
+       select
+     - about -4 um²
+   * - Retire (next-line stage into the entries, data macro enables and the
+       ready queue)
+     - -241
+     - 301
+     - RTL: the start term enters each entry's update at its last gate; SLVT on
+       the port arbitration
+     - about +0.5 um²
+   * - Waiter macro read into the batch counts of egress
+     - -189
+     - 121
+     - RTL: a per-batch flag for the last open index replaces a 9-bit select and
+       compare; place the waiter macro beside egress
+     - about -5 to 0 um²
+   * - North outputs (280 ps)
+     - -167
+     - 15
+     - stitch each chain's last flop beside its ``scan_out`` pin; SLVT on the
+       tuple output path
+     - 0
+   * - Candidate check of the request select
+     - -167
+     - 451
+     - RTL: select with the registered one-hot candidate and reuse its prefix
+     - 0
+   * - North inputs (460 ps)
+     - -149
+     - 68
+     - RTL: form both next states and let the port select at the register
+     - about +6 um²
+   * - Ingress, event counters
+     - -47, -37
+     - 9
+     - SLVT
+     - 0
+
+Threshold swaps keep the footprint, but SLVT stays at most 25% of the cells and
+the receive capture clusters and their delay cells take no swap, since they set
+the receive skew. Hold at FF is closed with delay cells sized for it, within
+the area budget. The trial's repairs already spent the budget: behind the clock
+tree they added 1,040 hold buffers and at global route 769 more buffers, which
+took the cells to 53.01% before any repair on extracted wires.
+
 
 Releases
 ========
