@@ -95,7 +95,7 @@ interface already asks for (specification, Clocks, modes and resets). It is
 on no scan chain, like the other spare flip-flops, and a core reset after the
 scan test clears it.
 
-Take the views of 1.3 (``make eco-views``, in ``build/eco/views``, whose
+Take the views of 1.3 (``make eco-views`` at commit 873816d, in ``build/eco/views``, whose
 ``MANIFEST`` names release 1.3) and time the block again. The timing of 1.3 is
 that of 1.2 within a few tenths of a picosecond, except on the paths into
 the new logic. Those have at least 184.7 ps of setup slack at SS and 161.8 ps

@@ -2,6 +2,10 @@
 Pianola-GSE release notes
 ===========================
 
+Each release is built from its own commit, and the files, targets and
+configurations that its notes name are those of that commit: 1.3 is 873816d,
+1.2 aa889ff, 1.1 671f2a9 and 1.0 37959e7.
+
 Release 1.3
 ===========
 

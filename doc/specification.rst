@@ -1059,7 +1059,8 @@ net, every output open, every flip-flop on the register tree or tied beyond the
 clusters on the placed layout (``images/spares.png``).
 
 Release 1.3 uses 28 of the spares for the ERROR bit of ``STATUS``, as a
-metal-only change. The added logic (``eco/gse_error_delta.sv``) is written
+metal-only change, with the scripts and files of commit 873816d that this
+section names. The added logic (``eco/gse_error_delta.sv``) is written
 against nets of the 1.2 layout (the ``QN`` outputs of the register port's
 ``busy``, ``request_write`` and ``request_address`` registers, of the four lane
 error steps and of ``ev_fail``, a net of ``core_reset_n``, and the functional
