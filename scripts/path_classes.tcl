@@ -200,5 +200,19 @@ foreach row $rows {
   puts $report "     example [string map {\\ {}} $start] -> [string map {\\ {}} $end]"
   puts $report "     cells [join $cells { > }]"
 }
+
+# Summarize each class on one line
+puts $report ""
+puts $report "Summary: rank | start | end | endpoints | worst slack | levels | macro share | wire share"
+set rank 0
+foreach row $rows {
+  lassign $row key count slack data macro wire levels
+  lassign $key start_kind start_unit end_kind end_unit
+  incr rank
+  set macro_share [expr {$data > 0 ? 100.0 * $macro / $data : 0.0}]
+  set wire_share [expr {$data > 0 ? 100.0 * $wire / $data : 0.0}]
+  puts $report [format "%d | %s %s | %s %s | %d | %.1f | %d | %.0f%% | %.0f%%" $rank $start_kind $start_unit \
+    $end_kind $end_unit $count $slack $levels $macro_share $wire_share]
+}
 close $report
 puts "path classes: [llength $rows] classes written to $report_file"
