@@ -666,3 +666,22 @@ closure follows with the testbench as it stands now.
        and the capture clusters and their delay cells take no swap.
      - sign-off slack at FF, own receive skew report
      - open for the timing work
+
+Why the late hand-off load cannot occur at 1.0 ns (G2). A frame unit loads its
+hand-off register late only when a frame completes while the register still
+holds the lane's previous frame and the fill does not take it in that cycle.
+The CRC verdict makes the register valid 3 cycles after a completion, and the
+fill's round robin takes a waiting lane within 4 cycles, so the next frame
+must complete at most 6 cycles after the one before. A lane packs four beats
+into three words and passes them to ``core_clk`` in pairs, so a beat reaches
+the core side 3 to 6 beats after its edge. The last beats of two frames on one
+lane are at least 18 beats apart, so they reach the core side at least 15
+beats apart, which at the fastest lane clock within the bound (0.937 ns) is
+7.03 ns, or 7 cycles at 1.0 ns. A model of the pointer crossing over lane
+periods of 0.9375 to 1.0 ns, 200 lane phases, every frame start beat and gaps
+of 0 to 7 beats gives 7 cycles as the shortest spacing at 1.0 ns and 6 at
+1.25 ns, and the alignment monitor measured the same in ``basic`` and
+``clock_offset``. The argument takes the synchronizer to pass a change at the
+first edge after it, as simulation does. In silicon a synchronizer that
+resolves a cycle late can bring two completions 6 cycles together, so the
+late-load logic stays, and ``make bench`` checks it in its 1.25 ns runs.

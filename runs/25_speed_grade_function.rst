@@ -98,7 +98,10 @@ after it. ``make bench-stale-bad`` builds the bench with the window of 1.3
          BENCH FAIL at 4449.000 ns: reset_core stale answer: line 35b60672, entry 0 gen 1 after the reset, was filled with the answer to line 6951028a sent before it
    bench-stale-bad: the run failed as it must
 
-The same bad build passes at 1.25 ns, as 1.3 did.
+The same bad build passes at 1.25 ns. The run was also made on the RTL of
+release 1.3 itself (``rtl/`` of commit 873816d with its patch applied) with
+this bench, by hand, and fails at 1.00 ns with the same two faults and passes
+at 1.25 ns (``reports/run26_bench.txt``).
 
 Run 26: the sources at 1.00 ns
 ==============================
