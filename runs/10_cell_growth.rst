@@ -113,14 +113,9 @@ found 1,316 and inserted 1,335. Three settings multiplied these counts:
 * The hold margin of 10 ps lay on top of the constraints' own 10 ps.
 * The router's hold repair also pads ends that meet narrowly. At global
   route 451 ends lay under the margin, but only the 32 transmit pins failed,
-  and no buffer can mend those. The 918 buffers left the total negative slack
-  where it was:
-
-  ::
-
-      [INFO RSZ-0046] Found 451 endpoints with hold violations.
-          0 |       0 |       0 |            0 |    +0.0% | -48.206 | -1463.024 | tx_data[16]
-      final |    1202 |     918 |            0 |    +0.4% | -48.206 | -1463.024 | tx_data[16]
+  and no buffer can mend those. The 918 buffers and 1,202 resized cells left
+  the worst hold slack (-48.2 ps, ``tx_data[16]``) and the total negative
+  slack (-1,463.0 ps) where they were.
 
 Hold repair now takes the delay cells (``HOLD_CELLS``) at a margin of 0,
 and the router's hook keeps it to the ends that fail. Global route repairs

@@ -26,7 +26,7 @@ is removed and no repair runs.
 Trials
 ======
 
-Each trial ran the ECO stages on the working build (laypnr, 4 or 8 threads).
+Each trial ran the ECO stages on the working build (the router with 4 or 8 threads).
 
 .. list-table::
    :header-rows: 1
