@@ -1793,7 +1793,8 @@ The measured figures are those of release 1.2, from its sign-off (run 19 in
 the run records, commit aa889ff). Release 1.3 (run 23) has the same layout
 below the metal, and its figures equal these except where the run record of
 1.3 gives others. Where release 1.1 differs, its figure from
-run 14 (commit 671f2a9) is given in parentheses.
+run 14 (commit 671f2a9) is given in parentheses. The first figures of the
+1.0 GHz grade, which is not laid out yet, are in `The 1.0 GHz speed grade`_.
 
 .. list-table::
    :header-rows: 1
