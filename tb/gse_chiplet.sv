@@ -554,6 +554,31 @@ module gse_chiplet (
       rise_delay[n] = latest - next_rise[n];
   endfunction
 
+  // Find the earliest load threshold of the enabled lanes at or after a given time
+  // A lane loads a held answer at a beat whose time plus a quarter period reaches hold_until. Beats
+  // fall on whole picoseconds, so hold_until half a picosecond below a threshold lets that beat load
+  // and no earlier one.
+  function automatic real next_load(real after, output int lane);
+    real best;
+    best = -1.0;
+    lane = -1;
+    for (int n = 0; n < 4; n++) begin
+      real threshold;
+      if (!lane_mask[n])
+        continue;
+      if (rise_delay[n] != 0.0)
+        gse_score_pkg::fault($sformatf("lane %0d beats predicted while its clock edge is being moved", n));
+      threshold = lane_drive_time[n] + rx_period[n] / 4.0;
+      while (threshold < after)
+        threshold += rx_period[n] / 2.0;
+      if (best < 0.0 || threshold < best) begin
+        best = threshold;
+        lane = n;
+      end
+    end
+    return best;
+  endfunction
+
   // Send a frame that answers no request
   function automatic void inject(logic [7:0] entry, logic [7:0] gen, logic [31:0] line);
     schedule(entry, gen, line, $realtime, lane_mask, DAMAGE_NONE);

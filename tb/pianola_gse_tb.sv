@@ -736,6 +736,27 @@ module pianola_gse_tb;
       cycles(1);
   endtask
 
+  // Release held answers at a lane beat near an aimed time
+  // The beats at which a lane may load within a cycle either way of the aim are counted in
+  // span_beats, and the answers are released at the given one, so that a sweep over them starts the
+  // first answer once at each lane and beat of the span.
+  int span_beats = 0;
+
+  function automatic real release_at_beat(real aim, int beat, output int lane);
+    real load_at;
+    span_beats = 0;
+    load_at = u_chip.next_load(aim - period_ns, lane);
+    while (load_at <= aim + period_ns) begin
+      span_beats++;
+      load_at = u_chip.next_load(load_at + 0.001, lane);
+    end
+    load_at = u_chip.next_load(aim - period_ns, lane);
+    for (int skip = 0; skip < beat; skip++)
+      load_at = u_chip.next_load(load_at + 0.001, lane);
+    u_chip.hold_until = load_at - 0.0005;
+    return load_at;
+  endfunction
+
   // Find the next start of a receive period after a given time
   // Sixteen core cycles are a whole number of 4 ns packing cycles of a 1.0 ns receive clock (five at
   // 1.25 ns, four at 1.00 ns), so every frame released at such a start crosses to core_clk in the same
@@ -1195,44 +1216,113 @@ module pianola_gse_tb;
   // Release the answer to a resend near the cycle its entry's last timeout is checked
   // The first send is lost and the answer to the resend is held. The resend is checked two
   // cycles after a tick, so the last check follows exactly 5 ticks later. The release sweeps
-  // 8 cycles around the target, which covers the lane clock phase. A fill and a failure in
-  // neighbouring cycles may end either way, so the waiters must only agree.
+  // 8 cycles around the target, and every lane beat within a cycle either way of the release aimed
+  // at it, because whole cycles meet the lanes at one phase and can step over the target cycle.
+  // Whole cycles inside that span are left out, since a held answer is loaded at the next lane beat,
+  // which the beat sweep covers. A fill and a failure in neighbouring cycles may end either way, so
+  // the waiters must only agree.
   task automatic answer_near_failure(string label, int distance);
-    logic [31:0] line;
+    int round;
     set_replay(5, 1);
     settle_link();
     clear_counters();
-    for (int round = 0; round < 8; round++) begin
-      logic [15:0] key;
-      longint resend_cycle;
-      longint check_cycle;
-      int offset;
-      offset = distance + round - 4;
-      line = fresh_line();
-      u_chip.policy[line] = u_chip.POLICY_DROP_FIRST_SEND;
-      gse_score_pkg::may_fail[line] = 1;
-      u_chip.hold_until = 1.0e9;
-      push(line);
-      push(line);
-      wait_request(line);
-      key = u_chip.line_key[line];
-      wait_sends(key, 2, resend_cycle);
-      learn_tick_phase(resend_cycle);
-      check_cycle = resend_cycle - SEND_SEEN_CYCLES + 16 * 5;
-      release_answers(check_cycle + offset);
-      drain();
-      if (gse_score_pkg::good_of(line) == 2 && gse_score_pkg::errors_of(line) == 0)
-        note($sformatf("%s: round %0d, answer released for a choice %0d cycles from the failure check (cycle %0d), line filled",
-                       label, round, offset, check_cycle));
-      else if (gse_score_pkg::good_of(line) == 0 && gse_score_pkg::errors_of(line) == 2)
-        note($sformatf("%s: round %0d, answer released for a choice %0d cycles from the failure check (cycle %0d), entry failed",
-                       label, round, offset, check_cycle));
-      else
-        fault($sformatf("%s: line %08h gave %0d good and %0d error tuples, expected 2 of one kind",
-                        label, line, gse_score_pkg::good_of(line), gse_score_pkg::errors_of(line)));
-    end
+    round = 0;
+    for (int offset = distance - 4; offset < distance + 4; offset++)
+      if (offset < distance - 1 || offset > distance)
+        answer_near_check(label, round++, offset, -1);
+    answer_near_check(label, round++, distance, 0);
+    for (int beat = 1; beat < span_beats; beat++)
+      answer_near_check(label, round++, distance, beat);
     settle_link();
     check_counters(label);
+  endtask
+
+  // Release one answer for a choice near the failure check, in whole cycles or at a lane beat
+  task automatic answer_near_check(string label, int round, int offset, int beat);
+    logic [31:0] line;
+    logic [15:0] key;
+    longint resend_cycle;
+    longint check_cycle;
+    real check_time;
+    real load_at;
+    int lane;
+    string released;
+    line = fresh_line();
+    u_chip.policy[line] = u_chip.POLICY_DROP_FIRST_SEND;
+    gse_score_pkg::may_fail[line] = 1;
+    u_chip.hold_until = 1.0e9;
+    push(line);
+    push(line);
+    wait_request(line);
+    key = u_chip.line_key[line];
+    wait_sends(key, 2, resend_cycle);
+    learn_tick_phase(resend_cycle);
+    check_cycle = resend_cycle - SEND_SEEN_CYCLES + 16 * 5;
+    if (beat < 0) begin
+      release_answers(check_cycle + offset);
+      released = $sformatf("for a choice %0d cycles from the failure check (cycle %0d)", offset, check_cycle);
+    end else begin
+      check_time = $realtime + real'(check_cycle - cycle) * period_ns;
+      load_at = release_at_beat(check_time - real'(answer_choice_cycles() - offset) * period_ns, beat, lane);
+      released = $sformatf("at lane beat %0d of %0d (lane %0d) for a choice %0d cycles from the failure check (cycle %0d), %0.3f ns before it",
+                           beat, span_beats, lane, offset, check_cycle, check_time - load_at);
+    end
+    drain();
+    if (gse_score_pkg::good_of(line) == 2 && gse_score_pkg::errors_of(line) == 0)
+      note($sformatf("%s: round %0d, answer released %s, line filled", label, round, released));
+    else if (gse_score_pkg::good_of(line) == 0 && gse_score_pkg::errors_of(line) == 2)
+      note($sformatf("%s: round %0d, answer released %s, entry failed", label, round, released));
+    else
+      fault($sformatf("%s: line %08h gave %0d good and %0d error tuples, expected 2 of one kind",
+                      label, line, gse_score_pkg::good_of(line), gse_score_pkg::errors_of(line)));
+  endtask
+
+  // Fail one entry while two others answer near its failure check
+  // With beat below 0 the answers are released in whole cycles for a first choice the given number
+  // of cycles from the check, else at the given lane beat near the release aimed at a first choice
+  // in the cycle before the check.
+  int beside_rounds = 0;
+
+  task automatic fail_beside_fills(int choice, int beat);
+    logic [31:0] line;
+    logic [31:0] first;
+    logic [31:0] second;
+    longint check_cycle;
+    real check_time;
+    real load_at;
+    int lane;
+    string released;
+    line = fresh_line();
+    first = fresh_line();
+    second = fresh_line();
+    u_chip.policy[line] = u_chip.POLICY_FAIL_FIRST;
+    push(line);
+    push(line);
+    wait_request(line);
+    check_cycle = first_timeout_check(request_cycle, 8);
+
+    // Send the other two a tick later, so they are not due with it, and early enough that
+    // their answers wait only for the release
+    cycles(20);
+    u_chip.hold_until = 1.0e9;
+    push(first);
+    push(second);
+    if (beat < 0) begin
+      release_answers(check_cycle + choice);
+      released = $sformatf("for a first choice %0d cycles from the failure check (cycle %0d)", choice, check_cycle);
+    end else begin
+      check_time = $realtime + real'(check_cycle - cycle) * period_ns;
+      load_at = release_at_beat(check_time - real'(1 + answer_choice_cycles()) * period_ns, beat, lane);
+      released = $sformatf("at lane beat %0d of %0d (lane %0d) for a first choice 1 cycle before the failure check (cycle %0d), %0.3f ns before it",
+                           beat, span_beats, lane, check_cycle, check_time - load_at);
+    end
+    drain();
+    note($sformatf("errors failure beside fills: round %0d, answers released %s", beside_rounds, released));
+    if (gse_score_pkg::errors_of(line) != 2 || gse_score_pkg::good_of(first) != 1 || gse_score_pkg::good_of(second) != 1)
+      fault($sformatf("failure beside fills: line %08h %0d error tuples, lines %08h and %08h %0d and %0d good tuples",
+                      line, gse_score_pkg::errors_of(line), first, second,
+                      gse_score_pkg::good_of(first), gse_score_pkg::good_of(second)));
+    beside_rounds++;
   endtask
 
   // Bad frames on each lane
@@ -1629,45 +1719,27 @@ module pianola_gse_tb;
     section = "";
 
     // Fail one entry while two others fill back to back
+    // The alignment needs the two answers chosen in the cycle before the failure check and in the
+    // check cycle. The cycle of a choice follows the lane beat that loads the answer, and rounds that
+    // are whole ticks apart meet the lanes at one phase, so a release in whole cycles can step over
+    // that cycle. The answers are therefore released at every lane beat within a cycle either way of
+    // the release aimed at it, and in whole cycles outside that span.
     note("errors: failure while two other entries fill back to back");
     set_replay(8, 0);
     clear_counters();
     section = "errors failure beside fills";
     if (tick_phase < 0)
       fault("errors failure beside fills: no resend seen yet to give the prescaler phase");
-    for (int round = 0; round < 12; round++) begin
-      logic [31:0] first;
-      logic [31:0] second;
-      longint check_cycle;
-      int offset;
-      offset = round % 6 - 3;
-      line = fresh_line();
-      first = fresh_line();
-      second = fresh_line();
-      u_chip.policy[line] = u_chip.POLICY_FAIL_FIRST;
-      push(line);
-      push(line);
-      wait_request(line);
-      check_cycle = first_timeout_check(request_cycle, 8);
-
-      // Send the other two a tick later, so they are not due with it, and early enough that
-      // their answers wait only for the release
-      cycles(20);
-      u_chip.hold_until = 1.0e9;
-      push(first);
-      push(second);
-      release_answers(check_cycle - 1 + offset);
-      drain();
-      note($sformatf("errors failure beside fills: round %0d, answers released for a first choice %0d cycles from the failure check (cycle %0d, offsets -4 to 1 swept)",
-                     round, offset - 1, check_cycle));
-      if (gse_score_pkg::errors_of(line) != 2 || gse_score_pkg::good_of(first) != 1 || gse_score_pkg::good_of(second) != 1)
-        fault($sformatf("failure beside fills: line %08h %0d error tuples, lines %08h and %08h %0d and %0d good tuples",
-                        line, gse_score_pkg::errors_of(line), first, second,
-                        gse_score_pkg::good_of(first), gse_score_pkg::good_of(second)));
-    end
+    beside_rounds = 0;
+    for (int choice = -4; choice <= 1; choice++)
+      if (choice < -2 || choice > -1)
+        fail_beside_fills(choice, -1);
+    fail_beside_fills(0, 0);
+    for (int beat = 1; beat < span_beats; beat++)
+      fail_beside_fills(0, beat);
     section = "";
     settle_link();
-    check_counters("errors failure beside fills", 12);
+    check_counters("errors failure beside fills", beside_rounds);
 
     // Exhaust a limit of three resends
     note("errors: three resends, then the failure, at a retry limit of 3");
