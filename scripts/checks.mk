@@ -234,7 +234,7 @@ own-checks: scan-shift-sim fourstate-reset scan-macro-enables slvt-share gated-s
   spare-report bench-random
 own-checks-bad: scan-shift-sim-bad fourstate-reset-bad scan-macro-enables-bad slvt-share-bad gated-share-bad \
   floorplan-figures-bad clock-report-bad clock-report-spef-bad spare-report-bad bench-random-bad bench-entries-bad \
-  bench-error-bad bench-stale-bad fourstate-read-bad
+  bench-error-bad bench-stale-bad bench-period-bad fourstate-read-bad
 
 .PHONY: scan-shift-sim scan-shift-sim-bad fourstate-reset fourstate-reset-bad slvt-share slvt-share-bad
 .PHONY: gated-share gated-share-bad scan-macro-enables scan-macro-enables-bad

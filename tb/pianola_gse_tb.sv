@@ -602,6 +602,30 @@ module pianola_gse_tb;
     u_reg.expect_read(REG_STATUS, 32'h00FFFF01 | error_mask(), STATUS_IDLE | error_value());
   endtask
 
+  // Check the core_clk period against the bench's grids of 16 cycles
+  // Frames and reads on the 16-cycle grids of errors, hazards, reset_lane and error_bit see the same
+  // frame timing in every trial only where 16 core cycles are a whole number of 4 ns packing cycles
+  // of the 1.0 ns receive clock (4 at 1.00 ns, 5 at 1.25 ns).
+  localparam real PACKING_NS = 4.0;
+
+  function automatic bit period_fits_grid();
+    real packings;
+    real off_ns;
+    packings = 16.0 * period_ns / PACKING_NS;
+    off_ns = (packings - real'(longint'(packings))) * PACKING_NS;
+    return off_ns > -0.0005 && off_ns < 0.0005;
+  endfunction
+
+  // Check the core_clk period against the fastest receive clock of the bench
+  // The core side reads two packed words of a lane a cycle, 8 beats in 3 cycles, and a receive clock
+  // gives 2 beats a period, so a core_clk period above 4/3 of the fastest receive clock (0.938 ns in
+  // clock_offset) overruns that lane's elastic buffer.
+  localparam real FASTEST_RECEIVE_NS = 0.938;
+
+  function automatic bit period_drains_lanes();
+    return period_ns < FASTEST_RECEIVE_NS * 4.0 / 3.0 + 0.0005;
+  endfunction
+
   // Final report
 
   task automatic finish_run();
@@ -2893,7 +2917,7 @@ module pianola_gse_tb;
     set_replay(40, 3);
     settle_link();
     for (int lane = 0; lane < 4; lane++)
-      u_chip.rx_period[lane] = 0.938;
+      u_chip.rx_period[lane] = FASTEST_RECEIVE_NS;
     cycles(4);
     u_chip.align_lanes();
     cycles(4);
@@ -3542,28 +3566,39 @@ module pianola_gse_tb;
     random_seed(seed);
     #0.001;
     note($sformatf("test %s, seed %0d, core_clk period %0.3f ns", test, seed, period_ns));
-    check_vectors();
+    // Stop at once on a period that the bench cannot run at, before any stimulus
+    if (!period_fits_grid())
+      fault($sformatf("core_clk period %0.4f ns: 16 cycles are %0.3f ns, not a whole number of the %0.1f ns packing cycles of the 1.0 ns receive clock, which the 16-cycle grids of errors, hazards, reset_lane and error_bit rely on",
+                      period_ns, 16.0 * period_ns, PACKING_NS));
+    if (!period_drains_lanes())
+      fault($sformatf("core_clk period %0.4f ns: above %0.4f ns, 4/3 of the fastest receive clock of the bench (%0.3f ns), so a lane at that clock overruns its elastic buffer, because the core side reads 8 beats of a lane in 3 cycles and the lane gives 2 a period",
+                      period_ns, FASTEST_RECEIVE_NS * 4.0 / 3.0, FASTEST_RECEIVE_NS));
+    if (!period_fits_grid() || !period_drains_lanes()) begin
+      finish_run();
+    end else begin
+      check_vectors();
 
-    case (test)
-      "workload": begin
-        cycle_limit = 40000;
-        test_workload();
-      end
-      "basic": test_basic();
-      "errors": test_errors();
-      "hazards": test_hazards();
-      "batches": test_batches();
-      "reset_core": test_reset_core();
-      "reset_lane": test_reset_lane();
-      "scan_write": test_scan_write();
-      "clock_offset": test_clock_offset();
-      "entries": test_entries();
-      "error_bit": test_error_bit();
-      default: fault($sformatf("unknown test %s", test));
-    endcase
-    drain();
-    end_of_run();
-    finish_run();
+      case (test)
+        "workload": begin
+          cycle_limit = 40000;
+          test_workload();
+        end
+        "basic": test_basic();
+        "errors": test_errors();
+        "hazards": test_hazards();
+        "batches": test_batches();
+        "reset_core": test_reset_core();
+        "reset_lane": test_reset_lane();
+        "scan_write": test_scan_write();
+        "clock_offset": test_clock_offset();
+        "entries": test_entries();
+        "error_bit": test_error_bit();
+        default: fault($sformatf("unknown test %s", test));
+      endcase
+      drain();
+      end_of_run();
+      finish_run();
+    end
   end
 
 endmodule

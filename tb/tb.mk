@@ -183,3 +183,20 @@ bench-stale-bad:
 	else grep -E '^(PASS|FAIL)|BENCH FAIL' $(TB_STALE_BAD)/check.log | head -8; echo "bench-stale-bad: the run failed as it must"; fi
 
 .PHONY: bench-stale-bad
+
+# Show every run failing at a core_clk period whose 16 cycles are no whole number of 4 ns packing
+# cycles (1.1 ns), and at one too slow for the bench's fastest receive clock (1.5 ns)
+TB_PERIOD_BAD = build/tb_period_bad
+bench-period-bad: $(TB_BINARY)
+	@mkdir -p $(TB_PERIOD_BAD)
+	@if $(MAKE) --no-print-directory bench TB_BUILD=$(TB_PERIOD_BAD) TB_BINARY=$(TB_BINARY) \
+	  TB_PERIODS="1.1 1.5" > $(TB_PERIOD_BAD)/check.log 2>&1; then \
+	  cat $(TB_PERIOD_BAD)/check.log; echo "bench-period-bad: the runs passed at 1.1 ns and 1.5 ns"; exit 1; \
+	elif grep -q '^PASS' $(TB_PERIOD_BAD)/check.log || \
+	  [ $$(grep -c 'period 1.1000 ns: 16 cycles are 17.600 ns, not a whole number' $(TB_PERIOD_BAD)/check.log) -ne $(words $(TB_RUNS)) ] || \
+	  [ $$(grep -c 'period 1.5000 ns: above 1.2507 ns' $(TB_PERIOD_BAD)/check.log) -ne $(words $(TB_RUNS)) ]; then \
+	  cat $(TB_PERIOD_BAD)/check.log; echo "bench-period-bad: the runs failed, but not all on the period checks"; exit 1; \
+	else grep -E '^(PASS|FAIL)|BENCH FAIL at' $(TB_PERIOD_BAD)/check.log | grep -A1 '^FAIL  workload'; \
+	  echo "bench-period-bad: all $(words $(TB_RUNS)) runs failed at both periods as they must"; fi
+
+.PHONY: bench-period-bad
