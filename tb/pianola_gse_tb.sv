@@ -1056,7 +1056,9 @@ module pianola_gse_tb;
 
     // Hold 40 answers, then let all four lanes send them back to back
     // The receive clocks run up to 6% fast, within the offset bound, so that a lane's next frame
-    // completes 6 cycles after its last one while the fill still serves the other lanes.
+    // completes 6 cycles after its last one while the fill still serves the other lanes. The lanes
+    // are aligned and reset together, so that their frames complete in the same cycles and the fill
+    // serves three lanes before the fourth whatever the seed's lane phases.
     note("basic: four lanes deliver 40 answers back to back in step, receive clocks 0.94 to 1.00 ns");
     section = "basic lanes in step";
     foreach (step_periods[round]) begin
@@ -1064,6 +1066,11 @@ module pianola_gse_tb;
       int first_slot;
       for (int n = 0; n < 4; n++)
         u_chip.rx_period[n] = step_periods[round];
+      cycles(4);
+      u_chip.align_lanes();
+      cycles(4);
+      pulse_lanes(4'hF, 10.0);
+      cycles(30);
       clear_counters();
       u_chip.hold_until = 1.0e9;
       first_slot = random_below(512);
