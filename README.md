@@ -31,7 +31,9 @@ outline of release 1.2, with every other target of the block held
   bound from before the reset fills no new entry at 1.00 ns. `idx_tready` now
   rises 387 cycles after the reset, where 1.3 took 258 to 260.
 - The testbench derives its timing from the period. Every run passes at
-  1.00 ns and 1.25 ns (run 26).
+  1.00 ns and 1.25 ns (run 26), and a run fails at once at a period that its
+  grids of 16 cycles or its fastest receive clock cannot take
+  (`make bench-period-bad`).
 - A trial synthesis, placement and global route at 1.00 ns lists the paths to
   fix (run 25). The placed layout misses setup by up to 377 ps, and the flow's
   repairs take the cells past the utilization band. The timing work, and the
@@ -115,11 +117,12 @@ bench` and `make scan-macro-enables` catch); survivor 4 changes no port under
 legal traffic by the cycle argument of run 21, which is not machine-checked.
 The late-load logic of the frame units is exercised only in the 1.25 ns runs
 of `make bench`, since the lanes cannot reach it at 1.00 ns in simulation. The
-`errors` run with seed 2 at 1.25 ns misses one target of the alignment monitor,
-as the bench did before this step (the sign-off and `make bench` use seed 1).
-The chiplet model answers in core cycles (32) at either period. Macro views are
-typical only, and the synchronizer naming list in the synthesis script is
-written for four lanes.
+sign-off and `make bench` run seed 1 only. Every run has passed with seeds 1 to
+6 at both periods, and `errors`, whose failure-check sections release answers
+at every lane beat near their target, with seeds 1 to 14. The chiplet model
+answers in core cycles (32) at either period. Macro views are typical only,
+and the synchronizer naming list in the synthesis script is written for four
+lanes.
 
 ## Using the repository
 
