@@ -1,6 +1,6 @@
-=================================================================
-Runs 25 and 26: the 1.0 GHz grade, function and trial placement
-=================================================================
+===================================================================
+Runs 25 to 27: the 1.0 GHz grade, function and trial placement
+===================================================================
 
 Release 2.0 is the 1.3 function at a 1.00 ns ``core_clk``. These runs cover
 its first step: the 1.3 change folded into the sources, the stale-answer
@@ -147,6 +147,65 @@ layout_def=build/flow/11_detail.def``, since there is no routed layout yet),
 passes every run at 1.00 ns on the synthesized and on the placed netlist, from
 three random starts and from all ones (22 of 22 items, also in
 ``reports/run26_bench.txt``).
+
+Run 27: the bench at other seeds
+================================
+
+``make bench`` and the sign-off run seed 1 only. With seeds 1 to 3 at both
+periods, 65 of the 66 runs passed at commit 733ac87. ``errors`` with seed 2 at
+1.25 ns missed the monitor target "failure beside a fill, held over the next
+fill", as the bench of commit f367a7e did, and more seeds showed two more
+misses of the same kind.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 42 36
+
+   * - Section
+     - Cause
+     - Change
+   * - ``errors`` failure beside fills, last timeout, fill in the failure
+       check (seed 2, and seeds 8, 9, 12 and 13, at 1.25 ns)
+     - The held answers were released in whole core cycles, and every round
+       is a whole number of 16-cycle ticks long, so each release met the
+       lanes at the same phase. The fill's choice follows the lane beat that
+       loads the answer and can move two cycles for one cycle of release. With
+       seed 2 at 1.25 ns the aimed choices -4 to +1 landed at -5, -3, -3, -2,
+       0 and +1, and the target needs -1. A sweep in 1/16-cycle steps found
+       it only in a 0.47 ns window between two whole-cycle releases.
+     - Within one cycle either way of the aimed release, the one-cycle
+       uncertainty of the choice latency, the sections release at every lane
+       beat that can load an answer (16 at 1.00 ns, 20 at 1.25 ns), and in
+       whole cycles outside it. The repeated second pass of whole cycles
+       was dropped, since it met the lanes at the same phases. ``errors``
+       simulates 51 us in place of 45 us at 1.00 ns.
+   * - ``basic`` lanes in step (seed 6 at 1.25 ns)
+     - The late load needs a lane's frame to complete 6 cycles after its last
+       while the fill serves the other three lanes, which depended on the
+       seed's lane phases (hit 0 to 6 times over seeds 1 to 6).
+     - Each round aligns the receive clocks and resets the lanes together
+       first, as ``clock_offset`` does. The target is hit 5 to 10 times over
+       seeds 1 to 10.
+
+Every run also checks ``+period_ns`` before any stimulus and fails at once
+where the bench's assumptions break: 16 core cycles must be a whole number of
+the 4 ns packing cycles of the receive clock, for the 16-cycle grids of
+``errors``, ``hazards``, ``reset_lane`` and ``error_bit``, and the period must
+be at most 4/3 of the fastest receive clock (0.938 ns), above which a lane
+overruns its elastic buffer. ``make bench-period-bad`` shows all eleven runs
+failing at 1.1 ns and at 1.5 ns, each on its own message.
+
+With these changes every run passes with seeds 1 to 6 at both periods, and
+``errors`` with seeds 1 to 14, the three targets hit 3 to 12 times a run. The
+sign-off's design, bench, coverage and mutant checks give the same results as
+in run 26 (28 of 30 and 20 of 20 mutants, survivors 4 and 22), and its
+eleven runs take 20.5 s together. The runs at other seeds were made by hand
+on the bench binary of ``make bench``; ``make bench``, ``make bench-random``
+and the sign-off still run seed 1. At commit b8b587f ``make bench`` passes all
+22 runs, ``make bench-random`` all 44 from random register values, the four
+bad-input targets of the bench fail as they must, and the sign-off's gatesim
+passes every run on the synthesized and the placed netlist
+(``reports/run27_bench.txt``).
 
 Run 25: trial placement at 1.00 ns
 ==================================
@@ -334,14 +393,17 @@ Not run or not met
 - The cells at global route (53.01%) are past the floorplan band before hold
   repair on extracted wires, and ``core_clk`` insertion is over 350 ps there.
   Both are work for the timing step.
-- ``errors`` with seed 2 at 1.25 ns misses the monitor target "failure beside a
-  fill, held over the next fill", as the bench of commit f367a7e does. Only
-  seed 1 runs in ``make bench`` and the sign-off.
+- ``errors`` now runs about 52,000 cycles against the watchdog's 60,000.
+  "errors release lookups" hits its target only 1 to 3 times a run at
+  1.25 ns, and "errors retries", "hazards first cycle" and "reset_core stale
+  answer" hit once a run by construction. The beat sweep of run 27 found its
+  targets at every seed tried, which proves nothing for all lane phases.
 - The late-load logic runs only in the 1.25 ns runs of ``make bench``, since
   the lanes cannot reach it at 1.00 ns in simulation.
 - The chiplet model answers 32 core cycles after a request at either period
   (32 ns at 1.00 ns), and the bench's 16-cycle grids hold only where 16 core
-  cycles are whole 4 ns packing cycles, as at 1.00 and 1.25 ns. Nothing checks
-  the period against that.
+  cycles are whole 4 ns packing cycles, as at 1.00 and 1.25 ns. The period
+  check of run 27 fails a run elsewhere. Periods that pass it but were not run
+  (0.25 to 0.75 ns) may break other derived timing.
 - ``make bench-random`` and the four-state runs take the first period,
   1.00 ns.

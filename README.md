@@ -31,7 +31,7 @@ outline of release 1.2, with every other target of the block held
   bound from before the reset fills no new entry at 1.00 ns. `idx_tready` now
   rises 387 cycles after the reset, where 1.3 took 258 to 260.
 - The testbench derives its timing from the period. Every run passes at
-  1.00 ns and 1.25 ns (run 26), and a run fails at once at a period that its
+  1.00 ns and 1.25 ns (runs 26 and 27), and a run fails at once at a period that its
   grids of 16 cycles or its fastest receive clock cannot take
   (`make bench-period-bad`).
 - A trial synthesis, placement and global route at 1.00 ns lists the paths to
@@ -39,7 +39,7 @@ outline of release 1.2, with every other target of the block held
   repairs take the cells past the utilization band. The timing work, and the
   layout and sign-off of 2.0, are still to come.
 
-See [runs/25_speed_grade_function.rst](runs/25_speed_grade_function.rst) and
+See [runs/25_speed_grade_function.rst](runs/25_speed_grade_function.rst) (runs 25 to 27) and
 the specification's section "The 1.0 GHz speed grade".
 
 **Release 1.3 is the last signed-off release**, at 800 MHz. It adds ERROR as a
@@ -67,7 +67,8 @@ cannot pass before the timing work.
 The 2.0 figures come from the trial of run 25 (commit 0ca5c23, placement and
 global route, router estimates, ideal clocks at placement) and from run 26
 (commit b874111 and the working build at 28307ad: testbench, coverage, mutants
-and equivalence at 1.00 ns). The 1.3 figures come from run 23 (commit 873816d,
+and equivalence at 1.00 ns) and run 27 (commit b8b587f, the bench at other
+seeds and both periods). The 1.3 figures come from run 23 (commit 873816d,
 800 MHz). Macro timing and power rest on typical-only macro views, so those
 figures are estimates.
 
