@@ -205,7 +205,10 @@ and the sign-off still run seed 1. At commit b8b587f ``make bench`` passes all
 22 runs, ``make bench-random`` all 44 from random register values, the four
 bad-input targets of the bench fail as they must, and the sign-off's gatesim
 passes every run on the synthesized and the placed netlist
-(``reports/run27_bench.txt``).
+(``reports/run27_bench.txt``). The landing checks (``.ci/run`` on a clean checkout
+of commit d542970 with an empty home) passed in 13 min 10 s, with the same
+sign-off results at 1.00 ns (mutants 28 of 30 and 20 of 20, survivors 4 and
+22).
 
 Run 25: trial placement at 1.00 ns
 ==================================
