@@ -9,10 +9,11 @@ line buffer and returns the line with its row tag as a 512-bit tuple. A line tha
 is not in the buffer is read from the feature-memory chiplet over the link, and
 misses to one line are coalesced, so a line is read once however many rows wait
 for it. Tuples leave in any order. Hits give one tuple per cycle and misses one
-line per 1.8 cycles, which is the link rate.
+line per 2.25 ns, which is the link rate (1.8 cycles at 800 MHz).
 
 The block is one flat level, ``pianola_gse``, in ASAP7 at an 800 MHz core clock,
-with about 50,000 placed cells and 19 macros. The ports, register map and link
+with about 50,000 placed cells and 19 macros. Release 2.0 runs it at 1.0 GHz
+(see `The 1.0 GHz speed grade`_). The ports, register map and link
 formats are specified in the Pianola-GSE interface document. This document is
 the plan the RTL, the testbench and the layout are built from.
 
