@@ -195,9 +195,82 @@ span_high = max(cell.getLocation()[0] for cell in output_cells) + cell_master.ge
 print(f"clock structure: {len(output_cells)} DDR output cells with {port_buffer_master.getName()} port buffers "
       f"over the pins at y {row_y / dbu:.3f} um, x {span_low / dbu:.3f} to {span_high / dbu:.3f} um")
 
+# Stack the transmit launch registers and their gates over the DDR cells
+# At 1.0 ns a falling-edge launch has half a cycle to reach its pin, against the forwarded clock's short path
+# beside the core_clk pin. From where placement put them, the gate's wire to its DDR cell took over 100 ps and
+# broke the window, so the gate and register of each data input move into the rows above their DDR cell, and
+# both take the fastest threshold. Repair buffers between a register and its gate come off.
+def launch_stage(cell, pin):
+    gate_output = cell.findITerm(pin).getNet()
+    drivers = [iterm for iterm in gate_output.getITerms() if iterm.isOutputSignal()]
+    gate = drivers[0].getInst()
+    for iterm in gate.getITerms():
+        if not iterm.isInputSignal() or iterm.getNet() is None:
+            continue
+        net = iterm.getNet()
+        while True:
+            source = [term for term in net.getITerms() if term.isOutputSignal()]
+            if not source or not source[0].getInst().getMaster().getName().startswith("BUF"):
+                break
+            buffer = source[0].getInst()
+            upstream = buffer.findITerm("A").getNet()
+            if len(upstream.getITerms()) > 8:
+                break
+            iterm.disconnect()
+            iterm.connect(upstream)
+            if not [term for term in net.getITerms() if term.isInputSignal()]:
+                odb.dbInst_destroy(buffer)
+                odb.dbNet_destroy(net)
+            net = upstream
+        if source and source[0].getInst().getMaster().isSequential():
+            other_loads = [term for term in net.getITerms() if term.isInputSignal() and term.getInst() != gate]
+            if len(other_loads) == 1 and other_loads[0].getInst().getMaster().getName().startswith("BUF"):
+                other_loads = []
+            return gate, source[0].getInst(), net, other_loads
+    raise SystemExit(f"{cell.getName()}/{pin} has no launch register behind its gate")
+
+
+def fastest(inst, stronger):
+    base = re.sub(r"_ASAP7_75t_(R|L|SL)$", "", inst.getMaster().getName())
+    for candidate in ((re.sub(r"x1$", "x2", base),) if stronger else ()) + (base,):
+        if candidate + "_ASAP7_75t_SL" in masters:
+            inst.swapMaster(masters[candidate + "_ASAP7_75t_SL"])
+            return
+    raise SystemExit(f"{inst.getName()} has no SLVT twin")
+
+
+# Each kind of cell spreads over rows of its own, since the rows between the two lane macros next to the pins
+# hold only about 14 registers or 32 gates each.
+gate_rows = {"A2": (4, 5), "B2": (6, 7)}
+launch_rows = {"A2": (8, 9, 10), "B2": (11, 12, 13)}
+launch_targets = {pin: [] for pin in launch_rows}
+gate_targets = {pin: [] for pin in gate_rows}
+scan_buffers = []
+for cell in output_cells:
+    if cell.getName().rsplit(".", 1)[0].endswith("u_ddr_clock"):
+        continue
+    for pin in launch_rows:
+        gate, register, launch_net, scan_loads = launch_stage(cell, pin)
+        fastest(gate, True)
+        fastest(register, False)
+        # The register's other loads, the next scan input, stay where they are behind a buffer of their own.
+        if scan_loads:
+            scan_buffers.append((add_buffer(plain_name(register.getName()) + "_scan_buffer", os.environ["SCAN_OUT_BUFFER"],
+                                            launch_net, scan_loads, register.getLocation())[0], register))
+        gate_targets[pin].append((gate, pin_x[cell.getName()] - gate.getMaster().getWidth() // 2))
+        launch_targets[pin].append((register, pin_x[cell.getName()] - register.getMaster().getWidth() // 2))
+for rows, targets in [(gate_rows[pin], gate_targets[pin]) for pin in gate_rows] + \
+                     [(launch_rows[pin], launch_targets[pin]) for pin in launch_rows]:
+    order = sorted(targets, key=lambda pair: pair[1])
+    for number, row_number in enumerate(rows):
+        place_in_row(order[number::len(rows)], row_at(row_y + row_number * row_height, middle))
+for buffer, register in scan_buffers:
+    buffer.setLocation(*register.getLocation())
+print(f"clock structure: {sum(len(targets) for targets in launch_targets.values())} transmit launch registers "
+      f"and their gates over the DDR cells")
+
 # Hang the DDR cells on one leaf of core_clk
-# The launch registers stay on the register tree where placement put them. They switch well after the
-# cells' clock inputs, and their scan inputs stay near the scan pins.
+# The launch registers stay on the register tree. They switch well after the cells' clock inputs.
 core_clock = block.findNet(os.environ["CORE_CLOCK"])
 ddr_loads = ([cell.findITerm("A1") for cell in output_cells]
              + [inverter.findITerm("A") for inverter in inverters if inverter is not None])
