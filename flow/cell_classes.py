@@ -15,11 +15,11 @@ tap_cell = os.environ["TAP_CELL"]
 # Name patterns of the cells that the flow's stages add
 # Order matters: the first pattern that matches names the class.
 NAMED = [
-    ("clock tree", r"^(clkbuf_|clkload|clknet_)|_(clk|rclk|wclk)_buffer\d*$|\.(capture|lane)_clock_buffer$"),
+    ("clock tree", r"^(clkbuf_|clkload|clknet_)|_(clk|rclk|wclk)_buffer\d*$|\.(capture|lane)_clock_buffer$|_pin_buffer$"),
     ("clock tree", "^" + re.escape(os.environ["DDR_LEAF_BUFFER_NAME"]) + "$"),
     ("port buffers", r"^(input|output)\d+$|_port_buffer$"),
     ("delay cells", r"\.delay_.*_buffer$|^scan_delay_"),
-    ("scan", r"^scan_(mux_\d+|en_inverter|out_buffer_\d+)$|^scan_en(_n)?_tree_"),
+    ("scan", r"^scan_(mux_\d+|en_inverter|out_buffer_\d+)$|^scan_en(_n)?_tree_|_scan_buffer$"),
     ("hold repair", r"^hold\d+$"),
     ("slew and capacitance repair", r"^(load_slew|max_cap|max_length|wire)\d+$"),
 ]

@@ -89,6 +89,17 @@ for index in range(chain_count):
         raise SystemExit(f"chain {index} has no rising-edge flop to start it")
     chains.append(rising[:1] + falling + rising[1:])
 
+# End each chain at the flop nearest its scan_out pin
+# In functional mode the chain's last flop drives the pin within the output budget, so a tail left at the far
+# end of a stripe cost up to 170 ps at 1.0 ns. The flop taken out of the chain's middle shifts one place.
+for index, chain in enumerate(chains):
+    pin = block.findBTerm(f"{os.environ['SCAN_OUT']}[{index}]").getBBox()
+    tails = [element for element in chain[1:]
+             if element["falling"] == chain[-1]["falling"] and element["clock"] == chain[-1]["clock"]]
+    tail = min(tails, key=lambda element: abs(element["x"] - pin.xCenter()) + abs(element["y"] - pin.yCenter()))
+    chain.remove(tail)
+    chain.append(tail)
+
 # Check that no synchronizer stage joined a chain
 # A synchronizer's first stage must take only its foreign signal, and its last stage would end a chain there.
 skip_patterns = os.environ["SCAN_SKIP"].split()
