@@ -43,7 +43,7 @@ puts "clock tree: [llength $macro_clock_pins] macro clock pins taken off"
 # The builder then follows core_clk through the clock gates and balances the gated registers with the free
 # ones. Trees built on the listed nets alone left the gated registers up to 150 ps late. The lane trees
 # grow below the hand-built lane buffers in the same call.
-# Free the SLVT clock buffers, which repair may not use elsewhere
+# Free the clock buffers, in case a pattern of the bar on weak cells covers them
 unset_dont_use [concat $::env(CLOCK_BUFFERS) $::env(CLOCK_ROOT_BUFFER) $::env(MACRO_CLOCK_BUFFER)]
 
 set tool_args {}
