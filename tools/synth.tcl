@@ -62,8 +62,10 @@ set_design_rules -same_polarity
 # Functional constraints
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
-# Build
-synthesize -stages $out_dir/stages
+# Build at high effort
+# At 1.0 ns it gave 4% fewer cells and 77 um2 less area than the default effort for the same estimated slack,
+# which the floorplan band needs, in about five times the run time.
+synthesize -effort high -stages $out_dir/stages
 
 # Reports
 report_results > $out_dir/$top.results.txt
