@@ -224,8 +224,6 @@ def launch_stage(cell, pin):
             net = upstream
         if source and source[0].getInst().getMaster().isSequential():
             other_loads = [term for term in net.getITerms() if term.isInputSignal() and term.getInst() != gate]
-            if len(other_loads) == 1 and other_loads[0].getInst().getMaster().getName().startswith("BUF"):
-                other_loads = []
             return gate, source[0].getInst(), net, other_loads
     raise SystemExit(f"{cell.getName()}/{pin} has no launch register behind its gate")
 
@@ -253,8 +251,11 @@ for cell in output_cells:
         gate, register, launch_net, scan_loads = launch_stage(cell, pin)
         fastest(gate, True)
         fastest(register, False)
-        # The register's other loads, the next scan input, stay where they are behind a buffer of their own.
-        if scan_loads:
+        # The register's other loads, the next scan input, stay where they are behind a buffer of their own,
+        # which stands beside the register. A repair buffer that already drives them alone serves as that buffer.
+        if len(scan_loads) == 1 and scan_loads[0].getInst().getMaster().getName().startswith("BUF"):
+            scan_buffers.append((scan_loads[0].getInst(), register))
+        elif scan_loads:
             scan_buffers.append((add_buffer(plain_name(register.getName()) + "_scan_buffer", os.environ["SCAN_OUT_BUFFER"],
                                             launch_net, scan_loads, register.getLocation())[0], register))
         gate_targets[pin].append((gate, pin_x[cell.getName()] - gate.getMaster().getWidth() // 2))

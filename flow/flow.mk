@@ -359,8 +359,11 @@ $(FLOW_DIR)/16_route.def: $(FLOW_DIR)/16_route.sum
 	$(call run_stage,16_route,15_global_route,$(PNR_RUN) flow/detail_route.tcl)
 
 # Repair what the extracted wires show, one mode and corner at a time
-# Hold at FF comes last, since sizing for slew at SS once broke a hold end at FF that was already mended. One
-# session at SS repairs slew and load with the mode ports free of their case analysis.
+# Hold at FF comes after the SS rounds, since sizing for slew at SS once broke a hold end at FF that was already
+# mended. One session at SS repairs slew and load with the mode ports free of their case analysis. The nets that
+# a round changes are routed again and can take a longer way (a macro's write data lost 57 ps so at 1.0 ns),
+# so a functional round at SS follows the SS rounds and the FF rounds, and one at FF closes the chain. A round
+# with nothing to mend passes the layout through.
 ECO_RUN = FLOW_REPORT=$(FLOW_DIR)/16_eco.rpt $(PNR_RUN) flow/eco.tcl
 ECO_SHIFT = SDC_FILE=$(SHIFT_SDC_FILE)
 $(FLOW_DIR)/16_eco.sum: $(FLOW_DIR)/16_route.def flow/eco.tcl flow/keep.tcl flow/timing.tcl \
@@ -370,8 +373,11 @@ $(FLOW_DIR)/16_eco.def: $(FLOW_DIR)/16_eco.sum
 	$(call run_stage,16_eco_func_ss,16_route,ECO_CORNER=ss $(ECO_RUN))
 	$(call run_stage,16_eco_shift_ss,16_eco_func_ss,ECO_CORNER=ss $(ECO_SHIFT) $(ECO_RUN))
 	$(call run_stage,16_eco_modes_ss,16_eco_shift_ss,ECO_CORNER=ss ECO_MODE_NETS=1 $(ECO_RUN))
-	$(call run_stage,16_eco_func_ff,16_eco_modes_ss,ECO_CORNER=ff $(ECO_RUN))
-	$(call run_stage,16_eco,16_eco_func_ff,ECO_CORNER=ff $(ECO_SHIFT) $(ECO_RUN))
+	$(call run_stage,16_eco_again_ss,16_eco_modes_ss,ECO_CORNER=ss $(ECO_RUN))
+	$(call run_stage,16_eco_func_ff,16_eco_again_ss,ECO_CORNER=ff $(ECO_RUN))
+	$(call run_stage,16_eco_shift_ff,16_eco_func_ff,ECO_CORNER=ff $(ECO_SHIFT) $(ECO_RUN))
+	$(call run_stage,16_eco_last_ss,16_eco_shift_ff,ECO_CORNER=ss $(ECO_RUN))
+	$(call run_stage,16_eco,16_eco_last_ss,ECO_CORNER=ff $(ECO_RUN))
 	@cat $(FLOW_DIR)/16_eco.rpt
 
 $(FLOW_DIR)/17_fill.sum: $(FLOW_DIR)/16_eco.def flow/fill.tcl flow/corners.tcl flow/supplies.tcl
