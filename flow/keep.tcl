@@ -21,12 +21,14 @@ set_dont_touch [get_cells u_rx_lane*.capture_*]
 foreach pin [get_pins -of_objects [get_cells $::env(DDR_OUTPUT_CELLS)] -filter "direction == input"] {
   if {[get_property $pin lib_pin_name] ni {A2 B2}} { continue }
   set net [get_nets -of_objects $pin]
+  # The forwarded clock's cell takes the scan-mode enable, which spans the core and stays free for slew repair.
+  if {[llength [get_pins -of_objects $net -filter "direction == input"]] > 1} { continue }
   set_dont_touch $net
   foreach driver [get_pins -of_objects $net -filter "direction == output"] {
     set cell [get_cells -of_objects $driver]
     if {[get_property [get_property $cell liberty_cell] is_sequential]} { continue }
     set_dont_touch $cell
-    # The shared scan-mode enable stays free for slew repair.
+    # Of the gate's inputs only the register's net is kept.
     foreach input [get_pins -of_objects $cell -filter "direction == input"] {
       set input_net [get_nets -of_objects $input]
       foreach source [get_pins -of_objects $input_net -filter "direction == output"] {
