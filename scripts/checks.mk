@@ -252,10 +252,20 @@ path-classes:
 	SDC_FILE=$(SHIFT_SDC_FILE) PATH_CLASSES_DB=$(PATH_CLASSES_DB) PATH_CLASSES_REPORT=$(REPORTS_DIR)/path_classes_shift.rpt \
 	  $(PATH_CLASSES)
 
-# Show the report failing on a database that does not exist
+# Classes of the routed layout with extracted wires, down to a margin above zero
+PATH_CLASSES_FINAL_BELOW ?= 60
+
+path-classes-final:
+	@mkdir -p $(REPORTS_DIR)
+	PATH_CLASSES_DB=$(FINAL_OUT).odb PATH_CLASSES_WIRES=extracted PATH_CLASSES_BELOW=$(PATH_CLASSES_FINAL_BELOW) \
+	  PATH_CLASSES_REPORT=$(REPORTS_DIR)/path_classes_final.rpt $(PATH_CLASSES)
+
+# Show the report failing on a database that does not exist, and on an unknown kind of wires
 path-classes-bad:
 	@mkdir -p $(CHECKS_DIR)
 	$(call expect_failure,path-classes-bad,PATH_CLASSES_DB=$(CHECKS_DIR)/missing.odb \
 	  PATH_CLASSES_REPORT=$(CHECKS_DIR)/path_classes_bad.rpt $(PATH_CLASSES),$(CHECKS_DIR)/path_classes_bad.log,^FAIL  inputs,a missing database)
+	$(call expect_failure,path-classes-bad,PATH_CLASSES_DB=$(PATH_CLASSES_DB) PATH_CLASSES_WIRES=routed \
+	  PATH_CLASSES_REPORT=$(CHECKS_DIR)/path_classes_bad.rpt $(PATH_CLASSES),$(CHECKS_DIR)/path_classes_wires_bad.log,^FAIL  inputs: wires,an unknown kind of wires)
 
-.PHONY: path-classes path-classes-bad
+.PHONY: path-classes path-classes-final path-classes-bad

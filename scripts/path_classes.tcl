@@ -23,7 +23,27 @@ foreach lib $::env(LIB_FILES) {
 }
 read_db $database
 source flow/timing.tcl
-estimate_parasitics -placement
+
+# Estimate the wires of a placement, or extract those of a routed layout behind its clock tree
+set wires [expr {[info exists ::env(PATH_CLASSES_WIRES)] ? $::env(PATH_CLASSES_WIRES) : "placement"}]
+set below [expr {[info exists ::env(PATH_CLASSES_BELOW)] ? $::env(PATH_CLASSES_BELOW) : 0.0}]
+switch $wires {
+  placement {
+    estimate_parasitics -placement
+    set clocks "ideal clocks"
+  }
+  extracted {
+    set ::clock_tree_built 1
+    source flow/timing.tcl
+    set_propagated_clock [all_clocks]
+    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_timing
+    set clocks "propagated clocks"
+  }
+  default {
+    puts "FAIL  inputs: wires must be placement or extracted, not $wires"
+    exit 1
+  }
+}
 set block [ord::get_db_block]
 set macro_count 0
 foreach inst [$block getInsts] {
@@ -32,7 +52,7 @@ foreach inst [$block getInsts] {
   }
 }
 set header "path classes: [file tail $database] ([llength [$block getInsts]] instances, $macro_count macros),\
-[file tail $constraints] ([llength [all_clocks]] clocks), slow corner, placement parasitics, ideal clocks"
+[file tail $constraints] ([llength [all_clocks]] clocks), slow corner, $wires parasitics, $clocks"
 puts $header
 if {[llength [all_clocks]] == 0 || $macro_count == 0} {
   puts "FAIL  inputs: no clocks or no macros read"
@@ -132,13 +152,13 @@ proc path_figures {path} {
   return [list $data $macro $wire $levels $cells]
 }
 
-# Take the worst path of every failing endpoint
+# Take the worst path of every endpoint under the bound, by default every failing one
 # A forwarded clock is the data of its own pins and is judged only behind the tree, so its group is left out.
 set worst_by_end [dict create]
 set forwarded 0
-foreach path [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0] {
+foreach path [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 -slack_max $below] {
   set slack [get_property $path slack]
-  if {$slack >= 0} {
+  if {$slack >= $below} {
     continue
   }
   set end_clock [get_property $path endpoint_clock]
@@ -152,7 +172,7 @@ foreach path [find_timing_paths -path_delay max -group_path_count 1000000 -endpo
     dict set worst_by_end $end $path
   }
 }
-puts "path classes: [dict size $worst_by_end] endpoints with negative setup slack, $forwarded on forwarded clocks left out"
+puts "path classes: [dict size $worst_by_end] endpoints with setup slack under $below ps, $forwarded on forwarded clocks left out"
 
 # Group them by the kinds and units of both ends
 set classes [dict create]
@@ -182,7 +202,7 @@ set rows [lsort -real -index 2 [lsort -integer -decreasing -index 1 $rows]]
 
 set report [open $report_file w]
 puts $report $header
-puts $report "[dict size $worst_by_end] endpoints with negative setup slack in [llength $rows] classes, $forwarded on forwarded clocks left out"
+puts $report "[dict size $worst_by_end] endpoints with setup slack under $below ps in [llength $rows] classes, $forwarded on forwarded clocks left out"
 puts $report "Times in ps. Data counts from the launching clock edge, or from a port's own arrival. The macro share is the"
 puts $report "clock-to-output of a launching macro, the wire share the sum of net delays, both of the data time."
 set rank 0
