@@ -68,6 +68,8 @@ module gse_coalescer
   // Spare entry
   logic [ENTRIES-1:0]     spare_candidates;
   logic [ENTRIES-1:0]     spare_first;
+  logic                   spare_load;
+  logic                   spare_clk;
 
   // Candidate pick
   logic [ENTRIES-1:0]     eligible;
@@ -96,8 +98,8 @@ module gse_coalescer
   logic                   send;
 
   // Replay timer and entry count
-  logic [7:0]             busy_up;
-  logic [7:0]             busy_down;
+  (* keep *) logic [7:0]  busy_up;
+  (* keep *) logic [7:0]  busy_down;
   logic [3:0]             prescale;
   logic                   tick;
 
@@ -115,11 +117,23 @@ module gse_coalescer
   assign spare_candidates = entry_free & ~spare_onehot;
   assign spare_first = ENTRIES'(lowest_one(128'(spare_candidates)));
 
-  always_ff @(posedge core_clk or negedge core_reset_n) begin
+  // Load the prefetch behind its own clock gate, so the late allocation drives one enable
+  // The gate is open during reset too, because a simulation that starts with the reset low applies it
+  // only at a clock edge.
+  assign spare_load = alloc | ~spare_valid | ~core_reset_n;
+
+  gse_clock_gate u_spare_gate (
+    .clk         (core_clk),
+    .enable      (spare_load),
+    .test_enable (scan_en),
+    .gated_clk   (spare_clk)
+  );
+
+  always_ff @(posedge spare_clk or negedge core_reset_n) begin
     if (!core_reset_n) begin
       spare_valid <= 1'b0;
       spare_onehot <= '0;
-    end else if (alloc || !spare_valid) begin
+    end else begin
       spare_valid <= |spare_candidates;
       spare_onehot <= spare_first;
     end

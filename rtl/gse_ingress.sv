@@ -32,7 +32,7 @@ module gse_ingress
 
   // The head register is the sixteenth FIFO place
   localparam int DEPTH = 15;
-  localparam int ITEM_BITS = 32 + ROWTAG_WIDTH + BATCH_WIDTH + 1;
+  localparam int ITEM_BITS = 32 + ROWTAG_WIDTH + BATCH_WIDTH;
 
   logic [ITEM_BITS-1:0]   store [DEPTH];
   logic [3:0]             write_pointer;
@@ -48,8 +48,9 @@ module gse_ingress
 
   logic [ITEM_BITS-1:0]   incoming;
   logic [ITEM_BITS-1:0]   outgoing;
-  logic                   incoming_bank;
+  logic [ITEM_BITS-1:0]   head_next;
   logic                   head_free;
+  logic                   head_clk;
   logic                   store_empty;
   logic                   store_push;
   logic                   store_pop;
@@ -59,6 +60,7 @@ module gse_ingress
   logic                   ready_next;
   logic                   batch_closing;
   logic                   take_next;
+  logic                   closing_take;
   logic [BATCH_WIDTH-1:0] next_batch;
   logic                   next_found;
   logic [BATCHES-1:0]     free_now;
@@ -102,9 +104,8 @@ module gse_ingress
   assign accept_batch = batch;
   assign accept_last = idx_tlast;
 
-  // Form the stored item with its bank
-  assign incoming_bank = ^idx_tdata[8:0];
-  assign incoming = {incoming_bank, batch, idx_tdata[47:32], idx_tdata[31:0]};
+  // Form the stored item
+  assign incoming = {batch, idx_tdata[47:32], idx_tdata[31:0]};
   assign outgoing = store[read_pointer];
 
   // Route the index to the head or into the store
@@ -147,7 +148,7 @@ module gse_ingress
       if (store_pop) begin
         read_pointer <= (read_pointer == 4'(DEPTH - 1)) ? 4'd0 : read_pointer + 4'd1;
       end
-      stored <= stored + 4'(store_push) - 4'(store_pop);
+      stored <= head_free ? ((accept | store_empty) ? stored : stored - 4'd1) : (accept ? stored + 4'd1 : stored);
     end
   end
 
@@ -160,10 +161,20 @@ module gse_ingress
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    if (head_free) begin
-      {head_bank, head_batch, head_rowtag, head_line} <= store_empty ? incoming : outgoing;
-    end
+  // Load the head fields behind a clock gate, so the late head advance drives one enable, not 54 selects
+  gse_clock_gate u_head_gate (
+    .clk         (core_clk),
+    .enable      (head_free),
+    .test_enable (scan_en),
+    .gated_clk   (head_clk)
+  );
+
+  // Form the bank from the line as it enters the head, so the store keeps no bank bit
+  assign head_next = store_empty ? incoming : outgoing;
+
+  always_ff @(posedge head_clk) begin
+    {head_batch, head_rowtag, head_line} <= head_next;
+    head_bank <= ^head_next[8:0];
   end
 
   // Mark the free numbers
@@ -183,7 +194,8 @@ module gse_ingress
 
   // Number the batches
   assign batch_closing = accept & idx_tlast;
-  assign take_next = next_found & (~batch_numbered | batch_closing);
+  assign closing_take = next_found & idx_tready;
+  assign take_next = (next_found & ~batch_numbered) | (closing_take & idx_tvalid & idx_tlast);
 
   always_ff @(posedge core_clk or negedge core_reset_n) begin
     if (!core_reset_n) begin
@@ -198,7 +210,7 @@ module gse_ingress
       if (take_next) begin
         batch <= next_batch;
       end
-      batch_numbered <= take_next | (batch_numbered & ~batch_closing);
+      batch_numbered <= next_found | (batch_numbered & ~batch_closing);
       hold_result <= search_hold;
       take_result <= search_take;
       took <= take_next;

@@ -33,12 +33,13 @@ module gse_waiters
   logic                  spare_load;
   logic                  free_change;
   logic                  free_clk;
+  logic                  spare_clk;
   logic                  write_valid;
   logic [SLOT_WIDTH-1:0] write_address;
   logic [WORD_BITS-1:0]  write_word;
   logic [63:0]           macro_data;
-  logic [7:0]            count_up;
-  logic [7:0]            count_down;
+  (* keep *) logic [7:0] count_up;
+  (* keep *) logic [7:0] count_down;
 
   // Decode the returned slot
   always_comb begin
@@ -66,7 +67,7 @@ module gse_waiters
     if (!core_reset_n) begin
       free_slots <= '1;
     end else begin
-      free_slots <= (free_slots & ~(first_free & {WAITERS{spare_load}})) | given_onehot;
+      free_slots <= (take ? (free_slots & ~first_free) : (free_slots & ~(first_free & {WAITERS{~spare_valid}}))) | given_onehot;
     end
   end
 
@@ -83,11 +84,18 @@ module gse_waiters
   end
 
   // Refill the spare when it is taken or empty
-  always_ff @(posedge core_clk or negedge core_reset_n) begin
+  gse_clock_gate u_spare_gate (
+    .clk         (core_clk),
+    .enable      (spare_load | ~core_reset_n),
+    .test_enable (scan_en),
+    .gated_clk   (spare_clk)
+  );
+
+  always_ff @(posedge spare_clk or negedge core_reset_n) begin
     if (!core_reset_n) begin
       spare_valid <= 1'b0;
       spare_slot <= '0;
-    end else if (spare_load) begin
+    end else begin
       spare_valid <= |free_slots;
       spare_slot <= encode_one(first_free);
     end
