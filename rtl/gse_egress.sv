@@ -45,6 +45,7 @@ module gse_egress
 
   // Stage 4 of a hit
   logic                    hit_valid;
+  logic                    hit_line;
   logic                    hit_bank;
   logic [ROWTAG_WIDTH-1:0] hit_rowtag;
   logic [BATCH_WIDTH-1:0]  hit_batch;
@@ -54,6 +55,7 @@ module gse_egress
   logic [511:0]            push_data;
   logic [22:0]             push_user;
   logic [BATCH_WIDTH-1:0]  push_batch;
+  logic [BATCHES-1:0]      push_select;
   logic                    push_last;
   logic [TUPLE_BITS-1:0]   push_tuple;
 
@@ -63,13 +65,33 @@ module gse_egress
   logic [1:0]              skid_read;
   logic [1:0]              skid_count;
   logic                    skid_empty;
-  logic                    output_free;
-  logic                    skid_push;
-  logic                    skid_pop;
+  logic                    skid_push_ready;
+  logic                    skid_push_stall;
+  logic                    skid_pop_ready;
+  logic                    skid_pop_stall;
+  logic [1:0]              skid_write_step;
+  logic [1:0]              skid_read_step;
+  logic [1:0]              skid_write_ready;
+  logic [1:0]              skid_write_stall;
+  logic [1:0]              skid_read_ready;
+  logic [1:0]              skid_read_stall;
+  logic [1:0]              skid_count_ready;
+  logic [1:0]              skid_count_stall;
   logic                    output_load;
+  logic                    output_take_stall;
+  logic                    output_take;
+  logic [23:0]             next_side;
+  logic                    side_clk;
+  logic [1:0]              skid_count_up;
+  logic [1:0]              skid_count_down;
   logic [511:0]            next_data;
-  logic                    pop;
   logic [2:0]              used;
+  logic [2:0]              used_walk;
+  logic [2:0]              used_hit;
+  logic [2:0]              used_pop;
+  logic [2:0]              used_hit_pop;
+  logic [2:0]              used_ready;
+  logic [2:0]              used_stall;
   logic                    data_clk;
 
   // Batch accounting
@@ -78,15 +100,20 @@ module gse_egress
   logic                    counted_last;
   logic [7:0]              batch_count [BATCHES];
   logic [BATCHES-1:0]      batch_closed;
+  logic [BATCHES-1:0]      batch_last;
   logic [BATCHES-1:0]      batch_up;
   logic [BATCHES-1:0]      batch_down;
 
   // Carry a hit to the cycle its data leaves the macros
+  // hit_line is a copy of hit_valid that only selects the line data, so the wide data select
+  // does not load the flag that the batch counts wait for.
   always_ff @(posedge core_clk or negedge core_reset_n) begin
     if (!core_reset_n) begin
       hit_valid <= 1'b0;
+      hit_line <= 1'b0;
     end else begin
       hit_valid <= read_valid;
+      hit_line <= read_valid;
     end
   end
 
@@ -99,11 +126,23 @@ module gse_egress
   // Select the pushed tuple: a hit and a released waiter never push together
   assign push = hit_valid | walk_push;
   assign push_batch = hit_valid ? hit_batch : walk_batch;
-  assign push_data = hit_valid ? (hit_bank ? data_word1 : data_word0) : walk_line;
+  assign push_data = hit_line ? (hit_bank ? data_word1 : data_word0) : walk_line;
   assign push_user = hit_valid ? {1'b0, hit_batch, hit_rowtag} : {walk_error, walk_batch, walk_rowtag};
 
+  // Decode the pushed batch
+  always_comb begin
+    push_select = '0;
+    push_select[push_batch] = 1'b1;
+  end
+
   // Mark the last tuple of a closed batch
-  assign push_last = batch_closed[push_batch] & (batch_count[push_batch] == 8'd1);
+  // Each batch keeps its own last flag from its registers, so the late batch number of a released
+  // waiter only selects one flag.
+  for (genvar batch = 0; batch < BATCHES; batch++) begin : g_last
+    assign batch_last[batch] = batch_closed[batch] & (batch_count[batch] == 8'd1);
+  end
+
+  assign push_last = |(push_select & batch_last);
   assign push_tuple = {push_last, push_user, push_data};
 
   // Register the accepted index, which still counts three edges before its own tuple
@@ -122,7 +161,7 @@ module gse_egress
   // Count tuples per batch
   for (genvar batch = 0; batch < BATCHES; batch++) begin : g_batch
     assign batch_up[batch] = counted & (counted_batch == BATCH_WIDTH'(batch));
-    assign batch_down[batch] = push & (push_batch == BATCH_WIDTH'(batch));
+    assign batch_down[batch] = push & push_select[batch];
   end
 
   // Keep each batch's count and flags behind a clock gate of its own, open while the batch counts up or down
@@ -154,7 +193,7 @@ module gse_egress
         if (batch_up[batch]) begin
           open <= 1'b1;
           closed <= counted_last;
-        end else if (batch_down[batch] && push_last) begin
+        end else if (batch_down[batch] && batch_last[batch]) begin
           open <= 1'b0;
         end
       end
@@ -166,33 +205,46 @@ module gse_egress
   end
 
   // Count used and reserved places, at most four
-  assign pop = tup_tvalid & tup_tready;
+  // A hit reservation and tup_tready both arrive late, so the four counts are formed ahead and they
+  // select at the end.
   assign room = (used != 3'd4);
+  assign used_walk = used + 3'(walk_reserve);
+  assign used_hit = used_walk + 3'd1;
+  assign used_pop = used_walk - 3'(tup_tvalid);
+  assign used_hit_pop = used_hit - 3'(tup_tvalid);
+  assign used_ready = hit_reserve ? used_hit_pop : used_pop;
+  assign used_stall = hit_reserve ? used_hit : used_walk;
 
   always_ff @(posedge core_clk or negedge core_reset_n) begin
     if (!core_reset_n) begin
       used <= '0;
     end else begin
-      used <= used + 3'(hit_reserve) + 3'(walk_reserve) - 3'(pop);
+      used <= tup_tready ? used_ready : used_stall;
     end
   end
 
   // Route the push to the output register or behind it
+  // Each control is formed for tup_tready high and low, and the port selects between them at the last gate.
   assign skid_empty = (skid_count == 2'd0);
-  assign output_free = ~tup_tvalid | tup_tready;
-  assign skid_push = push & ~(output_free & skid_empty);
-  assign skid_pop = output_free & ~skid_empty;
   assign output_load = ~skid_empty | push;
+  assign output_take_stall = ~tup_tvalid & output_load;
+
+  assign skid_push_ready = push & ~skid_empty;
+  assign skid_push_stall = push & (tup_tvalid | ~skid_empty);
+  assign skid_pop_ready = ~skid_empty;
+  assign skid_pop_stall = ~tup_tvalid & ~skid_empty;
 
   // Keep each entry a register of its own, because the entries load on separate gated clocks
   // An entry loads only with a tuple that waits behind the output register. Only such a tuple is read out
   // of it, so a push that passes straight into the output register leaves the entries as they are.
   for (genvar entry = 0; entry < SKID; entry++) begin : g_skid
+    logic skid_at;
     logic skid_load;
     logic skid_clk;
     logic [TUPLE_BITS-1:0] skid_tuple;
 
-    assign skid_load = skid_push & (skid_write == 2'(entry));
+    assign skid_at = (skid_write == 2'(entry));
+    assign skid_load = tup_tready ? (skid_push_ready & skid_at) : (skid_push_stall & skid_at);
 
     gse_clock_gate u_skid_gate (
       .clk         (core_clk),
@@ -208,33 +260,61 @@ module gse_egress
     assign skid[entry] = skid_tuple;
   end
 
+  // Step the queue pointers and count
+  assign skid_write_step = (skid_write == 2'(SKID - 1)) ? 2'd0 : skid_write + 2'd1;
+  assign skid_read_step = (skid_read == 2'(SKID - 1)) ? 2'd0 : skid_read + 2'd1;
+  assign skid_write_ready = skid_push_ready ? skid_write_step : skid_write;
+  assign skid_write_stall = skid_push_stall ? skid_write_step : skid_write;
+  assign skid_read_ready = skid_pop_ready ? skid_read_step : skid_read;
+  assign skid_read_stall = skid_pop_stall ? skid_read_step : skid_read;
+  assign skid_count_up = skid_count + 2'd1;
+  assign skid_count_down = skid_count - 2'd1;
+  assign skid_count_ready = (skid_push_ready == skid_pop_ready) ? skid_count
+                          : (skid_push_ready ? skid_count_up : skid_count_down);
+  assign skid_count_stall = (skid_push_stall == skid_pop_stall) ? skid_count
+                          : (skid_push_stall ? skid_count_up : skid_count_down);
+
   always_ff @(posedge core_clk or negedge core_reset_n) begin
     if (!core_reset_n) begin
       skid_write <= '0;
       skid_read <= '0;
       skid_count <= '0;
     end else begin
-      if (skid_push) begin
-        skid_write <= (skid_write == 2'(SKID - 1)) ? 2'd0 : skid_write + 2'd1;
-      end
-      if (skid_pop) begin
-        skid_read <= (skid_read == 2'(SKID - 1)) ? 2'd0 : skid_read + 2'd1;
-      end
-      skid_count <= skid_count + 2'(skid_push) - 2'(skid_pop);
+      skid_write <= tup_tready ? skid_write_ready : skid_write_stall;
+      skid_read <= tup_tready ? skid_read_ready : skid_read_stall;
+      skid_count <= tup_tready ? skid_count_ready : skid_count_stall;
     end
   end
 
   // Load the output register
+  assign output_take = tup_tready ? output_load : output_take_stall;
+
   always_ff @(posedge core_clk or negedge core_reset_n) begin
     if (!core_reset_n) begin
       tup_tvalid <= 1'b0;
+    end else begin
+      tup_tvalid <= tup_tready ? output_load : (tup_tvalid | output_load);
+    end
+  end
+
+  // Load the side fields behind a clock gate, so tup_tready reaches only the gate
+  // Open the gate during reset too. The reset needs no clock, but a simulation that starts with the
+  // reset already low applies it only at a clock edge.
+  assign next_side = skid_empty ? push_tuple[TUPLE_BITS-1:512] : skid[skid_read][TUPLE_BITS-1:512];
+
+  gse_clock_gate u_side_gate (
+    .clk         (core_clk),
+    .enable      (~core_reset_n | output_take),
+    .test_enable (scan_en),
+    .gated_clk   (side_clk)
+  );
+
+  always_ff @(posedge side_clk or negedge core_reset_n) begin
+    if (!core_reset_n) begin
       tup_tlast <= 1'b0;
       tup_tuser <= '0;
-    end else if (output_free) begin
-      tup_tvalid <= output_load;
-      if (output_load) begin
-        {tup_tlast, tup_tuser} <= skid_empty ? push_tuple[TUPLE_BITS-1:512] : skid[skid_read][TUPLE_BITS-1:512];
-      end
+    end else begin
+      {tup_tlast, tup_tuser} <= next_side;
     end
   end
 
@@ -244,7 +324,7 @@ module gse_egress
 
   gse_clock_gate u_data_gate (
     .clk         (core_clk),
-    .enable      (output_free & output_load),
+    .enable      (output_take),
     .test_enable (scan_en),
     .gated_clk   (data_clk)
   );

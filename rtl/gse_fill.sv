@@ -2,7 +2,8 @@
 module gse_fill
   import gse_pkg::*;
 #(
-  parameter int ENTRIES = 44
+  parameter int ENTRIES = 44,
+  parameter int ROWS = (ENTRIES + 7) / 8
 ) (
   input  logic                          core_clk,
   input  logic                          core_reset_n,
@@ -11,6 +12,8 @@ module gse_fill
   // Hand-off registers
   input  logic [3:0]                    hof_valid,
   input  logic [3:0][7:0]               hof_entry,
+  input  logic [3:0][ROWS-1:0]          hof_row,
+  input  logic [3:0][7:0]               hof_column,
   input  logic [3:0][7:0]               hof_gen,
   input  logic [3:0][511:0]             hof_data,
   output logic [3:0]                    hof_take,
@@ -49,7 +52,6 @@ module gse_fill
 
   // Entry check of each lane, one cycle ahead of the choice
   logic [3:0][ENTRIES-1:0] lane_decode;
-  logic [3:0][ENTRIES-1:0] lane_select;
   logic [3:0][7:0]         lane_entry_gen;
   logic [3:0]              lane_pend;
   logic [3:0][1:0]         lane_bank_next;
@@ -81,6 +83,7 @@ module gse_fill
   logic [3:0]              lane_drop;
 
   // Read each lane's entry from the table, with no match above ENTRIES
+  // The frame unit hands over hof_entry predecoded as a row and a column, so one AND gate decodes it.
   // The bank counts only for a waiting or pending entry, so the unset line fields of
   // other entries never reach the hit hold.
   always_comb begin
@@ -89,7 +92,7 @@ module gse_fill
       lane_pend[lane] = 1'b0;
       lane_bank_next[lane] = '0;
       for (int entry = 0; entry < ENTRIES; entry++) begin
-        lane_decode[lane][entry] = (hof_entry[lane] == 8'(entry));
+        lane_decode[lane][entry] = hof_row[lane][entry / 8] & hof_column[lane][entry % 8];
         lane_entry_gen[lane] = lane_entry_gen[lane] | (entry_gen[entry] & {8{lane_decode[lane][entry]}});
         lane_pend[lane] = lane_pend[lane] | (entry_pend[entry] & lane_decode[lane][entry]);
         lane_bank_next[lane] = lane_bank_next[lane]
@@ -109,7 +112,6 @@ module gse_fill
   // An entry that turns PEND at the edge before the choice is dropped as stale, which
   // its own answer can never meet.
   always_ff @(posedge core_clk) begin
-    lane_select <= lane_decode;
     lane_bank_hold <= lane_bank_next;
   end
 
@@ -146,9 +148,10 @@ module gse_fill
   assign stale = chosen_valid & (init_busy | ~chosen_ok);
 
   // Select the chosen lane's entry
+  // A waiting lane's fields loaded at least one edge before hof_valid rose and hold until the take.
   always_comb begin
     for (int entry = 0; entry < ENTRIES; entry++) begin
-      chosen_select[entry] = |(chosen & {lane_select[3][entry], lane_select[2][entry], lane_select[1][entry], lane_select[0][entry]});
+      chosen_select[entry] = |(chosen & {lane_decode[3][entry], lane_decode[2][entry], lane_decode[1][entry], lane_decode[0][entry]});
     end
   end
 

@@ -43,6 +43,7 @@ module gse_regs (
   localparam logic [31:0] ID_VALUE = 32'h47534501;
   localparam int COUNTERS = 8;
 
+  logic        idle;
   logic        take;
   logic        busy;
   logic        request_write;
@@ -66,8 +67,12 @@ module gse_regs (
   logic        error_seen;
 
   // Take a request while no access is in progress
-  assign take = reg_req & ~reg_ack & ~busy;
+  assign idle = ~reg_ack & ~busy;
+  assign take = reg_req & idle;
 
+  // Capture the request fields in every idle cycle
+  // reg_req arrives late from the port, so it reaches only busy. The fields are read only while busy,
+  // and busy follows a take, whose fields are the ones captured at that edge.
   always_ff @(posedge core_clk or negedge core_reset_n) begin
     if (!core_reset_n) begin
       busy <= 1'b0;
@@ -77,7 +82,7 @@ module gse_regs (
       request_retry <= '0;
     end else begin
       busy <= take;
-      if (take) begin
+      if (idle) begin
         request_write <= reg_write;
         request_address <= reg_addr;
         request_timeout <= reg_wdata[5:0];

@@ -1,5 +1,8 @@
 // Receive frame unit
-module gse_rx_frame (
+module gse_rx_frame #(
+  parameter int ENTRIES = 44,
+  parameter int ROWS = (ENTRIES + 7) / 8
+) (
   input  logic         core_clk,
   input  logic         core_reset_n,
   input  logic         scan_en,
@@ -10,6 +13,8 @@ module gse_rx_frame (
   input  logic [2:0]   beat_perr,
   output logic         hof_valid,
   output logic [7:0]   hof_entry,
+  output logic [ROWS-1:0] hof_row,
+  output logic [7:0]   hof_column,
   output logic [7:0]   hof_gen,
   output logic [511:0] hof_data,
   input  logic         hof_take,
@@ -86,6 +91,7 @@ module gse_rx_frame (
   logic [31:0]  saved_first;
   logic [7:0]   saved_entry;
   logic [7:0]   saved_gen;
+  logic [7:0]   entry_next;
   logic         hof_load;
   logic         hof_field_load;
 
@@ -443,6 +449,22 @@ module gse_rx_frame (
     end else begin
       hof_entry <= saved_entry;
       hof_gen <= saved_gen;
+    end
+  end
+
+  // Predecode the entry for the fill as the fields load
+  // The fill decodes 8 * hof_row + hof_column with one AND gate, and an entry of ENTRIES or more sets no row.
+  // The source follows the deferred register, because complete comes late from the lanes. A late load never
+  // meets a completion, as a frame takes at least six cycles. The fill reads these only while hof_valid is
+  // set, so they need no reset.
+  assign entry_next = deferred ? saved_entry : frame_entry;
+
+  always_ff @(posedge hof_field_clk) begin
+    for (int row = 0; row < ROWS; row++) begin
+      hof_row[row] <= (entry_next[7:3] == 5'(row));
+    end
+    for (int column = 0; column < 8; column++) begin
+      hof_column[column] <= (entry_next[2:0] == 3'(column));
     end
   end
 

@@ -172,6 +172,8 @@ module pianola_gse
   logic [3:0]                         lane_reset;
   logic [3:0]                         hof_valid;
   logic [3:0][7:0]                    hof_entry;
+  logic [3:0][(ENTRIES+7)/8-1:0]      hof_row;
+  logic [3:0][7:0]                    hof_column;
   logic [3:0][7:0]                    hof_gen;
   logic [3:0][511:0]                  hof_data;
   logic [3:0]                         hof_take;
@@ -366,6 +368,8 @@ module pianola_gse
     .init_busy     (init_busy),
     .hof_valid     (hof_valid),
     .hof_entry     (hof_entry),
+    .hof_row       (hof_row),
+    .hof_column    (hof_column),
     .hof_gen       (hof_gen),
     .hof_data      (hof_data),
     .hof_take      (hof_take),
@@ -553,7 +557,9 @@ module pianola_gse
   );
 
   for (genvar lane = 0; lane < 4; lane++) begin : g_frame
-    gse_rx_frame u_rx_frame (
+    gse_rx_frame #(
+      .ENTRIES (ENTRIES)
+    ) u_rx_frame (
       .core_clk     (core_clk),
       .core_reset_n (core_reset_n),
       .scan_en      (scan_en),
@@ -564,6 +570,8 @@ module pianola_gse
       .beat_perr    (beat_perr[lane]),
       .hof_valid    (hof_valid[lane]),
       .hof_entry    (hof_entry[lane]),
+      .hof_row      (hof_row[lane]),
+      .hof_column   (hof_column[lane]),
       .hof_gen      (hof_gen[lane]),
       .hof_data     (hof_data[lane]),
       .hof_take     (hof_take[lane]),
