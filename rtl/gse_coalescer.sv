@@ -74,6 +74,11 @@ module gse_coalescer
   // Candidate pick
   logic [ENTRIES-1:0]     eligible;
   logic [ENTRIES-1:0]     eligible_above;
+  logic [ENTRIES-1:0]     seen_above;
+  logic [ENTRIES-1:0]     seen_all;
+  logic [ENTRIES-1:0]     first_above;
+  logic [ENTRIES-1:0]     first_all;
+  logic                   any_above;
   logic [ENTRIES-1:0]     picked;
   logic                   candidate_valid;
   logic [ENTRY_WIDTH-1:0] candidate;
@@ -86,8 +91,11 @@ module gse_coalescer
 
   // Candidate check
   entry_state_t           candidate_state;
-  logic                   candidate_due;
   logic [2:0]             candidate_retries;
+  logic [ENTRIES-1:0]     spent;
+  logic                   candidate_wait;
+  logic                   candidate_due;
+  logic                   candidate_spent;
   logic                   candidate_filling;
   logic                   set_owned;
   logic                   owner_retiring;
@@ -190,9 +198,15 @@ module gse_coalescer
   // Pick a candidate round robin after the registered one, skipping it
   // The entries above the candidate are kept as a registered mask, so no decode of the
   // candidate number lies ahead of the priority encoder.
+  // Both searches share their prefix with the mask of the next pick, and the choice between them comes last.
   assign eligible = ((entry_wait & ~blocked) | (entry_pend & due)) & ~candidate_onehot;
   assign eligible_above = eligible & candidate_above;
-  assign picked = (|eligible_above) ? ENTRIES'(lowest_one(128'(eligible_above))) : ENTRIES'(lowest_one(128'(eligible)));
+  assign seen_above = ENTRIES'(above_one(128'(eligible_above)));
+  assign seen_all = ENTRIES'(above_one(128'(eligible)));
+  assign first_above = eligible_above & ~seen_above;
+  assign first_all = eligible & ~seen_all;
+  assign any_above = |eligible_above;
+  assign picked = any_above ? first_above : first_all;
 
   always_comb begin
     picked_index = '0;
@@ -211,8 +225,8 @@ module gse_coalescer
       candidate_valid <= |eligible;
       candidate_onehot <= picked;
       if (|eligible) begin
-        candidate <= ENTRY_WIDTH'(encode_one(128'(picked)));
-        candidate_above <= ENTRIES'(above_one(128'(picked)));
+        candidate <= any_above ? ENTRY_WIDTH'(encode_one(128'(first_above))) : ENTRY_WIDTH'(encode_one(128'(first_all)));
+        candidate_above <= any_above ? seen_above : seen_all;
       end
     end
   end
@@ -232,11 +246,26 @@ module gse_coalescer
     end
   end
 
-  // Check the candidate against the current state
-  assign candidate_state = state[candidate];
-  assign candidate_due = due[candidate];
-  assign candidate_retries = retries[candidate];
+  // Check the candidate against the current state, read with the one-hot pick
+  for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_spent
+    assign spent[entry] = (retries[entry] >= retry_limit);
+  end
+
+  assign candidate_wait = |(candidate_onehot & entry_wait);
+  assign candidate_due = |(candidate_onehot & entry_pend & due);
+  assign candidate_spent = |(candidate_onehot & spent);
   assign candidate_filling = fill_done & (fill_entry == candidate);
+
+  // Show the candidate's state and retries whole for the testbench's alignment monitor
+  // The check itself uses the per-entry flags above.
+  always_comb begin
+    candidate_state = ENTRY_FREE;
+    candidate_retries = '0;
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      candidate_state = entry_state_t'(candidate_state | (state[entry] & {3{candidate_onehot[entry]}}));
+      candidate_retries = candidate_retries | (retries[entry] & {3{candidate_onehot[entry]}});
+    end
+  end
 
   always_comb begin
     set_owned = 1'b0;
@@ -254,12 +283,12 @@ module gse_coalescer
     fail = 1'b0;
     block = 1'b0;
     if (candidate_valid && !candidate_filling) begin
-      if (candidate_state == ENTRY_WAIT) begin
+      if (candidate_wait) begin
         send_first = ~set_owned;
         block = set_owned & ~owner_retiring;
-      end else if (candidate_state == ENTRY_PEND && candidate_due && replay_timeout != 6'd0) begin
-        send_again = (candidate_retries < retry_limit);
-        fail = (candidate_retries >= retry_limit) & ~fail_valid;
+      end else if (candidate_due && replay_timeout != 6'd0) begin
+        send_again = ~candidate_spent;
+        fail = candidate_spent & ~fail_valid;
       end
     end
   end
@@ -319,8 +348,12 @@ module gse_coalescer
     logic         update;
     logic         state_clk;
     logic         filling;
+    logic         retire_match;
+    logic         set_match;
     logic         retiring;
     logic         unblocking;
+    logic         generation_step;
+    logic         generation_clk;
     entry_state_t entry_state;
     logic [7:0]   generation;
     logic [2:0]   entry_retries;
@@ -328,13 +361,17 @@ module gse_coalescer
     logic         entry_due;
     logic         entry_blocked;
 
+    // Compare with the registered retire fields, so the late retire strobe only selects
     assign filling = fill_done & (fill_entry == ENTRY_WIDTH'(entry));
-    assign retiring = retire & (retire_entry == ENTRY_WIDTH'(entry));
-    assign unblocking = retire & (entry_line[entry][8:0] == retire_index);
+    assign retire_match = (retire_entry == ENTRY_WIDTH'(entry));
+    assign set_match = (entry_line[entry][8:0] == retire_index);
+    assign retiring = retire & retire_match;
+    assign unblocking = retire & set_match;
 
-    assign update = spare_onehot[entry] | candidate_onehot[entry] | filling | retiring
-                  | (unblocking & entry_blocked) | (tick & entry_pend[entry] & ~entry_due)
-                  | ((replay_timeout == 6'd0) & ((entry_age != 6'd0) | entry_due)) | ~core_reset_n;
+    assign update = spare_onehot[entry] | candidate_onehot[entry] | filling
+                  | (tick & entry_pend[entry] & ~entry_due)
+                  | ((replay_timeout == 6'd0) & ((entry_age != 6'd0) | entry_due)) | ~core_reset_n
+                  | (retire & (retire_match | (set_match & entry_blocked)));
 
     gse_clock_gate u_state_gate (
       .clk         (core_clk),
@@ -346,7 +383,6 @@ module gse_coalescer
     always_ff @(posedge state_clk or negedge core_reset_n) begin
       if (!core_reset_n) begin
         entry_state <= ENTRY_FREE;
-        generation <= 8'd1;
         entry_retries <= '0;
         entry_age <= '0;
         entry_due <= 1'b0;
@@ -361,12 +397,10 @@ module gse_coalescer
           entry_state <= ENTRY_WAIT;
         end
       end else begin
-        // Advance the generation at the retire, so it is ready for the next allocation
         if (filling) begin
           entry_state <= ENTRY_FILLED;
         end else if (retiring) begin
           entry_state <= ENTRY_FREE;
-          generation <= generation + 8'd1;
         end else if (candidate_onehot[entry] && send_first) begin
           entry_state <= ENTRY_PEND;
         end else if (candidate_onehot[entry] && fail) begin
@@ -391,6 +425,27 @@ module gse_coalescer
         end else if (candidate_onehot[entry] && block) begin
           entry_blocked <= 1'b1;
         end
+      end
+    end
+
+    // Advance the generation at the retire, so it is ready for the next allocation
+    // It has a clock gate of its own, which takes the late retire, so its data is only the increment.
+    // The data is the reset value while the reset is low, so the edge that the gate passes as the reset
+    // ends leaves it there.
+    assign generation_step = retire & retire_match & ~spare_onehot[entry] & ~filling;
+
+    gse_clock_gate u_generation_gate (
+      .clk         (core_clk),
+      .enable      (generation_step | ~core_reset_n),
+      .test_enable (scan_en),
+      .gated_clk   (generation_clk)
+    );
+
+    always_ff @(posedge generation_clk or negedge core_reset_n) begin
+      if (!core_reset_n) begin
+        generation <= 8'd1;
+      end else begin
+        generation <= core_reset_n ? generation + 8'd1 : 8'd1;
       end
     end
 

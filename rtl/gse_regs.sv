@@ -66,6 +66,27 @@ module gse_regs (
   logic        error_next;
   logic        error_seen;
 
+  // Add one with the carries formed four bits at a time
+  function automatic logic [31:0] increment(input logic [31:0] value);
+    logic [7:0]  group_all;
+    logic [7:0]  group_carry;
+    logic [31:0] carry;
+    for (int group = 0; group < 8; group++) begin
+      group_all[group] = &value[4*group +: 4];
+    end
+    group_carry[0] = 1'b1;
+    for (int group = 1; group < 8; group++) begin
+      group_carry[group] = group_carry[group-1] & group_all[group-1];
+    end
+    for (int position = 0; position < 32; position++) begin
+      carry[position] = group_carry[position / 4];
+      for (int below = 4 * (position / 4); below < position; below++) begin
+        carry[position] = carry[position] & value[below];
+      end
+    end
+    increment = value ^ carry;
+  endfunction
+
   // Take a request while no access is in progress
   assign idle = ~reg_ack & ~busy;
   assign take = reg_req & idle;
@@ -116,13 +137,27 @@ module gse_regs (
   // is counted after the clear.
   // Open the gates during reset too. The reset needs no clock, but a simulation that starts with the
   // reset already low applies it only at a clock edge.
+  // Form the increment ahead of the late event, which then only selects it.
   for (genvar index = 0; index < COUNTERS; index++) begin : g_counter
-    logic clear;
-    logic load;
-    logic counter_clk;
+    logic        clear;
+    logic        load;
+    logic        counter_clk;
+    logic [31:0] counter_next;
 
     assign clear = write_strobe & (request_address == counter_address[index]);
     assign load = clear | (|counter_step[index]) | ~core_reset_n;
+
+    // Add the DROPS step to the low bits and carry into an increment of the rest
+    if (index == 6) begin : g_add
+      logic [4:0]  low_sum;
+      logic [31:0] high_step;
+
+      assign low_sum = {1'b0, counter[index][3:0]} + 5'(counter_step[index]);
+      assign high_step = increment({counter[index][31:4], 4'hF});
+      assign counter_next = {low_sum[4] ? high_step[31:4] : counter[index][31:4], low_sum[3:0]};
+    end else begin : g_step
+      assign counter_next = counter_step[index][0] ? increment(counter[index]) : counter[index];
+    end
 
     gse_clock_gate u_counter_gate (
       .clk         (core_clk),
@@ -137,7 +172,7 @@ module gse_regs (
       end else if (clear) begin
         counter[index] <= counter_step[index];
       end else begin
-        counter[index] <= counter[index] + counter_step[index];
+        counter[index] <= counter_next;
       end
     end
   end

@@ -62,8 +62,14 @@ module gse_release
 
   logic [ENTRY_WIDTH-1:0] queue [STORE];
   logic [ENTRY_WIDTH-1:0] queue_write;
-  logic [ENTRY_WIDTH-1:0] queue_read;
+  logic [STORE-1:0]       read_select;
+  logic [ENTRY_WIDTH-1:0] store_head;
   logic [ENTRY_WIDTH-1:0] queue_count;
+  logic [ENTRY_WIDTH-1:0] count_up;
+  logic [ENTRY_WIDTH-1:0] count_down;
+  logic [ENTRY_WIDTH-1:0] count_held;
+  logic [ENTRY_WIDTH-1:0] count_taken;
+  logic                   head_idle;
   logic                   queue_push;
   logic [ENTRY_WIDTH-1:0] queue_push_entry;
   logic                   queue_empty;
@@ -113,7 +119,8 @@ module gse_release
   // Keep the oldest entry number in a register, so the next-line stage reads the entry
   // table from a flop. A push into an empty queue goes straight to the head.
   assign queue_empty = (queue_count == '0);
-  assign head_load = ~head_valid | next_load;
+  assign head_idle = ~head_valid | ~next_valid;
+  assign head_load = head_idle | start;
   assign store_pop = head_load & ~queue_empty;
   assign store_push = queue_push & ~(head_load & queue_empty);
 
@@ -128,9 +135,17 @@ module gse_release
     queue[queue_write] <= queue_push_entry;
   end
 
+  // Read the store with a one-hot pointer, so no decode lies ahead of the head
+  always_comb begin
+    store_head = '0;
+    for (int row = 0; row < STORE; row++) begin
+      store_head = store_head | (queue[row] & {ENTRY_WIDTH{read_select[row]}});
+    end
+  end
+
   always_ff @(posedge core_clk) begin
     if (head_load) begin
-      head_entry <= queue_empty ? queue_push_entry : queue[queue_read];
+      head_entry <= queue_empty ? queue_push_entry : store_head;
     end
   end
 
@@ -138,7 +153,7 @@ module gse_release
     if (!core_reset_n) begin
       head_valid <= 1'b0;
       queue_write <= '0;
-      queue_read <= '0;
+      read_select <= STORE'(1);
       queue_count <= '0;
     end else begin
       if (head_load) begin
@@ -148,11 +163,18 @@ module gse_release
         queue_write <= (queue_write == ENTRY_WIDTH'(STORE - 1)) ? '0 : queue_write + 1'b1;
       end
       if (store_pop) begin
-        queue_read <= (queue_read == ENTRY_WIDTH'(STORE - 1)) ? '0 : queue_read + 1'b1;
+        read_select <= {read_select[STORE-2:0], read_select[STORE-1]};
       end
-      queue_count <= queue_count + ENTRY_WIDTH'(store_push) - ENTRY_WIDTH'(store_pop);
+      queue_count <= head_load ? count_taken : count_held;
     end
   end
+
+  // Form the count for both head outcomes, so the late start only selects
+  // An empty store passes a push straight to a loading head and stays empty.
+  assign count_up = queue_count + 1'b1;
+  assign count_down = queue_count - 1'b1;
+  assign count_held = queue_push ? count_up : queue_count;
+  assign count_taken = (queue_push | queue_empty) ? queue_count : count_down;
 
   // Start a line when the walker is free next cycle
   assign walk_free_next = (walk_count == 8'd0) | ((walk_count == 8'd1) & waiter_read);
