@@ -596,8 +596,9 @@ Release 2.0 is the 1.0 GHz speed grade: the 1.3 function in the pins, pin
 order and outline of 1.2 (specification, The 1.0 GHz speed grade). The plan
 was worked through for faults in ordinary operation, at limits, errors and
 mode changes, and against the budgets and the draft limits, before the work
-began. This step covers the function at 1.0 ns with the testbench; the timing
-closure follows with the testbench as it stands now.
+began. The first step covered the function at 1.0 ns with the testbench (runs
+25 to 27). The second closed the timing with that testbench locked and signed
+the release off (runs 28 to 31), and added the cases G6 to G9 that it found.
 
 .. list-table::
    :header-rows: 1
@@ -646,7 +647,7 @@ closure follows with the testbench as it stands now.
        the block keeps 460, 280 and 400 ps.
      - the locked limits, the constraints (early sign-off at 1.00 ns passes
        ``sdc`` and ``constrained``), and the sign-off's slack check
-     - limits and constraints in, slack open
+     - closed (runs 30 and 31)
    * - G4
      - The outline is fixed and 1.3 stands at 52.74% of a 52% band of one
        point, so the cells may grow by about 130 um² in all. Registering one
@@ -656,7 +657,8 @@ closure follows with the testbench as it stands now.
        changes that cost no area, each with an area budget.
      - own floorplan figures, the locked die area, the planned costs per path
        group (specification, Timing plan)
-     - open: the trial's repairs reach 53.01% at global route (run 25)
+     - closed (run 30): the RTL changes took 51 um² out of synthesis, SLVT
+       replaced upsizing, and the layout stands at 52.66%
    * - G5
      - Hold at FF had 2.6 ps on the receive lanes and in shift, and a
        threshold swap that speeds a short path fails it, while a swap in a
@@ -665,7 +667,50 @@ closure follows with the testbench as it stands now.
      - Hold is closed with delay cells sized for it, within the area budget,
        and the capture clusters and their delay cells take no swap.
      - sign-off slack at FF, own receive skew report
-     - open for the timing work
+     - closed (run 30), with the thin margins listed in its record
+   * - G6
+     - A falling-edge transmit launch has half a cycle at 1.0 ns to reach its
+       pin against the forwarded clock, which leaves beside the ``core_clk``
+       pin. With the launch registers and their gates where placement put
+       them, a gate's wire to its DDR cell took 108 ps, the repair added
+       inverters there, and the window missed by 42 to 65 ps at global route.
+     - major
+     - The clock structure step stacks the 64 launch registers and their
+       gates over the DDR cells in SLVT, and repair leaves those cells and
+       nets alone (specification, Timing closure).
+     - the sign-off's output setup and hold on ``tx_data`` at SS, TT and FF,
+       own transmit skew report
+     - closed (run 30)
+   * - G7
+     - The keep list for the transmit gates took every net at a DDR cell's
+       data inputs, and at the forwarded clock's cell that is the core-wide
+       inverted ``scan_mode`` with 24 other loads. Repair could no longer
+       buffer it, and the sign-off read 877 ps of slew on it.
+     - major
+     - Only nets with the DDR cell as their one load are kept.
+     - the sign-off's electrical check in both modes (run 28 and run 30)
+     - closed (run 30)
+   * - G8
+     - A round of repair on the extracted wires routes its changed nets
+       again, and they can take a longer way. One round took a line buffer
+       macro's write data from -5.7 ps to -62.9 ps and ended the chain there.
+     - major
+     - The chain of rounds ends with a functional round at SS and one at FF,
+       and a round with nothing to mend passes the layout through.
+     - the flow's ECO report and the sign-off's slack check (run 30)
+     - closed (run 30)
+   * - G9
+     - The RTL changes for timing add and remove registers, so no proof of
+       the new RTL against the 1.3 RTL exists. A change that altered a port's
+       value in a cycle that the testbench does not check would pass.
+     - minor
+     - Each change keeps every port cycle that the interface specification
+       states, by the argument in the specification (Timing closure). The
+       netlists are proved equal to the new RTL.
+     - the locked testbench at both periods on the RTL and both netlists, the
+       mutant draw (the same two survivors as 1.3), the reference model's
+       tests
+     - open: testbench evidence only
 
 Why the late hand-off load cannot occur at 1.0 ns (G2). A frame unit loads its
 hand-off register late only when a frame completes while the register still

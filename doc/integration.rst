@@ -4,68 +4,148 @@ Pianola-GSE integration guide
 
 ``pianola_gse`` is a hard block of one flat level in ASAP7, 191.592 um wide and
 268.110 um tall, with 19 macros inside. You place one beside each die-to-die
-port of the accelerator. It runs on ``core_clk`` at 800 MHz, receives lines
-from the feature-memory chiplet on four DDR lanes with their own clocks, sends
-requests on one DDR lane with a forwarded clock, and carries the tensor tile's
-result bus across from west to east.
+port of the accelerator. It runs on ``core_clk`` at 1.0 GHz in release 2.0
+and at 800 MHz in releases 1.0 to 1.3, receives lines from the feature-memory
+chiplet on four DDR lanes with their own clocks, sends requests on one DDR
+lane with a forwarded clock, and carries the tensor tile's result bus across
+from west to east.
 
-This guide describes release 1.3, the 1.2 layout with the ERROR bit of
-``STATUS`` added in metal (see `Release 1.3`_). Below the metal, and in the
-pins, outline and clock tree, it is release 1.2, a new layout of the 1.1 design
-with the same function, registers and ports, made for lower standard-cell
-power. The RTL of 1.2 adds
-clock gates and lets the tuple data register load only with a tuple and the
-egress skid places only with a tuple that waits (Pianola-GSE specification,
-section Power, and Pianola-GSE design review, section Release 1.2 review). The
-pins, their order and the outline are those of release 1.1, and the sign-off's
-frozen check compares them with 1.1 and passes, so your floorplan and pin
-routing for 1.1 still fit. Every cell was placed and routed again in 1.2,
-however, so you must take every view of 1.2 and time the block again. The
-base layout also carries spare cells for later fixes in metal (see `Spare
-cells`_).
-
-One port behaves differently from 1.1, within the interface. ``tup_tdata`` now
-holds the last tuple while ``tup_tvalid`` is low, where 1.1 showed other
-values then. The interface leaves the data undefined while ``tup_tvalid`` is
-0 (section Tuple stream), so a top that follows it needs no change.
-
-The routed block holds 82,004 standard cells in 13,016.9 um² (83,246 and
-13,009 um² in 1.1), 675 of them spare cells, and its standard cells and
-macros fill 52.7% of the core, as in 1.1.
-
-The figures in this guide come from run 19 in the run records, the sign-off of
-release 1.2, which ran ``make signoff FLOW_THREADS=8 SIGNOFF_ARGS=--record`` in
-a clean checkout of commit aa889ff. The clock, skew and slack figures are those
-of the 1.2 views' own reports, and their ``MANIFEST`` names release 1.2 and that
-commit. It also marks the tree as dirty, because the route stage of that
+This guide describes release 2.0, the 1.0 GHz speed grade, first (see
+`Release 2.0`_). Its pins, pin order and outline are those of releases 1.1
+to 1.3, so it takes the same slot in the tile column and your floorplan and
+pin routing still fit, but every cell is placed and routed anew, so you must
+take every view of 2.0 and time the block again. Release 1.3 remains the
+800 MHz release. From `Release 1.3`_ on, the sections describe the 800 MHz
+layout of releases 1.2 and 1.3, with the figures of run 19 in the run
+records, the sign-off of release 1.2 at commit aa889ff. Its views' ``MANIFEST``
+names release 1.2 and marks the tree as dirty, because the route stage of that
 commit redrew ``doc/images/routed.png`` in the checkout. No source or script
-differed, and later commits draw the picture into the build folder. Where a figure of release 1.1 differs, it is given beside the 1.2
-figure or the difference is stated. Those are the figures of run 14, the
-sign-off of the 1.1 layout at commit 671f2a9, except for power, which was
-measured again on 1.1 with the same testbench.
+differed. Where release 2.0 differs from those sections, `Release 2.0`_ gives
+its figure.
 
-The 1.0 GHz speed grade
-=======================
+Release 2.0
+===========
 
-Release 2.0 will be the same function at a 1.0 GHz ``core_clk``, for the
-accelerator's faster bin, in the pins, pin order and outline of release 1.2,
-so it takes the same slot in the tile column. It is not laid out yet, and this
-guide's views and figures are those of release 1.3. What you can plan for now:
+Release 2.0 is the function of release 1.3 at a 1.0 ns ``core_clk`` and
+``tx_fclk``. The figures below come from run 30 in the run records, which ran
+``make signoff FLOW_THREADS=8 SIGNOFF_ARGS=--record`` in a clean checkout of
+commit 40f2b84. ``make views`` in that run wrote the views to ``build/views``,
+and their ``MANIFEST`` names release 2.0, the commit and a clean tree. Take the
+same views as for 1.3 (see `Hand-off views`_), at the 1.0 GHz constraints.
 
-* ``core_clk`` and ``tx_fclk`` at 1.0 ns, with the same uncertainties, and the
-  receive lanes unchanged at 1.0 GHz DDR. The transmit lane then runs at
-  2.0 Gbit/s per pin.
-* The same delays outside the block at the north and west-east ports (500 ps
-  in and 680 ps out at the north edge, 560 ps each way on the pass-through
-  bus), so the block keeps 460, 280 and 400 ps of the cycle there.
+What you plan for:
+
+* ``core_clk`` and ``tx_fclk`` at 1.0 ns, with the same uncertainties as
+  before (40 ps setup and 10 ps hold on ``core_clk``), and the receive lanes
+  unchanged at 1.0 GHz DDR. The transmit lane runs at 2.0 Gbit/s per pin.
+* The same delays outside the block as absolute figures: 500 ps in and
+  680 ps out at the north edge, 560 ps each way on the pass-through bus. The
+  block keeps 460, 280 and 400 ps of the cycle there. The views' SDC gives
+  these budgets from ``core_clk`` at the block's register nearest the mean
+  arrival, which it reaches 269.0 ps (early) to 312.8 ps (late) after the
+  ``core_clk`` pin at SS.
 * The chiplet's answer bound stays 300 ns, which is now 300 cycles.
-* After a core reset, ``idx_tready`` rises 386 to 388 cycles after
-  ``core_rst_n`` rises, in every release from this one on (the start-up
-  window, see `Resets`_).
+* After a core reset the block holds ``idx_tready`` low and drops every
+  answer for a start-up window of 384 cycles, so that an answer at the
+  chiplet's 300 ns bound from before the reset fills no new entry.
+  ``idx_tready`` rises 386 to 388 cycles after ``core_rst_n`` rises (1.3: 258
+  to 260). See `Resets`_ for the rest of the sequence.
 * Firmware writes ``REPLAY`` = 0x00000314 after each core reset at 1.0 GHz, a
   timeout of 20 ticks of 16 cycles (305 to 320 ns), which keeps the replay
   timing that the reset value of 16 ticks gives at 800 MHz. At 800 MHz the
   reset value stays right.
+* ERROR (``STATUS[24]``) is an ordinary register with the core reset and on a
+  scan chain, where 1.3 built it from a spare flip-flop. Its behaviour at the
+  register port is that of 1.3.
+
+.. list-table:: Release 2.0 against 1.3
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - 1.3 at 800 MHz
+     - 2.0 at 1.0 GHz
+   * - Standard cells and area, routed
+     - 82,004, 13,017 um²
+     - 81,830, 12,977.2 um², 675 spare cells included
+   * - Utilization, cells and macros over the core
+     - 52.74%
+     - 52.66%
+   * - ``core_clk`` insertion and skew, SS / FF (ps)
+     - 337.4, 53.3 / 231.4, 46.6
+     - 345.2, 54.6 / 236.4, 42.7
+   * - Receive clocks' insertion, SS / FF (ps)
+     - -
+     - 136.5 to 158.2 / 82.0 to 97.4
+   * - Receive skew, widest lane, SS / FF (ps)
+     - 27.9 / 9.0
+     - 29.0 / 9.0
+   * - Transmit pins against ``tx_fclk``, SS / FF (ps)
+     - 11.8 / 5.2
+     - 11.0 / 5.8
+   * - Static IR drop, VDD / VSS
+     - 1.58 / 1.66%
+     - 1.78 / 1.87%
+   * - Power at TT on the workload, standard cells and total
+     - 27.98 mW, 134.42 mW
+     - 32.61 mW, 159.9 mW
+
+.. list-table:: Worst sign-off slack per clock group of release 2.0, ps
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Group
+     - Setup SS
+     - Setup FF
+     - Hold SS
+     - Hold FF
+   * - ``core_clk``
+     - 18.8
+     - 155.9
+     - 25.7
+     - 3.0
+   * - ``rx_fclk0`` to ``rx_fclk3``
+     - 95.1
+     - 138.4
+     - 40.9
+     - 1.9
+   * - Transmit window (``tx_fclk``)
+     - 8.3
+     - 21.9
+     - 7.8
+     - 15.9
+   * - Recovery and removal
+     - 334.7
+     - 630.0
+     - 82.5
+     - 35.5
+   * - Shift
+     - 4,244.3
+     - 4,347.5
+     - 18.4
+     - 1.9
+
+The worst hold at FF, 1.9 ps, is the write data of lane 1's elastic buffer
+macro, a path whose macro end rests on the typical-only view. Under the top's
+copy of the constraints at SS (``abstract_check_ss.rpt``) the worst sampled
+north output has 37.4 ps of setup slack (``tup_tvalid``), the worst north input
+53.5 ps (``tup_tready``), and the timing model agrees with flat timing within
+0.7 ps on every sampled port.
+
+The output constraint comparison of run 30 gives the top's copy 19.8 to
+24.6 ps less slack than the block's own constraints on the north outputs at SS,
+and 14.9 to 28.3 ps on ``pt_out``, for setup and hold alike. That is a
+difference of constraints, not of layout: the block's own SDC counts the
+budgets from a register's clock pin, so the timer credits the clock path that
+an output's register shares with it, and the copy, which gives that
+register's arrival as numbers, shares no path. The copy is the pessimistic
+side, so a top that closes against it is safe.
+
+The interface leaves ``tup_tdata``, ``tup_tuser`` and ``tup_tlast`` undefined
+while ``tup_tvalid`` is 0 (interface specification, Tuple stream). Release
+1.2 made ``tup_tdata`` hold the last tuple then, where 1.1 showed other
+values, and the side fields of 2.0 load behind a clock gate of their own, so
+a top must not read any of them while ``tup_tvalid`` is low.
 
 Release 1.3
 ===========
@@ -105,7 +185,7 @@ figures of this guide hold for both releases.
 Hand-off views
 ==============
 
-``make views``, which ``make signoff`` runs, builds every view of release 1.2
+``make views``, which ``make signoff`` runs, builds every view of the release that the tree holds (2.0 here, 1.2 at commit aa889ff)
 from the final layout into ``build/views`` and ends with ``MANIFEST``, which
 gives the sha256 of each file, the release, the commit it was built at and
 whether the tree held uncommitted changes. It also names the macros that the

@@ -34,7 +34,7 @@ come from DDR output cells, and ``scan_out``.
      - in
      - 1
      -
-     - Core clock, 800 MHz
+     - Core clock, 800 MHz in releases 1.x, 1.0 GHz in release 2.0
    * - ``core_rst_n``
      - in
      - 1

@@ -3,8 +3,97 @@ Pianola-GSE release notes
 ===========================
 
 Each release is built from its own commit, and the files, targets and
-configurations that its notes name are those of that commit: 1.3 is 873816d,
-1.2 aa889ff, 1.1 671f2a9 and 1.0 37959e7.
+configurations that its notes name are those of that commit: 2.0 is 40f2b84,
+1.3 873816d, 1.2 aa889ff, 1.1 671f2a9 and 1.0 37959e7.
+
+Release 2.0
+===========
+
+Release 2.0 is the 1.0 GHz speed grade: the function of release 1.3 at a
+1.00 ns ``core_clk`` and ``tx_fclk``, in the pins, pin order and outline of
+release 1.2, so that it takes the same slot in the tile column. Release 1.3
+remains the 800 MHz release. The layout is new, so you must take every view of
+2.0 and time the block again.
+
+What changed
+------------
+
+* ``core_clk`` and ``tx_fclk`` run at 1.0 ns, and the transmit lane at
+  2.0 Gbit/s per pin. The receive lanes are unchanged. Misses run at 2.25
+  cycles per line, the link's rate at 1.0 ns.
+* The outside delays of the north and pass-through ports stay at 500, 680 and
+  560 ps, so the block keeps 460, 280 and 400 ps of the cycle there.
+* After a core reset the block drops answers and holds ``idx_tready`` low for
+  a start-up window of 384 cycles, so that an answer at the chiplet's 300 ns
+  bound from before the reset fills no new entry. ``idx_tready`` rises 386 to
+  388 cycles after ``core_rst_n`` rises, where 1.3 took 258 to 260.
+* ERROR (``STATUS[24]``) is an ordinary register with the core reset, on a
+  scan chain, where 1.3 built it from a spare flip-flop.
+* Write ``REPLAY`` = 0x00000314 after each core reset at 1.0 GHz, a timeout of
+  20 ticks (305 to 320 ns). The reset value stays right at 800 MHz.
+* The RTL has four changes for timing that keep every port cycle of the
+  interface specification (specification, Timing closure), and the layout
+  flow repairs with SLVT cells in place of larger ones.
+* The layout holds 81,849 standard cells in 12,977 um², 675 of them spare
+  cells, at 52.66% utilization with the macros.
+
+Sign-off
+--------
+
+Run 30 is ``make signoff FLOW_THREADS=8 SIGNOFF_ARGS=--record`` in a clean
+checkout of commit 40f2b84. It builds the layout from the sources, proves the
+routed netlist equal to the RTL, builds the views (``build/views``, whose
+manifest names release 2.0 and the commit), runs the whole sign-off of
+``signoff/pianola_gse_1g.toml``, the power breakdown, the own checks and the
+output constraint comparison. Run 31 applies the release bars to the same
+layout:
+
+.. code-block:: sh
+
+   signoff run signoff/pianola_gse_1g.toml --release --out build/signoff/release -j 8
+
+Run 30 gives SIGNOFF PASS with 29 checks passed, and every own check passes.
+Run 31 gives SIGNOFF PASS with 30 checks passed, the lock check and the record check (23 of 23 figures) among them. The ``[frozen]`` check finds no change in the pins,
+pin order and outline against the die and pins that 1.2 was built from.
+
+.. list-table:: 1.3 (run 23) against 2.0 (run 30), sign-off timing reports, worst of each group
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - 1.3 at 1.25 ns
+     - 2.0 at 1.00 ns
+   * - ``core_clk`` setup SS / FF, hold SS / FF (ps)
+     - 94.7 / 331.8, 22.3 / 4.0
+     - 18.8 / 155.9, 25.7 / 3.0
+   * - Receive clocks, worst setup SS / FF, hold SS / FF (ps)
+     - 101.4 / 141.4, 51.8 / 2.6
+     - 95.1 / 138.4, 40.9 / 1.9
+   * - Transmit window setup SS / FF, hold SS / FF (ps)
+     - 8.4 / 22.7, 7.6 / 14.9
+     - 8.3 / 21.9, 7.8 / 15.9
+   * - Shift mode setup SS / FF, hold SS / FF (ps)
+     - 4243.8 / 4345.4, 16.6 / 2.6
+     - 4244.3 / 4347.5, 18.4 / 1.9
+   * - ``core_clk`` insertion and skew SS / FF (ps, own clock report)
+     - 337.4, 53.3 / 231.4, 46.6
+     - 345.2, 54.6 / 236.4, 42.7
+   * - Standard-cell power and total (mW, TT, workload)
+     - 27.98, 134.42
+     - 32.61, 159.9
+   * - Utilization, SLVT share
+     - 52.74%, 2.68%
+     - 52.66%, 4.35%
+   * - Mutants caught, whole and control draw
+     - 28 of 30, 20 of 20
+     - 28 of 30, 20 of 20
+
+Rebuilding
+----------
+
+``make signoff FLOW_THREADS=8`` in a clean checkout of 40f2b84 rebuilds and
+signs off release 2.0. Release 1.3 rebuilds from commit 873816d, 1.2 from
+aa889ff, 1.1 from 671f2a9 and 1.0 from 37959e7, each with the same command.
 
 Release 1.3
 ===========

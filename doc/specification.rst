@@ -1767,6 +1767,134 @@ the area budget. The trial's repairs already spent the budget: behind the clock
 tree they added 1,040 hold buffers and at global route 769 more buffers, which
 took the cells to 53.01% before any repair on extracted wires.
 
+Timing closure
+--------------
+
+Release 2.0 meets 1.0 ns with four RTL changes that cost no area and five
+changes to the layout flow. The RTL changes keep every port cycle that the
+interface specification states. Each one moves a late signal to the last gate
+of its cone, or replaces a decode behind a register with a one-hot form of the
+same register. The locked testbench passes on the RTL at 1.00 ns and 1.25 ns,
+the netlists are proved equal to the RTL, and the reference model's tests pass.
+The changes add or remove registers, so no proof of the new RTL against the
+1.3 RTL exists, and the testbench is the evidence that the function is kept.
+
+Match and allocate loop
+  Stage 2 forms hit, allocation, join, advance and head advance for both tag
+  results and without the bank hold, and the tag compare and the hold select
+  them in the last gate. The older entries and the newest one are reduced
+  apart, and ``recent_same`` corrects the newest entry after the 44-way
+  reductions, so the loop stays one cycle with the newest entry's bypass.
+  Stage 2 keeps its tag compare result instead of the 24-bit tag word. A fill
+  of its set is compared as it is written, which is exact because the stage 2
+  line changes only at a head advance, after which the flag is loaded again.
+  The ingress head, the spare entry and the spare slot load behind clock gates,
+  so the late advance and allocation drive one gate enable each, and the stage
+  2 registers have their own copies of the last advance and allocation gates.
+  Ingress forms the bank parity as a line enters the head instead of storing it
+  in each place. The decision and its cycle are unchanged.
+
+Fill hand-off
+  Each frame unit registers its hand-off entry a second time, as a one-hot row
+  (entry / 8) and column (entry mod 8), on the clock gate of ``hof_entry``. The
+  fill then reads the entry table through one AND gate instead of a decoder
+  behind the hand-off register. The copy loads at the same edges as
+  ``hof_entry``, and the fill reads it only while the hand-off is valid, so
+  every lane check and fill write happens in the same cycle as before.
+
+Egress and the north inputs
+  Each batch keeps a last-tuple flag from its own count and closed flag, so the
+  batch number read from the waiter macro only selects one flag. Every egress
+  register that depends on ``tup_tready`` has its next value formed for both
+  values of the pin, which selects at the last gate, and the side fields load
+  behind their own clock gate. The register port captures the request fields
+  in every idle cycle, and ``reg_req`` decides only whether the access starts.
+  The fields are read only during the access, so ``reg_ack`` and ``reg_rdata``
+  keep their cycles.
+
+Retire and the candidate check
+  The ready queue forms its count for both outcomes of the head load, and its
+  store is read with a rotating one-hot pointer. Each entry compares the
+  registered retire number and set ahead of the strobe, and the generation has
+  a clock gate of its own whose data is only the increment. The candidate check
+  reads the candidate's state, due flag and retry test through the registered
+  one-hot pick instead of decoding the binary candidate, and the pick forms its
+  two round-robin searches in parallel. The event counters form their increment
+  ahead and the event only selects it. The same candidate is picked, and the
+  same request, replay, failure and count happen in the same cycle.
+
+The layout flow changes are these:
+
+* Repair may use SLVT cells, in place of larger cells and buffers. The receive
+  capture registers and their delay cells are kept out of every swap and
+  sizing. SLVT stays far under the 25% limit (see the run records).
+* The transmit launch registers and their gates stand in SLVT in rows of their
+  own above the DDR cells, and repair leaves the gates and the registers' nets
+  to them alone. A falling-edge launch has half a cycle at 1.0 ns to reach its
+  pin against the forwarded clock, which leaves the core beside the
+  ``core_clk`` pin. From where placement put them, the gate's 19 fF wire took
+  108 ps and broke the transmit window by 42 ps at global route.
+* Each scan chain ends at the flop nearest its ``scan_out`` pin, since in
+  functional mode that flop drives the pin within the 280 ps output budget.
+* Synthesis runs at high effort, which gave 4% fewer cells and 77 um² less
+  area for the same estimated slack.
+* The repair on the extracted wires ends with a functional round at SS and one
+  at FF, because a round's routes can take a longer way than the ones before.
+
+The waiter macro stays at the west junction of the north band, and the density
+cap over the middle channel's mouth stays off. After the egress change the
+waiter read meets timing without a move, and the global route has no
+overflow at the mouth. Hold at FF is closed by the repair with the kit's delay
+cells (HB1 to HB4), with no chain of buffers.
+
+The clock tree builder and its settings are those of 1.2. The insertion of
+371 ps that run 25 read at global route is the router's estimate of the clock
+wires on their global routes, which overstates them. In run 28 one tree read
+372.7 ps at global route and 318.5 ps on its extracted wires at SS. The own
+clock report reads 345.2 ps at SS on the final layout, where the longest
+branches run through the clock gates of large register groups and their own
+subtrees (run records, run 30).
+
+The sign-off of release 2.0 (run 30, commit 40f2b84) measures:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Limit
+     - Release 2.0
+   * - Worst setup slack, SS to FF, both modes
+     - 0
+     - 8.3 ps (transmit window), 18.8 ps on ``core_clk``
+   * - Worst hold slack, SS to FF, both modes
+     - 0
+     - 1.9 ps (receive lane 1 and shift, at FF)
+   * - Standard cells, synthesized and routed
+     - 100,000
+     - 62,575 (10,101.3 um²), 81,830 (12,977.2 um²)
+   * - Utilization
+     - 52% ± 1
+     - 52.66%
+   * - SLVT share of cells
+     - 25%
+     - 4.35%
+   * - ``core_clk`` insertion and skew, SS / FF
+     - 350 ps, 80 ps
+     - 345.2 and 54.6 ps / 236.4 and 42.7 ps
+   * - Receive skew per lane, SS / FF
+     - 50 ps
+     - 29.0 / 9.0 ps
+   * - Transmit pins against ``tx_fclk``, SS / FF
+     - ±40 ps
+     - 11.0 / 5.8 ps
+   * - Static IR drop, VDD / VSS
+     - 2.5%
+     - 1.78 / 1.87%
+   * - Power at TT on the workload, standard cells and total
+     - none
+     - 32.61 mW, 159.9 mW
+
 
 Releases
 ========
@@ -1783,9 +1911,12 @@ the 1.2 layout (see `Spare cells`_). Each release rebuilds from its commit with
 ``make signoff FLOW_THREADS=8``, and 1.2 also from the commit of 1.3 with
 ``make signoff-1.2 FLOW_THREADS=8``.
 
-The sources now hold the 1.3 function with ERROR as an ordinary register, and
-the longer start-up window after a core reset, for release 2.0, the 1.0 GHz
-speed grade (see `The 1.0 GHz speed grade`_). Release 2.0 is not laid out yet.
+Release 2.0 (commit 40f2b84) is the 1.0 GHz speed grade: the 1.3 function
+with ERROR as an ordinary register, the longer start-up window after a core
+reset, and the RTL changes for timing, laid out afresh in the die, core and
+pins of 1.1 (see `The 1.0 GHz speed grade`_). Release 1.3 remains the 800 MHz
+release. Release 2.0 rebuilds from its commit with ``make signoff
+FLOW_THREADS=8``.
 
 Planned and measured figures
 ============================
@@ -1794,8 +1925,9 @@ The measured figures are those of release 1.2, from its sign-off (run 19 in
 the run records, commit aa889ff). Release 1.3 (run 23) has the same layout
 below the metal, and its figures equal these except where the run record of
 1.3 gives others. Where release 1.1 differs, its figure from
-run 14 (commit 671f2a9) is given in parentheses. The first figures of the
-1.0 GHz grade, which is not laid out yet, are in `The 1.0 GHz speed grade`_.
+run 14 (commit 671f2a9) is given in parentheses. The figures of release 2.0
+(run 30 in the run records, commit 40f2b84) are in `The 1.0 GHz speed
+grade`_.
 
 .. list-table::
    :header-rows: 1
