@@ -1844,8 +1844,9 @@ The layout flow changes are these:
 The waiter macro stays at the west junction of the north band, and the density
 cap over the middle channel's mouth stays off. After the egress change the
 waiter read meets timing without a move, and the global route has no
-overflow at the mouth. Hold at FF is closed by the repair with the kit's delay
-cells (HB1 to HB4), with no chain of buffers.
+overflow at the mouth. Hold at FF is closed by the hold repair, the one step
+that may use the kit's delay cells (HB1 to HB4). Of the 3,998 cells that it
+added in run 30, 3,930 are delay cells and 68 are buffers.
 
 The clock tree builder and its settings are those of 1.2. The insertion of
 371 ps that run 25 read at global route is the router's estimate of the clock

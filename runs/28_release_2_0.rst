@@ -232,7 +232,7 @@ The area of each measure, synthesized at high effort unless named:
    * - Repair for slew and capacitance, routed
      - 257.9
      - 2,341
-   * - Hold repair, routed
+   * - Hold repair, routed (3,930 delay cells HB1 to HB4, 68 buffers)
      - 264.4
      - 3,998
    * - Spare cells
