@@ -372,7 +372,10 @@ groups with a subtree of their own are the longest branches, and the tree
 builder balances the others to them. The trial's 371.0 ps at global route was
 the router's estimate: in round A one tree read 372.7 ps at global route and
 318.5 ps extracted. The limit is met, by 4.8 ps. Copying the large gates down
-to the leaves would shorten those branches, and was not tried.
+to the leaves would shorten those branches. The router's option to copy clock
+gates while it builds the tree, tried once on the placement of 40f2b84 after
+run 31, made no copy: the tree's DEF was byte-identical to run 30's. Copying
+the gates by a script of the flow was not tried.
 
 Power at TT on the workload is 159.9 mW, 32.61 mW of it in standard cells
 against 27.98 mW in 1.3 at 800 MHz (``reports/run30_power_breakdown.txt``).
@@ -421,7 +424,8 @@ What was not done
 =================
 
 * No proof of the 2.0 RTL against the 1.3 RTL (run 29).
-* Copying the large clock gates toward the leaves, for more insertion margin.
+* Copying the large clock gates toward the leaves by a script, for more
+  insertion margin (the router's own option made no copy).
 * The ingress batch search, the worst routed class (+2.8 ps in the flow,
   +18.8 ps at sign-off), was not changed.
 * The waiter macro was not moved, since its read meets timing after the

@@ -107,8 +107,8 @@ Open or thin: the margins are small, as in 1.2. The transmit window has
 8.3 ps, hold at FF 1.9 ps on receive lane 1 and in shift, and `core_clk`
 insertion at SS 345.2 ps of 350. The insertion's cause is the clock gates with
 large groups behind them, whose own subtree adds the gate and up to three
-levels below the main tree. Copying those gates down to the leaves was not
-tried. The RTL changes for timing add and remove registers, so there is no
+levels below the main tree. The router's own option to copy clock gates made
+no copy when tried, and copying them by a script of the flow was not tried. The RTL changes for timing add and remove registers, so there is no
 proof of the 2.0 RTL against the 1.3 RTL, and the locked testbench is the
 evidence that the function is kept (design review G9). `signoff/pending` is
 empty.
