@@ -388,7 +388,11 @@ At the middle channel's mouth (x 100 to 113, y 64 to 107 um) the first global
 route left none of its 43 congestion markers, and the final global route
 after repair has no edge over capacity on any layer. The density cap stays
 off and the lane 0 and 1 frame units stay where placement puts them. The
-congestion map is ``doc/images/congestion_run30.png`` and the routed layout
+congestion map (``doc/images/congestion_run30.png``, drawn from the final
+global route's guides against an estimate of the tracks) shows the channels
+between the middle macro pairs as the busiest places, with a largest use of
+1.85 of the estimated tracks and 3.1% of the gcells over 0.8. The router's own
+count has no edge over capacity there. The routed layout is
 ``doc/images/routed.png``.
 
 The output constraint comparison (``reports/run30_output_diff.txt``) gives
