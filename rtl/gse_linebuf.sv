@@ -41,6 +41,8 @@ module gse_linebuf (
 );
 
   localparam logic [8:0] INIT_LAST = 9'd383;
+  localparam int SLICE_BITS = gse_data_pkg::SLICE_BITS;
+  localparam int SLICES = 512 / SLICE_BITS;
 
   logic [8:0]   init_count;
   logic         sweep_busy;
@@ -101,19 +103,21 @@ module gse_linebuf (
       .read_data  (tag_read_data[bank])
     );
 
-    // Read or write the four data macros together
+    // Read or write the data macros of the bank together
+    // The slices keep the block name g_quarter with either macro kind, so the 256x128 build keeps its instance
+    // names; with the 256x256 the bank has two slices, line bits 255:0 and 511:256.
     assign data_enable[bank] = hit_read[bank] | fill_write[bank] | line_read[bank];
     assign data_address[bank] = hit_read[bank] ? read_set : (fill_write[bank] ? fill_set : line_set);
 
-    for (genvar quarter = 0; quarter < 4; quarter++) begin : g_quarter
+    for (genvar slice = 0; slice < SLICES; slice++) begin : g_quarter
       gse_sram_data u_data (
         .core_clk   (core_clk),
         .scan_mode  (scan_mode),
         .enable     (data_enable[bank]),
         .write      (fill_write[bank]),
         .address    (data_address[bank]),
-        .write_data (fill_data[128*quarter +: 128]),
-        .read_data  (data_read_data[bank][128*quarter +: 128])
+        .write_data (fill_data[SLICE_BITS*slice +: SLICE_BITS]),
+        .read_data  (data_read_data[bank][SLICE_BITS*slice +: SLICE_BITS])
       );
     end
   end

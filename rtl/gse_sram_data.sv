@@ -1,4 +1,10 @@
 // Line data macro wrapper
+
+// Line bits held by one data macro
+package gse_data_pkg;
+  localparam int SLICE_BITS = 128;
+endpackage
+
 module gse_sram_data (
   input  logic         core_clk,
   input  logic         scan_mode,
