@@ -3,7 +3,27 @@
 SHELL := /bin/bash
 .DEFAULT_GOAL := help
 TOP := pianola_gse
+
+# Line buffer data macros: kind and count per bank
+# fakeram_256x128:4 builds release 2.0, and fakeram7_256x256:2 the wide-macro derivative, release 3.0, in a
+# build folder of its own. Synthesis, equivalence, the layout, the checks and the bench read the setting.
+DATA_MACRO ?= fakeram_256x128:4
+DATA_KIND := $(word 1,$(subst :, ,$(DATA_MACRO)))
+DATA_PER_BANK := $(word 2,$(subst :, ,$(DATA_MACRO)))
+ifeq ($(DATA_MACRO),fakeram_256x128:4)
+BUILD := build
+DESIGN_FILE := design.json
 SIGNOFF_NAME := $(TOP)_1g
+DEFAULT_RELEASE := 2.0
+else ifeq ($(DATA_MACRO),fakeram7_256x256:2)
+BUILD := build/w
+DESIGN_FILE := designs/$(TOP)_w.json
+SIGNOFF_NAME := $(TOP)_w
+DEFAULT_RELEASE := 3.0
+else
+$(error DATA_MACRO is fakeram_256x128:4 or fakeram7_256x256:2, not $(DATA_MACRO))
+endif
+export DATA_KIND DATA_PER_BANK
 CONFIG := signoff/$(SIGNOFF_NAME).toml
 THREADS ?= 8
 SIGNOFF_CORES ?= 8
@@ -11,7 +31,7 @@ SIGNOFF_CORES ?= 8
 SIGNOFF_ARGS ?=
 
 # Release that the views name
-VIEW_RELEASE ?= 2.0
+VIEW_RELEASE ?= $(DEFAULT_RELEASE)
 export VIEW_RELEASE
 
 # Flow and kit locations, unless the environment gives them
@@ -49,7 +69,7 @@ model-test:
 
 # Sign-off groups that need only the sources (coverage from RTL freeze on)
 ci-signoff:
-	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci -j $(SIGNOFF_CORES)
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci -j $(SIGNOFF_CORES)
 
 # Equivalence of the placed netlist, the last that the CI flow builds
 ci-equiv: flow-ci

@@ -46,9 +46,10 @@ set_load 5 [all_outputs]
 set_timing_derate -early 0.95 -cell_delay -net_delay
 set_timing_derate -late 1.05 -cell_delay -net_delay
 # Derate the macros by 10%, because their Liberty is a typical view only.
-foreach macro {fakeram_256x128 fakeram7_256x32 fakeregfile_32x46 fakeregfile_128x64} {
-  set_timing_derate -early 0.90 -cell_delay [get_lib_cells */$macro]
-  set_timing_derate -late 1.10 -cell_delay [get_lib_cells */$macro]
+# The kinds are matched by pattern, so the 256x256 data macro of the derivative takes the same derate.
+foreach kind {fakeram* fakeregfile*} {
+  set_timing_derate -early 0.90 -cell_delay [get_lib_cells */$kind]
+  set_timing_derate -late 1.10 -cell_delay [get_lib_cells */$kind]
 }
 
 # North edge on core_clk

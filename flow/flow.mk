@@ -1,8 +1,8 @@
 # Layout flow
 
-FLOW_DIR ?= build/flow
+FLOW_DIR ?= $(BUILD)/flow
 DESIGN ?= pianola_gse
-NETLIST ?= build/synth/$(DESIGN).v
+NETLIST ?= $(BUILD)/synth/$(DESIGN).v
 SDC_FILE ?= constraints/$(DESIGN)_func.sdc
 SHIFT_SDC_FILE ?= constraints/$(DESIGN)_shift.sdc
 OPENROAD ?= openroad
@@ -12,7 +12,7 @@ FLOW_THREADS ?= 8
 # Libraries
 # Every threshold is read, since synthesis chooses the mix. The macros have typical views only.
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
-MACROS = fakeram_256x128 fakeram7_256x32 fakeregfile_32x46 fakeregfile_128x64
+MACROS = $(DATA_KIND) fakeram7_256x32 fakeregfile_32x46 fakeregfile_128x64
 LEF_FILES = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
@@ -40,7 +40,16 @@ MACRO_CHANNEL_HALO = 0.54
 MACRO_PAIR_GAP = 0.072
 MACRO_PIN_PITCH = 0.048
 DATA_ROW_Y = 0.40
-OUTER_CHANNEL_WEIGHT = 0.75
+# The data row stands in pairs back to back (back_to_back), pairs face to face (face_to_face) or with every pin
+# edge facing west (one_way). A channel in front of one pin edge takes OUTER_CHANNEL_WEIGHT of the width of one
+# between two: 0.75 with eight 256x128, and 0.5 with four 256x256, which splits the free width 1:2:1.
+DATA_ARRANGEMENT ?= back_to_back
+ifeq ($(DATA_KIND),fakeram7_256x256)
+OUTER_CHANNEL_WEIGHT ?= 0.5
+else
+OUTER_CHANNEL_WEIGHT ?= 0.75
+endif
+WAITER_BANK = 0
 TX_SLOT_WIDTH = 20
 ROW_MIN_SITES = 10
 
@@ -121,7 +130,8 @@ ASPECT_TOLERANCE = 0.01
 
 export DESIGN NETLIST SDC_FILE SHIFT_SDC_FILE FLOW_THREADS PLATFORM_DIR LEF_FILES LIB_FILES
 export PLACE_SITE CORE_UTILIZATION CORE_ASPECT_RATIO CORE_MARGIN CELL_GROWTH FLOORPLAN_START
-export MACRO_HALO MACRO_CHANNEL_HALO MACRO_PAIR_GAP MACRO_PIN_PITCH DATA_ROW_Y OUTER_CHANNEL_WEIGHT TX_SLOT_WIDTH ROW_MIN_SITES
+export MACRO_HALO MACRO_CHANNEL_HALO MACRO_PAIR_GAP MACRO_PIN_PITCH DATA_ROW_Y DATA_ARRANGEMENT OUTER_CHANNEL_WEIGHT WAITER_BANK
+export TX_SLOT_WIDTH ROW_MIN_SITES
 export PIN_LENGTH PIN_LAYERS_NORTH PIN_LAYERS_SOUTH PIN_LAYERS_SIDES PT_PIN_SPAN PT_REGION_WIDTH PT_STAGE_ONE PT_STAGE_TWO
 export TAP_CELL TAP_DISTANCE GRID_M5_PITCH GRID_M6_PITCH GRID_M7_PITCH GRID_DENSE_MACROS GRID_DENSE_M5_PITCH
 export SCAN_CHAINS SCAN_IN SCAN_OUT SCAN_CLOCK SCAN_SKIP SCAN_CAPTURE_PORTS SCAN_MUX SCAN_INVERTER SCAN_OUT_BUFFER
@@ -232,8 +242,9 @@ export FILL_CELLS FINAL_OUT CELL_GDS_FILES GDS_ALLOW_EMPTY
 # A stage runs again when one of these or the sum of an input file changes, never for a date alone.
 COMMON_SETTINGS = LEF_FILES LIB_FILES FLOW_THREADS PNR OPENROAD
 1_floorplan_SETTINGS = DESIGN PLACE_SITE CORE_UTILIZATION CORE_ASPECT_RATIO CORE_MARGIN CELL_GROWTH
-2_macros_SETTINGS = MACRO_HALO MACRO_CHANNEL_HALO MACRO_PAIR_GAP MACRO_PIN_PITCH DATA_ROW_Y OUTER_CHANNEL_WEIGHT TX_SLOT_WIDTH ROW_MIN_SITES
-3_pins_SETTINGS = PIN_LENGTH PIN_LAYERS_NORTH PIN_LAYERS_SOUTH PIN_LAYERS_SIDES PT_PIN_SPAN PT_REGION_WIDTH PT_STAGE_ONE PT_STAGE_TWO MACRO_CHANNEL_HALO
+2_macros_SETTINGS = DATA_KIND DATA_PER_BANK MACRO_HALO MACRO_CHANNEL_HALO MACRO_PAIR_GAP MACRO_PIN_PITCH DATA_ROW_Y \
+  DATA_ARRANGEMENT OUTER_CHANNEL_WEIGHT WAITER_BANK TX_SLOT_WIDTH ROW_MIN_SITES
+3_pins_SETTINGS = DATA_KIND PIN_LENGTH PIN_LAYERS_NORTH PIN_LAYERS_SOUTH PIN_LAYERS_SIDES PT_PIN_SPAN PT_REGION_WIDTH PT_STAGE_ONE PT_STAGE_TWO MACRO_CHANNEL_HALO
 4_taps_SETTINGS = TAP_CELL TAP_DISTANCE
 5_grid_SETTINGS = GRID_M5_PITCH GRID_M6_PITCH GRID_M7_PITCH GRID_DENSE_MACROS GRID_DENSE_M5_PITCH
 6_scan_SETTINGS = SCAN_SKIP SCAN_CAPTURE_PORTS SCAN_MUX SCAN_INVERTER
@@ -461,6 +472,16 @@ check-floorplan-bad: $(FLOW_DIR)/11_detail.def $(FLOW_DIR)/1_floorplan.def
 	  echo "check-floorplan-bad: the check passed a pin on the wrong edge"; exit 1; \
 	else echo "check-floorplan-bad: the check failed as it must"; fi
 
+# Show the check failing on a data macro turned with its pins against its neighbour's back
+TURNED_MACRO = u_linebuf.g_bank\\[0\\].g_quarter\\[$(if $(filter face_to_face,$(DATA_ARRANGEMENT)),1,0)\\].u_data.u_macro
+check-floorplan-turned-bad: $(FLOW_DIR)/11_detail.def $(FLOW_DIR)/1_floorplan.def
+	@awk -v name='$(TURNED_MACRO)' '$$1 == "-" && $$2 == name {turned = 1; if (!sub(/\) N \+/, ") FN +")) sub(/\) FN \+/, ") N +")} {print} \
+	  END {exit turned ? 0 : 1}' $< > $(FLOW_DIR)/bad_turned_macro.def \
+	  || { echo "check-floorplan-turned-bad: no $(TURNED_MACRO) in $<"; exit 1; }
+	@if PLACED_DEF=$(FLOW_DIR)/bad_turned_macro.def $(CHECK_FLOORPLAN); then \
+	  echo "check-floorplan-turned-bad: the check passed a data macro turned against its neighbour"; exit 1; \
+	else echo "check-floorplan-turned-bad: the check failed as it must"; fi
+
 # Picture of the placed layout
 PICTURE = doc/images/placed.png
 # Cells show only at about 1,400 pixels, so the picture is drawn there and halved.
@@ -510,6 +531,6 @@ route: global-route $(FINAL_OUT).def $(FINAL_OUT).v $(FINAL_OUT).gds $(call stag
   $(FLOW_DIR)/17_fill_shift_ss.rpt $(FLOW_DIR)/17_fill_shift_ff.rpt $(ROUTED_PICTURE)
 
 FORCE:
-.PHONY: die-pins-def routed-picture floorplan place flow-ci clock global-route route early cell-classes check-floorplan check-floorplan-bad picture
+.PHONY: die-pins-def routed-picture floorplan place flow-ci clock global-route route early cell-classes check-floorplan check-floorplan-bad check-floorplan-turned-bad picture
 .PHONY: spares-picture FORCE
 .DELETE_ON_ERROR:

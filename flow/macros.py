@@ -93,43 +93,117 @@ def place(inst, x, y, orient, halo, direction=0):
     return box
 
 
-data = find_macros(block, "fakeram_256x128")
+data = find_macros(block, os.environ["DATA_KIND"])
 tags = find_macros(block, "fakeram7_256x32")
 waiters = find_macros(block, "fakeregfile_128x64")
 buffers = find_macros(block, "fakeregfile_32x46")
-if (len(data), len(tags), len(waiters), len(buffers)) != (8, 2, 1, 8):
-    raise SystemExit(f"expected 8 data, 2 tag, 1 waiter and 8 buffer macros, found "
+per_bank = int(os.environ["DATA_PER_BANK"])
+if (len(data), len(tags), len(waiters), len(buffers)) != (2 * per_bank, 2, 1, 8):
+    raise SystemExit(f"expected {2 * per_bank} data, 2 tag, 1 waiter and 8 buffer macros, found "
                      f"{len(data)}, {len(tags)}, {len(waiters)}, {len(buffers)}")
 
 halo = float(os.environ["MACRO_HALO"])
 channel_halo = float(os.environ["MACRO_CHANNEL_HALO"])
 pair_gap = um(float(os.environ["MACRO_PAIR_GAP"]))
 
-# Place the data row
-# Pairs stand back to back, so the outer channels serve one pin edge and the inner ones two.
-data_width = data[0].getMaster().getWidth()
-free = core.dx() - 8 * data_width
+# Choose the pin edges of the data row
+# R0 has its pins on the west edge and MY on the east edge. Back to back, each pair shares one back; face to
+# face, each pair shares one channel; one way, every edge faces west.
+arrangement = os.environ["DATA_ARRANGEMENT"]
+orients = {"back_to_back": ["R0", "MY"] * per_bank, "face_to_face": ["MY", "R0"] * per_bank,
+           "one_way": ["R0"] * (2 * per_bank)}.get(arrangement)
+if orients is None:
+    raise SystemExit(f"unknown data arrangement {arrangement}")
+
+# Size the channels by the pin edges that face them
+# A gap between two backs is the pair gap, and a back at the core edge needs none. The width goes to the
+# channels, a channel in front of one edge taking OUTER_CHANNEL_WEIGHT of one between two edges.
 outer_weight = float(os.environ["OUTER_CHANNEL_WEIGHT"])
-inner = free / (3 + 2 * outer_weight)
-outer = inner * outer_weight
+edges = []
+for gap in range(len(data) + 1):
+    left = gap > 0 and orients[gap - 1] == "MY"
+    right = gap < len(data) and orients[gap] == "R0"
+    edges.append(left + right)
+backs = [gap for gap in range(1, len(data)) if edges[gap] == 0]
+data_width = data[0].getMaster().getWidth()
+free = core.dx() - len(data) * data_width
+unit = free / sum(1.0 if count == 2 else outer_weight if count == 1 else 0.0 for count in edges)
+widths = [unit if count == 2 else unit * outer_weight if count == 1 else 0 for count in edges]
+
+# Place the data row
 row_y = core.yMin() + float(os.environ["DATA_ROW_Y"]) * core.dy()
-print("data row, bank 0 west, bank 1 east:")
-junctions = []
-x = core.xMin() + outer
-for pair in range(4):
-    west = place(data[2 * pair], floor_site(x), row_y, "R0", (channel_halo, halo, 0, halo))
-    east = place(data[2 * pair + 1], ceil_site(west.xMax() + pair_gap), row_y, "MY", (0, halo, channel_halo, halo), 1)
-    junctions.append(west.xMax())
-    x = east.xMax() + inner
+print(f"data row, {arrangement.replace('_', ' ')}, bank 0 west, bank 1 east:")
+x = core.xMin() + widths[0]
+previous = None
+for index, (inst, orient) in enumerate(zip(data, orients)):
+    box_halo = (channel_halo, halo, 0, halo) if orient == "R0" else (0, halo, channel_halo, halo)
+    if index > 0 and index in backs:
+        box = place(inst, ceil_site(previous.xMax() + pair_gap), row_y, orient, box_halo, 1)
+    elif index == 0 and widths[0] == 0:
+        box = place(inst, ceil_site(core.xMin()), row_y, orient, box_halo, 1)
+    elif index == len(data) - 1 and widths[-1] == 0:
+        box = place(inst, floor_site(core.xMax() - data_width), row_y, orient, box_halo, -1)
+    else:
+        box = place(inst, floor_site(x), row_y, orient, box_halo)
+    previous = box
+    x = box.xMax() + widths[index + 1]
+if data[-1].getBBox().xMax() > core.xMax():
+    raise SystemExit(f"{data[-1].getName()} ends past the core")
+for gap, count in enumerate(edges):
+    if count:
+        left = data[gap - 1].getBBox().xMax() if gap > 0 else core.xMin()
+        right = data[gap].getBBox().xMin() if gap < len(data) else core.xMax()
+        print(f"  channel {gap}: {(right - left) / dbu:6.2f} um for {count} pin edge{'s' if count > 1 else ''}")
 row_top = data[0].getBBox().yMax()
 
+
+# Find the backs of each bank, nearest the core's centre first
+# The back of a pair that stands back to back counts once, at the west macro's edge.
+centre = core.xMin() + core.dx() / 2
+
+
+def bank_backs(bank):
+    first = bank * per_bank
+    points = []
+    for index in range(first, first + per_bank):
+        box = data[index].getBBox()
+        if orients[index] == "R0":
+            paired = index + 1 < first + per_bank and index + 1 in backs
+            points.append((box.xMax(), "pair" if paired else "east"))
+        elif not (index in backs and index - 1 >= first):
+            points.append((box.xMin(), "west"))
+    return sorted(points, key=lambda point: abs(point[0] - centre))
+
+
+def pins_toward_centre(left, width):
+    return "MY" if left + width / 2 < centre else "R0"
+
+
 # Place tags and waiter in the north band
-# They sit on the backs of the pairs, clear of the channel mouths, with pins toward the centre.
+# Each tag sits on its own bank's back, clear of the channel mouths: centred on a pair's back, else over its
+# macro beside the back. The waiter takes a second pair back of its bank where there is one, else it stands
+# beside the bank's tag, toward the centre on a pair back and over the macro otherwise.
 print("north band:")
-north = [(waiters[0], junctions[0], "MY"), (tags[0], junctions[1], "MY"), (tags[1], junctions[2], "R0")]
-for inst, junction, orient in north:
-    width = inst.getMaster().getWidth()
-    place(inst, floor_site(junction - width / 2), row_top, orient, (halo, 0, halo, halo))
+places = []
+for bank, tag in enumerate(tags):
+    point, kind = bank_backs(bank)[0]
+    width = tag.getMaster().getWidth()
+    left = {"pair": point - width / 2, "east": point - width - um(halo), "west": point + um(halo)}[kind]
+    places.append((tag, left, pins_toward_centre(left, width), kind))
+waiter_bank = int(os.environ["WAITER_BANK"])
+waiter = waiters[0]
+width = waiter.getMaster().getWidth()
+others = [point for point, kind in bank_backs(waiter_bank)[1:] if kind == "pair"]
+if others:
+    left = others[0] - width / 2
+else:
+    tag, tag_left, orient, kind = places[waiter_bank]
+    tag_right = tag_left + tag.getMaster().getWidth()
+    east = (tag_left + tag_right) / 2 < centre if kind == "pair" else kind == "west"
+    left = tag_right + 2 * um(halo) if east else tag_left - 2 * um(halo) - width
+places.insert(0, (waiter, left, pins_toward_centre(left, width), "waiter"))
+for inst, left, orient, kind in places:
+    place(inst, floor_site(left), row_top, orient, (halo, 0, halo, halo))
 
 # Place elastic buffers in the south strip
 # Each lane's pair faces its capture cluster, and neighbouring lanes' buffers stand back to back.

@@ -82,7 +82,7 @@ place_group(select("tup_tdata*"), "north", north(0.25), north(0.75), north_layer
 place_group(select("tup_*") + select("core_rst_n") + select("scan_*"), "north", north(0.75), north(0.99), north_layers)
 
 # Place the pass-through bus below the line buffer
-data_bottom = min(inst.getBBox().yMin() for inst in find_macros(block, "fakeram_256x128"))
+data_bottom = min(inst.getBBox().yMin() for inst in find_macros(block, os.environ["DATA_KIND"]))
 span = int(float(os.environ["PT_PIN_SPAN"]) * dbu)
 place_group(select("pt_in*"), "west", data_bottom - span, data_bottom, side_layers)
 place_group(select("pt_out*"), "east", data_bottom - span, data_bottom, side_layers)

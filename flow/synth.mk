@@ -1,19 +1,19 @@
 # Pianola-GSE synthesis and equivalence
 
-SYNTH_DIR := build/synth
+SYNTH_DIR := $(BUILD)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
 SYNTH_SDC := constraints/$(TOP)_func.sdc
 
-# RTL in the order of design.json, else packages first
-ifneq ($(wildcard design.json),)
-SYNTH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+# RTL in the order of the build's design file, else packages first
+ifneq ($(wildcard $(DESIGN_FILE)),)
+SYNTH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["files"]))')
 else
 SYNTH_FILES := $(sort $(wildcard rtl/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 endif
 
 # The last netlist of the flow; the layout include sets it to the placed netlist
 EQUIV_NETLIST ?= $(SYNTH_NETLIST)
-EQUIV_DIR := build/equiv
+EQUIV_DIR := $(BUILD)/equiv
 EQUIV_ARGS ?=
 
 .PHONY: synth equiv

@@ -1,6 +1,6 @@
 # Hand-off views
 
-VIEW_DIR = build/views
+VIEW_DIR = $(BUILD)/views
 VIEW_WORK = $(VIEW_DIR)/work
 VIEW_CORNERS = ss tt ff
 view_libraries = $(if $(filter ff,$(1)),$(FAST_LIB_FILES),$(if $(filter tt,$(1)),$(subst _SS_,_TT_,$(LIB_FILES)),$(LIB_FILES)))

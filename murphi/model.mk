@@ -1,6 +1,6 @@
 # Coalescer model checks
 
-MODEL_BUILD := build/murphi
+MODEL_BUILD := $(BUILD)/murphi
 MODEL_THREADS := 2
 MODEL_TIMEOUT := 300
 MODEL_CFLAGS := -O2 -mcx16

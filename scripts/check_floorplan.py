@@ -136,7 +136,9 @@ def pin_edge(inst):
 for inst in macros:
     if inst.getOrient() not in ("R0", "MY"):
         problems.append(f"{inst.getName()} in {inst.getOrient()}")
-data = sorted((inst for inst in macros if inst.getMaster().getName() == "fakeram_256x128"), key=lambda inst: inst.getBBox().xMin())
+data = sorted((inst for inst in macros if inst.getMaster().getName() == os.environ["DATA_KIND"]), key=lambda inst: inst.getBBox().xMin())
+if len(data) != 2 * int(os.environ["DATA_PER_BANK"]):
+    problems.append(f"{len(data)} {os.environ['DATA_KIND']} macros for {os.environ['DATA_PER_BANK']} per bank")
 for inst in data:
     edge = pin_edge(inst)
     side = -1 if inst.getOrient() == "R0" else 1
@@ -150,7 +152,7 @@ for inst in macros:
         middle = sum(lanes[int(lane.group(1))]) / len(lanes[int(lane.group(1))])
         if (middle - pin_edge(inst)) * (1 if inst.getOrient() == "MY" else -1) < 0:
             problems.append(f"{inst.getName()} turns its pins away from lane {lane.group(1)}")
-report("macro orientation", problems, f"{len(data)} data macros in pairs back to back")
+report("macro orientation", problems, f"{len(data)} {os.environ['DATA_KIND']} with every pin edge open to a channel")
 
 # Scan chains
 # Follow each chain from its scan_in port through buffers to the scan input of the next flop, up to scan_out.

@@ -1,7 +1,7 @@
 # Own checks
 
-CHECKS_DIR ?= build/checks
-REPORTS_DIR ?= build/reports
+CHECKS_DIR ?= $(BUILD)/checks
+REPORTS_DIR ?= $(BUILD)/reports
 CHECK_THREADS ?= 3
 KIT_MODELS = $(PLATFORM_DIR)/verilog/stdcell
 MACRO_MODELS = $(sort $(wildcard models/*.sv))

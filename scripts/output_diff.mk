@@ -4,7 +4,7 @@ OUTPUT_DIFF_LAYOUT ?= $(FINAL_OUT).odb
 OUTPUT_DIFF_VIEWS ?= $(VIEW_DIR)
 OUTPUT_DIFF_SPEF_ss ?= $(OUTPUT_DIFF_VIEWS)/$(DESIGN)_ss.spef
 OUTPUT_DIFF_SPEF_ff ?= $(OUTPUT_DIFF_VIEWS)/$(DESIGN)_ff.spef
-OUTPUT_DIFF_DIR ?= build/output_diff
+OUTPUT_DIFF_DIR ?= $(BUILD)/output_diff
 OUTPUT_DIFF_CORNERS = ss ff
 output_diff_sdc = $(if $(filter own,$(3)),$(if $(filter shift,$(1)),$(SHIFT_SDC_FILE),$(SDC_FILE)),$(OUTPUT_DIFF_VIEWS)/$(DESIGN)_$(1)_$(2).sdc)
 

@@ -1,6 +1,6 @@
 # Testbench build and runs
 
-TB_BUILD := build/tb
+TB_BUILD := $(BUILD)/tb
 TB_TOP := gse_bench_top
 TB_THREADS := 2
 TB_BUILD_JOBS ?= 4
@@ -90,7 +90,7 @@ bench-fourstate: $(TB_FILES) $(TB_MONITOR) $(TB_GUARD) $(TB_RTL)
 
 # Run the bench from random register values, with the reset alone to set them
 # A register whose reset waits for a clock edge, such as one behind a closed clock gate, keeps its random value.
-TB_RANDOM_BUILD ?= build/tb_random
+TB_RANDOM_BUILD ?= $(BUILD)/tb_random
 TB_RANDOM_SEEDS ?= 1 2 3 4
 TB_RANDOM_RUNS ?= $(TB_RUNS)
 TB_RANDOM_X = --x-initial unique --x-assign unique
@@ -115,7 +115,7 @@ bench-random:
 	exit $$failed
 
 # Show the random start failing when the batch counts' gate stays shut in reset
-TB_RANDOM_BAD = build/tb_random_bad
+TB_RANDOM_BAD = $(BUILD)/tb_random_bad
 bench-random-bad:
 	@mkdir -p $(TB_RANDOM_BAD)/rtl
 	@sed 's/ | ~core_reset_n),/),/' rtl/gse_egress.sv > $(TB_RANDOM_BAD)/rtl/gse_egress.sv
@@ -133,7 +133,7 @@ bench-random-bad:
 
 
 # Show the entries run failing when one miss-status entry never turns FILLED
-TB_ENTRIES_BAD = build/tb_entries_bad
+TB_ENTRIES_BAD = $(BUILD)/tb_entries_bad
 bench-entries-bad:
 	@mkdir -p $(TB_ENTRIES_BAD)/rtl
 	@sed 's/assign filling = fill_done &/assign filling = (entry != 14) \& fill_done \&/' rtl/gse_coalescer.sv \
@@ -151,7 +151,7 @@ bench-entries-bad:
 .PHONY: bench-entries-bad
 
 # Show the error_bit run failing when a STATUS write wins over an error at the same edge
-TB_ERROR_BAD = build/tb_error_bad
+TB_ERROR_BAD = $(BUILD)/tb_error_bad
 TB_ERROR_MUTATION = s/assign error_next = error_event | (error_seen \& ~status_clear);/assign error_next = ~status_clear \& (error_event | error_seen);/
 bench-error-bad:
 	@mkdir -p $(TB_ERROR_BAD)/rtl
@@ -169,7 +169,7 @@ bench-error-bad:
 
 # Show the reset_core run failing at 1.00 ns when the sweep holds idx_tready and drops answers for
 # only 256 cycles, as release 1.3 did, so that an answer sent at the chiplet's bound fills a new entry
-TB_STALE_BAD = build/tb_stale_bad
+TB_STALE_BAD = $(BUILD)/tb_stale_bad
 bench-stale-bad:
 	@mkdir -p $(TB_STALE_BAD)/rtl
 	@sed "s/INIT_LAST = 9'd383;/INIT_LAST = 9'd255;/" rtl/gse_linebuf.sv > $(TB_STALE_BAD)/rtl/gse_linebuf.sv
@@ -186,7 +186,7 @@ bench-stale-bad:
 
 # Show every run failing at a core_clk period whose 16 cycles are no whole number of 4 ns packing
 # cycles (1.1 ns), and at one too slow for the bench's fastest receive clock (1.5 ns)
-TB_PERIOD_BAD = build/tb_period_bad
+TB_PERIOD_BAD = $(BUILD)/tb_period_bad
 bench-period-bad: $(TB_BINARY)
 	@mkdir -p $(TB_PERIOD_BAD)
 	@if $(MAKE) --no-print-directory bench TB_BUILD=$(TB_PERIOD_BAD) TB_BINARY=$(TB_BINARY) \
