@@ -14,7 +14,7 @@ THRESHOLDS = ["LVT", "RVT", "SLVT"]
 CELL_GROUPS = ["SEQ_{}_SS_nldm_220123.lib", "INVBUF_{}_SS_nldm_220122.lib.gz",
                "SIMPLE_{}_SS_nldm_211120.lib.gz", "AO_{}_SS_nldm_211120.lib.gz",
                "OA_{}_SS_nldm_211120.lib.gz"]
-MACROS = ["fakeram_256x128", "fakeram7_256x32", "fakeregfile_32x46", "fakeregfile_128x64"]
+MACROS = [os.environ["DATA_KIND"], "fakeram7_256x32", "fakeregfile_32x46", "fakeregfile_128x64"]
 SCAN_OUTPUTS = "scan_out"
 
 

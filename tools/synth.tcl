@@ -20,7 +20,8 @@ foreach threshold $thresholds {
 }
 
 # Macros last, so the cells set the units
-foreach macro {fakeram_256x128 fakeram7_256x32 fakeregfile_32x46 fakeregfile_128x64} {
+# DATA_KIND names the line buffer's data macro of the build.
+foreach macro [list $::env(DATA_KIND) fakeram7_256x32 fakeregfile_32x46 fakeregfile_128x64] {
   read_liberty $lib_dir/$macro.lib
 }
 
