@@ -268,7 +268,7 @@ Run 30: make signoff at 40f2b84
 ===============================
 
 ``make signoff FLOW_THREADS=8 SIGNOFF_ARGS=--record`` in a clean checkout of
-40f2b84 under ``/work`` took 48 min 8 s. It built the layout, proved the
+40f2b84 took 48 min 8 s. It built the layout, proved the
 routed netlist equal to the RTL, built the views (manifest: release 2.0,
 commit 40f2b84, clean tree), ran the whole sign-off, the power breakdown,
 every own check and the output constraint comparison. The sign-off gives
