@@ -48,7 +48,7 @@ include murphi/model.mk
 include scripts/output_diff.mk
 include scripts/power.mk
 
-.PHONY: help test model-test ci-signoff ci-equiv signoff signoff-run
+.PHONY: help test model-test ci-signoff ci-signoff-w ci-equiv signoff signoff-run views-all
 
 help:
 	@echo "make test       checks of every landing: model tests, sign-off of the sources, bench, coverage and mutants,"
@@ -61,6 +61,8 @@ help:
 	@echo "make views      hand-off views: LEF, Liberty and SPEF at SS, TT and FF, netlists, DEF, GDS, SDC, skew reports"
 	@echo "make signoff    the layout from a clean build, equivalence, views, the sign-off command, the own checks"
 	@echo "                and the output constraint comparison"
+	@echo "make views-all  the hand-off views of release 2.0 and of the wide-macro derivative, release 3.0"
+	@echo "Give DATA_MACRO=fakeram7_256x256:2 to any target for the wide-macro derivative, built under build/w."
 
 # Reference model tests
 model-test:
@@ -71,15 +73,24 @@ model-test:
 ci-signoff:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci -j $(SIGNOFF_CORES)
 
+# The derivative's lock, design and bench, whatever the build's setting
+ci-signoff-w:
+	signoff run signoff/$(TOP)_w.toml --only lock,design,bench --out build/w/signoff/ci -j $(SIGNOFF_CORES)
+
 # Equivalence of the placed netlist, the last that the CI flow builds
 ci-equiv: flow-ci
 	$(MAKE) equiv EQUIV_NETLIST=$(FLOW_DIR)/11_detail.v
 
-test: model-test ci-signoff flow-ci ci-equiv early check-floorplan check-floorplan-bad
+test: model-test ci-signoff ci-signoff-w flow-ci ci-equiv early check-floorplan check-floorplan-bad check-floorplan-turned-bad
 
 # Whole sign-off of the layout, then the project's own checks
 signoff-run:
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)
+
+# Hand-off views of both releases: 2.0 in build/views and the derivative in build/w/views
+views-all:
+	$(MAKE) views DATA_MACRO=fakeram_256x128:4
+	$(MAKE) views DATA_MACRO=fakeram7_256x256:2
 
 # Layout, equivalence, views, sign-off and the own checks
 signoff: route
