@@ -44,6 +44,7 @@ include flow/synth.mk
 include flow/flow.mk
 include scripts/checks.mk
 include tb/tb.mk
+include tb/lockstep.mk
 include murphi/model.mk
 include scripts/output_diff.mk
 include scripts/power.mk
@@ -54,6 +55,7 @@ help:
 	@echo "make test       checks of every landing: model tests, sign-off of the sources, bench, coverage and mutants,"
 	@echo "                the flow through placement, equivalence, early sign-off, floorplan check"
 	@echo "make bench      testbench runs on the RTL"
+	@echo "make lockstep   every bench run with the 1.3 reference RTL beside the design, each output port compared"
 	@echo "make model      Murphi models of the coalescer (outside CI)"
 	@echo "make synth      synthesis at the slow corner"
 	@echo "make place      layout through detailed placement"

@@ -2,7 +2,7 @@
 
 # Reference: the 1.3 function with the 384-cycle start-up window, before any change for timing
 LOCKSTEP_REF := 6ffb781
-LOCKSTEP_BUILD := build/lockstep
+LOCKSTEP_BUILD := $(BUILD)/lockstep
 LOCKSTEP_JOBS ?= 3
 LOCKSTEP_CHECKER := tb/lockstep/pianola_gse_lockstep.sv
 
@@ -30,7 +30,7 @@ lockstep: lockstep-build
 	  $(LOCKSTEP_PLUSARGS)
 
 # Show a run failing when reg_ack and reg_rdata of the current RTL leave one cycle late
-LOCKSTEP_BAD := build/lockstep_bad
+LOCKSTEP_BAD := $(BUILD)/lockstep_bad
 LOCKSTEP_BAD_PATCH := tb/lockstep/reg_ack_late.patch
 LOCKSTEP_BAD_RUN := basic
 LOCKSTEP_BAD_MISMATCH := lockstep mismatch in cycle [0-9]* at [0-9.]* ns: reg_ack current 0, reference 1
