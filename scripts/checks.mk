@@ -50,7 +50,8 @@ scan-shift-sim-bad:
 	  SCAN_WORK=$(CHECKS_DIR)/scan_shift_bad python3 scripts/scan_shift_sim.py,$(CHECKS_DIR)/scan_shift_bad/check.log,^FAIL  chain,a flop with scan enable tied low)
 
 # Four-state reset simulation
-RESET_ENV = RESET_TESTBENCH=scripts/fourstate_reset_tb.sv SIM_FOURSTATE="$(SIM_FOURSTATE)" MACRO_MODELS="$(MACRO_MODELS)" \
+RESET_ENV = RESET_DESIGN=$(DESIGN_FILE) RESET_TESTBENCH=scripts/fourstate_reset_tb.sv \
+  SIM_FOURSTATE="$(SIM_FOURSTATE)" MACRO_MODELS="$(MACRO_MODELS)" \
   KIT_CELLS="$(KIT_MODELS)/asap7sc7p5t_AO_RVT_TT_201020.v $(KIT_MODELS)/asap7sc7p5t_INVBUF_RVT_TT_201020.v"
 
 fourstate-reset:

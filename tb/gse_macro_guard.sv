@@ -26,9 +26,11 @@ module gse_macro_guard #(
 
 endmodule
 
-// Guard every enable of the four macros, in the RTL and in the netlists
+// Guard every enable of the four macros, in the RTL and in the netlists, with either data macro kind
 bind fakeram_256x128 gse_macro_guard #(.KIND("fakeram_256x128 ce_in")) u_guard_enable (.clock(clk), .enable(ce_in));
 bind fakeram_256x128 gse_macro_guard #(.KIND("fakeram_256x128 we_in")) u_guard_write (.clock(clk), .enable(we_in));
+bind fakeram7_256x256 gse_macro_guard #(.KIND("fakeram7_256x256 ce_in")) u_guard_enable (.clock(clk), .enable(ce_in));
+bind fakeram7_256x256 gse_macro_guard #(.KIND("fakeram7_256x256 we_in")) u_guard_write (.clock(clk), .enable(we_in));
 bind fakeram7_256x32 gse_macro_guard #(.KIND("fakeram7_256x32 ce_in")) u_guard_enable (.clock(clk), .enable(ce_in));
 bind fakeram7_256x32 gse_macro_guard #(.KIND("fakeram7_256x32 we_in")) u_guard_write (.clock(clk), .enable(we_in));
 bind fakeregfile_32x46 gse_macro_guard #(.KIND("fakeregfile_32x46 wen_in")) u_guard_write (.clock(wclk), .enable(wen_in));

@@ -2512,7 +2512,17 @@ module pianola_gse_tb;
 
   // Scan mode with random inputs
 
-  string guarded [8] = '{"fakeram_256x128 ce_in", "fakeram_256x128 we_in", "fakeram7_256x32 ce_in",
+  // Take the data macro kind from the bench build's define
+  // A build without the define requires a kind that no macro has, so a run with the guards bound faults.
+`ifdef GSE_DATA_KIND_fakeram7_256x256
+  localparam string DATA_KIND = "fakeram7_256x256";
+`elsif GSE_DATA_KIND_fakeram_256x128
+  localparam string DATA_KIND = "fakeram_256x128";
+`else
+  localparam string DATA_KIND = "data macro of no defined kind";
+`endif
+
+  string guarded [8] = '{{DATA_KIND, " ce_in"}, {DATA_KIND, " we_in"}, "fakeram7_256x32 ce_in",
                          "fakeram7_256x32 we_in", "fakeregfile_32x46 wen_in", "fakeregfile_32x46 ren_in",
                          "fakeregfile_128x64 wen_in", "fakeregfile_128x64 ren_in"};
 

@@ -23,7 +23,11 @@ TB_MONITOR := tb/gse_alignment_monitor.sv
 TB_GUARD := tb/gse_macro_guard.sv
 
 TB_DATA := $(wildcard tests/cases/*.hex)
-TB_RTL := rtl/gse_pkg.sv $(filter-out rtl/gse_pkg.sv,$(sort $(wildcard rtl/*.sv))) $(sort $(wildcard models/*.sv))
+# RTL of the build's design file in its order, and the macro models
+TB_RTL := $(SYNTH_FILES) $(sort $(wildcard models/*.sv))
+
+# Data macro kind of the build, which the scan-mode run requires a guard on
+TB_DEFINES := +define+GSE_DATA_KIND_$(DATA_KIND)
 
 # Kit cells that the clock mux and DDR output instantiate
 TB_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_AO_RVT_TT_201020.v \
@@ -36,12 +40,12 @@ TB_FOURSTATE_LIST := $(TB_BUILD)/fourstate/files.f
 
 # Split the generated functions and compile them at -O1, since the bench's large initial block took about
 # half an hour to compile in one piece at the default level.
-$(TB_BINARY): $(TB_FILES) $(TB_MONITOR) $(TB_GUARD) $(TB_RTL)
+$(TB_BINARY): $(TB_FILES) $(TB_MONITOR) $(TB_GUARD) $(TB_RTL) $(DESIGN_FILE)
 	@mkdir -p $(TB_BUILD)/verilator
 	@echo "building the bench in $(TB_BUILD)/verilator"
 	@verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
 		--output-groups $(TB_BUILD_JOBS) --output-split-cfuncs 1000 -MAKEFLAGS "OPT_FAST=$(TB_OPT) OPT_GLOBAL=-O1" \
-		-j $(TB_BUILD_JOBS) $(TB_X_FLAGS) --top-module $(TB_TOP) -Mdir $(TB_BUILD)/verilator \
+		-j $(TB_BUILD_JOBS) $(TB_X_FLAGS) $(TB_DEFINES) --top-module $(TB_TOP) -Mdir $(TB_BUILD)/verilator \
 		$(TB_CELLS) $(TB_RTL) $(TB_FILES) $(TB_MONITOR) $(TB_GUARD) > $(TB_BUILD)/verilator/build.log 2>&1 \
 		|| { tail -30 $(TB_BUILD)/verilator/build.log; exit 1; }
 
@@ -71,7 +75,7 @@ bench: $(TB_BINARY)
 # Run the same runs in the four-state simulator
 bench-fourstate: $(TB_FILES) $(TB_MONITOR) $(TB_GUARD) $(TB_RTL)
 	@mkdir -p $(TB_BUILD)/fourstate
-	@printf '%s\n' $(TB_CELLS) $(TB_RTL) $(TB_FILES) $(TB_MONITOR) $(TB_GUARD) > $(TB_FOURSTATE_LIST)
+	@printf '%s\n' $(TB_DEFINES) $(TB_CELLS) $(TB_RTL) $(TB_FILES) $(TB_MONITOR) $(TB_GUARD) > $(TB_FOURSTATE_LIST)
 	@failed=0; \
 	for run in $(TB_RUNS); do \
 		log=$(TB_BUILD)/fourstate/$$run.log; \
