@@ -92,20 +92,23 @@ YOSYS ?= yosys
 ENABLES_ENV = YOSYS="$(YOSYS)" TOP=$(TOP) MACRO_MODELS="$(MACRO_MODELS)" \
   KIT_LIBERTY="$(filter $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_%,$(LIB_FILES))"
 ENABLES_BAD_DIR = $(CHECKS_DIR)/scan_macro_enables_bad
+ENABLES_DATA_BAD_DIR = $(CHECKS_DIR)/scan_macro_enables_data_bad
+ENABLES_NETLISTS ?= synthesized=$(SYNTH_NETLIST) routed=$(FINAL_NETLIST)
 
 scan-macro-enables:
 	$(ENABLES_ENV) ENABLES_WORK=$(CHECKS_DIR)/scan_macro_enables ENABLES_RTL="$(SYNTH_FILES)" \
-	  ENABLES_NETLISTS="synthesized=$(SYNTH_NETLIST) routed=$(FINAL_NETLIST)" python3 scripts/scan_macro_enables.py
+	  ENABLES_NETLISTS="$(ENABLES_NETLISTS)" python3 scripts/scan_macro_enables.py
 
 # Show the check failing when the waiter register file's write enable loses its scan_mode term
+# The copies keep their folders, since both data wrappers are named gse_sram_data.sv.
 scan-macro-enables-bad:
-	@rm -rf $(ENABLES_BAD_DIR) && mkdir -p $(ENABLES_BAD_DIR)/rtl
-	@cp $(SYNTH_FILES) $(ENABLES_BAD_DIR)/rtl/
-	@sed -i 's/macro_write = write & ~scan_mode;/macro_write = write;/' $(ENABLES_BAD_DIR)/rtl/gse_rf_waiter.sv
-	@grep -q 'macro_write = write;' $(ENABLES_BAD_DIR)/rtl/gse_rf_waiter.sv || \
+	@rm -rf $(ENABLES_BAD_DIR) && mkdir -p $(ENABLES_BAD_DIR)/sources
+	@cp --parents $(SYNTH_FILES) $(ENABLES_BAD_DIR)/sources/
+	@sed -i 's/macro_write = write & ~scan_mode;/macro_write = write;/' $(ENABLES_BAD_DIR)/sources/rtl/gse_rf_waiter.sv
+	@grep -q 'macro_write = write;' $(ENABLES_BAD_DIR)/sources/rtl/gse_rf_waiter.sv || \
 	  { echo "scan-macro-enables-bad: the waiter wrapper no longer matches the mutation"; exit 1; }
 	$(call expect_failure,scan-macro-enables-bad,$(ENABLES_ENV) ENABLES_WORK=$(ENABLES_BAD_DIR) \
-	  ENABLES_RTL="$(addprefix $(ENABLES_BAD_DIR)/rtl/,$(notdir $(SYNTH_FILES)))" python3 scripts/scan_macro_enables.py,$(ENABLES_BAD_DIR)/check.log,^FAIL  scan macro enables  rtl: fakeregfile_128x64 wen_in,a register file written in scan mode)
+	  ENABLES_RTL="$(addprefix $(ENABLES_BAD_DIR)/sources/,$(SYNTH_FILES))" python3 scripts/scan_macro_enables.py,$(ENABLES_BAD_DIR)/check.log,^FAIL  scan macro enables  rtl: fakeregfile_128x64 wen_in,a register file written in scan mode)
 
 # Outline and utilization
 FLOORPLAN_ENV = OUTLINE_RATIO=$(OUTLINE_RATIO) OUTLINE_TOLERANCE=$(OUTLINE_TOLERANCE) \

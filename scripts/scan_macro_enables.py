@@ -8,9 +8,16 @@ import sys
 import time
 
 # List the macros and the pins that scan_mode must hold low
-# The register files have no chip enable, so their read enable is checked beside the write enable.
+# The data macros' kind and count per bank come from the build. The register files have no chip enable,
+# so their read enable is checked beside the write enable.
+try:
+    data_kind = os.environ["DATA_KIND"]
+    data_count = 2 * int(os.environ["DATA_PER_BANK"])
+except (KeyError, ValueError) as error:
+    print(f"FAIL  scan macro enables: no data macro kind and count per bank from the build ({error})")
+    sys.exit(1)
 MACROS = {
-    "fakeram_256x128": (8, ("ce_in", "we_in")),
+    data_kind: (data_count, ("ce_in", "we_in")),
     "fakeram7_256x32": (2, ("ce_in", "we_in")),
     "fakeregfile_32x46": (8, ("wen_in", "ren_in")),
     "fakeregfile_128x64": (1, ("wen_in", "ren_in")),
