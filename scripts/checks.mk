@@ -110,6 +110,31 @@ scan-macro-enables-bad:
 	$(call expect_failure,scan-macro-enables-bad,$(ENABLES_ENV) ENABLES_WORK=$(ENABLES_BAD_DIR) \
 	  ENABLES_RTL="$(addprefix $(ENABLES_BAD_DIR)/sources/,$(SYNTH_FILES))" python3 scripts/scan_macro_enables.py,$(ENABLES_BAD_DIR)/check.log,^FAIL  scan macro enables  rtl: fakeregfile_128x64 wen_in,a register file written in scan mode)
 
+# Data wrapper of the build and its data macro count
+DATA_WRAPPER := $(filter %/gse_sram_data.sv,$(SYNTH_FILES))
+DATA_COUNT := $(shell expr 2 \* $(DATA_PER_BANK))
+comma := ,
+
+# Copy the build's data wrapper without its scan_mode blocking
+# Arguments: target, copy.
+define unblocked_data_wrapper
+	@test $(words $(DATA_WRAPPER)) -eq 1 || { echo "$(1): the build has no single data wrapper ($(DATA_WRAPPER))"; exit 1; }
+	@mkdir -p $(dir $(2))
+	@sed -e 's/macro_enable = enable & ~scan_mode;/macro_enable = enable;/' \
+	  -e 's/macro_write = write & ~scan_mode;/macro_write = write;/' $(DATA_WRAPPER) > $(2)
+	@grep -q 'macro_enable = enable;' $(2) && grep -q 'macro_write = write;' $(2) && ! grep -q 'scan_mode;' $(2) || \
+	  { echo "$(1): the data wrapper $(DATA_WRAPPER) no longer matches the mutation"; exit 1; }
+endef
+
+# Show the check failing when the build's data wrapper no longer blocks its macros in scan mode
+scan-macro-enables-data-bad:
+	@rm -rf $(ENABLES_DATA_BAD_DIR)
+	$(call unblocked_data_wrapper,scan-macro-enables-data-bad,$(ENABLES_DATA_BAD_DIR)/sources/$(DATA_WRAPPER))
+	$(call expect_failure,scan-macro-enables-data-bad,$(ENABLES_ENV) ENABLES_WORK=$(ENABLES_DATA_BAD_DIR) \
+	  ENABLES_RTL="$(patsubst $(DATA_WRAPPER),$(ENABLES_DATA_BAD_DIR)/sources/$(DATA_WRAPPER),$(SYNTH_FILES))" python3 scripts/scan_macro_enables.py,$(ENABLES_DATA_BAD_DIR)/check.log,^FAIL  scan macro enables  rtl: $(DATA_KIND) ce_in$(comma) $(DATA_COUNT) of $(DATA_COUNT) pins,data macros enabled in scan mode)
+	@grep -q '^FAIL  scan macro enables  rtl: $(DATA_KIND) we_in, $(DATA_COUNT) of $(DATA_COUNT) pins' $(ENABLES_DATA_BAD_DIR)/check.log || \
+	  { echo "scan-macro-enables-data-bad: the write enables of the $(DATA_KIND) macros were not found failing"; exit 1; }
+
 # Outline and utilization
 FLOORPLAN_ENV = OUTLINE_RATIO=$(OUTLINE_RATIO) OUTLINE_TOLERANCE=$(OUTLINE_TOLERANCE) \
   UTILIZATION_PCT=$(UTILIZATION_PCT) UTILIZATION_POINTS=$(UTILIZATION_POINTS)
@@ -236,12 +261,12 @@ fourstate-read-bad:
 # All own checks, and each seen failing
 own-checks: scan-shift-sim fourstate-reset scan-macro-enables slvt-share gated-share floorplan-figures clock-report \
   spare-report bench-random
-own-checks-bad: scan-shift-sim-bad fourstate-reset-bad scan-macro-enables-bad slvt-share-bad gated-share-bad \
-  floorplan-figures-bad clock-report-bad clock-report-spef-bad spare-report-bad bench-random-bad bench-entries-bad \
-  bench-error-bad bench-stale-bad bench-period-bad fourstate-read-bad
+own-checks-bad: scan-shift-sim-bad fourstate-reset-bad scan-macro-enables-bad scan-macro-enables-data-bad slvt-share-bad \
+  gated-share-bad floorplan-figures-bad clock-report-bad clock-report-spef-bad spare-report-bad bench-random-bad \
+  bench-entries-bad bench-error-bad bench-stale-bad bench-period-bad bench-scan-blocking-bad fourstate-read-bad
 
 .PHONY: scan-shift-sim scan-shift-sim-bad fourstate-reset fourstate-reset-bad slvt-share slvt-share-bad
-.PHONY: gated-share gated-share-bad scan-macro-enables scan-macro-enables-bad
+.PHONY: gated-share gated-share-bad scan-macro-enables scan-macro-enables-bad scan-macro-enables-data-bad
 .PHONY: floorplan-figures floorplan-figures-bad clock-report clock-report-bad clock-report-spef-bad
 .PHONY: spare-report spare-report-bad fourstate-read-bad
 .PHONY: own-checks own-checks-bad

@@ -204,3 +204,20 @@ bench-period-bad: $(TB_BINARY)
 	  echo "bench-period-bad: all $(words $(TB_RUNS)) runs failed at both periods as they must"; fi
 
 .PHONY: bench-period-bad
+
+# Show the scan_write run failing when the build's data wrapper no longer blocks its macros in scan mode
+TB_SCAN_BAD = $(BUILD)/tb_scan_blocking_bad
+TB_SCAN_BAD_GUARD = u_data.u_macro.u_guard_enable: macro enable 1 at a clock edge while scan_mode is 1
+bench-scan-blocking-bad:
+	@rm -rf $(TB_SCAN_BAD)/sources
+	$(call unblocked_data_wrapper,bench-scan-blocking-bad,$(TB_SCAN_BAD)/sources/$(DATA_WRAPPER))
+	@if $(MAKE) --no-print-directory bench TB_BUILD=$(TB_SCAN_BAD) TB_RUNS=scan_write TB_PERIODS=1.00 \
+	  TB_RTL="$(patsubst $(DATA_WRAPPER),$(TB_SCAN_BAD)/sources/$(DATA_WRAPPER),$(TB_RTL))" > $(TB_SCAN_BAD)/check.log 2>&1; then \
+	  cat $(TB_SCAN_BAD)/check.log; echo "bench-scan-blocking-bad: the run passed with the $(DATA_KIND) macros enabled in scan mode"; exit 1; \
+	elif ! grep -q '^FAIL  scan_write' $(TB_SCAN_BAD)/check.log || \
+	  ! grep -q 'BENCH FAIL at .*$(TB_SCAN_BAD_GUARD)' $(TB_SCAN_BAD)/scan_write.1.00.log; then \
+	  cat $(TB_SCAN_BAD)/check.log; echo "bench-scan-blocking-bad: the run failed, but not on a data macro enable"; exit 1; \
+	else grep -E '^(PASS|FAIL)|BENCH FAIL' $(TB_SCAN_BAD)/check.log | head -5; \
+	  echo "bench-scan-blocking-bad: the run failed as it must"; fi
+
+.PHONY: bench-scan-blocking-bad
