@@ -135,6 +135,27 @@ scan-macro-enables-data-bad:
 	@grep -q '^FAIL  scan macro enables  rtl: $(DATA_KIND) we_in, $(DATA_COUNT) of $(DATA_COUNT) pins' $(ENABLES_DATA_BAD_DIR)/check.log || \
 	  { echo "scan-macro-enables-data-bad: the write enables of the $(DATA_KIND) macros were not found failing"; exit 1; }
 
+# Line buffer with the wide data macros, each read as two narrow halves, against the narrow line buffer
+PROOF_DIR = $(CHECKS_DIR)/linebuf_proof
+PROOF_BAD_DIR = $(CHECKS_DIR)/linebuf_proof_bad
+WIDE_WRAPPER = rtl/wide/gse_sram_data.sv
+
+linebuf-proof:
+	YOSYS="$(YOSYS)" PROOF_WORK=$(PROOF_DIR) PROOF_WIDE=$(WIDE_WRAPPER) python3 scripts/linebuf_proof.py
+
+# Show the proof failing when the wide wrapper inverts an address bit, and when it swaps the write data halves
+linebuf-proof-bad:
+	@rm -rf $(PROOF_BAD_DIR) && mkdir -p $(PROOF_BAD_DIR)
+	@sed "s/\.addr_in (address),/.addr_in (address ^ 8'h01),/" $(WIDE_WRAPPER) > $(PROOF_BAD_DIR)/address.sv
+	@sed 's/\.wd_in   (write_data),/.wd_in   ({write_data[127:0], write_data[255:128]}),/' $(WIDE_WRAPPER) \
+	  > $(PROOF_BAD_DIR)/halves.sv
+	@! cmp -s $(WIDE_WRAPPER) $(PROOF_BAD_DIR)/address.sv && ! cmp -s $(WIDE_WRAPPER) $(PROOF_BAD_DIR)/halves.sv || \
+	  { echo "linebuf-proof-bad: the wide wrapper no longer matches the mutations"; exit 1; }
+	$(call expect_failure,linebuf-proof-bad,YOSYS="$(YOSYS)" PROOF_WORK=$(PROOF_BAD_DIR)/address PROOF_WIDE=$(PROOF_BAD_DIR)/address.sv \
+	  python3 scripts/linebuf_proof.py,$(PROOF_BAD_DIR)/address.log,^FAIL  linebuf proof: the line buffers differ .*addr_in,an inverted address bit)
+	$(call expect_failure,linebuf-proof-bad,YOSYS="$(YOSYS)" PROOF_WORK=$(PROOF_BAD_DIR)/halves PROOF_WIDE=$(PROOF_BAD_DIR)/halves.sv \
+	  python3 scripts/linebuf_proof.py,$(PROOF_BAD_DIR)/halves.log,^FAIL  linebuf proof: the line buffers differ .*wd_in,swapped write data halves)
+
 # Outline and utilization
 FLOORPLAN_ENV = OUTLINE_RATIO=$(OUTLINE_RATIO) OUTLINE_TOLERANCE=$(OUTLINE_TOLERANCE) \
   UTILIZATION_PCT=$(UTILIZATION_PCT) UTILIZATION_POINTS=$(UTILIZATION_POINTS)
@@ -260,13 +281,15 @@ fourstate-read-bad:
 
 # All own checks, and each seen failing
 own-checks: scan-shift-sim fourstate-reset scan-macro-enables slvt-share gated-share floorplan-figures clock-report \
-  spare-report bench-random
+  spare-report bench-random linebuf-proof
 own-checks-bad: scan-shift-sim-bad fourstate-reset-bad scan-macro-enables-bad scan-macro-enables-data-bad slvt-share-bad \
   gated-share-bad floorplan-figures-bad clock-report-bad clock-report-spef-bad spare-report-bad bench-random-bad \
-  bench-entries-bad bench-error-bad bench-stale-bad bench-period-bad bench-scan-blocking-bad fourstate-read-bad
+  bench-entries-bad bench-error-bad bench-stale-bad bench-period-bad bench-scan-blocking-bad fourstate-read-bad \
+  linebuf-proof-bad
 
 .PHONY: scan-shift-sim scan-shift-sim-bad fourstate-reset fourstate-reset-bad slvt-share slvt-share-bad
 .PHONY: gated-share gated-share-bad scan-macro-enables scan-macro-enables-bad scan-macro-enables-data-bad
+.PHONY: linebuf-proof linebuf-proof-bad
 .PHONY: floorplan-figures floorplan-figures-bad clock-report clock-report-bad clock-report-spef-bad
 .PHONY: spare-report spare-report-bad fourstate-read-bad
 .PHONY: own-checks own-checks-bad
