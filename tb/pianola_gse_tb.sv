@@ -2556,6 +2556,7 @@ module pianola_gse_tb;
     longint held_before;
     longint frames_before;
     bit watched;
+    logic [31:0] line;
 
     // Check the macro guards against what the top compiles
     watched = gse_score_pkg::guards_bound.num() != 0 || gse_score_pkg::guards_required;
@@ -2573,6 +2574,15 @@ module pianola_gse_tb;
 
     start_up();
     settle_link();
+
+    // Make a line resident in every slot at a tag that the scan-mode indices reach
+    // Some of these indices then hit and read the data macros, which the guards must find held off.
+    for (int slot = 0; slot < 512; slot++) begin
+      line = {20'h00000, 3'(random_below(8)), 9'(slot)};
+      used_line[line] = 1;
+      push(line);
+    end
+    drain();
     make_resident(32);
 
     // Enter scan mode with traffic in flight
