@@ -155,5 +155,6 @@ if "SAT proof finished - no model found: SUCCESS!" in body:
 if "SAT proof finished - model found: FAIL!" in body:
     differences = re.findall(r"^\s*\\cmp_(\S+)\s+0\s+0\s+0$", body, flags=re.M)
     shown = ", ".join(differences[:8]) + (", ..." if len(differences) > 8 else "")
-    fail(f"the line buffers differ at {len(differences)} outputs in one case ({shown}), see {os.path.join(work, 'prove.log')}")
+    fail(f"the line buffers differ at {len(differences)} outputs in one case ({shown}), "
+         f"see {os.path.join(work, 'prove.log')}")
 fail(f"undecided after {seconds:.1f} s (time-out {SAT_TIMEOUT_S} s), see {os.path.join(work, 'prove.log')}")
