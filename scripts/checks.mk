@@ -50,7 +50,8 @@ scan-shift-sim-bad:
 	  SCAN_WORK=$(CHECKS_DIR)/scan_shift_bad python3 scripts/scan_shift_sim.py,$(CHECKS_DIR)/scan_shift_bad/check.log,^FAIL  chain,a flop with scan enable tied low)
 
 # Four-state reset simulation
-RESET_ENV = RESET_TESTBENCH=scripts/fourstate_reset_tb.sv SIM_FOURSTATE="$(SIM_FOURSTATE)" MACRO_MODELS="$(MACRO_MODELS)" \
+RESET_ENV = RESET_DESIGN=$(DESIGN_FILE) RESET_TESTBENCH=scripts/fourstate_reset_tb.sv \
+  SIM_FOURSTATE="$(SIM_FOURSTATE)" MACRO_MODELS="$(MACRO_MODELS)" \
   KIT_CELLS="$(KIT_MODELS)/asap7sc7p5t_AO_RVT_TT_201020.v $(KIT_MODELS)/asap7sc7p5t_INVBUF_RVT_TT_201020.v"
 
 fourstate-reset:
@@ -91,20 +92,69 @@ YOSYS ?= yosys
 ENABLES_ENV = YOSYS="$(YOSYS)" TOP=$(TOP) MACRO_MODELS="$(MACRO_MODELS)" \
   KIT_LIBERTY="$(filter $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_%,$(LIB_FILES))"
 ENABLES_BAD_DIR = $(CHECKS_DIR)/scan_macro_enables_bad
+ENABLES_DATA_BAD_DIR = $(CHECKS_DIR)/scan_macro_enables_data_bad
+ENABLES_NETLISTS ?= synthesized=$(SYNTH_NETLIST) routed=$(FINAL_NETLIST)
 
 scan-macro-enables:
 	$(ENABLES_ENV) ENABLES_WORK=$(CHECKS_DIR)/scan_macro_enables ENABLES_RTL="$(SYNTH_FILES)" \
-	  ENABLES_NETLISTS="synthesized=$(SYNTH_NETLIST) routed=$(FINAL_NETLIST)" python3 scripts/scan_macro_enables.py
+	  ENABLES_NETLISTS="$(ENABLES_NETLISTS)" python3 scripts/scan_macro_enables.py
 
 # Show the check failing when the waiter register file's write enable loses its scan_mode term
+# The copies keep their folders, since both data wrappers are named gse_sram_data.sv.
 scan-macro-enables-bad:
-	@rm -rf $(ENABLES_BAD_DIR) && mkdir -p $(ENABLES_BAD_DIR)/rtl
-	@cp $(SYNTH_FILES) $(ENABLES_BAD_DIR)/rtl/
-	@sed -i 's/macro_write = write & ~scan_mode;/macro_write = write;/' $(ENABLES_BAD_DIR)/rtl/gse_rf_waiter.sv
-	@grep -q 'macro_write = write;' $(ENABLES_BAD_DIR)/rtl/gse_rf_waiter.sv || \
+	@rm -rf $(ENABLES_BAD_DIR) && mkdir -p $(ENABLES_BAD_DIR)/sources
+	@cp --parents $(SYNTH_FILES) $(ENABLES_BAD_DIR)/sources/
+	@sed -i 's/macro_write = write & ~scan_mode;/macro_write = write;/' $(ENABLES_BAD_DIR)/sources/rtl/gse_rf_waiter.sv
+	@grep -q 'macro_write = write;' $(ENABLES_BAD_DIR)/sources/rtl/gse_rf_waiter.sv || \
 	  { echo "scan-macro-enables-bad: the waiter wrapper no longer matches the mutation"; exit 1; }
 	$(call expect_failure,scan-macro-enables-bad,$(ENABLES_ENV) ENABLES_WORK=$(ENABLES_BAD_DIR) \
-	  ENABLES_RTL="$(addprefix $(ENABLES_BAD_DIR)/rtl/,$(notdir $(SYNTH_FILES)))" python3 scripts/scan_macro_enables.py,$(ENABLES_BAD_DIR)/check.log,^FAIL  scan macro enables  rtl: fakeregfile_128x64 wen_in,a register file written in scan mode)
+	  ENABLES_RTL="$(addprefix $(ENABLES_BAD_DIR)/sources/,$(SYNTH_FILES))" python3 scripts/scan_macro_enables.py,$(ENABLES_BAD_DIR)/check.log,^FAIL  scan macro enables  rtl: fakeregfile_128x64 wen_in,a register file written in scan mode)
+
+# Data wrapper of the build and its data macro count
+DATA_WRAPPER := $(filter %/gse_sram_data.sv,$(SYNTH_FILES))
+DATA_COUNT := $(shell expr 2 \* $(DATA_PER_BANK))
+comma := ,
+
+# Copy the build's data wrapper without its scan_mode blocking
+# Arguments: target, copy.
+define unblocked_data_wrapper
+	@test $(words $(DATA_WRAPPER)) -eq 1 || { echo "$(1): the build has no single data wrapper ($(DATA_WRAPPER))"; exit 1; }
+	@mkdir -p $(dir $(2))
+	@sed -e 's/macro_enable = enable & ~scan_mode;/macro_enable = enable;/' \
+	  -e 's/macro_write = write & ~scan_mode;/macro_write = write;/' $(DATA_WRAPPER) > $(2)
+	@grep -q 'macro_enable = enable;' $(2) && grep -q 'macro_write = write;' $(2) && ! grep -q 'scan_mode;' $(2) || \
+	  { echo "$(1): the data wrapper $(DATA_WRAPPER) no longer matches the mutation"; exit 1; }
+endef
+
+# Show the check failing when the build's data wrapper no longer blocks its macros in scan mode
+scan-macro-enables-data-bad:
+	@rm -rf $(ENABLES_DATA_BAD_DIR)
+	$(call unblocked_data_wrapper,scan-macro-enables-data-bad,$(ENABLES_DATA_BAD_DIR)/sources/$(DATA_WRAPPER))
+	$(call expect_failure,scan-macro-enables-data-bad,$(ENABLES_ENV) ENABLES_WORK=$(ENABLES_DATA_BAD_DIR) \
+	  ENABLES_RTL="$(patsubst $(DATA_WRAPPER),$(ENABLES_DATA_BAD_DIR)/sources/$(DATA_WRAPPER),$(SYNTH_FILES))" python3 scripts/scan_macro_enables.py,$(ENABLES_DATA_BAD_DIR)/check.log,^FAIL  scan macro enables  rtl: $(DATA_KIND) ce_in$(comma) $(DATA_COUNT) of $(DATA_COUNT) pins,data macros enabled in scan mode)
+	@grep -q '^FAIL  scan macro enables  rtl: $(DATA_KIND) we_in, $(DATA_COUNT) of $(DATA_COUNT) pins' $(ENABLES_DATA_BAD_DIR)/check.log || \
+	  { echo "scan-macro-enables-data-bad: the write enables of the $(DATA_KIND) macros were not found failing"; exit 1; }
+
+# Line buffer with the wide data macros, each read as two narrow halves, against the narrow line buffer
+PROOF_DIR = $(CHECKS_DIR)/linebuf_proof
+PROOF_BAD_DIR = $(CHECKS_DIR)/linebuf_proof_bad
+WIDE_WRAPPER = rtl/wide/gse_sram_data.sv
+
+linebuf-proof:
+	YOSYS="$(YOSYS)" PROOF_WORK=$(PROOF_DIR) PROOF_WIDE=$(WIDE_WRAPPER) python3 scripts/linebuf_proof.py
+
+# Show the proof failing when the wide wrapper inverts an address bit, and when it swaps the write data halves
+linebuf-proof-bad:
+	@rm -rf $(PROOF_BAD_DIR) && mkdir -p $(PROOF_BAD_DIR)
+	@sed "s/\.addr_in (address),/.addr_in (address ^ 8'h01),/" $(WIDE_WRAPPER) > $(PROOF_BAD_DIR)/address.sv
+	@sed 's/\.wd_in   (write_data),/.wd_in   ({write_data[127:0], write_data[255:128]}),/' $(WIDE_WRAPPER) \
+	  > $(PROOF_BAD_DIR)/halves.sv
+	@! cmp -s $(WIDE_WRAPPER) $(PROOF_BAD_DIR)/address.sv && ! cmp -s $(WIDE_WRAPPER) $(PROOF_BAD_DIR)/halves.sv || \
+	  { echo "linebuf-proof-bad: the wide wrapper no longer matches the mutations"; exit 1; }
+	$(call expect_failure,linebuf-proof-bad,YOSYS="$(YOSYS)" PROOF_WORK=$(PROOF_BAD_DIR)/address PROOF_WIDE=$(PROOF_BAD_DIR)/address.sv \
+	  python3 scripts/linebuf_proof.py,$(PROOF_BAD_DIR)/address.log,^FAIL  linebuf proof: the line buffers differ .*addr_in,an inverted address bit)
+	$(call expect_failure,linebuf-proof-bad,YOSYS="$(YOSYS)" PROOF_WORK=$(PROOF_BAD_DIR)/halves PROOF_WIDE=$(PROOF_BAD_DIR)/halves.sv \
+	  python3 scripts/linebuf_proof.py,$(PROOF_BAD_DIR)/halves.log,^FAIL  linebuf proof: the line buffers differ .*wd_in,swapped write data halves)
 
 # Outline and utilization
 FLOORPLAN_ENV = OUTLINE_RATIO=$(OUTLINE_RATIO) OUTLINE_TOLERANCE=$(OUTLINE_TOLERANCE) \
@@ -231,13 +281,15 @@ fourstate-read-bad:
 
 # All own checks, and each seen failing
 own-checks: scan-shift-sim fourstate-reset scan-macro-enables slvt-share gated-share floorplan-figures clock-report \
-  spare-report bench-random
-own-checks-bad: scan-shift-sim-bad fourstate-reset-bad scan-macro-enables-bad slvt-share-bad gated-share-bad \
-  floorplan-figures-bad clock-report-bad clock-report-spef-bad spare-report-bad bench-random-bad bench-entries-bad \
-  bench-error-bad bench-stale-bad bench-period-bad fourstate-read-bad
+  spare-report bench-random linebuf-proof
+own-checks-bad: scan-shift-sim-bad fourstate-reset-bad scan-macro-enables-bad scan-macro-enables-data-bad slvt-share-bad \
+  gated-share-bad floorplan-figures-bad clock-report-bad clock-report-spef-bad spare-report-bad bench-random-bad \
+  bench-entries-bad bench-error-bad bench-stale-bad bench-period-bad bench-scan-blocking-bad fourstate-read-bad \
+  linebuf-proof-bad
 
 .PHONY: scan-shift-sim scan-shift-sim-bad fourstate-reset fourstate-reset-bad slvt-share slvt-share-bad
-.PHONY: gated-share gated-share-bad scan-macro-enables scan-macro-enables-bad
+.PHONY: gated-share gated-share-bad scan-macro-enables scan-macro-enables-bad scan-macro-enables-data-bad
+.PHONY: linebuf-proof linebuf-proof-bad
 .PHONY: floorplan-figures floorplan-figures-bad clock-report clock-report-bad clock-report-spef-bad
 .PHONY: spare-report spare-report-bad fourstate-read-bad
 .PHONY: own-checks own-checks-bad

@@ -2512,7 +2512,17 @@ module pianola_gse_tb;
 
   // Scan mode with random inputs
 
-  string guarded [8] = '{"fakeram_256x128 ce_in", "fakeram_256x128 we_in", "fakeram7_256x32 ce_in",
+  // Take the data macro kind from the bench build's define
+  // A build without the define requires a kind that no macro has, so a run with the guards bound faults.
+`ifdef GSE_DATA_KIND_fakeram7_256x256
+  localparam string DATA_KIND = "fakeram7_256x256";
+`elsif GSE_DATA_KIND_fakeram_256x128
+  localparam string DATA_KIND = "fakeram_256x128";
+`else
+  localparam string DATA_KIND = "data macro of no defined kind";
+`endif
+
+  string guarded [8] = '{{DATA_KIND, " ce_in"}, {DATA_KIND, " we_in"}, "fakeram7_256x32 ce_in",
                          "fakeram7_256x32 we_in", "fakeregfile_32x46 wen_in", "fakeregfile_32x46 ren_in",
                          "fakeregfile_128x64 wen_in", "fakeregfile_128x64 ren_in"};
 
@@ -2546,6 +2556,7 @@ module pianola_gse_tb;
     longint held_before;
     longint frames_before;
     bit watched;
+    logic [31:0] line;
 
     // Check the macro guards against what the top compiles
     watched = gse_score_pkg::guards_bound.num() != 0 || gse_score_pkg::guards_required;
@@ -2563,6 +2574,15 @@ module pianola_gse_tb;
 
     start_up();
     settle_link();
+
+    // Make a line resident in every slot at a tag that the scan-mode indices reach
+    // Some of these indices then hit and read the data macros, which the guards must find held off.
+    for (int slot = 0; slot < 512; slot++) begin
+      line = {20'h00000, 3'(random_below(8)), 9'(slot)};
+      used_line[line] = 1;
+      push(line);
+    end
+    drain();
     make_resident(32);
 
     // Enter scan mode with traffic in flight

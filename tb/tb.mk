@@ -23,7 +23,11 @@ TB_MONITOR := tb/gse_alignment_monitor.sv
 TB_GUARD := tb/gse_macro_guard.sv
 
 TB_DATA := $(wildcard tests/cases/*.hex)
-TB_RTL := rtl/gse_pkg.sv $(filter-out rtl/gse_pkg.sv,$(sort $(wildcard rtl/*.sv))) $(sort $(wildcard models/*.sv))
+# RTL of the build's design file in its order, and the macro models
+TB_RTL := $(SYNTH_FILES) $(sort $(wildcard models/*.sv))
+
+# Data macro kind of the build, which the scan-mode run requires a guard on
+TB_DEFINES := +define+GSE_DATA_KIND_$(DATA_KIND)
 
 # Kit cells that the clock mux and DDR output instantiate
 TB_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_AO_RVT_TT_201020.v \
@@ -36,12 +40,12 @@ TB_FOURSTATE_LIST := $(TB_BUILD)/fourstate/files.f
 
 # Split the generated functions and compile them at -O1, since the bench's large initial block took about
 # half an hour to compile in one piece at the default level.
-$(TB_BINARY): $(TB_FILES) $(TB_MONITOR) $(TB_GUARD) $(TB_RTL)
+$(TB_BINARY): $(TB_FILES) $(TB_MONITOR) $(TB_GUARD) $(TB_RTL) $(DESIGN_FILE)
 	@mkdir -p $(TB_BUILD)/verilator
 	@echo "building the bench in $(TB_BUILD)/verilator"
 	@verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
 		--output-groups $(TB_BUILD_JOBS) --output-split-cfuncs 1000 -MAKEFLAGS "OPT_FAST=$(TB_OPT) OPT_GLOBAL=-O1" \
-		-j $(TB_BUILD_JOBS) $(TB_X_FLAGS) --top-module $(TB_TOP) -Mdir $(TB_BUILD)/verilator \
+		-j $(TB_BUILD_JOBS) $(TB_X_FLAGS) $(TB_DEFINES) --top-module $(TB_TOP) -Mdir $(TB_BUILD)/verilator \
 		$(TB_CELLS) $(TB_RTL) $(TB_FILES) $(TB_MONITOR) $(TB_GUARD) > $(TB_BUILD)/verilator/build.log 2>&1 \
 		|| { tail -30 $(TB_BUILD)/verilator/build.log; exit 1; }
 
@@ -71,7 +75,7 @@ bench: $(TB_BINARY)
 # Run the same runs in the four-state simulator
 bench-fourstate: $(TB_FILES) $(TB_MONITOR) $(TB_GUARD) $(TB_RTL)
 	@mkdir -p $(TB_BUILD)/fourstate
-	@printf '%s\n' $(TB_CELLS) $(TB_RTL) $(TB_FILES) $(TB_MONITOR) $(TB_GUARD) > $(TB_FOURSTATE_LIST)
+	@printf '%s\n' $(TB_DEFINES) $(TB_CELLS) $(TB_RTL) $(TB_FILES) $(TB_MONITOR) $(TB_GUARD) > $(TB_FOURSTATE_LIST)
 	@failed=0; \
 	for run in $(TB_RUNS); do \
 		log=$(TB_BUILD)/fourstate/$$run.log; \
@@ -200,3 +204,20 @@ bench-period-bad: $(TB_BINARY)
 	  echo "bench-period-bad: all $(words $(TB_RUNS)) runs failed at both periods as they must"; fi
 
 .PHONY: bench-period-bad
+
+# Show the scan_write run failing when the build's data wrapper no longer blocks its macros in scan mode
+TB_SCAN_BAD = $(BUILD)/tb_scan_blocking_bad
+TB_SCAN_BAD_GUARD = u_data.u_macro.u_guard_enable: macro enable 1 at a clock edge while scan_mode is 1
+bench-scan-blocking-bad:
+	@rm -rf $(TB_SCAN_BAD)/sources
+	$(call unblocked_data_wrapper,bench-scan-blocking-bad,$(TB_SCAN_BAD)/sources/$(DATA_WRAPPER))
+	@if $(MAKE) --no-print-directory bench TB_BUILD=$(TB_SCAN_BAD) TB_RUNS=scan_write TB_PERIODS=1.00 \
+	  TB_RTL="$(patsubst $(DATA_WRAPPER),$(TB_SCAN_BAD)/sources/$(DATA_WRAPPER),$(TB_RTL))" > $(TB_SCAN_BAD)/check.log 2>&1; then \
+	  cat $(TB_SCAN_BAD)/check.log; echo "bench-scan-blocking-bad: the run passed with the $(DATA_KIND) macros enabled in scan mode"; exit 1; \
+	elif ! grep -q '^FAIL  scan_write' $(TB_SCAN_BAD)/check.log || \
+	  ! grep -q 'BENCH FAIL at .*$(TB_SCAN_BAD_GUARD)' $(TB_SCAN_BAD)/scan_write.1.00.log; then \
+	  cat $(TB_SCAN_BAD)/check.log; echo "bench-scan-blocking-bad: the run failed, but not on a data macro enable"; exit 1; \
+	else grep -E '^(PASS|FAIL)|BENCH FAIL' $(TB_SCAN_BAD)/check.log | head -5; \
+	  echo "bench-scan-blocking-bad: the run failed as it must"; fi
+
+.PHONY: bench-scan-blocking-bad
