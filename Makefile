@@ -85,8 +85,19 @@ ci-equiv: flow-ci
 
 test: model-test ci-signoff ci-signoff-w flow-ci ci-equiv early check-floorplan check-floorplan-bad check-floorplan-turned-bad
 
+# Start of the frozen pins and outline for the derivative's sign-off
+# The die, rows, pins and the eleven other macros are those of the release 1.2 start, without its eight 256x128,
+# because the sign-off reads the start with the build's libraries, which have no 256x128 in the derivative.
+# [frozen] keeps no macro.
+FROZEN_START_W := build/w/layout/$(notdir $(FLOORPLAN_START))
+$(FROZEN_START_W): $(FLOORPLAN_START)
+	@mkdir -p $(@D)
+	awk '/^COMPONENTS / {print "COMPONENTS 11 ;"; next} $$3 == "fakeram_256x128" {dropped++; next} {print} \
+	  END {exit dropped == 8 ? 0 : 1}' $< > $@ || { echo "frozen start: $< does not hold eight 256x128"; rm -f $@; exit 1; }
+	@test "$$(awk '/^COMPONENTS /,/^END COMPONENTS/' $@ | grep -c '^    - ')" = 11 || { echo "frozen start: not 11 macros left"; rm -f $@; exit 1; }
+
 # Whole sign-off of the layout, then the project's own checks
-signoff-run:
+signoff-run: $(FROZEN_START_W)
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)
 
 # Hand-off views of both releases: 2.0 in build/views and the derivative in build/w/views

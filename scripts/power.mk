@@ -1,6 +1,6 @@
 # Power by unit and by kind, from the sign-off's instance file
 
-POWER_RUN ?= $(BUILD)/signoff/$(SIGNOFF_NAME)
+POWER_RUN ?= build/signoff/$(SIGNOFF_NAME)
 POWER_NETLIST ?= $(FINAL_NETLIST)
 
 power-breakdown:

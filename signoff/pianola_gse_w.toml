@@ -8,16 +8,18 @@ design = "designs/pianola_gse_w.json"
 synth_netlist = "build/w/synth/pianola_gse.v"
 layout_def = "build/w/flow/pianola_gse.def"
 layout_gds = "build/w/flow/pianola_gse.gds"
+# The die, rows, pins and other macros of release 1.2's start, written without its 256x128 by the Makefile
+frozen_start = "build/w/layout/pianola_gse_1.1_die_pins.def"
 
 [files]
 synth = "$synth_netlist"
 def = "$layout_def"
 gds = "$layout_gds"
 
-# Die, core and pins that release 1.2 was built from, written from the routed layout of release 1.1 by
-# scripts/die_pins_def.py
+# Die, core and pins that release 1.2 was built from (layout/pianola_gse_1.1_die_pins.def, written from the routed
+# layout of release 1.1 by scripts/die_pins_def.py), read without its eight 256x128
 [frozen]
-start = "layout/pianola_gse_1.1_die_pins.def"
+start = "$frozen_start"
 keep = ["pins", "pin_order", "outline"]
 reason = "the derivative takes the slot of release 1.2 in the tile column, so its pins, pin order and outline stay as the top has closed against them"
 
