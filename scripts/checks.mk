@@ -312,12 +312,24 @@ path-classes-final:
 	PATH_CLASSES_DB=$(FINAL_OUT).odb PATH_CLASSES_WIRES=extracted PATH_CLASSES_BELOW=$(PATH_CLASSES_FINAL_BELOW) \
 	  PATH_CLASSES_REPORT=$(REPORTS_DIR)/path_classes_final.rpt $(PATH_CLASSES)
 
+# Classes of the data macros' read and write paths on the routed layout, each endpoint's worst path from a
+# macro output and to a macro input
+MACRO_PATH_BELOW ?= 1000
+macro-path-classes:
+	@mkdir -p $(REPORTS_DIR)
+	PATH_CLASSES_DB=$(FINAL_OUT).odb PATH_CLASSES_WIRES=extracted PATH_CLASSES_BELOW=$(MACRO_PATH_BELOW) \
+	  PATH_CLASSES_FROM='*u_data.u_macro/rd_out*' PATH_CLASSES_REPORT=$(REPORTS_DIR)/macro_read_classes.rpt $(PATH_CLASSES)
+	PATH_CLASSES_DB=$(FINAL_OUT).odb PATH_CLASSES_WIRES=extracted PATH_CLASSES_BELOW=$(MACRO_PATH_BELOW) \
+	  PATH_CLASSES_TO='*u_data.u_macro/*_in*' PATH_CLASSES_REPORT=$(REPORTS_DIR)/macro_write_classes.rpt $(PATH_CLASSES)
+
 # Show the report failing on a database that does not exist, and on an unknown kind of wires
 path-classes-bad:
 	@mkdir -p $(CHECKS_DIR)
 	$(call expect_failure,path-classes-bad,PATH_CLASSES_DB=$(CHECKS_DIR)/missing.odb \
 	  PATH_CLASSES_REPORT=$(CHECKS_DIR)/path_classes_bad.rpt $(PATH_CLASSES),$(CHECKS_DIR)/path_classes_bad.log,^FAIL  inputs,a missing database)
+	$(call expect_failure,path-classes-bad,PATH_CLASSES_DB=$(PATH_CLASSES_DB) PATH_CLASSES_FROM='*no_such_macro/rd_out*' \
+	  PATH_CLASSES_REPORT=$(CHECKS_DIR)/path_classes_bad.rpt $(PATH_CLASSES),$(CHECKS_DIR)/path_classes_from_bad.log,^FAIL  inputs: PATH_CLASSES_FROM,pins that do not exist)
 	$(call expect_failure,path-classes-bad,PATH_CLASSES_DB=$(PATH_CLASSES_DB) PATH_CLASSES_WIRES=routed \
 	  PATH_CLASSES_REPORT=$(CHECKS_DIR)/path_classes_bad.rpt $(PATH_CLASSES),$(CHECKS_DIR)/path_classes_wires_bad.log,^FAIL  inputs: wires,an unknown kind of wires)
 
-.PHONY: path-classes path-classes-final path-classes-bad
+.PHONY: path-classes path-classes-final macro-path-classes path-classes-bad

@@ -156,7 +156,20 @@ proc path_figures {path} {
 # A forwarded clock is the data of its own pins and is judged only behind the tree, so its group is left out.
 set worst_by_end [dict create]
 set forwarded 0
-foreach path [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 -slack_max $below] {
+# Keep to the paths from or to the given pins where PATH_CLASSES_FROM or PATH_CLASSES_TO names them
+set limits {}
+foreach {option name} {-from PATH_CLASSES_FROM -to PATH_CLASSES_TO} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    set pins [get_pins -quiet $::env($name)]
+    if {[llength $pins] == 0} {
+      puts "FAIL  inputs: $name matches no pin"
+      exit 1
+    }
+    lappend limits $option $pins
+    puts "path classes: $name, [llength $pins] pins"
+  }
+}
+foreach path [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 -slack_max $below {*}$limits] {
   set slack [get_property $path slack]
   if {$slack >= $below} {
     continue
