@@ -30,3 +30,9 @@ export CLOCK_TREE_HOOK HOLD_REPAIR_HOOK DETAIL_ROUTE_HOOK
 # A netlist runs in the simulator from its cells' functions alone, without their timing. The file list
 # follows the last option, as for SIM_FOURSTATE.
 SIM_GATES = $(POPPY) sim --timescale 1ns/1ps --threads 2 --build-threads 2 -nospecify -f
+
+# Equivalence of one unit's new RTL with an older form of it: both start from reset, clock gates stand for
+# enables, and a reset that ends at a clock edge counts as ended after it
+UNIT_EQUIV = python3 tools/unit_equiv.py
+# The settings of the first release 2.0 unit check, which count that edge and compare gates as cells
+UNIT_EQUIV_FIRST = $(UNIT_EQUIV) --mode replace --race free --clock-gates as_cells
