@@ -27,6 +27,7 @@ include tb/tb.mk
 include murphi/model.mk
 include scripts/output_diff.mk
 include scripts/power.mk
+include scripts/rtl_proofs.mk
 
 .PHONY: help test model-test ci-signoff ci-equiv signoff signoff-run
 
@@ -35,6 +36,7 @@ help:
 	@echo "                the flow through placement, equivalence, early sign-off, floorplan check"
 	@echo "make bench      testbench runs on the RTL"
 	@echo "make model      Murphi models of the coalescer (outside CI)"
+	@echo "make rtl-proofs sequential equivalence of every unit that release 2.0 changed with its 1.3 form"
 	@echo "make synth      synthesis at the slow corner"
 	@echo "make place      layout through detailed placement"
 	@echo "make route      clock trees, routing, fill, final database and GDS"

@@ -1,0 +1,53 @@
+# Release 2.0 RTL against the release 1.3 RTL
+
+RTL_PROOFS_DIR := build/rtl_proofs
+RTL_PROOFS_BUDGET ?= 1200
+RTL_PROOFS_JOBS ?= 4
+RTL_PROOFS_BAD_DIR := build/rtl_proofs_bad
+EGRESS_WITNESS_DIR := build/egress_witness
+
+.PHONY: rtl-proofs prove-2.0 rtl-proofs-bad egress-witness
+
+# Prove every changed unit from reset, one line per unit, and fail unless all are proved
+rtl-proofs:
+	@UNIT_EQUIV="$(UNIT_EQUIV)" python3 scripts/rtl_proofs.py --work $(RTL_PROOFS_DIR) \
+	  --budget $(RTL_PROOFS_BUDGET) --jobs $(RTL_PROOFS_JOBS)
+
+prove-2.0: rtl-proofs
+
+# Prove the egress against a copy whose side fields load with tup_tuser[0] inverted, and pass only if the
+# proof finds the difference
+rtl-proofs-bad:
+	@mkdir -p $(RTL_PROOFS_BAD_DIR)
+	@sed 's/{tup_tlast, tup_tuser} <= next_side;/{tup_tlast, tup_tuser} <= next_side ^ 24'"'"'d1;/' \
+	  rtl/gse_egress.sv > $(RTL_PROOFS_BAD_DIR)/gse_egress.sv
+	@if cmp -s rtl/gse_egress.sv $(RTL_PROOFS_BAD_DIR)/gse_egress.sv; then \
+	  echo "rtl-proofs-bad: the mutation no longer applies to rtl/gse_egress.sv"; exit 1; fi
+	@echo "rtl-proofs-bad: egress with tup_tuser[0] inverted at load, in $(RTL_PROOFS_BAD_DIR)"
+	@UNIT_EQUIV="$(UNIT_EQUIV)" python3 scripts/rtl_proofs.py egress --work $(RTL_PROOFS_BAD_DIR) \
+	  --budget $(RTL_PROOFS_BUDGET) --jobs 1 --candidate-file $(RTL_PROOFS_BAD_DIR)/gse_egress.sv \
+	  > $(RTL_PROOFS_BAD_DIR)/verdict.log 2>&1; \
+	cat $(RTL_PROOFS_BAD_DIR)/verdict.log; \
+	if grep -q '^VERDICT egress *NOT-EQUIVALENT' $(RTL_PROOFS_BAD_DIR)/verdict.log; then \
+	  echo "rtl-proofs-bad: the proof failed on the mutated egress as it must"; \
+	else echo "rtl-proofs-bad: the proof did not find the mutation"; exit 1; fi
+
+# Re-create the egress witness of the release 2.0 check (reset release on the clock edge, gates as cells)
+# and replay it on both RTL forms, first in the witness's order and then with the reset released after
+# the edge, as the reset synchronizer releases it
+egress-witness:
+	@mkdir -p $(EGRESS_WITNESS_DIR)
+	@git show 6ffb781:rtl/gse_egress.sv > $(EGRESS_WITNESS_DIR)/gse_egress_1.3.sv
+	@$(UNIT_EQUIV_FIRST) --top gse_egress --work $(EGRESS_WITNESS_DIR)/check \
+	  --golden rtl/gse_pkg.sv rtl/gse_clock_gate.sv $(EGRESS_WITNESS_DIR)/gse_egress_1.3.sv \
+	  --candidate rtl/gse_pkg.sv rtl/gse_clock_gate.sv rtl/gse_egress.sv; \
+	  test -f $(EGRESS_WITNESS_DIR)/check/trace.vcd || { echo "egress-witness: no witness written"; exit 1; }
+	@for order in witness synchronized; do \
+	  echo "egress-witness: replay with the reset released in the $$order order"; \
+	  python3 scripts/witness_replay.py --vcd $(EGRESS_WITNESS_DIR)/check/trace.vcd --top gse_egress \
+	    --common rtl/gse_pkg.sv rtl/gse_clock_gate.sv models/ICGx4_ASAP7_75t_L.sv \
+	    --golden $(EGRESS_WITNESS_DIR)/gse_egress_1.3.sv --candidate rtl/gse_egress.sv \
+	    --parameters BATCHES=64,BATCH_WIDTH=6,ROWTAG_WIDTH=16 --show tup_tvalid,tup_tuser,tup_tlast \
+	    --order $$order --work $(EGRESS_WITNESS_DIR)/replay_$$order | tee $(EGRESS_WITNESS_DIR)/replay_$$order.log \
+	    || exit 1; \
+	done
