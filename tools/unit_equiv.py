@@ -41,6 +41,9 @@ def main():
     parser.add_argument("--clock", action="append", help="clock inputs, core_clk if none")
     parser.add_argument("--reset", action="append", help="active-low resets, core_reset_n if none")
     parser.add_argument("--const", action="append", help="NAME=VALUE held, scan_en=0 if none")
+    parser.add_argument("--unset-registers", choices=["fixed", "chosen_after_reset"], default="fixed",
+                        help="power-up of registers that no reset sets")
+    parser.add_argument("--candidate-define", action="append", default=[], help="macros of the new form alone")
     parser.add_argument("--blackbox", action="append", default=[], help="modules compared at their pins")
     parser.add_argument("--wall", type=int, default=1200)
     args = parser.parse_args()
@@ -71,6 +74,8 @@ def main():
                "--stages", os.path.join(inputs, "stages"), "-o", netlist] + lib_options
     for pattern in DONT_USE:
         command += ["--dont-use", pattern]
+    for macro in args.candidate_define:
+        command += ["-D", macro]
     if run(command + [os.path.abspath(source) for source in args.candidate],
            os.path.join(work, "synth.log")) != 0:
         sys.exit("unit_equiv: the new form could not be synthesized")
@@ -90,6 +95,7 @@ def main():
         "reset: {" + ", ".join("{}: 0".format(reset) for reset in resets) + "}",
         "reset_cycles: 8",
         "race: {}".format(args.race),
+        "unset_registers: {}".format(args.unset_registers),
         "clock_gates: {}".format(args.clock_gates),
         "threads: 1",
         "control_rule: {}".format("off" if len(clocks) > 1 else "on"),
