@@ -51,3 +51,43 @@ egress-witness:
 	    --order $$order --work $(EGRESS_WITNESS_DIR)/replay_$$order | tee $(EGRESS_WITNESS_DIR)/replay_$$order.log \
 	    || exit 1; \
 	done
+
+# The units that the equivalence checker leaves undecided, with Yosys and SymbiYosys: PDR first, then a
+# bounded check if PDR gives no answer. Data outputs count only under their valid flags, and the inputs
+# keep the constraints listed in scripts/rtl_proof_sby.py.
+RTL_OPEN_DIR := build/rtl_proofs_open
+RTL_OPEN_UNITS := coalescer lookup ingress release frame_fill
+RTL_OPEN_BUDGET ?= 900
+RTL_OPEN_JOBS ?= 4
+RTL_OPEN_BAD_DIR := build/rtl_proofs_open_bad
+
+.PHONY: rtl-proofs-open rtl-proofs-open-bad
+
+rtl-proofs-open:
+	@mkdir -p $(RTL_OPEN_DIR)
+	@echo "rtl-proofs-open: $(RTL_OPEN_UNITS), $(RTL_OPEN_BUDGET) s for each engine, logs in $(RTL_OPEN_DIR)"
+	@printf '%s\n' $(RTL_OPEN_UNITS) | xargs -P $(RTL_OPEN_JOBS) -I UNIT sh -c \
+	  'python3 scripts/rtl_proof_sby.py UNIT --work $(RTL_OPEN_DIR) --budget $(RTL_OPEN_BUDGET) > $(RTL_OPEN_DIR)/UNIT.log 2>&1'; \
+	failed=0; \
+	for unit in $(RTL_OPEN_UNITS); do \
+	  line=$$(grep '^VERDICT' $(RTL_OPEN_DIR)/$$unit.log); \
+	  if [ -z "$$line" ]; then echo "VERDICT $$unit ERROR, see $(RTL_OPEN_DIR)/$$unit.log"; failed=1; continue; fi; \
+	  echo "$$line"; \
+	  case "$$line" in *PROVED*) ;; *) failed=1 ;; esac; \
+	done; \
+	exit $$failed
+
+# Bound the release against a copy whose retire index has its low bit inverted, and pass only if the check
+# finds the difference
+rtl-proofs-open-bad:
+	@mkdir -p $(RTL_OPEN_BAD_DIR)
+	@sed 's/assign retire_index = next_index;/assign retire_index = next_index ^ 9'"'"'d1;/' \
+	  rtl/gse_release.sv > $(RTL_OPEN_BAD_DIR)/gse_release.sv
+	@if cmp -s rtl/gse_release.sv $(RTL_OPEN_BAD_DIR)/gse_release.sv; then \
+	  echo "rtl-proofs-open-bad: the mutation no longer applies to rtl/gse_release.sv"; exit 1; fi
+	@python3 scripts/rtl_proof_sby.py release --work $(RTL_OPEN_BAD_DIR) --budget $(RTL_OPEN_BUDGET) --bmc-only \
+	  --candidate-file $(RTL_OPEN_BAD_DIR)/gse_release.sv > $(RTL_OPEN_BAD_DIR)/verdict.log 2>&1; \
+	grep '^VERDICT' $(RTL_OPEN_BAD_DIR)/verdict.log; \
+	if grep -q '^VERDICT release *NOT-EQUIVALENT' $(RTL_OPEN_BAD_DIR)/verdict.log; then \
+	  echo "rtl-proofs-open-bad: the check failed on the mutated release as it must"; \
+	else echo "rtl-proofs-open-bad: the check did not find the mutation"; exit 1; fi

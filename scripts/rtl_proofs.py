@@ -12,8 +12,6 @@ import sys
 import time
 
 REFERENCE_COMMIT = "6ffb781"
-OTHER_UNITS = ["gse_ingress", "gse_lookup", "gse_coalescer", "gse_linebuf", "gse_waiters", "gse_release",
-               "gse_egress", "gse_link_tx", "gse_passthrough", "gse_rx_lane", "gse_regs"]
 
 # Units and groups under proof: the top whose ports are compared, its sources, the modules compared at
 # their pins, and the clocks, resets and held inputs where they differ from a core unit's
@@ -26,12 +24,12 @@ UNITS = {
                 "files": ["gse_pkg.sv", "gse_clock_gate.sv", "gse_rf_waiter.sv", "gse_waiters.sv"]},
     "release": {"top": "gse_release", "files": ["gse_pkg.sv", "gse_clock_gate.sv", "gse_release.sv"]},
     "regs": {"top": "gse_regs", "files": ["gse_pkg.sv", "gse_clock_gate.sv", "gse_regs.sv"]},
-    # The hand-off from the four frame units to the fill changed on both sides, so the top is proved with
-    # every other unit compared at its pins. The reset synchronizer stays in, so that the reset reaches
-    # the registers. Every register outside the boxes is on the core clock, which alone ticks through the
-    # reset, as it does for a unit.
-    "frame_fill": {"top": "pianola_gse", "files": "design", "blackbox": OTHER_UNITS,
-                   "resets": ["core_rst_n"], "constants": ["scan_en=0", "scan_mode=0"]},
+    # The hand-off from the four frame units to the fill changed on both sides, so they are proved together,
+    # connected as the top connects them. The group shows the fill's write fields and entry only under
+    # their flags, as every unit that reads them does.
+    "frame_fill": {"top": "gse_frame_fill_proof",
+                   "files": ["gse_pkg.sv", "gse_clock_gate.sv", "gse_rx_frame.sv", "gse_fill.sv"],
+                   "shared": ["scripts/proof_frame_fill.sv"], "candidate_defines": ["HOF_PREDECODE"]},
 }
 
 
@@ -57,18 +55,21 @@ def extract_reference(repo, folder):
             stream.write(text)
 
 
-def prove(name, repo, work, reference, budget, checker, candidate_file=None):
+def prove(name, repo, work, reference, budget, checker, candidate_file=None, options=()):
     unit = UNITS[name]
     files = design_files(repo) if unit["files"] == "design" else unit["files"]
-    old = [os.path.join(reference, file) for file in files]
-    new = [os.path.join(repo, "rtl", file) for file in files]
+    shared = [os.path.join(repo, file) for file in unit.get("shared", [])]
+    old = [os.path.join(reference, file) for file in files] + shared
+    new = [os.path.join(repo, "rtl", file) for file in files] + shared
     if candidate_file:
         new = [candidate_file if os.path.basename(path) == os.path.basename(candidate_file) else path
                for path in new]
     command = shlex.split(checker) + ["--top", unit["top"], "--work", os.path.join(work, name),
-                                      "--wall", str(budget), "--golden"] + old + ["--candidate"] + new
+                                      "--wall", str(budget)] + list(options) + ["--golden"] + old + ["--candidate"] + new
     for module in unit.get("blackbox", []):
         command += ["--blackbox", module]
+    for macro in unit.get("candidate_defines", []):
+        command += ["--candidate-define", macro]
     for clock in unit.get("clocks", []):
         command += ["--clock", clock]
     for reset in unit.get("resets", []):
@@ -97,6 +98,7 @@ def main():
     parser.add_argument("--work", default="build/rtl_proofs")
     parser.add_argument("--budget", type=int, default=1200, help="wall-clock seconds for each proof")
     parser.add_argument("--jobs", type=int, default=4)
+    parser.add_argument("--checker-option", action="append", default=[], help="one more option of the checker")
     parser.add_argument("--candidate-file", help="a changed copy of one new file, in place of rtl/")
     args = parser.parse_args()
 
@@ -121,7 +123,8 @@ def main():
     results = []
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
         futures = [pool.submit(prove, name, repo, work, reference, args.budget, checker,
-                               os.path.abspath(args.candidate_file) if args.candidate_file else None)
+                               os.path.abspath(args.candidate_file) if args.candidate_file else None,
+                               args.checker_option)
                    for name in units]
         for future in concurrent.futures.as_completed(futures):
             name, verdict, seconds, log_file = future.result()
