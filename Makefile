@@ -37,6 +37,7 @@ help:
 	@echo "make bench      testbench runs on the RTL"
 	@echo "make model      Murphi models of the coalescer (outside CI)"
 	@echo "make rtl-proofs sequential equivalence of every unit that release 2.0 changed with its 1.3 form"
+	@echo "                (make rtl-proofs-open: the undecided units with open tools, PDR or a bound)"
 	@echo "make synth      synthesis at the slow corner"
 	@echo "make place      layout through detailed placement"
 	@echo "make route      clock trees, routing, fill, final database and GDS"

@@ -424,9 +424,10 @@ def main():
     work = os.path.abspath(os.path.join(args.work, args.unit))
     shutil.rmtree(work, ignore_errors=True)
     os.makedirs(work)
-    reference = os.path.join(os.path.abspath(args.work), "reference_rtl")
-    if not os.path.isdir(reference):
-        extract_reference(repo, reference)
+
+    # Extract the reference into the unit's own folder, since several units run at once
+    reference = os.path.join(work, "reference_rtl")
+    extract_reference(repo, reference)
 
     # Sources of both forms
     files = unit["files"] or [name for name in design_files(repo) if name != "gse_pkg.sv"]

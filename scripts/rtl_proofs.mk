@@ -2,7 +2,8 @@
 
 RTL_PROOFS_DIR := build/rtl_proofs
 RTL_PROOFS_BUDGET ?= 1200
-RTL_PROOFS_JOBS ?= 4
+# The checker runs its own certificate check beside the search, so one job took two to three cores here
+RTL_PROOFS_JOBS ?= 1
 RTL_PROOFS_BAD_DIR := build/rtl_proofs_bad
 EGRESS_WITNESS_DIR := build/egress_witness
 
