@@ -48,6 +48,7 @@ include tb/lockstep.mk
 include murphi/model.mk
 include scripts/output_diff.mk
 include scripts/power.mk
+include scripts/rtl_proofs.mk
 
 .PHONY: help test model-test ci-signoff ci-signoff-w ci-equiv signoff signoff-run views-all
 
@@ -57,6 +58,8 @@ help:
 	@echo "make bench      testbench runs on the RTL"
 	@echo "make lockstep   every bench run with the 1.3 reference RTL beside the design, each output port compared"
 	@echo "make model      Murphi models of the coalescer (outside CI)"
+	@echo "make rtl-proofs sequential equivalence of every unit that release 2.0 changed with its 1.3 form"
+	@echo "                (make rtl-proofs-open: the undecided units with open tools, PDR or a bound)"
 	@echo "make synth      synthesis at the slow corner"
 	@echo "make place      layout through detailed placement"
 	@echo "make route      clock trees, routing, fill, final database and GDS"
