@@ -64,3 +64,24 @@ pianola_gse_1g,setup_slack_ns,0.008253
 pianola_gse_1g,synth_cells,62575
 pianola_gse_1g,timed_endpoints,57422
 pianola_gse_1g,wire_length_um,1.17797e+06
+pianola_gse_w,bench_hit_cycles_per_tuple,1
+pianola_gse_w,bench_hit_latency_cycles,5
+pianola_gse_w,bench_hit_tlast_cycles_per_tuple,1
+pianola_gse_w,bench_miss_cycles_per_line,2.249
+pianola_gse_w,bench_miss_fast_rx_cycles_per_line,2.038
+pianola_gse_w,bench_miss_strided_cycles_per_line,2.247
+pianola_gse_w,bench_miss_tlast_cycles_per_line,2.244
+pianola_gse_w,cell_area_um2,13193.3
+pianola_gse_w,core_area_um2,49400.5
+pianola_gse_w,die_area_um2,51367.7
+pianola_gse_w,excepted_endpoints,13953
+pianola_gse_w,exceptions,15
+pianola_gse_w,hold_slack_ns,0.00216
+pianola_gse_w,max_delays_ns,1
+pianola_gse_w,multicycles,-1
+pianola_gse_w,period_ns,1
+pianola_gse_w,power_mw,148.711
+pianola_gse_w,setup_slack_ns,0.009448
+pianola_gse_w,synth_cells,63184
+pianola_gse_w,timed_endpoints,57351
+pianola_gse_w,wire_length_um,1.21273e+06
