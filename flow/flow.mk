@@ -520,7 +520,7 @@ die-pins-def:
 	python3 scripts/die_pins_def.py $(START_LAYOUT) $(FLOORPLAN_START) $(START_RELEASE) fakeram fakeregfile
 
 routed-picture: $(ROUTED_PICTURE)
-	cp $< doc/images/routed.png
+	cp $< doc/images/routed$(if $(filter fakeram7_256x256,$(DATA_KIND)),_w).png
 
 floorplan: $(FLOW_DIR)/6_scan.def
 place: $(FLOW_DIR)/11_detail.def $(FLOW_DIR)/timing_func.rpt $(if $(wildcard $(SHIFT_SDC_FILE)),$(FLOW_DIR)/timing_shift.rpt)
