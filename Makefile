@@ -104,9 +104,12 @@ signoff-run: $(FROZEN_START_W)
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)
 
 # Hand-off views of both releases: 2.0 in build/views and the derivative in build/w/views
+# Each build runs without the exported settings that take their value from the build, because a default
+# (?=) keeps a value from the environment: the derivative's floorplan once read 2.0's netlist so.
+BUILD_SETTINGS := NETLIST VIEW_RELEASE DATA_ARRANGEMENT OUTER_CHANNEL_WEIGHT
 views-all:
-	$(MAKE) views DATA_MACRO=fakeram_256x128:4
-	$(MAKE) views DATA_MACRO=fakeram7_256x256:2
+	env $(addprefix -u ,$(BUILD_SETTINGS)) $(MAKE) views DATA_MACRO=fakeram_256x128:4
+	env $(addprefix -u ,$(BUILD_SETTINGS)) $(MAKE) views DATA_MACRO=fakeram7_256x256:2
 
 # Layout, equivalence, views, sign-off and the own checks
 signoff: route
