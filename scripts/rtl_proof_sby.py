@@ -65,6 +65,12 @@ UNITS = {
                   "push_line": "push_valid", "push_rowtag": "push_valid", "push_batch": "push_valid",
                   "push_error": "push_valid"},
         "assume": ["!fill_done || fill_entry < 44", "!fail_valid || fail_entry < 44"],
+        "invariants": "scripts/proof_invariants/release.sv",
+        "observe": ["queue_read", "read_select", "queue_write", "queue_count", "store_push", "queue[]",
+                    "head_valid", "head_entry", "next_valid", "next_entry", "next_head", "next_count",
+                    "next_index", "next_bank", "next_failed", "start", "walk_count", "walk_first",
+                    "walk_head", "walk_next", "walk_error", "read_error", "line_load", "line_zero",
+                    "line_load_bank", "line_register", "slot_given", "push_valid", "waiter_read", "ev_fail"],
     },
 }
 
@@ -329,6 +335,43 @@ def rewrite(text, top, new_name, clock, cut):
     return "\n".join(attributes + out) + "\n", gated, boxes
 
 
+def expose(text, patterns):
+    """Make the named internal wires outputs; return the text and the observed names with their widths.
+
+    A pattern "name[]" takes every row name[0], name[1] ... of a mapped memory."""
+    lines = text.splitlines()
+    port_id = max(int(match) for match in re.findall(r" (?:input|output|inout) (\d+) ", text))
+    declared = {}
+    for index, line in enumerate(lines):
+        words = line.split()
+        if line.startswith("  wire ") and not {"input", "output", "inout"} & set(words):
+            declared[words[-1].lstrip("\\")] = index
+    observed = []
+    for pattern in patterns:
+        if pattern.endswith("[]"):
+            base = pattern[:-2]
+            rows = sorted((int(name[len(base) + 1:-1]), name) for name in declared
+                          if re.fullmatch(re.escape(base) + r"\[\d+\]", name))
+            names = [name for _, name in rows]
+            if not names or [row for row, _ in rows] != list(range(len(rows))):
+                continue
+        elif pattern in declared:
+            names = [pattern]
+        else:
+            continue
+        widths = []
+        for name in names:
+            index = declared[name]
+            words = lines[index].split()
+            width = int(words[words.index("width") + 1]) if "width" in words else 1
+            port_id += 1
+            lines[index] = "  wire {}output {} {}".format(
+                "width {} ".format(width) if width > 1 else "", port_id, words[-1])
+            widths.append(width)
+        observed.append((pattern, names, widths))
+    return "\n".join(lines) + "\n", observed
+
+
 def elaborate(side, files, top, work, cut, extra, defines=()):
     """Elaborate one form with read_slang and return its flat RTLIL text."""
     script = os.path.join(work, side + "_read.ys")
@@ -347,7 +390,8 @@ def elaborate(side, files, top, work, cut, extra, defines=()):
         return stream.read()
 
 
-def wrapper(ports, valid, reset, constants, clock, assumptions=(), entry_valid=None):
+def wrapper(ports, valid, reset, constants, clock, assumptions=(), entry_valid=None, observed=None,
+            invariants=None):
     """Write the proof top: both forms on shared inputs, reset for eight cycles, then outputs asserted equal."""
     lines = ["module proof_top ("]
     inputs = [(name, width) for name, (direction, width) in ports.items()
@@ -375,6 +419,14 @@ def wrapper(ports, valid, reset, constants, clock, assumptions=(), entry_valid=N
                 connections.append("    .{}({})".format(escape(name), value))
             else:
                 connections.append("    .{}({}_{})".format(escape(name), label, plain(name)))
+        for pattern, names, widths in (observed or {}).get(label, []):
+            for name, width in zip(names, widths):
+                lines.append("  wire [{}:0] {}_{};".format(width - 1, label, plain(name)))
+                connections.append("    .{}({}_{})".format(escape(name), label, plain(name)))
+            if pattern.endswith("[]"):
+                lines.append("  wire [{}:0] {}_{} = {{{}}};".format(
+                    sum(widths) - 1, label, plain(pattern[:-2]),
+                    ", ".join("{}_{}".format(label, plain(name)) for name in reversed(names))))
         lines.append("  proof_{0} u_{0} (\n{1}\n  );".format(label, ",\n".join(connections)))
     for assumption in assumptions:
         lines.append("  always @* assume ({});".format(assumption))
@@ -397,6 +449,8 @@ def wrapper(ports, valid, reset, constants, clock, assumptions=(), entry_valid=N
         else:
             lines.append("    assert (gold_{0} == gate_{0});".format(plain(name)))
     lines.append("  end")
+    if invariants:
+        lines.append(invariants.rstrip("\n"))
     lines.append("endmodule")
     return "\n".join(lines) + "\n"
 
@@ -417,6 +471,11 @@ def main():
     parser.add_argument("--budget", type=int, default=1200, help="wall-clock seconds for each engine")
     parser.add_argument("--candidate-file", help="a changed copy of the unit's new file, for the bad twin")
     parser.add_argument("--bmc-only", action="store_true")
+    parser.add_argument("--invariants", action="store_true",
+                        help="assert the unit's invariants beside the outputs and prove them all by induction")
+    parser.add_argument("--engine", choices=["induction", "pdr"], default="induction",
+                        help="engine of the proof with invariants")
+    parser.add_argument("--depth", type=int, help="induction depth, the unit's own if not given")
     args = parser.parse_args()
 
     repo = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -465,8 +524,29 @@ def main():
     if ports["gold"] != ports["gate"]:
         differ = sorted(set(ports["gold"].items()) ^ set(ports["gate"].items()))
         sys.exit("rtl_proof: the ports differ between the forms: {}".format(differ[:8]))
+
+    # Observe the registers that the invariants relate
+    observed = {}
+    fragment = None
+    if args.invariants:
+        if "invariants" not in unit:
+            sys.exit("rtl_proof: {} has no invariants".format(args.unit))
+        for side in texts:
+            texts[side], observed[side] = expose(texts[side], unit["observe"])
+            missing = [pattern for pattern in unit["observe"]
+                       if pattern not in [item[0] for item in observed[side]]]
+            log("{}: {} signals of the {} form observed{}".format(
+                args.unit, len(observed[side]), "1.3" if side == "gold" else "new",
+                ", absent: " + " ".join(missing) if missing else ""))
+            with open(os.path.join(work, side + ".il"), "w") as stream:
+                stream.write(texts[side])
+        with open(os.path.join(repo, unit["invariants"])) as stream:
+            fragment = stream.read()
     with open(os.path.join(work, "proof_top.sv"), "w") as stream:
-        stream.write(wrapper(ports["gold"], unit.get("valid", {}), reset, constants, clock, unit.get("assume", []), unit.get("entry_valid")))
+        stream.write(wrapper(ports["gold"], unit.get("valid", {}), reset, constants, clock,
+                             unit.get("assume", []), unit.get("entry_valid"), observed, fragment))
+    if args.invariants:
+        sys.exit(prove_with_invariants(args, unit, work, start))
 
     # Write the solver jobs
     common = ["[script]", "read_rtlil gold.il", "read_rtlil gate.il", "read -formal proof_top.sv",
@@ -509,6 +589,50 @@ def main():
     with open(os.path.join(work, "verdict.txt"), "w") as stream:
         stream.write("{} {}\n".format(args.unit, verdict))
     sys.exit(0 if verdict.startswith("PROVED") else 1)
+
+
+def prove_with_invariants(args, unit, work, start):
+    """Prove the outputs and the invariants together from reset; return the exit code."""
+    depth = args.depth or unit.get("depth", 4)
+    with open(os.path.join(work, "proof_top.sv")) as stream:
+        text = stream.read().splitlines()
+    first_invariant = next(index for index, line in enumerate(text) if line.startswith("// ")) + 1
+    if args.engine == "induction":
+        engine = ["mode prove", "depth {}".format(depth)], "smtbmc yices"
+        label = "induction of depth {}".format(depth)
+    else:
+        engine = ["mode prove"], "abc pdr"
+        label = "PDR"
+    lines = (["[options]"] + engine[0] + ["timeout {}".format(args.budget), "", "[engines]", engine[1], "",
+              "[script]", "read_rtlil gold.il", "read_rtlil gate.il", "read -formal proof_top.sv",
+              "prep -top proof_top", "", "[files]"]
+             + [os.path.join(work, name) for name in ("gold.il", "gate.il", "proof_top.sv")])
+    with open(os.path.join(work, "invariants.sby"), "w") as stream:
+        stream.write("\n".join(lines) + "\n")
+
+    # Prove, and name the assertions that fail or are not inductive
+    log("{}: outputs and invariants by {}, budget {} s".format(args.unit, label, args.budget))
+    run(["sby", "-f", "invariants.sby"], os.path.join(work, "invariants.log"), cwd=work,
+        timeout=args.budget + 300)
+    status = sby_status(os.path.join(work, "invariants.log"))
+    with open(os.path.join(work, "invariants.log")) as stream:
+        log_text = stream.read()
+    failing = sorted(set(int(number) for number in re.findall(r"proof_top\.sv:(\d+)", log_text)))
+    named = ["{} {}".format("invariant" if number >= first_invariant else "output", number) for number in failing]
+    if status == "PASS":
+        verdict = "PROVED (unbounded, {} with the invariants, from reset)".format(label)
+    elif status == "FAIL":
+        kind = "INVARIANT FAILS" if all(number >= first_invariant for number in failing) else "NOT-EQUIVALENT"
+        verdict = "{} at proof_top.sv {} (trace {})".format(kind, " ".join(named), find_trace(
+            os.path.join(work, "invariants")))
+    elif failing:
+        verdict = "UNDECIDED (not inductive at depth {}: proof_top.sv {})".format(depth, " ".join(named))
+    else:
+        verdict = "UNDECIDED within {} s".format(args.budget)
+    print("VERDICT {:<11} {} in {:.0f} s".format(args.unit, verdict, time.time() - start), flush=True)
+    with open(os.path.join(work, "verdict.txt"), "w") as stream:
+        stream.write("{} {}\n".format(args.unit, verdict))
+    return 0 if verdict.startswith("PROVED") else 1
 
 
 def sby_status(path):
