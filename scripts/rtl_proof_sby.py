@@ -49,6 +49,9 @@ UNITS = {
         "files": ["gse_clock_gate.sv", "gse_ingress.sv"],
         "valid": {"head_line": "head_valid", "head_rowtag": "head_valid", "head_batch": "head_valid",
                   "head_bank": "head_valid"},
+        "invariants": "scripts/proof_invariants/ingress.sv",
+        "observe": ["write_pointer", "read_pointer", "stored", "g_store[].item", "batch", "batch_numbered",
+                    "hold_result", "take_result", "took", "previous_batch", "previous_fresh"],
     },
     "frame_fill": {
         "top": "gse_frame_fill_proof",
@@ -338,7 +341,7 @@ def rewrite(text, top, new_name, clock, cut):
 def expose(text, patterns):
     """Make the named internal wires outputs; return the text and the observed names with their widths.
 
-    A pattern "name[]" takes every row name[0], name[1] ... of a mapped memory."""
+    A pattern with "[]" takes every row of a mapped memory or generate loop, name[0], name[1] and on."""
     lines = text.splitlines()
     port_id = max(int(match) for match in re.findall(r" (?:input|output|inout) (\d+) ", text))
     declared = {}
@@ -348,10 +351,10 @@ def expose(text, patterns):
             declared[words[-1].lstrip("\\")] = index
     observed = []
     for pattern in patterns:
-        if pattern.endswith("[]"):
-            base = pattern[:-2]
-            rows = sorted((int(name[len(base) + 1:-1]), name) for name in declared
-                          if re.fullmatch(re.escape(base) + r"\[\d+\]", name))
+        if "[]" in pattern:
+            form = re.escape(pattern).replace(r"\[\]", r"\[(\d+)\]")
+            rows = sorted((int(re.fullmatch(form, name).group(1)), name) for name in declared
+                          if re.fullmatch(form, name))
             names = [name for _, name in rows]
             if not names or [row for row, _ in rows] != list(range(len(rows))):
                 continue
@@ -423,9 +426,9 @@ def wrapper(ports, valid, reset, constants, clock, assumptions=(), entry_valid=N
             for name, width in zip(names, widths):
                 lines.append("  wire [{}:0] {}_{};".format(width - 1, label, plain(name)))
                 connections.append("    .{}({}_{})".format(escape(name), label, plain(name)))
-            if pattern.endswith("[]"):
+            if "[]" in pattern:
                 lines.append("  wire [{}:0] {}_{} = {{{}}};".format(
-                    sum(widths) - 1, label, plain(pattern[:-2]),
+                    sum(widths) - 1, label, plain(pattern.replace("[]", "")),
                     ", ".join("{}_{}".format(label, plain(name)) for name in reversed(names))))
         lines.append("  proof_{0} u_{0} (\n{1}\n  );".format(label, ",\n".join(connections)))
     for assumption in assumptions:
