@@ -43,6 +43,9 @@ UNITS = {
         "valid": {"alloc_line": "alloc", "alloc_bank": "alloc", "waiter_word": "waiter_take",
                   "read_bank": "read_valid", "read_set": "read_valid", "read_rowtag": "read_valid",
                   "read_batch": "read_valid"},
+        "invariants": "scripts/proof_invariants/lookup.sv",
+        "observe": ["decide_valid", "decide_first", "decide_line", "decide_rowtag", "decide_batch", "decide_bank",
+                    "decide_match", "tag_hold", "hold_hit", "recent_onehot", "recent_same"],
     },
     "ingress": {
         "top": "gse_ingress",
