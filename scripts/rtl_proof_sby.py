@@ -36,6 +36,10 @@ UNITS = {
                    "!(alloc && |join_target)",
                    "!fail_taken || gold_fail_valid"],
         "entry_valid": {"entry_line": 32, "entry_bank": 1, "entry_head": 7, "entry_count": 8},
+        "invariants": "scripts/proof_invariants/coalescer.sv",
+        "observe": ["candidate_valid", "candidate_onehot", "candidate", "candidate_above", "candidate_index",
+                    "prescale", "g_state[].entry_state", "g_state[].entry_retries", "g_state[].entry_age",
+                    "g_state[].entry_due", "g_state[].entry_blocked"],
     },
     "lookup": {
         "top": "gse_lookup",
