@@ -37,6 +37,7 @@ UNITS = {
                    "!fail_taken || gold_fail_valid"],
         "entry_valid": {"entry_line": 32, "entry_bank": 1, "entry_head": 7, "entry_count": 8},
         "invariants": "scripts/proof_invariants/coalescer.sv",
+        "depth": 10,
         "observe": ["candidate_valid", "candidate_onehot", "candidate", "candidate_above", "candidate_index",
                     "prescale", "g_state[].entry_state", "g_state[].entry_retries", "g_state[].entry_age",
                     "g_state[].entry_due", "g_state[].entry_blocked"],
@@ -48,6 +49,7 @@ UNITS = {
                   "read_bank": "read_valid", "read_set": "read_valid", "read_rowtag": "read_valid",
                   "read_batch": "read_valid"},
         "invariants": "scripts/proof_invariants/lookup.sv",
+        "depth": 12,
         "observe": ["decide_valid", "decide_first", "decide_line", "decide_rowtag", "decide_batch", "decide_bank",
                     "decide_match", "tag_hold", "hold_hit", "recent_onehot", "recent_same"],
     },
@@ -57,6 +59,7 @@ UNITS = {
         "valid": {"head_line": "head_valid", "head_rowtag": "head_valid", "head_batch": "head_valid",
                   "head_bank": "head_valid"},
         "invariants": "scripts/proof_invariants/ingress.sv",
+        "depth": 12,
         "observe": ["write_pointer", "read_pointer", "stored", "g_store[].item", "batch", "batch_numbered",
                     "hold_result", "take_result", "took", "previous_batch", "previous_fresh"],
     },
@@ -65,6 +68,31 @@ UNITS = {
         "files": ["gse_clock_gate.sv", "gse_rx_frame.sv", "gse_fill.sv"],
         "shared": ["scripts/proof_frame_fill.sv"],
         "candidate_defines": ["HOF_PREDECODE"],
+    },
+    "frame": {
+        "top": "gse_rx_frame",
+        "files": ["gse_clock_gate.sv", "gse_rx_frame.sv"],
+        "gate_ports": ["hof_row", "hof_column"],
+        "method": "correspondence",
+    },
+    "fill": {
+        "top": "gse_fill",
+        "files": ["gse_clock_gate.sv", "gse_fill.sv"],
+        "gate_ports": ["hof_row", "hof_column"],
+        "valid": {"fill_bank": "fill_request", "fill_set": "fill_request", "fill_tag": "fill_request",
+                  "fill_data": "fill_request", "fill_entry": "fill_done"},
+        "invariants": "scripts/proof_invariants/fill.sv",
+        "depth": 12,
+        "observe": ["lane_select", "lane_check", "lane_bank_hold", "write_valid", "write_lane", "last_lane",
+                    "stale_late", "write_entry", "write_select", "write_bank"],
+    },
+    "frame_handoff": {
+        "top": "gse_rx_frame",
+        "files": ["gse_clock_gate.sv", "gse_rx_frame.sv"],
+        "single": True,
+        "invariants": "scripts/proof_invariants/frame_handoff.sv",
+        "depth": 12,
+        "observe": [],
     },
     "release": {
         "top": "gse_release",
@@ -76,6 +104,7 @@ UNITS = {
                   "push_error": "push_valid"},
         "assume": ["!fill_done || fill_entry < 44", "!fail_valid || fail_entry < 44"],
         "invariants": "scripts/proof_invariants/release.sv",
+        "depth": 12,
         "observe": ["queue_read", "read_select", "queue_write", "queue_count", "store_push", "queue[]",
                     "head_valid", "head_entry", "next_valid", "next_entry", "next_head", "next_count",
                     "next_index", "next_bank", "next_failed", "start", "walk_count", "walk_first",
@@ -401,23 +430,33 @@ def elaborate(side, files, top, work, cut, extra, defines=()):
 
 
 def wrapper(ports, valid, reset, constants, clock, assumptions=(), entry_valid=None, observed=None,
-            invariants=None):
-    """Write the proof top: both forms on shared inputs, reset for eight cycles, then outputs asserted equal."""
+            invariants=None, gate_ports=None, sides=("gold", "gate")):
+    """Write the proof top: both forms on shared inputs, reset for eight cycles, then outputs asserted equal.
+
+    gate_ports gives the new form's ports where it has more than the 1.3 form; only the common outputs are
+    compared. With one side the top only holds the new form and the invariants."""
+    side_ports = {"gold": ports, "gate": gate_ports or ports}
     lines = ["module proof_top ("]
     inputs = [(name, width) for name, (direction, width) in ports.items()
               if direction == "input" and name.lstrip("\\") not in constants]
+    inputs += [(name, width) for name, (direction, width) in side_ports["gate"].items()
+               if direction == "input" and name.lstrip("\\") not in constants and name not in ports]
     outputs = [(name, width) for name, (direction, width) in ports.items() if direction == "output"]
+    if sides == ("gate",):
+        outputs = []
     declarations = ["  input wire [{}:0] {}".format(width - 1, escape(name)) for name, width in inputs]
     lines.append(",\n".join(declarations))
     lines.append(");")
     lines.append("  reg [3:0] ticks = 4'd0;")
     lines.append("  wire started = (ticks == 4'd8);")
     lines.append("  always @(posedge {}) if (!started) ticks <= ticks + 4'd1;".format(escape(clock)))
-    for name, width in outputs:
-        lines.append("  wire [{0}:0] gold_{1}, gate_{1};".format(width - 1, plain(name)))
-    for label in ("gold", "gate"):
+    for label in sides:
+        for name, (direction, width) in side_ports[label].items():
+            if direction == "output":
+                lines.append("  wire [{}:0] {}_{};".format(width - 1, label, plain(name)))
+    for label in sides:
         connections = []
-        for name, (direction, width) in ports.items():
+        for name, (direction, width) in side_ports[label].items():
             bare = name.lstrip("\\")
             if direction == "input":
                 if bare in constants:
@@ -520,7 +559,10 @@ def main():
     # Elaborate both forms and read their clock gates as enables
     start = time.time()
     texts = {}
+    sides = ("gate",) if unit.get("single") else ("gold", "gate")
     for side, sources in (("gold", old), ("gate", new)):
+        if side not in sides:
+            continue
         defines = unit.get("candidate_defines", []) if side == "gate" else []
         text = elaborate(side, sources, top, work, cut, extra, defines)
         texts[side], gated, boxes = rewrite(text, top, "proof_" + side, clock, cut)
@@ -529,11 +571,17 @@ def main():
         with open(os.path.join(work, side + ".il"), "w") as stream:
             stream.write(texts[side])
 
-    # Compare the port lists
+    # Compare the port lists, apart from the ports that only the new form has
     ports = {side: module_ports(texts[side].splitlines()) for side in texts}
-    if ports["gold"] != ports["gate"]:
-        differ = sorted(set(ports["gold"].items()) ^ set(ports["gate"].items()))
+    if "gold" not in ports:
+        ports["gold"] = ports["gate"]
+    added = {"\\" + name for name in unit.get("gate_ports", [])}
+    common = {name: value for name, value in ports["gate"].items() if name not in added}
+    if ports["gold"] != common:
+        differ = sorted(set(ports["gold"].items()) ^ set(common.items()))
         sys.exit("rtl_proof: the ports differ between the forms: {}".format(differ[:8]))
+    if unit.get("method") == "correspondence":
+        sys.exit(prove_by_correspondence(args, unit, work, texts, added, start))
 
     # Observe the registers that the invariants relate
     observed = {}
@@ -554,7 +602,8 @@ def main():
             fragment = stream.read()
     with open(os.path.join(work, "proof_top.sv"), "w") as stream:
         stream.write(wrapper(ports["gold"], unit.get("valid", {}), reset, constants, clock,
-                             unit.get("assume", []), unit.get("entry_valid"), observed, fragment))
+                             unit.get("assume", []), unit.get("entry_valid"), observed, fragment,
+                             ports["gate"], sides))
     if args.invariants:
         sys.exit(prove_with_invariants(args, unit, work, start))
 
@@ -613,10 +662,11 @@ def prove_with_invariants(args, unit, work, start):
     else:
         engine = ["mode prove"], "abc pdr"
         label = "PDR"
+    forms = ["gate.il"] if unit.get("single") else ["gold.il", "gate.il"]
     lines = (["[options]"] + engine[0] + ["timeout {}".format(args.budget), "", "[engines]", engine[1], "",
-              "[script]", "read_rtlil gold.il", "read_rtlil gate.il", "read -formal proof_top.sv",
+              "[script]"] + ["read_rtlil " + name for name in forms] + ["read -formal proof_top.sv",
               "prep -top proof_top", "", "[files]"]
-             + [os.path.join(work, name) for name in ("gold.il", "gate.il", "proof_top.sv")])
+             + [os.path.join(work, name) for name in forms + ["proof_top.sv"]])
     with open(os.path.join(work, "invariants.sby"), "w") as stream:
         stream.write("\n".join(lines) + "\n")
 
@@ -639,6 +689,44 @@ def prove_with_invariants(args, unit, work, start):
         verdict = "UNDECIDED (not inductive at depth {}: proof_top.sv {})".format(depth, " ".join(named))
     else:
         verdict = "UNDECIDED within {} s".format(args.budget)
+    print("VERDICT {:<11} {} in {:.0f} s".format(args.unit, verdict, time.time() - start), flush=True)
+    with open(os.path.join(work, "verdict.txt"), "w") as stream:
+        stream.write("{} {}\n".format(args.unit, verdict))
+    return 0 if verdict.startswith("PROVED") else 1
+
+
+def prove_by_correspondence(args, unit, work, texts, added, start):
+    """Prove the common outputs equal for equal register states, every register paired by name."""
+    gate = [line for line in texts["gate"].splitlines()]
+    for index, line in enumerate(gate):
+        words = line.split()
+        if line.startswith("  wire ") and words[-1] in added:
+            gate[index] = "  wire " + ("width {} ".format(words[words.index("width") + 1]) if "width" in words else "") + words[-1]
+    with open(os.path.join(work, "gate_common.il"), "w") as stream:
+        stream.write("\n".join(gate) + "\n")
+    script = os.path.join(work, "correspondence.ys")
+    with open(script, "w") as stream:
+        stream.write("read_rtlil {}\n".format(os.path.join(work, "gold.il")))
+        stream.write("read_rtlil {}\n".format(os.path.join(work, "gate_common.il")))
+        stream.write("opt_clean\n")
+        stream.write("async2sync\n")
+        stream.write("equiv_make proof_gold proof_gate proof_equiv\n")
+        stream.write("hierarchy -top proof_equiv\n")
+        stream.write("equiv_simple -seq 2\n")
+        stream.write("equiv_induct -seq 2\n")
+        stream.write("equiv_status -assert\n")
+    log("{}: registers paired by name, common outputs proved equal by induction".format(args.unit))
+    code = run(["yosys", "-s", script], os.path.join(work, "correspondence.log"), timeout=args.budget)
+    with open(os.path.join(work, "correspondence.log")) as stream:
+        text = stream.read()
+    proven = re.search(r"Of those cells (\d+) are proven and (\d+) are unproven", text)
+    if code == 0 and proven and proven.group(2) == "0":
+        verdict = "PROVED for equal register states ({} pairs, register correspondence)".format(proven.group(1))
+    elif proven:
+        verdict = "UNDECIDED ({} of {} pairs unproven)".format(proven.group(2),
+                                                               int(proven.group(1)) + int(proven.group(2)))
+    else:
+        verdict = "ERROR, see {}".format(os.path.join(work, "correspondence.log"))
     print("VERDICT {:<11} {} in {:.0f} s".format(args.unit, verdict, time.time() - start), flush=True)
     with open(os.path.join(work, "verdict.txt"), "w") as stream:
         stream.write("{} {}\n".format(args.unit, verdict))
