@@ -86,6 +86,12 @@ UNITS = {
         "observe": ["lane_select", "lane_check", "lane_bank_hold", "write_valid", "write_lane", "last_lane",
                     "stale_late", "write_entry", "write_select", "write_bank"],
     },
+    "frame_pair": {
+        "top": "gse_rx_frame",
+        "files": ["gse_clock_gate.sv", "gse_rx_frame.sv"],
+        "gate_ports": ["hof_row", "hof_column"],
+        "valid": {"hof_entry": "hof_valid", "hof_gen": "hof_valid", "hof_data": "hof_valid"},
+    },
     "frame_handoff": {
         "top": "gse_rx_frame",
         "files": ["gse_clock_gate.sv", "gse_rx_frame.sv"],

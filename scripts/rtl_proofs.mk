@@ -92,3 +92,54 @@ rtl-proofs-open-bad:
 	if grep -q '^VERDICT release *NOT-EQUIVALENT' $(RTL_OPEN_BAD_DIR)/verdict.log; then \
 	  echo "rtl-proofs-open-bad: the check failed on the mutated release as it must"; \
 	else echo "rtl-proofs-open-bad: the check did not find the mutation"; exit 1; fi
+
+# The five undecided units again, each with invariants that relate the registers of the two forms, proved
+# by induction together with the outputs (scripts/proof_invariants). The frame and fill group is proved in
+# three parts: the frame unit's common outputs for equal register states, the frame unit's hand-off on its
+# own, and the fill against 1.3 under that hand-off.
+RTL_INV_DIR := build/rtl_proofs_invariants
+RTL_INV_UNITS := release ingress lookup coalescer frame frame_handoff fill
+RTL_INV_BUDGET ?= 900
+RTL_INV_JOBS ?= 2
+RTL_INV_BAD_DIR := build/rtl_proofs_invariants_bad
+
+.PHONY: rtl-proofs-invariants rtl-proofs-invariants-bad
+
+rtl-proofs-invariants:
+	@mkdir -p $(RTL_INV_DIR)
+	@echo "rtl-proofs-invariants: $(RTL_INV_UNITS), $(RTL_INV_JOBS) at a time, logs in $(RTL_INV_DIR)"
+	@printf '%s\n' $(RTL_INV_UNITS) | xargs -P $(RTL_INV_JOBS) -I UNIT sh -c \
+	  'python3 scripts/rtl_proof_sby.py UNIT --invariants --work $(RTL_INV_DIR) --budget $(RTL_INV_BUDGET) > $(RTL_INV_DIR)/UNIT.log 2>&1'; \
+	failed=0; \
+	for unit in $(RTL_INV_UNITS); do \
+	  line=$$(grep '^VERDICT' $(RTL_INV_DIR)/$$unit.log); \
+	  if [ -z "$$line" ]; then echo "VERDICT $$unit ERROR, see $(RTL_INV_DIR)/$$unit.log"; failed=1; continue; fi; \
+	  echo "$$line"; \
+	  case "$$line" in *PROVED*) ;; *) failed=1 ;; esac; \
+	done; \
+	if [ $$failed = 0 ]; then \
+	  echo "VERDICT frame_fill  PROVED from frame, frame_handoff and fill, the frame units powering up alike in both forms"; \
+	fi; \
+	exit $$failed
+
+# Prove the release against the copy with the low bit of retire_index inverted, and the frame unit's hand-off
+# with the predecoded entry taken from the frame register alone, and pass only if neither is proved
+rtl-proofs-invariants-bad:
+	@mkdir -p $(RTL_INV_BAD_DIR)/mutated
+	@sed 's/assign retire_index = next_index;/assign retire_index = next_index ^ 9'"'"'d1;/' \
+	  rtl/gse_release.sv > $(RTL_INV_BAD_DIR)/mutated/gse_release.sv
+	@sed 's/assign entry_next = deferred ? saved_entry : frame_entry;/assign entry_next = frame_entry;/' \
+	  rtl/gse_rx_frame.sv > $(RTL_INV_BAD_DIR)/mutated/gse_rx_frame.sv
+	@if cmp -s rtl/gse_release.sv $(RTL_INV_BAD_DIR)/mutated/gse_release.sv || \
+	    cmp -s rtl/gse_rx_frame.sv $(RTL_INV_BAD_DIR)/mutated/gse_rx_frame.sv; then \
+	  echo "rtl-proofs-invariants-bad: a mutation no longer applies"; exit 1; fi
+	@python3 scripts/rtl_proof_sby.py release --invariants --work $(RTL_INV_BAD_DIR) --budget $(RTL_INV_BUDGET) \
+	  --candidate-file $(RTL_INV_BAD_DIR)/mutated/gse_release.sv > $(RTL_INV_BAD_DIR)/release.log 2>&1; \
+	python3 scripts/rtl_proof_sby.py frame_handoff --invariants --work $(RTL_INV_BAD_DIR) --budget $(RTL_INV_BUDGET) \
+	  --candidate-file $(RTL_INV_BAD_DIR)/mutated/gse_rx_frame.sv > $(RTL_INV_BAD_DIR)/frame_handoff.log 2>&1; \
+	grep -h '^VERDICT' $(RTL_INV_BAD_DIR)/release.log $(RTL_INV_BAD_DIR)/frame_handoff.log; \
+	if grep -q '^VERDICT release *NOT-EQUIVALENT' $(RTL_INV_BAD_DIR)/release.log && \
+	   grep -q '^VERDICT frame_handoff' $(RTL_INV_BAD_DIR)/frame_handoff.log && \
+	   ! grep -q '^VERDICT frame_handoff *PROVED' $(RTL_INV_BAD_DIR)/frame_handoff.log; then \
+	  echo "rtl-proofs-invariants-bad: neither mutation was proved, as it must"; \
+	else echo "rtl-proofs-invariants-bad: a mutation was proved or the check did not run"; exit 1; fi
