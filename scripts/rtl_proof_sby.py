@@ -69,18 +69,13 @@ UNITS = {
         "shared": ["scripts/proof_frame_fill.sv"],
         "candidate_defines": ["HOF_PREDECODE"],
     },
-    "frame": {
-        "top": "gse_rx_frame",
-        "files": ["gse_clock_gate.sv", "gse_rx_frame.sv"],
-        "gate_ports": ["hof_row", "hof_column"],
-        "method": "correspondence",
-    },
     "fill": {
         "top": "gse_fill",
         "files": ["gse_clock_gate.sv", "gse_fill.sv"],
         "gate_ports": ["hof_row", "hof_column"],
         "valid": {"fill_bank": "fill_request", "fill_set": "fill_request", "fill_tag": "fill_request",
                   "fill_data": "fill_request", "fill_entry": "fill_done"},
+        "apart": ["hof_data"],
         "invariants": "scripts/proof_invariants/fill.sv",
         "depth": 12,
         "observe": ["lane_select", "lane_check", "lane_bank_hold", "write_valid", "write_lane", "last_lane",
@@ -91,6 +86,14 @@ UNITS = {
         "files": ["gse_clock_gate.sv", "gse_rx_frame.sv"],
         "gate_ports": ["hof_row", "hof_column"],
         "valid": {"hof_entry": "hof_valid", "hof_gen": "hof_valid", "hof_data": "hof_valid"},
+        "assume": ["beat_valid == 3'b000 || beat_valid == 3'b011 || beat_valid == 3'b111"],
+        "invariants": "scripts/proof_invariants/frame_pair.sv",
+        "engine": "pdr",
+        "observe": ["g_line[].word_value", "in_frame", "position", "third", "frame_bad", "frame_entry", "frame_gen",
+                    "hold_first", "hold_second", "group_valid", "group_first", "group_last", "group_a", "group_b",
+                    "group_c", "crc", "check_loaded", "deferred", "check_bad", "truncated_seen", "saved_first",
+                    "saved_entry", "saved_gen", "verdict_pending", "verdict_loaded", "verdict_bad",
+                    "truncated_late", "drops_pending"],
     },
     "frame_handoff": {
         "top": "gse_rx_frame",
@@ -436,17 +439,19 @@ def elaborate(side, files, top, work, cut, extra, defines=()):
 
 
 def wrapper(ports, valid, reset, constants, clock, assumptions=(), entry_valid=None, observed=None,
-            invariants=None, gate_ports=None, sides=("gold", "gate")):
+            invariants=None, gate_ports=None, sides=("gold", "gate"), apart=()):
     """Write the proof top: both forms on shared inputs, reset for eight cycles, then outputs asserted equal.
 
     gate_ports gives the new form's ports where it has more than the 1.3 form; only the common outputs are
-    compared. With one side the top only holds the new form and the invariants."""
+    compared. With one side the top only holds the new form and the invariants. The inputs named in apart
+    reach the new form as NAME_new, which the invariants relate to NAME."""
     side_ports = {"gold": ports, "gate": gate_ports or ports}
     lines = ["module proof_top ("]
     inputs = [(name, width) for name, (direction, width) in ports.items()
               if direction == "input" and name.lstrip("\\") not in constants]
     inputs += [(name, width) for name, (direction, width) in side_ports["gate"].items()
                if direction == "input" and name.lstrip("\\") not in constants and name not in ports]
+    inputs += [("\\" + name + "_new", ports["\\" + name][1]) for name in apart]
     outputs = [(name, width) for name, (direction, width) in ports.items() if direction == "output"]
     if sides == ("gate",):
         outputs = []
@@ -469,6 +474,8 @@ def wrapper(ports, valid, reset, constants, clock, assumptions=(), entry_valid=N
                     value = "{}'d{}".format(width, constants[bare])
                 elif bare == reset:
                     value = "({} & started)".format(escape(name))
+                elif bare in apart and label == "gate":
+                    value = escape(name + "_new")
                 else:
                     value = escape(name)
                 connections.append("    .{}({})".format(escape(name), value))
@@ -528,8 +535,8 @@ def main():
     parser.add_argument("--bmc-only", action="store_true")
     parser.add_argument("--invariants", action="store_true",
                         help="assert the unit's invariants beside the outputs and prove them all by induction")
-    parser.add_argument("--engine", choices=["induction", "pdr"], default="induction",
-                        help="engine of the proof with invariants")
+    parser.add_argument("--engine", choices=["induction", "pdr"],
+                        help="engine of the proof with invariants, the unit's own if not given")
     parser.add_argument("--depth", type=int, help="induction depth, the unit's own if not given")
     args = parser.parse_args()
 
@@ -586,8 +593,6 @@ def main():
     if ports["gold"] != common:
         differ = sorted(set(ports["gold"].items()) ^ set(common.items()))
         sys.exit("rtl_proof: the ports differ between the forms: {}".format(differ[:8]))
-    if unit.get("method") == "correspondence":
-        sys.exit(prove_by_correspondence(args, unit, work, texts, added, start))
 
     # Observe the registers that the invariants relate
     observed = {}
@@ -609,7 +614,7 @@ def main():
     with open(os.path.join(work, "proof_top.sv"), "w") as stream:
         stream.write(wrapper(ports["gold"], unit.get("valid", {}), reset, constants, clock,
                              unit.get("assume", []), unit.get("entry_valid"), observed, fragment,
-                             ports["gate"], sides))
+                             ports["gate"], sides, unit.get("apart", ())))
     if args.invariants:
         sys.exit(prove_with_invariants(args, unit, work, start))
 
@@ -659,10 +664,11 @@ def main():
 def prove_with_invariants(args, unit, work, start):
     """Prove the outputs and the invariants together from reset; return the exit code."""
     depth = args.depth or unit.get("depth", 4)
+    engine_name = args.engine or unit.get("engine", "induction")
     with open(os.path.join(work, "proof_top.sv")) as stream:
         text = stream.read().splitlines()
     first_invariant = next(index for index, line in enumerate(text) if line.startswith("// ")) + 1
-    if args.engine == "induction":
+    if engine_name == "induction":
         engine = ["mode prove", "depth {}".format(depth)], "smtbmc yices"
         label = "induction of depth {}".format(depth)
     else:
@@ -695,44 +701,6 @@ def prove_with_invariants(args, unit, work, start):
         verdict = "UNDECIDED (not inductive at depth {}: proof_top.sv {})".format(depth, " ".join(named))
     else:
         verdict = "UNDECIDED within {} s".format(args.budget)
-    print("VERDICT {:<11} {} in {:.0f} s".format(args.unit, verdict, time.time() - start), flush=True)
-    with open(os.path.join(work, "verdict.txt"), "w") as stream:
-        stream.write("{} {}\n".format(args.unit, verdict))
-    return 0 if verdict.startswith("PROVED") else 1
-
-
-def prove_by_correspondence(args, unit, work, texts, added, start):
-    """Prove the common outputs equal for equal register states, every register paired by name."""
-    gate = [line for line in texts["gate"].splitlines()]
-    for index, line in enumerate(gate):
-        words = line.split()
-        if line.startswith("  wire ") and words[-1] in added:
-            gate[index] = "  wire " + ("width {} ".format(words[words.index("width") + 1]) if "width" in words else "") + words[-1]
-    with open(os.path.join(work, "gate_common.il"), "w") as stream:
-        stream.write("\n".join(gate) + "\n")
-    script = os.path.join(work, "correspondence.ys")
-    with open(script, "w") as stream:
-        stream.write("read_rtlil {}\n".format(os.path.join(work, "gold.il")))
-        stream.write("read_rtlil {}\n".format(os.path.join(work, "gate_common.il")))
-        stream.write("opt_clean\n")
-        stream.write("async2sync\n")
-        stream.write("equiv_make proof_gold proof_gate proof_equiv\n")
-        stream.write("hierarchy -top proof_equiv\n")
-        stream.write("equiv_simple -seq 2\n")
-        stream.write("equiv_induct -seq 2\n")
-        stream.write("equiv_status -assert\n")
-    log("{}: registers paired by name, common outputs proved equal by induction".format(args.unit))
-    code = run(["yosys", "-s", script], os.path.join(work, "correspondence.log"), timeout=args.budget)
-    with open(os.path.join(work, "correspondence.log")) as stream:
-        text = stream.read()
-    proven = re.search(r"Of those cells (\d+) are proven and (\d+) are unproven", text)
-    if code == 0 and proven and proven.group(2) == "0":
-        verdict = "PROVED for equal register states ({} pairs, register correspondence)".format(proven.group(1))
-    elif proven:
-        verdict = "UNDECIDED ({} of {} pairs unproven)".format(proven.group(2),
-                                                               int(proven.group(1)) + int(proven.group(2)))
-    else:
-        verdict = "ERROR, see {}".format(os.path.join(work, "correspondence.log"))
     print("VERDICT {:<11} {} in {:.0f} s".format(args.unit, verdict, time.time() - start), flush=True)
     with open(os.path.join(work, "verdict.txt"), "w") as stream:
         stream.write("{} {}\n".format(args.unit, verdict))

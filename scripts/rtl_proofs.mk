@@ -94,11 +94,11 @@ rtl-proofs-open-bad:
 	else echo "rtl-proofs-open-bad: the check did not find the mutation"; exit 1; fi
 
 # The five undecided units again, each with invariants that relate the registers of the two forms, proved
-# by induction together with the outputs (scripts/proof_invariants). The frame and fill group is proved in
-# three parts: the frame unit's common outputs for equal register states, the frame unit's hand-off on its
-# own, and the fill against 1.3 under that hand-off.
+# by induction or PDR together with the outputs (scripts/proof_invariants). The frame and fill group is
+# proved in three parts: the frame unit against its 1.3 form, its hand-off fields on their own, and the fill
+# against 1.3 under the hand-off that those two give it.
 RTL_INV_DIR := build/rtl_proofs_invariants
-RTL_INV_UNITS := release ingress lookup coalescer frame frame_handoff fill
+RTL_INV_UNITS := release ingress lookup coalescer frame_pair frame_handoff fill
 RTL_INV_BUDGET ?= 900
 RTL_INV_JOBS ?= 2
 RTL_INV_BAD_DIR := build/rtl_proofs_invariants_bad
@@ -118,7 +118,7 @@ rtl-proofs-invariants:
 	  case "$$line" in *PROVED*) ;; *) failed=1 ;; esac; \
 	done; \
 	if [ $$failed = 0 ]; then \
-	  echo "VERDICT frame_fill  PROVED from frame, frame_handoff and fill, the frame units powering up alike in both forms"; \
+	  echo "VERDICT frame_fill  PROVED (from frame_pair, frame_handoff and fill)"; \
 	fi; \
 	exit $$failed
 

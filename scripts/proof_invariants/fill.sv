@@ -5,10 +5,12 @@
   reg [31:0] entry_before;
   reg [23:0] row_before;
   reg [31:0] column_before;
+  reg [3:0] valid_before;
   always @(posedge core_clk) begin
     entry_before <= hof_entry;
     row_before <= hof_row;
     column_before <= hof_column;
+    valid_before <= hof_valid;
   end
 
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane
@@ -21,6 +23,10 @@
     for (genvar index = 0; index < ENTRIES; index++) begin : g_select
       assign select[index] = row[index / 8] & column[index % 8];
     end
+
+    // Take the data of each form's frame units alike while a hand-off is offered and one cycle after (frame_pair)
+    always @* if (started && (hof_valid[lane] || valid_before[lane]))
+      assume (hof_data_new[lane*512 +: 512] == hof_data[lane*512 +: 512]);
 
     // Take the frame unit's hand-off as proved for release 2.0 (frame_handoff)
     always @* if (started && hof_valid[lane]) begin
