@@ -17,6 +17,9 @@ KIT_CELLS = ["asap7sc7p5t_AO_RVT_TT_201020.v", "asap7sc7p5t_INVBUF_RVT_TT_201020
 # their pins (their inputs compared, their outputs shared); valid: outputs compared only while another
 # output of the 1.3 form is high; entry_valid: per-entry fields and their width, compared only for an
 # entry that is not free; assume: constraints on the inputs, in the proof top's names.
+# With --invariants: invariants: the file of assertions added to the proof top; observe: registers of either
+# form shown to it as gold_NAME and gate_NAME; depth and engine: of the proof; gate_ports: ports of the new
+# form alone; apart: inputs that reach the new form as NAME_new; single: the new form alone, no comparison.
 UNITS = {
     "egress": {
         "top": "gse_egress",

@@ -1,4 +1,6 @@
 // Frame unit invariants
+
+  // Number the set bit of the one-hot position
   function automatic int position_index(input [17:0] position);
     position_index = 0;
     for (int index = 0; index < 18; index++) if (position[index]) position_index = index;
