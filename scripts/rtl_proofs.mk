@@ -123,7 +123,8 @@ rtl-proofs-invariants:
 	exit $$failed
 
 # Prove the release against the copy with the low bit of retire_index inverted, and the frame unit's hand-off
-# with the predecoded entry taken from the frame register alone, and pass only if neither is proved
+# with the predecoded entry taken from the frame register alone, and pass only if both fail from reset with a
+# trace. The hand-off uses PDR here, because its induction stops at a step that is not reached from reset.
 rtl-proofs-invariants-bad:
 	@mkdir -p $(RTL_INV_BAD_DIR)/mutated
 	@sed 's/assign retire_index = next_index;/assign retire_index = next_index ^ 9'"'"'d1;/' \
@@ -135,11 +136,10 @@ rtl-proofs-invariants-bad:
 	  echo "rtl-proofs-invariants-bad: a mutation no longer applies"; exit 1; fi
 	@python3 scripts/rtl_proof_sby.py release --invariants --work $(RTL_INV_BAD_DIR) --budget $(RTL_INV_BUDGET) \
 	  --candidate-file $(RTL_INV_BAD_DIR)/mutated/gse_release.sv > $(RTL_INV_BAD_DIR)/release.log 2>&1; \
-	python3 scripts/rtl_proof_sby.py frame_handoff --invariants --work $(RTL_INV_BAD_DIR) --budget $(RTL_INV_BUDGET) \
+	python3 scripts/rtl_proof_sby.py frame_handoff --invariants --engine pdr --work $(RTL_INV_BAD_DIR) --budget $(RTL_INV_BUDGET) \
 	  --candidate-file $(RTL_INV_BAD_DIR)/mutated/gse_rx_frame.sv > $(RTL_INV_BAD_DIR)/frame_handoff.log 2>&1; \
 	grep -h '^VERDICT' $(RTL_INV_BAD_DIR)/release.log $(RTL_INV_BAD_DIR)/frame_handoff.log; \
 	if grep -q '^VERDICT release *NOT-EQUIVALENT' $(RTL_INV_BAD_DIR)/release.log && \
-	   grep -q '^VERDICT frame_handoff' $(RTL_INV_BAD_DIR)/frame_handoff.log && \
-	   ! grep -q '^VERDICT frame_handoff *PROVED' $(RTL_INV_BAD_DIR)/frame_handoff.log; then \
-	  echo "rtl-proofs-invariants-bad: neither mutation was proved, as it must"; \
-	else echo "rtl-proofs-invariants-bad: a mutation was proved or the check did not run"; exit 1; fi
+	   grep -q '^VERDICT frame_handoff *INVARIANT FAILS.*trace /' $(RTL_INV_BAD_DIR)/frame_handoff.log; then \
+	  echo "rtl-proofs-invariants-bad: both mutations failed from reset, as they must"; \
+	else echo "rtl-proofs-invariants-bad: a mutation was not found from reset"; exit 1; fi
