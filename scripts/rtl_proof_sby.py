@@ -449,7 +449,7 @@ def wrapper(ports, valid, reset, constants, clock, assumptions=(), entry_valid=N
     compared. With one side the top only holds the new form and the invariants. The inputs named in apart
     reach the new form as NAME_new, which the invariants relate to NAME."""
     side_ports = {"gold": ports, "gate": gate_ports or ports}
-    lines = ["module proof_top ("]
+    lines = ["`default_nettype none", "module proof_top ("]
     inputs = [(name, width) for name, (direction, width) in ports.items()
               if direction == "input" and name.lstrip("\\") not in constants]
     inputs += [(name, width) for name, (direction, width) in side_ports["gate"].items()

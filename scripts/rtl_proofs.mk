@@ -117,9 +117,12 @@ rtl-proofs-invariants:
 	  echo "$$line"; \
 	  case "$$line" in *PROVED*) ;; *) failed=1 ;; esac; \
 	done; \
-	if [ $$failed = 0 ]; then \
-	  echo "VERDICT frame_fill  PROVED (from frame_pair, frame_handoff and fill)"; \
-	fi; \
+	parts=0; \
+	for unit in frame_pair frame_handoff fill; do \
+	  grep -qs '^VERDICT '"$$unit"' *PROVED' $(RTL_INV_DIR)/$$unit.log && \
+	    case " $(RTL_INV_UNITS) " in *" $$unit "*) parts=$$((parts + 1)) ;; esac; \
+	done; \
+	if [ $$parts = 3 ]; then echo "VERDICT frame_fill  PROVED (from frame_pair, frame_handoff and fill)"; fi; \
 	exit $$failed
 
 # Prove the release against the copy with the low bit of retire_index inverted, and the frame unit's hand-off
