@@ -17,6 +17,9 @@ KIT_CELLS = ["asap7sc7p5t_AO_RVT_TT_201020.v", "asap7sc7p5t_INVBUF_RVT_TT_201020
 # their pins (their inputs compared, their outputs shared); valid: outputs compared only while another
 # output of the 1.3 form is high; entry_valid: per-entry fields and their width, compared only for an
 # entry that is not free; assume: constraints on the inputs, in the proof top's names.
+# With --invariants: invariants: the file of assertions added to the proof top; observe: registers of either
+# form shown to it as gold_NAME and gate_NAME; depth and engine: of the proof; gate_ports: ports of the new
+# form alone; apart: inputs that reach the new form as NAME_new; single: the new form alone, no comparison.
 UNITS = {
     "egress": {
         "top": "gse_egress",
@@ -36,6 +39,11 @@ UNITS = {
                    "!(alloc && |join_target)",
                    "!fail_taken || gold_fail_valid"],
         "entry_valid": {"entry_line": 32, "entry_bank": 1, "entry_head": 7, "entry_count": 8},
+        "invariants": "scripts/proof_invariants/coalescer.sv",
+        "depth": 10,
+        "observe": ["candidate_valid", "candidate_onehot", "candidate", "candidate_above", "candidate_index",
+                    "prescale", "g_state[].entry_state", "g_state[].entry_retries", "g_state[].entry_age",
+                    "g_state[].entry_due", "g_state[].entry_blocked"],
     },
     "lookup": {
         "top": "gse_lookup",
@@ -43,18 +51,60 @@ UNITS = {
         "valid": {"alloc_line": "alloc", "alloc_bank": "alloc", "waiter_word": "waiter_take",
                   "read_bank": "read_valid", "read_set": "read_valid", "read_rowtag": "read_valid",
                   "read_batch": "read_valid"},
+        "invariants": "scripts/proof_invariants/lookup.sv",
+        "depth": 12,
+        "observe": ["decide_valid", "decide_first", "decide_line", "decide_rowtag", "decide_batch", "decide_bank",
+                    "decide_match", "tag_hold", "hold_hit", "recent_onehot", "recent_same"],
     },
     "ingress": {
         "top": "gse_ingress",
         "files": ["gse_clock_gate.sv", "gse_ingress.sv"],
         "valid": {"head_line": "head_valid", "head_rowtag": "head_valid", "head_batch": "head_valid",
                   "head_bank": "head_valid"},
+        "invariants": "scripts/proof_invariants/ingress.sv",
+        "depth": 12,
+        "observe": ["write_pointer", "read_pointer", "stored", "g_store[].item", "batch", "batch_numbered",
+                    "hold_result", "take_result", "took", "previous_batch", "previous_fresh"],
     },
     "frame_fill": {
         "top": "gse_frame_fill_proof",
         "files": ["gse_clock_gate.sv", "gse_rx_frame.sv", "gse_fill.sv"],
         "shared": ["scripts/proof_frame_fill.sv"],
         "candidate_defines": ["HOF_PREDECODE"],
+    },
+    "fill": {
+        "top": "gse_fill",
+        "files": ["gse_clock_gate.sv", "gse_fill.sv"],
+        "gate_ports": ["hof_row", "hof_column"],
+        "valid": {"fill_bank": "fill_request", "fill_set": "fill_request", "fill_tag": "fill_request",
+                  "fill_data": "fill_request", "fill_entry": "fill_done"},
+        "apart": ["hof_data"],
+        "invariants": "scripts/proof_invariants/fill.sv",
+        "depth": 12,
+        "observe": ["lane_select", "lane_check", "lane_bank_hold", "write_valid", "write_lane", "last_lane",
+                    "stale_late", "write_entry", "write_select", "write_bank"],
+    },
+    "frame_pair": {
+        "top": "gse_rx_frame",
+        "files": ["gse_clock_gate.sv", "gse_rx_frame.sv"],
+        "gate_ports": ["hof_row", "hof_column"],
+        "valid": {"hof_entry": "hof_valid", "hof_gen": "hof_valid", "hof_data": "hof_valid"},
+        "assume": ["beat_valid == 3'b000 || beat_valid == 3'b011 || beat_valid == 3'b111"],
+        "invariants": "scripts/proof_invariants/frame_pair.sv",
+        "engine": "pdr",
+        "observe": ["g_line[].word_value", "in_frame", "position", "third", "frame_bad", "frame_entry", "frame_gen",
+                    "hold_first", "hold_second", "group_valid", "group_first", "group_last", "group_a", "group_b",
+                    "group_c", "crc", "check_loaded", "deferred", "check_bad", "truncated_seen", "saved_first",
+                    "saved_entry", "saved_gen", "verdict_pending", "verdict_loaded", "verdict_bad",
+                    "truncated_late", "drops_pending"],
+    },
+    "frame_handoff": {
+        "top": "gse_rx_frame",
+        "files": ["gse_clock_gate.sv", "gse_rx_frame.sv"],
+        "single": True,
+        "invariants": "scripts/proof_invariants/frame_handoff.sv",
+        "depth": 12,
+        "observe": [],
     },
     "release": {
         "top": "gse_release",
@@ -65,6 +115,13 @@ UNITS = {
                   "push_line": "push_valid", "push_rowtag": "push_valid", "push_batch": "push_valid",
                   "push_error": "push_valid"},
         "assume": ["!fill_done || fill_entry < 44", "!fail_valid || fail_entry < 44"],
+        "invariants": "scripts/proof_invariants/release.sv",
+        "depth": 12,
+        "observe": ["queue_read", "read_select", "queue_write", "queue_count", "store_push", "queue[]",
+                    "head_valid", "head_entry", "next_valid", "next_entry", "next_head", "next_count",
+                    "next_index", "next_bank", "next_failed", "start", "walk_count", "walk_first",
+                    "walk_head", "walk_next", "walk_error", "read_error", "line_load", "line_zero",
+                    "line_load_bank", "line_register", "slot_given", "push_valid", "waiter_read", "ev_fail"],
     },
 }
 
@@ -329,6 +386,43 @@ def rewrite(text, top, new_name, clock, cut):
     return "\n".join(attributes + out) + "\n", gated, boxes
 
 
+def expose(text, patterns):
+    """Make the named internal wires outputs; return the text and the observed names with their widths.
+
+    A pattern with "[]" takes every row of a mapped memory or generate loop, name[0], name[1] and on."""
+    lines = text.splitlines()
+    port_id = max(int(match) for match in re.findall(r" (?:input|output|inout) (\d+) ", text))
+    declared = {}
+    for index, line in enumerate(lines):
+        words = line.split()
+        if line.startswith("  wire ") and not {"input", "output", "inout"} & set(words):
+            declared[words[-1].lstrip("\\")] = index
+    observed = []
+    for pattern in patterns:
+        if "[]" in pattern:
+            form = re.escape(pattern).replace(r"\[\]", r"\[(\d+)\]")
+            rows = sorted((int(re.fullmatch(form, name).group(1)), name) for name in declared
+                          if re.fullmatch(form, name))
+            names = [name for _, name in rows]
+            if not names or [row for row, _ in rows] != list(range(len(rows))):
+                continue
+        elif pattern in declared:
+            names = [pattern]
+        else:
+            continue
+        widths = []
+        for name in names:
+            index = declared[name]
+            words = lines[index].split()
+            width = int(words[words.index("width") + 1]) if "width" in words else 1
+            port_id += 1
+            lines[index] = "  wire {}output {} {}".format(
+                "width {} ".format(width) if width > 1 else "", port_id, words[-1])
+            widths.append(width)
+        observed.append((pattern, names, widths))
+    return "\n".join(lines) + "\n", observed
+
+
 def elaborate(side, files, top, work, cut, extra, defines=()):
     """Elaborate one form with read_slang and return its flat RTLIL text."""
     script = os.path.join(work, side + "_read.ys")
@@ -347,34 +441,57 @@ def elaborate(side, files, top, work, cut, extra, defines=()):
         return stream.read()
 
 
-def wrapper(ports, valid, reset, constants, clock, assumptions=(), entry_valid=None):
-    """Write the proof top: both forms on shared inputs, reset for eight cycles, then outputs asserted equal."""
-    lines = ["module proof_top ("]
+def wrapper(ports, valid, reset, constants, clock, assumptions=(), entry_valid=None, observed=None,
+            invariants=None, gate_ports=None, sides=("gold", "gate"), apart=()):
+    """Write the proof top: both forms on shared inputs, reset for eight cycles, then outputs asserted equal.
+
+    gate_ports gives the new form's ports where it has more than the 1.3 form; only the common outputs are
+    compared. With one side the top only holds the new form and the invariants. The inputs named in apart
+    reach the new form as NAME_new, which the invariants relate to NAME."""
+    side_ports = {"gold": ports, "gate": gate_ports or ports}
+    lines = ["`default_nettype none", "module proof_top ("]
     inputs = [(name, width) for name, (direction, width) in ports.items()
               if direction == "input" and name.lstrip("\\") not in constants]
+    inputs += [(name, width) for name, (direction, width) in side_ports["gate"].items()
+               if direction == "input" and name.lstrip("\\") not in constants and name not in ports]
+    inputs += [("\\" + name + "_new", ports["\\" + name][1]) for name in apart]
     outputs = [(name, width) for name, (direction, width) in ports.items() if direction == "output"]
+    if sides == ("gate",):
+        outputs = []
     declarations = ["  input wire [{}:0] {}".format(width - 1, escape(name)) for name, width in inputs]
     lines.append(",\n".join(declarations))
     lines.append(");")
     lines.append("  reg [3:0] ticks = 4'd0;")
     lines.append("  wire started = (ticks == 4'd8);")
     lines.append("  always @(posedge {}) if (!started) ticks <= ticks + 4'd1;".format(escape(clock)))
-    for name, width in outputs:
-        lines.append("  wire [{0}:0] gold_{1}, gate_{1};".format(width - 1, plain(name)))
-    for label in ("gold", "gate"):
+    for label in sides:
+        for name, (direction, width) in side_ports[label].items():
+            if direction == "output":
+                lines.append("  wire [{}:0] {}_{};".format(width - 1, label, plain(name)))
+    for label in sides:
         connections = []
-        for name, (direction, width) in ports.items():
+        for name, (direction, width) in side_ports[label].items():
             bare = name.lstrip("\\")
             if direction == "input":
                 if bare in constants:
                     value = "{}'d{}".format(width, constants[bare])
                 elif bare == reset:
                     value = "({} & started)".format(escape(name))
+                elif bare in apart and label == "gate":
+                    value = escape(name + "_new")
                 else:
                     value = escape(name)
                 connections.append("    .{}({})".format(escape(name), value))
             else:
                 connections.append("    .{}({}_{})".format(escape(name), label, plain(name)))
+        for pattern, names, widths in (observed or {}).get(label, []):
+            for name, width in zip(names, widths):
+                lines.append("  wire [{}:0] {}_{};".format(width - 1, label, plain(name)))
+                connections.append("    .{}({}_{})".format(escape(name), label, plain(name)))
+            if "[]" in pattern:
+                lines.append("  wire [{}:0] {}_{} = {{{}}};".format(
+                    sum(widths) - 1, label, plain(pattern.replace("[]", "")),
+                    ", ".join("{}_{}".format(label, plain(name)) for name in reversed(names))))
         lines.append("  proof_{0} u_{0} (\n{1}\n  );".format(label, ",\n".join(connections)))
     for assumption in assumptions:
         lines.append("  always @* assume ({});".format(assumption))
@@ -397,6 +514,8 @@ def wrapper(ports, valid, reset, constants, clock, assumptions=(), entry_valid=N
         else:
             lines.append("    assert (gold_{0} == gate_{0});".format(plain(name)))
     lines.append("  end")
+    if invariants:
+        lines.append(invariants.rstrip("\n"))
     lines.append("endmodule")
     return "\n".join(lines) + "\n"
 
@@ -417,6 +536,11 @@ def main():
     parser.add_argument("--budget", type=int, default=1200, help="wall-clock seconds for each engine")
     parser.add_argument("--candidate-file", help="a changed copy of the unit's new file, for the bad twin")
     parser.add_argument("--bmc-only", action="store_true")
+    parser.add_argument("--invariants", action="store_true",
+                        help="assert the unit's invariants beside the outputs and prove them all by induction")
+    parser.add_argument("--engine", choices=["induction", "pdr"],
+                        help="engine of the proof with invariants, the unit's own if not given")
+    parser.add_argument("--depth", type=int, help="induction depth, the unit's own if not given")
     args = parser.parse_args()
 
     repo = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -451,7 +575,10 @@ def main():
     # Elaborate both forms and read their clock gates as enables
     start = time.time()
     texts = {}
+    sides = ("gate",) if unit.get("single") else ("gold", "gate")
     for side, sources in (("gold", old), ("gate", new)):
+        if side not in sides:
+            continue
         defines = unit.get("candidate_defines", []) if side == "gate" else []
         text = elaborate(side, sources, top, work, cut, extra, defines)
         texts[side], gated, boxes = rewrite(text, top, "proof_" + side, clock, cut)
@@ -460,13 +587,39 @@ def main():
         with open(os.path.join(work, side + ".il"), "w") as stream:
             stream.write(texts[side])
 
-    # Compare the port lists
+    # Compare the port lists, apart from the ports that only the new form has
     ports = {side: module_ports(texts[side].splitlines()) for side in texts}
-    if ports["gold"] != ports["gate"]:
-        differ = sorted(set(ports["gold"].items()) ^ set(ports["gate"].items()))
+    if "gold" not in ports:
+        ports["gold"] = ports["gate"]
+    added = {"\\" + name for name in unit.get("gate_ports", [])}
+    common = {name: value for name, value in ports["gate"].items() if name not in added}
+    if ports["gold"] != common:
+        differ = sorted(set(ports["gold"].items()) ^ set(common.items()))
         sys.exit("rtl_proof: the ports differ between the forms: {}".format(differ[:8]))
+
+    # Observe the registers that the invariants relate
+    observed = {}
+    fragment = None
+    if args.invariants:
+        if "invariants" not in unit:
+            sys.exit("rtl_proof: {} has no invariants".format(args.unit))
+        for side in texts:
+            texts[side], observed[side] = expose(texts[side], unit["observe"])
+            missing = [pattern for pattern in unit["observe"]
+                       if pattern not in [item[0] for item in observed[side]]]
+            log("{}: {} signals of the {} form observed{}".format(
+                args.unit, len(observed[side]), "1.3" if side == "gold" else "new",
+                ", absent: " + " ".join(missing) if missing else ""))
+            with open(os.path.join(work, side + ".il"), "w") as stream:
+                stream.write(texts[side])
+        with open(os.path.join(repo, unit["invariants"])) as stream:
+            fragment = stream.read()
     with open(os.path.join(work, "proof_top.sv"), "w") as stream:
-        stream.write(wrapper(ports["gold"], unit.get("valid", {}), reset, constants, clock, unit.get("assume", []), unit.get("entry_valid")))
+        stream.write(wrapper(ports["gold"], unit.get("valid", {}), reset, constants, clock,
+                             unit.get("assume", []), unit.get("entry_valid"), observed, fragment,
+                             ports["gate"], sides, unit.get("apart", ())))
+    if args.invariants:
+        sys.exit(prove_with_invariants(args, unit, work, start))
 
     # Write the solver jobs
     common = ["[script]", "read_rtlil gold.il", "read_rtlil gate.il", "read -formal proof_top.sv",
@@ -509,6 +662,52 @@ def main():
     with open(os.path.join(work, "verdict.txt"), "w") as stream:
         stream.write("{} {}\n".format(args.unit, verdict))
     sys.exit(0 if verdict.startswith("PROVED") else 1)
+
+
+def prove_with_invariants(args, unit, work, start):
+    """Prove the outputs and the invariants together from reset; return the exit code."""
+    depth = args.depth or unit.get("depth", 4)
+    engine_name = args.engine or unit.get("engine", "induction")
+    with open(os.path.join(work, "proof_top.sv")) as stream:
+        text = stream.read().splitlines()
+    first_invariant = next(index for index, line in enumerate(text) if line.startswith("// ")) + 1
+    if engine_name == "induction":
+        engine = ["mode prove", "depth {}".format(depth)], "smtbmc yices"
+        label = "induction of depth {}".format(depth)
+    else:
+        engine = ["mode prove"], "abc pdr"
+        label = "PDR"
+    forms = ["gate.il"] if unit.get("single") else ["gold.il", "gate.il"]
+    lines = (["[options]"] + engine[0] + ["timeout {}".format(args.budget), "", "[engines]", engine[1], "",
+              "[script]"] + ["read_rtlil " + name for name in forms] + ["read -formal proof_top.sv",
+              "prep -top proof_top", "", "[files]"]
+             + [os.path.join(work, name) for name in forms + ["proof_top.sv"]])
+    with open(os.path.join(work, "invariants.sby"), "w") as stream:
+        stream.write("\n".join(lines) + "\n")
+
+    # Prove, and name the assertions that fail or are not inductive
+    log("{}: outputs and invariants by {}, budget {} s".format(args.unit, label, args.budget))
+    run(["sby", "-f", "invariants.sby"], os.path.join(work, "invariants.log"), cwd=work,
+        timeout=args.budget + 300)
+    status = sby_status(os.path.join(work, "invariants.log"))
+    with open(os.path.join(work, "invariants.log")) as stream:
+        log_text = stream.read()
+    failing = sorted(set(int(number) for number in re.findall(r"proof_top\.sv:(\d+)", log_text)))
+    named = ["{} {}".format("invariant" if number >= first_invariant else "output", number) for number in failing]
+    if status == "PASS":
+        verdict = "PROVED (unbounded, {} with the invariants, from reset)".format(label)
+    elif status == "FAIL":
+        kind = "INVARIANT FAILS" if all(number >= first_invariant for number in failing) else "NOT-EQUIVALENT"
+        verdict = "{} at proof_top.sv {} (trace {})".format(kind, " ".join(named), find_trace(
+            os.path.join(work, "invariants")))
+    elif failing:
+        verdict = "UNDECIDED (not inductive at depth {}: proof_top.sv {})".format(depth, " ".join(named))
+    else:
+        verdict = "UNDECIDED within {} s".format(args.budget)
+    print("VERDICT {:<11} {} in {:.0f} s".format(args.unit, verdict, time.time() - start), flush=True)
+    with open(os.path.join(work, "verdict.txt"), "w") as stream:
+        stream.write("{} {}\n".format(args.unit, verdict))
+    return 0 if verdict.startswith("PROVED") else 1
 
 
 def sby_status(path):
