@@ -599,6 +599,7 @@ mode changes, and against the budgets and the draft limits, before the work
 began. The first step covered the function at 1.0 ns with the testbench (runs
 25 to 27). The second closed the timing with that testbench locked and signed
 the release off (runs 28 to 31), and added the cases G6 to G9 that it found.
+Runs 32 and 33 compared the 2.0 RTL with the 1.3 RTL and added G10 and G11.
 
 .. list-table::
    :header-rows: 1
@@ -709,8 +710,36 @@ the release off (runs 28 to 31), and added the cases G6 to G9 that it found.
        netlists are proved equal to the new RTL.
      - the locked testbench at both periods on the RTL and both netlists, the
        mutant draw (the same two survivors as 1.3), the reference model's
-       tests
-     - open: testbench evidence only
+       tests; ``make lockstep``, which compares every port with the 1.3 RTL
+       in every cycle that the interface gives it a value (run 33: 22 runs,
+       356,608 cycles, no mismatch); ``make rtl-proofs`` per unit from reset
+       (run 32); ``make egress-witness``, whose replay shows the one
+       NOT-EQUIVALENT verdict to be the checker's reading of a reset released
+       on a clock edge
+     - closed (runs 32 and 33) with two parts argued: the join of the frame
+       and fill proofs, and the receive lane's ``beat_valid`` encoding that
+       the frame proof takes as given; the equivalence checker alone leaves
+       five units undecided
+   * - G10
+     - The locked testbench's register driver accepts ``reg_ack`` in the third
+       cycle after a request, where the interface allows the first or the
+       second, so the bench alone would pass a register port one cycle late.
+     - minor
+     - The lockstep compares ``reg_ack`` and ``reg_rdata`` with the 1.3 RTL in
+       every cycle. The driver is locked and stays as it is.
+     - ``make lockstep-bad``, which fails with ``reg_ack`` one cycle late
+     - closed (run 33)
+   * - G11
+     - A probe saw ``tx_data`` carry the old request's ``R[31:0]`` with its
+       valid bit in the next high phase when a core reset falls in the low
+       phase, where the interface's reset table gives the idle word from the
+       second cycle of the reset. The transmit unit is that of 1.3.
+     - minor
+     - Not decided. It meets the table if the cycle in which the reset falls
+       counts as its first cycle, and not otherwise, so the table's wording
+       or the transmit unit may need a change.
+     - none; the lockstep masks that window
+     - open
 
 Why the late hand-off load cannot occur at 1.0 ns (G2). A frame unit loads its
 hand-off register late only when a frame completes while the register still
@@ -730,3 +759,113 @@ of 0 to 7 beats gives 7 cycles as the shortest spacing at 1.0 ns and 6 at
 first edge after it, as simulation does. In silicon a synchronizer that
 resolves a cycle late can bring two completions 6 cycles together, so the
 late-load logic stays, and ``make bench`` checks it in its 1.25 ns runs.
+
+Release 3.0 review
+==================
+
+Release 3.0 is the wide-macro derivative: the release 2.0 design with the line
+buffer's data in four ``fakeram7_256x256``, two per bank, in place of eight
+``fakeram_256x128`` (specification, The wide-macro derivative). The plan was
+read for faults in ordinary operation, at limits, errors and mode changes,
+and against the budgets and the draft limits, before the work began, and W1
+to W4 were fixed in it. W5 to W8 were found on the way (runs 34 to 37).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 28 18 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - W1
+     - Both SDCs derated the macros' typical-only timing by naming
+       ``fakeram_256x128`` and the three other 2.0 kinds. On the derivative
+       that query matches nothing, and every hit and release read would lose
+       the 21.8 ps derate, more than 2.0's setup margin.
+     - major
+     - The constraints derate every macro by its kind's pattern
+       (``fakeram*``, ``fakeregfile*``), so one SDC serves both builds.
+     - CI's constraint check on the placed 2.0 layout, and the sign-off's
+       ``sdc`` and ``slack`` checks on both builds
+     - closed (runs 35 and 36)
+   * - W2
+     - The scan-mode run required a guard on the 256x128's ``ce_in`` and
+       ``we_in``, and the guard file bound only that kind, so on the
+       derivative the run faulted and nothing watched the wide macros'
+       enables. The own enable check also expected eight 256x128.
+     - major
+     - The guard file binds both data macro kinds, and the required kind
+       comes from a bench define that the build sets. The enable check takes
+       kind and count from the build's setting.
+     - ``scan_write`` and ``make scan-macro-enables`` on both builds, and
+       ``make bench-scan-blocking-bad`` and ``make
+       scan-macro-enables-data-bad``, which fail on both builds with the data
+       wrapper's scan blocking removed
+     - closed (runs 35 and 36)
+   * - W3
+     - One make variable could not select the derivative: macro placement,
+       pins, synthesis, the equivalence scripts and the floorplan check each
+       named the 256x128, and the floorplan check's orientation test would
+       pass on no macros at all.
+     - major
+     - One setting, ``DATA_MACRO`` (kind and count per bank), is read by
+       synthesis, equivalence, placement, pins, the floorplan check, the
+       enable check, the bench and the configuration. Each tag sits on its
+       bank's back and the waiter beside bank 0's tag, toward the centre.
+     - the floorplan check on both builds, which fails on either macro count,
+       and ``make check-floorplan-turned-bad``, which fails with a data macro
+       turned against its neighbour
+     - closed (runs 34 and 36)
+   * - W4
+     - The plan gave 513 signal pins per wide macro (it is 523) and counted
+       equal macro area by Liberty, where the floorplan counts LEF footprints
+       (2,793.0 um² against 2 x 1,404.5 um²).
+     - minor
+     - The middle channel serves 1,046 pins, and utilization from the macros
+       alone moves to about 52.53%.
+     - own floorplan figures and the congestion map of each arrangement
+     - closed (runs 34 and 36)
+   * - W5
+     - The scan-mode run never read a data macro in scan mode: its indices
+       carry tags 0 to 7, no resident line had such a tag, and misses are
+       not answered in scan mode. A probe counted 0 data macro requests, so
+       the run passed on either build with the data wrapper's scan blocking
+       removed.
+     - major
+     - ``scan_write`` makes one line resident in every slot at a tag of 0 to
+       7 before the traffic starts, so 4 to 72 indices hit in scan mode over
+       seeds 1 to 8. No check of the run was removed or loosened.
+     - ``make bench-scan-blocking-bad`` on both builds
+     - closed (run 35)
+   * - W6
+     - The sign-off's ``[frozen]`` check reads the start DEF of release 1.2
+       with the build's libraries, and on the derivative it stopped at the
+       eight 256x128 that the start holds.
+     - minor
+     - The Makefile writes that start without the eight 256x128 into the
+       derivative's build (die, rows, pins and the eleven other macros
+       unchanged). ``[frozen]`` keeps pins, pin order and outline and no
+       macro.
+     - the sign-off's ``frozen`` check on the derivative
+     - closed (runs 35 and 36)
+   * - W7
+     - Utilization rose to 52.97% of a band that ends at 53%. The derivative
+       synthesizes 35 um² more logic than 2.0 (10,136.3 against 10,101.3
+       um²), and its repair, clock tree and hold cells take 205 um² more.
+     - minor
+     - None yet. The band is met, with 0.03 points to spare.
+     - own floorplan figures
+     - open: thin
+   * - W8
+     - ``make views-all`` ran the derivative's views from the 2.0 build's
+       make, whose exported netlist path a default (``?=``) kept, so the
+       derivative's floorplan stage read 2.0's netlist and stopped at the
+       256x128. The views, release and macro arrangement settings leaked the
+       same way.
+     - minor
+     - Each build runs without the exported settings that follow the build.
+     - ``make views-all`` after the fix (run 37)
+     - closed (run 37)

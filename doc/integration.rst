@@ -10,8 +10,11 @@ chiplet on four DDR lanes with their own clocks, sends requests on one DDR
 lane with a forwarded clock, and carries the tensor tile's result bus across
 from west to east.
 
-This guide describes release 2.0, the 1.0 GHz speed grade, first (see
-`Release 2.0`_). Its pins, pin order and outline are those of releases 1.1
+Release 3.0 is the wide-macro derivative of release 2.0, for a memory list
+that offers the 256x256 single-port macro in place of the 256x128. It takes
+the same slot with the same pins and function, and only its macros and layout
+differ (see `Release 3.0`_). This guide then describes release 2.0, the
+1.0 GHz speed grade (see `Release 2.0`_). Its pins, pin order and outline are those of releases 1.1
 to 1.3, so it takes the same slot in the tile column and your floorplan and
 pin routing still fit, but every cell is placed and routed anew, so you must
 take every view of 2.0 and time the block again. Release 1.3 remains the
@@ -22,6 +25,149 @@ names release 1.2 and marks the tree as dirty, because the route stage of that
 commit redrew ``doc/images/routed.png`` in the checkout. No source or script
 differed. Where release 2.0 differs from those sections, `Release 2.0`_ gives
 its figure.
+
+Release 3.0
+===========
+
+Release 3.0 is release 2.0 with the line buffer's data in four
+``fakeram7_256x256`` macros, two per bank, in place of eight
+``fakeram_256x128``. It has 15 macros in all. The pins, the pin order, the
+outline, the function, the clocks and every timing budget at the ports are
+those of 2.0, so nothing changes for your top at the pins. The layout is new,
+so you must take every view of 3.0 and time the block again. Release 2.0
+remains the 256x128 release and release 1.3 the 800 MHz one.
+
+The figures below come from run 36 in the run records, ``make signoff
+FLOW_THREADS=8 DATA_MACRO=fakeram7_256x256:2 SIGNOFF_ARGS=--record`` in a
+clean checkout of commit 4184515. ``make views DATA_MACRO=fakeram7_256x256:2``
+writes the views to ``build/w/views``, and their ``MANIFEST`` names release
+3.0, the commit and a clean tree. ``make views-all`` writes the views of both
+releases. The views are the same set as for 2.0 (see `Hand-off views`_).
+
+.. list-table:: Macros of release 3.0
+   :header-rows: 1
+   :widths: 22 8 14 32 24
+
+   * - Macro
+     - Count
+     - Size (um)
+     - Use
+     - Instances
+   * - ``fakeram7_256x256``
+     - 4
+     - 33.25 x 84.00
+     - Line data, two per bank, line bits 255:0 and 511:256
+     - ``u_linebuf.g_bank[B].g_quarter[S].u_data.u_macro``, S = 0, 1
+   * - ``fakeram7_256x32``
+     - 2
+     - 8.36 x 42.00
+     - Tags, one per bank
+     - ``u_linebuf.g_bank[B].u_tag.u_macro``
+   * - ``fakeregfile_32x46``
+     - 8
+     - 6.08 x 16.80
+     - Elastic buffers, two per lane
+     - ``u_rx_laneN.u_buffer_even.u_macro``, ``u_buffer_odd``
+   * - ``fakeregfile_128x64``
+     - 1
+     - 8.36 x 33.60
+     - Waiter chains
+     - ``u_waiters.u_waiter.u_macro``
+
+The GDS leaves the 15 macros as empty cells for your top to replace with
+their own layout. The data macros' static power for IR is taken at 8.75 mW
+each, twice the 256x128's estimate, since a line access enables two macros
+in place of four.
+
+.. list-table:: Release 2.0 (run 30) against release 3.0 (run 36), layout figures
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - 2.0
+     - 3.0
+   * - Macros, macro area
+     - 19, 13,036.1 um²
+     - 15, 12,972.3 um²
+   * - Cells synthesized, routed standard cells
+     - 62,575, 81,830
+     - 63,184, 84,469
+   * - Standard-cell area routed (um²)
+     - 12,977.2
+     - 13,193.3
+   * - Repair for slew and capacitance, for timing, clock tree, hold (um²)
+     - 257.9, 252.3, 282.4, 264.4
+     - 331.2, 295.7, 298.9, 336.0
+   * - Spare cells
+     - 675 (76.8 um²)
+     - 690 (78.5 um²)
+   * - Utilization, cells and macros over the core
+     - 52.66%
+     - 52.97%
+   * - Threshold shares, routed (RVT / LVT / SLVT)
+     - 72.09% / 23.55% / 4.35%
+     - 71.70% / 23.98% / 4.32%
+   * - ``core_clk`` insertion and skew, SS / FF (own clock report, ps)
+     - 345.2, 54.6 / 236.4, 42.7
+     - 344.0, 66.6 / 231.6, 45.5
+   * - Receive clocks' insertion, SS / FF (ps)
+     - 136.5 to 158.2 / 82.0 to 97.4
+     - 137.2 to 157.7 / 83.3 to 96.8
+   * - Receive skew, widest lane, SS / FF (ps)
+     - 29.0 / 9.0
+     - 30.6 / 9.8
+   * - Transmit pins against ``tx_fclk``, worst, SS / FF (ps)
+     - 11.0 / 5.8
+     - 11.1 / 5.2
+   * - Static IR drop, VDD / VSS
+     - 1.78 / 1.87%
+     - 1.79 / 1.88%
+   * - Wire length (sign-off)
+     - 1.178e6 um
+     - 1.213e6 um
+   * - Power at TT on the workload, standard cells and total (mW)
+     - 32.61, 159.9
+     - 33.40, 148.7
+
+.. list-table:: Worst sign-off slack per clock group, 2.0 (run 30) and 3.0 (run 36), ps
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Group, 2.0 -> 3.0
+     - Setup SS
+     - Setup FF
+     - Hold SS
+     - Hold FF
+   * - ``core_clk``
+     - 18.8 -> 27.1
+     - 155.9 -> 161.5
+     - 25.7 -> 26.5
+     - 3.0 -> 2.2
+   * - ``rx_fclk0`` to ``rx_fclk3``
+     - 95.1 -> 104.2
+     - 138.4 -> 142.4
+     - 40.9 -> 30.5
+     - 1.9 -> 3.0
+   * - Transmit window (``tx_fclk``)
+     - 8.3 -> 9.4
+     - 21.9 -> 23.1
+     - 7.8 -> 7.9
+     - 15.9 -> 15.1
+   * - Recovery and removal
+     - 334.7 -> 132.1
+     - 630.0 -> 525.7
+     - 82.5 -> 85.1
+     - 35.5 -> 35.7
+   * - Shift
+     - 4,244.3 -> 4,257.7
+     - 4,347.5 -> 4,354.1
+     - 18.4 -> 18.8
+     - 1.9 -> 2.2
+
+The worst hold at FF, 2.2 ps, is on ``core_clk`` in both modes. Under the
+top's copy of the constraints the worst north output has 19.3 ps of setup
+slack at SS (``tup_*``), 13.8 ps less than under the block's own, for the
+reason given for 2.0 below.
 
 Release 2.0
 ===========
@@ -185,7 +331,8 @@ figures of this guide hold for both releases.
 Hand-off views
 ==============
 
-``make views``, which ``make signoff`` runs, builds every view of the release that the tree holds (2.0 here, 1.2 at commit aa889ff)
+``make views``, which ``make signoff`` runs, builds every view of the release that the tree holds (2.0 here, or 3.0 with
+``DATA_MACRO=fakeram7_256x256:2`` into ``build/w/views``, and 1.2 at commit aa889ff)
 from the final layout into ``build/views`` and ends with ``MANIFEST``, which
 gives the sha256 of each file, the release, the commit it was built at and
 whether the tree held uncommitted changes. It also names the macros that the
@@ -796,9 +943,12 @@ every register, latch, macro output and other input taken as free, each of the
 38 enable pins must be 0: chip enable and write enable of the 10 data and tag
 macros, write enable and read enable of the 9 register files. The register
 files have no chip enable, so their read enable stands in for it. The check
-fails if it finds fewer than 19 macros or cannot decide a pin. Its twin
-(``make scan-macro-enables-bad``) drops the ``scan_mode`` term from the waiter
-register file's write enable in a copy of the RTL and must see that pin fail.
+fails if it finds fewer macros of a kind than the build holds or cannot decide
+a pin. In release 3.0 it takes the data macro kind and count from the build
+setting and checks 30 pins of 15 macros. Its twins drop the ``scan_mode`` term
+from the waiter register file's write enable (``make scan-macro-enables-bad``)
+or from the data wrapper (``make scan-macro-enables-data-bad``) in a copy of
+the RTL, and must see those pins fail.
 
 The other outputs are not held. ``pt_out``, ``tup_tdata``, ``tup_tuser``,
 ``tup_tvalid``, ``tup_tlast``, ``idx_tready``, ``reg_ack`` and ``reg_rdata``

@@ -3,8 +3,152 @@ Pianola-GSE release notes
 ===========================
 
 Each release is built from its own commit, and the files, targets and
-configurations that its notes name are those of that commit: 2.0 is 40f2b84,
-1.3 873816d, 1.2 aa889ff, 1.1 671f2a9 and 1.0 37959e7.
+configurations that its notes name are those of that commit: 3.0 is
+4184515, 2.0 is 40f2b84, 1.3 873816d, 1.2 aa889ff, 1.1 671f2a9 and 1.0
+37959e7.
+
+Release 3.0
+===========
+
+Release 3.0 is the wide-macro derivative of release 2.0. The line buffer
+holds its data in four ``fakeram7_256x256`` macros, two per bank, in place of
+eight ``fakeram_256x128``, so the block has 15 macros. The function, the
+1.0 GHz clocks, the ports, the pins, the pin order and the outline are those
+of 2.0, and nothing differs for your top at the pins. The layout is new, so
+you must take every view of 3.0 and time the block again. Release 2.0 remains
+the 256x128 release, and 1.3 the 800 MHz release.
+
+What changed
+------------
+
+* The data macros: ``u_linebuf.g_bank[B].g_quarter[S].u_data.u_macro`` is a
+  ``fakeram7_256x256`` for S = 0 (line bits 255:0) and S = 1 (bits 511:256).
+  The other eleven macros and their instance names are those of 2.0.
+* The data row stands in two back-to-back pairs, bank 0 west and bank 1 east,
+  with channels of 13.6, 27.0 and 13.1 um. Each tag sits on its bank's back,
+  and the waiter beside bank 0's tag.
+* The views come from ``make views DATA_MACRO=fakeram7_256x256:2`` into
+  ``build/w/views``, whose manifest names release 3.0 and its commit. ``make
+  views-all`` writes both releases' views.
+* The layout holds 84,469 standard cells in 13,193 um², 690 of them spare
+  cells, at 52.97% utilization with the macros.
+* The testbench's ``scan_write`` run makes lines resident at the tags of its
+  scan-mode indices, so that its macro guards see the data macros held off
+  in scan mode, on both releases.
+
+Sign-off
+--------
+
+Run 36 is ``make signoff FLOW_THREADS=8 DATA_MACRO=fakeram7_256x256:2
+SIGNOFF_ARGS=--record`` in a clean checkout of commit 4184515. It builds the
+layout, proves the routed netlist equal to the RTL, builds the views, runs the
+whole sign-off of ``signoff/pianola_gse_w.toml``, the power breakdown, the own
+checks and the output constraint comparison. Run 37 applies the release bars
+to the same layout:
+
+.. code-block:: sh
+
+   signoff run signoff/pianola_gse_w.toml --release --out build/signoff/release_w -j 8
+
+Run 36 gives SIGNOFF PASS with 28 checks passed, and every own check
+passes. Its checkout lay outside the folder of the locked files, so its lock
+check was not applicable, and run 37 ran it. Run 37 gives SIGNOFF PASS with 30 checks passed, the lock check and the record check (23 of 23 figures) among them. The ``[frozen]`` check finds no change in
+the pins, pin order and outline against the die and pins that 1.2 was built
+from.
+
+.. list-table:: Worst sign-off slack per clock group, 2.0 (run 30) and 3.0 (run 36), ps
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Group, 2.0 -> 3.0
+     - Setup SS
+     - Setup FF
+     - Hold SS
+     - Hold FF
+   * - ``core_clk``
+     - 18.8 -> 27.1
+     - 155.9 -> 161.5
+     - 25.7 -> 26.5
+     - 3.0 -> 2.2
+   * - ``rx_fclk0`` to ``rx_fclk3``
+     - 95.1 -> 104.2
+     - 138.4 -> 142.4
+     - 40.9 -> 30.5
+     - 1.9 -> 3.0
+   * - Transmit window (``tx_fclk``)
+     - 8.3 -> 9.4
+     - 21.9 -> 23.1
+     - 7.8 -> 7.9
+     - 15.9 -> 15.1
+   * - Recovery and removal
+     - 334.7 -> 132.1
+     - 630.0 -> 525.7
+     - 82.5 -> 85.1
+     - 35.5 -> 35.7
+   * - Shift
+     - 4,244.3 -> 4,257.7
+     - 4,347.5 -> 4,354.1
+     - 18.4 -> 18.8
+     - 1.9 -> 2.2
+
+.. list-table:: Release 2.0 (run 30) against release 3.0 (run 36), layout figures
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - 2.0
+     - 3.0
+   * - Macros, macro area
+     - 19, 13,036.1 um²
+     - 15, 12,972.3 um²
+   * - Cells synthesized, routed standard cells
+     - 62,575, 81,830
+     - 63,184, 84,469
+   * - Standard-cell area routed (um²)
+     - 12,977.2
+     - 13,193.3
+   * - Repair for slew and capacitance, for timing, clock tree, hold (um²)
+     - 257.9, 252.3, 282.4, 264.4
+     - 331.2, 295.7, 298.9, 336.0
+   * - Spare cells
+     - 675 (76.8 um²)
+     - 690 (78.5 um²)
+   * - Utilization, cells and macros over the core
+     - 52.66%
+     - 52.97%
+   * - Threshold shares, routed (RVT / LVT / SLVT)
+     - 72.09% / 23.55% / 4.35%
+     - 71.70% / 23.98% / 4.32%
+   * - ``core_clk`` insertion and skew, SS / FF (own clock report, ps)
+     - 345.2, 54.6 / 236.4, 42.7
+     - 344.0, 66.6 / 231.6, 45.5
+   * - Receive clocks' insertion, SS / FF (ps)
+     - 136.5 to 158.2 / 82.0 to 97.4
+     - 137.2 to 157.7 / 83.3 to 96.8
+   * - Receive skew, widest lane, SS / FF (ps)
+     - 29.0 / 9.0
+     - 30.6 / 9.8
+   * - Transmit pins against ``tx_fclk``, worst, SS / FF (ps)
+     - 11.0 / 5.8
+     - 11.1 / 5.2
+   * - Static IR drop, VDD / VSS
+     - 1.78 / 1.87%
+     - 1.79 / 1.88%
+   * - Wire length (sign-off)
+     - 1.178e6 um
+     - 1.213e6 um
+   * - Power at TT on the workload, standard cells and total (mW)
+     - 32.61, 159.9
+     - 33.40, 148.7
+
+
+Rebuilding
+----------
+
+``make signoff FLOW_THREADS=8 DATA_MACRO=fakeram7_256x256:2`` in a clean
+checkout of 4184515 rebuilds and signs off release 3.0. Without the setting
+the same checkout builds release 2.0, whose routed DEF and netlist there are
+byte-identical to those of 40f2b84.
 
 Release 2.0
 ===========
@@ -33,7 +177,10 @@ What changed
   20 ticks (305 to 320 ns). The reset value stays right at 800 MHz.
 * The RTL has four changes for timing that keep every port cycle of the
   interface specification (specification, Timing closure), and the layout
-  flow repairs with SLVT cells in place of larger ones.
+  flow repairs with SLVT cells in place of larger ones. After the release,
+  runs 32 and 33 proved every changed unit equal to its 1.3 form from reset
+  and compared every port with the 1.3 RTL over the testbench's runs without
+  a mismatch.
 * The layout holds 81,849 standard cells in 12,977 um², 675 of them spare
   cells, at 52.66% utilization with the macros.
 

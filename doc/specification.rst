@@ -618,13 +618,17 @@ output when not read, with a clock-to-output of about 218 ps and a setup of
 and OR each write into the old word, so the project has its own models. The
 macro Liberty views are typical only, so timing derates them by 10%, and every
 figure that rests on them is an estimate. Every macro wrapper forces chip enable
-and write enable low while ``scan_mode`` is 1.
+and write enable low while ``scan_mode`` is 1. The wide-macro derivative holds
+four ``fakeram7_256x256`` (33.25 x 84.00 um), two per bank, in place of the
+eight ``fakeram_256x128`` (see `The wide-macro derivative`_).
 
 The testbench's ``scan_write`` run holds ``scan_mode`` at 1 over running
 traffic. In the project's own bench (``make bench``) a guard is bound into the
-four macro models and fails the run on any chip, write or read enable at a
-macro clock edge while ``scan_mode`` is 1. It also fails if one of the eight
-guarded pins has no bound guard or no checked edge. The sign-off's testbench
+macro models and fails the run on any chip, write or read enable at a macro
+clock edge while ``scan_mode`` is 1. It binds to both data macro kinds, and
+the bench's define for the build names the kind that it requires. The run
+also fails if one of the eight guarded pins has no bound guard or no checked
+edge. The sign-off's testbench
 drives and observes only the ports, so it has no guard. Its ``scan_write`` run
 checks that ``tx_data`` and ``tx_fclk`` stay low and that traffic after the
 scan is correct, but not the macro enables.
@@ -1897,6 +1901,75 @@ The sign-off of release 2.0 (run 30, commit 40f2b84) measures:
      - 32.61 mW, 159.9 mW
 
 
+The wide-macro derivative
+=========================
+
+The derivative, release 3.0, is the release 2.0 design with the line buffer's
+data in four ``fakeram7_256x256`` macros, two per bank, in place of eight
+``fakeram_256x128``. Slice 0 of a bank holds line bits 255:0 and slice 1 bits
+511:256. The function, the 1.0 ns clocks, the ports, the pins, the pin order
+and the outline are those of 2.0, and every other unit is unchanged. Both
+releases build from one tree, and the build setting ``DATA_MACRO`` selects
+one of them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Item
+     - Release 2.0
+     - Release 3.0
+   * - ``DATA_MACRO``
+     - ``fakeram_256x128:4`` (the default)
+     - ``fakeram7_256x256:2``
+   * - Design file, configuration
+     - ``design.json``, ``signoff/pianola_gse_1g.toml``
+     - ``designs/pianola_gse_w.json``, ``signoff/pianola_gse_w.toml``
+   * - Data wrapper
+     - ``rtl/gse_sram_data.sv``
+     - ``rtl/wide/gse_sram_data.sv``
+   * - Build folder
+     - ``build``
+     - ``build/w``
+   * - Data macros, macros in all
+     - 8 (16.72 x 84.00 um, 267 signal pins), 19
+     - 4 (33.25 x 84.00 um, 523 signal pins), 15
+   * - Macro power for IR at 1.0 GHz
+     - 4.375 mW each
+     - 8.75 mW each
+
+The data wrapper of the build carries the package ``gse_data_pkg``, whose
+``SLICE_BITS`` gives the line bits of one macro, and the line buffer
+instantiates ``512 / SLICE_BITS`` slices per bank under the block name
+``g_quarter``, so that the 2.0 build keeps its instance names. Synthesis and
+the equivalence scripts read the build's Liberty list, macro placement, pins,
+the floorplan check and the scan-mode enable check take the kind and count,
+and the bench gets the kind as a define for its macro guard. The
+constraints derate every macro by its kind's pattern, so one SDC serves both.
+
+The two macros have the same Liberty timing. One 256x256 footprint (2,793.0
+um²) is 16 um² smaller than two 256x128, so the macros take 12,972.3 um² and
+utilization from the macros alone moves from 52.66% to about 52.53%. A line
+access enables two macros in place of four, so the 256x256 is taken at twice
+the 256x128's power estimate for IR, and the data macros' total stays 35 mW.
+
+The data row stays between the pass-through band and the north band, bank 0
+west and bank 1 east. Each bank's pair stands back to back, so the outer
+channels serve one pin edge each (523 pins) and the middle channel two
+(1,046 pins). ``OUTER_CHANNEL_WEIGHT`` of 0.5 splits the 54 um of free width
+1:2:1, into channels of 13.6, 27.0 and 13.1 um, or 39 pins per um. Each tag
+sits on its own bank's back, and the waiter beside bank 0's tag, toward the
+centre and the egress. The two other arrangements, each pair face to face
+and every pin edge facing west, overflowed more or missed setup at global
+route (run 34 in the run records).
+
+``scan_write`` makes one line resident in every slot at a tag of 0 to 7
+before it starts, because its scan-mode indices carry such tags, and without
+resident lines they all missed and no data macro was enabled in scan mode.
+With them 4 to 72 indices hit in scan mode over seeds 1 to 8, and the guards
+see the data macros held off. ``make bench-scan-blocking-bad`` shows the run
+failing on either build with the data wrapper's scan blocking removed.
+
 Releases
 ========
 
@@ -1918,6 +1991,12 @@ reset, and the RTL changes for timing, laid out afresh in the die, core and
 pins of 1.1 (see `The 1.0 GHz speed grade`_). Release 1.3 remains the 800 MHz
 release. Release 2.0 rebuilds from its commit with ``make signoff
 FLOW_THREADS=8``.
+
+Release 3.0 (commit 4184515) is the wide-macro derivative of release 2.0,
+with four 256x256 data macros (see `The wide-macro derivative`_). Release 2.0
+remains the 256x128 release, and both build from the same tree: ``make
+signoff FLOW_THREADS=8`` builds 2.0 and ``make signoff FLOW_THREADS=8
+DATA_MACRO=fakeram7_256x256:2`` builds 3.0.
 
 Planned and measured figures
 ============================

@@ -10,7 +10,7 @@ start-up window, before any change for timing. The specification says that no
 port cycle moves, so every output of 2.0 must carry the same value as
 6ffb781's in every cycle in which the interface specification gives it one.
 Run 32 follows the one NOT-EQUIVALENT verdict of the earlier proofs and
-proves the changed units one by one. Run 33 runs the whole design in
+proves the changed units one by one, in two passes. Run 33 runs the whole design in
 lockstep with the reference over every testbench run.
 
 Run 32: the egress witness and the unit proofs
@@ -108,14 +108,65 @@ The five undecided units each removed registers that the new form
 recomputes from others: the bank bit of the 15 ingress places, the 24-bit tag
 hold of the lookup, the release's binary read pointer (49 registers against a
 one-hot one), the coalescer's 45 new spare and generation gates, and the
-fill's 176-bit lane-select copy. The checker finds no partner for them. The
-relations that would pair them (the one-hot pointer is the binary one
-decoded, the kept compare result is the compare of the held tag) were not
-given to a prover in this run. ``make rtl-proofs`` therefore fails, and
+fill's 176-bit lane-select copy. Neither prover finds a partner for them.
 ``make rtl-proofs-bad`` (``tup_tuser[0]`` inverted in a copy of the egress,
 NOT-EQUIVALENT in 13 s) and ``make rtl-proofs-open-bad`` (one
 ``retire_index`` bit inverted in a copy of the release, NOT-EQUIVALENT at a
 bounded depth in 3 s) fail as they must.
+
+A second pass, ``make rtl-proofs-invariants`` at bc16942
+(``reports/run32_rtl_invariants.txt``), gives the open tools those relations
+as invariants (``scripts/proof_invariants``): the one-hot read pointer equals
+the binary one decoded, the 1.3 bank bit of a written place equals the parity
+of its line bits 8:0, the kept compare result equals the compare of the 1.3
+tag hold, the candidate's one-hot form equals the decoded index, and the
+1.3 lane-select copy equals the decode of the new hand-off row and column.
+Every invariant is asserted, never assumed, and proved in one unbounded proof
+with the output equalities, by k-induction or PDR. The frame units and the
+fill are proved in three parts: each 1.3 frame unit against its 2.0 form
+(PDR, 457 s), the 2.0 hand-off's own properties (1 s), and the fill against
+its 1.3 form given those properties (76 s).
+
+.. list-table:: Second pass (run 32, ``make rtl-proofs-invariants``, 2 jobs, 8 min)
+   :header-rows: 1
+   :widths: 22 30 18 30
+
+   * - Unit
+     - Method
+     - Time (s)
+     - Verdict
+   * - release
+     - k-induction, depth 12
+     - 28
+     - PROVED from reset
+   * - ingress
+     - k-induction, depth 12
+     - 26
+     - PROVED from reset
+   * - lookup
+     - k-induction, depth 12
+     - 4
+     - PROVED from reset
+   * - coalescer
+     - k-induction, depth 10
+     - 359
+     - PROVED from reset
+   * - frame units and fill
+     - three parts, by PDR and k-induction
+     - 534
+     - the parts PROVED; their join argued
+
+The second pass keeps every assumption of the first and adds one: the frame
+unit's ``beat_valid`` is 000, 011 or 111, which the receive lane guarantees,
+since its register loads only 000 or ``unpack_valid`` and every branch sets
+that to 011 or 111. The step that joins the three frame and fill parts is an
+argument in the report, not a tool run. Its twin (``make
+rtl-proofs-invariants-bad``) ends NOT-EQUIVALENT with a trace on a release
+copy with a ``retire_index`` bit inverted and on a frame copy whose hand-off
+row and column come from ``frame_entry`` alone. Two frame copies that differ
+only after a whole frame were neither proved nor refuted within 900 s. The
+equivalence checker was given no invariants, so ``make rtl-proofs`` still
+ends with five UNDECIDED lines and fails.
 
 Run 33: lockstep with the reference
 ===================================
@@ -243,5 +294,9 @@ Findings and limits
   the reset falls counts as its first. The transmit unit is the same in 1.3
   and 2.0, so the lockstep masks that window, and the case was not followed
   further (design review, G11).
-* Five unit proofs stay undecided, so the equality of 2.0 and 1.3 rests on
-  three unit proofs, the lockstep over the testbench and the mutant draw.
+* Every changed unit is proved equal to its 1.3 form from reset, three by the
+  equivalence checker and five by the open tools with invariants, but the
+  join of the frame and fill parts is argued, not run, the frame proof takes
+  the receive lane's ``beat_valid`` encoding as given, and the equivalence
+  checker itself still leaves five units undecided. No proof covers the top
+  as a whole, whose change is the hand-off wiring.
