@@ -3,9 +3,9 @@ Pianola-GSE integration guide
 =============================
 
 ``pianola_gse`` is a hard block of one flat level in ASAP7, 191.592 um wide and
-268.110 um tall, with 19 macros inside. You place one beside each die-to-die
-port of the accelerator. It runs on ``core_clk`` at 1.0 GHz in release 2.0
-and at 800 MHz in releases 1.0 to 1.3, receives lines from the feature-memory
+268.110 um tall, with 19 macros inside (15 in release 3.0). You place one
+beside each die-to-die port of the accelerator. It runs on ``core_clk`` at
+1.0 GHz in releases 2.0 and 3.0 and at 800 MHz in releases 1.0 to 1.3, receives lines from the feature-memory
 chiplet on four DDR lanes with their own clocks, sends requests on one DDR
 lane with a forwarded clock, and carries the tensor tile's result bus across
 from west to east.
