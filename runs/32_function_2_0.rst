@@ -115,7 +115,8 @@ NOT-EQUIVALENT in 13 s) and ``make rtl-proofs-open-bad`` (one
 bounded depth in 3 s) fail as they must.
 
 A second pass, ``make rtl-proofs-invariants`` at bc16942
-(``reports/run32_rtl_invariants.txt``), gives the open tools those relations
+(``reports/run32_rtl_invariants.txt``, and again on main at 7b5c2a2 with the
+same verdicts in 488 s), gives the open tools those relations
 as invariants (``scripts/proof_invariants``): the one-hot read pointer equals
 the binary one decoded, the 1.3 bank bit of a written place equals the parity
 of its line bits 8:0, the kept compare result equals the compare of the 1.3
