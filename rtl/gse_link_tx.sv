@@ -20,7 +20,9 @@ module gse_link_tx (
   logic [63:0] word;
   logic [31:0] launch_high_phase;
   logic [31:0] launch_low_phase;
+  logic        high_phase_open;
   logic        send_enable;
+  logic        send_high_enable;
   logic [31:0] send_high_phase;
   logic [31:0] send_low_phase;
 
@@ -54,7 +56,6 @@ module gse_link_tx (
 
   // Launch the low half at the falling edge, ahead of the high phase that
   // shows it, and the high half at the rising edge, ahead of the low phase.
-  // Both registers follow the cleared word within a cycle of reset.
   always_ff @(negedge core_clk) begin
     launch_high_phase <= word[31:0];
   end
@@ -63,11 +64,26 @@ module gse_link_tx (
     launch_low_phase <= word[63:32];
   end
 
+  // Close the high phase during reset
+  // The launch registers have no reset, so a half loaded at the falling edge before a core reset would
+  // still reach the pins in the next high phase. This gate closes with the reset at once and opens at the
+  // first rising edge after the release, while the high-phase register still holds the cleared word, so
+  // it never moves a pin that carries data. The low-phase register loads the cleared word at the first
+  // rising edge of the reset and needs no gate.
+  always_ff @(posedge core_clk or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      high_phase_open <= 1'b0;
+    end else begin
+      high_phase_open <= 1'b1;
+    end
+  end
+
   // Hold the pins low in scan mode
   // The cells select with core_clk itself. With both data inputs held at 0 the pins stay still in shift, so
   // their path from the core_clk pin, far shorter than the tree, never meets the port budgets of that mode.
   assign send_enable = ~scan_mode;
-  assign send_high_phase = launch_high_phase & {32{send_enable}};
+  assign send_high_enable = send_enable & high_phase_open;
+  assign send_high_phase = launch_high_phase & {32{send_high_enable}};
   assign send_low_phase = launch_low_phase & {32{send_enable}};
 
   // Drive the data pins
