@@ -8,8 +8,11 @@ set_clock_uncertainty -setup 40 [get_clocks core_clk]
 set_clock_uncertainty -hold 10 [get_clocks core_clk]
 
 # Receive clocks
+# Time each lane at its shortest period. A lane clock may run up to 6.6% faster than nominal, 938 ps,
+# and the elastic buffer holds at that rate.
+set rx_period 938
 foreach lane {0 1 2 3} {
-  create_clock -name rx_fclk$lane -period 1000 [get_ports rx_fclk$lane]
+  create_clock -name rx_fclk$lane -period $rx_period [get_ports rx_fclk$lane]
 }
 set_clock_uncertainty -setup 30 [get_clocks rx_fclk*]
 set_clock_uncertainty -hold 10 [get_clocks rx_fclk*]
@@ -68,8 +71,9 @@ set_output_delay {*}$core_outside -max 560 [get_ports pt_out*]
 set_output_delay {*}$core_outside -min 0 [get_ports pt_out*]
 
 # Receive lanes on rx_fclk0 to rx_fclk3
-# Data is valid from 180 ps before to 180 ps after each edge at the pins, so it changes between 180
-# and 320 ps after the edge before.
+# Data is valid from 180 ps before to 180 ps after each edge at the pins. The delays are those of the
+# nominal 500 ps half period, changing between 180 and 320 ps after the edge before. At the shortest
+# period the window needs at most 289 ps, so the budget at 320 is the stricter.
 foreach lane {0 1 2 3} {
   set lane_inputs [get_ports "rx_data$lane* rx_frame$lane rx_parity$lane"]
   set_input_delay -clock rx_fclk$lane -max 320 $lane_inputs
@@ -79,12 +83,13 @@ foreach lane {0 1 2 3} {
 }
 
 # Receive lane crossings into core_clk
-# Bound each Gray pair pointer to one receive clock period at the first synchronizer stage, so that
-# the stage never samples two changing bits. The clocks are asynchronous, so hold is not checked.
+# Bound each Gray pair pointer to the shortest receive clock period at the first synchronizer stage,
+# the least time between two pointer changes, so that the stage never samples two changing bits. The
+# clocks are asynchronous, so hold is not checked.
 foreach lane {0 1 2 3} {
   set pointer [get_cells u_rx_lane$lane.write_gray*]
   set first_stage [get_cells u_rx_lane$lane.u_pair_sync.stage\[0\]*]
-  set_max_delay 1000 -ignore_clock_latency -from $pointer -to $first_stage
+  set_max_delay $rx_period -ignore_clock_latency -from $pointer -to $first_stage
   set_false_path -hold -from $pointer -to $first_stage
 }
 
@@ -105,7 +110,7 @@ set_multicycle_path 0 -setup -fall_from [get_ports core_clk] -through $select_pi
 set_multicycle_path -1 -hold -fall_from [get_ports core_clk] -through $select_pins -fall_to [get_clocks tx_fclk]
 
 # Asynchronous resets
-# Bound each reset pin to one receive clock period into its synchronizers. The pins are asserted
+# Bound each reset pin to one nominal clock period into its synchronizers. The pins are asserted
 # at any time, so hold and removal are not checked.
 set reset_pins [get_ports {core_rst_n rx_rst_n*}]
 set_max_delay 1000 -ignore_clock_latency -from $reset_pins
