@@ -149,8 +149,9 @@ First review
        bits of each 46-bit word carry parity results. It is 70.4 against 66
        written.
      - minor
-     - Figure corrected, and the 6.7% margin stated as the bound on the
-       frequency offset between a receive clock and ``core_clk``.
+     - Figure corrected, and the bound on the frequency offset between a
+       receive clock and ``core_clk`` stated in the specification (Link
+       formats and rates).
      - ``+test=clock_offset`` (each receive clock 1% fast)
      - passes in run 6 (1.812 cycles per line with each receive clock 1% fast)
 
@@ -750,8 +751,8 @@ must complete at most 6 cycles after the one before. A lane packs four beats
 into three words and passes them to ``core_clk`` in pairs, so a beat reaches
 the core side 3 to 6 beats after its edge. The last beats of two frames on one
 lane are at least 18 beats apart, so they reach the core side at least 15
-beats apart, which at the fastest lane clock within the bound (0.937 ns) is
-7.03 ns, or 7 cycles at 1.0 ns. A model of the pointer crossing over lane
+beats apart, which at the fastest lane clock within the bound (0.938 ns) is
+7.035 ns, or 7 cycles at 1.0 ns. A model of the pointer crossing over lane
 periods of 0.9375 to 1.0 ns, 200 lane phases, every frame start beat and gaps
 of 0 to 7 beats gives 7 cycles as the shortest spacing at 1.0 ns and 6 at
 1.25 ns, and the alignment monitor measured the same in ``basic`` and

@@ -485,9 +485,10 @@ Clocks
    * - ``rx_fclk0`` to ``rx_fclk3``
      - 1.00 ns
      - Forwarded by the chiplet with each receive lane, asynchronous to
-       ``core_clk`` and to each other. A receive clock may be at most 6.7%
-       fast against ``core_clk``, and it must keep running while its lane
-       carries frames and during every reset.
+       ``core_clk`` and to each other. A receive clock may be at most 6.6%
+       fast against ``core_clk`` (a shortest period of 0.938 ns), and it
+       must keep running while its lane carries frames and during every
+       reset.
    * - ``tx_fclk``
      - 1.25 ns
      - ``core_clk`` through the transmit lane's DDR output cell, defined as a

@@ -563,7 +563,8 @@ is recovered by replay.
 
 The receive pins are centre aligned. Each beat is valid from 180 ps before to
 180 ps after its ``rx_fclkN`` edge at the pins. A receive clock may run at most
-6.7% faster than nominal relative to ``core_clk``.
+6.6% faster than nominal relative to ``core_clk`` (a shortest period of
+0.938 ns).
 
 Pass-through
 ============

@@ -536,14 +536,14 @@ per core cycle, 88 bits of beat data per 1.25 ns:
 .. math::
 
    \frac{2 \times 44\ \text{bits}}{1.25\ \text{ns}} = 70.4\ \text{bits/ns},
-   \qquad \frac{70.4}{66} = 1.067 .
+   \qquad \frac{70.4}{66} = 1.0667 .
 
-The 6.7% margin is the bound on the frequency offset between a receive clock
-and ``core_clk``. The read side never stalls, and the lane writes every beat,
-idle beats included, so a receive clock more than 6.7% fast relative to
-``core_clk`` overruns the buffer whatever the traffic. Within the bound, the
-buffer holds only the pairs in flight through the pointer synchronizer, about 4
-to 6 of its 32 pairs.
+The read side never stalls, and the lane writes every beat, idle beats
+included, so the buffer holds only while the lane period is longer than 0.75
+core periods (0.9375 ns), whatever the traffic. A receive clock may therefore
+be at most 6.6% fast relative to ``core_clk``, a shortest lane period of
+0.938 ns. Within the bound, the buffer holds only the pairs in flight through
+the pointer synchronizer, about 4 to 6 of its 32 pairs.
 
 Receive lane
 ============
@@ -1654,7 +1654,7 @@ on the same lane (see `Errors and replay`_). The lane passes beats to
 ``core_clk`` in pairs of packed words, so a beat reaches the core side 3 to 6
 beats after its edge, and the last beats of two frames, at least 18 beats
 apart, reach it at least 15 beats apart. At the fastest lane clock within the
-bound (0.937 ns) that is 7.03 ns, or 7 cycles at 1.0 ns, so the late load does
+bound (0.938 ns) that is 7.035 ns, or 7 cycles at 1.0 ns, so the late load does
 not occur at 1.0 ns. At 1.25 ns the 15 beats are 5.6 cycles and it does. The
 argument takes the pointer synchronizer to pass a change at the first edge
 after it, as simulation does. A synchronizer that resolves a cycle late can
