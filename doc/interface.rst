@@ -273,8 +273,9 @@ two rules the order of tuples is free.
 
 A hit gives ``tup_tvalid`` 5 cycles after the index is accepted when the block is
 otherwise idle (index accepted at the edge ending cycle 0, ``tup_tvalid`` high in
-cycle 5). The limit without contention is 7 cycles. Hits give one tuple
-per cycle and misses one line per 1.8 cycles while ``tup_tready`` is high.
+cycle 5). The limit without contention is 7 cycles. Hits give one tuple per
+cycle and misses one line per 2.25 ns (1.8 cycles at 1.25 ns, 2.25 at 1.0 ns)
+while ``tup_tready`` is high.
 
 Register port
 =============

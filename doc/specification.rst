@@ -463,9 +463,12 @@ reset value (16 ticks) an entry becomes due 241 to 256 cycles after its last
 send. When a due entry is checked by the request select and its retries are
 below ``REPLAY.retry_limit``, the same request is sent again and retries
 increments. Otherwise the entry becomes FAILED and enters the ready queue. Its
-waiters then leave with the error bit set and zero data. With the reset value
-(limit 3) an entry whose answers are all lost is sent four times and fails after
-four timeouts, about 1,000 cycles after its first send. A timeout of 0 turns
+waiters then leave with the error bit set and zero data. A due entry at its
+limit that is checked while another failed entry is held for the ready queue
+is checked again at its next pick, so in a burst of failures an entry can fail
+several rounds of the request select after it became due. With the reset value
+(limit 3) an entry whose answers are all lost is sent four times and fails
+after four timeouts, about 1,000 cycles after its first send. A timeout of 0 turns
 replay and failure off, including for entries that are already due, so a lost
 answer is never recovered then.
 
