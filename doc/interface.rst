@@ -227,10 +227,11 @@ number and wrapping from 63 to 0. The number is fixed at the edge that accepts
 the previous batch's TLAST index, from the open numbers of the cycle before, so
 a number that closes at that edge or the edge before is passed over, and one
 that closes later does not change the choice. While all 64 numbers are open,
-the number is fixed as soon as one closes. The first index of a new batch is refused only
-while all 64 numbers are open, and ``idx_tready`` may stay low for two cycles
-after a number closes. Indices after the first one of a batch are accepted
-whenever the FIFO has room.
+the number is fixed as soon as one closes, and of numbers that close at one
+edge it is the first counting up. The first index of a new batch is refused
+only while all 64 numbers are open, and ``idx_tready`` may stay low for two
+cycles after a number closes. Indices after the first one of a batch are
+accepted whenever the FIFO has room.
 
 Tuple stream
 ============
@@ -373,7 +374,8 @@ The counters are 32 bits wide and wrap. A write to a counter clears it whatever
 the data. DROPS can advance by up to 5 in one cycle (one frame per lane and one
 stale frame at the fill). Frames that a reset cuts off, and header beats with a
 parity error, are not counted. When the block is idle and no counter has been
-written since reset, these relations hold:
+written since reset, or since every counter was cleared while the block was
+idle, these relations hold:
 
 * HITS + JOINS + ALLOCS equals the number of indices accepted,
 * REQUESTS − REPLAYS equals ALLOCS,
@@ -565,7 +567,9 @@ is recovered by replay.
 The receive pins are centre aligned. Each beat is valid from 180 ps before to
 180 ps after its ``rx_fclkN`` edge at the pins. A receive clock may run at most
 6.6% faster than nominal relative to ``core_clk`` (a shortest period of
-0.938 ns).
+0.938 ns), and it may also run slower than nominal, by any amount. A receive
+clock may stop while its lane is idle, from 8 of its periods after the last
+beat of a frame, and must run during every reset.
 
 Pass-through
 ============
@@ -703,8 +707,11 @@ port or register, in any relative cycle.
    * - A write to REPLAY and the replay logic
      - The new timeout and retry limit apply from the ack cycle on. A pending
        entry whose age has reached a lowered timeout becomes due at the next
-       tick. A timeout of 0 stops replays and failures, including for entries
-       already due. A retry limit applies at each entry's next check.
+       tick. An entry that is already due stays due when the timeout is
+       raised. A timeout of 0 stops replays and failures, including for
+       entries already due. While the timeout is 0, ages stay at 0, so a
+       pending entry becomes due a whole timeout after a nonzero timeout is
+       written. A retry limit applies at each entry's next check.
    * - A write to a counter and its event in the cycle before the ack cycle
      - The write clears the counter and the event is counted after the clear,
        so the counter reads 1 (or the number of drops in that cycle).
