@@ -704,9 +704,11 @@ Each reset must be held low for at least 8 ``core_clk`` cycles (10 ns at 1.25 ns
 8 ns at 1.0 ns) with every clock running. The core side of a lane sees the assertion within 3 edges, and
 the write pointer's reset value crosses the 3-stage pointer synchronizer within
 4 edges, so after 8 cycles both pointers are at 0 before the read side leaves
-reset, with one cycle of margin. In 8 ns each receive clock gives at least 7
-rising edges, more than its 2-stage release needs. ``core_rst_n`` has the same minimum because
-it resets every lane.
+reset, with one cycle of margin. In 8 ns a receive clock at its nominal rate
+or faster gives at least 7 rising edges, more than its 2-stage release needs. A
+slower clock releases its lane's write side later, at its second rising edge
+after the reset pin rises. ``core_rst_n`` has the same minimum because it
+resets every lane.
 
 After the core reset is released, the sweep writes tag word 0 to addresses 0 to
 255 of both tag macros, one address per cycle, and a wait of 128 cycles
