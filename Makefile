@@ -5,7 +5,7 @@ SHELL := /bin/bash
 TOP := pianola_gse
 
 # Line buffer data macros: kind and count per bank
-# fakeram_256x128:4 builds release 2.0, and fakeram7_256x256:2 the wide-macro derivative, release 3.0, in a
+# fakeram_256x128:4 builds release 2.0.1, and fakeram7_256x256:2 the wide-macro derivative, release 3.0.1, in a
 # build folder of its own. Synthesis, equivalence, the layout, the checks and the bench read the setting.
 DATA_MACRO ?= fakeram_256x128:4
 DATA_KIND := $(word 1,$(subst :, ,$(DATA_MACRO)))
@@ -14,12 +14,12 @@ ifeq ($(DATA_MACRO),fakeram_256x128:4)
 BUILD := build
 DESIGN_FILE := design.json
 SIGNOFF_NAME := $(TOP)_1g
-DEFAULT_RELEASE := 2.0
+DEFAULT_RELEASE := 2.0.1
 else ifeq ($(DATA_MACRO),fakeram7_256x256:2)
 BUILD := build/w
 DESIGN_FILE := designs/$(TOP)_w.json
 SIGNOFF_NAME := $(TOP)_w
-DEFAULT_RELEASE := 3.0
+DEFAULT_RELEASE := 3.0.1
 else
 $(error DATA_MACRO is fakeram_256x128:4 or fakeram7_256x256:2, not $(DATA_MACRO))
 endif
@@ -67,7 +67,7 @@ help:
 	@echo "make views      hand-off views: LEF, Liberty and SPEF at SS, TT and FF, netlists, DEF, GDS, SDC, skew reports"
 	@echo "make signoff    the layout from a clean build, equivalence, views, the sign-off command, the own checks"
 	@echo "                and the output constraint comparison"
-	@echo "make views-all  the hand-off views of release 2.0 and of the wide-macro derivative, release 3.0"
+	@echo "make views-all  the hand-off views of release 2.0.1 and of the wide-macro derivative, release 3.0.1"
 	@echo "Give DATA_MACRO=fakeram7_256x256:2 to any target for the wide-macro derivative, built under build/w."
 
 # Reference model tests
@@ -104,7 +104,7 @@ $(FROZEN_START_W): $(FLOORPLAN_START)
 signoff-run: $(FROZEN_START_W)
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)
 
-# Hand-off views of both releases: 2.0 in build/views and the derivative in build/w/views
+# Hand-off views of both releases: 2.0.1 in build/views and the derivative in build/w/views
 # Each build runs without the exported settings that take their value from the build, because a default
 # (?=) keeps a value from the environment: the derivative's floorplan once read 2.0's netlist so.
 BUILD_SETTINGS := NETLIST VIEW_RELEASE DATA_ARRANGEMENT OUTER_CHANNEL_WEIGHT
