@@ -3582,6 +3582,269 @@ module pianola_gse_tb;
     check_counters("error_bit after", 0);
   endtask
 
+  // Core reset around a request's launch edge
+
+  // Record every change of tx_data in a trial, the value at the start first
+  bit tx_watching = 0;
+  realtime tx_change_times [$];
+  logic [31:0] tx_change_values [$];
+
+  always @(tx_data)
+    if (tx_watching) begin
+      tx_change_times.push_back($realtime);
+      tx_change_values.push_back(tx_data);
+    end
+
+  function automatic void watch_tx(bit on);
+    if (on) begin
+      tx_change_times.delete();
+      tx_change_values.delete();
+      tx_change_times.push_back($realtime);
+      tx_change_values.push_back(tx_data);
+    end
+    tx_watching = on;
+  endfunction
+
+  // Give the settled value of tx_data at a time, after every change in that time step
+  function automatic logic [31:0] tx_value_at(realtime at);
+    logic [31:0] value;
+    value = 'x;
+    foreach (tx_change_times[i])
+      if (tx_change_times[i] <= at + 0.0001)
+        value = tx_change_values[i];
+    return value;
+  endfunction
+
+  localparam int TX_RESET_CYCLES = 8;
+  localparam int TX_START_CYCLES = 400;
+  localparam int TX_TARGET_DELAY = 4;
+  localparam int TX_WATCH_CYCLES = 40;
+  localparam int TX_EARLIEST = -8;
+  localparam int TX_LATEST = 4;
+  localparam real TX_EDGE_SKEW_NS = 0.001;
+
+  logic [31:0] tx_marker_line;
+  logic [31:0] tx_target_line;
+  logic [63:0] tx_marker_word;
+  logic [63:0] tx_target_word;
+  int tx_marker_edge;
+  int tx_launch_edge;
+  realtime tx_origin;
+
+  // Find the rising edge, counted from the origin, after which a word is on tx_data
+  function automatic int tx_word_edge(logic [63:0] word);
+    for (int index = 0; index < TX_WATCH_CYCLES; index++)
+      if (tx_value_at(tx_origin + (real'(index) + 0.25) * period_ns) === word[31:0]
+          && tx_value_at(tx_origin + (real'(index) + 0.75) * period_ns) === word[63:32])
+        return index;
+    return -1;
+  endfunction
+
+  // Give the cycle, counted from the origin, that holds a time, and its phase
+  function automatic int tx_cycle_at(realtime at, output string phase);
+    real position;
+    int index;
+    position = (at - tx_origin) / period_ns + 0.00001;
+    index = int'($floor(position));
+    phase = (position - real'(index) < 0.5) ? "high" : "low";
+    return index;
+  endfunction
+
+  // Start a trial from a core reset and send the marker and target misses
+  // Every trial releases its own reset at a falling edge and pushes at the same cycle after it, so both
+  // requests take the same entries and generations and leave at the same edges. The pushes come a
+  // quarter period after a rising edge, clear of the index driver's falling edge.
+  task automatic reset_tx_traffic();
+    drain();
+    settle_link();
+    core_rst_n = 1'b0;
+    cycles(TX_RESET_CYCLES);
+    core_rst_n = 1'b1;
+    release_cycle = cycle;
+    while (cycle < release_cycle + TX_START_CYCLES)
+      cycles(1);
+    if (idx_tready !== 1'b1)
+      fault($sformatf("reset_tx: idx_tready %b %0d cycles after the release", idx_tready, TX_START_CYCLES));
+
+    @(posedge core_clk);
+    tx_origin = $realtime;
+    watch_tx(1);
+    #(period_ns / 4.0);
+    push(tx_marker_line);
+    repeat (TX_TARGET_DELAY) @(posedge core_clk);
+    #(period_ns / 4.0);
+    push(tx_target_line);
+  endtask
+
+  // Find the launch edges in a trial without reset
+  task automatic reset_tx_reference();
+    logic [15:0] marker_key;
+    logic [15:0] target_key;
+
+    reset_tx_traffic();
+    repeat (TX_WATCH_CYCLES) @(posedge core_clk);
+    watch_tx(0);
+    if (!u_chip.line_key.exists(tx_marker_line) || !u_chip.line_key.exists(tx_target_line)) begin
+      fault($sformatf("reset_tx: no request for line %08h or %08h within %0d cycles", tx_marker_line,
+                      tx_target_line, TX_WATCH_CYCLES));
+      finish_run();
+    end
+    marker_key = u_chip.line_key[tx_marker_line];
+    target_key = u_chip.line_key[tx_target_line];
+    tx_marker_word = request_encode(marker_key[15:8], marker_key[7:0], tx_marker_line);
+    tx_target_word = request_encode(target_key[15:8], target_key[7:0], tx_target_line);
+    tx_marker_edge = tx_word_edge(tx_marker_word);
+    tx_launch_edge = tx_word_edge(tx_target_word);
+    note($sformatf("reset_tx: without reset the marker word %016h (entry %0d gen %0d) leaves after edge %0d and the target word %016h (entry %0d gen %0d) after edge %0d of the origin",
+                   tx_marker_word, marker_key[15:8], marker_key[7:0], tx_marker_edge,
+                   tx_target_word, target_key[15:8], target_key[7:0], tx_launch_edge));
+
+    // Keep the marker clear of the earliest reset, and the target's push ahead of it
+    if (tx_marker_edge < 0 || tx_launch_edge < 0) begin
+      fault("reset_tx: the marker or target word was not found on tx_data in both phases");
+      finish_run();
+    end
+    if (tx_launch_edge - tx_marker_edge < 1 - TX_EARLIEST / 4
+        || tx_launch_edge + TX_EARLIEST / 4 <= TX_TARGET_DELAY) begin
+      fault($sformatf("reset_tx: launch edges %0d and %0d leave no room for a reset %0d cycles before the target's",
+                      tx_marker_edge, tx_launch_edge, -TX_EARLIEST / 4));
+      finish_run();
+    end
+    drain();
+  endtask
+
+  // Drop core_rst_n at a quarter-period offset from the launch edge E and check the idle word
+  // An offset on a clock edge drops the reset 1 ps after that edge. The edge then samples with the
+  // reset still high and the simulator has no race between the two, so the cycle that starts at the
+  // edge is the first of the reset. At half a period before E this makes the fall meet a low half
+  // that the falling edge has just loaded.
+  task automatic reset_tx_trial(int quarters);
+    realtime launch;
+    realtime fall;
+    realtime fall_seen;
+    realtime second;
+    realtime release_at;
+    realtime at;
+    realtime time_now;
+    realtime held;
+    int first_cycle;
+    int index;
+    int samples;
+    int changes;
+    int faults_before;
+    string phase;
+    string label;
+    logic [31:0] value;
+    logic [31:0] previous;
+
+    reset_tx_traffic();
+    faults_before = gse_score_pkg::faults;
+    launch = tx_origin + real'(tx_launch_edge) * period_ns;
+    fall = launch + real'(quarters) * period_ns / 4.0;
+    if (quarters % 2 == 0)
+      fall += TX_EDGE_SKEW_NS;
+    first_cycle = tx_launch_edge + ((quarters >= 0) ? quarters / 4 : -((3 - quarters) / 4));
+    second = tx_origin + real'(first_cycle + 1) * period_ns;
+    release_at = fall + real'(TX_RESET_CYCLES) * period_ns;
+    label = $sformatf("reset_tx, fall at E%s%0d/4", (quarters < 0) ? "-" : "+", (quarters < 0) ? -quarters : quarters);
+
+    // Drop the reset
+    #(fall - $realtime);
+    core_rst_n = 1'b0;
+    fall_seen = $realtime;
+
+    // Sample both phases of every cycle from the second to the release
+    samples = 0;
+    index = first_cycle + 1;
+    forever begin
+      at = tx_origin + (real'(index) + 0.25) * period_ns;
+      if (at >= release_at)
+        break;
+      #(at - $realtime);
+      samples++;
+      if (tx_data !== 32'h0)
+        fault($sformatf("%s: cycle %0d of the reset, high phase, tx_data %08h", label, index - first_cycle + 1, tx_data));
+      at += period_ns / 2.0;
+      if (at >= release_at)
+        break;
+      #(at - $realtime);
+      samples++;
+      if (tx_data !== 32'h0)
+        fault($sformatf("%s: cycle %0d of the reset, low phase, tx_data %08h", label, index - first_cycle + 1, tx_data));
+      index++;
+    end
+
+    // Release the reset
+    #(release_at - $realtime);
+    core_rst_n = 1'b1;
+    cycles(2);
+    watch_tx(0);
+
+    // Report every settled change from the second cycle to the release, except the fall to idle at its start
+    changes = 0;
+    for (int i = 1; i < tx_change_times.size(); i++) begin
+      time_now = tx_change_times[i];
+      if (time_now < second - 0.0001 || time_now > release_at - 0.0001)
+        continue;
+      if (i + 1 < tx_change_times.size() && tx_change_times[i + 1] < time_now + 0.0001)
+        continue;
+      previous = tx_value_at(time_now - 0.0005);
+      value = tx_change_values[i];
+      if (value === previous)
+        continue;
+      changes++;
+      if (time_now < second + 0.0001 && value === 32'h0)
+        continue;
+      index = tx_cycle_at(time_now, phase);
+      fault($sformatf("%s: cycle %0d of the reset, %s phase, tx_data changed from %08h to %08h at %0.3f ns",
+                      label, index - first_cycle + 1, phase, previous, value, time_now));
+    end
+
+    // Check that the traffic repeated, and show what E launched
+    if (tx_value_at(tx_origin + (real'(tx_marker_edge) + 0.25) * period_ns) !== tx_marker_word[31:0]
+        || tx_value_at(tx_origin + (real'(tx_marker_edge) + 0.75) * period_ns) !== tx_marker_word[63:32])
+      fault($sformatf("%s: marker word %016h not on tx_data after edge %0d, the traffic did not repeat",
+                      label, tx_marker_word, tx_marker_edge));
+    value = tx_value_at(launch);
+    held = -1.0;
+    foreach (tx_change_times[i])
+      if (held < 0.0 && tx_change_times[i] > launch + 0.0001)
+        held = tx_change_times[i] - launch;
+    if (held < 0.0)
+      held = $realtime - launch;
+    if (quarters >= 0 && value !== tx_target_word[31:0])
+      fault($sformatf("%s: tx_data %08h after E, not the target's R[31:0] %08h, the traffic did not repeat",
+                      label, value, tx_target_word[31:0]));
+    note($sformatf("%s: core_rst_n fell %0.3f ns from E, %0d samples and %0d changes from the second cycle, marker %016h before it, tx_data %08h for %0.3f ns from E, %0d faults",
+                   label, fall_seen - launch, samples, changes, tx_marker_word, value, held,
+                   gse_score_pkg::faults - faults_before));
+  endtask
+
+  task automatic test_reset_tx();
+    start_up();
+    settle_link();
+    tx_marker_line = fresh_line();
+    tx_target_line = fresh_line();
+
+    note("reset_tx: launch edges of the marker and target requests without reset");
+    reset_tx_reference();
+
+    note($sformatf("reset_tx: core_rst_n falls from %0d to %0d quarter periods from E, low for %0d cycles",
+                   TX_EARLIEST, TX_LATEST, TX_RESET_CYCLES));
+    for (int quarters = TX_EARLIEST; quarters <= TX_LATEST; quarters++)
+      reset_tx_trial(quarters);
+
+    // Run traffic after the last reset
+    note("reset_tx: traffic after the resets");
+    drain();
+    settle_link();
+    clear_counters();
+    random_traffic(60, 50);
+    drain();
+    settle_link();
+    check_counters("reset_tx after", 0);
+  endtask
+
   // Run the selected test
   initial begin
     string test;
@@ -3620,6 +3883,7 @@ module pianola_gse_tb;
         "clock_offset": test_clock_offset();
         "entries": test_entries();
         "error_bit": test_error_bit();
+        "reset_tx": test_reset_tx();
         default: fault($sformatf("unknown test %s", test));
       endcase
       drain();
