@@ -109,7 +109,8 @@
       "+test=clock_offset",
       "+test=scan_write",
       "+test=entries",
-      "+test=error_bit"
+      "+test=error_bit",
+      "+test=reset_tx"
     ],
     "timescale": "1ns/1ps"
   },

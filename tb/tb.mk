@@ -6,7 +6,7 @@ TB_THREADS := 2
 TB_BUILD_JOBS ?= 4
 TB_OPT ?= -O0
 TB_X_FLAGS ?=
-TB_RUNS := workload basic errors hazards batches reset_core reset_lane clock_offset scan_write entries error_bit
+TB_RUNS := workload basic errors hazards batches reset_core reset_lane clock_offset scan_write entries error_bit reset_tx
 
 # Core clock periods of the runs: the 1.0 GHz grade, and 1.25 ns, where the monitor's late hand-off loads
 # can occur. The random-start and four-state runs take the first.
