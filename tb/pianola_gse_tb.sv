@@ -3629,6 +3629,7 @@ module pianola_gse_tb;
   logic [63:0] tx_target_word;
   int tx_marker_edge;
   int tx_launch_edge;
+  longint tx_target_accept;
   realtime tx_origin;
 
   // Find the rising edge, counted from the origin, after which a word is on tx_data
@@ -3695,9 +3696,10 @@ module pianola_gse_tb;
     tx_target_word = request_encode(target_key[15:8], target_key[7:0], tx_target_line);
     tx_marker_edge = tx_word_edge(tx_marker_word);
     tx_launch_edge = tx_word_edge(tx_target_word);
-    note($sformatf("reset_tx: without reset the marker word %016h (entry %0d gen %0d) leaves after edge %0d and the target word %016h (entry %0d gen %0d) after edge %0d of the origin",
+    tx_target_accept = u_index.last_accept_cycle - release_cycle;
+    note($sformatf("reset_tx: without reset the marker word %016h (entry %0d gen %0d) leaves after edge %0d and the target word %016h (entry %0d gen %0d) after edge %0d of the origin, the target index taken %0d cycles after the release",
                    tx_marker_word, marker_key[15:8], marker_key[7:0], tx_marker_edge,
-                   tx_target_word, target_key[15:8], target_key[7:0], tx_launch_edge));
+                   tx_target_word, target_key[15:8], target_key[7:0], tx_launch_edge, tx_target_accept));
 
     // Keep the marker clear of the earliest reset, and the target's push ahead of it
     if (tx_marker_edge < 0 || tx_launch_edge < 0) begin
@@ -3732,6 +3734,7 @@ module pianola_gse_tb;
     int samples;
     int changes;
     int faults_before;
+    longint accepted;
     string phase;
     string label;
     logic [31:0] value;
@@ -3752,6 +3755,7 @@ module pianola_gse_tb;
     #(fall - $realtime);
     core_rst_n = 1'b0;
     fall_seen = $realtime;
+    accepted = u_index.last_accept_cycle - release_cycle;
 
     // Sample both phases of every cycle from the second to the release
     samples = 0;
@@ -3805,6 +3809,9 @@ module pianola_gse_tb;
         || tx_value_at(tx_origin + (real'(tx_marker_edge) + 0.75) * period_ns) !== tx_marker_word[63:32])
       fault($sformatf("%s: marker word %016h not on tx_data after edge %0d, the traffic did not repeat",
                       label, tx_marker_word, tx_marker_edge));
+    if (accepted != tx_target_accept)
+      fault($sformatf("%s: target index taken %0d cycles after the release, not %0d, the traffic did not repeat",
+                      label, accepted, tx_target_accept));
     value = tx_value_at(launch);
     held = -1.0;
     foreach (tx_change_times[i])
@@ -3815,8 +3822,8 @@ module pianola_gse_tb;
     if (quarters >= 0 && value !== tx_target_word[31:0])
       fault($sformatf("%s: tx_data %08h after E, not the target's R[31:0] %08h, the traffic did not repeat",
                       label, value, tx_target_word[31:0]));
-    note($sformatf("%s: core_rst_n fell %0.3f ns from E, %0d samples and %0d changes from the second cycle, marker %016h before it, tx_data %08h for %0.3f ns from E, %0d faults",
-                   label, fall_seen - launch, samples, changes, tx_marker_word, value, held,
+    note($sformatf("%s: core_rst_n fell %0.3f ns from E, %0d samples and %0d changes from the second cycle, target index taken %0d cycles after the release, marker %016h before the fall, tx_data %08h for %0.3f ns from E, %0d faults",
+                   label, fall_seen - launch, samples, changes, accepted, tx_marker_word, value, held,
                    gse_score_pkg::faults - faults_before));
   endtask
 
