@@ -601,6 +601,7 @@ began. The first step covered the function at 1.0 ns with the testbench (runs
 25 to 27). The second closed the timing with that testbench locked and signed
 the release off (runs 28 to 31), and added the cases G6 to G9 that it found.
 Runs 32 and 33 compared the 2.0 RTL with the 1.3 RTL and added G10 and G11.
+Releases 2.0.1 and 3.0.1 close G11 and G12.
 
 .. list-table::
    :header-rows: 1
@@ -735,12 +736,25 @@ Runs 32 and 33 compared the 2.0 RTL with the 1.3 RTL and added G10 and G11.
        valid bit in the next high phase when a core reset falls in the low
        phase, where the interface's reset table gives the idle word from the
        second cycle of the reset. The transmit unit is that of 1.3.
+     - major
+     - The reset table now counts the cycle in which ``core_rst_n`` falls as
+       the reset's first, and the miss stands. The launch registers have no
+       reset, so a register cleared by the core reset gates the high-phase
+       data (releases 2.0.1 and 3.0.1).
+     - ``+test=reset_tx``, which fails on the 2.0 RTL with the fall a half
+       and a quarter period before the launch edge
+     - closed (runs 38 and 39)
+   * - G12
+     - The receive clocks were timed at their nominal 1.000 ns, and each Gray
+       pointer was bounded to 1000 ps, while a receive clock may run 6.6%
+       fast (0.938 ns). Every full-cycle path of a lane had 62 ps less than
+       sign-off checked, and the pointer bound was longer than the time
+       between two pointer changes.
      - minor
-     - Not decided. It meets the table if the cycle in which the reset falls
-       counts as its first cycle, and not otherwise, so the table's wording
-       or the transmit unit may need a change.
-     - none; the lockstep masks that window
-     - open
+     - The constraints time the four receive clocks and bound the pointers
+       at 938 ps.
+     - sign-off timing of both layouts at 938 ps
+     - closed (runs 38 and 39)
 
 Why the late hand-off load cannot occur at 1.0 ns (G2). A frame unit loads its
 hand-off register late only when a frame completes while the register still

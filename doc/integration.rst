@@ -494,6 +494,9 @@ Clocks
      - ``core_clk`` through the transmit lane's DDR output cell, defined as a
        generated clock on the ``tx_fclk`` pin
 
+The block's constraints time each receive clock at its shortest period,
+0.938 ns, so its views hold for any receive clock within the bound.
+
 The ``core_clk`` tree is built from SLVT buffers. The pin drives a buffer
 beside it, which drives the root of the tree. The DDR output cells of
 ``tx_data`` and ``tx_fclk`` do not hang on the tree. They take ``core_clk``

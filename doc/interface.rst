@@ -621,7 +621,7 @@ logic behind it is in reset.
      - A request sampled at the third rising edge or later is taken.
        Registers hold their reset values and counters are 0.
    * - ``tx_data``
-     - idle word from the second cycle of the reset
+     - idle word from the second cycle of the reset, in both phases
      - idle until a request is sent
    * - ``tx_fclk``
      - follows ``core_clk``
@@ -633,6 +633,8 @@ logic behind it is in reset.
      - ignored
      - The lane hunts for a header. Frames that reach the fill during the
        start-up window are dropped as stale.
+
+The first cycle of a reset is the one in which ``core_rst_n`` falls.
 
 A core reset discards every index, waiter and tuple inside the block, so an
 index accepted before the reset gets no tuple, and batch numbering restarts at

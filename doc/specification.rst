@@ -663,6 +663,9 @@ Clocks, modes and resets
 
 The receive clocks are asynchronous to ``core_clk`` and to each other. Only the
 Gray-coded pair pointers and the reset synchronizers cross between them. The
+constraints time each receive clock at its shortest period, 0.938 ns, and bound
+each pointer to its first synchronizer stage by the same figure, the least time
+between two pointer changes. The
 modes are ``func`` and ``shift``. In ``shift``, ``scan_mode`` is 1, each lane's
 clock mux selects ``core_clk``, ``scan_en`` is 1, and the chains shift at
 100 MHz on ``core_clk``.
@@ -709,6 +712,18 @@ or faster gives at least 7 rising edges, more than its 2-stage release needs. A
 slower clock releases its lane's write side later, at its second rising edge
 after the reset pin rises. ``core_rst_n`` has the same minimum because it
 resets every lane.
+
+The transmit unit's request and word registers are cleared by the core reset
+at once. Its two launch registers have no reset and load the cleared word at
+the next edge of their own, so the low half is idle from the reset's first
+rising edge. A register cleared by the core reset gates the high half, because
+a half loaded at the falling edge before a reset that falls in the low phase
+would otherwise reach the pins in the next high phase. The gate opens at the
+first rising edge after the release, while the high-phase register still holds
+the cleared word, so ``tx_data`` is idle in both phases from the reset's second
+cycle. The ``reset_tx`` run drops ``core_rst_n`` at each quarter period from two
+cycles before to one cycle after a request's launch edge and checks both phases
+of every later cycle of the reset.
 
 After the core reset is released, the sweep writes tag word 0 to addresses 0 to
 255 of both tag macros, one address per cycle, and a wait of 128 cycles
