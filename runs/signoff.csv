@@ -50,20 +50,20 @@ pianola_gse_1g,bench_miss_cycles_per_line,2.249
 pianola_gse_1g,bench_miss_fast_rx_cycles_per_line,2.038
 pianola_gse_1g,bench_miss_strided_cycles_per_line,2.247
 pianola_gse_1g,bench_miss_tlast_cycles_per_line,2.244
-pianola_gse_1g,cell_area_um2,12977.2
+pianola_gse_1g,cell_area_um2,12961.6
 pianola_gse_1g,core_area_um2,49400.5
 pianola_gse_1g,die_area_um2,51367.7
 pianola_gse_1g,excepted_endpoints,13951
 pianola_gse_1g,exceptions,15
-pianola_gse_1g,hold_slack_ns,0.001948
-pianola_gse_1g,max_delays_ns,1
+pianola_gse_1g,hold_slack_ns,0.002096
+pianola_gse_1g,max_delays_ns,1.938
 pianola_gse_1g,multicycles,-1
 pianola_gse_1g,period_ns,1
-pianola_gse_1g,power_mw,159.898
-pianola_gse_1g,setup_slack_ns,0.008253
-pianola_gse_1g,synth_cells,62575
-pianola_gse_1g,timed_endpoints,57422
-pianola_gse_1g,wire_length_um,1.17797e+06
+pianola_gse_1g,power_mw,160.229
+pianola_gse_1g,setup_slack_ns,0.009465
+pianola_gse_1g,synth_cells,62840
+pianola_gse_1g,timed_endpoints,57424
+pianola_gse_1g,wire_length_um,1.20059e+06
 pianola_gse_w,bench_hit_cycles_per_tuple,1
 pianola_gse_w,bench_hit_latency_cycles,5
 pianola_gse_w,bench_hit_tlast_cycles_per_tuple,1
