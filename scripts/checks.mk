@@ -284,8 +284,8 @@ own-checks: scan-shift-sim fourstate-reset scan-macro-enables slvt-share gated-s
   spare-report bench-random linebuf-proof
 own-checks-bad: scan-shift-sim-bad fourstate-reset-bad scan-macro-enables-bad scan-macro-enables-data-bad slvt-share-bad \
   gated-share-bad floorplan-figures-bad clock-report-bad clock-report-spef-bad spare-report-bad bench-random-bad \
-  bench-entries-bad bench-error-bad bench-stale-bad bench-period-bad bench-scan-blocking-bad fourstate-read-bad \
-  linebuf-proof-bad
+  bench-entries-bad bench-error-bad bench-stale-bad bench-reset-tx-bad bench-period-bad bench-scan-blocking-bad \
+  fourstate-read-bad linebuf-proof-bad
 
 .PHONY: scan-shift-sim scan-shift-sim-bad fourstate-reset fourstate-reset-bad slvt-share slvt-share-bad
 .PHONY: gated-share gated-share-bad scan-macro-enables scan-macro-enables-bad scan-macro-enables-data-bad

@@ -188,6 +188,24 @@ bench-stale-bad:
 
 .PHONY: bench-stale-bad
 
+# Show the reset_tx run failing when the high-phase gate of link transmit is left open, as before
+# release 2.0.1, so that a half loaded before a core reset reaches tx_data in the reset's second cycle
+TB_RESET_TX_BAD = $(BUILD)/tb_reset_tx_bad
+bench-reset-tx-bad:
+	@mkdir -p $(TB_RESET_TX_BAD)/rtl
+	@sed 's/assign send_high_enable = send_enable & high_phase_open;/assign send_high_enable = send_enable;/' \
+	  rtl/gse_link_tx.sv > $(TB_RESET_TX_BAD)/rtl/gse_link_tx.sv
+	@! cmp -s rtl/gse_link_tx.sv $(TB_RESET_TX_BAD)/rtl/gse_link_tx.sv || \
+	  { echo "bench-reset-tx-bad: the high-phase gate no longer matches the mutation"; exit 1; }
+	@if $(MAKE) --no-print-directory bench TB_BUILD=$(TB_RESET_TX_BAD) TB_RUNS=reset_tx TB_PERIODS=1.00 \
+	  TB_RTL="$(subst rtl/gse_link_tx.sv,$(TB_RESET_TX_BAD)/rtl/gse_link_tx.sv,$(TB_RTL))" > $(TB_RESET_TX_BAD)/check.log 2>&1; then \
+	  cat $(TB_RESET_TX_BAD)/check.log; echo "bench-reset-tx-bad: the run passed with the high phase open during reset"; exit 1; \
+	elif ! grep -q 'cycle 2 of the reset, high phase, tx_data [0-9a-f]*[1-9a-f]' $(TB_RESET_TX_BAD)/check.log; then \
+	  cat $(TB_RESET_TX_BAD)/check.log; echo "bench-reset-tx-bad: the run failed, but not on tx_data in the reset"; exit 1; \
+	else grep -E '^(PASS|FAIL)|BENCH FAIL' $(TB_RESET_TX_BAD)/check.log | head -5; echo "bench-reset-tx-bad: the run failed as it must"; fi
+
+.PHONY: bench-reset-tx-bad
+
 # Show every run failing at a core_clk period whose 16 cycles are no whole number of 4 ns packing
 # cycles (1.1 ns), and at one too slow for the bench's fastest receive clock (1.5 ns)
 TB_PERIOD_BAD = $(BUILD)/tb_period_bad
