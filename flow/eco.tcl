@@ -29,6 +29,7 @@ set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 
 # Count what fails
 # Ends on ports whose nets are kept (the transmit pins) are counted apart, since no repair here reaches them.
+# A hold end fails below the build's floor.
 proc failures {block} {
   set found {}
   foreach check {max min} {
@@ -37,7 +38,8 @@ proc failures {block} {
     set worst 0.0
     set total 0.0
     set end ""
-    foreach path [find_timing_paths -path_delay $check -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
+    set limit [expr {$check eq "min" ? $::env(ECO_HOLD_FLOOR) : 0}]
+    foreach path [find_timing_paths -path_delay $check -group_path_count 100000 -endpoint_path_count 1 -slack_max $limit] {
       set pin [get_property $path endpoint]
       set name [get_full_name $pin]
       if {[get_property $pin is_port] && [[[$block findBTerm $name] getNet] isDoNotTouch]} {
@@ -103,7 +105,7 @@ proc connections {block} {
 extract_parasitics -ext_model_file $rules -for_timing
 set before [failures $block]
 set report [open $::env(FLOW_REPORT) a]
-puts $report "[file tail $::env(FLOW_IN)], corner $corner, [file tail $::env(SDC_FILE)][expr {$mode_nets ? ", mode ports free, slew and load only" : ""}], extracted parasitics\nbefore:\n[describe $before]"
+puts $report "[file tail $::env(FLOW_IN)], corner $corner, [file tail $::env(SDC_FILE)][expr {$mode_nets ? ", mode ports free, slew and load only" : ""}][expr {$::env(ECO_HOLD_FLOOR) > 0 ? ", hold ends below $::env(ECO_HOLD_FLOOR) ps fail" : ""}], extracted parasitics\nbefore:\n[describe $before]"
 flush $report
 
 # Pass the layout through when nothing fails that a repair can reach
