@@ -71,17 +71,17 @@ pianola_gse_w,bench_miss_cycles_per_line,2.249
 pianola_gse_w,bench_miss_fast_rx_cycles_per_line,2.038
 pianola_gse_w,bench_miss_strided_cycles_per_line,2.247
 pianola_gse_w,bench_miss_tlast_cycles_per_line,2.244
-pianola_gse_w,cell_area_um2,13193.3
+pianola_gse_w,cell_area_um2,13005.1
 pianola_gse_w,core_area_um2,49400.5
 pianola_gse_w,die_area_um2,51367.7
-pianola_gse_w,excepted_endpoints,13953
+pianola_gse_w,excepted_endpoints,13957
 pianola_gse_w,exceptions,15
-pianola_gse_w,hold_slack_ns,0.00216
-pianola_gse_w,max_delays_ns,1
+pianola_gse_w,hold_slack_ns,0.002506
+pianola_gse_w,max_delays_ns,1.938
 pianola_gse_w,multicycles,-1
 pianola_gse_w,period_ns,1
-pianola_gse_w,power_mw,148.711
-pianola_gse_w,setup_slack_ns,0.009448
-pianola_gse_w,synth_cells,63184
-pianola_gse_w,timed_endpoints,57351
-pianola_gse_w,wire_length_um,1.21273e+06
+pianola_gse_w,power_mw,146.695
+pianola_gse_w,setup_slack_ns,0.008625
+pianola_gse_w,synth_cells,63011
+pianola_gse_w,timed_endpoints,57355
+pianola_gse_w,wire_length_um,1.06921e+06
