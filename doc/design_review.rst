@@ -743,7 +743,7 @@ Releases 2.0.1 and 3.0.1 close G11 and G12.
        data (releases 2.0.1 and 3.0.1).
      - ``+test=reset_tx``, which fails on the 2.0 RTL with the fall a half
        and a quarter period before the launch edge
-     - closed (runs 38 and 39)
+     - closed (runs 38 and 40)
    * - G12
      - The receive clocks were timed at their nominal 1.000 ns, and each Gray
        pointer was bounded to 1000 ps, while a receive clock may run 6.6%
@@ -754,7 +754,7 @@ Releases 2.0.1 and 3.0.1 close G11 and G12.
      - The constraints time the four receive clocks and bound the pointers
        at 938 ps.
      - sign-off timing of both layouts at 938 ps
-     - closed (runs 38 and 39)
+     - closed (runs 38 and 40)
 
 Why the late hand-off load cannot occur at 1.0 ns (G2). A frame unit loads its
 hand-off register late only when a frame completes while the register still
@@ -871,9 +871,10 @@ to W4 were fixed in it. W5 to W8 were found on the way (runs 34 to 37).
        synthesizes 35 um² more logic than 2.0 (10,136.3 against 10,101.3
        um²), and its repair, clock tree and hold cells take 205 um² more.
      - minor
-     - None yet. The band is met, with 0.03 points to spare.
+     - None for 3.0. The new layout of 3.0.1 is at 52.59%, 0.41 points
+       below the band's top.
      - own floorplan figures
-     - open: thin
+     - closed by 3.0.1 (run 40)
    * - W8
      - ``make views-all`` ran the derivative's views from the 2.0 build's
        make, whose exported netlist path a default (``?=``) kept, so the

@@ -3,14 +3,16 @@ Pianola-GSE integration guide
 =============================
 
 ``pianola_gse`` is a hard block of one flat level in ASAP7, 191.592 um wide and
-268.110 um tall, with 19 macros inside (15 in release 3.0). You place one
-beside each die-to-die port of the accelerator. It runs on ``core_clk`` at
-1.0 GHz in releases 2.0 and 3.0 and at 800 MHz in releases 1.0 to 1.3, receives lines from the feature-memory
+268.110 um tall, with 19 macros inside (15 in releases 3.0 and 3.0.1). You
+place one beside each die-to-die port of the accelerator. It runs on
+``core_clk`` at 1.0 GHz in releases 2.0, 2.0.1, 3.0 and 3.0.1 and at 800 MHz
+in releases 1.0 to 1.3, receives lines from the feature-memory
 chiplet on four DDR lanes with their own clocks, sends requests on one DDR
 lane with a forwarded clock, and carries the tensor tile's result bus across
 from west to east.
 
-Release 3.0 is the wide-macro derivative of release 2.0, for a memory list
+Releases 2.0.1 and 3.0.1 replace 2.0 and 3.0 (see `Releases 2.0.1 and
+3.0.1`_). Release 3.0 is the wide-macro derivative of release 2.0, for a memory list
 that offers the 256x256 single-port macro in place of the 256x128. It takes
 the same slot with the same pins and function, and only its macros and layout
 differ (see `Release 3.0`_). This guide then describes release 2.0, the
@@ -25,6 +27,44 @@ names release 1.2 and marks the tree as dirty, because the route stage of that
 commit redrew ``doc/images/routed.png`` in the checkout. No source or script
 differed. Where release 2.0 differs from those sections, `Release 2.0`_ gives
 its figure.
+
+Releases 2.0.1 and 3.0.1
+========================
+
+Releases 2.0.1 and 3.0.1 are releases 2.0 and 3.0 with two mends, each in
+a new layout. The pins, pin order, outline, macros, function at the ports and
+port budgets are unchanged, but every cell is placed and routed anew, so you
+must take every view again and time the block again.
+
+* ``tx_data`` is idle in both phases from the second cycle of a core reset,
+  counting the cycle in which ``core_rst_n`` falls as the first. In 2.0 and
+  3.0 a reset that fell in the low phase after a request's launch left that
+  request's low half, with its valid bit, on the pins in the reset's second
+  cycle.
+* The views' SDC files create ``rx_fclk0`` to ``rx_fclk3`` at 0.938 ns, the
+  shortest period that a receive clock may have, so the Liberty and the
+  block's own timing hold for any receive clock within the bound. The
+  receive pins' input delays are those of 2.0.
+
+The views come from ``make views`` (release 2.0.1, ``build/views``) and
+``make views DATA_MACRO=fakeram7_256x256:2`` (release 3.0.1,
+``build/w/views``) at commit cbd3dfc, and their ``MANIFEST`` names the
+release, the commit and a clean tree. The figures of both layouts are in the
+release notes. They come from run 38 (2.0.1) and run 40 (3.0.1) in the run
+records. The sections below give the figures of 2.0 and 3.0 where they name
+them.
+
+The project's output constraint comparison, which times the routed block with
+the views' parasitics in the router's timer, reads the worst north output of
+2.0.1 (``tup_tdata[47]``) at 1.0 ps of setup slack at SS under the block's
+own constraints and at -13.3 ps under the top's copy. The sign-off reads the
+same output at 33.7 ps under the block's own constraints, with parasitics
+within 1 ps of the views'. The two timers place the clock arrival that the
+port budget counts from differently, and that was not resolved, so a top
+that closes against the copy may see ``tup_tdata[47]`` miss by up to 13 ps
+at SS.
+In 3.0.1 the worst north output has 32.1 ps under the copy and 51.4 ps under
+the block's own constraints.
 
 Release 3.0
 ===========

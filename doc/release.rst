@@ -3,9 +3,193 @@ Pianola-GSE release notes
 ===========================
 
 Each release is built from its own commit, and the files, targets and
-configurations that its notes name are those of that commit: 3.0 is
-4184515, 2.0 is 40f2b84, 1.3 873816d, 1.2 aa889ff, 1.1 671f2a9 and 1.0
-37959e7.
+configurations that its notes name are those of that commit: 2.0.1 and
+3.0.1 are cbd3dfc, 3.0 is 4184515, 2.0 is 40f2b84, 1.3 873816d, 1.2 aa889ff,
+1.1 671f2a9 and 1.0 37959e7.
+
+Releases 2.0.1 and 3.0.1
+========================
+
+Releases 2.0.1 and 3.0.1 mend releases 2.0 and 3.0 in the same two points,
+each in a new layout of its data macro setting. The pins, pin order,
+outline, macros and port budgets are unchanged, but every cell is placed and
+routed anew, so you must take every view again and time the block again.
+
+What changed
+------------
+
+* ``tx_data`` is idle in both phases from the second cycle of a core reset,
+  the cycle after the one in which ``core_rst_n`` falls. In 2.0 and 3.0 a
+  reset that fell in the low phase after a request's launch left the
+  request's ``R[31:0]``, with its valid bit, on the pins in the next high
+  phase. A register cleared by the core reset now gates the high-phase data
+  of link transmit. The interface specification's reset table says which
+  cycle is the reset's first.
+* The constraints time ``rx_fclk0`` to ``rx_fclk3`` at 0.938 ns, the
+  shortest period that a receive clock may have (6.6% fast), and bound each
+  lane's Gray pointer to its first synchronizer stage by 938 ps. The views'
+  SDC files carry the same figures. The receive pins' input delays are
+  unchanged.
+* The testbench has the run ``reset_tx``, which drops ``core_rst_n`` at each
+  quarter period around a request's launch edge and checks both phases of
+  ``tx_data`` through the reset.
+* In the derivative the routed repair mends hold ends below 2 ps.
+
+Sign-off
+--------
+
+Run 38 is ``make signoff FLOW_THREADS=8 SIGNOFF_ARGS=--record`` at fc0751c,
+and run 40 the same with ``DATA_MACRO=fakeram7_256x256:2`` at cbd3dfc, both
+in a checkout beside the locked files. Each builds the layout, proves the
+routed netlist equal to the RTL, builds the views (manifest: release 2.0.1 or
+3.0.1, a clean tree), runs the whole sign-off, the power breakdown, the own
+checks and the output constraint comparison. Each gives SIGNOFF PASS with 29
+checks passed, the lock check among them, and every own check passes. At
+cbd3dfc the 2.0.1 layout is byte-identical to run 38's. Runs 41 and 42 apply
+the release bars:
+
+.. code-block:: sh
+
+   signoff run signoff/pianola_gse_1g.toml --release --out build/signoff/release -j 8
+   signoff run signoff/pianola_gse_w.toml --release --out build/signoff/release_w -j 8
+
+Runs 41 and 42 give SIGNOFF PASS with 30 checks passed each, the lock check
+and the record check (23 of 23 figures) among them. The ``[frozen]`` check
+finds no change in the pins, pin order and outline against the die and pins
+that 1.2 was built from.
+
+.. list-table:: Worst sign-off slack per clock group, ps, 2.0 -> 2.0.1 and 3.0 -> 3.0.1, the receive clocks at 1.000 ns before and 0.938 ns after
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - Group
+     - Setup SS
+     - Setup FF
+     - Hold SS
+     - Hold FF
+   * - ``core_clk``, 2.0 -> 2.0.1
+     - 18.8 -> 33.7
+     - 155.9 -> 151.2
+     - 25.7 -> 23.4
+     - 3.0 -> 4.0
+   * - ``core_clk``, 3.0 -> 3.0.1
+     - 27.1 -> 47.5
+     - 161.5 -> 172.5
+     - 26.5 -> 25.9
+     - 2.2 -> 4.3
+   * - ``rx_fclk0`` to ``rx_fclk3``, 2.0 -> 2.0.1
+     - 95.1 -> 72.1
+     - 138.4 -> 110.7
+     - 40.9 -> 37.9
+     - 1.9 -> 2.2
+   * - ``rx_fclk0`` to ``rx_fclk3``, 3.0 -> 3.0.1
+     - 104.2 -> 70.4
+     - 142.4 -> 110.3
+     - 30.5 -> 34.6
+     - 3.0 -> 3.1
+   * - Transmit window (``tx_fclk``), 2.0 -> 2.0.1
+     - 8.3 -> 9.5
+     - 21.9 -> 23.0
+     - 7.8 -> 7.6
+     - 15.9 -> 14.9
+   * - Transmit window (``tx_fclk``), 3.0 -> 3.0.1
+     - 9.4 -> 8.6
+     - 23.1 -> 22.1
+     - 7.9 -> 9.0
+     - 15.1 -> 16.3
+   * - Recovery and removal, 2.0 -> 2.0.1
+     - 334.7 -> 433.0
+     - 630.0 -> 673.6
+     - 82.5 -> 99.4
+     - 35.5 -> 38.4
+   * - Recovery and removal, 3.0 -> 3.0.1
+     - 132.1 -> 219.1
+     - 525.7 -> 590.0
+     - 85.1 -> 89.1
+     - 35.7 -> 38.3
+   * - Shift, 2.0 -> 2.0.1
+     - 4,244.3 -> 4,253.7
+     - 4,347.5 -> 4,354.4
+     - 18.4 -> 16.6
+     - 1.9 -> 2.1
+   * - Shift, 3.0 -> 3.0.1
+     - 4,257.7 -> 4,252.9
+     - 4,354.1 -> 4,355.7
+     - 18.8 -> 17.2
+     - 2.2 -> 2.5
+   * - Gray pointer bound (938 ps), 2.0.1 and 3.0.1
+     - 730.6, 750.7
+     - 848.3, 856.1
+     - -
+     - -
+
+.. list-table:: Layout figures, 2.0.1 (run 38) and 3.0.1 (run 40)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - 2.0.1
+     - 3.0.1
+   * - Macros, macro area
+     - 19, 13,036.1 um²
+     - 15, 12,972.3 um²
+   * - Cells synthesized, routed standard cells
+     - 62,840, 79,998
+     - 63,011, 82,051
+   * - Standard-cell area routed (um²)
+     - 12,961.6
+     - 13,005.1
+   * - Spare cells
+     - 675 (76.8 um²)
+     - 690 (78.5 um²)
+   * - Utilization, cells and macros over the core
+     - 52.63%
+     - 52.59%
+   * - Threshold shares, routed (RVT / LVT / SLVT)
+     - 68.63% / 25.83% / 5.54%
+     - 71.49% / 23.16% / 5.35%
+   * - ``core_clk`` insertion and skew, SS / FF (own clock report, ps)
+     - 344.8, 48.9 / 223.9, 30.6
+     - 333.3, 59.2 / 216.6, 28.2
+   * - Receive clocks' insertion, SS / FF (ps)
+     - 140.6 to 147.5 / 84.5 to 90.9
+     - 134.6 to 155.6 / 81.6 to 96.1
+   * - Receive skew, widest lane, SS / FF (ps)
+     - 28.2 / 9.0
+     - 30.2 / 9.5
+   * - Transmit pins against ``tx_fclk``, worst, SS / FF (ps)
+     - 10.6 / 5.0
+     - 12.1 / 6.1
+   * - Static IR drop, VDD / VSS
+     - 1.78 / 1.87%
+     - 1.78 / 1.87%
+   * - Global route overflow, detailed route violations
+     - 38 tracks on 33 edges, 0
+     - 72 tracks on 58 edges, 0
+   * - Wire length (sign-off)
+     - 1.201e6 um
+     - 1.069e6 um
+   * - Power at TT on the workload, standard cells and total (mW)
+     - 32.89, 160.2
+     - 31.35, 146.7
+   * - Coverage, lines and branches
+     - 99.78%, 97.94%
+     - 99.78%, 97.94%
+   * - Mutants caught, whole and control draw
+     - 28 of 30, 20 of 20
+     - 28 of 30, 20 of 20
+
+Under the top's copy of the constraints, the project's output constraint
+comparison reads ``tup_tdata[47]`` of 2.0.1 at -13.3 ps of setup slack at SS,
+where the sign-off reads 33.7 ps under the block's own. The integration
+guide's section on these releases gives the details.
+
+Rebuilding
+----------
+
+``make signoff FLOW_THREADS=8`` in a clean checkout of cbd3dfc rebuilds and
+signs off release 2.0.1, and ``make signoff FLOW_THREADS=8
+DATA_MACRO=fakeram7_256x256:2`` release 3.0.1.
 
 Release 3.0
 ===========

@@ -7,79 +7,62 @@ lines that miss its 512-line buffer from the feature-memory chiplet over a DDR
 link: one transmit lane with a forwarded clock and four receive lanes on their
 own clocks. Misses to one line are coalesced in 44 miss-status entries, and
 tuples leave in any order. It is one flat block, `pianola_gse`, in ASAP7, with
-19 macros and a scan shift mode. Release 2.0 is the 1.0 GHz speed grade of
-the release 1.3 function. Release 3.0 is its wide-macro derivative, with the
-line data in four `fakeram7_256x256` (15 macros), while 2.0 remains the
+19 macros and a scan shift mode. Release 2.0.1 is the 1.0 GHz speed grade of
+the release 1.3 function. Release 3.0.1 is its wide-macro derivative, with the
+line data in four `fakeram7_256x256` (15 macros), while 2.0.1 remains the
 256x128 release and 1.3 the 800 MHz release.
 
-<img src="doc/images/routed.png" width="280" alt="Routed layout of pianola_gse, release 2.0"> <img src="doc/images/routed_w.png" width="280" alt="Routed layout of pianola_gse, release 3.0">
+<img src="doc/images/routed.png" width="280" alt="Routed layout of pianola_gse, release 2.0.1"> <img src="doc/images/routed_w.png" width="280" alt="Routed layout of pianola_gse, release 3.0.1">
 
-The pictures are the routed layouts of release 2.0 (run 30, left) and
-release 3.0 (run 36, right).
+The pictures are the routed layouts of release 2.0.1 (run 38, left) and
+release 3.0.1 (run 40, right).
 
 ## Releases
 
-**Release 3.0, the wide-macro derivative, is signed off.** It is release 2.0
-with the line buffer's data in four `fakeram7_256x256`, two per bank, in
-place of eight `fakeram_256x128`, with the same function, clocks, pins, pin
-order and outline and every other target of 2.0 held
-(`signoff/pianola_gse_w.toml`, which includes the locked
-`signoff/pianola_gse_w.limits.toml`). Its release commit is 4184515.
+**Releases 2.0.1 and 3.0.1 are signed off.** They are releases 2.0 and 3.0
+with two mends, each in a new layout from the sources, with the same pins,
+pin order, outline and targets (`signoff/pianola_gse_1g.toml` and
+`signoff/pianola_gse_w.toml`, which include the locked limits). Their release
+commit is cbd3dfc.
 
-- Run 36, `make signoff FLOW_THREADS=8 DATA_MACRO=fakeram7_256x256:2
-  SIGNOFF_ARGS=--record` in a clean checkout of 4184515, gave SIGNOFF PASS
-  with 28 checks passed (the lock check was not applicable in that checkout,
-  which lay outside the folder of the locked files), and every own check
-  passed. Run 37,
-  `signoff run signoff/pianola_gse_w.toml --release` on that layout, gave
-  SIGNOFF PASS with 30 checks passed, the lock check and the record check (23 of 23 figures) among them.
-- One build setting, `DATA_MACRO` (kind and count per bank), selects the
-  derivative for synthesis, equivalence, placement, pins, the floorplan and
-  enable checks, the bench and the configuration. Each bank's pair of wide
-  macros stands back to back, with channels of 13.6, 27.0 and 13.1 um; the
-  face-to-face and one-way arrangements were worse at global route (run 34).
-- The wide line buffer is proved equal to 2.0's with each wide macro read as
-  its two narrow halves (`make linebuf-proof`), and the lockstep runs show no
-  port of either build moving a cycle against the 1.3 reference (run 33).
-- `make signoff` still builds release 2.0: in this tree its routed DEF and
-  netlist are byte-identical to those of a clean build of 40f2b84, with
-  run 30's 81,830 standard cells.
+- `tx_data` is idle in both phases from the second cycle of a core reset.
+  In 2.0 and 3.0 a reset that fell in the low phase after a request's launch
+  left the request's low half, with its valid bit, on the pins in the next
+  high phase, because the DDR launch registers have no reset. A register
+  cleared by the core reset now gates the high-phase data. The bench's run
+  `reset_tx` moves the reset's fall in quarter periods around the launch
+  edge; it fails on the 2.0 RTL at a half and a quarter period before the
+  edge, and passes on 2.0.1 (`make bench-reset-tx-bad` shows the failure).
+- The constraints time the four receive clocks at 0.938 ns, the shortest
+  period that the interface allows (6.6% fast), and bound each Gray pointer
+  to its first synchronizer stage by 938 ps. Every lane path meets it at SS
+  and FF.
+- Run 38, `make signoff FLOW_THREADS=8 SIGNOFF_ARGS=--record` at fc0751c,
+  gave SIGNOFF PASS with 29 checks passed, the lock check among them, and
+  every own check passed. At cbd3dfc the 2.0.1 routed DEF is byte-identical
+  to run 38's.
+- Run 39, the first sign-off of 3.0.1, failed shift hold at FF by 0.3 ps on
+  one scan path that the flow had read at +0.2 ps. The derivative's routed
+  repair now mends hold ends below 2 ps, and run 40, `make signoff
+  FLOW_THREADS=8 DATA_MACRO=fakeram7_256x256:2 SIGNOFF_ARGS=--record` at
+  cbd3dfc, gave SIGNOFF PASS with 29 checks passed, the lock check among
+  them, and every own check passed.
+- Runs 41 and 42, `signoff run ... --release` on both layouts in a clean
+  checkout of dcea7c3 beside the locked files, gave SIGNOFF PASS with 30
+  checks passed each, the lock check and the record check (23 of 23 figures)
+  among them.
+- The lockstep runs at fc0751c compare every port of both builds with the
+  1.3 reference RTL in all 24 runs without a mismatch.
 
-See [runs/34_release_3_0.rst](runs/34_release_3_0.rst) (runs 34 to 37), the
-specification's section "The wide-macro derivative", the integration guide's
-section "Release 3.0" and the release notes.
+See [runs/38_releases_2_0_1_3_0_1.rst](runs/38_releases_2_0_1_3_0_1.rst)
+(runs 38 to 42) and the release notes in [doc/release.rst](doc/release.rst).
 
-**Release 2.0, the 1.0 GHz speed grade, is signed off.** It is the release
-1.3 function at a 1.00 ns `core_clk` and `tx_fclk`, in the pins, pin order
-and outline of release 1.2, with every other target of the block held
-(`signoff/pianola_gse_1g.toml`, which includes the locked
-`signoff/pianola_gse_1g.limits.toml`). Its release commit is 40f2b84.
-
-- Run 30, `make signoff FLOW_THREADS=8 SIGNOFF_ARGS=--record` in a clean
-  checkout of 40f2b84, gave SIGNOFF PASS with 29 checks passed, and every own
-  check passed. Run 31, `signoff run signoff/pianola_gse_1g.toml --release`
-  on that layout, gave SIGNOFF PASS with 30 checks passed, the lock and the record check (23 of 23 figures) among them.
-- Four RTL changes move the late signals of the long cones to their last gate
-  and take 51 um² out of synthesis (specification, section "Timing closure").
-  The locked testbench passes every run at 1.00 and 1.25 ns, and the lockstep
-  runs of run 33 compare every port with the 1.3 reference RTL in 356,608
-  core cycles without a mismatch. Every changed unit is proved equal to its
-  1.3 form from reset, three by the equivalence checker and five by the open
-  tools with invariants, the frame and fill group in three parts joined by an
-  argument (run 32).
-- The layout flow repairs with SLVT cells in place of larger ones, stacks the
-  transmit launch registers over their DDR cells, ends each scan chain at its
-  `scan_out` pin and ends its repair on the extracted wires with a round at
-  SS and one at FF.
-- After a core reset the block drops answers and holds `idx_tready` low for
-  384 cycles, so that an answer at the chiplet's 300 ns bound from before the
-  reset fills no new entry. `idx_tready` rises 387 cycles after the reset,
-  where 1.3 took 258 to 260.
-
-See [runs/28_release_2_0.rst](runs/28_release_2_0.rst) (runs 28 to 31),
-[runs/25_speed_grade_function.rst](runs/25_speed_grade_function.rst) (runs 25
-to 27), the specification's section "The 1.0 GHz speed grade" and the release
-notes in [doc/release.rst](doc/release.rst).
+**Releases 3.0 and 2.0 are superseded** by 3.0.1 and 2.0.1. Release 3.0
+(4184515) was signed off by runs 36 and 37, release 2.0 (40f2b84) by runs 30
+and 31; see [runs/34_release_3_0.rst](runs/34_release_3_0.rst) and
+[runs/28_release_2_0.rst](runs/28_release_2_0.rst). The proofs of the 2.0
+units against their 1.3 forms (run 32) and the line buffer proof of the
+derivative hold for 2.0.1 and 3.0.1, which change none of those units.
 
 **Release 1.3 remains the 800 MHz release.** It adds ERROR as a metal-only ECO
 on the routed 1.2 layout. Run 23 gave SIGNOFF PASS for its configuration, and
@@ -91,6 +74,8 @@ in a clean checkout:
 
 | Release | Commit | What `make signoff` builds there |
 |---|---|---|
+| 3.0.1 | cbd3dfc | with `DATA_MACRO=fakeram7_256x256:2`, the derivative's layout |
+| 2.0.1 | cbd3dfc | the 2.0.1 layout, at 1.00 ns with the receive clocks at 0.938 ns |
 | 3.0 | 4184515 | with `DATA_MACRO=fakeram7_256x256:2`, the derivative's layout; without it, the 2.0 layout |
 | 2.0 | 40f2b84 | the 2.0 layout from the sources, at 1.00 ns |
 | 1.3 | 873816d | the 1.2 layout, checked against run 19's DEF, then the ECO on it (`make signoff-1.2` builds 1.2 alone) |
@@ -98,77 +83,85 @@ in a clean checkout:
 | 1.1 | 671f2a9 | the 1.0 layout and the ECO of 1.1 on it (`make signoff-1.0` builds 1.0 alone) |
 | 1.0 | 37959e7 | the 1.0 layout |
 
-In this tree, `make signoff` builds release 2.0 and `make signoff
-DATA_MACRO=fakeram7_256x256:2` release 3.0, under `build/w`. `make views-all`
-writes the hand-off views of both, each with a manifest that names its
-release and commit.
+No release after 1.3 is an ECO, so this tree holds no ECO script or patch.
+In this tree, `make signoff` builds release 2.0.1 and `make signoff
+DATA_MACRO=fakeram7_256x256:2` release 3.0.1, under `build/w`. `make
+views-all` writes the hand-off views of both, each with a manifest that names
+its release and commit.
 
 ## Targets and results
 
-The 3.0 figures come from run 36 (commit 4184515, `make signoff
-DATA_MACRO=fakeram7_256x256:2` in a clean checkout) and its sign-off reports,
-own checks and views, except where a row names another run. The 2.0 figures
-come from run 30 (commit 40f2b84). The 1.3 figures at 800 MHz are in the
-release notes. Macro timing and power rest on typical-only macro views, so
-those figures are estimates.
+The 3.0.1 figures come from run 40 (commit cbd3dfc, `make signoff
+DATA_MACRO=fakeram7_256x256:2`) and its sign-off reports, own checks and
+views, and the 2.0.1 figures from run 38 (commit fc0751c, the same layout as
+at cbd3dfc), except where a row names another run. The figures of 3.0 and
+2.0 are in their run records, and the 1.3 figures at 800 MHz in the release
+notes. Macro timing and power rest on typical-only macro views, so those
+figures are estimates.
 
-| Target | Limit at 1.0 GHz | 3.0 (run 36) | 2.0 (run 30) | Source |
+| Target | Limit at 1.0 GHz | 3.0.1 (run 40) | 2.0.1 (run 38) | Source |
 |---|---|---|---|---|
 | `core_clk`, `tx_fclk` period | 1.00 ns | 1.00 ns | 1.00 ns | constraints |
-| Setup, both modes, SS to FF | slack >= 0 | 9.4 ps (transmit window), `core_clk` 27.1 ps | 8.3 ps (transmit window), `core_clk` 18.8 ps | sign-off slack |
-| Hold, both modes, SS to FF | slack >= 0 | 2.2 ps (`core_clk` and shift at FF) | 1.9 ps (receive lane 1 and shift at FF) | sign-off slack |
+| Receive clock period | 1.00 ns at most | 0.938 ns | 0.938 ns | constraints |
+| Setup, both modes, SS to FF | slack >= 0 | 8.6 ps (transmit window), `core_clk` 47.5 ps, receive 70.4 ps | 9.5 ps (transmit window), `core_clk` 33.7 ps, receive 72.1 ps | sign-off slack |
+| Hold, both modes, SS to FF | slack >= 0 | 2.5 ps (shift at FF) | 2.1 ps (shift at FF) | sign-off slack |
+| `tx_data` idle from a core reset's second cycle | both phases | pass | pass | `reset_tx` at 1.00 and 1.25 ns |
 | Hit latency | 7 cycles | 5 | 5 | bench workload |
 | Hit throughput | 1.0 cycle per tuple | 1.000 | 1.000 | bench workload |
 | Miss throughput | 2.25 cycles per line | 2.249 | 2.249 | bench workload |
 | Miss throughput, TLAST on every index | 2.25 cycles per line | 2.244 | 2.244 | bench workload |
-| Every bench run at 1.00 and 1.25 ns | pass | pass on the RTL of both builds; synthesized and routed netlists at 1.00 ns | pass | `make bench` (run 35), sign-off bench and gatesim |
-| Every port cycle of the 1.3 reference | no mismatch | 356,608 cycles, none | 356,608 cycles, none | `make lockstep` (run 33) |
+| Every bench run at 1.00 and 1.25 ns | pass | pass on the RTL; synthesized and routed netlists at 1.00 ns | pass | `make bench`, sign-off bench and gatesim |
+| Every port cycle of the 1.3 reference | no mismatch | 373,185 cycles in 24 runs, none | 373,185 cycles in 24 runs, none | `make lockstep` at fc0751c |
 | Stale answer at the 300 ns bound after a core reset | not taken | dropped | dropped | `reset_core`, `make bench-stale-bad` |
-| Coverage | 90% | 100% lines, 98.2% branches | 100% lines, 98.2% branches | sign-off coverage |
+| Coverage | 90% | 99.78% lines, 97.94% branches | 99.78% lines, 97.94% branches | sign-off coverage |
 | Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 20 of 20; survivors 4 and 22 | 28 of 30, 20 of 20; survivors 4 and 22 | sign-off mutants |
 | Equivalence of the routed netlist | proved | proved | proved | own equivalence proof, sign-off equiv and rtl |
 | Line buffer against 2.0's | proved | proved, each wide macro as its two halves | - | `make linebuf-proof` |
 | Die area | 51,368 um² | 51,368 um² (the 1.2 floorplan) | 51,368 um² | floorplan |
-| Utilization | 52% ± 1 | 52.97% | 52.66% | own floorplan figures |
-| Standard cells | 100,000 ceiling | 63,184 synthesized, 84,469 routed, 13,193 um² | 62,575, 81,830, 12,977 um² | synthesis, `make cell-classes` |
-| SLVT share | 25% | 4.32% | 4.35% | own SLVT check |
-| `core_clk` insertion and skew, SS / FF | 350 ps, 80 ps | 344.0 / 66.6 ps, 231.6 / 45.5 ps | 345.2 / 54.6 ps, 236.4 / 42.7 ps | own clock report |
-| Receive skew per lane, SS / FF | 50 ps | 30.6 / 9.8 ps | 29.0 / 9.0 ps | own clock report |
-| Transmit pins against `tx_fclk`, SS / FF | ±40 ps | 11.1 / 5.2 ps | 11.0 / 5.8 ps | own clock report |
-| Static IR drop per rail | 2.5% | 1.79% VDD, 1.88% VSS | 1.78% VDD, 1.87% VSS | sign-off ir |
-| Standard-cell power, TT, workload | none at 1.0 GHz | 33.40 mW (148.7 mW with the macros) | 32.61 mW (159.9 mW) | sign-off power, `make power-breakdown` |
+| Utilization | 52% ± 1 | 52.59% | 52.63% | own floorplan figures |
+| Standard cells | 100,000 ceiling | 63,011 synthesized, 82,051 routed, 13,005 um² | 62,840, 79,998, 12,962 um² | synthesis, `make cell-classes` |
+| SLVT share | 25% | 5.35% | 5.54% | own SLVT check |
+| `core_clk` insertion and skew, SS / FF | 350 ps, 80 ps | 333.3 / 59.2 ps, 216.6 / 28.2 ps | 344.8 / 48.9 ps, 223.9 / 30.6 ps | own clock report |
+| Receive skew per lane, SS / FF | 50 ps | 30.2 / 9.5 ps | 28.2 / 9.0 ps | own clock report |
+| Transmit pins against `tx_fclk`, SS / FF | ±40 ps | 12.1 / 6.1 ps | 10.6 / 5.0 ps | own clock report |
+| Static IR drop per rail | 2.5% | 1.78% VDD, 1.87% VSS | 1.78% VDD, 1.87% VSS | sign-off ir |
+| Standard-cell power, TT, workload | none at 1.0 GHz | 31.35 mW (146.7 mW with the macros) | 32.89 mW (160.2 mW) | sign-off power, `make power-breakdown` |
 | DRC, LVS | clean | clean | clean | sign-off drc, lvs |
 
 ## What is closed and what is open
 
-Closed for 3.0: setup and hold at 1.00 ns in both modes at SS, TT and FF;
-utilization in the band (52.97%); SLVT, insertion, skew, receive and
-transmit skew, IR drop, slew, capacitance and fanout within their limits;
-DRC and LVS; the line buffer proved equal to 2.0's; the bench, gate-level
-simulation and the mutant bars on the derivative; the hand-off views, whose
-manifest names release 3.0 and its commit; the whole sign-off (run 36) and the
-release bars (run 37). Design review W1 to W6 and W8 are closed with these runs, and W7 stays open as a thin margin.
-
-Closed for 2.0: as listed in its record (runs 30 and 31). The 2.0 layout that
-this tree builds is byte-identical to run 30's. The one NOT-EQUIVALENT verdict
-of the earlier proofs of 2.0 against 1.3 is the checker's reading of a reset
-released on a clock edge, not a change of the port (run 32). Every unit
-that 2.0 changed is proved equal to its 1.3 form from reset (run 32), and the
-lockstep runs compare every port of both builds with the 1.3 RTL without a
-mismatch (run 33). Design review G9 is closed with these runs.
+Closed for 2.0.1 and 3.0.1: setup and hold in both modes at SS, TT and FF,
+with `core_clk` and `tx_fclk` at 1.00 ns and the receive clocks at 0.938 ns;
+`tx_data` idle in both phases from a core reset's second cycle (design review
+G11, closed); the receive clocks timed at their shortest period (G12, closed);
+utilization in the band; SLVT, insertion, skew, receive and transmit skew, IR
+drop, slew, capacitance and fanout within their limits; DRC and LVS; the
+bench, gate-level simulation, coverage and the mutant bars; utilization 0.41
+points inside the band in 3.0.1 (design review W7, closed); the hand-off
+views, whose manifests name releases 2.0.1 and 3.0.1 and their commits; the
+whole sign-off of each layout (runs 38 and 40) and the release bars (runs 41
+and 42). `make -k own-checks-bad` sees all 20 of its checks and bench runs
+fail on their bad inputs (2.0.1 build).
 
 Open or thin: the proof of 2.0 against 1.3 joins the frame and fill parts by
 an argument, takes the receive lane's `beat_valid` encoding as given, and has
 no proof of the top as a whole; `make rtl-proofs`, the equivalence checker's
-pass, still ends with five units undecided and fails. Utilization of 3.0 is 52.97% of a band that ends at
-53% (design review W7). The margins are small in both releases: the transmit
-window has 9.4 ps in 3.0 and 8.3 ps in 2.0, hold at FF 2.2 and 1.9 ps, and
-`core_clk` insertion at SS 344.0 and 345.2 ps of 350. The insertion's cause
-is the clock gates with large groups behind them, whose own subtree adds the
-gate and up to three levels below the main tree; copying them toward the
-leaves was not tried by a script. Whether ``tx_data`` may carry the old
-request in the high phase after a core reset falls is not decided (design
-review G11). `signoff/pending` is empty.
+pass, still ends with five units undecided and fails. The margins are small
+in both releases: the transmit window has 8.6 ps in 3.0.1 and 9.5 ps in
+2.0.1, hold at FF 2.5 and 2.1 ps, and `core_clk` insertion at SS 344.8 ps of
+350 in 2.0.1. The insertion's cause is the clock gates with large groups
+behind them, whose own subtree adds the gate and up to three levels below the
+main tree; copying them toward the leaves was not tried by a script. The
+timer finds no common period between a receive clock at 938 ps and
+`core_clk`, and times the paths between them against the tightest alignment
+it finds in 100 cycles; every such path is bounded by an exception or a
+listed synchronizer. The output constraint comparison, which times the views
+in the router's timer, reads the worst north output of 2.0.1
+(`tup_tdata[47]`) at 1.0 ps of setup at SS under the block's own constraints
+and at -13.3 ps under the top's copy, where the sign-off reads 33.7 ps. The
+cause, the clock arrival from which each timer counts the port budget, was
+not resolved, so a top that closes against the copy may see that output miss
+by up to 13 ps (3.0.1: 32.1 ps under the copy). `signoff/pending` is empty.
 
 Known weaknesses: mutant survivors 4 (a frame unit's `complete` stuck at 1 on
 lane 3) and 22 (the waiter's write enable without `scan_mode`, which `make
@@ -176,12 +169,14 @@ bench` and `make scan-macro-enables` catch) on both builds; survivor 4
 changes no port under legal traffic by the cycle argument of run 21, which is
 not machine-checked. The late-load logic of the frame units is exercised only
 in the 1.25 ns runs of `make bench`. `errors` runs about 52,000 cycles
-against the bench's watchdog of 60,000. The sign-off and `make bench` run
-seed 1 only, and the lockstep runs start from zero. The locked testbench's
-register driver would pass `reg_ack` one cycle late (design review G10),
-which only the lockstep catches. The chiplet model answers in core cycles
-(32) at either period. Macro views are typical only, and the synchronizer
-naming list in the synthesis script is written for four lanes.
+against the bench's watchdog of 60,000, and the bench's runs take 40 s in the
+sign-off's simulator, at its bound. The sign-off and `make bench` run seed 1
+only, and the lockstep runs start from zero. `reset_tx` checks `tx_data`
+alone, not `tx_fclk`, and in simulation without delays. The locked
+testbench's register driver would pass `reg_ack` one cycle late (design
+review G10), which only the lockstep catches. The chiplet model answers in
+core cycles (32) at either period. Macro views are typical only, and the
+synchronizer naming list in the synthesis script is written for four lanes.
 
 ## Using the repository
 
@@ -194,7 +189,7 @@ and `rumur` for the model checks.
 | Command | What it does |
 |---|---|
 | `make test` | The CI checks: reference model tests, sign-off of the lock and of the sources at 1.00 ns (design, bench, coverage and mutants), the derivative's lock, design and bench, the flow through placement, equivalence of the placed netlist, the early sign-off and the floorplan check (with its bad-input twins: a pin on the wrong edge, a data macro turned against its neighbour) |
-| `DATA_MACRO=fakeram7_256x256:2` | Given to any target, builds and checks the wide-macro derivative (release 3.0) under `build/w` in place of release 2.0 |
+| `DATA_MACRO=fakeram7_256x256:2` | Given to any target, builds and checks the wide-macro derivative (release 3.0.1) under `build/w` in place of release 2.0.1 |
 | `make signoff` | The layout from a clean build, equivalence and views, the whole sign-off (`signoff/pianola_gse_1g.toml`, or `signoff/pianola_gse_w.toml` for the derivative), the power breakdown, the own checks and the output constraint comparison |
 | `make place`, `make global-route`, `make route` | Synthesis, floorplan, placement and spare cells; then clock trees, repair and global route; then routing, fill and GDS |
 | `make path-classes`, `make path-classes-final` | The placed layout's setup misses grouped by start and end unit, in both modes; the routed layout's classes under 60 ps of slack with extracted wires |
@@ -203,8 +198,8 @@ and `rumur` for the model checks.
 | `make rtl-proofs`, `make rtl-proofs-open`, `make rtl-proofs-invariants`, `make egress-witness` | Proofs of each changed unit of 2.0 against its 1.3 form from reset with the equivalence checker (fails while a unit is undecided), with the open tools, and with the open tools and invariants that relate the two forms' registers; the replay of the egress witness; `-bad` twins must fail |
 | `make linebuf-proof`, `make linebuf-proof-bad` | The derivative's line buffer against 2.0's, each wide macro read as its two narrow halves |
 | `make macro-path-classes` | The data macros' read and write path classes of the routed layout, with extracted wires |
-| `make views-all` | The hand-off views of release 2.0 and of release 3.0 |
-| `make bench`, `make bench-random` | The eleven testbench runs on the RTL at core_clk periods of 1.00 ns and 1.25 ns (`TB_PERIODS`), and the same runs from random register values on four seeds at 1.00 ns |
+| `make views-all` | The hand-off views of release 2.0.1 and of release 3.0.1 |
+| `make bench`, `make bench-random` | The twelve testbench runs on the RTL at core_clk periods of 1.00 ns and 1.25 ns (`TB_PERIODS`), and the same runs from random register values on four seeds at 1.00 ns |
 | `make own-checks`, `make own-checks-bad` | Scan shift simulation, four-state reset simulation, macro enables in scan mode, SLVT share, gated share, floorplan figures, clock and skew reports, spare report, bench from random values, the line buffer proof; and each of them, with the bench's `-bad` targets (among them the data wrapper without its scan blocking), seen failing on a bad input |
 | `make power-breakdown` | Power by unit and kind from the sign-off's instance file |
 | `make die-pins-def` | Writes the die, core, pins and macros of a routed layout (`START_LAYOUT`) as the floorplan's start |
@@ -222,6 +217,6 @@ and `rumur` for the model checks.
 - [doc/design_review.rst](doc/design_review.rst): review findings, their fixes
   and the tests that cover them
 - [doc/integration.rst](doc/integration.rst): hand-off views and integration notes
-- [doc/release.rst](doc/release.rst): release notes of 3.0, 2.0, 1.3, 1.2, 1.1 and 1.0
+- [doc/release.rst](doc/release.rst): release notes of 2.0.1 and 3.0.1, 3.0, 2.0, 1.3, 1.2, 1.1 and 1.0
 - [runs/](runs/index.rst): the table of runs and a record of each run that
   decided something
