@@ -161,8 +161,11 @@ under the copy (``reports/run38_output_diff.txt``). The sign-off reads the
 same output at 33.7 ps under the block's own constraints. The path's
 parasitics agree within 1 ps between the views and the sign-off (566.6 and
 565.6 ps of arrival in OpenSTA with either SPEF), so the difference lies in
-the clock arrival from which each timer counts the port budget, which the
-router's timer takes from a reference register at 272.3 to 316.5 ps. This was
+the clock arrival from which each timer counts the port budget. The
+sign-off's constraints take it from the clock pin of
+``u_passthrough.pt_out[348]``, and the router's timer, with the same helper,
+from that of ``g_frame[3].u_rx_frame.hold_second[3]``, which it reaches at
+272.3 to 316.5 ps. This was
 not resolved, and a top that closes against the copy may see
 ``tup_tdata[47]`` of 2.0.1 miss by up to 13 ps at SS.
 

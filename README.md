@@ -25,28 +25,25 @@ pin order, outline and targets (`signoff/pianola_gse_1g.toml` and
 `signoff/pianola_gse_w.toml`, which include the locked limits). Their release
 commit is cbd3dfc.
 
-- `tx_data` is idle in both phases from the second cycle of a core reset.
-  In 2.0 and 3.0 a reset that fell in the low phase after a request's launch
-  left the request's low half, with its valid bit, on the pins in the next
-  high phase, because the DDR launch registers have no reset. A register
-  cleared by the core reset now gates the high-phase data. The bench's run
-  `reset_tx` moves the reset's fall in quarter periods around the launch
-  edge; it fails on the 2.0 RTL at a half and a quarter period before the
-  edge, and passes on 2.0.1 (`make bench-reset-tx-bad` shows the failure).
+- `tx_data` is idle in both phases from the second cycle of a core reset:
+  a register cleared by the core reset gates the high-phase data of link
+  transmit, whose DDR launch registers have no reset. The bench's run
+  `reset_tx` moves the reset's fall in quarter periods around a request's
+  launch edge, and `make bench-reset-tx-bad` shows it failing with the gate
+  left open.
 - The constraints time the four receive clocks at 0.938 ns, the shortest
   period that the interface allows (6.6% fast), and bound each Gray pointer
   to its first synchronizer stage by 938 ps. Every lane path meets it at SS
   and FF.
+- The routed repair mends hold ends below 2 ps in the derivative and below
+  0 ps in 2.0.1.
 - Run 38, `make signoff FLOW_THREADS=8 SIGNOFF_ARGS=--record` at fc0751c,
-  gave SIGNOFF PASS with 29 checks passed, the lock check among them, and
-  every own check passed. At cbd3dfc the 2.0.1 routed DEF is byte-identical
-  to run 38's.
-- Run 39, the first sign-off of 3.0.1, failed shift hold at FF by 0.3 ps on
-  one scan path that the flow had read at +0.2 ps. The derivative's routed
-  repair now mends hold ends below 2 ps, and run 40, `make signoff
-  FLOW_THREADS=8 DATA_MACRO=fakeram7_256x256:2 SIGNOFF_ARGS=--record` at
-  cbd3dfc, gave SIGNOFF PASS with 29 checks passed, the lock check among
-  them, and every own check passed.
+  gave SIGNOFF PASS for 2.0.1 with 29 checks passed, the lock check among
+  them, and every own check passed. At cbd3dfc the 2.0.1 routed DEF is
+  byte-identical to run 38's.
+- Run 40, `make signoff FLOW_THREADS=8 DATA_MACRO=fakeram7_256x256:2
+  SIGNOFF_ARGS=--record` at cbd3dfc, gave SIGNOFF PASS for 3.0.1 with 29
+  checks passed, the lock check among them, and every own check passed.
 - Runs 41 and 42, `signoff run ... --release` on both layouts in a clean
   checkout of dcea7c3 beside the locked files, gave SIGNOFF PASS with 30
   checks passed each, the lock check and the record check (23 of 23 figures)
